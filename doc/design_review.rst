@@ -1,0 +1,155 @@
+#############
+Design review
+#############
+
+The plan was reviewed against the requirements before design work began, by working concrete
+cases through it. A second review of the plan followed with five more cases. Each row gives
+the failing case, its severity, the fix now in the specification, and the test or run that
+shows the fix holds.
+
+.. list-table:: Findings
+   :header-rows: 1
+   :widths: 7 40 9 26 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - DR-1
+     - Cancel bumped the generation and kept the link flag. A re-arm then only rewrote the
+       deadline, the old node was dropped as stale, and the retransmit timer never fired.
+       Clearing the flag instead let a second node overwrite the one next pointer and cut
+       the slot list. Teardown and reuse with a node still linked failed the same two ways.
+     - serious
+     - Arm bit and link flag per wheel. Only a link sets the flag, only a pop check clears
+       it. Cancel clears the arm bit, and only teardown bumps the generation. Flags survive
+       teardown and reuse and are cleared by the init sweep.
+     - Pipeline model. ``+test=cancel_rearm`` and ``+test=teardown_reuse``.
+   * - DR-2
+     - With a close-wait period of 1000 slots a node was relinked into the slot being
+       walked and came back before the walker finished, so the slot never emptied and the
+       wheel stopped.
+     - serious
+     - The walker detaches the slot's list on entry and walks the detached chain.
+     - Pipeline model. ``+test=long_period``.
+   * - DR-3
+     - With a wheel backlog, one cycle in four went to internal operations even with an
+       event waiting, about 560 M events/s against 676 Mpps.
+     - serious
+     - Internal operations use the cycles events cannot use, and take one in 16 by force
+       only over the backlog threshold.
+     - ``+test=expiry_burst`` with the event rate printed.
+   * - DR-4
+     - Two established peers of one bucket accepted a cycle apart were serialized by the
+       bucket compare, and the second result came 13 cycles after its event.
+     - serious
+     - The window keeps a key digest and a tag-change flag. Different keys of one bucket
+       wait only for a create or teardown, or one cycle until TC.
+     - ``+test=bucket_hits`` asserting at most 11 cycles.
+   * - DR-5
+     - A burst of first packets that arm their retransmit timers held window entries until
+       the link was written, with two read-modify-writes per link. The window filled and
+       the rate fell to between 212 and 425 M/s.
+     - serious
+     - Window entries free at WB. Links wait in a credited queue and go to the slot head
+       through filling-slot registers, writing the context's own row.
+     - ``+test=create_burst`` with the event rate printed.
+   * - DR-6
+     - In the same burst every create wrote a tag macro, and the next read of that group
+       stalled half the time, about 536 M/s.
+     - serious
+     - A two-entry tag write buffer per group drains in cycles in which IS does not read
+       the group.
+     - ``+test=create_burst``.
+   * - DR-7
+     - Clock-gated flops with synchronous reset got no edge during reset, so a window entry
+       could come up valid and block its bucket, and queue pointers could come up unequal.
+     - serious
+     - The clock-gate wrapper opens the gate while its domain's reset is low.
+     - Four-state simulation after reset with no unknown control output, and netlist runs
+       from random start states.
+   * - DR-8
+     - A synchronizer on ``hresetn`` kept the slave in reset two edges after the master
+       left it, so the first write was lost while ``hreadyout`` reported it done.
+     - serious
+     - ``hresetn`` is timed as an ``hclk`` input and used without a synchronizer.
+     - ``+test=hreset_first_access``.
+   * - DR-9
+     - The path from the hazard compare to the tag macro address was about 1.05 ns of the
+       1.141 ns available, not the 450 ps estimated.
+     - minor
+     - The tag read starts from the HS register, and the issue decision only qualifies TC.
+     - Placed timing at SS.
+   * - DR-10
+     - UP and the path from TC to the context macro were understated.
+     - minor
+     - Budgets corrected. UP may be split over two cycles.
+     - Placed timing at SS.
+   * - DR-11
+     - A bank conflict costs one cycle in nine rather than eight, and hazards about 3%, so
+       the rate is about 733 M/s rather than 744.
+     - minor
+     - Figures corrected.
+     - Event rate of the workload run against the derivation.
+   * - DR-12
+     - One window entry is about 65 cells, so the depth range moves the total by about
+       1,000 cells only.
+     - minor
+     - The first synthesis sets the cell count, and the depth is chosen within its range.
+     - First synthesis count.
+   * - DR-13
+     - 512 four-way buckets hold fewer than 2048 peers, and a fifth key in one bucket is
+       expected at about 430 peers.
+     - minor
+     - The specification states the capacity and the NO_SPACE result.
+     - ``+test=bucket_full``.
+   * - DR-14
+     - A context at the tail of a slot in both wheels took two interleaved
+       read-modify-writes of its link row, and the second restored an old pointer.
+     - minor
+     - The wheel unit finishes each row's read-modify-write before any other access to it.
+     - Pipeline model. ``+test=both_wheels``.
+   * - DR-15
+     - A reset of one domain during a configuration or counter handshake left the request
+       and acknowledge out of phase, so the next transfer was misread.
+     - serious
+     - Each side's handshake state recovers when the other side is reset in mid-transfer.
+     - ``+test=reset_core_mid_traffic`` and ``+test=reset_fabric_mid_traffic``.
+   * - R2-1
+     - A reap or pop check has no key, so the digest rule cannot hold it back. It could
+       read a context before an earlier event wrote it back and then write the old record
+       over the event's update, tear down a live context and clear its link flag with the
+       node still on the wheel.
+     - serious
+     - An internal operation waits on every valid window entry of its bucket.
+     - Pipeline model. ``+test=reap_vs_event``.
+   * - R2-2
+     - An event that waits for a create of the same key read its tag group every cycle,
+       so the create's tag write never drained and the event port hung.
+     - serious
+     - After a stalled cycle the group's tag port goes to a pending write, and the
+       candidate reads its tags again before it issues.
+     - Pipeline model. ``+test=same_key_create``.
+   * - R2-3
+     - A relink queued just before the slot count moved on was written after the walker had
+       entered the next slot, so the expiry came a whole revolution late.
+     - serious
+     - A link into a slot already entered for its deadline goes into the next slot to be
+       entered.
+     - ``+test=late_relink`` asserting the expiry slot.
+   * - R2-4
+     - An internal operation without an expiry credit stalled at IS and held events behind
+       it while ``exp_ready`` was low, which could deadlock with the neighbor.
+     - serious
+     - An internal operation is chosen only with an expiry credit reserved, and a waiting
+       event replaces one that stalls at IS.
+     - ``+test=expiry_backpressure`` with the event rate printed.
+   * - R2-5
+     - A reset of one domain changed a crossing word while the other domain was loading it,
+       so the core could take a mixture of old and reset bits.
+     - serious
+     - Crossing words sit in holding registers without reset, loaded only while the
+       handshake is idle and the other side's synchronized signal has been seen low.
+     - ``+test=reset_core_mid_traffic`` and ``+test=reset_fabric_mid_traffic``, and the
+       crossing check.

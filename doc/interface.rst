@@ -1,0 +1,838 @@
+###################
+PDCT interface
+###################
+
+The packet-delivery context timer engine (PDCT) keeps up to 2048 peer contexts for one
+800 Gb/s port. The packet-delivery pipeline sends it one event per packet, and it returns
+one result per event, in event order. Timer expiries and reaps leave on a port of their own.
+Software sets the timer periods, the wheel tick and the reaper over AHB-Lite and reads the
+counters there.
+
+This document gives what can be seen at the ports and registers. The plan describes how the
+block is built.
+
+Clocks and ports
+================
+
+The core clock ``clk`` runs at 850 MHz (1.176 ns) and the fabric clock ``hclk`` at 400 MHz
+(2.5 ns). The two are asynchronous. In scan shift both run at 100 MHz.
+
+Every port except the resets and the scan inputs is timed to one clock. The budget column
+gives the external delay that the block must meet. An input budget is the time after the
+clock edge at which the input arrives, and an output budget is the time before the next edge
+at which the output must be valid outside. Every input is driven by ``BUFx2_ASAP7_75t_R``
+and every output drives 4 fF.
+
+.. list-table:: Ports
+   :header-rows: 1
+   :widths: 18 6 7 8 14 47
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Budget
+     - Use
+   * - ``clk``
+     - in
+     - 1
+     -
+     -
+     - Core clock
+   * - ``rst_n``
+     - in
+     - 1
+     -
+     - asynchronous
+     - Core reset, active low, synchronized inside
+   * - ``ev_valid``
+     - in
+     - 1
+     - ``clk``
+     - 470 ps
+     - Event valid
+   * - ``ev_data``
+     - in
+     - 128
+     - ``clk``
+     - 470 ps
+     - Event word
+   * - ``ev_ready``
+     - out
+     - 1
+     - ``clk``
+     - 530 ps
+     - Event ready, a register output
+   * - ``res_valid``
+     - out
+     - 1
+     - ``clk``
+     - 530 ps
+     - Result valid
+   * - ``res_data``
+     - out
+     - 96
+     - ``clk``
+     - 530 ps
+     - Result word
+   * - ``res_ready``
+     - in
+     - 1
+     - ``clk``
+     - 470 ps
+     - Result ready, drives register inputs only
+   * - ``exp_valid``
+     - out
+     - 1
+     - ``clk``
+     - 530 ps
+     - Expiry valid
+   * - ``exp_data``
+     - out
+     - 64
+     - ``clk``
+     - 530 ps
+     - Expiry word
+   * - ``exp_ready``
+     - in
+     - 1
+     - ``clk``
+     - 470 ps
+     - Expiry ready, drives register inputs only
+   * - ``tick``
+     - in
+     - 1
+     - ``clk``
+     - 590 ps
+     - Time base pulse, one ``clk`` cycle long
+   * - ``hclk``
+     - in
+     - 1
+     -
+     -
+     - Fabric clock
+   * - ``hresetn``
+     - in
+     - 1
+     - ``hclk``
+     - 1.25 ns
+     - Fabric reset, active low, released on an ``hclk`` edge
+   * - ``hsel``, ``hwrite``, ``hready``
+     - in
+     - 1
+     - ``hclk``
+     - 1.25 ns
+     - AHB-Lite control
+   * - ``haddr``
+     - in
+     - 12
+     - ``hclk``
+     - 1.25 ns
+     - Byte address
+   * - ``htrans``
+     - in
+     - 2
+     - ``hclk``
+     - 1.25 ns
+     - Transfer type
+   * - ``hsize``
+     - in
+     - 3
+     - ``hclk``
+     - 1.25 ns
+     - Transfer size
+   * - ``hwdata``
+     - in
+     - 32
+     - ``hclk``
+     - 1.25 ns
+     - Write data
+   * - ``hreadyout``, ``hresp``
+     - out
+     - 1
+     - ``hclk``
+     - 1.25 ns
+     - Transfer done and response
+   * - ``hrdata``
+     - out
+     - 32
+     - ``hclk``
+     - 1.25 ns
+     - Read data
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - 2.5 ns in shift
+     - Scan shift enable, low in functional mode
+   * - ``test_mode``
+     - in
+     - 1
+     -
+     - 2.5 ns in shift
+     - Test mode, low in functional mode
+   * - ``scan_in``
+     - in
+     - 8
+     -
+     - 2.5 ns in shift
+     - Scan chain inputs
+   * - ``scan_out``
+     - out
+     - 8
+     -
+     - 2.5 ns in shift
+     - Scan chain outputs
+
+The outputs ``ev_ready``, ``res_valid``, ``res_data``, ``exp_valid``, ``exp_data``,
+``hreadyout``, ``hresp`` and ``hrdata`` come straight from flops. The scan budgets are a
+quarter of the 10 ns shift period and apply to both clocks.
+
+Handshakes
+----------
+
+The three wide ports use valid and ready. A word is transferred on every rising ``clk`` edge
+at which valid and ready are both high. The block places no rule on ``ev_valid`` between
+transfers, so the sender may withdraw an event that has not been taken. The block itself
+holds ``res_valid``, ``res_data``, ``exp_valid`` and ``exp_data`` stable from the cycle in
+which valid rises until the word is taken.
+
+Event word
+==========
+
+.. list-table:: Event word ``ev_data[127:0]``
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 59:0
+     - key
+     - Peer key
+   * - 91:60
+     - psn
+     - Packet sequence number
+   * - 95:92
+     - opcode
+     - See the opcode table
+   * - 96
+     - arm_rto
+     - Arm the retransmit timer
+   * - 97
+     - cancel_rto
+     - Cancel the retransmit timer
+   * - 100:98
+     - mode
+     - Delivery mode, stored as the context state at create
+   * - 127:101
+     -
+     - Reserved, ignored
+
+.. list-table:: Opcodes
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - Value
+     - Name
+     - Action
+   * - 0
+     - LOOKUP
+     - Look the key up and change nothing
+   * - 1
+     - SEND
+     - Look up, create the context on a miss, apply the flags
+   * - 2
+     - ACK
+     - Acknowledge a PSN of an existing context, apply the flags
+   * - 3
+     - CLOSE
+     - Start the close-wait timer of an existing context
+   * - 4 to 15
+     -
+     - Reserved, behave as LOOKUP
+
+Contexts and the hash
+=====================
+
+A context is found by a CRC-32 of its 60-bit key. The CRC uses the polynomial 0x04C11DB7
+with an initial value of 0, no reflection and no final XOR, and takes the key from bit 59
+down to bit 0. For each key bit the CRC register ``c`` steps as follows::
+
+   feedback = c[31] ^ bit
+   c = {c[30:0], 1'b0} ^ (feedback ? 32'h04C11DB7 : 32'h0)
+
+The bucket is ``c[8:0]`` and the digest is ``c[19:9]``. Each of the 512 buckets has four
+ways, and the context ID is ``{bucket[8:0], way[1:0]}`` (11 bits). A key hits the way whose
+tag is valid and holds the same key. A create takes the lowest way whose tag is not valid.
+
+Every context has a state (the mode given at create), a PSN window, a retry count, an arm
+bit and a deadline for each timer, a last-active time and an 8-bit generation. The
+generation counts the teardowns of that context ID, so the same ID with another generation
+belongs to another peer.
+
+Results
+=======
+
+Every event gets exactly one result, and results leave in event order.
+
+.. list-table:: Result word ``res_data[95:0]``
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 3:0
+     - status
+     - See the status table
+   * - 14:4
+     - ctx
+     - Context ID, or ``{bucket, 2'b00}`` for MISS and NO_SPACE
+   * - 22:15
+     - generation
+     - Generation of the context
+   * - 25:23
+     - state
+     - Delivery mode stored at create
+   * - 29:26
+     - retry
+     - Retry count
+   * - 30
+     - rto_armed
+     - Retransmit timer armed
+   * - 31
+     - cw_armed
+     - Close-wait timer armed
+   * - 63:32
+     - base_psn
+     - Oldest unacknowledged PSN
+   * - 95:64
+     - ack_map
+     - Bit i set means PSN base_psn + 1 + i is acknowledged
+
+Every field gives the value after the event's update. For MISS and NO_SPACE every field
+except status and ctx is zero.
+
+.. list-table:: Status codes
+   :header-rows: 1
+   :widths: 10 20 70
+
+   * - Value
+     - Name
+     - Meaning
+   * - 0
+     - HIT
+     - The key has a context, and the event was applied
+   * - 1
+     - CREATED
+     - A SEND found no context and created one
+   * - 2
+     - DUPLICATE
+     - An ACK named a PSN that was already acknowledged
+   * - 3
+     - OUT_OF_WINDOW
+     - An ACK named a PSN more than 32 past base_psn
+   * - 4
+     - NO_SPACE
+     - A SEND found no context and no free way in its bucket
+   * - 5
+     - MISS
+     - A LOOKUP, ACK or CLOSE found no context
+
+Event processing
+================
+
+The slot count ``now`` is the 16-bit time of the timer wheels (see Timer wheels). Every
+deadline and idle time is compared modulo 2\ :sup:`16`. A deadline ``D`` is due when
+``(now - D) mod 65536`` is less than 32768.
+
+.. list-table:: Effect of each opcode
+   :header-rows: 1
+   :widths: 14 14 18 54
+
+   * - Opcode
+     - Lookup
+     - Status
+     - Effect on the context
+   * - LOOKUP
+     - hit
+     - HIT
+     - None
+   * - any but SEND
+     - miss
+     - MISS
+     - None
+   * - SEND
+     - miss, free way
+     - CREATED
+     - New context (see below)
+   * - SEND
+     - miss, no free way
+     - NO_SPACE
+     - None
+   * - SEND
+     - hit
+     - HIT
+     - last_active = now, flags applied
+   * - ACK
+     - hit
+     - HIT, DUPLICATE or OUT_OF_WINDOW
+     - PSN window rule, last_active = now, flags applied
+   * - CLOSE
+     - hit
+     - HIT
+     - rto_armed = 0, cw_armed = 1, cw_deadline = now + CW_PERIOD, last_active = now
+
+A create writes the tag (valid, state = mode, key) and the record with base_psn = psn,
+ack_map = 0, retry = 0 and last_active = now. The generation is kept as it is in the record,
+and so are both link flags. Both arm bits are cleared and then the flags are applied. A SEND
+that hits leaves the PSN window alone. CLOSE ignores the flags.
+
+Timer flags
+-----------
+
+The flags act on SEND (create or hit) and on every ACK that hits. First ``cancel_rto``
+clears rto_armed. Then ``arm_rto`` sets rto_armed and sets rto_deadline = now +
+RTO_PERIOD. With both flags set the timer is re-armed with a new deadline.
+
+An ``arm_rto`` flag is ignored while the retry count is at MAX_RETRY or above after a
+retransmit expiry. The count returns to 0 when an ACK advances base_psn, and arming works
+again from that ACK on. This keeps a dead peer from being retried for ever.
+
+PSN window
+----------
+
+The record holds base_psn, the oldest PSN not yet acknowledged, and ack_map, which marks the
+32 PSNs after it. An ACK computes ``d = (psn - base_psn) mod 2^32`` and decides:
+
+#. ``d`` of 2\ :sup:`31` or more names a PSN before base_psn, so the status is DUPLICATE.
+#. ``d`` above 32 is OUT_OF_WINDOW.
+#. ``d`` from 1 to 32 with ``ack_map[d-1]`` set is DUPLICATE.
+#. Every other ACK, ``d = 0`` included, is accepted with status HIT.
+
+An accepted ACK forms the 33-bit word ``ext = {ack_map, 1'b0} | (1 << d)``, in which bit 0
+stands for base_psn. Let ``n`` be the number of trailing ones of ``ext`` (0 to 33). Then
+base_psn advances by ``n`` and ack_map becomes bits 32 to 1 of ``ext >> n``, filled with
+zeros. When ``n`` is above 0 the retry count returns to 0. DUPLICATE and OUT_OF_WINDOW
+leave the window as it is but still set last_active and apply the flags.
+
+As an example, take a context with base_psn 1000 and ack_map 0.
+
+.. list-table:: ACK sequence on one context
+   :header-rows: 1
+   :widths: 12 8 28 10 14 14 14
+
+   * - ACK psn
+     - d
+     - ext
+     - n
+     - Status
+     - base_psn
+     - ack_map
+   * - 1002
+     - 2
+     - 0b100
+     - 0
+     - HIT
+     - 1000
+     - 0x2
+   * - 1001
+     - 1
+     - 0b110
+     - 0
+     - HIT
+     - 1000
+     - 0x3
+   * - 1002
+     - 2
+     -
+     -
+     - DUPLICATE
+     - 1000
+     - 0x3
+   * - 1000
+     - 0
+     - 0b111
+     - 3
+     - HIT
+     - 1003
+     - 0x0
+   * - 1036
+     - 33
+     -
+     -
+     - OUT_OF_WINDOW
+     - 1003
+     - 0x0
+   * - 999
+     - 2\ :sup:`32` - 4
+     -
+     -
+     - DUPLICATE
+     - 1003
+     - 0x0
+
+Timer wheels
+============
+
+Slot count
+----------
+
+The slot count ``now`` starts at 0 when the core leaves reset. It advances by one after
+every TICK_DIV pulses of ``tick`` while CTRL.wheel_enable is set. TICK_DIV = 0 stops it.
+
+There are two wheels, 0 for retransmit and 1 for close-wait, of 256 slots each. A timer with
+deadline ``D`` waits in slot ``D[7:0]``. When ``now`` enters a slot, that wheel checks every
+timer that waits there. A timer whose deadline is still ahead (because its period is longer
+than 256 slots) is put back for the next revolution.
+
+A period is added to ``now`` modulo 2\ :sup:`16`, so a period above 32768 slots gives a
+deadline that is due at once. Periods must stay at 32768 or below.
+
+Arm, cancel and teardown
+------------------------
+
+Each context has, per wheel, an arm bit, a deadline and a link flag. The link flag says that a
+node of this context waits on that wheel. A context has at most one node per wheel.
+
+* Arming sets the arm bit and the deadline. A new node is linked only when the link flag is
+  clear, and the flag is then set. With the flag already set, the waiting node serves the new
+  deadline when it is checked.
+* Cancel clears the arm bit only. The node stays on the wheel and is dropped when it is
+  checked.
+* Teardown (a close-wait expiry or a reap) clears the tag, clears both arm bits and adds one
+  to the generation (modulo 256). The link flags are kept, so a node that is still waiting
+  is found and dropped, or serves the next context created on that ID.
+
+Each node carries the generation that the context had when it was linked.
+
+Pop check
+---------
+
+The check of a node reads the context record and acts on the node's wheel as follows.
+
+.. list-table:: Pop check
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Record
+     - Outcome
+   * - Arm bit clear
+     - The node is dropped and the link flag cleared. The drop counts as stale when the
+       node's generation differs from the record's.
+   * - Armed, deadline not due
+     - The node is linked again into the deadline's slot, and the link flag stays set.
+   * - Armed, deadline due
+     - An expiry word is sent, the arm bit and the link flag are cleared. A retransmit
+       expiry adds one to the retry count (saturating at 15). A close-wait expiry tears the
+       context down.
+
+A node whose generation differs from the record's serves the current context when that
+context has the wheel's arm bit set. The generation in the expiry word is always the
+record's.
+
+The deadline is compared with ``now`` at the time the check reaches the update stage. An
+expiry never comes before its deadline. Without a backlog of checks it comes in the slot of
+its deadline.
+
+A node that is linked into a slot after that slot was entered for its deadline, because the
+deadline was due or fell in that same slot, goes into the next slot to be entered. As an
+example, take ``RTO_PERIOD`` = 0. The deadline equals ``now``, whose slot has been entered,
+so the node goes into slot ``now + 1`` and expires one slot later. Without this rule it would
+wait a whole revolution.
+
+Reaper
+------
+
+The reaper steps through the context IDs 0 to 2047 and checks one in a cycle that events
+leave free. A context whose tag is valid, with both arm bits clear and with
+``(now - last_active) mod 65536`` at IDLE_TIMEOUT or above, is torn down and reported with
+an expiry word of kind REAP. The reaper stops while CTRL.reap_enable is clear or
+IDLE_TIMEOUT is 0.
+
+Expiry word
+-----------
+
+.. list-table:: Expiry word ``exp_data[63:0]``
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 1:0
+     - kind
+     - 0 RETRANSMIT, 1 CLOSE_WAIT, 2 REAP
+   * - 5:2
+     - retry
+     - Retry count, after the increment for RETRANSMIT
+   * - 16:6
+     - ctx
+     - Context ID
+   * - 24:17
+     - generation
+     - Generation of the context, before any teardown increment
+   * - 56:25
+     - base_psn
+     - Oldest unacknowledged PSN
+   * - 63:57
+     - now
+     - Bits 6 to 0 of the slot count at the check
+
+Registers
+=========
+
+The registers are 32-bit words on AHB-Lite at ``haddr[11:0]``. Bits outside the listed fields
+read as 0, and writes to them are ignored.
+
+.. list-table:: Register map
+   :header-rows: 1
+   :widths: 12 18 10 10 50
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - CTRL
+     - RW
+     - 0x3
+     - [0] wheel_enable, [1] reap_enable
+   * - 0x004
+     - STATUS
+     - RO
+     -
+     - [0] core_ready, [1] config_pending
+   * - 0x008
+     - TICK_DIV
+     - RW
+     - 1
+     - [15:0] tick pulses per slot
+   * - 0x00C
+     - RTO_PERIOD
+     - RW
+     - 16
+     - [15:0] retransmit period in slots
+   * - 0x010
+     - CW_PERIOD
+     - RW
+     - 64
+     - [15:0] close-wait period in slots
+   * - 0x014
+     - IDLE_TIMEOUT
+     - RW
+     - 1024
+     - [15:0] idle time in slots before a reap, 0 stops the reaper
+   * - 0x018
+     - MAX_RETRY
+     - RW
+     - 7
+     - [3:0] retry count at which arming stops
+   * - 0x100 + 4i
+     - COUNT[i]
+     - RO
+     - 0
+     - [31:0] counter i, see the counter table
+
+STATUS.core_ready is set when the core is out of reset and its init sweep is done.
+STATUS.config_pending is set while a configuration write is on its way to the core. Both
+are synchronized to ``hclk``.
+
+The core uses its own copy of the configuration. A write updates the fabric register at once
+and is carried to the core copy by a handshake. After either reset ends the fabric sends its
+whole configuration again, so the core copy always ends equal to the fabric registers.
+
+.. list-table:: Counters
+   :header-rows: 1
+   :widths: 10 90
+
+   * - i
+     - Counts
+   * - 0
+     - Events accepted
+   * - 1
+     - Creates
+   * - 2
+     - Hits (status HIT, DUPLICATE or OUT_OF_WINDOW)
+   * - 3
+     - Duplicates
+   * - 4
+     - Out-of-window ACKs
+   * - 5
+     - NO_SPACE results
+   * - 6
+     - Retransmit expiries
+   * - 7
+     - Close-wait expiries
+   * - 8
+     - Reaps
+   * - 9
+     - Stale drops
+   * - 10
+     - Stall cycles, in which an event waited at issue
+
+The counters are 32 bits wide, wrap, and live in the core. Only the core reset clears them.
+A read returns the value either before or after the increment of the cycle in which the core
+samples it.
+
+AHB-Lite responses
+------------------
+
+A transfer is taken when ``hsel``, ``hready`` and ``htrans[1]`` are high. IDLE and BUSY
+transfers get a zero-wait OKAY and do nothing.
+
+.. list-table:: Responses
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Transfer
+     - Response
+   * - Write or read of CTRL, TICK_DIV, the periods, IDLE_TIMEOUT or MAX_RETRY, or read of
+       STATUS
+     - OKAY with no wait state
+   * - Read of COUNT[i]
+     - OKAY after wait states while the value crosses from the core
+   * - Read of COUNT[i] while the core is in reset
+     - ERROR
+   * - Write to STATUS or COUNT[i]
+     - ERROR, nothing changes
+   * - ``hsize`` other than 2, an address with ``haddr[1:0]`` not 0, or an address outside the
+       map
+     - ERROR, nothing changes
+
+An ERROR response takes two cycles, with ``hresp`` high in both and ``hreadyout`` low in the
+first. During wait states ``hreadyout`` is low and ``hresp`` is low.
+
+Throughput and latency
+======================
+
+The event port takes one event per cycle. A cycle is lost only when the event at issue has to
+wait, for one of these reasons:
+
+* an earlier event of the same context is still in the pipeline,
+* an earlier operation of the same bucket changes a tag or has not yet compared its tags,
+* its context bank meets the write-back of the operation two stages ahead,
+* the result queue, the link queue or a tag write buffer has no room,
+* the hazard window is full,
+* a timer check or reap takes the cycle by force (at most one cycle in 16, and only while the
+  wheels have a backlog).
+
+On random traffic over established contexts this gives about 733 M events/s, against the
+port's worst case of 676 M packets/s. The plan derives this figure.
+
+From the edge that accepts an event to the rising edge of its ``res_valid`` there are at most
+11 cycles when the event does not wait at issue and ``res_ready`` is high. Two different keys
+of one bucket that hit back to back meet the same bound.
+
+Back-pressure on one output port never stops the other. While ``exp_ready`` is low the event
+port goes on at the rate above, and timer checks and reaps wait. While ``res_ready`` is low
+the event port stops once the result queue is full, and timer checks and reaps go on.
+
+Resets and initialization
+=========================
+
+Each clock domain has its own reset, and no port takes a transfer while the logic behind it
+is in reset.
+
+.. list-table:: Each reset alone
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Reset
+     - What it does
+     - What survives
+   * - ``rst_n``
+     - Every core flop resets. Events in flight and queued results and expiries are lost.
+       The slot count, the counters and the core copy of the configuration clear. The tag
+       table, the context records and the wheels are cleared by the init sweep after the
+       release.
+     - The fabric registers. The fabric sends them to the core after the release.
+   * - ``hresetn``
+     - The fabric registers return to their reset values and the AHB-Lite slave goes idle
+       with ``hreadyout`` high. A counter read in progress is dropped. After the release the
+       reset values are sent to the core.
+     - Every context, timer, queued word and counter in the core, and events in flight.
+
+``rst_n`` is asserted asynchronously and released through a synchronizer in ``clk``. While
+it is low, and through the init sweep after its release, ``ev_ready``, ``res_valid`` and
+``exp_valid`` are low and ``res_ready``, ``exp_ready`` and ``tick`` are ignored. The init
+sweep takes 256 cycles. It clears every tag, writes every context record to zero (so every
+generation restarts at 0) and empties every slot of both wheels. ``ev_ready`` rises when the
+sweep is done, and STATUS.core_ready follows in ``hclk``. The configuration from the fabric
+reaches the core within the sweep whenever ``hclk`` is running and ``hresetn`` is high, so
+the first event already sees it.
+
+``hresetn`` is released on an ``hclk`` edge and is used without a synchronizer, so a transfer
+in the first ``hclk`` cycle after the release is taken.
+
+AHB-Lite during a core reset
+----------------------------
+
+The fabric side goes on while ``rst_n`` is low. Writes to the configuration registers get
+OKAY and update the fabric registers, and they reach the core after its release. STATUS reads
+OKAY with core_ready 0. A counter read gets ERROR, and so does one that was waiting when the
+core reset began.
+
+Where requests meet
+===================
+
+The block takes its requests in a fixed order (events in acceptance order, timer checks and
+reaps in the order they issue), and every outcome below equals that of handling the requests
+one at a time in their issue order. Where two sources feed the issue stage, the order between
+them is free, and the table says so.
+
+.. list-table:: Requests on one address or resource
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Case
+     - Outcome
+   * - Two events of one context
+     - The later one waits at issue until the earlier one has written its context back (and
+       its tag, if it changed one). It sees every change of the earlier one. Back-to-back
+       events of one context issue six cycles apart.
+   * - Two events of different keys in one bucket
+     - The later one waits only while the earlier one changes a tag or has not compared its
+       tags. Two SENDs that both create take the two lowest free ways in order, and when
+       only one way is free the later one gets NO_SPACE.
+   * - Two operations on one context bank
+     - The later one waits one cycle at issue. The outcome does not change.
+   * - Tag write buffer
+     - A create or teardown writes its tag through a two-entry buffer per tag group. An
+       operation of the same bucket waits until the write is in the table. When the buffer
+       has no room, issue waits.
+   * - Wheel row read-modify-write
+     - A node's link row holds both wheels' pointers. A link that must keep the other
+       wheel's pointer reads and writes the row before any other access to that row, so
+       both pointers survive.
+   * - Link into the slot being walked
+     - The wheel empties a slot's list when it enters the slot and then walks the nodes it
+       took. A node linked into that slot afterwards waits for the next revolution, unless
+       the lateness rule sends it to the next slot.
+   * - Relink just after the slot was entered
+     - A node whose deadline is due, or falls in a slot that has been entered for it, goes
+       into the next slot to be entered, so no expiry is a revolution late.
+   * - Reap check and an event of the same context
+     - A reap check waits while any earlier operation of its bucket is in the pipeline, and
+       an event waits behind a reap check of its bucket. Which of the two issues first is
+       free. An event handled first makes the context active, so the reap check finds it not
+       idle. A reap handled first tears the context down, and the event then sees a miss.
+   * - Pop check and an event of the same context
+     - The same waiting rules apply, and the order is free. An event that re-arms first
+       moves the deadline, and the check then puts the node back. A check that expires first
+       clears the link flag, and the event's arm then links a new node.
+   * - Two checks of one context
+     - A retransmit check, a close-wait check and a reap check of one context are handled
+       one at a time, in issue order.
+   * - AHB-Lite access during a core reset
+     - See AHB-Lite during a core reset.
+   * - Configuration write and events
+     - The core copy changes between two events, and the order against the event stream is
+       free. An event takes each period from the core copy when it reaches the update stage.
+   * - Counter read and an increment
+     - The read returns the value before or after that cycle's increment, and the order is
+       free.
+   * - Results and expiries
+     - Each port keeps its own order. There is no order between the two ports.
