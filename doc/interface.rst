@@ -396,9 +396,10 @@ The flags act on SEND (create or hit) and on every ACK that hits. First ``cancel
 clears rto_armed. Then ``arm_rto`` sets rto_armed and sets rto_deadline = now +
 RTO_PERIOD. With both flags set the timer is re-armed with a new deadline.
 
-An ``arm_rto`` flag is ignored while the retry count is at MAX_RETRY or above after a
-retransmit expiry. The count returns to 0 when an ACK advances base_psn, and arming works
-again from that ACK on. This keeps a dead peer from being retried for ever.
+An ``arm_rto`` flag is ignored while the retry count is above 0 and at MAX_RETRY or above.
+The count rises only with retransmit expiries and returns to 0 when an ACK advances base_psn.
+The check uses the count after the event's own window update, so an ACK that advances
+base_psn can arm the timer again. This keeps a dead peer from being retried without end.
 
 PSN window
 ----------
@@ -480,7 +481,10 @@ Slot count
 ----------
 
 The slot count ``now`` starts at 0 when the core leaves reset. It advances by one after
-every TICK_DIV pulses of ``tick`` while CTRL.wheel_enable is set. TICK_DIV = 0 stops it.
+every TICK_DIV pulses of ``tick`` while CTRL.wheel_enable is set, two cycles after the pulse
+that completes the slot. Pulses are not counted while CTRL.wheel_enable is clear or TICK_DIV
+is 0. A new TICK_DIV acts at once, so a slot ends at the first pulse at which the pulses
+counted in it reach the new value.
 
 There are two wheels, 0 for retransmit and 1 for close-wait, of 256 slots each. A timer with
 deadline ``D`` waits in slot ``D[7:0]``. When ``now`` enters a slot, that wheel checks every
@@ -545,11 +549,14 @@ wait a whole revolution.
 Reaper
 ------
 
-The reaper steps through the context IDs 0 to 2047 and checks one in a cycle that events
-leave free. A context whose tag is valid, with both arm bits clear and with
+Every time the slot count advances, the reaper sweeps the context IDs 0 to 2047 once,
+offering one reap check at a time. A slot step during a sweep starts the next sweep when the
+current one ends. A context whose tag is valid, with both arm bits clear and with
 ``(now - last_active) mod 65536`` at IDLE_TIMEOUT or above, is torn down and reported with
 an expiry word of kind REAP. The reaper stops while CTRL.reap_enable is clear or
 IDLE_TIMEOUT is 0.
+
+Pop checks go before reap checks, and the two wheels take turns.
 
 Expiry word
 -----------
@@ -637,12 +644,15 @@ read as 0, and writes to them are ignored.
      - [31:0] counter i, see the counter table
 
 STATUS.core_ready is set when the core is out of reset and its init sweep is done.
-STATUS.config_pending is set while a configuration write is on its way to the core. Both
-are synchronized to ``hclk``.
+STATUS.config_pending is set while the core copy of the configuration may differ from the
+fabric registers, that is after a write, during a reset of either side and until the
+registers have crossed. Both are synchronized to ``hclk``.
 
 The core uses its own copy of the configuration. A write updates the fabric register at once
-and is carried to the core copy by a handshake. After either reset ends the fabric sends its
-whole configuration again, so the core copy always ends equal to the fabric registers.
+and is carried to the core copy by a handshake. The six registers cross as one word, so the
+core copy changes all at once, and a write made during a transfer is sent in another one.
+After either reset ends the fabric sends its whole configuration again, so the core copy
+always ends equal to the fabric registers.
 
 .. list-table:: Counters
    :header-rows: 1
@@ -694,8 +704,8 @@ transfers get a zero-wait OKAY and do nothing.
      - OKAY with no wait state
    * - Read of COUNT[i]
      - OKAY after wait states while the value crosses from the core
-   * - Read of COUNT[i] while the core is in reset
-     - ERROR
+   * - Read of COUNT[i] while STATUS.core_ready is 0
+     - ERROR after one wait state
    * - Write to STATUS or COUNT[i]
      - ERROR, nothing changes
    * - ``hsize`` other than 2, an address with ``haddr[1:0]`` not 0, or an address outside the
@@ -705,30 +715,39 @@ transfers get a zero-wait OKAY and do nothing.
 An ERROR response takes two cycles, with ``hresp`` high in both and ``hreadyout`` low in the
 first. During wait states ``hreadyout`` is low and ``hresp`` is low.
 
+A counter read takes about five wait states, depending on the phase of the two clocks. A
+counter read right behind another waits two or three cycles more while the handshake
+returns to idle. For eight ``hclk`` cycles after ``hresetn`` is released the crossing
+settles, and a counter read waits until it has. A read of a register right behind a write to
+it returns the new value.
+
 Throughput and latency
 ======================
 
 The event port takes one event per cycle. A cycle is lost only when the event at issue has to
 wait, for one of these reasons:
 
-* an earlier event of the same context is still in the pipeline,
-* an earlier operation of the same bucket changes a tag or has not yet compared its tags,
-* its context bank meets the write-back of the operation two stages ahead,
-* the result queue, the link queue or a tag write buffer has no room,
+* an earlier event of the same context has not yet reached its update,
+* an earlier SEND, timer check or reap of the same bucket may still change a tag,
+* its context read would meet the write-back of the operation two stages ahead in the same
+  bank,
+* the result queue, the link queue or the tag write buffer of its group has no room,
 * the hazard window is full,
-* a timer check or reap takes the cycle by force (at most one cycle in 16, and only while the
-  wheels have a backlog).
+* a timer check takes the slot by force (one choice in 16, and only while a wheel is behind).
 
 On random traffic over established contexts this gives about 733 M events/s, against the
 port's worst case of 676 M packets/s. The plan derives this figure.
 
-From the edge that accepts an event to the rising edge of its ``res_valid`` there are at most
-11 cycles when the event does not wait at issue and ``res_ready`` is high. Two different keys
-of one bucket that hit back to back meet the same bound.
+An event that does not wait at issue has its result valid (``res_valid`` high) from the
+eighth rising edge after the edge that accepted it, as long as the result queue ahead of it
+drains. The bound is 11 cycles. Two different keys of one bucket that both hit and are
+accepted back to back meet it too, because the second waits at most one cycle.
 
-Back-pressure on one output port never stops the other. While ``exp_ready`` is low the event
-port goes on at the rate above, and timer checks and reaps wait. While ``res_ready`` is low
-the event port stops once the result queue is full, and timer checks and reaps go on.
+Back-pressure on the expiry port never stops the event port. While ``exp_ready`` is low the
+event port goes on at the rate above, and timer checks and reaps wait. While ``res_ready`` is
+low the event port stops once the result queue and the skid buffer are full, and an event
+that waits at issue for room in the result queue holds back timer checks and reaps until it
+issues.
 
 Resets and initialization
 =========================
@@ -745,7 +764,8 @@ is in reset.
      - What survives
    * - ``rst_n``
      - Every core flop resets. Events in flight and queued results and expiries are lost.
-       The slot count, the counters and the core copy of the configuration clear. The tag
+       The slot count and the counters clear, and the core copy of the configuration
+       returns to the reset values until the fabric sends its registers. The tag
        table, the context records and the wheels are cleared by the init sweep after the
        release.
      - The fabric registers. The fabric sends them to the core after the release.
@@ -759,21 +779,25 @@ is in reset.
 it is low, and through the init sweep after its release, ``ev_ready``, ``res_valid`` and
 ``exp_valid`` are low and ``res_ready``, ``exp_ready`` and ``tick`` are ignored. The init
 sweep takes 256 cycles. It clears every tag, writes every context record to zero (so every
-generation restarts at 0) and empties every slot of both wheels. ``ev_ready`` rises when the
-sweep is done, and STATUS.core_ready follows in ``hclk``. The configuration from the fabric
-reaches the core within the sweep whenever ``hclk`` is running and ``hresetn`` is high, so
-the first event already sees it.
+generation restarts at 0) and empties every slot of both wheels. ``ev_ready`` rises with the
+260th rising edge of ``clk`` after ``rst_n`` is released (two for the synchronizer, 256 for
+the sweep and two to start the pipeline), and STATUS.core_ready follows in ``hclk``. The
+configuration from the fabric reaches the core within the sweep whenever ``hclk`` is running
+and ``hresetn`` is high, so the first event already sees it.
 
 ``hresetn`` is released on an ``hclk`` edge and is used without a synchronizer, so a transfer
-in the first ``hclk`` cycle after the release is taken.
+in the first ``hclk`` cycle after the release is taken. STATUS.core_ready reads 0 for the
+first two cycles after the release while its synchronizer refills, and the reset values reach
+the core copy about a dozen ``hclk`` cycles later.
 
 AHB-Lite during a core reset
 ----------------------------
 
 The fabric side goes on while ``rst_n`` is low. Writes to the configuration registers get
 OKAY and update the fabric registers, and they reach the core after its release. STATUS reads
-OKAY with core_ready 0. A counter read gets ERROR, and so does one that was waiting when the
-core reset began.
+OKAY with core_ready 0 and config_pending 1. A counter read gets ERROR. A counter read that
+was waiting when the core reset began gets ERROR too, unless its value had already crossed,
+in which case it ends with OKAY and that value.
 
 Where requests meet
 ===================
@@ -790,13 +814,15 @@ them is free, and the table says so.
    * - Case
      - Outcome
    * - Two events of one context
-     - The later one waits at issue until the earlier one has written its context back (and
-       its tag, if it changed one). It sees every change of the earlier one. Back-to-back
-       events of one context issue six cycles apart.
+     - The later one waits at issue until the earlier one is about to write its context
+       back, and until its tag write has reached the table if it created the context. It
+       sees every change of the earlier one. Back-to-back events of one context issue five
+       cycles apart.
    * - Two events of different keys in one bucket
-     - The later one waits only while the earlier one changes a tag or has not compared its
-       tags. Two SENDs that both create take the two lowest free ways in order, and when
-       only one way is free the later one gets NO_SPACE.
+     - The later one waits only behind a SEND until its tag compare is done, and behind a
+       create until its tag write has reached the table. Two SENDs that both create take the
+       two lowest free ways in order, and when only one way is free the later one gets
+       NO_SPACE.
    * - Two operations on one context bank
      - The later one waits one cycle at issue. The outcome does not change.
    * - Tag write buffer

@@ -58,110 +58,147 @@ Pipeline
    * - Stage
      - Cycle
      - Work
-   * - IN
-     - 0
-     - Two-entry skid buffer on the event port. ``ev_ready`` is a register.
    * - HS
-     - 1
-     - CRC of the key to bucket and digest, registered. The candidate for issue (event or
-       internal operation) is chosen here, and its tag read starts from the HS register.
+     - 0
+     - The event waits at the head of a two-entry skid buffer (``ev_ready`` is a register).
+       The CRC of its key gives bucket and digest. The candidate for issue, an event or an
+       internal operation, is chosen and registered.
    * - IS
-     - 2
-     - Issue. Hazard compare against every window entry, bank and credit checks.
+     - 1
+     - Issue. Hazard compare against every window entry, bank and credit checks, all from
+       registers. The tag read of the candidate's four ways starts from the same register.
    * - TC
-     - 3
+     - 2
      - Four key compares at the tag macro outputs, hit way or first free way, registered.
    * - CR
-     - 4
+     - 3
      - Context read at row ``{bucket[8:3], way}`` of bank ``bucket[2:0]``.
    * - CD
-     - 5
+     - 4
      - Context data registered through the 8:1 bank select.
-   * - UP
+   * - UP1
+     - 5
+     - PSN distance, run of acknowledged PSNs, new deadlines and the due and idle compares.
+   * - UP2
      - 6
-     - PSN window, retry count, deadlines, last-active time, result and timer requests.
+     - Opcode or internal operation applied. Record, result, expiry word and link request
+       registered.
    * - WB
      - 7
-     - Context write-back, tag write into the tag write buffer, link request, result or
-       expiry word into its queue.
+     - Context write-back, tag write of a teardown into the tag write buffer, link request
+       to the wheels, result or expiry word into its queue.
    * - OUT
      - 8
-     - ``res_valid`` rises from the result queue.
+     - ``res_valid`` or ``exp_valid`` rises.
 
 We register the tag compare before the context address (TC to CR) because tag read, key
-compare and the context macro address would otherwise form one macro-to-macro path. That
-costs one cycle. The issue decision also stays off the tag macro address, because the tag
-read starts from the HS register and the decision only qualifies TC.
+compare and the context macro address would otherwise form one macro-to-macro path. The
+issue decision also stays off the tag macro address, because the tag read starts from the
+candidate register and the decision only qualifies TC. UP is split over two cycles because
+the PSN window update would not fit one cycle (see Timing budgets).
 
 Latency is therefore 8 cycles from the accepting edge to ``res_valid``, against the 11
-allowed. UP is the longest path and may be split over two cycles, which makes it 9. A hit
-that waits one cycle behind another key of its bucket (see Issue rules) adds one more, which
-still leaves a cycle in hand.
+allowed. A SEND and a following event of another key in the same bucket issue one cycle
+apart (see Issue rules), which gives the second 9 cycles.
+
+Queues
+------
+
+.. list-table:: Queues and buffers
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - Queue
+     - Entries
+     - Credit taken
+   * - Skid buffer
+     - 2
+     - ``ev_ready`` falls when both are full
+   * - Result queue
+     - 8
+     - At issue of an event
+   * - Expiry queue
+     - 4
+     - When an internal operation is chosen at HS
+   * - Link queue
+     - 16
+     - At issue of an operation that may link
+   * - Tag write buffer, per group
+     - 2
+     - At issue of a SEND or internal operation
+   * - Pop queue, per wheel
+     - 4
+     - By the walker, before it reads the next node
+
+A result holds its credit for eight cycles, from issue to the edge at which ``res_valid`` is
+taken with ``res_ready`` high, so eight entries sustain one event per cycle. A SEND that does
+not create and an internal operation that tears nothing down give the tag write credit back
+as soon as they know it.
 
 Issue rules
 -----------
 
-All checks at IS come from registers and finish in one cycle. The candidate waits on any of
-these:
+The candidate waits at IS on any of these:
 
 * Same context. A window entry has the same bucket and digest.
-* Tag change. A window entry of the same bucket creates or tears down, or has not yet
-  registered its TC outcome. Every internal operation counts as a tag change.
+* Tag change. A window entry of the same bucket may still change a tag. That is a SEND before
+  its TC outcome is registered, a create until its tag write has reached the macro, and every
+  internal operation until it is written back or its teardown tag write has reached the macro.
 * Internal operation. An internal operation waits on any valid window entry of its bucket,
-  whatever its digest. An internal operation has no key, so it cannot use the digest rule.
-* Bank conflict. The candidate's context read two cycles later meets the write-back of the
-  operation now in CD, in the same bank.
-* Credits. No room in the result queue (events), the expiry queue (internal operations), the
-  link queue or the tag write buffer.
+  whatever the digest. It has no key, so the digest rule cannot hold it.
+* Bank conflict. The candidate's context read two cycles later would meet the write-back of
+  the operation now in UP1, in the same bank.
+* Credits. No room in the result queue (events), the link queue (operations that may link)
+  or the tag write buffer of its group (SEND and internal operations).
 * Window full.
 
 The tag change rule exists because a create changes which way any key of the bucket gets, so
-two creates in one bucket must not both see the same free way. Different keys of one bucket
-otherwise pass each other freely.
+two creates in one bucket must not both see the same free way. LOOKUP, ACK and CLOSE never
+change a tag and never hold back another key of their bucket.
 
-Tag writes go into a two-entry write buffer per tag group and drain in a cycle in which IS
-does not read that group. A stalled candidate would read its group every cycle and keep a
-write that it waits for from draining. After a stalled cycle we therefore give that group's
-tag port to a pending write, and the candidate reads its tags again before it may issue.
+A create puts its tag write into the two-entry buffer of its group as soon as its TC outcome
+is registered, and a teardown at WB. A write drains in a cycle in which IS does not read that
+group. A stalled candidate would read its group every cycle and keep a write that it waits
+for from draining. After a stalled cycle we therefore give the group's tag port to a pending
+write, and the candidate reads its tags again before it may issue.
 
-Internal operations take the cycles that events cannot use. That is a cycle with no event, a
-cycle in which the event waits, or a bank that the event cannot have. An internal operation
-is chosen at HS only with an expiry credit already reserved, and a waiting event replaces an
-internal operation that stalls at IS. Back-pressure on the expiry port thus never reaches
-the event port. Only while the wheel backlog is over its threshold do internal operations
-take one cycle in 16 by force.
+An internal operation is chosen at HS only when no event waits in the skid buffer, and only
+with an expiry credit reserved. A waiting event replaces an internal operation that stalls at
+IS, so back-pressure on the expiry port never reaches the event port. While a wheel is behind
+(see Forced share) the wheels take one candidate choice in 16 by force.
 
 Event rate
 ----------
 
 On random traffic over established contexts the context bank of the candidate matches that
-of the operation two stages ahead with a probability of 1/8, so a bank conflict costs one
-cycle after eight issues on average. Same-context and same-bucket waits cost about 3%
-(estimate). The event rate is then
+of the operation in UP1 with a probability of 1/8, so a bank conflict costs one cycle after
+eight issues on average. Same-context and same-bucket waits cost about 3% (estimate). The
+event rate is then
 
    850 M/s × 8/9 × 0.97 ≈ 733 M events/s,
 
 which is 8% above the port's worst case of 676 Mpps at 128-byte frames. While the wheels
-force one cycle in 16 the rate is 733 × 15/16 ≈ 690 M events/s, still 2% above it. The
-hazard window depth does not enter these figures as long as the window does not fill (see
-Hazard window).
+force one choice in 16 the rate is 733 × 15/16 ≈ 690 M events/s, still 2% above it.
 
 Hazard window
 =============
 
-The window has ``HAZARD_DEPTH`` entries, 16 planned and 8 to 24 allowed. An entry holds a
-valid bit, the bucket, the key digest, the operation kind, the way, a tag-change flag and a
-TC-done flag. It is allocated at issue and freed when the operation's context write-back is
-done and its tag write, if any, has drained from the write buffer.
+The window has ``HAZARD_DEPTH`` entries, 16 planned and 8 to 24 allowed. An entry holds the
+bucket, the key digest, an internal flag and two busy bits, one for the context and one for
+the tag. It is allocated at issue. The context bit clears when the operation reaches UP1,
+because from then on the bank rule keeps any later read of that context behind the
+write-back. The tag bit follows the tag change rule above. The entry is free when both bits
+are clear.
 
-Six operations can be between IS and WB, and up to four tag writes can wait in the two write
-buffers, so at most 10 entries are held. With UP split over two cycles this becomes 11. A
-depth of 16 never fills. At a depth of 8 the window fills only while three or more tag writes
-wait, which a burst of creates into one tag group can cause, and issue then waits as for a
-hazard.
+Four operations hold a context bit (TC, CR, CD and UP1). The tag write buffers give two
+credits per group, so at most four operations hold a tag bit. The window therefore holds at
+most eight entries. A depth of 16 never fills, and a depth of 8 fills only in the rare cycle
+in which four tag writers have all passed UP1 while four other operations are in flight.
+The event rate does not depend on the depth over the allowed range.
 
-Wheel links need no window entry. The link flag is written in the record at WB, and no later
-operation links the same wheel of a context whose flag is set.
+Two events of one context issue five cycles apart. Wheel links need no window entry, because
+the link flag is written in the record at WB and no later operation links the same wheel of
+a context whose flag is set.
 
 Memories
 ========
@@ -254,74 +291,102 @@ wheel. Cancel clears the arm bit and leaves the node to be dropped when it is po
 Teardown clears both arm bits and adds one to the generation, and the link flags survive it.
 The interface specification gives the rules of the pop check.
 
-Links go to the head of a slot list. All arms of one wheel in one slot time have the same
-deadline slot, so each wheel keeps the head and tail of its filling slot in registers and
-writes them to the slot macro when the filling slot changes, merging with a list that is
-already there. A link is then one write of the context's own row in the link macro, or a
-read and a write when the other wheel's link flag is set. The wheel unit finishes each
-read-modify-write of a row before any other access to that row. Links wait in a queue whose
-credits are taken at IS.
+Links go to the head of a slot list. A link request leaves UP2 with its wheel, context,
+generation and deadline and waits in a 16-entry link queue whose credits are taken at IS. The
+wheel unit then handles one link at a time in three steps:
 
-When the slot count enters a slot, the walker of each wheel reads its row and writes it
-empty, then walks the detached chain and offers one pop check per node. A relink into the
-slot being walked therefore joins the next revolution, and the walker never loops. A link
-written into a slot that has already been entered for its deadline goes into the next slot
-to be entered, so no expiry is a whole revolution late.
+#. Place. The slot is the deadline's slot, unless the walker has already entered that slot
+   for this deadline (the deadline is at or before the last slot entered). The node then goes
+   into the next slot to be entered, so no expiry is a whole revolution late.
+#. Commit. Each wheel keeps the head and tail of its filling slot in registers. A link into
+   the filling slot only updates them. A link into another slot first switches, writing the
+   registers back to their row and loading the new slot's row.
+#. Write. The context's own link row gets the old head as its next pointer and the node's
+   generation. When the other wheel's link flag is set the row is read, the port idles while
+   the row returns, and the merged row is written, so both wheels' pointers survive.
 
-The reaper steps a sweep index over the 2048 context IDs in free cycles and offers a reap
-check for each.
+Each link row write finishes before the next link starts, so two read-modify-writes of one
+row never interleave.
+
+When the slot count passes a slot, the walker of each wheel enters the next slot. It takes
+the slot's list from the filling registers or from the row, writes the row empty, and reads
+the detached chain one link row at a time, putting each node into a four-entry pop queue. A
+relink into the slot being walked therefore joins the next revolution, and the walker never
+loops. The pop queues and the reaper offer one internal operation at a time to the pipeline.
+Pop checks go before reap checks and the two wheels take turns.
+
+The reaper starts a sweep over the 2048 context IDs after every slot step and offers one reap
+check at a time. A step during a sweep starts the next sweep when the current one ends.
 
 Access budgets
 --------------
 
-The link macro serves one access per cycle. A link costs one write, or two accesses with the
-read-modify-write. A pop check costs one read by the walker, plus a relink when the deadline
-is still ahead. One operation issues per cycle and an event links at most one wheel (SEND and
-ACK the retransmit wheel, CLOSE the close-wait wheel), so an event needs at most two accesses
-and a pop check at most three.
+The link macro has one port, shared by the link writes and both walkers with rotating
+priority. A link takes one port cycle, or three with the read-modify-write. A walker read
+takes one port cycle, and each walker keeps one read in flight, so it reads at most every
+second cycle. A pop check thus costs one read, plus a relink of one or three cycles when its
+deadline is still ahead, four port cycles at most.
 
 A link needs a clear link flag and only a pop check clears it, so over any long stretch there
 are no more links than pop checks, apart from the first link of each context and wheel after
-the init sweep. Three accesses per pop check then let the macro carry 850/3 ≈ 283 M pop checks
-per second, well above the 850 − 676 = 174 M free cycles per second that events leave at the
-port's worst case. A burst of creates needs one write each, because a new context has no
-close-wait node, so creates at line rate fit. A burst of CLOSE events on contexts whose
-retransmit node is linked needs two accesses each, and after the link queue has filled such a
-burst issues at half rate.
+the init sweep. At four port cycles per pop check the macro carries 850/4 ≈ 212 M pop checks
+per second, more than the issue stage ever gives to internal operations (see Forced share). A
+burst of creates that arm their timers needs one port cycle per create, because a new context
+has no close-wait node, so creates at line rate fit. A burst of CLOSE events on contexts whose
+retransmit node is linked needs three port cycles each, and once the link queue has filled
+such a burst issues at one event in three cycles (283 M/s).
 
-Each slot macro serves the detach (a read and a write) and the flush of the filling-slot
-registers (a read and a write) once per slot, and a read and a write for each relink that
-goes to a slot other than the filling one.
+Each slot macro is touched only when the walker enters a slot (one write from the filling
+registers, or a read and a write) and when the filling slot switches (a read and a write).
+Links into the filling slot do not touch it. All arms of one wheel in one slot time have the
+same deadline slot, so a wheel with a fixed period switches about once per slot.
 
-Forced share and backlog threshold
-----------------------------------
+Forced share
+------------
 
-Without force, internal operations get the 174 M free cycles per second left at the port's
-worst case, less their own bank conflicts (one in eight), so about 150 M pop checks per
-second. When events come faster than the engine takes them, only the event's waiting cycles
-remain, about 850 − 733 = 117 M per second. Forcing one cycle in 16 guarantees 850/16 ≈ 53 M
-pop checks per second whatever the event load, at a cost of 6% of the event rate.
+Internal operations take the candidate choices that events leave, which are the cycles in
+which no event waits in the skid buffer. At the port's worst case of 676 Mpps the events
+need 676 × 850/733 ≈ 784 M of the 850 M cycles per second, so about 66 M pop or reap checks
+per second remain (estimate, from the event rate above). A slot whose nodes are all checked
+within its own slot time is on time.
 
-The largest pop load is both wheels full, 4096 nodes. Under full event load the forced share
-checks them in 4096 × 16 = 65,536 cycles (77 µs). Timer periods whose product with the slot
-time is shorter than this make the backlog grow without bound under full event load, so this
-is the load limit of the wheels. The backlog threshold is the number of nodes that the free
-cycles alone check within one slot time.
+The backlog threshold is one slot. A wheel is behind when it still has nodes of a slot that
+the slot count has already left, and only then do the wheels take one candidate choice in 16
+by force. A wheel that keeps up therefore never costs events a cycle. The force guarantees
+850/16 ≈ 53 M pop checks per second at any event load, at a cost of 6% of the event rate.
+
+The largest pop load is both wheels full, 4096 nodes. Under full event load the force checks
+them in 4096 × 16 = 65,536 cycles (77 µs). Timers whose period in time is shorter than this
+let the backlog grow under full event load, so 4096 nodes per 77 µs is the load limit of the
+wheels. The reaper is never forced. A sweep takes at least 2048 free choices, about 31 µs at
+the port's worst case, and a slot step during a sweep waits for the next one.
 
 Configuration and crossings
 ===========================
 
-The AHB-Lite registers are in the fabric domain. The core keeps its own copy of the
-configuration, loaded through a request and acknowledge handshake. Counter reads travel the
-other way through a second handshake and hold the AHB-Lite transfer with wait states.
-``core_ready`` is brought to ``hclk`` through a synchronizer.
+The AHB-Lite registers are in the fabric domain, and the core works from its own copy of
+them. Two four-phase handshakes cross between the domains, each with a request level one way
+and an acknowledge level back, both through two-flop synchronizers.
 
-Each crossing word sits in a holding register without reset. It is loaded only while the
-handshake is idle and the other side's synchronized request or acknowledge has been seen low,
-and it stays stable until the acknowledge returns. A reset of either domain in mid-transfer
-therefore never changes a word while the other side samples it, and each side's handshake
-state recovers when the other side is reset. After either reset ends the fabric sends its
-whole configuration again.
+* The configuration channel carries all six registers as one 70-bit word. The fabric sends
+  it after every register write, after its own reset and after a core reset, and the core
+  loads it into its copy on the synchronized request.
+* The counter channel carries a counter index to the core and the value back. The core
+  registers the index before the counter select and the value before the acknowledge, so
+  only flop-to-flop paths cross. The AHB-Lite transfer waits meanwhile.
+
+STATUS.core_ready comes to ``hclk`` through a third synchronizer.
+
+The crossing words sit in holding registers without reset. A word is loaded only while its
+handshake is idle and the other side's synchronized acknowledge has been seen low, and it
+stays still until the transfer ends. A reset of either domain must not change a word that
+the other side may be sampling, which is why these registers are the only ones without a
+reset. Each side also waits after its own reset before it takes part in a handshake. The
+fabric starts nothing for eight ``hclk`` cycles, which covers a request from before the reset
+that the core may still see. The core ignores the fabric for 64 ``clk`` cycles, long enough
+for the fabric to see the core down and drop a request that was in flight. Then neither side
+ever samples a word while it changes, and each side's handshake state recovers when the
+other side is reset in mid-transfer.
 
 ``rst_n`` is asserted asynchronously and released through a two-flop synchronizer in
 ``clk``. ``hresetn`` is released by the fabric on an ``hclk`` edge and is used directly as a
@@ -360,9 +425,12 @@ Test
 
 The block has full scan with eight chains. Chains 0 to 6 hold the ``clk`` flops and chain 7
 holds the ``hclk`` flops, so no chain mixes clocks and no lockup latch is needed (latches are
-off the approved list). The reset synchronizer flops stay off the chains, and ``test_mode``
-takes the reset straight from the pin. Every other flop resets synchronously, because the
-kit's scan flops have no asynchronous reset.
+off the approved list). Synthesis maps every flop to a plain ``DFFHQN`` cell. After the
+floorplan each is swapped for the scan flop of the same drive, and the chains are stitched by
+location after the first global placement. Every flop resets synchronously, because the
+kit's scan flops have no asynchronous reset. The two flops of the core reset synchronizer are
+the exception. They keep their asynchronous reset, stay off the chains, and ``test_mode``
+takes the reset straight from the pin.
 
 Clock gates are ``ICGx1`` cells behind a wrapper, one per pipeline stage group, window entry
 group and queue. ``scan_en`` drives their test enable. The wrapper opens the gate while its
@@ -371,14 +439,15 @@ domain's reset is low, so every gated flop sees its synchronous reset.
 Floorplan
 =========
 
-The outline is a portrait rectangle of about 1:2, set at RTL freeze to 53% utilization of
-the cell area plus 20,943 µm² of macros. The macro area is
+The outline is a portrait rectangle of 1:2, set at RTL freeze to 53% utilization of the cell
+area plus 20,943 µm² of macros. The macro area is
 
    8 × 16.72 × 42 + 8 × 16.72 × 84 + 2 × 8.36 × 42 + 20.33 × 166.6 ≈ 20,943 µm².
 
-With the cell area of the unit estimate (see Cell and area estimate) the die comes to
-(3,660 + 20,943)/0.53 ≈ 46,400 µm², about 152 × 305 µm. At the 50,000 cells of about
-0.13 µm² that the requirements name, it would be about 160 × 320 µm.
+With the cell area of the unit estimate (see Cell and area estimate) the core comes to
+(4,440 + 20,943)/0.53 ≈ 47,900 µm², about 155 × 310 µm. At the requirements' 50,000 cells of
+about 0.13 µm² each it would be about 160 × 320 µm. The core is rounded to whole sites and
+rows, and a margin of 2.16 µm (eight rows) around it takes the pins.
 
 .. note::
 
@@ -392,46 +461,52 @@ flow runs from west to east in columns:
    output queues.
 #. The tag macros in two back-to-back columns, group 0 in R0 with its pins west and group 1
    in MY with its pins east, each with its four key compares at its pin edge. Context banks
-   6 and 7 sit below them.
+   6 and 7 sit below them in the same orientations.
 #. A channel with the update logic.
 #. Context banks 0 to 2 in R0 and 3 to 5 in MY, back to back.
 #. A channel with the wheel unit.
 #. The 2048x39 strip along the east edge in R0 with its pins west, and the two slot macros
    above it.
 
-The tag and context columns are four tag macros and one bank, or three banks, high (252 µm),
-and the east column is 166.6 + 42 ≈ 209 µm high. That leaves the north end of the east edge
-free for the east pins and the fabric logic. The macro columns take 4 × 16.72 + 20.33 ≈ 87 µm
-of the width, so about 73 µm remain for the logic column and the two channels. No macro is
-rotated by 90 degrees, because its M4 pins and supply stripes would then run across the M4
-direction.
+The tag columns are one bank and four tag macros high (84 + 4 × 42 = 252 µm), the context
+columns three banks (252 µm), and the east column the strip and both slot macros
+(166.6 + 2 × 42 ≈ 251 µm), each plus small gaps. The north end of every column stays free,
+and on the east edge it takes the east pins and the fabric logic. The macro columns take
+4 × 16.72 + 20.33 ≈ 87 µm of the width. Of the rest, the logic column gets 40%, the update
+channel 35% and the wheel channel 25%. The two channels carry a partial placement blockage
+of 60% density to keep room for wiring and hold buffers. No macro is rotated by 90 degrees,
+because its M4 pins and supply stripes would then run across the M4 direction.
 
 Pin edges
 ---------
 
 The west edge carries, from south to north in pipeline order, ``ev_data[0..127]``,
 ``ev_valid``, ``ev_ready``, ``res_ready``, ``res_valid``, ``res_data[0..95]``,
-``exp_ready``, ``exp_valid`` and ``exp_data[0..63]``. That is 294 pins over about 320 µm, so
-a pitch near 1 µm. The east edge carries AHB-Lite, ``tick``, both clocks, both resets and
-the scan ports, about 110 pins, on its free north end. The clock pins are placed there
-too, and the macro clock pins hang on the register tree so that macros and flops are
-balanced.
+``exp_ready``, ``exp_valid`` and ``exp_data[0..63]``. That is 294 pins spread over the whole
+edge, at a pitch near 1 µm. The east edge carries AHB-Lite, ``tick``, both clocks, both
+resets and the scan ports, 109 pins, above the east macro column. Every pin is on M4, whose
+tracks run east to west. The macro clock pins hang on the register tree so that macros and
+flops are balanced.
 
 Power grid and IR drop
 ======================
 
-The grid uses the kit's M1 rails, M5 and M6 straps, stubs on M7 and an M8 and M9 mesh whose
-M9 straps are the block's supply pins. Signals route on M1 to M7.
+The grid uses the kit's rails on M1 and M2, straps on M5 and M6 at a pitch of 5.4 µm, and an
+M8 and M9 mesh of 1.6 µm straps at a pitch of 10.8 µm whose M9 straps are the block's supply
+pins. Over the macros, M5 straps at 2.7 µm connect the macros' M4 supply stripes. Signals
+route on M1 to M7.
 
 Static IR drop must stay within 2.5% per rail, which is 17.5 mV at 0.7 V. The macros draw
 
    8 × 1.5 + 8 × 2.5 + 2 × 1.0 + 3.0 = 37 mW
 
-(estimates, because the macros have no power model). The logic draws about 10 mW (estimate,
-to be replaced by the power from the workload run's activity). At 47 mW the block takes about
-67 mA per rail, so the grid from the M9 pins to the worst point must stay below
-17.5 mV / 67 mA ≈ 0.26 Ω. The largest local load is a column of three context banks,
-7.5 mW or about 11 mA, and the M8 and M9 straps over the macro columns are sized for it.
+(estimates, because the macros have no power model). For the logic we assume about 12 mW
+(estimate). About 5,400 flops at 850 MHz and roughly 1.5 fJ of clock energy per cycle each
+give 7 mW, and the clock tree and the switching logic add a few more. The power from the
+activity of the sustained workload run replaces this figure. At 49 mW the block takes about
+70 mA per rail, so the grid from the M9 pins to the worst point must stay below
+17.5 mV / 70 mA ≈ 0.25 Ω. The largest local load is a column of three context banks, 7.5 mW
+or about 11 mA, under the same mesh as the rest of the block.
 
 The block is one level, so the whole 2.5% is its own, measured from its M9 pins.
 
@@ -461,10 +536,18 @@ model with a 10% derate.
    * - TC register to context macro (up to 180 µm)
      -
      - 440 to 510
-   * - UP, PSN window
-     - 110 clock to output, 220 subtract, 70 decode, 190 trailing ones, 220 shift and add,
-       30 setup
-     - 840
+   * - Key CRC to the candidate register
+     - 110 clock to output, 150 XOR tree, 60 select, 30 setup
+     - 350
+   * - Context macro output through the 8:1 select to CD
+     - 240 clock to output, 120 select, 150 wire
+     - 510
+   * - UP1, run of acknowledged PSNs and map shift
+     - 110 clock to output, 190 trailing ones, 220 shift, 30 setup
+     - 550
+   * - UP2, base advance and record select
+     - 110 clock to output, 220 add, 150 select, 30 setup
+     - 510
    * - Event input to skid register
      - 1,141 − 470 input delay
      - 671 left
@@ -478,8 +561,9 @@ model with a 10% derate.
      - 2,500 − 75 − 1,250
      - 1,175 left
 
-UP is the tightest path, and it may be split over two cycles. The hold buffers at the macro
-inputs are ``BUFx2`` at about 31 ps each, three to five per pin, because the kit's smaller
+In one cycle the PSN window update alone would take about 840 ps (the subtract, decode,
+trailing ones, shift and add in series), which is why UP has two stages. The hold buffers at
+the macro inputs are ``BUFx2`` at about 31 ps each, three to five per pin, because the kit's smaller
 hold cells are off the approved list.
 
 The approved list removes logic cells below x1 drive, AOI and OAI cells with more than six
@@ -489,74 +573,58 @@ instances, counted without tap, fill and decap cells.
 Cell and area estimate
 ======================
 
-The table counts flops from the field widths and logic from the datapath. Every figure is an
-estimate until the first synthesis.
+The counts below come from a trial synthesis of the RTL with Yosys and ABC onto the SS RVT
+cells, without timing repair, scan, hold buffers or clock tree. Flops are counted at the
+area of the scan flop that replaces them. Hold and repair buffers are estimated. Every figure
+is an estimate until the first synthesis of the flow.
 
 .. list-table:: Cells per unit (estimate)
    :header-rows: 1
-   :widths: 40 15 15 15 15
+   :widths: 60 20 20
 
    * - Unit
-     - Flops
-     - Logic
      - Cells
      - Area (µm²)
-   * - Skid buffer and hash
-     - 410
-     - 1,150
-     - 1,560
-     - 220
-   * - Issue stage and window (16 entries)
-     - 580
-     - 1,070
-     - 1,650
-     - 270
-   * - Tag compare and tag write buffers
-     - 450
-     - 1,950
-     - 2,400
-     - 300
-   * - Context read, update and write-back
-     - 1,280
-     - 4,720
-     - 6,000
-     - 790
-   * - Result and expiry queues
-     - 1,500
-     - 1,000
-     - 2,500
-     - 560
-   * - Wheels, link queue and reaper
-     - 800
-     - 1,300
-     - 2,100
-     - 360
-   * - Time base and counters
-     - 380
-     - 1,470
-     - 1,850
-     - 240
-   * - AHB-Lite slave, registers and crossings
-     - 320
-     - 580
-     - 900
+   * - Skid buffer, hash, candidate and stage registers
+     - 4,220
+     - 610
+   * - Hazard window, 16 entries
+     - 1,870
+     - 255
+   * - Tag table ports and write buffers
+     - 2,820
+     - 285
+   * - Context store ports and bank select
+     - 2,190
      - 150
-   * - Hold buffers at 1,830 macro input pins
-     -
-     - 7,300
+   * - Update, UP1 and UP2
+     - 2,990
+     - 410
+   * - Result and expiry queues
+     - 4,255
+     - 715
+   * - Wheels, link queue, walkers and reaper
+     - 5,090
+     - 785
+   * - Time base and counters
+     - 1,660
+     - 245
+   * - AHB-Lite slave, registers and crossings
+     - 1,450
+     - 200
+   * - Clock gates
+     - 100
+     - 10
+   * - Hold buffers, four at each of about 1,830 macro input pins
      - 7,300
      - 530
    * - Repair buffers and clock tree
-     -
-     - 3,300
      - 3,300
      - 240
    * - Total
-     - 5,720
-     - 23,840
-     - 29,560
-     - 3,660
+     - 37,250
+     - 4,440
 
-One window entry costs about 65 cells, so ``HAZARD_DEPTH`` over 8 to 24 moves the total by
-about ±520 cells. The count from the bit widths is below the planned 50,000 cells, and the
-first synthesis decides which figure the floorplan takes. No logic is added to reach a size.
+One window entry costs about 117 cells, so ``HAZARD_DEPTH`` over 8 to 24 moves the total by
+about ±940 cells. The total is below the 50,000 cells that the requirements name, and the
+first synthesis decides which figure the outline takes. No logic is added to reach a size.
