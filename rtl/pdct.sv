@@ -87,7 +87,6 @@ module pdct #(
   logic        read_error;
   logic        fabric_core_ready;
   logic        config_pending;
-  logic        settled;
   logic [69:0] config_hold;
   logic        config_request;
   logic        config_ack;
@@ -95,6 +94,7 @@ module pdct #(
   logic        read_request;
   logic        read_ack;
   logic [31:0] read_data_hold;
+  logic        core_alive;
   logic        core_up;
   logic        fabric_up;
 
@@ -202,6 +202,7 @@ module pdct #(
     .read_ack         (read_ack),
     .read_data_hold   (read_data_hold),
     .fabric_up        (fabric_up),
+    .core_alive       (core_alive),
     .core_up          (core_up),
     .core_ready       (core_ready),
     .count_index      (count_index),
@@ -227,13 +228,13 @@ module pdct #(
     .read_error      (read_error),
     .core_ready      (fabric_core_ready),
     .config_pending  (config_pending),
-    .settled         (settled),
     .config_hold     (config_hold),
     .config_request  (config_request),
     .config_ack      (config_ack),
     .read_index_hold (read_index_hold),
     .read_request    (read_request),
     .read_ack        (read_ack),
+    .core_alive      (core_alive),
     .core_up         (core_up),
     .fabric_up       (fabric_up)
   );
@@ -261,8 +262,7 @@ module pdct #(
     .read_error     (read_error),
     .read_data      (read_data_hold),
     .core_ready     (fabric_core_ready),
-    .config_pending (config_pending),
-    .settled        (settled)
+    .config_pending (config_pending)
   );
 
 endmodule

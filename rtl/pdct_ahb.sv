@@ -1,8 +1,7 @@
 // AHB-Lite slave with the fabric configuration registers.
-// Configuration registers answer at once and hand every change to the crossing. STATUS and counter reads
-// insert wait states, STATUS only for the few cycles after hresetn while the core status settles, counters
-// until the value comes back from the core. hresetn is used directly, so the first transfer after its
-// release is taken.
+// Registers and STATUS answer at once, and every register write is handed to the crossing. Counter reads
+// insert wait states until the value comes back from the core. hresetn is used directly, so the first
+// transfer after its release is taken.
 module pdct_ahb (
   input  logic        hclk,
   input  logic        hresetn,
@@ -32,14 +31,12 @@ module pdct_ahb (
   input  logic        read_error,
   input  logic [31:0] read_data,
   input  logic        core_ready,
-  input  logic        config_pending,
-  input  logic        settled
+  input  logic        config_pending
 );
 
   typedef enum logic [1:0] {
     PHASE_IDLE,
     PHASE_ERROR,
-    PHASE_STATUS,
     PHASE_COUNT
   } phase_t;
 
@@ -179,12 +176,7 @@ module pdct_ahb (
             end else if (is_config) begin
               hrdata <= config_read;
             end else if (is_status) begin
-              if (settled) begin
-                hrdata <= status_read;
-              end else begin
-                phase <= PHASE_STATUS;
-                hreadyout <= 1'b0;
-              end
+              hrdata <= status_read;
             end else begin
               phase <= PHASE_COUNT;
               hreadyout <= 1'b0;
@@ -199,14 +191,6 @@ module pdct_ahb (
           hreadyout <= 1'b1;
         end
 
-        PHASE_STATUS: begin
-          if (settled) begin
-            phase <= PHASE_IDLE;
-            hreadyout <= 1'b1;
-            hrdata <= status_read;
-          end
-        end
-
         PHASE_COUNT: begin
           if (read_done) begin
             phase <= PHASE_IDLE;
@@ -216,6 +200,12 @@ module pdct_ahb (
             phase <= PHASE_ERROR;
             hresp <= 1'b1;
           end
+        end
+
+        default: begin
+          phase <= PHASE_IDLE;
+          hreadyout <= 1'b1;
+          hresp <= 1'b0;
         end
       endcase
     end

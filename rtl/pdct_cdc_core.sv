@@ -17,6 +17,7 @@ module pdct_cdc_core (
   output logic        read_ack,
   output logic [31:0] read_data_hold,
   input  logic        fabric_up,
+  output logic        core_alive,
   output logic        core_up,
 
   // core side
@@ -35,6 +36,7 @@ module pdct_cdc_core (
   // Reset values of CTRL, TICK_DIV, RTO_PERIOD, CW_PERIOD, IDLE_TIMEOUT and MAX_RETRY
   localparam logic [69:0] CONFIG_DEFAULT = {4'd7, 16'd1024, 16'd64, 16'd16, 16'd1, 2'b11};
 
+  logic [5:0]  wake_count;
   logic        fabric_up_sync;
   logic        config_request_sync;
   logic        read_request_sync;
@@ -68,16 +70,24 @@ module pdct_cdc_core (
   );
 
   // Core status
+  // After our reset we stay asleep for 64 cycles, so the fabric sees core_alive low and drops a request
+  // still in flight before we act on anything from the other side.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      wake_count <= '0;
+      core_alive <= 1'b0;
       core_up <= 1'b0;
     end else begin
+      if (!core_alive) begin
+        wake_count <= wake_count + 6'd1;
+      end
+      core_alive <= core_alive | (&wake_count);
       core_up <= core_ready;
     end
   end
 
   // Configuration copy
-  assign config_load = fabric_up_sync & config_request_sync & ~config_ack;
+  assign config_load = core_alive & fabric_up_sync & config_request_sync & ~config_ack;
 
   pdct_clock_gate u_gate_config (
     .clk     (clk),

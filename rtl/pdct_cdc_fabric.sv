@@ -1,8 +1,8 @@
 // Fabric half of the configuration and counter crossings.
 // Both channels are four-phase handshakes: a request level from here, an acknowledge level back from the
 // core, each through pdct_sync, and the words themselves held still in registers for the whole transfer.
-// The configuration channel carries all seven registers as one word whenever a register changes, after our
-// own reset and after the core comes back up. The read channel carries a counter index in and the value out.
+// The configuration channel carries all six registers as one word whenever a register changes, after our
+// own reset and after a core reset. The read channel carries a counter index in and the value out.
 module pdct_cdc_fabric (
   input  logic        hclk,
   input  logic        hresetn,
@@ -17,7 +17,6 @@ module pdct_cdc_fabric (
   output logic        read_error,
   output logic        core_ready,
   output logic        config_pending,
-  output logic        settled,
 
   // core side
   output logic [69:0] config_hold,
@@ -26,10 +25,12 @@ module pdct_cdc_fabric (
   output logic [3:0]  read_index_hold,
   output logic        read_request,
   input  logic        read_ack,
+  input  logic        core_alive,
   input  logic        core_up,
   output logic        fabric_up
 );
 
+  logic       core_alive_sync;
   logic       config_ack_sync;
   logic       read_ack_sync;
   logic [2:0] settle_count;
@@ -55,6 +56,13 @@ module pdct_cdc_fabric (
     .q     (read_ack_sync)
   );
 
+  pdct_sync u_sync_core_alive (
+    .clk   (hclk),
+    .rst_n (hresetn),
+    .d     (core_alive),
+    .q     (core_alive_sync)
+  );
+
   pdct_sync u_sync_core_up (
     .clk   (hclk),
     .rst_n (hresetn),
@@ -78,14 +86,13 @@ module pdct_cdc_fabric (
     end
   end
 
-  assign settled = fabric_up;
-
   // Configuration channel
   // A resend is owed after our reset (dirty from reset), after any register write, and while the core is
-  // down. A transfer starts only with the channel idle and the acknowledge seen low, and only once the
-  // core is ready, so the core never samples the held word while it changes.
-  assign config_start = hresetn & fabric_up & core_ready & config_dirty & ~config_request & ~config_release
-                        & ~config_ack_sync;
+  // down. A transfer starts only with the channel idle, the acknowledge seen low and the core awake. The
+  // core stays asleep for 64 clk cycles after its reset, long enough for us to see that and drop a
+  // request, so it never samples a held word that we change.
+  assign config_start = hresetn & fabric_up & core_alive_sync & config_dirty & ~config_request
+                        & ~config_release & ~config_ack_sync;
 
   always_ff @(posedge hclk) begin
     if (!hresetn) begin
@@ -93,11 +100,11 @@ module pdct_cdc_fabric (
       config_request <= 1'b0;
       config_release <= 1'b0;
     end else begin
-      config_dirty <= config_changed | ~core_ready | (config_dirty & ~config_start);
+      config_dirty <= config_changed | ~core_alive_sync | (config_dirty & ~config_start);
 
       if (config_start) begin
         config_request <= 1'b1;
-      end else if (config_request & (config_ack_sync | ~core_ready)) begin
+      end else if (config_request & (config_ack_sync | ~core_alive_sync)) begin
         config_request <= 1'b0;
         config_release <= 1'b1;
       end else if (config_release & ~config_ack_sync) begin
