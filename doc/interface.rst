@@ -8,9 +8,6 @@ one result per event, in event order. Timer expiries and reaps leave on a port o
 Software sets the timer periods, the wheel tick and the reaper over AHB-Lite and reads the
 counters there.
 
-This document gives what can be seen at the ports and registers. The plan describes how the
-block is built.
-
 Clocks and ports
 ================
 
@@ -262,7 +259,8 @@ down to bit 0. For each key bit the CRC register ``c`` steps as follows::
    feedback = c[31] ^ bit
    c = {c[30:0], 1'b0} ^ (feedback ? 32'h04C11DB7 : 32'h0)
 
-The bucket is ``c[8:0]`` and the digest is ``c[19:9]``. Each of the 512 buckets has four
+The bucket is ``c[8:0]`` and the digest is ``c[19:9]``. As an example, the key 0x123 gives
+``c`` = 0x477951E5, so bucket 485 and digest 1192. Each of the 512 buckets has four
 ways, and the context ID is ``{bucket[8:0], way[1:0]}`` (11 bits). A key hits the way whose
 tag is valid and holds the same key. A create takes the lowest way whose tag is not valid.
 
@@ -355,7 +353,7 @@ deadline and idle time is compared modulo 2\ :sup:`16`. A deadline ``D`` is due 
      - Lookup
      - Status
      - Effect on the context
-   * - LOOKUP
+   * - LOOKUP, 4 to 15
      - hit
      - HIT
      - None
@@ -488,8 +486,8 @@ counted in it reach the new value.
 
 There are two wheels, 0 for retransmit and 1 for close-wait, of 256 slots each. A timer with
 deadline ``D`` waits in slot ``D[7:0]``. When ``now`` enters a slot, that wheel checks every
-timer that waits there. A timer whose deadline is still ahead (because its period is longer
-than 256 slots) is put back for the next revolution.
+timer that waits there. A timer whose deadline is still ahead, because its period is longer
+than 256 slots or it was re-armed, is linked again into the slot of its deadline.
 
 A period is added to ``now`` modulo 2\ :sup:`16`, so a period above 32768 slots gives a
 deadline that is due at once. Periods must stay at 32768 or below.
@@ -536,15 +534,16 @@ A node whose generation differs from the record's serves the current context whe
 context has the wheel's arm bit set. The generation in the expiry word is always the
 record's.
 
-The deadline is compared with ``now`` at the time the check reaches the update stage. An
-expiry never comes before its deadline. Without a backlog of checks it comes in the slot of
-its deadline.
+The deadline is compared with ``now`` at the time the check reaches the update stage, so an
+expiry never comes before its deadline.
 
-A node that is linked into a slot after that slot was entered for its deadline, because the
-deadline was due or fell in that same slot, goes into the next slot to be entered. As an
-example, take ``RTO_PERIOD`` = 0. The deadline equals ``now``, whose slot has been entered,
-so the node goes into slot ``now + 1`` and expires one slot later. Without this rule it would
-wait a whole revolution.
+Each wheel enters its slots in order, one after another, as ``now`` advances. A node whose
+deadline is at or before the last slot that its wheel has entered (compared modulo
+2\ :sup:`16`) goes into the next slot to be entered instead of its own. As an example, take
+``RTO_PERIOD`` = 0. The deadline equals ``now``, whose slot has been entered, so the node
+goes into slot ``now + 1`` and expires one slot late. Without this rule it would wait a whole
+revolution. When the checks of every slot finish within that slot's time, an expiry comes in
+the slot of its deadline, or one slot later in this case.
 
 Reaper
 ------
@@ -757,23 +756,26 @@ is in reset.
 
 .. list-table:: Each reset alone
    :header-rows: 1
-   :widths: 16 42 42
+   :widths: 12 36 26 26
 
    * - Reset
      - What it does
      - What survives
+     - Ports accept again
    * - ``rst_n``
      - Every core flop resets. Events in flight and queued results and expiries are lost.
        The slot count and the counters clear, and the core copy of the configuration
-       returns to the reset values until the fabric sends its registers. The tag
-       table, the context records and the wheels are cleared by the init sweep after the
-       release.
-     - The fabric registers. The fabric sends them to the core after the release.
+       returns to the reset values until the fabric sends its registers. The init sweep
+       after the release clears the tag table, the context records and the wheels.
+     - The fabric registers and the AHB-Lite slave, which goes on serving transfers.
+     - The event port at the 260th ``clk`` edge after the release. Counter reads once
+       STATUS.core_ready is set.
    * - ``hresetn``
      - The fabric registers return to their reset values and the AHB-Lite slave goes idle
        with ``hreadyout`` high. A counter read in progress is dropped. After the release the
        reset values are sent to the core.
      - Every context, timer, queued word and counter in the core, and events in flight.
+     - AHB-Lite in the first ``hclk`` cycle after the release. The core ports never stop.
 
 ``rst_n`` is asserted asynchronously and released through a synchronizer in ``clk``. While
 it is low, and through the init sweep after its release, ``ev_ready``, ``res_valid`` and
@@ -824,7 +826,8 @@ them is free, and the table says so.
        two lowest free ways in order, and when only one way is free the later one gets
        NO_SPACE.
    * - Two operations on one context bank
-     - The later one waits one cycle at issue. The outcome does not change.
+     - An operation whose context read would meet the write-back of another in the same
+       bank waits one cycle at issue. The outcome does not change.
    * - Tag write buffer
      - A create or teardown writes its tag through a two-entry buffer per tag group. An
        operation of the same bucket waits until the write is in the table. When the buffer
@@ -835,11 +838,14 @@ them is free, and the table says so.
        both pointers survive.
    * - Link into the slot being walked
      - The wheel empties a slot's list when it enters the slot and then walks the nodes it
-       took. A node linked into that slot afterwards waits for the next revolution, unless
-       the lateness rule sends it to the next slot.
+       took. A node linked into that slot afterwards, with a deadline a revolution ahead,
+       waits for the next revolution.
    * - Relink just after the slot was entered
-     - A node whose deadline is due, or falls in a slot that has been entered for it, goes
-       into the next slot to be entered, so no expiry is a revolution late.
+     - A node whose deadline is at or before the last slot its wheel has entered goes into
+       the next slot to be entered, so no expiry is a revolution late.
+   * - Links and walkers on the link macro
+     - Link writes and the reads of both walkers share one port by turns. This changes when
+       a node is written or checked, never the outcome of a check.
    * - Reap check and an event of the same context
      - A reap check waits while any earlier operation of its bucket is in the pipeline, and
        an event waits behind a reap check of its bucket. Which of the two issues first is
@@ -854,6 +860,10 @@ them is free, and the table says so.
        one at a time, in issue order.
    * - AHB-Lite access during a core reset
      - See AHB-Lite during a core reset.
+   * - Reset of one side during a crossing
+     - A configuration transfer is dropped or completes whole, so the core copy never holds
+       a mixture of two words. After either reset the fabric sends the whole configuration
+       again. A counter read ends as described under AHB-Lite during a core reset.
    * - Configuration write and events
      - The core copy changes between two events, and the order against the event stream is
        free. An event takes each period from the core copy when it reaches the update stage.

@@ -26,27 +26,46 @@ whose room is reserved at issue, so nothing after issue ever stalls.
 
 .. list-table:: Units
    :header-rows: 1
-   :widths: 25 75
+   :widths: 28 72
 
    * - Module
      - Function
    * - ``pdct``
-     - Top level. Reset synchronizers, the time base, counters and the crossings.
+     - Top level with the core reset synchronizer.
    * - ``pdct_pipe``
-     - Skid buffer, hash, issue stage with the hazard window, tag table, context store,
-       update logic and the result and expiry queues.
+     - Candidate choice, issue stage and the pipeline registers.
+   * - ``pdct_skid``
+     - Two-entry skid buffer of the event port.
+   * - ``pdct_window``
+     - Hazard window.
+   * - ``pdct_tag_store``
+     - Tag macros and their write buffers.
+   * - ``pdct_ctx_store``
+     - Context macros and the bank select.
+   * - ``pdct_update``
+     - The two update stages.
+   * - ``pdct_out_queue``
+     - Result queue and expiry queue.
    * - ``pdct_wheel``
-     - Both timer wheels with their slot macros and the link macro, the link queue, the
-       walkers and the reaper. It offers one internal operation at a time to the pipeline.
+     - Link queue and link steps, the link macro and its port, the choice of internal
+       operations.
+   * - ``pdct_wheel_slots``
+     - One wheel's slot macro, filling-slot registers, walker and pop queue.
+   * - ``pdct_wheel_queue``
+     - Link queue.
+   * - ``pdct_reaper``
+     - Reap sweep.
    * - ``pdct_timebase``
      - Divides ``tick`` by TICK_DIV into the 16-bit slot count ``now``.
    * - ``pdct_counters``
-     - The eleven event and timer counters.
-   * - ``pdct_ahb`` and the configuration crossing
-     - The AHB-Lite slave, the fabric registers and the handshakes to the core.
+     - The eleven counters.
+   * - ``pdct_ahb``
+     - AHB-Lite slave and the fabric registers.
+   * - ``pdct_cdc_fabric``, ``pdct_cdc_core``
+     - The two halves of the configuration and counter crossings.
 
 The SRAMs, clock gates and synchronizers are used only through wrapper modules. Every flop
-resets synchronously in its own domain, except the two flops of each reset synchronizer.
+resets synchronously in its own domain, except the two flops of the core reset synchronizer.
 
 Pipeline
 ========
@@ -269,7 +288,7 @@ expected number of creates that find no way:
      - 0.24%
    * - 1024
      - 2.0
-     - 39
+     - 38
      - 3.8%
    * - 2048
      - 4.0
@@ -524,16 +543,16 @@ model with a 10% derate.
    * - Path
      - Parts
      - Total
-   * - Tag macro output to TC register
+   * - Tag macro output through the key compares to the TC outcome register
      - 240 clock to output, 250 compare, 100 wire
      - 590
    * - HS register to tag macro address and enable
      - 110 clock to output, 200 wire, 165 hold buffers, 55 setup
      - 530
-   * - IS hazard compare to the HS and IN enables
+   * - IS hazard compare to the HS register and skid buffer enables
      - 115 clock to output, 245 compare, 90 arbitration, 60 gate enable
      - 510
-   * - TC register to context macro (up to 180 µm)
+   * - TC outcome register to context macro address (up to 180 µm)
      -
      - 440 to 510
    * - Key CRC to the candidate register
@@ -563,8 +582,8 @@ model with a 10% derate.
 
 In one cycle the PSN window update alone would take about 840 ps (the subtract, decode,
 trailing ones, shift and add in series), which is why UP has two stages. The hold buffers at
-the macro inputs are ``BUFx2`` at about 31 ps each, three to five per pin, because the kit's smaller
-hold cells are off the approved list.
+the macro inputs are ``BUFx2`` at about 31 ps each, three to five per pin, because the kit's
+smaller hold cells are off the approved list.
 
 The approved list removes logic cells below x1 drive, AOI and OAI cells with more than six
 inputs, latches outside the clock gates and SLVT sequential cells. SLVT stays at most 32% of
