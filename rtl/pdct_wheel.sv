@@ -158,16 +158,19 @@ module pdct_wheel (
   logic        row_spare_unused;
   logic [1:0]  read_owner;
   logic [1:0]  data_owner;
-  logic [1:0]  last_grant;
-  logic [2:0]  port_request;
   logic [2:0]  port_grant;
   logic        port_hold;
   logic        link_write_due;
+  logic        link_request;
+  logic        link_turn;
+  logic        walker_turn;
+  logic        walkers_active;
   logic [18:0] write_fields;
   logic [38:0] write_row;
   logic        walk_request [2];
   logic [10:0] walk_addr [2];
   logic        walk_response [2];
+  logic        walk_active [2];
 
   pdct_sram_2048x39 u_links (
     .clk   (clk),
@@ -180,32 +183,17 @@ module pdct_wheel (
 
   // A read-modify-write reads the row, leaves the port idle while the row returns and writes the merged
   // row in the next cycle, so nothing else touches that row in between.
+  // The link step and the walkers take turns while both want the port. The link's grant depends only on
+  // registers (a walker counts as wanting the port while it has a chain and room for a node), so the
+  // commit and dequeue enables behind it stay short.
   assign port_hold = write_valid && write_phase == 2'd1;
   assign link_write_due = write_valid && write_phase == 2'd2;
-  assign port_request[0] = write_valid && write_phase == 2'd0;
-  assign port_request[1] = walk_request[0];
-  assign port_request[2] = walk_request[1];
-
-  always_comb begin
-    port_grant = 3'b000;
-    if (link_write_due) begin
-      port_grant = 3'b001;
-    end else if (!port_hold) begin
-      unique case (last_grant)
-        2'd1: begin
-          port_grant = port_request[2] ? 3'b100 : port_request[0] ? 3'b001 : port_request[1] ? 3'b010 : 3'b000;
-        end
-        2'd2: begin
-          port_grant = port_request[0] ? 3'b001 : port_request[1] ? 3'b010 : port_request[2] ? 3'b100 : 3'b000;
-        end
-        default: begin
-          port_grant = port_request[1] ? 3'b010 : port_request[2] ? 3'b100 : port_request[0] ? 3'b001 : 3'b000;
-        end
-      endcase
-    end
-  end
-
-  assign write_finish = port_grant[0] && (write_phase == 2'd2 || !write_other);
+  assign link_request = write_valid && write_phase != 2'd1;
+  assign walkers_active = walk_active[0] || walk_active[1];
+  assign port_grant[0] = link_request && (link_write_due || link_turn || !walkers_active);
+  assign port_grant[1] = !port_grant[0] && !port_hold && walk_request[0] && (!walk_request[1] || !walker_turn);
+  assign port_grant[2] = !port_grant[0] && !port_hold && walk_request[1] && !port_grant[1];
+  assign write_finish = port_grant[0] && (link_write_due || !write_other);
 
   // Row image: own fields new, the other wheel's fields kept on read-modify-write
   assign write_fields = {write_gen, write_next};
@@ -233,26 +221,29 @@ module pdct_wheel (
       row_wdata <= '0;
       read_owner <= '0;
       data_owner <= '0;
-      last_grant <= '0;
+      link_turn <= 1'b0;
+      walker_turn <= 1'b0;
     end else begin
       row_ce <= |port_grant;
       row_we <= write_finish;
       read_owner <= '0;
+      if (link_request && walkers_active && !link_write_due) begin
+        link_turn <= !link_turn;
+      end
       if (port_grant[0]) begin
         row_addr <= write_ctx;
         row_wdata <= write_row;
-        last_grant <= 2'd0;
         if (!write_finish) begin
           read_owner <= 2'd1;
         end
       end else if (port_grant[1]) begin
         row_addr <= walk_addr[0];
-        last_grant <= 2'd1;
         read_owner <= 2'd2;
+        walker_turn <= 1'b1;
       end else if (port_grant[2]) begin
         row_addr <= walk_addr[1];
-        last_grant <= 2'd2;
         read_owner <= 2'd3;
+        walker_turn <= 1'b0;
       end
       data_owner <= read_owner;
     end
@@ -315,6 +306,7 @@ module pdct_wheel (
       .enter_wanted   (enter_wanted[w]),
       .walk_request   (walk_request[w]),
       .walk_addr      (walk_addr[w]),
+      .walk_active    (walk_active[w]),
       .walk_grant     (port_grant[w+1]),
       .walk_response  (walk_response[w]),
       .response_next  (row_rdata[19*w +: 11]),

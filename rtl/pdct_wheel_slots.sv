@@ -1,8 +1,9 @@
 // One timer wheel: its slot macro, the filling-slot registers and the walker.
-// Links of one slot collect in head and tail registers loaded from that slot's row, and the row is written
-// back when a link needs another slot. When the slot count passes a slot, the walker takes the slot's list
-// (from the registers or the row), writes the row empty and reads the detached chain one link row at a time
-// through the shared link port, queueing each node for a pop check.
+// Links of one slot collect in head and tail registers loaded from that slot's row. A link for another
+// slot is written straight into that slot's row, and the filling slot moves there (written back first)
+// when two such links in a row want the same slot. When the slot count passes a slot, the walker takes the
+// slot's list (from the registers or the row), writes the row empty and reads the detached chain one link
+// row at a time through the shared link port, queueing each node for a pop check.
 module pdct_wheel_slots (
   input  logic        clk,
   input  logic        rst_n,
@@ -23,6 +24,7 @@ module pdct_wheel_slots (
   output logic        enter_wanted,
 
   // walker reads on the link port
+  output logic        walk_active,
   output logic        walk_request,
   output logic [10:0] walk_addr,
   input  logic        walk_grant,
@@ -45,8 +47,9 @@ module pdct_wheel_slots (
     SLOTS_IDLE,
     ENTER_READ,
     ENTER_DATA,
-    SWITCH_READ,
-    SWITCH_DATA
+    MISS_READ,
+    MISS_DATA,
+    MISS_HOLD
   } slots_state_t;
 
   slots_state_t state;
@@ -63,14 +66,25 @@ module pdct_wheel_slots (
   logic [10:0] fill_head;
   logic [10:0] fill_tail;
   logic        fill_nonempty;
-  logic [7:0]  switch_slot;
+  logic [7:0]  miss_slot;
+  logic        miss_switch;
+  logic [7:0]  last_miss_slot;
+  logic        last_miss_valid;
+  logic [10:0] miss_tail;
+  logic [10:0] row_head;
+  logic [10:0] row_tail;
+  logic        row_nonempty;
+  logic [10:0] held_head;
+  logic [10:0] held_tail;
+  logic        held_nonempty;
+  logic        miss_commit;
 
   logic [15:0] entered;
   logic        place_late;
   logic [7:0]  enter_slot;
   logic        enter_from_fill;
   logic        enter_start;
-  logic        switch_start;
+  logic        miss_start;
   logic        commit_hit;
   logic        slots_idle;
 
@@ -109,9 +123,24 @@ module pdct_wheel_slots (
   assign enter_wanted = !init_active && !chain_active && (entered != now);
   assign enter_start = enter_wanted && slots_idle && !link_lock;
   assign commit_hit = slots_idle && fill_valid && (fill_slot == commit_slot);
-  assign commit_fire = commit_pending && commit_enable && commit_hit;
-  assign commit_next = fill_nonempty ? fill_head : 11'd0;
-  assign switch_start = commit_pending && slots_idle && !commit_hit && !enter_start;
+
+  assign miss_start = commit_pending && slots_idle && !commit_hit && !enter_start;
+
+  // A miss commits in the cycle its row returns, or from held copies of the row when the write step is busy.
+  assign row_head = (state == MISS_DATA) ? slot_rdata[10:0] : held_head;
+  assign row_tail = (state == MISS_DATA) ? slot_rdata[21:11] : held_tail;
+  assign row_nonempty = (state == MISS_DATA) ? slot_rdata[22] : held_nonempty;
+  assign miss_commit = (state == MISS_DATA || state == MISS_HOLD) && commit_enable;
+  assign miss_tail = row_nonempty ? row_tail : commit_ctx;
+  assign commit_fire = (commit_pending && commit_enable && commit_hit) || miss_commit;
+
+  always_comb begin
+    if (state == MISS_DATA || state == MISS_HOLD) begin
+      commit_next = row_nonempty ? row_head : 11'd0;
+    end else begin
+      commit_next = fill_nonempty ? fill_head : 11'd0;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -125,7 +154,13 @@ module pdct_wheel_slots (
       fill_head <= '0;
       fill_tail <= '0;
       fill_nonempty <= 1'b0;
-      switch_slot <= '0;
+      miss_slot <= '0;
+      miss_switch <= 1'b0;
+      last_miss_slot <= '0;
+      last_miss_valid <= 1'b0;
+      held_head <= '0;
+      held_tail <= '0;
+      held_nonempty <= 1'b0;
       entered <= '0;
     end else begin
       slot_ce <= 1'b0;
@@ -152,11 +187,14 @@ module pdct_wheel_slots (
             end else begin
               state <= ENTER_READ;
             end
-          end else if (switch_start) begin
+          end else if (miss_start) begin
             slot_ce <= 1'b1;
             slot_addr <= commit_slot;
-            switch_slot <= commit_slot;
-            state <= SWITCH_READ;
+            miss_slot <= commit_slot;
+            miss_switch <= !fill_valid || (last_miss_valid && last_miss_slot == commit_slot);
+            last_miss_slot <= commit_slot;
+            last_miss_valid <= 1'b1;
+            state <= MISS_READ;
           end else if (commit_fire) begin
             fill_head <= commit_ctx;
             fill_nonempty <= 1'b1;
@@ -179,24 +217,41 @@ module pdct_wheel_slots (
           state <= SLOTS_IDLE;
         end
 
-        // switch, the old filling slot is written back while the new row returns
-        SWITCH_READ: begin
-          if (fill_valid) begin
+        // a filling slot that moves is written back while the new row returns
+        MISS_READ: begin
+          if (miss_switch && fill_valid) begin
             slot_ce <= 1'b1;
             slot_we <= 1'b1;
             slot_addr <= fill_slot;
             slot_wdata <= {9'd0, fill_nonempty, fill_tail, fill_head};
           end
-          state <= SWITCH_DATA;
+          state <= MISS_DATA;
         end
 
-        SWITCH_DATA: begin
-          fill_valid <= 1'b1;
-          fill_slot <= switch_slot;
-          fill_head <= slot_rdata[10:0];
-          fill_tail <= slot_rdata[21:11];
-          fill_nonempty <= slot_rdata[22];
-          state <= SLOTS_IDLE;
+        // the link commits at the head of the row that returns
+        MISS_DATA, MISS_HOLD: begin
+          if (state == MISS_DATA) begin
+            held_head <= slot_rdata[10:0];
+            held_tail <= slot_rdata[21:11];
+            held_nonempty <= slot_rdata[22];
+          end
+          if (miss_commit) begin
+            if (miss_switch) begin
+              fill_valid <= 1'b1;
+              fill_slot <= miss_slot;
+              fill_head <= commit_ctx;
+              fill_tail <= miss_tail;
+              fill_nonempty <= 1'b1;
+            end else begin
+              slot_ce <= 1'b1;
+              slot_we <= 1'b1;
+              slot_addr <= miss_slot;
+              slot_wdata <= {9'd0, 1'b1, miss_tail, commit_ctx};
+            end
+            state <= SLOTS_IDLE;
+          end else begin
+            state <= MISS_HOLD;
+          end
         end
 
         default: begin
@@ -211,6 +266,7 @@ module pdct_wheel_slots (
   assign pop_space = walk_response ? (pop_count <= 3'(POP_DEPTH - 2)) : (pop_count <= 3'(POP_DEPTH - 1));
   assign walk_request = chain_active && (!read_inflight || (walk_response && !read_last)) && pop_space;
   assign walk_addr = walk_response ? response_next : chain_next;
+  assign walk_active = chain_active && (pop_count != 3'(POP_DEPTH));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
