@@ -25,28 +25,28 @@ shows the fix holds.
      - Arm bit and link flag per wheel. Only a link sets the flag, only a pop check clears
        it. Cancel clears the arm bit, and only teardown bumps the generation. Flags survive
        teardown and reuse and are cleared by the init sweep.
-     - Pipeline model. ``+test=cancel_rearm`` and ``+test=teardown_reuse``.
+     - Both protocol models. ``+test=timers``.
    * - DR-2
      - With a close-wait period of 1000 slots a node was relinked into the slot being
        walked and came back before the walker finished, so the slot never emptied and the
        wheel stopped.
      - serious
      - The walker detaches the slot's list on entry and walks the detached chain.
-     - Pipeline model. ``+test=long_period``.
+     - Pipeline model. ``+test=timers``.
    * - DR-3
      - With a wheel backlog, one cycle in four went to internal operations even with an
        event waiting, about 560 M events/s against 676 Mpps.
      - serious
      - Internal operations use the cycles events cannot use, and take one in 16 by force
        only over the backlog threshold.
-     - ``+test=expiry_burst`` with the event rate printed.
+     - ``+test=expiry_burst``, event rate printed.
    * - DR-4
      - Two established peers of one bucket accepted a cycle apart were serialized by the
        bucket compare, and the second result came 13 cycles after its event.
      - serious
      - The window keeps a key digest and a tag-change flag. Different keys of one bucket
        wait only for a create or teardown, or one cycle until TC.
-     - ``+test=bucket_hits`` asserting at most 11 cycles.
+     - ``+test=buckets``, latency asserted.
    * - DR-5
      - A burst of first packets that arm their retransmit timers held window entries until
        the link was written, with two read-modify-writes per link. The window filled and
@@ -54,7 +54,7 @@ shows the fix holds.
      - serious
      - Window entries free at WB. Links wait in a credited queue and go to the slot head
        through filling-slot registers, writing the context's own row.
-     - ``+test=create_burst`` with the event rate printed.
+     - ``+test=create_burst``, event rate printed.
    * - DR-6
      - In the same burst every create wrote a tag macro, and the next read of that group
        stalled half the time, about 536 M/s.
@@ -74,7 +74,7 @@ shows the fix holds.
        left it, so the first write was lost while ``hreadyout`` reported it done.
      - serious
      - ``hresetn`` is timed as an ``hclk`` input and used without a synchronizer.
-     - ``+test=hreset_first_access``.
+     - ``+test=fabric_reset``.
    * - DR-9
      - The path from the hazard compare to the tag macro address was about 1.05 ns of the
        1.141 ns available, not the 450 ps estimated.
@@ -91,7 +91,7 @@ shows the fix holds.
        the rate is about 733 M/s rather than 744.
      - minor
      - Figures corrected.
-     - Event rate of the workload run against the derivation.
+     - ``+test=workload``, event rate printed.
    * - DR-12
      - One window entry is about 65 cells, so the depth range moves the total by about
        1,000 cells only.
@@ -103,19 +103,19 @@ shows the fix holds.
        expected at about 430 peers.
      - minor
      - The specification states the capacity and the NO_SPACE result.
-     - ``+test=bucket_full``.
+     - ``+test=buckets``.
    * - DR-14
      - A context at the tail of a slot in both wheels took two interleaved
        read-modify-writes of its link row, and the second restored an old pointer.
      - minor
      - The wheel unit finishes each row's read-modify-write before any other access to it.
-     - Pipeline model. ``+test=both_wheels``.
+     - Pipeline model. ``+test=timers``.
    * - DR-15
      - A reset of one domain during a configuration or counter handshake left the request
        and acknowledge out of phase, so the next transfer was misread.
      - serious
      - Each side's handshake state recovers when the other side is reset in mid-transfer.
-     - ``+test=reset_core_mid_traffic`` and ``+test=reset_fabric_mid_traffic``.
+     - ``+test=core_reset`` and ``+test=fabric_reset``.
    * - R2-1
      - A reap or pop check has no key, so the digest rule cannot hold it back. It could
        read a context before an earlier event wrote it back and then write the old record
@@ -123,33 +123,32 @@ shows the fix holds.
        node still on the wheel.
      - serious
      - An internal operation waits on every valid window entry of its bucket.
-     - Pipeline model. ``+test=reap_vs_event``.
+     - Pipeline model. ``+test=races``.
    * - R2-2
      - An event that waits for a create of the same key read its tag group every cycle,
        so the create's tag write never drained and the event port hung.
      - serious
      - After a stalled cycle the group's tag port goes to a pending write, and the
        candidate reads its tags again before it issues.
-     - Pipeline model. ``+test=same_key_create``.
+     - Pipeline model. ``+test=buckets``.
    * - R2-3
      - A relink queued just before the slot count moved on was written after the walker had
        entered the next slot, so the expiry came a whole revolution late.
      - serious
      - A link into a slot already entered for its deadline goes into the next slot to be
        entered.
-     - ``+test=late_relink`` asserting the expiry slot.
+     - ``+test=timers``, expiry slot asserted.
    * - R2-4
      - An internal operation without an expiry credit stalled at IS and held events behind
        it while ``exp_ready`` was low, which could deadlock with the neighbor.
      - serious
      - An internal operation is chosen only with an expiry credit reserved, and a waiting
        event replaces one that stalls at IS.
-     - ``+test=expiry_backpressure`` with the event rate printed.
+     - ``+test=races``, event rate printed.
    * - R2-5
      - A reset of one domain changed a crossing word while the other domain was loading it,
        so the core could take a mixture of old and reset bits.
      - serious
      - Crossing words sit in holding registers without reset, loaded only while the
        handshake is idle and the other side's synchronized signal has been seen low.
-     - ``+test=reset_core_mid_traffic`` and ``+test=reset_fabric_mid_traffic``, and the
-       crossing check.
+     - ``+test=core_reset`` and ``+test=fabric_reset``, and the crossing check.
