@@ -318,8 +318,9 @@ wheel unit then handles one link at a time in three steps:
    for this deadline (the deadline is at or before the last slot entered). The node then goes
    into the next slot to be entered, so no expiry is a whole revolution late.
 #. Commit. Each wheel keeps the head and tail of its filling slot in registers. A link into
-   the filling slot only updates them. A link into another slot first switches, writing the
-   registers back to their row and loading the new slot's row.
+   the filling slot only updates them. A link into another slot reads that slot's row and
+   writes it back with the node as its new head. When two such links in a row want the same
+   slot, the filling slot moves there, written back first.
 #. Write. The context's own link row gets the old head as its next pointer and the node's
    generation. When the other wheel's link flag is set the row is read, the port idles while
    the row returns, and the merged row is written, so both wheels' pointers survive.
@@ -340,8 +341,8 @@ check at a time. A step during a sweep starts the next sweep when the current on
 Access budgets
 --------------
 
-The link macro has one port, shared by the link writes and both walkers with rotating
-priority. A link takes one port cycle, or three with the read-modify-write. A walker read
+The link macro has one port, shared by the link writes and both walkers, which take turns
+while both want it. A link takes one port cycle, or three with the read-modify-write. A walker read
 takes one port cycle, and each walker keeps one read in flight, so it reads at most every
 second cycle. A pop check thus costs one read, plus a relink of one or three cycles when its
 deadline is still ahead, four port cycles at most.
@@ -355,10 +356,12 @@ has no close-wait node, so creates at line rate fit. A burst of CLOSE events on 
 retransmit node is linked needs three port cycles each, and once the link queue has filled
 such a burst issues at one event in three cycles (283 M/s).
 
-Each slot macro is touched only when the walker enters a slot (one write from the filling
-registers, or a read and a write) and when the filling slot switches (a read and a write).
-Links into the filling slot do not touch it. All arms of one wheel in one slot time have the
-same deadline slot, so a wheel with a fixed period switches about once per slot.
+Each slot macro is touched when the walker enters a slot (one write from the filling
+registers, or a read and a write), for each link into a slot other than the filling one (a
+read and a write) and when the filling slot moves (one more write). Links into the filling
+slot do not touch it. All arms of one wheel in one slot time have the same deadline slot, so
+with a fixed period the filling slot moves about once per slot, and only relinks and late
+links go elsewhere.
 
 Forced share
 ------------
