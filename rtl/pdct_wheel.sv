@@ -171,6 +171,7 @@ module pdct_wheel (
   logic [10:0] walk_addr [2];
   logic        walk_response [2];
   logic        walk_active [2];
+  logic        walk_allowed [2];
 
   pdct_sram_2048x39 u_links (
     .clk   (clk),
@@ -181,8 +182,8 @@ module pdct_wheel (
     .rdata ({row_spare_unused, row_rdata})
   );
 
-  // A read-modify-write reads the row, leaves the port idle while the row returns and writes the merged
-  // row in the next cycle, so nothing else touches that row in between.
+  // A read-modify-write reads the row and writes the merged row two cycles later, and nothing else
+  // touches that row in between.
   // The link step and the walkers take turns while both want the port. The link's grant depends only on
   // registers (a walker counts as wanting the port while it has a chain and room for a node), so the
   // commit and dequeue enables behind it stay short.
@@ -190,9 +191,19 @@ module pdct_wheel (
   assign link_write_due = write_valid && write_phase == 2'd2;
   assign link_request = write_valid && write_phase != 2'd1;
   assign walkers_active = walk_active[0] || walk_active[1];
+
+  // The idle cycle of a read-modify-write may carry a walker read of another row, when the
+  // address comes from the walker's register rather than the macro output.
+  always_comb begin
+    for (int w = 0; w < 2; w++) begin
+      walk_allowed[w] = walk_request[w]
+                     && (!port_hold || (!walk_response[w] && walk_addr[w] != write_ctx));
+    end
+  end
+
   assign port_grant[0] = link_request && (link_write_due || link_turn || !walkers_active);
-  assign port_grant[1] = !port_grant[0] && !port_hold && walk_request[0] && (!walk_request[1] || !walker_turn);
-  assign port_grant[2] = !port_grant[0] && !port_hold && walk_request[1] && !port_grant[1];
+  assign port_grant[1] = !port_grant[0] && walk_allowed[0] && (!walk_allowed[1] || !walker_turn);
+  assign port_grant[2] = !port_grant[0] && walk_allowed[1] && !port_grant[1];
   assign write_finish = port_grant[0] && (link_write_due || !write_other);
 
   // Row image: own fields new, the other wheel's fields kept on read-modify-write
