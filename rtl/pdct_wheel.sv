@@ -1,8 +1,8 @@
 // Retransmit and close-wait timer wheels with their link queue, walkers and the idle reaper.
 // Link requests are placed in three steps (slot placement, commit into the wheel's filling-slot registers,
 // write of the context's own link row) and every link row write finishes before the next link starts, so
-// two read-modify-writes of one row never interleave. The two walkers share the link port with the links
-// by rotating priority, and their nodes and the reaper's sweep are offered to the pipeline as internal ops.
+// two read-modify-writes of one row never interleave. The links and the two walkers take turns on the link
+// port, and the walkers' nodes and the reaper's sweep are offered to the pipeline as internal ops.
 module pdct_wheel (
   input  logic        clk,
   input  logic        rst_n,
