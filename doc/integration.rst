@@ -32,7 +32,9 @@ The block's clock trees start at the two clock pins, and the macro clock pins ha
 register tree. The Liberty views give the insertion delay of each clock, which the chip
 tree must balance against the registers that talk to the block. No generated or divided
 clock leaves the block, and the block expects no phase relation between ``clk`` and
-``hclk``.
+``hclk``. Its crossings do assume a frequency ratio, which the functional and shift modes
+both meet. ``clk`` must run at least at half the ``hclk`` frequency, and ``hclk`` above about
+60 MHz while ``clk`` runs at 850 MHz.
 
 ``rst_n`` may be asserted at any time and needs no clock. The block releases it through a
 two-flop synchronizer on ``clk``, so its release needs no timing at the chip. ``hresetn`` is

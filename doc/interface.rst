@@ -545,6 +545,11 @@ goes into slot ``now + 1`` and expires one slot late. Without this rule it would
 revolution. When the checks of every slot finish within that slot's time, an expiry comes in
 the slot of its deadline, or one slot later in this case.
 
+Slots are entered in order and never skipped. When slots pass faster than a wheel can enter
+and walk them, its expiries come late, but none is lost while the lag stays below 32768
+slots. A re-arm that moves the deadline earlier while the node waits (possible only after a
+period was lowered) expires when the node's slot is reached, not at the new deadline.
+
 Reaper
 ------
 
@@ -553,7 +558,8 @@ offering one reap check at a time. A slot step during a sweep starts the next sw
 current one ends. A context whose tag is valid, with both arm bits clear and with
 ``(now - last_active) mod 65536`` at IDLE_TIMEOUT or above, is torn down and reported with
 an expiry word of kind REAP. The reaper stops while CTRL.reap_enable is clear or
-IDLE_TIMEOUT is 0.
+IDLE_TIMEOUT is 0. A reap check already offered when CTRL.reap_enable is cleared may still
+tear down one context. No context is reaped while IDLE_TIMEOUT is 0.
 
 Pop checks go before reap checks, and the two wheels take turns.
 
@@ -714,10 +720,10 @@ transfers get a zero-wait OKAY and do nothing.
 An ERROR response takes two cycles, with ``hresp`` high in both and ``hreadyout`` low in the
 first. During wait states ``hreadyout`` is low and ``hresp`` is low.
 
-A counter read takes about five wait states, depending on the phase of the two clocks. A
-counter read right behind another waits two or three cycles more while the handshake
-returns to idle. For eight ``hclk`` cycles after ``hresetn`` is released the crossing
-settles, and a counter read waits until it has. A read of a register right behind a write to
+A counter read takes five wait states, or six to seven right behind another counter read
+while the handshake returns to idle. For eight ``hclk`` cycles after ``hresetn`` is released
+the crossing settles, and a counter read in that time waits until it has (about 12 wait
+states in the first cycle). A read of a register right behind a write to
 it returns the new value.
 
 Throughput and latency
@@ -870,5 +876,7 @@ them is free, and the table says so.
    * - Counter read and an increment
      - The read returns the value before or after that cycle's increment, and the order is
        free.
+   * - Expiries of one slot
+     - The checks of one slot, and so their expiries, come in no fixed order.
    * - Results and expiries
      - Each port keeps its own order. There is no order between the two ports.

@@ -141,7 +141,7 @@ Queues
      - When an internal operation is chosen at HS
    * - Link queue
      - 16
-     - At issue of an operation that may link
+     - At issue of an operation that may link (see Link queue)
    * - Tag write buffer, per group
      - 2
      - At issue of a SEND or internal operation
@@ -311,57 +311,98 @@ Teardown clears both arm bits and adds one to the generation, and the link flags
 The interface specification gives the rules of the pop check.
 
 Links go to the head of a slot list. A link request leaves UP2 with its wheel, context,
-generation and deadline and waits in a 16-entry link queue whose credits are taken at IS. The
-wheel unit then handles one link at a time in three steps:
+generation and deadline and waits in the link queue. The wheel unit then handles one link at
+a time, in order, in three steps:
 
-#. Place. The slot is the deadline's slot, unless the walker has already entered that slot
-   for this deadline (the deadline is at or before the last slot entered). The node then goes
-   into the next slot to be entered, so no expiry is a whole revolution late.
+#. Place. The slot is the deadline's slot ``D[7:0]``, unless the deadline is at or before the
+   last slot ``E`` that the wheel's walker has entered, that is ``(E - D) mod 2^16`` is below
+   2\ :sup:`15`. The node then goes into slot ``E + 1``, the next one the walker enters, so no
+   expiry is a whole revolution late. The same rule sends a deadline more than 2\ :sup:`15`
+   slots ahead to the next slot, which is why periods must stay at 32768 slots or below.
 #. Commit. Each wheel keeps the head and tail of its filling slot in registers. A link into
    the filling slot only updates them. A link into another slot reads that slot's row and
-   writes it back with the node as its new head. When two such links in a row want the same
-   slot, the filling slot moves there, written back first.
+   writes it back with the node as its new head. The filling slot moves to the other slot,
+   written back first, only when the registers are empty or the previous such link wanted the
+   same slot, so a relink between two arms does not move it away and back.
 #. Write. The context's own link row gets the old head as its next pointer and the node's
    generation. When the other wheel's link flag is set the row is read, the port idles while
    the row returns, and the merged row is written, so both wheels' pointers survive.
 
-Each link row write finishes before the next link starts, so two read-modify-writes of one
-row never interleave.
+The next link reaches the write step only after the row write of the last one is issued, so
+two read-modify-writes of one row never interleave. The idle cycle of a read-modify-write may
+carry a walker read of another row.
 
-When the slot count passes a slot, the walker of each wheel enters the next slot. It takes
-the slot's list from the filling registers or from the row, writes the row empty, and reads
-the detached chain one link row at a time, putting each node into a four-entry pop queue. A
-relink into the slot being walked therefore joins the next revolution, and the walker never
-loops. The pop queues and the reaper offer one internal operation at a time to the pipeline.
-Pop checks go before reap checks and the two wheels take turns.
+When the slot count passes a slot, the walker of each wheel enters the next slot. Slots are
+entered in order and never skipped. Entry takes the slot's list from the filling registers or
+reads the row, and writes the row empty. The walker then reads the detached chain from head
+to tail, one link row at a time, putting each node into a four-entry pop queue. A relink into
+the slot being walked therefore joins the next revolution, and the walker never loops. A
+wheel's walker does not enter while a link of that wheel is between place and write, and no
+link leaves the queue while a walker wants to enter, so a placement always sees the slot that
+its commit lands in. Nodes come out of a slot last in, first out.
 
-The reaper starts a sweep over the 2048 context IDs after every slot step and offers one reap
-check at a time. A step during a sweep starts the next sweep when the current one ends.
+The pop queues and the reaper offer one internal operation at a time to the pipeline, from a
+register that changes only when it is empty or taken. Pop checks go before reap checks and
+the two wheels take turns. The reaper starts a sweep over the 2048 context IDs after every
+slot step and offers one reap check at a time, at most one every second cycle. A step during
+a sweep starts the next sweep when the current one ends.
+
+Link queue
+----------
+
+IS takes a link credit, the request reaches the queue at WB six cycles later and the credit
+returns through the registered free count, about eight cycles in all. Eight entries therefore
+keep one link per cycle flowing, and the queue has 16 so that the other eight absorb a slot
+miss, a read-modify-write or a slot entry, each of three cycles.
 
 Access budgets
 --------------
 
-The link macro has one port, shared by the link writes and both walkers, which take turns
-while both want it. A link takes one port cycle, or three with the read-modify-write. A walker read
-takes one port cycle, and each walker keeps one read in flight, so it reads at most every
-second cycle. A pop check thus costs one read, plus a relink of one or three cycles when its
-deadline is still ahead, four port cycles at most.
+.. list-table:: Macro accesses per operation
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Operation
+     - Link macro port
+     - Slot macro of the wheel
+   * - Link into the filling slot
+     - One write, or three cycles (read, idle, write) when the other wheel is linked
+     - None
+   * - Link into another slot
+     - As above
+     - A read and a write
+   * - Slot entry
+     - None
+     - A read and a write, or one write from the filling registers
+   * - Walk of one node
+     - One read
+     - None
+   * - Reap check
+     - None
+     - None
+
+The link macro has one port. The link step gets it when it alone wants it, always for the
+merged write of a read-modify-write, and every second cycle while a walker is active, and
+the two walkers take turns among themselves. Each walker keeps one read in flight, so it
+reads at most one node every second cycle. A pop check that relinks thus costs two port
+cycles, or four with the read-modify-write.
 
 A link needs a clear link flag and only a pop check clears it, so over any long stretch there
 are no more links than pop checks, apart from the first link of each context and wheel after
-the init sweep. At four port cycles per pop check the macro carries 850/4 ≈ 212 M pop checks
-per second, more than the issue stage ever gives to internal operations (see Forced share). A
-burst of creates that arm their timers needs one port cycle per create, because a new context
-has no close-wait node, so creates at line rate fit. A burst of CLOSE events on contexts whose
-retransmit node is linked needs three port cycles each, and once the link queue has filled
-such a burst issues at one event in three cycles (283 M/s).
+the init sweep. At two to four port cycles per pop check the macro carries 212 to 425 M pop
+checks per second, more than the issue stage ever gives to internal operations (see Forced
+share). A burst of creates that arm their timers needs one port cycle per create, because a
+new context has no close-wait node, so creates at line rate fit. A burst of CLOSE events on
+contexts whose retransmit node is linked needs three port cycles each, and once the link
+queue has filled such a burst issues at one event in three cycles (283 M/s). Links to
+scattered slots, which occur when many contexts are linked for the first time after a period
+was changed, take three cycles of the commit step each and run at the same rate.
 
-Each slot macro is touched when the walker enters a slot (one write from the filling
-registers, or a read and a write), for each link into a slot other than the filling one (a
-read and a write) and when the filling slot moves (one more write). Links into the filling
-slot do not touch it. All arms of one wheel in one slot time have the same deadline slot, so
-with a fixed period the filling slot moves about once per slot, and only relinks and late
-links go elsewhere.
+All arms of one wheel in one slot time have the same deadline slot, so with a fixed period
+the slot macro sees about one slot entry and one move of the filling slot per slot, plus one
+read and write per relink or late link. An empty slot entry takes one to three cycles, so a
+slot must last a few cycles at least. When slots pass faster, the walker lags and expiries
+come late, but none is lost while the lag stays below 2\ :sup:`15` slots.
 
 Forced share
 ------------
@@ -372,16 +413,22 @@ need 676 × 850/733 ≈ 784 M of the 850 M cycles per second, so about 66 M pop 
 per second remain (estimate, from the event rate above). A slot whose nodes are all checked
 within its own slot time is on time.
 
-The backlog threshold is one slot. A wheel is behind when it still has nodes of a slot that
-the slot count has already left, and only then do the wheels take one candidate choice in 16
-by force. A wheel that keeps up therefore never costs events a cycle. The force guarantees
-850/16 ≈ 53 M pop checks per second at any event load, at a cost of 6% of the event rate.
+The backlog threshold is one slot, because a timer's resolution is one slot. A wheel is
+behind when it still has a node of a slot that the slot count has already left (in its chain,
+its read in flight, its pop queue or the offer register). Only then do the wheels take one
+candidate choice in 16 by force, so a wheel that keeps up never costs events a cycle. The
+force guarantees 850/16 ≈ 53 M pop checks per second at any event load, at a cost of 6% of
+the event rate.
 
-The largest pop load is both wheels full, 4096 nodes. Under full event load the force checks
-them in 4096 × 16 = 65,536 cycles (77 µs). Timers whose period in time is shorter than this
-let the backlog grow under full event load, so 4096 nodes per 77 µs is the load limit of the
-wheels. The reaper is never forced. A sweep takes at least 2048 free choices, about 31 µs at
-the port's worst case, and a slot step during a sweep waits for the next one.
+One slot number holds at most 2048 nodes per wheel, so at most 4096 pop checks fall due in
+one slot over both wheels. Under full event load the force checks them in
+4096 × 16 = 65,536 cycles (77 µs). Timers whose period in time is shorter than this let the
+backlog grow under full event load, so 4096 nodes per 77 µs is the load limit of the wheels.
+
+The reaper is never forced. A sweep takes at least 4096 cycles (two per context). At the
+port's worst case the reaper gets at most the 66 M free choices per second, and only every
+second one when they come back to back, so a sweep then takes 31 to 62 µs (estimate). A slot
+step during a sweep waits for the next sweep.
 
 Configuration and crossings
 ===========================
@@ -409,6 +456,17 @@ that the core may still see. The core ignores the fabric for 64 ``clk`` cycles, 
 for the fabric to see the core down and drop a request that was in flight. Then neither side
 ever samples a word while it changes, and each side's handshake state recovers when the
 other side is reset in mid-transfer.
+
+The two waits are sized against the clock ratio rather than proved by the handshake. The
+eight ``hclk`` cycles cover a request still inside the core's synchronizer while ``clk`` runs
+at least at half the ``hclk`` frequency. The 64 ``clk`` cycles cover the fabric's reaction
+(three ``hclk`` cycles of synchronizer and edge, three ``clk`` cycles back) while ``hclk``
+stays above about 60 MHz with ``clk`` at 850 MHz. Both hold in the functional and shift
+modes. The constraints bound the crossing paths with a maximum delay instead of cutting them.
+
+A configuration write reaches the core copy two to three ``hclk`` cycles after the write.
+After ``rst_n`` is released the fabric's registers arrive about 75 ``clk`` cycles later,
+within the init sweep.
 
 ``rst_n`` is asserted asynchronously and released through a two-flop synchronizer in
 ``clk``. ``hresetn`` is released by the fabric on an ``hclk`` edge and is used directly as a
@@ -570,6 +628,9 @@ model with a 10% derate.
    * - UP2, base advance and record select
      - 110 clock to output, 220 add, 150 select, 30 setup
      - 510
+   * - Issue decision at IS to the wheel's offer register (``iop_take``)
+     - issue by 550, then a fan-out of 31 enables
+     - 1,141
    * - Event input to skid register
      - 1,141 − 470 input delay
      - 671 left
