@@ -629,8 +629,8 @@ model with a 10% derate.
      - 110 clock to output, 220 add, 150 select, 30 setup
      - 510
    * - Issue decision at IS to the wheel's offer register (``iop_take``)
-     - issue by 550, then a fan-out of 31 enables
-     - 1,141
+     - 550 issue decision, 540 fan-out to 31 enables and setup
+     - 1,090
    * - Event input to skid register
      - 1,141 − 470 input delay
      - 671 left
