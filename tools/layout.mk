@@ -1,0 +1,99 @@
+# Place and route with laypnr through OpenROAD-flow-scripts (stages up to placement)
+#
+# make -f tools/layout.mk layout-place LAYOUT_NETLIST=... [LAYOUT_WORK=...]
+# A stage runs again only when the content of its inputs, or of an earlier stage's, has changed.
+
+LAYOUT_MAKEFILE := $(abspath $(lastword $(MAKEFILE_LIST)))
+LAYOUT_ROOT    := $(abspath $(dir $(LAYOUT_MAKEFILE))..)
+LAYOUT_WORK    ?= $(LAYOUT_ROOT)/build/layout
+LAYOUT_CORES   ?= 8
+LAYOUT_NETLIST ?= $(SYNTH_NETLIST)
+LAYOUT_SDC     ?= $(LAYOUT_ROOT)/constraints/pdct_func.sdc
+LAYOUT_CELLS   ?= $(LAYOUT_WORK)/cells
+LAYOUT_RESULTS  = $(LAYOUT_WORK)/results/asap7/pdct/base
+
+# Cells off the approved list, the flop without a scan twin, and clock gates (only the RTL's)
+LAYOUT_DONT_USE = $(shell cat $(LAYOUT_CELLS)/dont_use.txt 2>/dev/null) DFFHQx4_ASAP7_75t_* ICG*_ASAP7_75t_*
+
+LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(LAYOUT_ROOT)/flow/config.mk \
+  WORK_HOME=$(LAYOUT_WORK) \
+  OPENROAD_EXE=/usr/local/bin/laypnr \
+  NUM_CORES=$(LAYOUT_CORES) \
+  SYNTH_NETLIST_FILES=$(LAYOUT_NETLIST) \
+  SDC_FILE=$(LAYOUT_SDC) \
+  DONT_USE_CELLS="$(LAYOUT_DONT_USE)"
+
+# Stages, their ORFS steps and the files they read besides the earlier stage's results
+LAYOUT_STEPS_synth     = do-yosys-canonicalize do-yosys do-1_synth
+LAYOUT_STEPS_floorplan = do-2_1_floorplan do-2_2_floorplan_macro do-2_3_floorplan_tapcell \
+                         do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
+LAYOUT_STEPS_place     = do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp \
+                         do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+LAYOUT_INPUTS_synth     = $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(LAYOUT_CELLS)/dont_use.txt \
+                          $(LAYOUT_ROOT)/flow/config.mk
+LAYOUT_INPUTS_floorplan = $(LAYOUT_ROOT)/flow/outline.mk $(LAYOUT_ROOT)/flow/pins.tcl \
+                          $(LAYOUT_ROOT)/flow/scan_replace.tcl $(LAYOUT_ROOT)/flow/macros.tcl \
+                          $(LAYOUT_ROOT)/flow/pdn.tcl
+LAYOUT_INPUTS_place     = $(LAYOUT_ROOT)/flow/scan_chains.tcl $(LAYOUT_ROOT)/flow/place_repair.tcl
+
+LAYOUT_STAGES = synth floorplan place
+
+export LAYOUT_WORK LAYOUT_CORES LAYOUT_NETLIST LAYOUT_SDC LAYOUT_CELLS LAYOUT_STAGES
+$(foreach stage,$(LAYOUT_STAGES),$(eval export LAYOUT_STEPS_$(stage) LAYOUT_INPUTS_$(stage)))
+
+.PHONY: layout-cells layout-outline layout-synth layout-floorplan layout-place layout-def layout-picture \
+        layout-check layout-check-bad layout-ir layout-report
+
+layout-cells:
+	tclsh $(LAYOUT_ROOT)/scripts/cell_list.tcl $(LAYOUT_CELLS)
+
+# The outline is computed once, at RTL freeze, and committed: delete flow/outline.mk to redo it.
+layout-outline: $(LAYOUT_ROOT)/flow/outline.mk
+$(LAYOUT_ROOT)/flow/outline.mk:
+	@$(LAYOUT_FLOW) run RUN_SCRIPT=$(LAYOUT_ROOT)/flow/outline.tcl OUTLINE_FILE=$@
+
+layout-synth layout-floorplan layout-place: layout-%: layout-cells $(LAYOUT_ROOT)/flow/outline.mk
+	LAYOUT_SETTINGS='$(subst ','',$(LAYOUT_FLOW))' LAYOUT_MAKEFILE=$(LAYOUT_MAKEFILE) \
+	  bash $(LAYOUT_ROOT)/tools/layout_stages.sh $*
+
+# One stage's ORFS steps, run without date checks
+.PHONY: layout-steps
+layout-steps:
+	@echo "layout: $(LAYOUT_STEPS)"
+	@$(LAYOUT_FLOW) $(LAYOUT_STEPS)
+
+# Placed design as DEF, for the early sign-off run and pictures
+layout-def: layout-place
+	printf 'read_db %s\nwrite_def %s\n' $(LAYOUT_RESULTS)/3_place.odb $(LAYOUT_WORK)/pdct_placed.def > $(LAYOUT_WORK)/write_def.tcl
+	/usr/local/bin/laypnr -exit $(LAYOUT_WORK)/write_def.tcl
+	cp $(LAYOUT_RESULTS)/scan_chains.txt $(LAYOUT_WORK)/scan_chains.txt
+
+layout-picture: layout-def
+	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(LAYOUT_WORK)/pdct_placed.def PICTURE_FILE=$(LAYOUT_WORK)/pdct_placed.png \
+	  $(LAYOUT_FLOW) run OPENROAD_EXE=$(shell command -v openroad) RUN_SCRIPT=$(LAYOUT_ROOT)/flow/picture.tcl
+
+# Floorplan and scan targets on the placed design
+LAYOUT_CHECK = QT_QPA_PLATFORM=offscreen CHECK_DEF=$(LAYOUT_WORK)/pdct_placed.def \
+  CHECK_METRICS=$(LAYOUT_WORK)/logs/asap7/pdct/base/2_1_floorplan.json CHECK_CHAINS=$(LAYOUT_RESULTS)/scan_chains.txt \
+  $(LAYOUT_FLOW) run OPENROAD_EXE=$(shell command -v openroad) RUN_SCRIPT=$(LAYOUT_ROOT)/scripts/check_floorplan.tcl
+
+layout-check: layout-def
+	@$(LAYOUT_CHECK)
+
+# The check must fail on a turned macro and an event pin on the east edge
+layout-check-bad: layout-def
+	@if CHECK_EDIT=$(LAYOUT_ROOT)/tests/cases/check_floorplan_bad.tcl $(LAYOUT_CHECK); then \
+	  echo "check_floorplan passed a bad floorplan"; exit 1; \
+	else \
+	  echo "check_floorplan failed on the bad floorplan, as it must"; \
+	fi
+
+# Static IR drop at placement, at the slow corner
+layout-ir: layout-place
+	@IR_LIMITS=$(LAYOUT_ROOT)/signoff/pdct.limits.toml $(LAYOUT_FLOW) run RUN_SCRIPT=$(LAYOUT_ROOT)/flow/ir_drop.tcl
+
+# Slack, area and congestion of the placed design
+layout-report: layout-place
+	@$(LAYOUT_FLOW) run RUN_SCRIPT=$(LAYOUT_ROOT)/flow/place_report.tcl RUN_LOG_NAME_STEM=3_place_report
