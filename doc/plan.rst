@@ -525,7 +525,7 @@ area plus 20,943 µm² of macros. The macro area is
    8 × 16.72 × 42 + 8 × 16.72 × 84 + 2 × 8.36 × 42 + 20.33 × 166.6 ≈ 20,943 µm².
 
 With the cell area of the unit estimate (see Cell and area estimate) the core comes to
-(4,440 + 20,943)/0.53 ≈ 47,900 µm², about 155 × 310 µm. At the requirements' 50,000 cells of
+(4,360 + 20,943)/0.53 ≈ 47,700 µm², about 155 × 310 µm. At the requirements' 50,000 cells of
 about 0.13 µm² each it would be about 160 × 320 µm. The core is rounded to whole sites and
 rows, and a margin of 2.16 µm (eight rows) around it takes the pins.
 
@@ -581,7 +581,7 @@ Static IR drop must stay within 2.5% per rail, which is 17.5 mV at 0.7 V. The ma
    8 × 1.5 + 8 × 2.5 + 2 × 1.0 + 3.0 = 37 mW
 
 (estimates, because the macros have no power model). For the logic we assume about 12 mW
-(estimate). About 5,400 flops at 850 MHz and roughly 1.5 fJ of clock energy per cycle each
+(estimate). About 5,300 flops at 850 MHz and roughly 1.5 fJ of clock energy per cycle each
 give 7 mW, and the clock tree and the switching logic add a few more. The power from the
 activity of the sustained workload run replaces this figure. At 49 mW the block takes about
 70 mA per rail, so the grid from the M9 pins to the worst point must stay below
@@ -656,10 +656,11 @@ instances, counted without tap, fill and decap cells.
 Cell and area estimate
 ======================
 
-The counts below come from a trial synthesis of the RTL with Yosys and ABC onto the SS RVT
-cells, without timing repair, scan, hold buffers or clock tree. Flops are counted at the
-area of the scan flop that replaces them. Hold and repair buffers are estimated. Every figure
-is an estimate until the first synthesis of the flow.
+The counts below come from a trial run of the synthesis script on the RTL, at the slow corner
+on RVT and LVT cells, before any layout. Hold buffers, repair buffers and the clock tree are
+estimated, and the scan swap adds the difference between ``SDFHx1`` (0.36 µm²) and
+``DFFHQNx1`` (0.29 µm²) for each flop. Every figure is an estimate until the first synthesis
+of the flow.
 
 .. list-table:: Cells per unit (estimate)
    :header-rows: 1
@@ -668,36 +669,27 @@ is an estimate until the first synthesis of the flow.
    * - Unit
      - Cells
      - Area (µm²)
-   * - Skid buffer, hash, candidate and stage registers
-     - 4,220
-     - 610
-   * - Hazard window, 16 entries
-     - 1,870
-     - 255
-   * - Tag table ports and write buffers
-     - 2,820
-     - 285
-   * - Context store ports and bank select
-     - 2,190
-     - 150
-   * - Update, UP1 and UP2
-     - 2,990
-     - 410
-   * - Result and expiry queues
-     - 4,255
-     - 715
+   * - Pipeline (skid buffer, hash, window, tag and context ports, update, queues)
+     - 12,160
+     - 1,930
    * - Wheels, link queue, walkers and reaper
-     - 5,090
-     - 785
-   * - Time base and counters
-     - 1,660
-     - 245
+     - 4,670
+     - 735
+   * - Counters
+     - 1,830
+     - 230
+   * - Time base
+     - 210
+     - 30
    * - AHB-Lite slave, registers and crossings
-     - 1,450
-     - 200
-   * - Clock gates
-     - 100
-     - 10
+     - 1,090
+     - 180
+   * - Top level and reset synchronizer
+     - 1,160
+     - 95
+   * - Scan swap of 5,320 flops
+     -
+     - 390
    * - Hold buffers, four at each of about 1,830 macro input pins
      - 7,300
      - 530
@@ -705,9 +697,12 @@ is an estimate until the first synthesis of the flow.
      - 3,300
      - 240
    * - Total
-     - 37,250
-     - 4,440
+     - 31,720
+     - 4,360
 
-One window entry costs about 117 cells, so ``HAZARD_DEPTH`` over 8 to 24 moves the total by
-about ±940 cells. The total is below the 50,000 cells that the requirements name, and the
-first synthesis decides which figure the outline takes. No logic is added to reach a size.
+The same script at the ends of the allowed range of ``HAZARD_DEPTH`` gives 20,320 cells at 8
+entries and 21,970 at 24, against 21,130 at 16. One window entry therefore costs about 100
+cells (15 µm²), and the range moves the total by about ±820 cells. The deeper window also
+lengthens the hazard compare, by about 100 ps at 24 entries before repair. The total is below
+the 50,000 cells that the requirements name, and the first synthesis decides which figure the
+outline takes. No logic is added to reach a size.
