@@ -93,8 +93,9 @@ its M9 straps.
 Power and IR drop
 =================
 
-The block has one supply pair, VDD and VSS, with no power domains or switches. The chip grid
-connects to the block's M9 straps.
+The block has one supply pair, VDD and VSS, with no power domains or switches. Both enter only
+through the block's M9 straps, which are 1.6 µm wide, alternate between VDD and VSS every
+5.4 µm and run over the full core height. The chip grid connects to them from above.
 
 The block holds its static IR drop within 2.5% per rail from its own M9 pins, assuming an
 ideal supply at those pins. The drop of the chip grid up to the pins adds to it and belongs
@@ -119,9 +120,11 @@ Scan
    * - ``scan_in[7:0]``, ``scan_out[7:0]``
      - Eight chains. Chains 0 to 6 are clocked by ``clk`` and chain 7 by ``hclk``.
 
-Chains are stitched by placement, so their lengths are given with each hand-off. No chain
-mixes clocks, and there are no lockup latches. Both clocks run at 100 MHz in shift. The
-reset synchronizer flops are not on a chain.
+Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. Chains are stitched by placement,
+so their order and lengths are handed over with the netlist. The scan flops have an inverting
+output, so every stage inverts the shifted bit. No chain mixes clocks, and there are no
+lockup latches. Both clocks run at 100 MHz in shift. The reset synchronizer flops are not on
+a chain.
 
 In functional mode ``scan_en`` and ``test_mode`` must be held low.
 

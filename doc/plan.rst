@@ -507,7 +507,8 @@ The block has full scan with eight chains. Chains 0 to 6 hold the ``clk`` flops 
 holds the ``hclk`` flops, so no chain mixes clocks and no lockup latch is needed (latches are
 off the approved list). Synthesis maps every flop to a plain ``DFFHQN`` cell. After the
 floorplan each is swapped for the scan flop of the same drive, and the chains are stitched by
-location after the first global placement. Every flop resets synchronously, because the
+location after the first global placement. The scan flops have only an inverting output, so
+every stage of a chain inverts. Every flop resets synchronously, because the
 kit's scan flops have no asynchronous reset. The two flops of the core reset synchronizer are
 the exception. They keep their asynchronous reset, stay off the chains, and ``test_mode``
 takes the reset straight from the pin.
