@@ -5,9 +5,9 @@
 
 LAYOUT_MAKEFILE := $(abspath $(lastword $(MAKEFILE_LIST)))
 LAYOUT_ROOT    := $(abspath $(dir $(LAYOUT_MAKEFILE))..)
-LAYOUT_WORK    ?= $(LAYOUT_ROOT)/build/layout
+LAYOUT_WORK    ?= $(LAYOUT_ROOT)/build/flow
 LAYOUT_CORES   ?= 8
-LAYOUT_NETLIST ?= $(SYNTH_NETLIST)
+LAYOUT_NETLIST ?= $(LAYOUT_ROOT)/build/synth/pdct.v
 LAYOUT_SDC     ?= $(LAYOUT_ROOT)/constraints/pdct_func.sdc
 LAYOUT_CELLS   ?= $(LAYOUT_WORK)/cells
 LAYOUT_RESULTS  = $(LAYOUT_WORK)/results/asap7/pdct/base
@@ -64,9 +64,10 @@ layout-steps:
 	@echo "layout: $(LAYOUT_STEPS)"
 	@$(LAYOUT_FLOW) $(LAYOUT_STEPS)
 
-# Placed design as DEF, for the early sign-off run and pictures
+# Placed design as DEF, for the early sign-off run and pictures, and its netlist
 layout-def: layout-place
-	printf 'read_db %s\nwrite_def %s\n' $(LAYOUT_RESULTS)/3_place.odb $(LAYOUT_WORK)/pdct_placed.def > $(LAYOUT_WORK)/write_def.tcl
+	printf 'read_db %s\nwrite_def %s\nwrite_verilog %s\n' $(LAYOUT_RESULTS)/3_place.odb \
+	  $(LAYOUT_WORK)/pdct_placed.def $(LAYOUT_WORK)/pdct_placed.v > $(LAYOUT_WORK)/write_def.tcl
 	/usr/local/bin/laypnr -exit $(LAYOUT_WORK)/write_def.tcl
 	cp $(LAYOUT_RESULTS)/scan_chains.txt $(LAYOUT_WORK)/scan_chains.txt
 
