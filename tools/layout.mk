@@ -1,19 +1,24 @@
 # Place and route with laypnr through OpenROAD-flow-scripts (stages up to placement)
 #
-# make -f tools/layout.mk layout-place LAYOUT_NETLIST=... [LAYOUT_WORK=...]
+# make layout-place [BUILD=...]    or, alone,    make -f tools/layout.mk layout-place [BUILD=...]
 # A stage runs again only when the content of its inputs, or of an earlier stage's, has changed.
+# Included after scripts/cells.mk and tools/synth.mk, it takes their netlist, cell list and flavours.
 
 LAYOUT_MAKEFILE := $(abspath $(lastword $(MAKEFILE_LIST)))
-LAYOUT_ROOT    := $(abspath $(dir $(LAYOUT_MAKEFILE))..)
-LAYOUT_WORK    ?= $(LAYOUT_ROOT)/build/flow
-LAYOUT_CORES   ?= 8
-LAYOUT_NETLIST ?= $(LAYOUT_ROOT)/build/synth/pdct.v
-LAYOUT_SDC     ?= $(LAYOUT_ROOT)/constraints/pdct_func.sdc
-LAYOUT_CELLS   ?= $(LAYOUT_WORK)/cells
-LAYOUT_RESULTS  = $(LAYOUT_WORK)/results/asap7/pdct/base
+LAYOUT_ROOT     := $(abspath $(dir $(LAYOUT_MAKEFILE))..)
+BUILD           ?= build
+SYNTH_NETLIST   ?= $(BUILD)/synth/pdct.v
+SYNTH_VT        ?= RVT LVT
+DONT_USE_LIST   ?= $(BUILD)/cells/dont_use.txt
+LAYOUT_WORK     ?= $(abspath $(BUILD)/flow)
+LAYOUT_CORES    ?= 8
+LAYOUT_NETLIST  ?= $(abspath $(SYNTH_NETLIST))
+LAYOUT_SDC      ?= $(LAYOUT_ROOT)/constraints/pdct_func.sdc
+LAYOUT_DONT_USE_LIST ?= $(abspath $(DONT_USE_LIST))
+LAYOUT_RESULTS   = $(LAYOUT_WORK)/results/asap7/pdct/base
 
 # Cells off the approved list, the flop without a scan twin, and clock gates (only the RTL's)
-LAYOUT_DONT_USE = $(shell cat $(LAYOUT_CELLS)/dont_use.txt 2>/dev/null) DFFHQx4_ASAP7_75t_* ICG*_ASAP7_75t_*
+LAYOUT_DONT_USE = $(shell cat $(LAYOUT_DONT_USE_LIST) 2>/dev/null) DFFHQx4_ASAP7_75t_* ICG*_ASAP7_75t_*
 
 LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(LAYOUT_ROOT)/flow/config.mk \
@@ -22,6 +27,7 @@ LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(LAYOUT_CORES) \
   SYNTH_NETLIST_FILES=$(LAYOUT_NETLIST) \
   SDC_FILE=$(LAYOUT_SDC) \
+  ASAP7_USE_VT="$(SYNTH_VT)" \
   DONT_USE_CELLS="$(LAYOUT_DONT_USE)"
 
 # Stages, their ORFS steps and the files they read besides the earlier stage's results
@@ -31,7 +37,7 @@ LAYOUT_STEPS_floorplan = do-2_1_floorplan do-2_2_floorplan_macro do-2_3_floorpla
 LAYOUT_STEPS_place     = do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp \
                          do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
-LAYOUT_INPUTS_synth     = $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(LAYOUT_CELLS)/dont_use.txt \
+LAYOUT_INPUTS_synth     = $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(LAYOUT_DONT_USE_LIST) \
                           $(LAYOUT_ROOT)/flow/config.mk
 LAYOUT_INPUTS_floorplan = $(LAYOUT_ROOT)/flow/outline.mk $(LAYOUT_ROOT)/flow/pins.tcl \
                           $(LAYOUT_ROOT)/flow/scan_replace.tcl $(LAYOUT_ROOT)/flow/macros.tcl \
@@ -40,21 +46,24 @@ LAYOUT_INPUTS_place     = $(LAYOUT_ROOT)/flow/scan_chains.tcl $(LAYOUT_ROOT)/flo
 
 LAYOUT_STAGES = synth floorplan place
 
-export LAYOUT_WORK LAYOUT_CORES LAYOUT_NETLIST LAYOUT_SDC LAYOUT_CELLS LAYOUT_STAGES
+export LAYOUT_WORK LAYOUT_CORES LAYOUT_NETLIST LAYOUT_SDC LAYOUT_DONT_USE_LIST SYNTH_VT LAYOUT_STAGES
 $(foreach stage,$(LAYOUT_STAGES),$(eval export LAYOUT_STEPS_$(stage) LAYOUT_INPUTS_$(stage)))
 
-.PHONY: layout-cells layout-outline layout-synth layout-floorplan layout-place layout-def layout-picture \
+.PHONY: layout-outline layout-synth layout-floorplan layout-place layout-def layout-picture \
         layout-check layout-check-bad layout-ir layout-report
 
-layout-cells:
-	tclsh $(LAYOUT_ROOT)/scripts/cell_list.tcl $(LAYOUT_CELLS)
+# The cell list's own rule is in scripts/cells.mk; alone, this include builds it too.
+ifndef APPROVED_CELLS
+$(DONT_USE_LIST):
+	tclsh $(LAYOUT_ROOT)/scripts/cell_list.tcl $(dir $@)
+endif
 
 # The outline is computed once, at RTL freeze, and committed: delete flow/outline.mk to redo it.
 layout-outline: $(LAYOUT_ROOT)/flow/outline.mk
-$(LAYOUT_ROOT)/flow/outline.mk:
+$(LAYOUT_ROOT)/flow/outline.mk: | $(SYNTH_NETLIST)
 	@$(LAYOUT_FLOW) run RUN_SCRIPT=$(LAYOUT_ROOT)/flow/outline.tcl OUTLINE_FILE=$@
 
-layout-synth layout-floorplan layout-place: layout-%: layout-cells $(LAYOUT_ROOT)/flow/outline.mk
+layout-synth layout-floorplan layout-place: layout-%: $(SYNTH_NETLIST) $(DONT_USE_LIST) $(LAYOUT_ROOT)/flow/outline.mk
 	LAYOUT_SETTINGS='$(subst ','',$(LAYOUT_FLOW))' LAYOUT_MAKEFILE=$(LAYOUT_MAKEFILE) \
 	  bash $(LAYOUT_ROOT)/tools/layout_stages.sh $*
 
