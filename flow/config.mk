@@ -8,7 +8,7 @@ export DESIGN_NICKNAME = pdct
 export SYNTH_NETLIST_FILES ?= $(error SYNTH_NETLIST_FILES must name the synthesized netlist)
 export SDC_FILE            ?= $(dir $(DESIGN_CONFIG))../constraints/pdct_func.sdc
 export CORNER               = WC
-export ASAP7_USE_VT        ?= RVT LVT SLVT
+export ASAP7_USE_VT        ?= RVT LVT
 
 # SRAM macros
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
