@@ -47,3 +47,7 @@ dict for {master count} $swapped {
 if {[dict size $swapped] == 0} {
   utl::error FLW 911 "no DFFHQN flop found to make a scan flop"
 }
+
+# The scan controls leave the functional case analysis from here on, so that later steps also time
+# the shift paths (their hold repair comes with the clock tree). Sign-off holds them per mode.
+unset_case_analysis [get_ports {scan_en test_mode}]
