@@ -738,7 +738,8 @@ wait, for one of these reasons:
   bank,
 * the result queue, the link queue or the tag write buffer of its group has no room,
 * the hazard window is full,
-* a timer check takes the slot by force (one choice in 16, and only while a wheel is behind).
+* a timer check takes the issue slot by force (one choice in 16, and only while a wheel is
+  behind).
 
 On random traffic over established contexts this gives about 733 M events/s, against the
 port's worst case of 676 M packets/s. The plan derives this figure.
@@ -746,7 +747,9 @@ port's worst case of 676 M packets/s. The plan derives this figure.
 An event that does not wait at issue has its result valid (``res_valid`` high) from the
 eighth rising edge after the edge that accepted it, as long as the result queue ahead of it
 drains. The bound is 11 cycles. Two different keys of one bucket that both hit and are
-accepted back to back meet it too, because the second waits at most one cycle.
+accepted back to back meet it too, because the second waits at most one cycle. So does an
+event that arrives just after a timer check or reap took the issue slot, and waits one cycle
+behind it.
 
 Back-pressure on the expiry port never stops the event port. While ``exp_ready`` is low the
 event port goes on at the rate above, and timer checks and reaps wait. While ``res_ready`` is
