@@ -1,0 +1,168 @@
+// Tag table of two groups of four way macros, each group with a two-entry write buffer
+module pdct_tag_store #(
+  parameter int INDEX = 5
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             scan_en,
+
+  // init sweep
+  input  logic             init,
+  input  logic [7:0]       init_row,
+
+  // candidate read from the HS register
+  input  logic             read_valid,
+  input  logic             read_yield,
+  input  logic [8:0]       read_bucket,
+  output logic             read_grant,
+
+  // ways of the group read at the last edge
+  output pdct_pkg::tag_t   way_data [4],
+
+  // tag writes into the buffers
+  input  logic [1:0]       insert,
+  input  logic [1:0]       insert_group,
+  input  logic [1:0]       insert_way [2],
+  input  logic [7:0]       insert_row [2],
+  input  pdct_pkg::tag_t   insert_tag [2],
+  input  logic [INDEX-1:0] insert_entry [2],
+
+  // writes that reached the macros
+  output logic [1:0]       drained,
+  output logic [INDEX-1:0] drained_entry [2]
+);
+
+  import pdct_pkg::*;
+
+  typedef struct packed {
+    logic [1:0]       way;
+    logic [7:0]       row;
+    tag_t             tag;
+    logic [INDEX-1:0] entry;
+  } pending_t;
+
+  logic [1:0]     group_read;
+  logic           read_group_q;
+  tag_t           macro_rdata [2][4];
+  logic [1:0]     pending [2];
+  pending_t       head [2];
+  logic [1:0]     buffer_clk;
+
+  // port arbitration: a candidate that yields gives way to a pending write of its group
+  assign read_grant = read_valid & ~(read_yield & pending[read_bucket[8]][0]);
+
+  always_comb begin
+    for (int g = 0; g < 2; g++)
+      group_read[g] = read_grant & (read_bucket[8] == g[0]);
+    for (int g = 0; g < 2; g++)
+      drained[g] = ~init & ~group_read[g] & pending[g][0];
+    for (int g = 0; g < 2; g++)
+      drained_entry[g] = head[g].entry;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      read_group_q <= 1'b0;
+    else if (read_grant)
+      read_group_q <= read_bucket[8];
+  end
+
+  // macros
+  for (genvar g = 0; g < 2; g++) begin : gen_group
+    for (genvar w = 0; w < 4; w++) begin : gen_way
+      logic       write;
+      logic       ce;
+      logic [7:0] addr;
+      tag_t       wdata;
+
+      assign write = init | (drained[g] & head[g].way == w[1:0]);
+      assign ce = write | group_read[g];
+      assign addr = init ? init_row : group_read[g] ? read_bucket[7:0] : head[g].row;
+      assign wdata = init ? '0 : head[g].tag;
+
+      pdct_sram_256x64 u_sram (
+        .clk   (clk),
+        .ce    (ce),
+        .we    (write),
+        .addr  (addr),
+        .wdata (wdata),
+        .rdata (macro_rdata[g][w])
+      );
+    end
+  end
+
+  always_comb begin
+    for (int w = 0; w < 4; w++)
+      way_data[w] = read_group_q ? macro_rdata[1][w] : macro_rdata[0][w];
+  end
+
+  // write buffers, head in slot 0; credits at issue keep them from overflowing
+  for (genvar g = 0; g < 2; g++) begin : gen_buffer
+    logic           take_a;
+    logic           take_b;
+    logic [1:0]     kept;
+    pending_t       kept_slot;
+    logic [1:0]     next_valid;
+    pending_t       next_slot [2];
+    pending_t       new_a;
+    pending_t       new_b;
+
+    assign take_a = insert[0] & (insert_group[0] == g[0]);
+    assign take_b = insert[1] & (insert_group[1] == g[0]);
+    assign new_a = '{way: insert_way[0], row: insert_row[0], tag: insert_tag[0], entry: insert_entry[0]};
+    assign new_b = '{way: insert_way[1], row: insert_row[1], tag: insert_tag[1], entry: insert_entry[1]};
+
+    logic [1:0]     valid_q;
+    pending_t       slot_q [2];
+
+    always_comb begin
+      kept = drained[g] ? {1'b0, valid_q[1]} : valid_q;
+      kept_slot = drained[g] ? slot_q[1] : slot_q[0];
+      next_valid = kept;
+      next_slot[0] = kept_slot;
+      next_slot[1] = slot_q[1];
+      if (take_a) begin
+        if (!kept[0]) begin
+          next_valid[0] = 1'b1;
+          next_slot[0] = new_a;
+        end else begin
+          next_valid[1] = 1'b1;
+          next_slot[1] = new_a;
+        end
+      end
+      if (take_b) begin
+        if (!kept[0] & !take_a) begin
+          next_valid[0] = 1'b1;
+          next_slot[0] = new_b;
+        end else begin
+          next_valid[1] = 1'b1;
+          next_slot[1] = new_b;
+        end
+      end
+    end
+
+    pdct_clock_gate u_gate (
+      .clk     (clk),
+      .en      (drained[g] | take_a | take_b),
+      .test_en (scan_en),
+      .rst_n   (rst_n),
+      .gclk    (buffer_clk[g])
+    );
+
+    always_ff @(posedge buffer_clk[g]) begin
+      if (!rst_n) begin
+        valid_q <= '0;
+        slot_q[0] <= '0;
+        slot_q[1] <= '0;
+      end else begin
+        valid_q <= next_valid;
+        slot_q[0] <= next_slot[0];
+        slot_q[1] <= next_slot[1];
+      end
+    end
+
+    assign pending[g] = valid_q;
+    assign head[g] = slot_q[0];
+  end
+
+endmodule
