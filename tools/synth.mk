@@ -4,6 +4,7 @@ BUILD ?= build
 SYNTH_DIR ?= $(BUILD)/synth
 SYNTH_NETLIST ?= $(SYNTH_DIR)/pdct.v
 EQUIV_DIR ?= $(BUILD)/equiv
+EQUIV_NETLIST ?= $(SYNTH_NETLIST)
 SYNTH_THREADS ?= 4
 SYNTH_EFFORT ?= medium
 SYNTH_SDC ?= constraints/pdct_func.sdc
@@ -47,13 +48,13 @@ $(SYNTH_NETLIST): $(RTL_FILES) $(SYNTH_SDC) $(DONT_USE_LIST) $(APPROVED_CELLS) t
 
 # The scan outputs stand tied low in the RTL and are rewired after synthesis, so both sides lose them.
 # eqcheck refuses inputs through a symbolic link or beside its job, hence the real folder and in/.
-$(EQUIV_DIR)/passed: $(SYNTH_NETLIST)
+$(EQUIV_DIR)/passed: $(EQUIV_NETLIST)
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/in
 	gatesyn ref --top $(DESIGN_TOP) $(addprefix --lib ,$(SYNTH_LIBS) $(MACRO_LIBS)) --remove-port scan_out \
 		$(addprefix -I ,$(RTL_INCLUDES)) $(addprefix -G ,$(SYNTH_PARAMS)) \
 		--findings $(EQUIV_DIR)/in/ref.found -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES)
-	tclsh scripts/drop_ports.tcl $(SYNTH_NETLIST) $(EQUIV_DIR)/in/netlist.v scan_out
+	tclsh scripts/drop_ports.tcl $(EQUIV_NETLIST) $(EQUIV_DIR)/in/netlist.v scan_out
 	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
 	{ echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \

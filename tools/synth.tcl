@@ -62,7 +62,7 @@ synthesize -effort $arg(effort) -stages $out/stages
 # Reports
 report_results > $out/reports/results.txt
 report_estimate -path_count 4 > $out/reports/estimate.txt
-report_checks -path_count 20 > $out/reports/paths.txt
+report_checks -path_count 1000 > $out/reports/paths.txt
 report_checks -path_count 2000 -format end > $out/reports/endpoints.txt
 report_cell_usage -flat > $out/reports/cells.txt
 report_design_area > $out/reports/area.txt
