@@ -52,6 +52,9 @@ set_keep_hierarchy -all -across
 
 read_sdc -read_dir /opt/signoff $arg(sdc)
 
+# Sign-off counts port budgets from the registers' clock arrival, so ports get no clock tree to spend here.
+set_clock_latency 0 [all_clocks]
+
 # Clock gates are kept, also one whose enable synthesis finds constant.
 set clock_gates [get_cells -hierarchical -filter {ref_name =~ ICG*}]
 if {[llength $clock_gates] == 0} { error "synth.tcl: no clock gate found" }
