@@ -28,6 +28,7 @@ module pdct_out_queue #(
   logic             store_pop;
   logic             head_clk;
   logic             store_clk;
+  logic [WIDTH-1:0] store_head;
 
   // head is empty or leaves at this edge
   assign popped = out_valid & out_ready;
@@ -57,6 +58,14 @@ module pdct_out_queue #(
     end
   end
 
+  always_comb begin
+    store_head = store[0];
+    for (int i = 1; i < STORE; i++) begin
+      if (read_ptr == PTR'(i))
+        store_head = store[i];
+    end
+  end
+
   pdct_clock_gate u_head_gate (
     .clk     (clk),
     .en      (from_store | bypass),
@@ -69,7 +78,7 @@ module pdct_out_queue #(
     if (!rst_n)
       out_data <= '0;
     else if (from_store)
-      out_data <= store[read_ptr];
+      out_data <= store_head;
     else if (bypass)
       out_data <= push_data;
   end

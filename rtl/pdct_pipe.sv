@@ -224,7 +224,7 @@ module pdct_pipe #(
     end else begin
       hs_valid <= load_event | load_internal | ~hs_free;
       hs_retry <= ~hs_free;
-      if (load_internal)
+      if (iop_take)
         force_count <= '0;
       else if (load_event & iop_valid & iop_urgent & force_count != 4'(FORCE_PERIOD - 1))
         force_count <= force_count + 4'd1;

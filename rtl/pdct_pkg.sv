@@ -54,8 +54,8 @@ package pdct_pkg;
     logic [59:0] key;
   } tag_t;
 
-  // CRC-32 of the key, key[59] first, initial value 0, no reflection; digest and bucket are its low 20 bits
-  function automatic logic [19:0] key_hash(input logic [59:0] key);
+  // CRC-32 of a key, key[59] first, initial value 0, no reflection
+  function automatic logic [31:0] key_crc(input logic [59:0] key);
     logic [31:0] crc;
     logic feedback;
     crc = 32'd0;
@@ -63,7 +63,30 @@ package pdct_pkg;
       feedback = crc[31] ^ key[i];
       crc = {crc[30:0], 1'b0} ^ (feedback ? 32'h04C11DB7 : 32'd0);
     end
-    return crc[19:0];
+    return crc;
+  endfunction
+
+  // key bits that feed each of the low 20 CRC bits
+  function automatic logic [20*60-1:0] hash_masks();
+    logic [20*60-1:0] masks;
+    logic [31:0] column;
+    masks = '0;
+    for (int i = 0; i < 60; i++) begin
+      column = key_crc(60'd1 << i);
+      for (int j = 0; j < 20; j++)
+        masks[j * 60 + i] = column[j];
+    end
+    return masks;
+  endfunction
+
+  localparam logic [20*60-1:0] HASH_MASKS = hash_masks();
+
+  // digest and bucket, the low 20 CRC bits, each as one balanced parity tree
+  function automatic logic [19:0] key_hash(input logic [59:0] key);
+    logic [19:0] hash;
+    for (int j = 0; j < 20; j++)
+      hash[j] = ^(key & HASH_MASKS[j * 60 +: 60]);
+    return hash;
   endfunction
 
 endpackage

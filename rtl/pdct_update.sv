@@ -197,7 +197,7 @@ module pdct_update #(
   logic        expiry;
   logic [1:0]  expiry_kind;
   logic [7:0]  expiry_gen;
-  logic [32:0] shifted_map;
+  logic [63:0] shifted_map;
   logic [31:0] marked_map;
   logic        duplicate;
   logic        send;
@@ -211,7 +211,7 @@ module pdct_update #(
   assign send = u1_opcode == OP_SEND;
   assign ack = u1_opcode == OP_ACK;
   assign close = u1_opcode == OP_CLOSE;
-  assign shifted_map = {u1_record.ack_map, 1'b0};
+  assign shifted_map = {31'd0, u1_record.ack_map, 1'b0};
   assign marked_map = u1_record.ack_map | 32'((33'd1 << u1_offset) >> 1);
   assign duplicate = u1_behind | (~u1_zero & ~u1_far & shifted_map[u1_offset]);
   assign armed = u1_kind[0] ? u1_record.cw_armed : u1_record.rto_armed;
