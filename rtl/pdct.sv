@@ -1,6 +1,6 @@
 // Packet-delivery context timer engine, top level
 module pdct #(
-  parameter int HAZARD_DEPTH = 16
+  parameter int HAZARD_DEPTH = 24
 ) (
   input  logic         clk,
   input  logic         hclk,
