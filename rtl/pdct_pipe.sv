@@ -193,7 +193,7 @@ module pdct_pipe #(
 
   // HS register
   logic       hs_valid;
-  logic       hs_retry;
+  logic       hs_blocked;
   candidate_t hs;
   logic       issue;
   logic       replace;
@@ -219,11 +219,11 @@ module pdct_pipe #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       hs_valid <= 1'b0;
-      hs_retry <= 1'b0;
+      hs_blocked <= 1'b0;
       force_count <= '0;
     end else begin
       hs_valid <= load_event | load_internal | ~hs_free;
-      hs_retry <= ~hs_free;
+      hs_blocked <= ~hs_free & (hazard | window_full);
       if (iop_take)
         force_count <= '0;
       else if (load_event & iop_valid & iop_urgent & force_count != 4'(FORCE_PERIOD - 1))
@@ -285,8 +285,9 @@ module pdct_pipe #(
 
   assign tag_ok = ~hs.may_tag | tag_credit_ok[hs.bucket[8]];
 
-  // a candidate that waits for its tag credit or stalled last cycle lets the group drain a tag write
-  assign tag_yield = hs_retry | ~tag_ok;
+  // a candidate that waits for its tag credit, or waited last cycle on the window (which a pending tag
+  // write may hold), lets its group drain a tag write instead of reading again
+  assign tag_yield = hs_blocked | ~tag_ok;
   assign link_ok = ~hs.may_link | (link_free > link_pending);
   assign stall = hazard | window_full | bank_conflict | ~result_ok | ~tag_ok | ~link_ok;
   assign issue = hs_valid & read_grant & ~stall;
