@@ -285,9 +285,10 @@ module pdct_pipe #(
 
   assign tag_ok = ~hs.may_tag | tag_credit_ok[hs.bucket[8]];
 
-  // a candidate that waits for its tag credit, or waited last cycle on the window (which a pending tag
-  // write may hold), lets its group drain a tag write instead of reading again
-  assign tag_yield = hs_blocked | ~tag_ok;
+  // A candidate whose read would be wasted lets its group drain a tag write instead: it waited last
+  // cycle on the window (which a pending tag write may hold), or a cheap check already stalls it. The
+  // window compare itself is left out to keep the tag address path short.
+  assign tag_yield = hs_blocked | ~tag_ok | bank_conflict | ~result_ok | ~link_ok | window_full;
   assign link_ok = ~hs.may_link | (link_free > link_pending);
   assign stall = hazard | window_full | bank_conflict | ~result_ok | ~tag_ok | ~link_ok;
   assign issue = hs_valid & read_grant & ~stall;
