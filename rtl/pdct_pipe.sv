@@ -194,6 +194,8 @@ module pdct_pipe #(
   // HS register
   logic       hs_valid;
   logic       hs_blocked;
+  logic       hazard;
+  logic       window_full;
   candidate_t hs;
   logic       issue;
   logic       replace;
@@ -249,8 +251,6 @@ module pdct_pipe #(
   end
 
   // IS
-  logic             hazard;
-  logic             window_full;
   logic [INDEX-1:0] alloc_index;
   logic             read_grant;
   logic             bank_conflict;
