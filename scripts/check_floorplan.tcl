@@ -241,8 +241,39 @@ proc loads_through_buffers {net} {
   return $loads
 }
 
+# A synchronizer's first stage samples a register of the other clock, up to four gates back
+proc samples_other_clock {flop clock domains} {
+  set other [dict get $domains [expr {$clock eq "clk" ? "hclk" : "clk"}]]
+  set nets [list [[$flop findITerm D] getNet]]
+  for {set depth 0} {$depth < 4} {incr depth} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+          continue
+        }
+        set driver [$iterm getInst]
+        if {[dict exists $other [$driver getName]]} {
+          return 1
+        }
+        if {[$driver findITerm CLK] ne "NULL"} {
+          continue
+        }
+        foreach input [$driver getITerms] {
+          if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+            lappend next [$input getNet]
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  return 0
+}
+
 set lengths {}
 set chained 0
+set sync_ends {}
 for {set chain 0} {$chain < 8} {incr chain} {
   set clock [expr {$chain < 7 ? "clk" : "hclk"}]
   set scan_out [$block findBTerm "scan_out\[$chain\]"]
@@ -250,6 +281,7 @@ for {set chain 0} {$chain < 8} {incr chain} {
   set length 0
   set foreign 0
   set reaches_out 0
+  set last ""
   while {$net ne "NULL" && $length <= $scan_flops} {
     set next "NULL"
     foreach load [loads_through_buffers $net] {
@@ -261,6 +293,7 @@ for {set chain 0} {$chain < 8} {incr chain} {
           incr foreign
         }
         incr length
+        set last $flop
         set next [[$flop findITerm QN] getNet]
       }
     }
@@ -268,6 +301,9 @@ for {set chain 0} {$chain < 8} {incr chain} {
   }
   lappend lengths $length
   incr chained $length
+  if {$last ne "" && [samples_other_clock $last $clock $domains]} {
+    lappend sync_ends [$last getName]
+  }
   check "chain_$chain" [expr {$length > 0 && $foreign == 0 && $reaches_out}] \
     "$length flops on $clock, $foreign of another clock, [expr {$reaches_out ? "ends" : "does not end"}] at scan_out\[$chain\]"
 }
@@ -275,6 +311,7 @@ set core_lengths [lrange $lengths 0 6]
 set spread [expr {[tcl::mathfunc::max {*}$core_lengths] - [tcl::mathfunc::min {*}$core_lengths]}]
 check chain_balance [expr {$spread <= 1}] "clk chains of [tcl::mathfunc::min {*}$core_lengths] to [tcl::mathfunc::max {*}$core_lengths] flops"
 check chain_cover [expr {$chained == $scan_flops}] "$chained of $scan_flops scan flops on a chain"
+check chain_ends [expr {[llength $sync_ends] == 0}] "[llength $sync_ends] chains end on a synchronizer's first stage [lrange $sync_ends 0 2]"
 
 set file_chains 0
 if {[file readable $::env(CHECK_CHAINS)]} {
