@@ -92,7 +92,7 @@ LAYOUT_CHECK = QT_QPA_PLATFORM=offscreen CHECK_DEF=$(LAYOUT_WORK)/pdct_placed.de
 layout-check: layout-def
 	@$(LAYOUT_CHECK)
 
-# The check must fail on a turned macro and an event pin on the east edge
+# The check must fail on a turned macro, an event pin on the east edge and a chain ending on a synchronizer
 layout-check-bad: layout-def
 	@if CHECK_EDIT=$(LAYOUT_ROOT)/tests/cases/check_floorplan_bad.tcl $(LAYOUT_CHECK); then \
 	  echo "check_floorplan passed a bad floorplan"; exit 1; \
