@@ -466,7 +466,6 @@ module pdct_pipe #(
     end
   end
 
-
   // context store
   context_t record;
   logic     wb_valid;
