@@ -171,7 +171,8 @@ The candidate waits at IS on any of these:
 * Credits. No room in the result queue (events), the link queue (operations that may link)
   or the tag write buffer of its group (SEND and internal operations).
 * Window full.
-* Tag port. The candidate has given its group's tag port to a pending write this cycle.
+* Tag port. The candidate has given its group's tag port to a pending write this cycle
+  (see below).
 
 The tag change rule exists because a create changes which way any key of the bucket gets, so
 two creates in one bucket must not both see the same free way. LOOKUP, ACK and CLOSE never
@@ -180,9 +181,12 @@ change a tag and never hold back another key of their bucket.
 A create puts its tag write into the two-entry buffer of its group as soon as its TC outcome
 is registered, so that it holds its tag credit only two or three cycles, and a teardown at
 WB. A write drains in a cycle in which IS does not read that group. A stalled candidate would
-read its group every cycle and keep a write that it waits for from draining. After a stalled
-cycle, or when the candidate lacks a tag credit, we therefore give the group's tag port to a
-pending write, and the candidate reads its tags again before it may issue.
+read its group every cycle and keep a write that it waits for from draining. We therefore
+give the group's tag port to a pending write when the window stalled the candidate in the
+cycle before, or when another check (a credit, the bank or a full window) already stalls it
+in this cycle, and the candidate reads its tags again before it may issue. The window compare
+of the current cycle is left out of this choice, so that the tag address stays a short path
+from the HS register.
 
 A burst of creates needs its group's tag port twice per create (the read and the drain) and
 has two credits per group. In simulation of the pipeline it reached about 0.68 events per
