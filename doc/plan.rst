@@ -189,9 +189,9 @@ of the current cycle is left out of this choice, so that the tag address stays a
 from the HS register.
 
 A burst of creates needs its group's tag port twice per create (the read and the drain) and
-has two credits per group. In simulation of the pipeline it reached about 0.68 events per
-cycle (580 M/s) at full offered load and kept up at 0.8 offered, which is the port's worst
-case of 676 Mpps.
+has two credits per group. In simulation of the pipeline it reached about 0.73 events per
+cycle (620 M/s) at full offered load and kept up at 0.8 offered, which is the port's worst
+case of 676 Mpps, with at most eight events waiting.
 
 An internal operation is chosen at HS only when no event waits in the skid buffer, and only
 with an expiry credit reserved. A waiting event replaces an internal operation that stalls at
@@ -210,9 +210,10 @@ event rate is then
 
 which is 8% above the port's worst case of 676 Mpps at 128-byte frames. While the wheels
 force one choice in 16 the rate is 733 × 15/16 ≈ 690 M events/s, still 2% above it. In
-simulation of the pipeline, random events over 2000 established contexts ran at 0.93 events
-per cycle (787 M/s), because uniform keys over 2000 contexts rarely meet in the window. The
-3% allows for the locality of real traffic.
+simulation of the pipeline, random events (a quarter SEND, a quarter LOOKUP, half ACK) over
+2000 established contexts ran at 0.93 events per cycle (787 M/s). Bank conflicts made 95% of
+the stalls there, and a LOOKUP writes nothing back, so it causes none. Uniform keys over 2000
+contexts rarely meet in the window, and the 3% allows for the locality of real traffic.
 
 Hazard window
 =============
