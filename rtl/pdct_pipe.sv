@@ -52,7 +52,7 @@ module pdct_pipe #(
   import pdct_pkg::*;
 
   localparam int INDEX = $clog2(HAZARD_DEPTH);
-  localparam int RESULT_DEPTH = 8;
+  localparam int RESULT_DEPTH = 9;
   localparam int EXPIRY_DEPTH = 4;
   localparam int FORCE_PERIOD = 16;
 
@@ -206,15 +206,20 @@ module pdct_pipe #(
   logic       load_internal;
   logic [3:0] force_count;
   logic [2:0] expiry_credit;
+  logic [3:0] result_credit;
+  logic       event_ready;
   logic       hs_clk;
 
   // a waiting event takes the slot of an internal op that stalls
-  assign replace = hs_valid & hs.internal & ~issue & skid_valid;
+  assign replace = hs_valid & hs.internal & ~issue & event_ready;
   assign hs_free = ~hs_valid | issue | replace;
   assign iop_take = issue & hs.internal;
   assign internal_ready = run & iop_valid & ~iop_take & (expiry_credit != '0);
   assign force_internal = iop_urgent & internal_ready & (force_count == 4'(FORCE_PERIOD - 1)) & ~replace;
-  assign load_event = run & hs_free & skid_valid & ~force_internal;
+  // events and internal ops both reserve their queue entry before HS takes them, so an event held back by
+  // the result port leaves HS to the internal ops
+  assign event_ready = run & skid_valid & (result_credit != '0);
+  assign load_event = hs_free & event_ready & ~force_internal;
   assign load_internal = hs_free & ~load_event & internal_ready;
   assign skid_pop = load_event;
 
@@ -254,12 +259,10 @@ module pdct_pipe #(
   logic [INDEX-1:0] alloc_index;
   logic             read_grant;
   logic             bank_conflict;
-  logic             result_ok;
   logic             tag_ok;
   logic             tag_yield;
   logic             link_ok;
   logic             stall;
-  logic [3:0]       result_credit;
   logic [1:0]       tag_credit [2];
   logic [1:0]       tag_credit_ok;
   logic [4:0]       link_pending;
@@ -276,7 +279,6 @@ module pdct_pipe #(
   logic [INDEX-1:0] drained_entry [2];
 
   assign bank_conflict = cd_valid & cd.may_write & (cd.bucket[2:0] == hs.bucket[2:0]);
-  assign result_ok = hs.internal | (result_credit != '0);
 
   always_comb begin
     for (int g = 0; g < 2; g++)
@@ -288,9 +290,9 @@ module pdct_pipe #(
   // A candidate whose read would be wasted lets its group drain a tag write instead: it waited last
   // cycle on the window (which a pending tag write may hold), or a cheap check already stalls it. The
   // window compare itself is left out to keep the tag address path short.
-  assign tag_yield = hs_blocked | ~tag_ok | bank_conflict | ~result_ok | ~link_ok | window_full;
+  assign tag_yield = hs_blocked | ~tag_ok | bank_conflict | ~link_ok | window_full;
   assign link_ok = ~hs.may_link | (link_free > link_pending);
-  assign stall = hazard | window_full | bank_conflict | ~result_ok | ~tag_ok | ~link_ok;
+  assign stall = hazard | window_full | bank_conflict | ~tag_ok | ~link_ok;
   assign issue = hs_valid & read_grant & ~stall;
 
   pdct_window #(
@@ -677,7 +679,7 @@ module pdct_pipe #(
   logic [1:0] tag_return_lookup;
   logic [1:0] tag_return_done;
 
-  assign result_take = issue & ~hs.internal;
+  assign result_take = load_event;
   assign expiry_return = wb_valid & wb_internal & ~wb_expiry;
   assign link_take = issue & hs.may_link;
   assign link_return = wb_may_link & ~wb_link;
@@ -712,6 +714,9 @@ module pdct_pipe #(
   // counter strobes
   logic accepted;
   logic stalled;
+  logic stalled_now;
+
+  assign stalled_now = (hs_valid & ~hs.internal & ~issue) | (skid_valid & ~load_event);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -719,7 +724,7 @@ module pdct_pipe #(
       stalled <= 1'b0;
     end else begin
       accepted <= ev_valid & ev_ready;
-      stalled <= hs_valid & ~hs.internal & ~issue;
+      stalled <= stalled_now;
     end
   end
 
