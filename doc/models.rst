@@ -168,11 +168,18 @@ test of the testbench.
        would keep the old node, whose pop drops it as stale, and the armed timer would have
        no node.
      - DR-1, rule 2
+   * - ``context_bug2``
+     - Cancel clears the link flag (DR-1).
+     - Key 0 creates its context with ``arm_rto``, then cancels. The link flag is clear
+       while the node is still queued for the wheel, so a re-arm would link a second node
+       of the context and overwrite its one next pointer.
+     - DR-1, only the pop check clears the flag
    * - ``pipeline_bug1``
      - Internal ops stall like events, so only on a tag change or a missing TC outcome.
-     - Key 1 hits way 0. Two cycles later, with the hit in CR, a reap check of way 0
-       issues. It reads the record in CR while the hit is in UP, so it would tear the
-       context down from the old record (second review, case 1).
+     - Key 0 creates its context and later hits it. Two cycles after the hit issued, with
+       the hit in CR, a reap check of the same context issues. It reads the record in CR
+       while the hit is in UP, so it would tear the context down from the old record
+       (second review, case 1).
      - Internal op stalls on any window entry of its bucket
    * - ``pipeline_bug2``
      - The tag port is never given to a pending write.
@@ -183,9 +190,11 @@ test of the testbench.
      - Rule 8
    * - ``pipeline_bug3``
      - The internal op is chosen at HS without an expiry credit and is not replaced.
-     - A reap check fills the expiry queue. The next reap check is chosen at HS, stalls at
-       IS for its credit, and an event waits behind it while the neighbor holds
-       ``exp_ready`` low for that event (second review, case 4).
+     - In a cycle without an event, HS chooses a reap check, which stalls at IS behind a
+       create of its bucket. The event that arrives next is not let past it, waits for the
+       create, then for the reap check's own window entry, and has not issued after 8
+       cycles. This is the shortest counterexample. With the expiry queue full and
+       ``exp_ready`` held low for the event, the wait has no end (second review, case 4).
      - Credit reserved at HS, event replaces a stalled internal op
    * - ``pipeline_bug4``
      - A link is written into its deadline's slot even when the walker has entered it.
@@ -228,7 +237,7 @@ Runs
 ====
 
 The figures below are from ``make model`` on 2026-12-20 with four threads. The whole run
-takes under three minutes. A run whose verdict differs from the table's, or which times
+takes about three minutes. A run whose verdict differs from the table's, or which times
 out, makes ``make model`` fail.
 
 .. list-table:: Model runs
@@ -243,35 +252,40 @@ out, makes ``make model`` fail.
    * - ``context``
      - 596,176
      - 7,434,256
-     - 22
+     - 23
      - pass
    * - ``context_bug1``
      - 10
      - 19
      - 0
      - hit on another incarnation
+   * - ``context_bug2``
+     - 15
+     - 38
+     - 0
+     - link flag set exactly when one node exists
    * - ``pipeline``
      - 7,672,718
      - 36,511,304
-     - 130
+     - 137
      - pass, all three covers hit
    * - ``pipeline_bug1``
-     - 5,032
-     - 10,033
+     - 27,143
+     - 71,576
      - 0
      - context read passes an older write
    * - ``pipeline_bug2``
-     - 2,732
-     - 4,712
+     - 2,917
+     - 5,878
      - 0
      - event port hangs
    * - ``pipeline_bug3``
-     - 1,281
-     - 1,706
+     - 69,085
+     - 164,223
      - 0
      - event port hangs
    * - ``pipeline_bug4``
-     - 529,602
-     - 1,719,423
+     - 561,116
+     - 1,760,355
      - 6
      - no expiry a revolution late

@@ -7,7 +7,8 @@ const
   LINKS: 2;
 
   -- 0 as specified, 1 cancel bumps the generation and a pop drops any
-  -- node whose generation differs (the plan before its first review)
+  -- node whose generation differs, 2 cancel clears the link flag (both
+  -- from the plan before its first review)
   BUG: 0;
 
 type
@@ -154,6 +155,9 @@ begin
     Disarm(way, RTO);
     if BUG = 1 then
       contexts[way].generation := (contexts[way].generation + 1) % GENS;
+    end;
+    if BUG = 2 then
+      contexts[way].linked[RTO] := false;
     end;
   else
   end;

@@ -136,33 +136,22 @@ end;
 
 -- window and credits
 
-function WindowHas(kind_any: boolean; key: Key; tag_change: boolean; untold: boolean): boolean;
+-- every: any entry counts; compare: an event's entry with the same key counts
+function WindowHas(every: boolean; compare: boolean; key: Key): boolean;
 var
   found: boolean;
 begin
-  found := false;
+  found := buffered > 0;
   for s: Stage do
     if pipe[s].valid then
-      if kind_any then
+      if every | s = 1 | pipe[s].kind != SEND then
         found := true;
-      end;
-      if s = 1 & untold then
+      elsif compare & pipe[s].key = key then
         found := true;
-      end;
-      if pipe[s].kind = SEND then
-        if pipe[s].key = key then
-          found := true;
-        end;
-        if tag_change & s > 1 & pipe[s].create then
-          found := true;
-        end;
-      elsif tag_change then
+      elsif s > 1 & pipe[s].create then
         found := true;
       end;
     end;
-  end;
-  if buffered > 0 & (kind_any | tag_change) then
-    found := true;
   end;
   return found;
 end;
@@ -208,16 +197,12 @@ var
   stall: boolean;
 begin
   if op.kind = SEND then
-    stall := WindowHas(false, op.key, true, true);
+    stall := WindowHas(false, true, op.key);
     if op.flag = ARM & !LinkCredit() then
       stall := true;
     end;
   else
-    if BUG = 1 then
-      stall := WindowHas(false, 0, true, true) & !(buffered = 0 & !exists s: Stage do pipe[s].valid & (s = 1 | pipe[s].kind != SEND | pipe[s].create) end);
-    else
-      stall := WindowHas(true, 0, true, true);
-    end;
+    stall := WindowHas(BUG != 1, false, 0);
     if op.kind = POP & !LinkCredit() then
       stall := true;
     end;
@@ -225,6 +210,8 @@ begin
       stall := true;
     end;
   end;
+
+  -- same bank in CD
   if pipe[3].valid then
     stall := true;
   end;

@@ -61,6 +61,7 @@ check() {
 
 check pdct_context.m context 0 pass
 check pdct_context.m context_bug1 1 "hit on another incarnation"
+check pdct_context.m context_bug2 2 "link flag set exactly when one node exists"
 check pdct_pipeline.m pipeline 0 pass
 check pdct_pipeline.m pipeline_bug1 1 "context read passes an older write"
 check pdct_pipeline.m pipeline_bug2 2 "event port hangs"
