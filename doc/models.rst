@@ -63,7 +63,7 @@ register as the plan does. It holds:
   queue and the reaper,
 * a one-entry expiry queue with the expiry credit reserved at HS.
 
-The stalls are those of the plan and the second review: same key, a tag change or an entry
+The stalls are those of the plan with the fixes of R2-1 to R2-4: same key, a tag change or an entry
 without its TC outcome for events, any window entry for internal ops, an op of the same
 bank in CD, and the expiry and link credits. A waiting event replaces an internal op that
 stalled at IS. The neighbor may hold ``exp_ready`` low only while its own event waits at
@@ -147,7 +147,7 @@ The plan left the following open. Each is a rule of the specification.
 Counterexamples
 ===============
 
-With the plan's rules and the second review's fixes neither model finds a fault. Each run
+With the plan's rules and the fixes of R2-1 to R2-4 neither model finds a fault. Each run
 below switches one old rule back on with the constant ``BUG`` and must give a
 counterexample, which shows that the checks bite. Every counterexample is also a directed
 test of the testbench.
@@ -179,14 +179,13 @@ test of the testbench.
      - Key 0 creates its context and later hits it. Two cycles after the hit issued, with
        the hit in CR, a reap check of the same context issues. It reads the record in CR
        while the hit is in UP, so it would tear the context down from the old record
-       (second review, case 1).
+       (R2-1).
      - Internal op stalls on any window entry of its bucket
    * - ``pipeline_bug2``
      - The tag port is never given to a pending write.
      - Key 0 creates its context and its next event, also for key 0, follows at once. The
        second event stalls at IS on the first one's entry and reads tag group 0 in every
-       cycle, so the create's tag write never drains and the port hangs (second review,
-       case 2).
+       cycle, so the create's tag write never drains and the port hangs (R2-2).
      - Rule 8
    * - ``pipeline_bug3``
      - The internal op is chosen at HS without an expiry credit and is not replaced.
@@ -194,13 +193,13 @@ test of the testbench.
        create of its bucket. The event that arrives next is not let past it, waits for the
        create, then for the reap check's own window entry, and has not issued after 8
        cycles. This is the shortest counterexample. With the expiry queue full and
-       ``exp_ready`` held low for the event, the wait has no end (second review, case 4).
+       ``exp_ready`` held low for the event, the wait has no end (R2-4).
      - Credit reserved at HS, event replaces a stalled internal op
    * - ``pipeline_bug4``
      - A link is written into its deadline's slot even when the walker has entered it.
      - A pop check finds its deadline one slot ahead and relinks. The slot count steps, the
        walker enters the deadline's slot and detaches it, and the link is written there
-       afterwards. The node waits a whole revolution (second review, case 3).
+       afterwards. The node waits a whole revolution (R2-3).
      - Lateness rule, rule 4
 
 What the models leave out
