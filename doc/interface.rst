@@ -737,6 +737,8 @@ wait, for one of these reasons:
 * its context read would meet the write-back of the operation two stages ahead in the same
   bank,
 * the result queue, the link queue or the tag write buffer of its group has no room,
+* it waited on the window in the cycle before and a tag write of its group is pending, which
+  then takes the tag port for one cycle,
 * the hazard window is full,
 * a timer check takes the issue slot by force (one choice in 16, and only while a wheel is
   behind).
@@ -751,11 +753,10 @@ accepted back to back meet it too, because the second waits at most one cycle. S
 event that arrives just after a timer check or reap took the issue slot, and waits one cycle
 behind it.
 
-Back-pressure on the expiry port never stops the event port. While ``exp_ready`` is low the
-event port goes on at the rate above, and timer checks and reaps wait. While ``res_ready`` is
-low the event port stops once the result queue and the skid buffer are full, and an event
-that waits at issue for room in the result queue holds back timer checks and reaps until it
-issues.
+Back-pressure on one output port never stops the other. While ``exp_ready`` is low the event
+port goes on at the rate above, and timer checks and reaps wait once the expiry queue is
+full. While ``res_ready`` is low the event port stops once the result queue and the skid
+buffer are full, and timer checks and reaps go on.
 
 Resets and initialization
 =========================

@@ -135,8 +135,8 @@ Queues
      - 2
      - ``ev_ready`` falls when both are full
    * - Result queue
-     - 8
-     - At issue of an event
+     - 9
+     - When an event is chosen at HS
    * - Expiry queue
      - 4
      - When an internal operation is chosen at HS
@@ -150,8 +150,8 @@ Queues
      - 4
      - By the walker, before it reads the next node
 
-A result holds its credit for eight cycles, from issue to the edge at which ``res_valid`` is
-taken with ``res_ready`` high, so eight entries sustain one event per cycle. A SEND that does
+A result holds its credit for nine cycles, from the choice at HS to the edge at which
+``res_valid`` is taken with ``res_ready`` high, so nine entries sustain one event per cycle. A SEND that does
 not create and an internal operation that tears nothing down give the tag write credit back
 as soon as they know it.
 
@@ -168,8 +168,9 @@ The candidate waits at IS on any of these:
   whatever the digest. It has no key, so the digest rule cannot hold it.
 * Bank conflict. The candidate's context read two cycles later would meet the write-back of
   the operation now in UP1, in the same bank.
-* Credits. No room in the result queue (events), the link queue (operations that may link)
-  or the tag write buffer of its group (SEND and internal operations).
+* Credits. No room in the link queue (operations that may link) or in the tag write buffer
+  of its group (SEND and internal operations). The result and expiry credits are reserved
+  earlier, when HS chooses the candidate.
 * Window full.
 * Tag port. The candidate has given its group's tag port to a pending write this cycle
   (see below).
@@ -193,10 +194,11 @@ has two credits per group. In simulation of the pipeline it reached about 0.73 e
 cycle (620 M/s) at full offered load and kept up at 0.8 offered, which is the port's worst
 case of 676 Mpps, with at most eight events waiting.
 
-An internal operation is chosen at HS only when no event waits in the skid buffer, and only
-with an expiry credit reserved. A waiting event replaces an internal operation that stalls at
-IS, so back-pressure on the expiry port never reaches the event port. While a wheel is behind
-(see Forced share) the wheels take one candidate choice in 16 by force.
+HS chooses an event only with a result credit reserved, and an internal operation only with
+an expiry credit reserved and when no event is ready (waiting in the skid buffer with a
+result credit). A ready event replaces an internal operation that stalls at IS. Back-pressure
+on either output port therefore never reaches the other. While a wheel is behind (see Forced
+share) the wheels take one candidate choice in 16 by force.
 
 Event rate
 ----------
@@ -424,7 +426,7 @@ Forced share
 ------------
 
 Internal operations take the candidate choices that events leave, which are the cycles in
-which no event waits in the skid buffer. At the port's worst case of 676 Mpps the events
+which no event is ready. At the port's worst case of 676 Mpps the events
 need 676 × 850/733 ≈ 784 M of the 850 M cycles per second, so about 66 M pop or reap checks
 per second remain (estimate, from the event rate above). A slot whose nodes are all checked
 within its own slot time is on time.
