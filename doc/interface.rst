@@ -507,7 +507,8 @@ node of this context waits on that wheel. A context has at most one node per whe
   to the generation (modulo 256). The link flags are kept, so a node that is still waiting
   is found and dropped, or serves the next context created on that ID.
 
-Each node carries the generation that the context had when it was linked.
+Each node carries the generation that the context had when it was linked, and a relink
+carries the record's generation at the time of the relink.
 
 Pop check
 ---------

@@ -151,9 +151,9 @@ Queues
      - By the walker, before it reads the next node
 
 A result holds its credit for nine cycles, from the choice at HS to the edge at which
-``res_valid`` is taken with ``res_ready`` high, so nine entries sustain one event per cycle. A SEND that does
-not create and an internal operation that tears nothing down give the tag write credit back
-as soon as they know it.
+``res_valid`` is taken with ``res_ready`` high, so nine entries sustain one event per cycle.
+A SEND that does not create and an internal operation that tears nothing down give the tag
+write credit back as soon as they know it.
 
 Issue rules
 -----------
@@ -351,13 +351,15 @@ two read-modify-writes of one row never interleave. The idle cycle of a read-mod
 carry a walker read of another row.
 
 When the slot count passes a slot, the walker of each wheel enters the next slot. Slots are
-entered in order and never skipped. Entry takes the slot's list from the filling registers or
-reads the row, and writes the row empty. The walker then reads the detached chain from head
-to tail, one link row at a time, putting each node into a four-entry pop queue. A relink into
-the slot being walked therefore joins the next revolution, and the walker never loops. A
-wheel's walker does not enter while a link of that wheel is between place and write, and no
-link leaves the queue while a walker wants to enter, so a placement always sees the slot that
-its commit lands in. Nodes come out of a slot last in, first out.
+entered in order and never skipped. Entry takes the slot's list from the filling registers
+or reads the row, and writes the row empty. The walker then reads the detached chain from
+head to tail, one link row at a time, putting each node into a four-entry pop queue. A
+relink into the slot being walked therefore joins the next revolution, and the walker never
+loops. The walker reads a node's next pointer before it offers the node, so a relink that
+rewrites the pointer cannot cut the chain. A wheel's walker does not enter while a link of
+that wheel is between place and write, and no link leaves the queue while a walker wants to
+enter, so a placement always sees the slot that its commit lands in. Nodes come out of a
+slot last in, first out.
 
 The pop queues and the reaper offer one internal operation at a time to the pipeline, from a
 register that changes only when it is empty or taken. Pop checks go before reap checks and
@@ -723,3 +725,5 @@ earlier revision of the RTL, so one window entry costs about 100 cells (15 µm²
 allowed range moves the total by about 1,650 cells. The first synthesis gave 21,980 cells at
 24 entries, below the 50,000 cells that the requirements name, and 24 is the depth within the
 allowed range that comes nearest. No other logic is added to reach a size.
+
+.. include:: models.rst
