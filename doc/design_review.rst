@@ -25,14 +25,14 @@ shows the fix holds.
      - Arm bit and link flag per wheel. Only a link sets the flag, only a pop check clears
        it. Cancel clears the arm bit, and only teardown bumps the generation. Flags survive
        teardown and reuse and are cleared by the init sweep.
-     - Both protocol models. ``+test=timers``.
+     - Model runs ``context_bug1`` and ``context_bug2``. ``+test=timers``.
    * - DR-2
      - With a close-wait period of 1000 slots a node was relinked into the slot being
        walked and came back before the walker finished, so the slot never emptied and the
        wheel stopped.
      - serious
      - The walker detaches the slot's list on entry and walks the detached chain.
-     - Pipeline model. ``+test=timers``.
+     - Pipeline model (a period of three slots on a wheel of two). ``+test=timers``.
    * - DR-3
      - With a wheel backlog, one cycle in four went to internal operations even with an
        event waiting, about 560 M events/s against 676 Mpps.
@@ -110,7 +110,7 @@ shows the fix holds.
        read-modify-writes of its link row, and the second restored an old pointer.
      - minor
      - The wheel unit finishes each row's read-modify-write before any other access to it.
-     - Pipeline model. ``+test=timers``.
+     - ``+test=timers``.
    * - DR-15
      - A reset of one domain during a configuration or counter handshake left the request
        and acknowledge out of phase, so the next transfer was misread.
@@ -124,32 +124,33 @@ shows the fix holds.
        node still on the wheel.
      - serious
      - An internal operation waits on every valid window entry of its bucket.
-     - Pipeline model. ``+test=races``.
+     - Model run ``pipeline_bug1``. ``+test=races``.
    * - R2-2
      - An event that waits for a create of the same key read its tag group every cycle,
        so the create's tag write never drained and the event port hung.
      - serious
      - After a stalled cycle the group's tag port goes to a pending write, and the
        candidate reads its tags again before it issues.
-     - Pipeline model. ``+test=buckets``.
+     - Model run ``pipeline_bug2``. ``+test=buckets``.
    * - R2-3
      - A relink queued just before the slot count moved on was written after the walker had
        entered the next slot, so the expiry came a whole revolution late.
      - serious
      - A link into a slot already entered for its deadline goes into the next slot to be
        entered.
-     - ``+test=timers``, expiry slot asserted.
+     - Model run ``pipeline_bug4``. ``+test=timers``, expiry slot asserted.
    * - R2-4
      - An internal operation without an expiry credit stalled at IS and held events behind
        it while ``exp_ready`` was low, which could deadlock with the neighbor.
      - serious
      - An internal operation is chosen only with an expiry credit reserved, and a waiting
        event replaces one that stalls at IS.
-     - ``+test=races``, event rate printed.
+     - Model run ``pipeline_bug3``. ``+test=races``, event rate printed.
    * - R2-5
      - A reset of one domain changed a crossing word while the other domain was loading it,
        so the core could take a mixture of old and reset bits.
      - serious
      - Crossing words sit in holding registers without reset, loaded only while the
-       handshake is idle and the other side's synchronized signal has been seen low.
+       handshake is idle and the other side's synchronized signal has been seen low. Each
+       side waits after its own reset before it takes part in a handshake.
      - ``+test=core_reset`` and ``+test=fabric_reset``, and the crossing check.
