@@ -36,11 +36,12 @@ clock leaves the block, and the block expects no phase relation between ``clk`` 
 both meet. ``clk`` must run at least at half the ``hclk`` frequency, and ``hclk`` above about
 60 MHz while ``clk`` runs at 850 MHz.
 
-``rst_n`` may be asserted at any time and needs no clock. The block releases it through a
-two-flop synchronizer on ``clk``, so its release needs no timing at the chip. ``hresetn`` is
-different. It must be released on an ``hclk`` edge and meet the 1.25 ns input budget, because
-the block uses it without a synchronizer in order to take a transfer in the first cycle after
-the release. Either reset may be applied alone. The interface specification gives what each
+``rst_n`` may be asserted at any time. The block releases it through a two-flop synchronizer
+on ``clk``, so its release needs no timing at the chip. ``hresetn`` is different. It must be
+released on an ``hclk`` edge and meet the 1.25 ns input budget, because the block uses it
+without a synchronizer in order to take a transfer in the first cycle after the release.
+Every flop behind either reset resets synchronously, so each reset must stay low for at least
+two cycles of its running clock. Either reset may be applied alone. The interface specification gives what each
 one does and when each port accepts again.
 
 Port budgets
