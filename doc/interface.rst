@@ -763,7 +763,8 @@ Resets and initialization
 =========================
 
 Each clock domain has its own reset, and no port takes a transfer while the logic behind it
-is in reset.
+is in reset. Both resets act on the flops synchronously, so each must be held low for at
+least two cycles of its running clock.
 
 .. list-table:: Each reset alone
    :header-rows: 1
