@@ -520,6 +520,13 @@ The two clocks are asynchronous. Only the handshakes and the ``core_ready`` sync
 cross between them, and every crossing is a synchronized control bit or a held word. Setup
 is checked at SS (0.63 V, 100 °C) with OCV, and hold at SS and FF.
 
+Each clock enters on the east edge and drives a buffered tree of LVT buffers, with the clock
+gates inside it. The macros' clock pins are kept off the tree while it is built. Each macro
+then gets a buffer of its own beside a tree buffer, chosen so that the macro is clocked about
+25 ps before the mean of the registers. A macro input needs about 50 ps of hold and a macro
+output has about 218 ps from the clock, so the early clock helps hold at the inputs and
+costs the outputs little.
+
 Test
 ====
 
@@ -540,20 +547,22 @@ domain's reset is low, so every gated flop sees its synchronous reset.
 Floorplan
 =========
 
-The outline is a portrait rectangle of 1:2, set at RTL freeze to 53% utilization of the cell
+The outline is a portrait rectangle of 1:2, set to 53% utilization of the synthesized cell
 area plus 20,943 µm² of macros. The macro area is
 
    8 × 16.72 × 42 + 8 × 16.72 × 84 + 2 × 8.36 × 42 + 20.33 × 166.6 ≈ 20,943 µm².
 
-With the cell area of the estimate (see Cell and area estimate) the core comes to
-(4,430 + 20,943)/0.53 ≈ 47,900 µm², about 155 × 310 µm. At the requirements' 50,000 cells of
-about 0.13 µm² each it would be about 160 × 320 µm. The core is rounded to whole sites and
-rows, and a margin of 2.16 µm (eight rows) around it takes the pins.
+The synthesized netlist has 3,187 µm² of cells, so the core comes to
+(3,187 + 20,943)/0.53 ≈ 45,530 µm². Rounded to whole sites and rows it is
+150.93 × 301.86 µm, and a margin of 2.16 µm (eight rows) around it takes the pins. The 50,000
+cells of about 0.13 µm² that the requirements name would have given about 160 × 320 µm.
+Placement, the clock tree and routing add buffers (see Cell and area estimate), which brings
+the utilization to 55.5% in the first routed layout.
 
 .. note::
 
-   Die size at RTL freeze: **to be set from the cell area of the synthesized netlist at
-   freeze**. Both sizes above are estimates.
+   Die size: **155.25 × 306.18 µm**, computed from the synthesized netlist of 20,980 cells.
+   The outline is computed once more, and then fixed, from the netlist at RTL freeze.
 
 The three wide ports are on the west edge and everything else is on the east edge. The data
 flow runs from west to east in columns:
@@ -586,8 +595,7 @@ The west edge carries, from south to north in pipeline order, ``ev_data[0..127]`
 ``exp_ready``, ``exp_valid`` and ``exp_data[0..63]``. That is 294 pins spread over the whole
 edge, at a pitch near 1 µm. The east edge carries AHB-Lite, ``tick``, both clocks, both
 resets and the scan ports, 109 pins, above the east macro column. Every pin is on M4, whose
-tracks run east to west. The macro clock pins hang on the register tree so that macros and
-flops are balanced.
+tracks run east to west.
 
 Power grid and IR drop
 ======================
@@ -666,9 +674,11 @@ model with a 10% derate.
      - 1,175 left
 
 In one cycle the PSN window update alone would take about 840 ps (the subtract, decode,
-trailing ones, shift and add in series), which is why UP has two stages. The hold buffers at
-the macro inputs are ``BUFx2`` at about 31 ps each, three to five per pin, because the kit's
-smaller hold cells are off the approved list.
+trailing ones, shift and add in series), which is why UP has two stages. The budgets assumed
+``BUFx2`` hold buffers at about 31 ps each, three to five per macro input pin, because the
+kit's smaller hold cells are off the approved list. The clock tree clocks every macro early
+instead (see Clocks and modes), and in the first routed layout only about 180 macro inputs
+needed a hold buffer.
 
 The approved list removes logic cells below x1 drive, AOI and OAI cells with more than six
 inputs, latches outside the clock gates and SLVT sequential cells. SLVT stays at most 32% of
@@ -678,9 +688,8 @@ Cell and area estimate
 ======================
 
 The unit counts are those of the first synthesis, at the slow corner on RVT and LVT cells
-before layout, with ``HAZARD_DEPTH`` at 24. Hold buffers, repair buffers and the clock tree
-are estimates, and the scan swap adds the difference between ``SDFHx1`` (0.36 µm²) and
-``DFFHQNx1`` (0.29 µm²) for each flop.
+before layout, with ``HAZARD_DEPTH`` at 24. The last row is the first routed layout, whose
+count includes the scan flops, the clock tree, hold buffers and repair buffers.
 
 .. list-table:: Cells per unit
    :header-rows: 1
@@ -707,18 +716,17 @@ are estimates, and the scan swap adds the difference between ``SDFHx1`` (0.36 µ
    * - Top level and reset synchronizer
      - 1,600
      - 125
-   * - Scan swap of 5,450 flops (estimate)
-     -
-     - 400
-   * - Hold buffers, four at each of about 1,830 macro input pins (estimate)
-     - 7,300
-     - 530
-   * - Repair buffers and clock tree (estimate)
-     - 3,300
-     - 240
-   * - Total
-     - 32,590
-     - 4,430
+   * - Synthesized netlist
+     - 21,980
+     - 3,260
+   * - First routed layout
+     - 27,090
+     - 4,140
+
+The layout adds about 5,100 cells. About 1,570 are hold buffers, 1,090 of them on scan
+paths and about 180 at macro inputs, about 580 are clock buffers, and the rest repair and
+rebuffer long nets. The scan swap adds about 400 µm², the difference between ``SDFHx1``
+(0.36 µm²) and ``DFFHQNx1`` (0.29 µm²) for each of the 5,450 flops.
 
 The same synthesis script at 8, 16 and 24 entries gave 20,320, 21,130 and 21,970 cells on an
 earlier revision of the RTL, so one window entry costs about 100 cells (15 µm²) and the
