@@ -42,9 +42,9 @@ both meet. ``clk`` must run at least at half the ``hclk`` frequency, and ``hclk`
 on ``clk``, so its release needs no timing at the chip. ``hresetn`` is different. It must be
 released on an ``hclk`` edge and meet the 1.25 ns input budget, because the block uses it
 without a synchronizer in order to take a transfer in the first cycle after the release.
-Every flop behind either reset resets synchronously, so each reset must stay low for at least
-two cycles of its running clock. Either reset may be applied alone. The interface specification gives what each
-one does and when each port accepts again.
+Every flop behind either reset resets synchronously, so each reset must stay low for at
+least two cycles of its running clock. Either reset may be applied alone. The interface
+specification gives what each one does and when each port accepts again.
 
 Port budgets
 ============
