@@ -1,4 +1,4 @@
 # Outline fixed at RTL freeze by flow/outline.tcl
-# Standard cells 3186.9 um2 (20980 cells), macros 20943.0 um2, utilization 0.53
-export DIE_AREA  = 0 0 155.250 306.180
-export CORE_AREA = 2.160 2.160 153.090 304.020
+# Standard cells 3311.0 um2 (22567 cells), macros 20943.0 um2, utilization 0.53
+export DIE_AREA  = 0 0 155.628 306.990
+export CORE_AREA = 2.160 2.160 153.468 304.830
