@@ -535,13 +535,16 @@ holds the ``hclk`` flops, so no chain mixes clocks and no lockup latch is needed
 off the approved list). Synthesis maps every flop to a plain ``DFFHQN`` cell. After the
 floorplan each is swapped for the scan flop of the same drive, and the chains are stitched by
 location after the first global placement. The scan flops have only an inverting output, so
-every stage of a chain inverts. Every flop resets synchronously, because the
+every stage of a chain inverts. At RTL freeze the chains hold 5,544 scan flops, 762 or 763
+``clk`` flops in each of chains 0 to 6 and the 205 ``hclk`` flops in chain 7, so one load
+takes 763 shift cycles (7.6 µs at 100 MHz). No chain ends on the first stage of a synchronizer
+or on a crossing holding register. Every flop resets synchronously, because the
 kit's scan flops have no asynchronous reset. The two flops of the core reset synchronizer are
 the exception. They keep their asynchronous reset, stay off the chains, and ``test_mode``
 takes the reset straight from the pin.
 
 Clock gates are ``ICGx1`` cells behind a wrapper, one per pipeline stage group, window entry
-group and queue. ``scan_en`` drives their test enable. The wrapper opens the gate while its
+group, queue, counter and register group, 36 in all. ``scan_en`` drives their test enable. The wrapper opens the gate while its
 domain's reset is low, so every gated flop sees its synchronous reset.
 
 Floorplan
@@ -552,17 +555,17 @@ area plus 20,943 µm² of macros. The macro area is
 
    8 × 16.72 × 42 + 8 × 16.72 × 84 + 2 × 8.36 × 42 + 20.33 × 166.6 ≈ 20,943 µm².
 
-The synthesized netlist has 3,187 µm² of cells, so the core comes to
-(3,187 + 20,943)/0.53 ≈ 45,530 µm². Rounded to whole sites and rows it is
-150.93 × 301.86 µm, and a margin of 2.16 µm (eight rows) around it takes the pins. The 50,000
+The netlist at RTL freeze has 3,311 µm² of cells, so the core comes to
+(3,311 + 20,943)/0.53 ≈ 45,760 µm². Rounded to whole sites and rows it is
+151.308 × 302.670 µm, and a margin of 2.16 µm (eight rows) around it takes the pins. The 50,000
 cells of about 0.13 µm² that the requirements name would have given about 160 × 320 µm.
 Placement, the clock tree and routing add buffers (see Cell and area estimate), which brings
-the utilization to 55.5% in the first routed layout.
+the utilization to about 55.5% once routed.
 
 .. note::
 
-   Die size: **155.25 × 306.18 µm**, computed from the synthesized netlist of 20,980 cells.
-   The outline is computed once more, and then fixed, from the netlist at RTL freeze.
+   Die size, fixed at RTL freeze: **155.628 × 306.990 µm**, from the synthesized netlist of
+   22,567 cells.
 
 The three wide ports are on the west edge and everything else is on the east edge. The data
 flow runs from west to east in columns:
@@ -605,17 +608,20 @@ M8 and M9 mesh of 1.6 µm straps at a pitch of 10.8 µm whose M9 straps are the 
 pins. Over the macros, M5 straps at 2.7 µm connect the macros' M4 supply stripes. Signals
 route on M1 to M7.
 
-Static IR drop must stay within 2.5% per rail, which is 17.5 mV at 0.7 V. The macros draw
+Static IR drop must stay within 2.5% per rail. The macros draw
 
    8 × 1.5 + 8 × 2.5 + 2 × 1.0 + 3.0 = 37 mW
 
-(estimates, because the macros have no power model). For the logic we assume about 12 mW
-(estimate). About 5,450 flops at 850 MHz and roughly 1.5 fJ of clock energy per cycle each
-give 7 mW, and the clock tree and the switching logic add a few more. The power from the
-activity of the sustained workload run replaces this figure. At 49 mW the block takes about
-70 mA per rail, so the grid from the M9 pins to the worst point must stay below
-17.5 mV / 70 mA ≈ 0.25 Ω. The largest local load is a column of three context banks, 7.5 mW
-or about 11 mA, under the same mesh as the rest of the block.
+(estimates, because the macros have no power model). With an activity of 0.2 on all logic the
+placed block draws 46.1 mW at the slow corner, so the logic takes about 9 mW. At 0.63 V the
+limit is 15.8 mV and the block takes about 73 mA per rail, so the grid from the M9 pins to the
+worst point must stay below 15.8 mV / 73 mA ≈ 0.22 Ω. The largest local load is a column of
+three context banks, 7.5 mW or about 12 mA, under the same mesh as the rest of the block.
+
+The analysis of the placed block at RTL freeze gave 1.26% on VDD and 1.48% on VSS, so about
+1% is left for the activity of the sustained workload run, which sign-off uses. Activity
+propagated through the logic instead of a flat 0.2 multiplies in the hash XOR trees and is
+not a fair figure.
 
 The block is one level, so the whole 2.5% is its own, measured from its M9 pins.
 
@@ -687,9 +693,9 @@ instances, counted without tap, fill and decap cells.
 Cell and area estimate
 ======================
 
-The unit counts are those of the first synthesis, at the slow corner on RVT and LVT cells
-before layout, with ``HAZARD_DEPTH`` at 24. The last row is the first routed layout, whose
-count includes the scan flops, the clock tree, hold buffers and repair buffers.
+The unit counts are those of the synthesized netlist at RTL freeze, at the slow corner on RVT
+and LVT cells before layout, with ``HAZARD_DEPTH`` at 24. The layout figures are those of the
+first routed layout, which was made from an earlier netlist of 21,980 cells.
 
 .. list-table:: Cells per unit
    :header-rows: 1
@@ -699,34 +705,32 @@ count includes the scan flops, the clock tree, hold buffers and repair buffers.
      - Cells
      - Area (µm²)
    * - Pipeline (skid buffer, hash, window, tag and context ports, update, queues)
-     - 12,580
-     - 1,960
+     - 13,200
+     - 2,015
    * - Wheels, link queue, walkers and reaper
-     - 4,680
+     - 4,670
      - 735
    * - Counters
-     - 1,830
+     - 1,840
      - 230
    * - Time base
      - 180
      - 25
    * - AHB-Lite slave, registers and crossings
-     - 1,100
+     - 1,110
      - 180
    * - Top level and reset synchronizer
-     - 1,600
+     - 1,560
      - 125
    * - Synthesized netlist
-     - 21,980
-     - 3,260
-   * - First routed layout
-     - 27,090
-     - 4,140
+     - 22,567
+     - 3,311
 
-The layout adds about 5,100 cells. About 1,570 are hold buffers, 1,090 of them on scan
-paths and about 180 at macro inputs, about 580 are clock buffers, and the rest repair and
-rebuffer long nets. The scan swap adds about 400 µm², the difference between ``SDFHx1``
-(0.36 µm²) and ``DFFHQNx1`` (0.29 µm²) for each of the 5,450 flops.
+The first routed layout added about 5,100 cells to its netlist and brought its cell area from
+3,256 µm² to 4,140 µm². About 1,570 of the added cells are hold buffers, 1,090 of them on
+scan paths and about 180 at macro inputs, about 580 are clock buffers, and the rest repair and
+rebuffer long nets. The scan swap adds about 0.07 µm² per flop, the difference between
+``SDFHx1`` (0.36 µm²) and ``DFFHQNx1`` (0.29 µm²).
 
 The same synthesis script at 8, 16 and 24 entries gave 20,320, 21,130 and 21,970 cells on an
 earlier revision of the RTL, so one window entry costs about 100 cells (15 µm²) and the
