@@ -531,17 +531,17 @@ Test
 ====
 
 The block has full scan with eight chains. Chains 0 to 6 hold the ``clk`` flops and chain 7
-holds the ``hclk`` flops, so no chain mixes clocks and no lockup latch is needed (latches are
-off the approved list). Synthesis maps every flop to a plain ``DFFHQN`` cell. After the
-floorplan each is swapped for the scan flop of the same drive, and the chains are stitched by
-location after the first global placement. The scan flops have only an inverting output, so
-every stage of a chain inverts. At RTL freeze the chains hold 5,544 scan flops, 762 or 763
-``clk`` flops in each of chains 0 to 6 and the 205 ``hclk`` flops in chain 7, so one load
-takes 763 shift cycles (7.6 µs at 100 MHz). No chain ends on the first stage of a synchronizer
-or on a crossing holding register. Every flop resets synchronously, because the
-kit's scan flops have no asynchronous reset. The two flops of the core reset synchronizer are
-the exception. They keep their asynchronous reset, stay off the chains, and ``test_mode``
-takes the reset straight from the pin.
+holds the ``hclk`` flops, so no chain mixes clocks and no lockup latch is needed (latches
+are off the approved list). Synthesis maps every flop to a plain ``DFFHQN`` cell. After the
+floorplan each is swapped for the scan flop of the same drive, and the chains are stitched
+by location after the first global placement. The scan flops have only an inverting output,
+so every stage of a chain inverts. At RTL freeze the chains hold 5,544 scan flops, 762 or
+763 ``clk`` flops in each of chains 0 to 6 and the 205 ``hclk`` flops in chain 7, so one
+load takes 763 shift cycles (7.6 µs at 100 MHz). No chain ends on the first stage of a
+synchronizer or on a crossing holding register. Every flop resets synchronously, because the
+kit's scan flops have no asynchronous reset. The two flops of the core reset synchronizer
+are the exception. They keep their asynchronous reset, stay off the chains, and
+``test_mode`` takes the reset straight from the pin.
 
 Clock gates are ``ICGx1`` cells behind a wrapper, one per pipeline stage group, window entry
 group, queue, counter and register group, 36 in all. ``scan_en`` drives their test enable. The wrapper opens the gate while its
