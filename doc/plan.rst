@@ -544,8 +544,9 @@ are the exception. They keep their asynchronous reset, stay off the chains, and
 ``test_mode`` takes the reset straight from the pin.
 
 Clock gates are ``ICGx1`` cells behind a wrapper, one per pipeline stage group, window entry
-group, queue, counter and register group, 36 in all. ``scan_en`` drives their test enable. The wrapper opens the gate while its
-domain's reset is low, so every gated flop sees its synchronous reset.
+group, queue, counter and register group, 36 in all. ``scan_en`` drives their test enable.
+The wrapper opens the gate while its domain's reset is low, so every gated flop sees its
+synchronous reset.
 
 Floorplan
 =========
