@@ -35,8 +35,10 @@ foreach inst [[ord::get_db_block] getInsts] {
     lappend sram_masters [[$inst getMaster] getName]
   }
 }
+# The halo keeps the core grid 2 um off the pin edges only. Stacked macros stand 0.5 um apart, and
+# a halo above and below them left their outermost supply stripes without vias.
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells [lsort -unique $sram_masters] \
-  -halo {2.0 2.0 2.0 2.0}
+  -halo {2.0 0.0 2.0 0.0}
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
