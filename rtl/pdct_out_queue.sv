@@ -74,13 +74,13 @@ module pdct_out_queue #(
     .gclk    (head_clk)
   );
 
+  // The ready input reaches the head and storage flops only through their clock gates, so the wide data
+  // selects below never wait for it.
   always_ff @(posedge head_clk) begin
     if (!rst_n)
       out_data <= '0;
-    else if (from_store)
-      out_data <= store_head;
-    else if (bypass)
-      out_data <= push_data;
+    else
+      out_data <= (stored != '0) ? store_head : push_data;
   end
 
   pdct_clock_gate u_store_gate (
@@ -95,7 +95,7 @@ module pdct_out_queue #(
     if (!rst_n) begin
       for (int i = 0; i < STORE; i++)
         store[i] <= '0;
-    end else if (store_push) begin
+    end else begin
       store[write_ptr] <= push_data;
     end
   end

@@ -52,7 +52,7 @@ module pdct_pipe #(
   import pdct_pkg::*;
 
   localparam int INDEX = $clog2(HAZARD_DEPTH);
-  localparam int RESULT_DEPTH = 9;
+  localparam int RESULT_DEPTH = 8;
   localparam int EXPIRY_DEPTH = 4;
   localparam int FORCE_PERIOD = 16;
 
@@ -476,8 +476,8 @@ module pdct_pipe #(
   logic [1:0] wb_way;
   logic     wb_write;
   context_t wb_record;
-  logic     wb_result;
-  logic [95:0] wb_result_data;
+  logic     result_push;
+  logic [95:0] result_word;
   logic     wb_expiry;
   logic [63:0] wb_expiry_data;
   logic     wb_teardown;
@@ -593,8 +593,8 @@ module pdct_pipe #(
     .out_way           (wb_way),
     .out_write         (wb_write),
     .out_record        (wb_record),
-    .out_result        (wb_result),
-    .out_result_data   (wb_result_data),
+    .result_push       (result_push),
+    .result_word       (result_word),
     .out_expiry        (wb_expiry),
     .out_expiry_data   (wb_expiry_data),
     .out_link          (wb_link),
@@ -632,8 +632,8 @@ module pdct_pipe #(
     .clk       (clk),
     .rst_n     (rst_n),
     .scan_en   (scan_en),
-    .push      (wb_result),
-    .push_data (wb_result_data),
+    .push      (result_push),
+    .push_data (result_word),
     .out_valid (res_valid),
     .out_data  (res_data),
     .out_ready (res_ready),

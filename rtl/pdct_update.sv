@@ -1,7 +1,8 @@
 // Context update over two stages.
 // UP1 forms the PSN distance, the run of acknowledged PSNs above the base, the new deadlines and the
-// timer compares; UP2 applies the opcode or internal op and builds the record, result, expiry and link
-// request that write-back takes straight from its registers.
+// timer compares; UP2 applies the opcode or internal op and builds the record, expiry and link request
+// that write-back takes from its registers. The result word leaves UP2 unregistered, straight into the
+// head register of the result queue, which saves a cycle of event latency.
 module pdct_update #(
   parameter int INDEX = 5
 ) (
@@ -41,8 +42,8 @@ module pdct_update #(
   output logic [1:0]          out_way,
   output logic                out_write,
   output pdct_pkg::context_t  out_record,
-  output logic                out_result,
-  output logic [95:0]         out_result_data,
+  output logic                result_push,
+  output logic [95:0]         result_word,
   output logic                out_expiry,
   output logic [63:0]         out_expiry_data,
   output logic                out_link,
@@ -360,7 +361,6 @@ module pdct_update #(
     if (!rst_n) begin
       out_valid <= 1'b0;
       out_write <= 1'b0;
-      out_result <= 1'b0;
       out_expiry <= 1'b0;
       out_link <= 1'b0;
       out_teardown <= 1'b0;
@@ -368,7 +368,6 @@ module pdct_update #(
     end else begin
       out_valid <= u1_valid;
       out_write <= u1_valid & write;
-      out_result <= u1_valid & ~u1_internal;
       out_expiry <= u1_valid & expiry;
       out_link <= u1_valid & link;
       out_teardown <= u1_valid & teardown;
@@ -380,6 +379,10 @@ module pdct_update #(
 
   // result fields other than status and context ID are zero without a context
   assign listed = u1_hit | u1_create;
+  assign result_push = u1_valid & ~u1_internal;
+  assign result_word = listed ? {record.ack_map, record.base_psn, record.cw_armed, record.rto_armed,
+                                 record.retry, u1_state, record.generation, u1_bucket, u1_way, status}
+                              : {81'd0, u1_bucket, 2'b00, status};
 
   always_ff @(posedge up2_clk) begin
     if (!rst_n) begin
@@ -388,7 +391,6 @@ module pdct_update #(
       out_bucket <= '0;
       out_way <= '0;
       out_record <= '0;
-      out_result_data <= '0;
       out_expiry_data <= '0;
       out_link_wheel <= 1'b0;
       out_link_gen <= '0;
@@ -400,9 +402,6 @@ module pdct_update #(
       out_bucket <= u1_bucket;
       out_way <= u1_way;
       out_record <= record;
-      out_result_data <= listed ? {record.ack_map, record.base_psn, record.cw_armed, record.rto_armed,
-                                   record.retry, u1_state, record.generation, u1_bucket, u1_way, status}
-                                : {81'd0, u1_bucket, 2'b00, status};
       out_expiry_data <= {u1_now[6:0], u1_record.base_psn, expiry_gen, u1_bucket, u1_way, record.retry,
                           expiry_kind};
       out_link_wheel <= link_wheel;
