@@ -1,0 +1,2433 @@
+// Self-checking top-level testbench of pdct
+module pdct_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import pdct_ref_pkg::*;
+
+  localparam logic [11:0] ADDR_CTRL = 12'h000;
+  localparam logic [11:0] ADDR_STATUS = 12'h004;
+  localparam logic [11:0] ADDR_TICK_DIV = 12'h008;
+  localparam logic [11:0] ADDR_RTO_PERIOD = 12'h00C;
+  localparam logic [11:0] ADDR_CW_PERIOD = 12'h010;
+  localparam logic [11:0] ADDR_IDLE_TIMEOUT = 12'h014;
+  localparam logic [11:0] ADDR_MAX_RETRY = 12'h018;
+  localparam logic [11:0] ADDR_COUNT = 12'h100;
+
+  localparam int RESPONSE_OKAY = 0;
+  localparam int RESPONSE_ERROR = 1;
+  localparam int RESPONSE_RESET = 2;
+  localparam int RESPONSE_HUNG = 3;
+
+  localparam int LATENCY_LIMIT = 11;
+  localparam real LINE_RATE_MPS = 676.0;
+
+  // ---------------------------------------------------------------------------------------
+  // clocks
+
+  real period_ns;
+  logic clk;
+  logic hclk;
+
+  initial begin
+    period_ns = 1.176;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    clk = 1'b0;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    hclk = 1'b0;
+    #0.37;
+    forever #1.25 hclk = ~hclk;
+  end
+
+  // ---------------------------------------------------------------------------------------
+  // design under test
+
+  logic rst_n;
+  logic hresetn;
+  logic ev_valid;
+  logic ev_ready;
+  logic [127:0] ev_data;
+  logic res_valid;
+  logic res_ready;
+  logic [95:0] res_data;
+  logic exp_valid;
+  logic exp_ready;
+  logic [63:0] exp_data;
+  logic tick;
+  logic hsel;
+  logic hwrite;
+  logic hready;
+  logic [11:0] haddr;
+  logic [1:0] htrans;
+  logic [2:0] hsize;
+  logic [31:0] hwdata;
+  logic hreadyout;
+  logic hresp;
+  logic [31:0] hrdata;
+  logic scan_en;
+  logic test_mode;
+  logic [7:0] scan_in;
+  logic [7:0] scan_out;
+
+  // single slave on the bus
+  assign hready = hreadyout;
+
+  pdct dut (
+    .clk       (clk),
+    .hclk      (hclk),
+    .rst_n     (rst_n),
+    .hresetn   (hresetn),
+    .ev_valid  (ev_valid),
+    .ev_ready  (ev_ready),
+    .ev_data   (ev_data),
+    .res_valid (res_valid),
+    .res_ready (res_ready),
+    .res_data  (res_data),
+    .exp_valid (exp_valid),
+    .exp_ready (exp_ready),
+    .exp_data  (exp_data),
+    .tick      (tick),
+    .hsel      (hsel),
+    .hwrite    (hwrite),
+    .hready    (hready),
+    .haddr     (haddr),
+    .htrans    (htrans),
+    .hsize     (hsize),
+    .hwdata    (hwdata),
+    .hreadyout (hreadyout),
+    .hresp     (hresp),
+    .hrdata    (hrdata),
+    .scan_en   (scan_en),
+    .test_mode (test_mode),
+    .scan_in   (scan_in),
+    .scan_out  (scan_out)
+  );
+
+  // ---------------------------------------------------------------------------------------
+  // run state
+
+  string test_name;
+  int seed;
+  int errors;
+  longint cycle;
+  longint hcycle;
+  pdct_ref model;
+
+  always @(posedge clk) cycle <= cycle + 1;
+  always @(posedge hclk) hcycle <= hcycle + 1;
+
+  function automatic void finish_run();
+    $display("latency: %0d events checked, longest %0d cycles, %0d events exempt", latency_checked,
+             latency_longest, latency_exempt);
+    $display("FIGURE cycles %0d", cycle);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d errors in %s", errors, test_name);
+    $finish;
+  endfunction
+
+  function automatic void fail(input string why);
+    errors++;
+    $display("BENCH FAIL %0.1f ns cycle %0d: %s", $realtime, cycle, why);
+    if (errors >= 8)
+      finish_run();
+  endfunction
+
+  function automatic void note(input string text);
+    $display("[%0d] %s", cycle, text);
+  endfunction
+
+  // ---------------------------------------------------------------------------------------
+  // fabric register copies
+
+  logic [31:0] fabric_ctrl;
+  logic [31:0] fabric_tick_div;
+  logic [31:0] fabric_rto_period;
+  logic [31:0] fabric_cw_period;
+  logic [31:0] fabric_idle_timeout;
+  logic [31:0] fabric_max_retry;
+
+  // core copy as the time base uses it
+  logic core_wheel_enable;
+  logic [15:0] core_tick_div;
+
+  function automatic void fabric_defaults();
+    fabric_ctrl = 32'h3;
+    fabric_tick_div = 32'd1;
+    fabric_rto_period = 32'd16;
+    fabric_cw_period = 32'd64;
+    fabric_idle_timeout = 32'd1024;
+    fabric_max_retry = 32'd7;
+  endfunction
+
+  function automatic logic [31:0] register_mask(input logic [11:0] address);
+    case (address)
+      ADDR_CTRL: return 32'h3;
+      ADDR_TICK_DIV, ADDR_RTO_PERIOD, ADDR_CW_PERIOD, ADDR_IDLE_TIMEOUT: return 32'hFFFF;
+      ADDR_MAX_RETRY: return 32'hF;
+      default: return 32'h0;
+    endcase
+  endfunction
+
+  function automatic void fabric_store(input logic [11:0] address, input logic [31:0] value);
+    logic [31:0] masked;
+    masked = value & register_mask(address);
+    case (address)
+      ADDR_CTRL: fabric_ctrl = masked;
+      ADDR_TICK_DIV: fabric_tick_div = masked;
+      ADDR_RTO_PERIOD: fabric_rto_period = masked;
+      ADDR_CW_PERIOD: fabric_cw_period = masked;
+      ADDR_IDLE_TIMEOUT: fabric_idle_timeout = masked;
+      ADDR_MAX_RETRY: fabric_max_retry = masked;
+      default: ;
+    endcase
+  endfunction
+
+  function automatic logic [31:0] fabric_value(input logic [11:0] address);
+    case (address)
+      ADDR_CTRL: return fabric_ctrl;
+      ADDR_TICK_DIV: return fabric_tick_div;
+      ADDR_RTO_PERIOD: return fabric_rto_period;
+      ADDR_CW_PERIOD: return fabric_cw_period;
+      ADDR_IDLE_TIMEOUT: return fabric_idle_timeout;
+      ADDR_MAX_RETRY: return fabric_max_retry;
+      default: return 32'h0;
+    endcase
+  endfunction
+
+  // the core copy now equals the fabric registers
+  function automatic void core_takes_config();
+    model.rto_period = fabric_rto_period[15:0];
+    model.cw_period = fabric_cw_period[15:0];
+    model.idle_timeout = fabric_idle_timeout[15:0];
+    model.max_retry = fabric_max_retry[3:0];
+    model.reap_enable = fabric_ctrl[1];
+    core_wheel_enable = fabric_ctrl[0];
+    core_tick_div = fabric_tick_div[15:0];
+  endfunction
+
+  // ---------------------------------------------------------------------------------------
+  // time base copy
+
+  bit tick_enable;
+  int tick_gap;
+  int tick_wait;
+  int tick_divide;
+  logic [15:0] bench_now;
+  longint last_step_cycle;
+  int now_slack;
+  int max_expiry_age;
+  int pop_window;
+
+  // ---------------------------------------------------------------------------------------
+  // traffic queues
+
+  typedef struct {
+    event_t ev;
+    int gap;
+  } stimulus_t;
+
+  typedef struct {
+    event_t ev;
+    longint accept_cycle;
+    logic [15:0] now_accept;
+    longint first_cycle;
+  } accepted_t;
+
+  typedef struct {
+    event_t ev;
+    logic [95:0] word;
+    longint accept_cycle;
+    longint first_cycle;
+    longint arrive_cycle;
+    logic [15:0] now_low;
+    logic [15:0] now_high;
+  } result_t;
+
+  typedef struct {
+    logic [63:0] word;
+    longint arrive_cycle;
+    logic [15:0] check_now;
+  } expiry_t;
+
+  typedef struct {
+    logic [59:0] key;
+    logic [8:0] bucket;
+    longint accept_cycle;
+    int status;
+  } history_t;
+
+  stimulus_t stimulus[$];
+  accepted_t accepted[$];
+  result_t results[$];
+  expiry_t expiries[$];
+  history_t history[$];
+
+  int stimulus_wait;
+  longint accepted_total;
+  longint accept_cycle_log[$];
+  bit log_accepts;
+  longint results_total;
+  longint expiries_total;
+  longint expiry_kind_total[3];
+  logic [63:0] last_expiry_word;
+  longint last_expiry_cycle;
+  longint last_result_cycle;
+
+  // port behaviour
+  int res_stall_percent;
+  int exp_stall_percent;
+  bit exp_hold;
+  bit res_hold;
+  longint last_res_stall;
+  longint last_exp_stall;
+  longint last_reaper_on;
+
+  // reset state seen by the monitors
+  bit core_in_reset;
+  bit core_up;
+  int core_reset_edges;
+  longint core_release_cycle;
+  bit fabric_in_reset;
+  int fabric_reset_edges;
+
+  // latency figures
+  longint latency_checked;
+  longint latency_exempt;
+  int latency_longest;
+
+  // previous output words, for the stability check
+  logic res_waiting;
+  logic [95:0] res_waiting_word;
+  logic exp_waiting;
+  logic [63:0] exp_waiting_word;
+
+  bit tick_force;
+  int trace_bucket;
+  logic [59:0] watch_key;
+  int watch_latency;
+
+  int match_wait;
+  int settle_wait;
+  bit timers_linked;
+
+  // ---------------------------------------------------------------------------------------
+  // checker: pairs results and expiries with the model
+  //
+  // Results come in event order and expiries in issue order, but the order between an event
+  // and a timer or reap check of the same bucket is free. Within a bucket the two streams are
+  // merged one step at a time: the head result goes first when only it fits the model, the
+  // head expiry when only it fits, and when both fit, the one that leaves the other still
+  // fitting, else the one that arrived first.
+
+  function automatic logic [8:0] expiry_bucket(input logic [63:0] word);
+    return word[16:8];
+  endfunction
+
+  function automatic int first_expiry_of(input logic [8:0] bucket);
+    foreach (expiries[i])
+      if (expiry_bucket(expiries[i].word) == bucket)
+        return i;
+    return -1;
+  endfunction
+
+  function automatic bit event_fits(input result_t item);
+    logic [95:0] expect_word;
+    expect_word = model.apply_event(item.ev, item.now_low, item.now_high);
+    return expect_word === item.word;
+  endfunction
+
+  function automatic bit expiry_fits(input expiry_t item);
+    return model.apply_expiry(item.word, item.check_now) == "";
+  endfunction
+
+  function automatic void commit_expiry(input int index);
+    if (trace_bucket == int'(expiry_bucket(expiries[index].word)))
+      note($sformatf("trace: expiry %s", expiry_text(expiries[index].word)));
+    model.count_expiry(expiries[index].word);
+    expiries.delete(index);
+  endfunction
+
+  function automatic void commit_result();
+    if (trace_bucket == int'(key_bucket(results[0].ev.key)))
+      note($sformatf("trace: result %s, op %0d psn %0h arm %0b cancel %0b, accepted %0d arrived %0d",
+                     result_text(results[0].word), results[0].ev.opcode, results[0].ev.psn, results[0].ev.arm,
+                     results[0].ev.cancel, results[0].accept_cycle, results[0].arrive_cycle));
+    model.count_result(results[0].word);
+    results.pop_front();
+  endfunction
+
+  // An expiry tells about the result when it names the result's context, or when the result
+  // depends on the ways of the bucket (MISS, NO_SPACE, CREATED).
+  function automatic bit related(input logic [63:0] expiry_word, input logic [95:0] result_word);
+    return expiry_word[16:6] == result_word[14:4] || result_word[3:0] != 4'(STATUS_HIT) &&
+           result_word[3:0] != 4'(STATUS_DUPLICATE) && result_word[3:0] != 4'(STATUS_OUT_OF_WINDOW);
+  endfunction
+
+  // Takes the head result with the shortest run of its bucket's waiting expiries before it
+  // that fits, unless the next related expiry fits before the result but not after it.
+  function automatic bit try_result();
+    result_t item;
+    logic [8:0] bucket;
+    int pending[$];
+    bucket_copy_t copy;
+    int chosen;
+    int fallback;
+    bit prefix_ok;
+    int next;
+
+    item = results[0];
+    bucket = key_bucket(item.ev.key);
+    foreach (expiries[i])
+      if (expiry_bucket(expiries[i].word) == bucket)
+        pending.push_back(i);
+    copy = model.save_bucket(bucket);
+    chosen = -1;
+    fallback = -1;
+    for (int k = 0; k <= pending.size() && chosen < 0; k++) begin
+      model.restore_bucket(bucket, copy);
+      prefix_ok = 1'b1;
+      for (int j = 0; j < k && prefix_ok; j++)
+        prefix_ok = expiry_fits(expiries[pending[j]]);
+      if (!prefix_ok)
+        break;
+      if (!event_fits(item))
+        continue;
+      if (fallback < 0)
+        fallback = k;
+      next = k;
+      while (next < pending.size() && !related(expiries[pending[next]].word, item.word))
+        next++;
+      if (next == pending.size()) begin
+        chosen = k;
+      end else begin
+        // the next related expiry must not be one that fits before this result only
+        prefix_ok = 1'b1;
+        for (int j = k; j <= next && prefix_ok; j++)
+          prefix_ok = expiry_fits(expiries[pending[j]]);
+        if (prefix_ok) begin
+          chosen = k;
+        end else begin
+          model.restore_bucket(bucket, copy);
+          prefix_ok = 1'b1;
+          for (int j = 0; j <= next && prefix_ok; j++)
+            prefix_ok = expiry_fits(expiries[pending[j]]);
+          if (!prefix_ok)
+            chosen = k;
+        end
+      end
+    end
+    if (chosen < 0)
+      chosen = fallback;
+    model.restore_bucket(bucket, copy);
+    if (chosen < 0)
+      return 1'b0;
+
+    for (int j = 0; j < chosen; j++)
+      void'(expiry_fits(expiries[pending[j]]));
+    void'(event_fits(item));
+    for (int j = chosen - 1; j >= 0; j--)
+      commit_expiry(pending[j]);
+    commit_result();
+    return 1'b1;
+  endfunction
+
+  // An expiry whose bucket has no event in flight goes in at once.
+  function automatic bit try_expiry();
+    logic [8:0] bucket;
+    bit blocked;
+    bucket_copy_t copy;
+
+    for (int i = 0; i < expiries.size(); i++) begin
+      bucket = expiry_bucket(expiries[i].word);
+      blocked = 1'b0;
+      for (int j = 0; j < i && !blocked; j++)
+        if (expiry_bucket(expiries[j].word) == bucket)
+          blocked = 1'b1;
+      foreach (results[j])
+        if (key_bucket(results[j].ev.key) == bucket)
+          blocked = 1'b1;
+      foreach (accepted[j])
+        if (key_bucket(accepted[j].ev.key) == bucket)
+          blocked = 1'b1;
+      if (!blocked) begin
+        copy = model.save_bucket(bucket);
+        if (expiry_fits(expiries[i])) begin
+          commit_expiry(i);
+          return 1'b1;
+        end
+        model.restore_bucket(bucket, copy);
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic void report_result_mismatch();
+    result_t item;
+    logic [8:0] bucket;
+    bucket_copy_t copy;
+    logic [95:0] expect_word;
+    item = results[0];
+    bucket = key_bucket(item.ev.key);
+    copy = model.save_bucket(bucket);
+    expect_word = model.apply_event(item.ev, item.now_low, item.now_high);
+    model.restore_bucket(bucket, copy);
+    fail($sformatf("result of op %0d key %0h psn %0h arm %0b cancel %0b accepted at cycle %0d: seen %s, expected %s",
+                   item.ev.opcode, item.ev.key, item.ev.psn, item.ev.arm, item.ev.cancel, item.accept_cycle,
+                   result_text(item.word), result_text(expect_word)));
+    foreach (expiries[i])
+      if (expiry_bucket(expiries[i].word) == bucket) begin
+        copy = model.save_bucket(bucket);
+        note($sformatf("  waiting expiry of that bucket: %s at slot %0d (%s)", expiry_text(expiries[i].word),
+                       expiries[i].check_now, model.apply_expiry(expiries[i].word, expiries[i].check_now)));
+        model.restore_bucket(bucket, copy);
+      end
+    results.pop_front();
+  endfunction
+
+  function automatic void report_expiry_mismatch();
+    logic [8:0] bucket;
+    bucket_copy_t copy;
+    string why;
+    bucket = expiry_bucket(expiries[0].word);
+    copy = model.save_bucket(bucket);
+    why = model.apply_expiry(expiries[0].word, expiries[0].check_now);
+    model.restore_bucket(bucket, copy);
+    fail($sformatf("expiry %s at slot %0d: %s", expiry_text(expiries[0].word), expiries[0].check_now, why));
+    expiries.pop_front();
+  endfunction
+
+  function automatic void run_checker();
+    bit progress;
+    longint quiet_since;
+    do begin
+      progress = 1'b0;
+      // an expiry issued before the head result may still wait behind a stalled expiry port
+      if (results.size() > 0) begin
+        quiet_since = (results[0].arrive_cycle > last_exp_stall) ? results[0].arrive_cycle : last_exp_stall;
+        if (cycle - quiet_since >= settle_wait && try_result())
+          progress = 1'b1;
+      end
+      if (expiries.size() > 0 && try_expiry())
+        progress = 1'b1;
+    end while (progress);
+
+    if (results.size() > 0) begin
+      quiet_since = (results[0].arrive_cycle > last_exp_stall) ? results[0].arrive_cycle : last_exp_stall;
+      if (cycle - quiet_since > match_wait)
+        report_result_mismatch();
+    end
+    if (expiries.size() > 0 && results.size() == 0) begin
+      quiet_since = (expiries[0].arrive_cycle > last_res_stall) ? expiries[0].arrive_cycle : last_res_stall;
+      if (cycle - quiet_since > match_wait)
+        report_expiry_mismatch();
+    end
+  endfunction
+
+  // ---------------------------------------------------------------------------------------
+  // latency of one result
+  //
+  // The bound holds when the event did not wait at issue. The bench sees no issue stage, so
+  // it leaves out events that may have waited: a result port stall, an earlier event of the
+  // same key within 7 cycles or a create in the bucket within 20 cycles (also for events up
+  // to 20 cycles ahead, which hold this one in order), a reaper at work, an expiry nearby,
+  // and the first cycles of a slot while timer nodes may be checked.
+
+  function automatic bit latency_exempt_for(input result_t item);
+    logic [8:0] bucket;
+    longint window_start;
+    bucket = key_bucket(item.ev.key);
+    window_start = item.accept_cycle - 20;
+    if (last_res_stall >= item.accept_cycle - 24)
+      return 1'b1;
+    if (last_reaper_on >= item.accept_cycle - 64)
+      return 1'b1;
+    if (last_expiry_cycle >= item.accept_cycle - 64)
+      return 1'b1;
+    if (timers_linked && last_step_cycle >= item.accept_cycle - pop_window)
+      return 1'b1;
+    foreach (history[y]) begin
+      if (history[y].accept_cycle < window_start)
+        continue;
+      foreach (history[x]) begin
+        if (x >= y)
+          break;
+        if (history[x].key == history[y].key && history[y].accept_cycle - history[x].accept_cycle <= 7)
+          return 1'b1;
+        if (history[x].bucket == history[y].bucket && history[x].status == STATUS_CREATED &&
+            history[y].accept_cycle - history[x].accept_cycle <= 20)
+          return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic void judge_latency(input result_t item);
+    int latency;
+    history.push_back('{key: item.ev.key, bucket: key_bucket(item.ev.key), accept_cycle: item.accept_cycle,
+                        status: int'(item.word[3:0])});
+    while (history.size() > 48)
+      history.pop_front();
+    latency = int'(item.first_cycle - item.accept_cycle);
+    if (item.ev.key == watch_key && latency > watch_latency)
+      watch_latency = latency;
+    if (latency_exempt_for(item)) begin
+      latency_exempt++;
+      return;
+    end
+    latency_checked++;
+    if (latency > latency_longest)
+      latency_longest = latency;
+    if (latency > LATENCY_LIMIT)
+      fail($sformatf("latency %0d cycles for the event of key %0h accepted at cycle %0d (limit %0d)",
+                     latency, item.ev.key, item.accept_cycle, LATENCY_LIMIT));
+  endfunction
+
+  // ---------------------------------------------------------------------------------------
+  // core clock ports, driven and sampled at the falling edge
+
+  always @(negedge clk) begin : core_ports
+    accepted_t taken;
+    result_t item;
+    expiry_t word;
+    int age;
+    logic [6:0] now_bits;
+
+    // reset tracking
+    if (rst_n !== 1'b1) begin
+      if (!core_in_reset) begin
+        core_in_reset = 1'b1;
+        core_up = 1'b0;
+        core_reset_edges = 0;
+        accepted.delete();
+        results.delete();
+        expiries.delete();
+        history.delete();
+        res_waiting = 1'b0;
+        exp_waiting = 1'b0;
+      end
+      core_reset_edges++;
+    end else if (core_in_reset) begin
+      core_in_reset = 1'b0;
+      core_release_cycle = cycle;
+    end
+
+    // outputs are judged once the reset has acted
+    if (core_in_reset && core_reset_edges > 2) begin
+      if (ev_ready !== 1'b0 || res_valid !== 1'b0 || exp_valid !== 1'b0)
+        fail($sformatf("ev_ready %b res_valid %b exp_valid %b during the core reset", ev_ready, res_valid, exp_valid));
+    end
+    if (!core_in_reset && !core_up && core_reset_edges > 2) begin
+      if (res_valid !== 1'b0 || exp_valid !== 1'b0)
+        fail("res_valid or exp_valid during the init sweep");
+      if (ev_ready === 1'b1) begin
+        if (cycle - core_release_cycle < 256)
+          fail($sformatf("ev_ready rose %0d cycles after the core reset release, before the init sweep",
+                         cycle - core_release_cycle));
+        core_up = 1'b1;
+        model.core_reset();
+        core_takes_config();
+        bench_now = '0;
+        tick_divide = 0;
+        tick_wait = 0;
+        note($sformatf("core ready %0d cycles after release", cycle - core_release_cycle));
+      end else if (ev_ready !== 1'b0) begin
+        fail("ev_ready unknown after the core reset");
+      end else if (cycle - core_release_cycle > 400) begin
+        fail("ev_ready not up 400 cycles after the core reset release");
+        core_release_cycle = cycle;
+      end
+    end
+
+    // reaper activity, for the latency judgement
+    if (model.reap_enable && model.idle_timeout != 0)
+      last_reaper_on = cycle;
+
+    // time base; a forced pulse is one the core must ignore
+    tick = 1'b0;
+    if (tick_force) begin
+      tick = 1'b1;
+      tick_force = 1'b0;
+    end
+    if (tick_enable && core_up) begin
+      tick_wait++;
+      if (tick_wait >= tick_gap) begin
+        tick_wait = 0;
+        tick = 1'b1;
+        if (core_wheel_enable && core_tick_div != 0) begin
+          tick_divide++;
+          if (tick_divide >= int'(core_tick_div)) begin
+            tick_divide = 0;
+            bench_now = bench_now + 16'd1;
+            last_step_cycle = cycle;
+          end
+        end
+      end
+    end
+
+    // event port
+    if (stimulus.size() > 0 && stimulus_wait > 0) begin
+      stimulus_wait--;
+      ev_valid = 1'b0;
+      ev_data = {$urandom, $urandom, $urandom, $urandom};
+    end else if (stimulus.size() > 0) begin
+      ev_valid = 1'b1;
+      ev_data = event_word(stimulus[0].ev);
+      if (ev_ready === 1'b1 && core_up && rst_n === 1'b1) begin
+        taken.ev = stimulus[0].ev;
+        taken.accept_cycle = cycle + 1;
+        taken.now_accept = bench_now;
+        taken.first_cycle = 0;
+        accepted.push_back(taken);
+        accepted_total++;
+        if (log_accepts)
+          accept_cycle_log.push_back(cycle + 1);
+        void'(stimulus.pop_front());
+        if (stimulus.size() > 0)
+          stimulus_wait = stimulus[0].gap;
+      end
+    end else begin
+      ev_valid = 1'b0;
+      ev_data = {$urandom, $urandom, $urandom, $urandom};
+    end
+    if (ev_ready === 1'b1 && (!core_up || rst_n !== 1'b1) && core_reset_edges > 2)
+      fail("ev_ready high while the core is in reset or init");
+
+    // result port
+    if (core_up) begin
+      if (res_waiting && (res_valid !== 1'b1 || res_data !== res_waiting_word))
+        fail("result word changed or withdrawn before it was taken");
+      if (res_valid === 1'b1 && accepted.size() > 0 && accepted[0].first_cycle == 0)
+        accepted[0].first_cycle = cycle;
+      res_ready = !res_hold && ($urandom_range(99) >= res_stall_percent);
+      if (res_valid === 1'b1 && !res_ready)
+        last_res_stall = cycle;
+      res_waiting = (res_valid === 1'b1) && !res_ready;
+      res_waiting_word = res_data;
+      if (res_valid === 1'b1 && res_ready) begin
+        if (accepted.size() == 0) begin
+          fail($sformatf("result without an event: %s", result_text(res_data)));
+        end else begin
+          item.ev = accepted[0].ev;
+          item.word = res_data;
+          item.accept_cycle = accepted[0].accept_cycle;
+          item.first_cycle = accepted[0].first_cycle;
+          item.arrive_cycle = cycle + 1;
+          item.now_low = accepted[0].now_accept - 16'(now_slack);
+          item.now_high = bench_now + 16'(now_slack);
+          void'(accepted.pop_front());
+          judge_latency(item);
+          results.push_back(item);
+          results_total++;
+          last_result_cycle = cycle;
+        end
+      end else if (res_valid !== 1'b0 && res_valid !== 1'b1) begin
+        fail("res_valid unknown");
+      end
+    end else begin
+      res_ready = $urandom_range(1);
+    end
+
+    // expiry port
+    if (core_up) begin
+      if (exp_waiting && (exp_valid !== 1'b1 || exp_data !== exp_waiting_word))
+        fail("expiry word changed or withdrawn before it was taken");
+      exp_ready = !exp_hold && ($urandom_range(99) >= exp_stall_percent);
+      if (exp_valid === 1'b1 && !exp_ready)
+        last_exp_stall = cycle;
+      exp_waiting = (exp_valid === 1'b1) && !exp_ready;
+      exp_waiting_word = exp_data;
+      if (exp_valid === 1'b1 && exp_ready) begin
+        now_bits = exp_data[63:57];
+        age = int'(7'(bench_now[6:0] - now_bits));
+        if (age > 127 - now_slack)
+          age = age - 128;
+        if (age < -now_slack || age > max_expiry_age)
+          fail($sformatf("expiry %s names slot %0d, the time base is at slot %0d", expiry_text(exp_data),
+                         now_bits, bench_now));
+        word.word = exp_data;
+        word.arrive_cycle = cycle + 1;
+        word.check_now = bench_now - 16'(age);
+        expiries.push_back(word);
+        if (trace_bucket == int'(expiry_bucket(exp_data)))
+          note($sformatf("trace: expiry arrives %s", expiry_text(exp_data)));
+        expiries_total++;
+        if (exp_data[1:0] != 2'd3)
+          expiry_kind_total[exp_data[1:0]]++;
+        last_expiry_word = exp_data;
+        last_expiry_cycle = cycle;
+      end else if (exp_valid !== 1'b0 && exp_valid !== 1'b1) begin
+        fail("exp_valid unknown");
+      end
+    end else begin
+      exp_ready = $urandom_range(1);
+    end
+
+    run_checker();
+  end
+
+  // fabric reset monitor
+  always @(negedge hclk) begin
+    if (hresetn !== 1'b1) begin
+      if (!fabric_in_reset) begin
+        fabric_in_reset = 1'b1;
+        fabric_reset_edges = 0;
+      end
+      fabric_reset_edges++;
+      if (fabric_reset_edges > 1 && (hreadyout !== 1'b1 || hresp !== 1'b0))
+        fail($sformatf("hreadyout %b hresp %b during the fabric reset", hreadyout, hresp));
+    end else begin
+      fabric_in_reset = 1'b0;
+    end
+  end
+
+  // ---------------------------------------------------------------------------------------
+  // AHB-Lite master
+
+  bit ahb_trace;
+
+  task automatic ahb_idle();
+    hsel = 1'b0;
+    htrans = 2'b00;
+    hwrite = 1'b0;
+    hsize = 3'd2;
+    haddr = '0;
+  endtask
+
+  // One transfer. Starts at the next falling hclk edge, or at once when already there.
+  task automatic ahb_transfer(input bit write, input logic [11:0] address, input logic [31:0] data,
+                              input logic [2:0] size, output logic [31:0] read_data, output int response,
+                              input bit at_once = 1'b0);
+    int waited;
+    bit error_first;
+    if (!at_once)
+      @(negedge hclk);
+    hsel = 1'b1;
+    haddr = address;
+    htrans = 2'b10;
+    hwrite = write;
+    hsize = size;
+    waited = 0;
+    while (hreadyout !== 1'b1) begin
+      @(negedge hclk);
+      waited++;
+      if (waited > 1000) begin
+        fail("hreadyout stuck low before an address phase");
+        ahb_idle();
+        response = RESPONSE_HUNG;
+        return;
+      end
+    end
+    @(negedge hclk);
+    ahb_idle();
+    hwdata = data;
+    if (hresetn !== 1'b1) begin
+      response = RESPONSE_RESET;
+      return;
+    end
+    error_first = 1'b0;
+    waited = 0;
+    forever begin
+      if (hresetn !== 1'b1) begin
+        response = RESPONSE_RESET;
+        return;
+      end
+      if (hreadyout === 1'b1) begin
+        read_data = hrdata;
+        if (hresp === 1'b1) begin
+          if (!error_first)
+            fail($sformatf("one-cycle ERROR response at address %0h", address));
+          response = RESPONSE_ERROR;
+        end else begin
+          if (error_first)
+            fail($sformatf("ERROR response at address %0h ended with OKAY", address));
+          response = RESPONSE_OKAY;
+        end
+        break;
+      end
+      if (hreadyout !== 1'b0)
+        fail("hreadyout unknown");
+      if (hresp === 1'b1)
+        error_first = 1'b1;
+      else if (error_first)
+        fail($sformatf("ERROR response at address %0h dropped hresp in its second cycle", address));
+      @(negedge hclk);
+      waited++;
+      if (waited > 4000) begin
+        fail($sformatf("transfer at address %0h never ended", address));
+        response = RESPONSE_HUNG;
+        return;
+      end
+    end
+    if (ahb_trace)
+      note($sformatf("ahb %s %0h data %0h response %0d", write ? "write" : "read", address,
+                     write ? data : read_data, response));
+  endtask
+
+  task automatic write_reg(input logic [11:0] address, input logic [31:0] value);
+    logic [31:0] unused;
+    int response;
+    ahb_transfer(1'b1, address, value, 3'd2, unused, response);
+    if (response != RESPONSE_OKAY)
+      fail($sformatf("write of %0h to %0h got response %0d", value, address, response));
+    else
+      fabric_store(address, value);
+  endtask
+
+  task automatic read_reg(input logic [11:0] address, output logic [31:0] value);
+    int response;
+    ahb_transfer(1'b0, address, 32'h0, 3'd2, value, response);
+    if (response != RESPONSE_OKAY)
+      fail($sformatf("read of %0h got response %0d", address, response));
+  endtask
+
+  task automatic expect_reg(input logic [11:0] address, input logic [31:0] value);
+    logic [31:0] seen;
+    read_reg(address, seen);
+    if (seen !== value)
+      fail($sformatf("register %0h reads %0h, expected %0h", address, seen, value));
+  endtask
+
+  task automatic expect_error(input bit write, input logic [11:0] address, input logic [2:0] size);
+    logic [31:0] unused;
+    int response;
+    ahb_transfer(write, address, 32'hFFFF_FFFF, size, unused, response);
+    if (response != RESPONSE_ERROR)
+      fail($sformatf("%s of %0h size %0d got response %0d, expected ERROR", write ? "write" : "read",
+                     address, size, response));
+  endtask
+
+  // Waits until the core is ready and no configuration write is on its way, then takes the
+  // fabric registers as the core copy.
+  task automatic sync_config();
+    logic [31:0] status;
+    int tries;
+    tries = 0;
+    do begin
+      read_reg(ADDR_STATUS, status);
+      tries++;
+      if (tries > 200) begin
+        fail($sformatf("STATUS stays at %0h", status));
+        break;
+      end
+    end while (status[1:0] !== 2'b01);
+    repeat (4) @(negedge clk);
+    core_takes_config();
+  endtask
+
+  task automatic set_config(input logic [11:0] address, input logic [31:0] value);
+    write_reg(address, value);
+    sync_config();
+  endtask
+
+  // ---------------------------------------------------------------------------------------
+  // stimulus helpers
+
+  function automatic logic [59:0] random_key();
+    return {$urandom, $urandom} & 60'hFFF_FFFF_FFFF_FFFF;
+  endfunction
+
+  function automatic logic [59:0] key_for_bucket(input logic [8:0] bucket);
+    logic [59:0] key;
+    do key = random_key(); while (key_bucket(key) != bucket);
+    return key;
+  endfunction
+
+  function automatic event_t make_event(input logic [59:0] key, input int opcode, input logic [31:0] psn = 32'h0,
+                                        input bit arm = 1'b0, input bit cancel = 1'b0,
+                                        input logic [2:0] mode = 3'd0);
+    event_t ev;
+    ev.key = key;
+    ev.psn = psn;
+    ev.opcode = 4'(opcode);
+    ev.arm = arm;
+    ev.cancel = cancel;
+    ev.mode = mode;
+    return ev;
+  endfunction
+
+  function automatic void send(input event_t ev, input int gap = 0);
+    if (stimulus.size() == 0)
+      stimulus_wait = gap;
+    stimulus.push_back('{ev: ev, gap: gap});
+  endfunction
+
+  function automatic int context_of(input logic [59:0] key);
+    return model.find_key(key);
+  endfunction
+
+  function automatic logic [31:0] base_of(input logic [59:0] key);
+    int ctx;
+    ctx = model.find_key(key);
+    return (ctx < 0) ? 32'h0 : model.record[ctx].base_psn;
+  endfunction
+
+  // ACK that advances base_psn by one
+  function automatic event_t advance_ack(input logic [59:0] key, input bit arm = 1'b0, input bit cancel = 1'b0);
+    return make_event(key, OP_ACK, base_of(key), arm, cancel);
+  endfunction
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  function automatic bit traffic_idle();
+    return stimulus.size() == 0 && accepted.size() == 0 && results.size() == 0 && expiries.size() == 0;
+  endfunction
+
+  // every event has its result and every word is matched
+  task automatic drain(input int limit = 20000);
+    int waited;
+    waited = 0;
+    while (!traffic_idle()) begin
+      @(negedge clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("traffic not drained: %0d to send, %0d without result, %0d results and %0d expiries unmatched",
+                       stimulus.size(), accepted.size(), results.size(), expiries.size()));
+        stimulus.delete();
+        break;
+      end
+    end
+  endtask
+
+  task automatic wait_slots(input int count);
+    logic [15:0] target;
+    longint start;
+    target = bench_now + 16'(count);
+    start = cycle;
+    while (bench_now != target) begin
+      @(negedge clk);
+      if (cycle - start > 4000000) begin
+        fail("time base does not advance");
+        break;
+      end
+    end
+  endtask
+
+  task automatic wait_until_slot(input logic [15:0] slot);
+    wait_slots(int'(16'(slot - bench_now)));
+  endtask
+
+  // stop the time base on a slot boundary
+  task automatic stop_ticks();
+    while (tick_divide != 0)
+      @(negedge clk);
+    tick_enable = 1'b0;
+    tick_wait = 0;
+  endtask
+
+  task automatic expect_no_overdue(input int margin, input bit reaper_done = 1'b0);
+    string why;
+    why = model.overdue(bench_now, margin, reaper_done);
+    if (why != "")
+      fail(why);
+  endtask
+
+  // waits for expiries that are due, then checks that none is missing
+  task automatic settle_timers(input int slots, input int margin, input bit reaper_done = 1'b0);
+    wait_slots(slots);
+    wait_cycles(200);
+    drain();
+    expect_no_overdue(margin, reaper_done);
+  endtask
+
+  // latest moment an armed timer can fire
+  function automatic int slots_to_last_deadline();
+    int latest;
+    int distance;
+    latest = 0;
+    for (int ctx = 0; ctx < 2048; ctx++) begin
+      if (model.record[ctx].rto_armed) begin
+        distance = slot_distance(model.record[ctx].rto_high, bench_now);
+        if (distance > latest)
+          latest = distance;
+      end
+      if (model.record[ctx].cw_armed) begin
+        distance = slot_distance(model.record[ctx].cw_high, bench_now);
+        if (distance > latest)
+          latest = distance;
+      end
+    end
+    return latest;
+  endfunction
+
+  task automatic update_timers_linked();
+    timers_linked = 1'b0;
+    for (int ctx = 0; ctx < 2048; ctx++)
+      if (model.record[ctx].rto_linked || model.record[ctx].cw_linked)
+        timers_linked = 1'b1;
+  endtask
+
+  always @(negedge clk)
+    if (cycle == last_step_cycle && core_up)
+      update_timers_linked();
+
+  // counters over AHB-Lite against the model; expect_stale < 0 bounds the stale drops only
+  task automatic check_counters(input int expect_stale);
+    logic [31:0] value;
+    longint teardowns;
+    for (int i = 0; i <= COUNT_REAPS; i++) begin
+      read_reg(ADDR_COUNT + 12'(4 * i), value);
+      if (value !== 32'(model.count[i]))
+        fail($sformatf("COUNT[%0d] reads %0d, expected %0d", i, value, model.count[i]));
+    end
+    read_reg(ADDR_COUNT + 12'(4 * COUNT_STALE), value);
+    teardowns = model.count[COUNT_CLOSE_WAIT] + model.count[COUNT_REAPS];
+    if (expect_stale >= 0 && value !== 32'(expect_stale))
+      fail($sformatf("COUNT[9] (stale drops) reads %0d, expected %0d", value, expect_stale));
+    if (expect_stale < 0 && longint'(value) > 2 * teardowns)
+      fail($sformatf("COUNT[9] (stale drops) reads %0d after only %0d teardowns", value, teardowns));
+    read_reg(ADDR_COUNT + 12'(4 * COUNT_STALLS), value);
+    if (longint'(value) > cycle - core_release_cycle)
+      fail($sformatf("COUNT[10] (stall cycles) reads %0d after %0d cycles", value, cycle - core_release_cycle));
+    note($sformatf("counters: events %0d creates %0d hits %0d stale %0d stalls %0d", model.count[0],
+                   model.count[1], model.count[2], (expect_stale >= 0) ? expect_stale : -1, value));
+  endtask
+
+  // stop the time base and let the wheels and the reaper go quiet
+  task automatic quiesce(input int quiet = 300);
+    longint last_seen;
+    stop_ticks();
+    drain();
+    last_seen = expiries_total;
+    do begin
+      last_seen = expiries_total;
+      wait_cycles(quiet);
+      drain();
+    end while (expiries_total != last_seen);
+  endtask
+
+  // ---------------------------------------------------------------------------------------
+  // resets
+
+  task automatic core_reset_pulse(input int low_cycles);
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (low_cycles) @(negedge clk);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic wait_core_up(input int limit = 1000);
+    int waited;
+    waited = 0;
+    while (!core_up) begin
+      @(negedge clk);
+      waited++;
+      if (waited > limit) begin
+        fail("core never ready");
+        break;
+      end
+    end
+  endtask
+
+  task automatic start_up();
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    ahb_idle();
+    hwdata = '0;
+    fabric_defaults();
+    repeat (6) @(negedge hclk);
+    hresetn = 1'b1;
+    repeat (2) @(negedge clk);
+    rst_n = 1'b1;
+    wait_core_up();
+    sync_config();
+  endtask
+
+  // ---------------------------------------------------------------------------------------
+  // traffic building blocks
+
+  logic [59:0] pool[$];
+
+  // creates count contexts with fresh keys; keys that find no way are dropped
+  task automatic create_contexts(input int count, input bit arm = 1'b0, input int gap = 0);
+    logic [59:0] keys[$];
+    for (int i = 0; i < count; i++) begin
+      keys.push_back(random_key());
+      send(make_event(keys[i], OP_SEND, $urandom, arm, 1'b0, 3'($urandom)), gap);
+    end
+    drain();
+    foreach (keys[i])
+      if (context_of(keys[i]) >= 0)
+        pool.push_back(keys[i]);
+  endtask
+
+  // a random event on an established key
+  function automatic event_t traffic_event(input logic [59:0] key, input int arm_percent,
+                                           input int cancel_percent, input int close_percent);
+    int choice;
+    logic [31:0] base;
+    int offset;
+    base = base_of(key);
+    choice = $urandom_range(99);
+    if (choice < close_percent)
+      return make_event(key, OP_CLOSE, $urandom);
+    choice = $urandom_range(99);
+    if (choice < 35)
+      return make_event(key, (choice < 3) ? 4 + $urandom_range(11) : OP_LOOKUP, $urandom, $urandom_range(1),
+                        $urandom_range(1));
+    if (choice < 60)
+      return make_event(key, OP_SEND, $urandom, $urandom_range(99) < arm_percent, 1'b0, 3'($urandom));
+    offset = $urandom_range(99);
+    if (offset < 70)
+      offset = $urandom_range(4);
+    else if (offset < 85)
+      offset = $urandom_range(32);
+    else if (offset < 93)
+      offset = 33 + $urandom_range(100);
+    else
+      offset = -1 - $urandom_range(20);
+    return make_event(key, OP_ACK, base + 32'(offset), $urandom_range(99) < arm_percent,
+                      $urandom_range(99) < cancel_percent);
+  endfunction
+
+  // accepted events per microsecond over a window of accept cycles
+  function automatic real rate_mps(input longint events, input longint cycles);
+    if (cycles <= 0)
+      return 0.0;
+    return real'(events) * 1000.0 / (real'(cycles) * period_ns);
+  endfunction
+
+  real worst_rate;
+
+  function automatic void line_rate_figure(input string label, input longint first, input longint last,
+                                           input longint events);
+    real rate;
+    rate = rate_mps(events - 1, last - first);
+    $display("%s: %0d events from cycle %0d to %0d", label, events, first, last);
+    $display("FIGURE event_rate_mps %0d", int'(rate));
+    if (rate < LINE_RATE_MPS)
+      fail($sformatf("%s: event rate %0.1f M/s below the line rate of %0.0f", label, rate, LINE_RATE_MPS));
+  endfunction
+
+  // ---------------------------------------------------------------------------------------
+  // runs
+
+  // common set-up for a run
+  task automatic configure(input int tick_div, input int rto, input int cw, input int idle, input int max_retry,
+                           input int ctrl);
+    write_reg(ADDR_TICK_DIV, tick_div);
+    write_reg(ADDR_RTO_PERIOD, rto);
+    write_reg(ADDR_CW_PERIOD, cw);
+    write_reg(ADDR_IDLE_TIMEOUT, idle);
+    write_reg(ADDR_MAX_RETRY, max_retry);
+    write_reg(ADDR_CTRL, ctrl);
+    sync_config();
+  endtask
+
+  // a retransmit and a close-wait timer show that the core copy of the periods and of
+  // TICK_DIV equals the fabric registers
+  task automatic probe_timers();
+    logic [59:0] armed_key;
+    logic [59:0] closed_key;
+    int armed_ctx;
+    int closed_ctx;
+    int save_late;
+    save_late = model.late_limit;
+    model.late_limit = 1;
+    armed_key = random_key();
+    closed_key = random_key();
+    send(make_event(armed_key, OP_SEND, 32'h100, 1'b1));
+    send(make_event(closed_key, OP_SEND, 32'h200));
+    send(make_event(closed_key, OP_CLOSE));
+    drain();
+    armed_ctx = context_of(armed_key);
+    closed_ctx = context_of(closed_key);
+    settle_timers(((model.rto_period > model.cw_period) ? model.rto_period : model.cw_period) + 3, 1);
+    if (armed_ctx >= 0 && model.record[armed_ctx].rto_armed)
+      fail("probe: retransmit timer did not expire");
+    if (closed_ctx >= 0 && model.tag[closed_ctx].valid && model.tag[closed_ctx].key == closed_key)
+      fail("probe: close-wait timer did not expire");
+    model.late_limit = save_late;
+  endtask
+
+  // ---------------------------------------------------------------------------------------
+  // workload: sustained random traffic over established contexts
+
+  task automatic test_workload();
+    int events;
+    int warm;
+    int window;
+    longint first;
+    longint last;
+    logic [59:0] key;
+    int pick;
+    logic [59:0] retired[$];
+
+    start_up();
+    // long slots with short periods keep the timer checks within the free cycles
+    configure(256, 2, 2, 0, 7, 1);
+    tick_gap = 8;
+    tick_enable = 1'b1;
+    pop_window = 800;
+    model.late_limit = 2;
+    max_expiry_age = 2;
+    res_stall_percent = 2;
+    exp_stall_percent = 5;
+
+    create_contexts(1100);
+    note($sformatf("workload: %0d contexts", pool.size()));
+
+    events = 36000;
+    warm = 4000;
+    window = 30000;
+    log_accepts = 1'b1;
+    accept_cycle_log.delete();
+    for (int i = 0; i < events; i++) begin
+      pick = $urandom_range(pool.size() - 1);
+      key = pool[pick];
+      if ($urandom_range(999) < 5) begin
+        // a peer goes away: its timer, if armed, will fire
+        send(make_event(key, OP_SEND, $urandom, 1'b1));
+        retired.push_back(key);
+        pool.delete(pick);
+        key = random_key();
+        pool.push_back(key);
+        send(make_event(key, OP_SEND, $urandom, 1'b1));
+        i++;
+      end else begin
+        send(traffic_event(key, 4, 30, 1));
+      end
+      // keep the stimulus ahead of the port without building a long queue
+      while (stimulus.size() > 64)
+        @(negedge clk);
+    end
+    drain();
+    log_accepts = 1'b0;
+
+    first = accept_cycle_log[warm];
+    last = accept_cycle_log[warm + window];
+    $display("FIGURE workload_start_ns %0d", longint'(real'(first) * period_ns));
+    $display("FIGURE workload_end_ns %0d", longint'(real'(last) * period_ns));
+    line_rate_figure("workload", first, last, window + 1);
+
+    settle_timers(6, 2);
+    quiesce();
+    check_counters(-1);
+  endtask
+
+  // ---------------------------------------------------------------------------------------
+  // create burst: first packets of new peers at line rate, each arming its timer
+
+  task automatic test_create_burst();
+    int creates;
+    start_up();
+    configure(64, 1000, 64, 0, 7, 1);
+    tick_gap = 4;
+    tick_enable = 1'b1;
+    pop_window = 300;
+    res_stall_percent = 0;
+    exp_stall_percent = 0;
+
+    // warm-up with some established peers
+    create_contexts(100);
+    wait_cycles(100);
+
+    creates = 1700;
+    log_accepts = 1'b1;
+    accept_cycle_log.delete();
+    for (int i = 0; i < creates; i++)
+      send(make_event(random_key(), OP_SEND, $urandom, 1'b1, 1'b0, 3'($urandom)));
+    drain();
+    log_accepts = 1'b0;
+    line_rate_figure("create burst", accept_cycle_log[0], accept_cycle_log[creates - 1], creates);
+    note($sformatf("create burst: %0d live contexts, %0d NO_SPACE", model.live_contexts(),
+                   model.count[COUNT_NO_SPACE]));
+
+    quiesce();
+    check_counters(0);
+  endtask
+
+  // ---------------------------------------------------------------------------------------
+  // expiry burst: many timers of one slot expire under full event load
+
+  task automatic test_expiry_burst();
+    logic [59:0] timer_keys[$];
+    logic [59:0] key;
+    logic [15:0] due_slot;
+    longint first;
+    longint last;
+    longint count_at;
+    int index_first;
+    int index_last;
+    longint count_before;
+    int burst;
+
+    start_up();
+    // 1024-cycle slots: the timers are armed within one slot
+    configure(128, 3, 64, 0, 7, 1);
+    tick_gap = 8;
+    tick_enable = 1'b1;
+    pop_window = 1_000_000;
+    model.late_limit = 0;
+    max_expiry_age = 4;
+
+    create_contexts(700);
+    wait_slots(1);
+    count_before = pool.size();
+    create_contexts(640, 1'b1);
+    burst = pool.size() - int'(count_before);
+    due_slot = bench_now + 16'(model.rto_period);
+    note($sformatf("expiry burst: %0d timers due at slot %0d", burst, due_slot));
+
+    // full-rate lookups over all contexts from count_before the burst until it has drained
+    log_accepts = 1'b1;
+    accept_cycle_log.delete();
+    count_before = expiry_kind_total[KIND_RETRANSMIT];
+    first = 0;
+    last = 0;
+    while (expiry_kind_total[KIND_RETRANSMIT] - count_before < burst) begin
+      key = pool[$urandom_range(pool.size() - 1)];
+      send(make_event(key, ($urandom_range(1) == 0) ? OP_LOOKUP : OP_SEND, $urandom));
+      if (first == 0 && expiry_kind_total[KIND_RETRANSMIT] > count_before)
+        first = cycle;
+      while (stimulus.size() > 32)
+        @(negedge clk);
+      if (cycle > 2_000_000) begin
+        fail("expiry burst never drained");
+        break;
+      end
+    end
+    last = cycle;
+    drain();
+    log_accepts = 1'b0;
+
+    index_first = 0;
+    while (index_first < accept_cycle_log.size() && accept_cycle_log[index_first] < first)
+      index_first++;
+    index_last = index_first;
+    while (index_last + 1 < accept_cycle_log.size() && accept_cycle_log[index_last + 1] <= last)
+      index_last++;
+    note($sformatf("expiry burst: %0d expiries over %0d cycles", burst, last - first));
+    line_rate_figure("expiry burst", accept_cycle_log[index_first], accept_cycle_log[index_last],
+                     index_last - index_first + 1);
+
+    quiesce();
+    check_counters(0);
+  endtask
+
+  // ---------------------------------------------------------------------------------------
+  // timers: cancel and re-arm, reuse with a linked node, long periods, both wheels, lateness
+
+  task automatic test_timers();
+    logic [59:0] keys[$];
+    logic [59:0] key;
+    int ctx;
+    int old_ctx[4];
+    logic [15:0] start_slot;
+    int stale;
+
+    start_up();
+    configure(16, 20, 4, 0, 7, 1);
+    tick_gap = 1;
+    tick_enable = 1'b1;
+    model.late_limit = 1;
+    max_expiry_age = 3;
+    pop_window = 64;
+    stale = 0;
+
+    // cancel then re-arm while the node is linked, and after it was dropped
+    note("timers: cancel then re-arm");
+    keys.delete();
+    for (int i = 0; i < 2; i++)
+      keys.push_back(random_key());
+    foreach (keys[i])
+      send(make_event(keys[i], OP_SEND, 32'h1000, 1'b1));
+    drain();
+    wait_slots(2);
+    foreach (keys[i])
+      send(advance_ack(keys[i], 1'b0, 1'b1));
+    drain();
+    wait_slots(2);
+    send(make_event(keys[0], OP_SEND, 32'h0, 1'b1));
+    drain();
+    wait_slots(20);
+    send(make_event(keys[1], OP_SEND, 32'h0, 1'b1));
+    drain();
+    settle_timers(24, 1);
+    foreach (keys[i])
+      if (model.record[context_of(keys[i])].retry != 4'd1)
+        fail($sformatf("cancel then re-arm: key %0d has retry %0d, expected one expiry", i,
+                       model.record[context_of(keys[i])].retry));
+
+    // teardown then reuse while the retransmit node is linked
+    note("timers: teardown then reuse with a linked node");
+    set_config(ADDR_RTO_PERIOD, 40);
+    keys.delete();
+    for (int i = 0; i < 2; i++) begin
+      do key = random_key(); while (model.free_ways(key_bucket(key)) != 4);
+      keys.push_back(key);
+    end
+    foreach (keys[i])
+      send(make_event(keys[i], OP_SEND, 32'h2000, 1'b1));
+    drain();
+    start_slot = bench_now;
+    foreach (keys[i]) begin
+      old_ctx[i] = context_of(keys[i]);
+      send(make_event(keys[i], OP_CLOSE));
+    end
+    drain();
+    wait_slots(7);
+    drain();
+    foreach (keys[i])
+      if (context_of(keys[i]) >= 0)
+        fail("teardown then reuse: close-wait did not tear the context down");
+    send(make_event(keys[0], OP_SEND, 32'h3000, 1'b1));
+    send(make_event(keys[1], OP_SEND, 32'h4000, 1'b0));
+    drain();
+    foreach (keys[i])
+      if (context_of(keys[i]) != old_ctx[i])
+        fail("teardown then reuse: the key came back on another context");
+    // the old node of key 1 finds its context unarmed at the old deadline: a stale drop
+    wait_until_slot(start_slot + 16'd42);
+    stale++;
+    send(make_event(keys[1], OP_SEND, 32'h0, 1'b1));
+    drain();
+    settle_timers(44, 1);
+    foreach (keys[i])
+      if (model.record[context_of(keys[i])].retry != 4'd1 || model.record[context_of(keys[i])].generation != 8'd1)
+        fail($sformatf("teardown then reuse: key %0d has retry %0d generation %0d", i,
+                       model.record[context_of(keys[i])].retry, model.record[context_of(keys[i])].generation));
+
+    // close-wait period over 256 slots with several nodes in one slot, while the
+    // retransmit wheel keeps working
+    note("timers: period over 256 slots");
+    set_config(ADDR_CW_PERIOD, 300);
+    set_config(ADDR_RTO_PERIOD, 5);
+    keys.delete();
+    for (int i = 0; i < 12; i++)
+      keys.push_back(random_key());
+    foreach (keys[i])
+      send(make_event(keys[i], OP_SEND, 32'h5000));
+    drain();
+    for (int i = 0; i < 6; i++)
+      send(make_event(keys[i], OP_CLOSE));
+    drain();
+    start_slot = bench_now;
+    while (slot_distance(bench_now, start_slot) < 304) begin
+      for (int i = 6; i < 12; i++)
+        send(make_event(keys[i], OP_SEND, 32'h0, 1'b1));
+      drain();
+      wait_slots(8);
+    end
+    settle_timers(8, 1);
+    for (int i = 0; i < 6; i++)
+      if (context_of(keys[i]) >= 0)
+        fail("long period: close-wait did not expire");
+
+    // a context linked on both wheels, several per slot, with read-modify-writes of its row
+    note("timers: contexts on both wheels");
+    set_config(ADDR_RTO_PERIOD, 12);
+    set_config(ADDR_CW_PERIOD, 20);
+    keys.delete();
+    for (int i = 0; i < 24; i++)
+      keys.push_back(random_key());
+    for (int i = 0; i < 16; i++)
+      send(make_event(keys[i], OP_SEND, 32'h6000, 1'b1));
+    for (int i = 0; i < 8; i++) begin
+      send(make_event(keys[i], OP_CLOSE));
+      send(make_event(keys[16 + i], OP_SEND, 32'h7000, 1'b1));
+    end
+    drain();
+    for (int i = 0; i < 8; i++)
+      send(advance_ack(keys[i], 1'b1));
+    drain();
+    settle_timers(24, 1);
+
+    // a zero period links into the slot already entered: one slot late, never a revolution
+    note("timers: zero period");
+    set_config(ADDR_RTO_PERIOD, 0);
+    key = random_key();
+    send(make_event(key, OP_SEND, 32'h8000, 1'b1));
+    drain();
+    settle_timers(4, 1);
+    if (model.record[context_of(key)].rto_armed)
+      fail("zero period: retransmit did not expire in the next slot");
+
+    // relinks around the slot boundary: 200 nodes re-armed one slot after the first arm
+    note("timers: relink just after the slot was entered");
+    set_config(ADDR_RTO_PERIOD, 6);
+    model.late_limit = 3;
+    for (int round = 0; round < 2; round++) begin
+      tick_gap = 32;
+      wait_slots(1);
+      keys.delete();
+      for (int i = 0; i < 200; i++) begin
+        keys.push_back(random_key());
+        send(make_event(keys[i], OP_SEND, 32'h9000, 1'b1));
+      end
+      drain();
+      wait_slots(1);
+      foreach (keys[i])
+        send(advance_ack(keys[i], 1'b1));
+      drain();
+      // the walk of 200 nodes now spans a slot boundary
+      tick_gap = (round == 0) ? 10 : 20;
+      settle_timers(12, 3);
+    end
+    tick_gap = 1;
+    model.late_limit = 1;
+
+    // MAX_RETRY stops re-arming until an ACK advances the window
+    note("timers: MAX_RETRY");
+    set_config(ADDR_RTO_PERIOD, 3);
+    set_config(ADDR_MAX_RETRY, 2);
+    key = random_key();
+    send(make_event(key, OP_SEND, 32'hA000, 1'b1));
+    drain();
+    settle_timers(5, 1);
+    send(make_event(key, OP_SEND, 32'h0, 1'b1));
+    drain();
+    settle_timers(5, 1);
+    ctx = context_of(key);
+    if (model.record[ctx].retry != 4'd2)
+      fail("MAX_RETRY: two expiries expected");
+    send(make_event(key, OP_SEND, 32'h0, 1'b1));
+    drain();
+    if (model.record[ctx].rto_armed)
+      fail("MAX_RETRY: arm not ignored at the limit");
+    send(advance_ack(key, 1'b1));
+    drain();
+    if (!model.record[ctx].rto_armed || model.record[ctx].retry != 0)
+      fail("MAX_RETRY: ACK did not restart the timer");
+    settle_timers(5, 1);
+
+    quiesce();
+    check_counters(stale);
+  endtask
+
+  // ---------------------------------------------------------------------------------------
+  // buckets: four ways and NO_SPACE, hits of one bucket back to back, a key right after its
+  // create, and one context back to back
+
+  task automatic test_buckets();
+    logic [8:0] bucket;
+    logic [8:0] other;
+    logic [59:0] keys[$];
+    logic [59:0] group_keys[2][$];
+    logic [59:0] key;
+    logic [59:0] sequence_keys[8];
+    longint checked;
+    int opcode;
+    logic [31:0] stalls_before;
+    logic [31:0] stalls_after;
+
+    start_up();
+    configure(16, 16, 64, 0, 7, 1);
+    tick_enable = 1'b0;
+    timers_linked = 1'b0;
+
+    // five keys of one bucket back to back, then more on the full bucket
+    note("buckets: four ways and NO_SPACE");
+    bucket = 9'($urandom);
+    for (int i = 0; i < 6; i++)
+      keys.push_back(key_for_bucket(bucket));
+    for (int i = 0; i < 5; i++)
+      send(make_event(keys[i], OP_SEND, 32'h100 * i, 1'b0, 1'b0, 3'(i)));
+    send(make_event(keys[4], OP_LOOKUP));
+    send(make_event(keys[4], OP_ACK, 32'h400));
+    send(make_event(keys[4], OP_CLOSE));
+    send(make_event(keys[5], OP_SEND, 32'h500));
+    for (int i = 0; i < 4; i++)
+      send(make_event(keys[i], OP_LOOKUP));
+    drain();
+    if (model.count[COUNT_NO_SPACE] != 2 || model.free_ways(bucket) != 0)
+      fail("buckets: a fifth key found a way");
+
+    // hits of different keys of one bucket, back to back, within the latency limit
+    note("buckets: back-to-back hits in one bucket");
+    do other = 9'($urandom); while (other[2:0] == bucket[2:0] || other == bucket);
+    for (int i = 0; i < 4; i++) begin
+      sequence_keys[(i / 2) * 4 + (i % 2)] = keys[i];
+      do key = key_for_bucket(other); while (context_of(key) >= 0);
+      sequence_keys[(i / 2) * 4 + 2 + (i % 2)] = key;
+      send(make_event(key, OP_SEND, 32'h800 + i));
+    end
+    drain();
+    wait_cycles(40);
+    checked = latency_checked;
+    for (int round = 0; round < 25; round++)
+      for (int i = 0; i < 8; i++) begin
+        opcode = $urandom_range(2);
+        send(make_event(sequence_keys[i], opcode, base_of(sequence_keys[i]) - 32'd1));
+      end
+    drain();
+    if (latency_checked - checked != 200)
+      fail($sformatf("buckets: only %0d of 200 back-to-back hits had their latency checked", latency_checked - checked));
+
+    // second event of a new key right behind its create, with the tag group kept busy
+    note("buckets: second event right after a create");
+    for (int group = 0; group < 2; group++)
+      while (group_keys[group].size() < 40) begin
+        key = random_key();
+        if (key_bucket(key) / 256 == group && model.free_ways(key_bucket(key)) > 1) begin
+          group_keys[group].push_back(key);
+          send(make_event(key, OP_SEND, 32'h0));
+          drain();
+        end
+      end
+    for (int round = 0; round < 16; round++) begin
+      if (round == 8)
+        set_config(ADDR_CTRL, 3);
+      set_config(ADDR_IDLE_TIMEOUT, (round >= 8) ? 60000 : 0);
+      do key = random_key(); while (key_bucket(key) / 256 != round % 2 || model.free_ways(key_bucket(key)) == 0);
+      watch_key = key;
+      watch_latency = 0;
+      send(make_event(key, OP_SEND, 32'h10));
+      send(make_event(key, OP_LOOKUP));
+      for (int i = 0; i < 30; i++)
+        send(make_event(group_keys[round % 2][$urandom_range(39)], OP_LOOKUP));
+      drain(2000);
+      if (watch_latency > 24)
+        fail($sformatf("buckets: event right after its create took %0d cycles", watch_latency));
+    end
+    watch_key = '1;
+    set_config(ADDR_IDLE_TIMEOUT, 0);
+
+    // one context back to back: every event sees the one count_before
+    note("buckets: one context back to back");
+    read_reg(ADDR_COUNT + 12'(4 * COUNT_STALLS), stalls_before);
+    key = group_keys[0][0];
+    for (int i = 0; i < 12; i++)
+      send(make_event(key, (i % 3 == 2) ? OP_SEND : OP_ACK, base_of(key) + 32'(i % 5), i % 4 == 1, i % 4 == 3));
+    drain();
+    read_reg(ADDR_COUNT + 12'(4 * COUNT_STALLS), stalls_after);
+    if (stalls_after == stalls_before)
+      fail("buckets: back-to-back events of one context counted no stall cycles");
+
+    quiesce();
+    check_counters(0);
+  endtask
+
+  // ---------------------------------------------------------------------------------------
+  // races: blocked expiry port, reap checks and pop checks against events of one context
+
+  task automatic test_races();
+    logic [59:0] traffic_keys[$];
+    logic [59:0] range_keys[256];
+    logic [59:0] timer_keys[$];
+    logic [59:0] key;
+    logic [8:0] first_bucket;
+    longint window_start;
+    longint blocked_events;
+    longint expiries_before;
+    longint last_reap_cycle;
+    int last_reap_ctx;
+    int target;
+    int low_ctx;
+    real rate;
+
+    start_up();
+    configure(64, 2, 64, 0, 7, 1);
+    tick_gap = 1;
+    tick_enable = 1'b1;
+    model.late_limit = 0;
+    pop_window = 1_000_000;
+
+    // expiry port held low: events go on at line rate
+    note("races: expiry port held low");
+    create_contexts(1100);
+    traffic_keys = pool;
+    pool.delete();
+    // the hold stays below 128 slots, so the slot bits of each expiry word stay unambiguous
+    exp_hold = 1'b1;
+    max_expiry_age = 120;
+    create_contexts(64, 1'b1);
+    timer_keys = pool;
+    wait_slots(4);
+    log_accepts = 1'b1;
+    accept_cycle_log.delete();
+    for (int i = 0; i < 3000; i++) begin
+      key = traffic_keys[$urandom_range(traffic_keys.size() - 1)];
+      send(make_event(key, ($urandom_range(1) == 0) ? OP_LOOKUP : OP_SEND, $urandom));
+      while (stimulus.size() > 32)
+        @(negedge clk);
+    end
+    drain();
+    log_accepts = 1'b0;
+    rate = rate_mps(2999, accept_cycle_log[2999] - accept_cycle_log[0]);
+    $display("FIGURE blocked_expiry_event_rate_mps %0d", int'(rate));
+    if (rate < LINE_RATE_MPS)
+      fail($sformatf("races: %0.1f M events/s while the expiry port is held low", rate));
+    if (expiries_total != 0)
+      fail("races: expiry taken while exp_ready was low");
+    exp_hold = 1'b0;
+    settle_timers(4, 4);
+    max_expiry_age = 3;
+    foreach (timer_keys[i])
+      if (model.record[context_of(timer_keys[i])].rto_armed)
+        fail("races: a timer held back by the expiry port never expired");
+
+    // reap checks chased by events of the same contexts
+    note("races: reap checks against events");
+    quiesce();
+    stop_ticks();
+    pool.delete();
+    do first_bucket = 9'($urandom_range(447)); while (0);
+    for (int i = 0; i < 256; i++) begin
+      do key = key_for_bucket(first_bucket + 9'(i / 4)); while (0);
+      range_keys[i] = key;
+    end
+    // the bucket may hold other contexts already; take the ways these keys get
+    for (int i = 0; i < 256; i++)
+      send(make_event(range_keys[i], OP_SEND, 32'h0));
+    drain();
+    set_config(ADDR_IDLE_TIMEOUT, 3);
+    set_config(ADDR_CTRL, 3);
+    tick_enable = 1'b1;
+    pop_window = 64;
+    last_reap_cycle = 0;
+    last_reap_ctx = -1;
+    expiries_before = expiry_kind_total[KIND_REAP];
+    window_start = cycle;
+    while (cycle - window_start < 6000) begin
+      if (expiry_kind_total[KIND_REAP] != expiries_before && last_expiry_word[1:0] == 2'd2) begin
+        expiries_before = expiry_kind_total[KIND_REAP];
+        last_reap_ctx = int'(last_expiry_word[16:6]);
+        last_reap_cycle = cycle;
+      end
+      if (last_reap_ctx >= 0) begin
+        // the sweep moves one context per free cycle, about one every two cycles here
+        target = last_reap_ctx + int'(cycle - last_reap_cycle) / 2 + $urandom_range(16) - 4;
+        low_ctx = int'(first_bucket) * 4;
+        if (target >= low_ctx && target < low_ctx + 256) begin
+          for (int i = 0; i < 256; i++)
+            if (context_of(range_keys[i]) == target) begin
+              case ($urandom_range(3))
+                0: send(make_event(range_keys[i], OP_SEND, 32'h0));
+                1: send(advance_ack(range_keys[i]));
+                2: send(make_event(range_keys[i], OP_CLOSE));
+                default: send(make_event(range_keys[i], OP_SEND, 32'h0, 1'b1));
+              endcase
+              break;
+            end
+        end
+      end
+      wait_cycles(2);
+      if (($urandom_range(199)) == 0)
+        for (int i = 0; i < 256; i++)
+          if (context_of(range_keys[i]) < 0 && $urandom_range(3) == 0)
+            send(make_event(range_keys[i], OP_SEND, 32'h0), 1);
+    end
+    drain();
+    set_config(ADDR_IDLE_TIMEOUT, 0);
+
+    // pop checks met by events of the same contexts across the slot boundary
+    note("races: pop checks against events");
+    set_config(ADDR_RTO_PERIOD, 4);
+    for (int round = 0; round < 4; round++) begin
+      wait_slots(1);
+      timer_keys.delete();
+      for (int i = 0; i < 48; i++) begin
+        key = random_key();
+        timer_keys.push_back(key);
+        send(make_event(key, OP_SEND, 32'h0, 1'b1));
+      end
+      drain();
+      wait_slots(3);
+      wait_cycles(64 - 24 - 10 * round);
+      for (int i = 0; i < 96; i++) begin
+        key = timer_keys[$urandom_range(47)];
+        case ($urandom_range(4))
+          0: send(make_event(key, OP_SEND, 32'h0, 1'b1));
+          1: send(advance_ack(key, 1'b0, 1'b1));
+          2: send(advance_ack(key, 1'b1, 1'b1));
+          3: send(make_event(key, OP_CLOSE));
+          default: send(make_event(key, OP_LOOKUP));
+        endcase
+      end
+      drain();
+    end
+    settle_timers(70, 4);
+
+    quiesce();
+    check_counters(-1);
+  endtask
+
+  // ---------------------------------------------------------------------------------------
+  // reaper: idle contexts go, active and armed ones stay, and both ways of stopping it
+
+  task automatic test_reaper();
+    logic [59:0] keys[$];
+    longint reaps_before;
+    start_up();
+    // 256-cycle slots, so a sweep of all contexts takes about eight slots when idle
+    configure(16, 20, 8, 6, 7, 3);
+    tick_gap = 16;
+    tick_enable = 1'b1;
+    model.late_limit = 1;
+    pop_window = 300;
+
+    create_contexts(300);
+    keys = pool;
+    for (int round = 0; round < 6; round++) begin
+      wait_slots(2);
+      for (int i = 0; i < 100; i++)
+        send(advance_ack(keys[i]));
+      for (int i = 100; i < 150; i++)
+        send(make_event(keys[i], OP_LOOKUP));
+      for (int i = 150; i < 170; i++)
+        send(make_event(keys[i], OP_SEND, 32'h0, round < 3));
+      drain();
+    end
+    settle_timers(32, 12, 1'b1);
+    if (model.live_contexts() != 0)
+      fail($sformatf("reaper: %0d contexts left", model.live_contexts()));
+
+    note("reaper: reap_enable clear");
+    set_config(ADDR_CTRL, 1);
+    pool.delete();
+    create_contexts(50);
+    reaps_before = expiry_kind_total[KIND_REAP];
+    wait_slots(20);
+    drain();
+    if (expiry_kind_total[KIND_REAP] != reaps_before)
+      fail("reaper: reap with reap_enable clear");
+    set_config(ADDR_CTRL, 3);
+    settle_timers(20, 12, 1'b1);
+
+    note("reaper: IDLE_TIMEOUT zero");
+    set_config(ADDR_IDLE_TIMEOUT, 0);
+    pool.delete();
+    create_contexts(50);
+    reaps_before = expiry_kind_total[KIND_REAP];
+    wait_slots(20);
+    drain();
+    if (expiry_kind_total[KIND_REAP] != reaps_before)
+      fail("reaper: reap with IDLE_TIMEOUT zero");
+    set_config(ADDR_IDLE_TIMEOUT, 4);
+    settle_timers(20, 12, 1'b1);
+
+    quiesce();
+    check_counters(-1);
+  endtask
+
+  // ---------------------------------------------------------------------------------------
+  // registers: map, reset values, masks, responses, and the effect of CTRL and TICK_DIV
+
+  task automatic ahb_write_then_read(input logic [11:0] address, input logic [31:0] value);
+    int waited;
+    @(negedge hclk);
+    hsel = 1'b1;
+    haddr = address;
+    htrans = 2'b10;
+    hwrite = 1'b1;
+    hsize = 3'd2;
+    @(negedge hclk);
+    hwdata = value;
+    hwrite = 1'b0;
+    if (hreadyout !== 1'b1 || hresp !== 1'b0)
+      fail("write to a configuration register was not zero-wait OKAY");
+    @(negedge hclk);
+    ahb_idle();
+    waited = 0;
+    while (hreadyout !== 1'b1 && waited < 100) begin
+      @(negedge hclk);
+      waited++;
+    end
+    if (hresp !== 1'b0 || hrdata !== (value & register_mask(address)))
+      fail($sformatf("read right behind a write of %0h at %0h gave %0h", value, address, hrdata));
+    fabric_store(address, value);
+  endtask
+
+  task automatic test_registers();
+    logic [11:0] writable[6];
+    logic [31:0] value;
+    logic [59:0] key;
+    logic [59:0] keys[$];
+    longint expiries_before;
+
+    start_up();
+    note("registers: reset values");
+    expect_reg(ADDR_CTRL, 32'h3);
+    expect_reg(ADDR_STATUS, 32'h1);
+    expect_reg(ADDR_TICK_DIV, 32'd1);
+    expect_reg(ADDR_RTO_PERIOD, 32'd16);
+    expect_reg(ADDR_CW_PERIOD, 32'd64);
+    expect_reg(ADDR_IDLE_TIMEOUT, 32'd1024);
+    expect_reg(ADDR_MAX_RETRY, 32'd7);
+    for (int i = 0; i < 11; i++)
+      expect_reg(ADDR_COUNT + 12'(4 * i), 32'h0);
+
+    note("registers: fields and masks");
+    writable = '{ADDR_CTRL, ADDR_TICK_DIV, ADDR_RTO_PERIOD, ADDR_CW_PERIOD, ADDR_IDLE_TIMEOUT, ADDR_MAX_RETRY};
+    foreach (writable[i]) begin
+      write_reg(writable[i], 32'hFFFF_FFFF);
+      expect_reg(writable[i], register_mask(writable[i]));
+      write_reg(writable[i], 32'h5A5A_A5A5);
+      expect_reg(writable[i], 32'h5A5A_A5A5 & register_mask(writable[i]));
+      ahb_write_then_read(writable[i], 32'hA5A5_5A5A);
+    end
+    foreach (writable[i])
+      expect_reg(writable[i], fabric_value(writable[i]));
+
+    note("registers: ERROR responses");
+    expect_error(1'b1, ADDR_STATUS, 3'd2);
+    expect_error(1'b1, ADDR_COUNT, 3'd2);
+    expect_error(1'b1, ADDR_COUNT + 12'd40, 3'd2);
+    expect_error(1'b0, 12'h01C, 3'd2);
+    expect_error(1'b1, 12'h01C, 3'd2);
+    expect_error(1'b0, 12'h0FC, 3'd2);
+    expect_error(1'b0, 12'h12C, 3'd2);
+    expect_error(1'b0, 12'h800, 3'd2);
+    expect_error(1'b1, 12'hFFC, 3'd2);
+    expect_error(1'b0, 12'h002, 3'd2);
+    expect_error(1'b1, ADDR_TICK_DIV + 12'd2, 3'd2);
+    expect_error(1'b1, ADDR_TICK_DIV, 3'd0);
+    expect_error(1'b1, ADDR_RTO_PERIOD, 3'd1);
+    expect_error(1'b0, ADDR_CTRL, 3'd0);
+    expect_error(1'b0, ADDR_COUNT, 3'd1);
+    expect_error(1'b1, ADDR_CTRL, 3'd3);
+    foreach (writable[i])
+      expect_reg(writable[i], fabric_value(writable[i]));
+
+    note("registers: IDLE and BUSY transfers");
+    for (int kind = 0; kind < 2; kind++) begin
+      @(negedge hclk);
+      hsel = 1'b1;
+      haddr = ADDR_TICK_DIV;
+      htrans = 2'(kind);
+      hwrite = 1'b1;
+      hsize = 3'd2;
+      @(negedge hclk);
+      ahb_idle();
+      hwdata = 32'h1234;
+      if (hreadyout !== 1'b1 || hresp !== 1'b0)
+        fail("IDLE or BUSY transfer did not get a zero-wait OKAY");
+      @(negedge hclk);
+    end
+    expect_reg(ADDR_TICK_DIV, fabric_value(ADDR_TICK_DIV));
+
+    note("registers: configuration in use");
+    configure(8, 6, 10, 0, 3, 1);
+    tick_gap = 1;
+    tick_enable = 1'b1;
+    model.late_limit = 1;
+    create_contexts(16, 1'b1);
+    keys = pool;
+    for (int i = 0; i < 4; i++)
+      send(make_event(keys[i], OP_CLOSE));
+    for (int i = 4; i < 8; i++) begin
+      send(make_event(keys[i], OP_ACK, base_of(keys[i]) - 32'd1));
+      send(make_event(keys[i], OP_ACK, base_of(keys[i]) + 32'd40));
+      send(make_event(keys[i], OP_ACK, base_of(keys[i]) + 32'd2));
+      send(make_event(keys[i], OP_ACK, base_of(keys[i]) + 32'd2));
+    end
+    key = key_for_bucket(9'd77);
+    for (int i = 0; i < 6; i++)
+      send(make_event(key_for_bucket(9'd77), OP_SEND, 32'h0));
+    send(make_event(random_key(), OP_LOOKUP));
+    drain();
+    settle_timers(14, 1);
+
+    // TICK_DIV zero and wheel_enable clear both stop the slot count
+    for (int mode = 0; mode < 2; mode++) begin
+      note($sformatf("registers: slot count stopped by %s", (mode == 0) ? "TICK_DIV" : "CTRL"));
+      key = random_key();
+      send(make_event(key, OP_SEND, 32'h0, 1'b1));
+      drain();
+      stop_ticks();
+      if (mode == 0)
+        set_config(ADDR_TICK_DIV, 0);
+      else
+        set_config(ADDR_CTRL, 0);
+      tick_enable = 1'b1;
+      expiries_before = expiries_total;
+      wait_cycles(8 * 20);
+      drain();
+      if (expiries_total != expiries_before)
+        fail("registers: a timer expired with the slot count stopped");
+      stop_ticks();
+      if (mode == 0)
+        set_config(ADDR_TICK_DIV, 8);
+      else
+        set_config(ADDR_CTRL, 1);
+      tick_enable = 1'b1;
+      settle_timers(8, 1);
+      if (model.record[context_of(key)].rto_armed)
+        fail("registers: timer did not expire after the slot count restarted");
+    end
+
+    quiesce();
+    check_counters(-1);
+  endtask
+
+  // ---------------------------------------------------------------------------------------
+  // core reset alone
+
+  task automatic random_traffic(input int count, input bit timers);
+    logic [59:0] key;
+    for (int i = 0; i < count; i++) begin
+      if (pool.size() == 0 || $urandom_range(19) == 0) begin
+        key = random_key();
+        pool.push_back(key);
+        send(make_event(key, OP_SEND, $urandom, timers && $urandom_range(1)), $urandom_range(1));
+      end else begin
+        key = pool[$urandom_range(pool.size() - 1)];
+        if (timers)
+          send(traffic_event(key, 30, 30, 3), $urandom_range(1));
+        else
+          send(make_event(key, $urandom_range(2), base_of(key) + 32'($urandom_range(3))), $urandom_range(1));
+      end
+    end
+  endtask
+
+  task automatic test_core_reset();
+    logic [31:0] value;
+    int response;
+    logic [59:0] key;
+
+    start_up();
+    configure(8, 10, 14, 0, 5, 1);
+    tick_gap = 1;
+    tick_enable = 1'b1;
+    model.late_limit = 1;
+    res_stall_percent = 10;
+    exp_stall_percent = 10;
+    create_contexts(200, 1'b1);
+
+    // reset in mid-traffic, with a counter read waiting and a configuration write
+    note("core reset: in mid-traffic");
+    random_traffic(3000, 1'b1);
+    wait_cycles(600);
+    fork
+      core_reset_pulse(30);
+      begin
+        wait_cycles(3);
+        ahb_transfer(1'b0, ADDR_COUNT, 32'h0, 3'd2, value, response);
+        if (response != RESPONSE_ERROR)
+          fail($sformatf("counter read during the core reset got response %0d", response));
+        read_reg(ADDR_STATUS, value);
+        if (value[0] !== 1'b0)
+          fail("STATUS.core_ready set during the core reset");
+        write_reg(ADDR_TICK_DIV, 4);
+      end
+    join
+    pool.delete();
+    wait_core_up();
+    drain();
+    sync_config();
+    probe_timers();
+    random_traffic(500, 1'b1);
+    drain();
+
+    // reset while a configuration write crosses
+    note("core reset: during a configuration handshake");
+    stop_ticks();
+    drain();
+    write_reg(ADDR_RTO_PERIOD, 9);
+    wait_cycles(2);
+    core_reset_pulse(12);
+    pool.delete();
+    wait_core_up();
+    sync_config();
+    tick_enable = 1'b1;
+    probe_timers();
+
+    // reset while a counter read waits for the core
+    note("core reset: during a counter read");
+    random_traffic(200, 1'b0);
+    drain();
+    fork
+      begin
+        ahb_transfer(1'b0, ADDR_COUNT + 12'd4, 32'h0, 3'd2, value, response);
+        if (response != RESPONSE_ERROR)
+          fail($sformatf("counter read cut by the core reset got response %0d", response));
+      end
+      begin
+        repeat (3) @(negedge hclk);
+        stop_ticks();
+        core_reset_pulse(12);
+      end
+    join
+    pool.delete();
+    wait_core_up();
+    sync_config();
+    tick_enable = 1'b1;
+    random_traffic(300, 1'b0);
+    drain();
+    check_counters(0);
+
+    // every port in the first cycle after the release
+    note("core reset: first cycle after the release");
+    stop_ticks();
+    key = random_key();
+    @(negedge clk);
+    rst_n = 1'b0;
+    wait_cycles(10);
+    send(make_event(key, OP_SEND, 32'h77, 1'b1));
+    wait_cycles(2);
+    fork
+      begin
+        @(negedge clk);
+        rst_n = 1'b1;
+        tick_force = 1'b1;
+      end
+      begin
+        @(posedge rst_n);
+        @(negedge hclk);
+        ahb_transfer(1'b0, ADDR_COUNT, 32'h0, 3'd2, value, response, 1'b1);
+        if (response == RESPONSE_OKAY && value !== 32'h0)
+          fail($sformatf("counter read right after the core reset gave %0h", value));
+        if (response != RESPONSE_OKAY && response != RESPONSE_ERROR)
+          fail("counter read right after the core reset did not end");
+      end
+    join
+    pool.delete();
+    wait_core_up();
+    tick_enable = 1'b1;
+    drain();
+    if (context_of(key) < 0)
+      fail("core reset: event offered from the release on was lost");
+    sync_config();
+    probe_timers();
+
+    quiesce();
+    check_counters(-1);
+  endtask
+
+  // ---------------------------------------------------------------------------------------
+  // fabric reset alone
+
+  task automatic fabric_reset_pulse(input int low_cycles);
+    @(negedge hclk);
+    hresetn = 1'b0;
+    ahb_idle();
+    repeat (low_cycles) @(negedge hclk);
+    hresetn = 1'b1;
+    fabric_defaults();
+  endtask
+
+  task automatic test_fabric_reset();
+    logic [31:0] value;
+    int response;
+    logic [59:0] keys[$];
+    logic [59:0] key;
+
+    start_up();
+    configure(8, 10, 14, 0, 5, 1);
+    tick_gap = 1;
+    tick_enable = 1'b1;
+    model.late_limit = 1;
+    create_contexts(200);
+    keys = pool;
+
+    // reset in mid-traffic: the core goes on, the registers return to their defaults
+    note("fabric reset: in mid-traffic");
+    stop_ticks();
+    random_traffic(2500, 1'b0);
+    wait_cycles(500);
+    fork
+      begin
+        ahb_transfer(1'b1, ADDR_TICK_DIV, 32'd3, 3'd2, value, response);
+      end
+      begin
+        repeat (2) @(negedge hclk);
+        @(negedge hclk);
+        hresetn = 1'b0;
+      end
+    join
+    // a write during the reset is not taken
+    ahb_transfer(1'b1, ADDR_CW_PERIOD, 32'd99, 3'd2, value, response);
+    repeat (3) @(negedge hclk);
+    // release with a write in the same cycle
+    hresetn = 1'b1;
+    fabric_defaults();
+    ahb_transfer(1'b1, ADDR_RTO_PERIOD, 32'd11, 3'd2, value, response, 1'b1);
+    if (response != RESPONSE_OKAY)
+      fail("write in the first cycle after the fabric reset was refused");
+    else
+      fabric_store(ADDR_RTO_PERIOD, 32'd11);
+    expect_reg(ADDR_RTO_PERIOD, 32'd11);
+    expect_reg(ADDR_TICK_DIV, 32'd1);
+    expect_reg(ADDR_CW_PERIOD, 32'd64);
+    expect_reg(ADDR_CTRL, 32'd3);
+    drain();
+    sync_config();
+    if (core_tick_div != 1)
+      fail("fabric reset: TICK_DIV copy not back at its default");
+    tick_enable = 1'b1;
+    probe_timers();
+    quiesce();
+    check_counters(0);
+
+    // reset while a configuration write crosses; the core ends with the defaults
+    note("fabric reset: during a configuration handshake");
+    configure(8, 10, 14, 0, 5, 1);
+    tick_enable = 1'b1;
+    stop_ticks();
+    write_reg(ADDR_RTO_PERIOD, 9);
+    fabric_reset_pulse(3);
+    ahb_transfer(1'b1, ADDR_CW_PERIOD, 32'd13, 3'd2, value, response, 1'b1);
+    if (response != RESPONSE_OKAY)
+      fail("write in the first cycle after the fabric reset was refused");
+    else
+      fabric_store(ADDR_CW_PERIOD, 32'd13);
+    expect_reg(ADDR_CW_PERIOD, 32'd13);
+    expect_reg(ADDR_RTO_PERIOD, 32'd16);
+    sync_config();
+    tick_enable = 1'b1;
+    probe_timers();
+
+    // reset while a counter read waits for the core; the first read after it is right
+    note("fabric reset: during a counter read");
+    quiesce();
+    fork
+      begin
+        ahb_transfer(1'b0, ADDR_COUNT, 32'h0, 3'd2, value, response);
+        if (response == RESPONSE_HUNG)
+          fail("counter read cut by the fabric reset hung");
+      end
+      begin
+        repeat (3) @(negedge hclk);
+        hresetn = 1'b0;
+      end
+    join
+    repeat (3) @(negedge hclk);
+    hresetn = 1'b1;
+    fabric_defaults();
+    ahb_transfer(1'b0, ADDR_COUNT, 32'h0, 3'd2, value, response, 1'b1);
+    if (response != RESPONSE_OKAY || value !== 32'(model.count[COUNT_EVENTS]))
+      fail($sformatf("first counter read after the fabric reset: response %0d value %0d, expected %0d",
+                     response, value, model.count[COUNT_EVENTS]));
+    sync_config();
+    check_counters(-1);
+    random_traffic(300, 1'b0);
+    drain();
+    quiesce();
+    check_counters(-1);
+  endtask
+
+  // ---------------------------------------------------------------------------------------
+  // random: few keys in few buckets, every opcode, timers, reaps and back-pressure
+
+  task automatic test_random();
+    logic [8:0] buckets[6];
+    logic [59:0] keys[$];
+    logic [59:0] key;
+    start_up();
+    configure($urandom_range(4, 12), $urandom_range(2, 10), $urandom_range(3, 12), $urandom_range(16, 40),
+              $urandom_range(2, 7), 3);
+    tick_gap = 1;
+    tick_enable = 1'b1;
+    model.late_limit = 0;
+    max_expiry_age = 400;
+    res_stall_percent = 25;
+    exp_stall_percent = 25;
+    pop_window = 1_000_000;
+    foreach (buckets[i])
+      buckets[i] = 9'($urandom);
+    for (int i = 0; i < 42; i++)
+      keys.push_back(key_for_bucket(buckets[i % 6]));
+    for (int block = 0; block < 4; block++) begin
+      for (int i = 0; i < 1500; i++) begin
+        key = keys[$urandom_range(keys.size() - 1)];
+        if ($urandom_range(3) == 0)
+          send(make_event(key, OP_SEND, $urandom, $urandom_range(1), $urandom_range(1), 3'($urandom)),
+               $urandom_range(2));
+        else
+          send(traffic_event(key, 30, 30, 4), ($urandom_range(3) == 0) ? $urandom_range(3) : 0);
+        while (stimulus.size() > 32)
+          @(negedge clk);
+      end
+      drain();
+      res_stall_percent = (block % 2 == 0) ? 0 : 25;
+      wait_cycles($urandom_range(200));
+    end
+    res_stall_percent = 0;
+    exp_stall_percent = 0;
+    quiesce();
+    check_counters(-1);
+  endtask
+
+  task automatic run_test();
+    case (test_name)
+      "workload": test_workload();
+      "create_burst": test_create_burst();
+      "expiry_burst": test_expiry_burst();
+      "timers": test_timers();
+      "buckets": test_buckets();
+      "races": test_races();
+      "reaper": test_reaper();
+      "registers": test_registers();
+      "core_reset": test_core_reset();
+      "fabric_reset": test_fabric_reset();
+      "random": test_random();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+  endtask
+
+  // ---------------------------------------------------------------------------------------
+  // start
+
+  initial begin
+    longint watchdog_ns;
+    errors = 0;
+    cycle = 0;
+    hcycle = 0;
+    model = new();
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    trace_bucket = -1;
+    void'($value$plusargs("trace_bucket=%d", trace_bucket));
+    void'($urandom(seed));
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    ev_valid = 1'b0;
+    ev_data = '0;
+    res_ready = 1'b0;
+    exp_ready = 1'b0;
+    tick = 1'b0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = '0;
+    ahb_idle();
+    hwdata = '0;
+    fabric_defaults();
+    core_takes_config();
+
+    tick_enable = 1'b0;
+    tick_gap = 1;
+    bench_now = '0;
+    now_slack = 0;
+    max_expiry_age = 3;
+    pop_window = 64;
+    res_stall_percent = 0;
+    exp_stall_percent = 0;
+    match_wait = 400;
+    settle_wait = 40;
+    core_in_reset = 1'b0;
+    core_up = 1'b0;
+    core_reset_edges = 0;
+    fabric_in_reset = 1'b0;
+    last_res_stall = -1000;
+    last_exp_stall = -1000;
+    last_reaper_on = -1000;
+    last_expiry_cycle = -1000;
+    last_step_cycle = -1000;
+    worst_rate = 1.0e9;
+
+    watchdog_ns = 2_000_000;
+    void'($value$plusargs("watchdog_ns=%d", watchdog_ns));
+    fork
+      begin
+        #(watchdog_ns * 1.0);
+        fail($sformatf("watchdog after %0d ns", watchdog_ns));
+        finish_run();
+      end
+    join_none
+
+    note($sformatf("test %s seed %0d period %0.3f ns", test_name, seed, period_ns));
+    run_test();
+    finish_run();
+  end
+
+endmodule
