@@ -46,7 +46,24 @@ export MAX_ROUTING_LAYER     = M7
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(dir $(DESIGN_CONFIG))scan_chains.tcl
 export POST_DETAIL_PLACE_TCL         = $(dir $(DESIGN_CONFIG))place_repair.tcl
 export PLACE_DENSITY      = 0.60
-export HOLD_SLACK_MARGIN  = 0.010
+# The margin is in the libraries' time unit, ps here.
+export HOLD_SLACK_MARGIN  = 5
+
+# Clock tree
+# SDC_FILE is unset by the time the post-tree hook reads the constraints again, so they get a name of
+# their own. Without -max_skew the builder spends skew on timing, and the port registers must stay
+# within 30 ps of the mean arrival.
+export PRE_CTS_TCL            = $(dir $(DESIGN_CONFIG))cts.tcl
+export POST_CTS_TCL           = $(dir $(DESIGN_CONFIG))post_cts.tcl
+export CTS_SDC_FILE           = $(SDC_FILE)
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+                  -root_buf BUFx16f_ASAP7_75t_L -sink_clustering_size 20 \
+                  -sink_clustering_max_diameter 40 -max_slew 50 -max_skew 20
+
+# Routing
+export PRE_DETAIL_ROUTE_TCL = $(dir $(DESIGN_CONFIG))route_gate.tcl
 
 # Reports
-export PRE_FINAL_REPORT_TCL = $(dir $(DESIGN_CONFIG))layer_rc.tcl
+export PRE_FINAL_REPORT_TCL  = $(dir $(DESIGN_CONFIG))layer_rc.tcl
+export POST_FINAL_REPORT_TCL = $(dir $(DESIGN_CONFIG))final_timing.tcl
