@@ -1,4 +1,4 @@
-# Place and route with laypnr through OpenROAD-flow-scripts (stages up to placement)
+# Place and route with laypnr through OpenROAD-flow-scripts, from the netlist to GDS
 #
 # make layout-place [BUILD=...]    or, alone,    make -f tools/layout.mk layout-place [BUILD=...]
 # A stage runs again only when the content of its inputs, or of an earlier stage's, has changed.
@@ -36,6 +36,10 @@ LAYOUT_STEPS_floorplan = do-2_1_floorplan do-2_2_floorplan_macro do-2_3_floorpla
                          do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
 LAYOUT_STEPS_place     = do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp \
                          do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+LAYOUT_STEPS_cts       = do-4_1_cts do-4_cts
+LAYOUT_STEPS_grt       = do-5_1_grt
+LAYOUT_STEPS_route     = do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+LAYOUT_STEPS_final     = do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
 LAYOUT_INPUTS_synth     = $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(LAYOUT_DONT_USE_LIST) \
                           $(LAYOUT_ROOT)/flow/config.mk
@@ -43,14 +47,19 @@ LAYOUT_INPUTS_floorplan = $(LAYOUT_ROOT)/flow/outline.mk $(LAYOUT_ROOT)/flow/pin
                           $(LAYOUT_ROOT)/flow/scan_replace.tcl $(LAYOUT_ROOT)/flow/macros.tcl \
                           $(LAYOUT_ROOT)/flow/pdn.tcl
 LAYOUT_INPUTS_place     = $(LAYOUT_ROOT)/flow/scan_chains.tcl $(LAYOUT_ROOT)/flow/place_repair.tcl
+LAYOUT_INPUTS_cts       = $(LAYOUT_ROOT)/flow/cts.tcl $(LAYOUT_ROOT)/flow/post_cts.tcl
+LAYOUT_INPUTS_grt       =
+LAYOUT_INPUTS_route     = $(LAYOUT_ROOT)/flow/route_gate.tcl
+LAYOUT_INPUTS_final     = $(LAYOUT_ROOT)/flow/layer_rc.tcl $(LAYOUT_ROOT)/flow/final_timing.tcl
 
-LAYOUT_STAGES = synth floorplan place
+LAYOUT_STAGES = synth floorplan place cts grt route final
 
 export LAYOUT_WORK LAYOUT_CORES LAYOUT_NETLIST LAYOUT_SDC LAYOUT_DONT_USE_LIST SYNTH_VT LAYOUT_STAGES
 $(foreach stage,$(LAYOUT_STAGES),$(eval export LAYOUT_STEPS_$(stage) LAYOUT_INPUTS_$(stage)))
 
 .PHONY: layout-outline layout-synth layout-floorplan layout-place layout-def layout-picture \
-        layout-check layout-check-bad layout-ir layout-report
+        layout-check layout-check-bad layout-ir layout-report layout-cts layout-grt layout-route \
+        layout-final layout-stage-report layout-final-picture layout-route-gate-bad
 
 # The cell list's own rule is in scripts/cells.mk; alone, this include builds it too.
 ifndef APPROVED_CELLS
@@ -63,7 +72,7 @@ layout-outline: $(LAYOUT_ROOT)/flow/outline.mk
 $(LAYOUT_ROOT)/flow/outline.mk: | $(SYNTH_NETLIST)
 	@$(LAYOUT_FLOW) run RUN_SCRIPT=$(LAYOUT_ROOT)/flow/outline.tcl OUTLINE_FILE=$@
 
-layout-synth layout-floorplan layout-place: layout-%: $(SYNTH_NETLIST) $(DONT_USE_LIST) $(LAYOUT_ROOT)/flow/outline.mk
+layout-synth layout-floorplan layout-place layout-cts layout-grt layout-route layout-final: layout-%: $(SYNTH_NETLIST) $(DONT_USE_LIST) $(LAYOUT_ROOT)/flow/outline.mk
 	LAYOUT_SETTINGS='$(subst ','',$(LAYOUT_FLOW))' LAYOUT_MAKEFILE=$(LAYOUT_MAKEFILE) \
 	  bash $(LAYOUT_ROOT)/tools/layout_stages.sh $*
 
@@ -107,3 +116,26 @@ layout-ir: layout-place
 # Slack, area and congestion of the placed design
 layout-report: layout-place
 	@$(LAYOUT_FLOW) run RUN_SCRIPT=$(LAYOUT_ROOT)/flow/place_report.tcl RUN_LOG_NAME_STEM=3_place_report
+
+# Slack, cells and clock tree figures of a stage's database (3_place, 4_cts, 5_1_grt or 6_final),
+# on extracted parasitics for 6_final
+LAYOUT_REPORT_STAGE ?= 6_final
+layout-stage-report:
+	@STAGE_REPORT_ODB=$(LAYOUT_REPORT_STAGE).odb \
+	  STAGE_REPORT_SDC=$(LAYOUT_REPORT_STAGE).sdc \
+	  STAGE_REPORT_SPEF=$(if $(filter 6_final,$(LAYOUT_REPORT_STAGE)),$(LAYOUT_RESULTS)/6_final.spef) \
+	  $(LAYOUT_FLOW) run RUN_SCRIPT=$(LAYOUT_ROOT)/flow/stage_report.tcl RUN_LOG_NAME_STEM=$(LAYOUT_REPORT_STAGE)_figures
+
+# Routed design as a picture, from the final DEF that sign-off reads
+layout-final-picture: layout-final
+	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(LAYOUT_RESULTS)/6_final.def PICTURE_FILE=$(LAYOUT_WORK)/pdct_routed.png \
+	  $(LAYOUT_FLOW) run OPENROAD_EXE=$(shell command -v openroad) RUN_SCRIPT=$(LAYOUT_ROOT)/flow/picture.tcl
+
+# The detailed-routing gate must stop a global route that misses the clock
+layout-route-gate-bad: layout-grt
+	@if ROUTE_GATE_TCL=$(LAYOUT_ROOT)/flow/route_gate.tcl $(LAYOUT_FLOW) run \
+	    RUN_SCRIPT=$(LAYOUT_ROOT)/tests/cases/route_gate_fast_clock.tcl RUN_LOG_NAME_STEM=route_gate_bad > /dev/null; then \
+	  echo "the route gate passed a global route that misses the clock"; exit 1; \
+	else \
+	  echo "the route gate stopped the global route that misses the clock, as it must"; \
+	fi
