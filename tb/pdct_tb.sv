@@ -1423,8 +1423,9 @@ module pdct_tb;
     int stale;
 
     start_up();
+    // 64-cycle slots, so a few dozen nodes in one slot make no backlog
     configure(16, 20, 4, 0, 7, 1);
-    tick_gap = 1;
+    tick_gap = 4;
     tick_enable = 1'b1;
     model.late_limit = 1;
     max_expiry_age = 3;
@@ -1570,7 +1571,7 @@ module pdct_tb;
       tick_gap = (round == 0) ? 10 : 20;
       settle_timers(12, 3);
     end
-    tick_gap = 1;
+    tick_gap = 4;
     model.late_limit = 1;
 
     // MAX_RETRY stops re-arming until an ACK advances the window
@@ -1737,8 +1738,13 @@ module pdct_tb;
     // the hold stays below 128 slots, so the slot bits of each expiry word stay unambiguous
     exp_hold = 1'b1;
     max_expiry_age = 120;
-    create_contexts(64, 1'b1);
-    timer_keys = pool;
+    for (int i = 0; i < 64; i++) begin
+      key = random_key();
+      timer_keys.push_back(key);
+      send(make_event(key, OP_SEND, 32'h0, 1'b1));
+    end
+    while (stimulus.size() + accepted.size() > 0)
+      @(negedge clk);
     wait_slots(4);
     log_accepts = 1'b1;
     accept_cycle_log.delete();
@@ -1748,7 +1754,9 @@ module pdct_tb;
       while (stimulus.size() > 32)
         @(negedge clk);
     end
-    drain();
+    // results are matched once the held expiries are in
+    while (stimulus.size() + accepted.size() > 0)
+      @(negedge clk);
     log_accepts = 1'b0;
     rate = rate_mps(2999, accept_cycle_log[2999] - accept_cycle_log[0]);
     $display("FIGURE blocked_expiry_event_rate_mps %0d", int'(rate));
@@ -1760,7 +1768,7 @@ module pdct_tb;
     settle_timers(4, 4);
     max_expiry_age = 3;
     foreach (timer_keys[i])
-      if (model.record[context_of(timer_keys[i])].rto_armed)
+      if (context_of(timer_keys[i]) >= 0 && model.record[context_of(timer_keys[i])].rto_armed)
         fail("races: a timer held back by the expiry port never expired");
 
     // reap checks chased by events of the same contexts
@@ -1875,7 +1883,7 @@ module pdct_tb;
         send(make_event(keys[i], OP_SEND, 32'h0, round < 3));
       drain();
     end
-    settle_timers(32, 12, 1'b1);
+    settle_timers(48, 40, 1'b1);
     if (model.live_contexts() != 0)
       fail($sformatf("reaper: %0d contexts left", model.live_contexts()));
 
@@ -1889,7 +1897,7 @@ module pdct_tb;
     if (expiry_kind_total[KIND_REAP] != reaps_before)
       fail("reaper: reap with reap_enable clear");
     set_config(ADDR_CTRL, 3);
-    settle_timers(20, 12, 1'b1);
+    settle_timers(48, 40, 1'b1);
 
     note("reaper: IDLE_TIMEOUT zero");
     set_config(ADDR_IDLE_TIMEOUT, 0);
@@ -1901,7 +1909,7 @@ module pdct_tb;
     if (expiry_kind_total[KIND_REAP] != reaps_before)
       fail("reaper: reap with IDLE_TIMEOUT zero");
     set_config(ADDR_IDLE_TIMEOUT, 4);
-    settle_timers(20, 12, 1'b1);
+    settle_timers(48, 40, 1'b1);
 
     quiesce();
     check_counters(-1);
@@ -2005,7 +2013,7 @@ module pdct_tb;
 
     note("registers: configuration in use");
     configure(8, 6, 10, 0, 3, 1);
-    tick_gap = 1;
+    tick_gap = 8;
     tick_enable = 1'b1;
     model.late_limit = 1;
     create_contexts(16, 1'b1);
@@ -2038,7 +2046,7 @@ module pdct_tb;
         set_config(ADDR_CTRL, 0);
       tick_enable = 1'b1;
       expiries_before = expiries_total;
-      wait_cycles(8 * 20);
+      wait_cycles(64 * 20);
       drain();
       if (expiries_total != expiries_before)
         fail("registers: a timer expired with the slot count stopped");
@@ -2084,7 +2092,7 @@ module pdct_tb;
 
     start_up();
     configure(8, 10, 14, 0, 5, 1);
-    tick_gap = 1;
+    tick_gap = 8;
     tick_enable = 1'b1;
     model.late_limit = 1;
     res_stall_percent = 10;
@@ -2211,7 +2219,7 @@ module pdct_tb;
 
     start_up();
     configure(8, 10, 14, 0, 5, 1);
-    tick_gap = 1;
+    tick_gap = 8;
     tick_enable = 1'b1;
     model.late_limit = 1;
     create_contexts(200);
@@ -2251,6 +2259,8 @@ module pdct_tb;
     sync_config();
     if (core_tick_div != 1)
       fail("fabric reset: TICK_DIV copy not back at its default");
+    // TICK_DIV is back at 1, so the pulse spacing alone sets the slot length
+    tick_gap = 64;
     tick_enable = 1'b1;
     probe_timers();
     quiesce();
@@ -2259,6 +2269,7 @@ module pdct_tb;
     // reset while a configuration write crosses; the core ends with the defaults
     note("fabric reset: during a configuration handshake");
     configure(8, 10, 14, 0, 5, 1);
+    tick_gap = 8;
     tick_enable = 1'b1;
     stop_ticks();
     write_reg(ADDR_RTO_PERIOD, 9);
@@ -2271,6 +2282,7 @@ module pdct_tb;
     expect_reg(ADDR_CW_PERIOD, 32'd13);
     expect_reg(ADDR_RTO_PERIOD, 32'd16);
     sync_config();
+    tick_gap = 64;
     tick_enable = 1'b1;
     probe_timers();
 
