@@ -55,6 +55,7 @@ module pdct_pipe #(
   localparam int RESULT_DEPTH = 8;
   localparam int EXPIRY_DEPTH = 4;
   localparam int FORCE_PERIOD = 16;
+  localparam int TAG_BUFFER = 3;
 
   typedef struct packed {
     logic        internal;
@@ -263,7 +264,7 @@ module pdct_pipe #(
   logic             tag_yield;
   logic             link_ok;
   logic             stall;
-  logic [1:0]       tag_credit [2];
+  logic [2:0]       tag_credit [2];
   logic [1:0]       tag_credit_ok;
   logic [4:0]       link_pending;
   op_t              cr;
@@ -362,7 +363,8 @@ module pdct_pipe #(
   logic [INDEX-1:0] tag_insert_entry [2];
 
   pdct_tag_store #(
-    .INDEX (INDEX)
+    .INDEX  (INDEX),
+    .BUFFER (TAG_BUFFER)
   ) u_tags (
     .clk           (clk),
     .rst_n         (rst_n),
@@ -699,15 +701,15 @@ module pdct_pipe #(
       expiry_credit <= 3'(EXPIRY_DEPTH);
       link_pending <= '0;
       for (int g = 0; g < 2; g++)
-        tag_credit[g] <= 2'd2;
+        tag_credit[g] <= 3'(TAG_BUFFER);
     end else begin
       result_credit <= result_credit - {3'd0, result_take} + {3'd0, result_popped};
       expiry_credit <= expiry_credit - {2'd0, load_internal} + {2'd0, replace} + {2'd0, expiry_popped}
                      + {2'd0, expiry_return};
       link_pending <= link_pending + {4'd0, link_take} - {4'd0, link_return} - {4'd0, link_sent};
       for (int g = 0; g < 2; g++)
-        tag_credit[g] <= tag_credit[g] - {1'b0, tag_take[g]} + {1'b0, tag_return_lookup[g]}
-                       + {1'b0, tag_return_done[g]} + {1'b0, drained[g]};
+        tag_credit[g] <= tag_credit[g] - {2'b0, tag_take[g]} + {2'b0, tag_return_lookup[g]}
+                       + {2'b0, tag_return_done[g]} + {2'b0, drained[g]};
     end
   end
 

@@ -1,6 +1,7 @@
-// Tag table of two groups of four way macros, each group with a two-entry write buffer
+// Tag table of two groups of four way macros, each group with a write buffer of BUFFER entries
 module pdct_tag_store #(
-  parameter int INDEX = 5
+  parameter int INDEX = 5,
+  parameter int BUFFER = 3
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -44,18 +45,18 @@ module pdct_tag_store #(
   logic [1:0]     group_read;
   logic           read_group_q;
   tag_t           macro_rdata [2][4];
-  logic [1:0]     pending [2];
+  logic [1:0]     pending;
   pending_t       head [2];
   logic [1:0]     buffer_clk;
 
   // port arbitration: a candidate that yields gives way to a pending write of its group
-  assign read_grant = read_valid & ~(read_yield & pending[read_bucket[8]][0]);
+  assign read_grant = read_valid & ~(read_yield & pending[read_bucket[8]]);
 
   always_comb begin
     for (int g = 0; g < 2; g++)
       group_read[g] = read_grant & (read_bucket[8] == g[0]);
     for (int g = 0; g < 2; g++)
-      drained[g] = ~init & ~group_read[g] & pending[g][0];
+      drained[g] = ~init & ~group_read[g] & pending[g];
     for (int g = 0; g < 2; g++)
       drained_entry[g] = head[g].entry;
   end
@@ -97,46 +98,51 @@ module pdct_tag_store #(
   end
 
   // write buffers, head in slot 0; credits at issue keep them from overflowing
+  localparam int FILL = $clog2(BUFFER + 1);
+
   for (genvar g = 0; g < 2; g++) begin : gen_buffer
-    logic           take_a;
-    logic           take_b;
-    logic [1:0]     kept;
-    pending_t       kept_slot;
-    logic [1:0]     next_valid;
-    pending_t       next_slot [2];
-    pending_t       new_a;
-    pending_t       new_b;
+    logic              take_a;
+    logic              take_b;
+    pending_t          new_a;
+    pending_t          new_b;
+    logic [BUFFER-1:0] valid_q;
+    pending_t          slot_q [BUFFER];
+    logic [BUFFER-1:0] kept;
+    pending_t          kept_slot [BUFFER];
+    logic [FILL-1:0]   fill;
+    logic [FILL-1:0]   fill_b;
+    logic [BUFFER-1:0] next_valid;
+    pending_t          next_slot [BUFFER];
 
     assign take_a = insert[0] & (insert_group[0] == g[0]);
     assign take_b = insert[1] & (insert_group[1] == g[0]);
     assign new_a = '{way: insert_way[0], row: insert_row[0], tag: insert_tag[0], entry: insert_entry[0]};
     assign new_b = '{way: insert_way[1], row: insert_row[1], tag: insert_tag[1], entry: insert_entry[1]};
 
-    logic [1:0]     valid_q;
-    pending_t       slot_q [2];
-
+    // shift out the drained head, then append the new writes
     always_comb begin
-      kept = drained[g] ? {1'b0, valid_q[1]} : valid_q;
-      kept_slot = drained[g] ? slot_q[1] : slot_q[0];
-      next_valid = kept;
-      next_slot[0] = kept_slot;
-      next_slot[1] = slot_q[1];
-      if (take_a) begin
-        if (!kept[0]) begin
-          next_valid[0] = 1'b1;
-          next_slot[0] = new_a;
-        end else begin
-          next_valid[1] = 1'b1;
-          next_slot[1] = new_a;
-        end
+      for (int i = 0; i < BUFFER - 1; i++) begin
+        kept[i] = drained[g] ? valid_q[i + 1] : valid_q[i];
+        kept_slot[i] = drained[g] ? slot_q[i + 1] : slot_q[i];
       end
-      if (take_b) begin
-        if (!kept[0] & !take_a) begin
-          next_valid[0] = 1'b1;
-          next_slot[0] = new_b;
-        end else begin
-          next_valid[1] = 1'b1;
-          next_slot[1] = new_b;
+      kept[BUFFER - 1] = ~drained[g] & valid_q[BUFFER - 1];
+      kept_slot[BUFFER - 1] = slot_q[BUFFER - 1];
+      fill = '0;
+      for (int i = 0; i < BUFFER; i++) begin
+        if (kept[i])
+          fill = FILL'(i + 1);
+      end
+      fill_b = fill + FILL'(take_a);
+      next_valid = kept;
+      next_slot = kept_slot;
+      for (int i = 0; i < BUFFER; i++) begin
+        if (take_a & fill == FILL'(i)) begin
+          next_valid[i] = 1'b1;
+          next_slot[i] = new_a;
+        end
+        if (take_b & fill_b == FILL'(i)) begin
+          next_valid[i] = 1'b1;
+          next_slot[i] = new_b;
         end
       end
     end
@@ -152,16 +158,15 @@ module pdct_tag_store #(
     always_ff @(posedge buffer_clk[g]) begin
       if (!rst_n) begin
         valid_q <= '0;
-        slot_q[0] <= '0;
-        slot_q[1] <= '0;
+        for (int i = 0; i < BUFFER; i++)
+          slot_q[i] <= '0;
       end else begin
         valid_q <= next_valid;
-        slot_q[0] <= next_slot[0];
-        slot_q[1] <= next_slot[1];
+        slot_q <= next_slot;
       end
     end
 
-    assign pending[g] = valid_q;
+    assign pending[g] = valid_q[0];
     assign head[g] = slot_q[0];
   end
 
