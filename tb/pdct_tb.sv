@@ -307,6 +307,8 @@ module pdct_tb;
   logic [63:0] exp_waiting_word;
 
   bit tick_force;
+  int bucket_busy[512];
+  bit reaper_maybe_on;
   int trace_bucket;
   logic [59:0] watch_key;
   int watch_latency;
@@ -358,6 +360,7 @@ module pdct_tb;
                      result_text(results[0].word), results[0].ev.opcode, results[0].ev.psn, results[0].ev.arm,
                      results[0].ev.cancel, results[0].accept_cycle, results[0].arrive_cycle));
     model.count_result(results[0].word);
+    bucket_busy[key_bucket(results[0].ev.key)]--;
     results.pop_front();
   endfunction
 
@@ -448,12 +451,8 @@ module pdct_tb;
       for (int j = 0; j < i && !blocked; j++)
         if (expiry_bucket(expiries[j].word) == bucket)
           blocked = 1'b1;
-      foreach (results[j])
-        if (key_bucket(results[j].ev.key) == bucket)
-          blocked = 1'b1;
-      foreach (accepted[j])
-        if (key_bucket(accepted[j].ev.key) == bucket)
-          blocked = 1'b1;
+      if (bucket_busy[bucket] > 0)
+        blocked = 1'b1;
       if (!blocked) begin
         copy = model.save_bucket(bucket);
         if (expiry_fits(expiries[i])) begin
@@ -479,6 +478,7 @@ module pdct_tb;
     fail($sformatf("result of op %0d key %0h psn %0h arm %0b cancel %0b accepted at cycle %0d: seen %s, expected %s",
                    item.ev.opcode, item.ev.key, item.ev.psn, item.ev.arm, item.ev.cancel, item.accept_cycle,
                    result_text(item.word), result_text(expect_word)));
+    bucket_busy[bucket]--;
     foreach (expiries[i])
       if (expiry_bucket(expiries[i].word) == bucket) begin
         copy = model.save_bucket(bucket);
@@ -607,6 +607,8 @@ module pdct_tb;
         results.delete();
         expiries.delete();
         history.delete();
+        foreach (bucket_busy[i])
+          bucket_busy[i] = 0;
         res_waiting = 1'b0;
         exp_waiting = 1'b0;
       end
@@ -644,7 +646,7 @@ module pdct_tb;
     end
 
     // reaper activity, for the latency judgement
-    if (model.reap_enable && model.idle_timeout != 0)
+    if (model.reap_enable && model.idle_timeout != 0 || reaper_maybe_on || hresetn !== 1'b1)
       last_reaper_on = cycle;
 
     // time base; a forced pulse is one the core must ignore
@@ -683,6 +685,7 @@ module pdct_tb;
         taken.now_accept = bench_now;
         taken.first_cycle = 0;
         accepted.push_back(taken);
+        bucket_busy[key_bucket(taken.ev.key)]++;
         accepted_total++;
         if (log_accepts)
           accept_cycle_log.push_back(cycle + 1);
@@ -776,6 +779,8 @@ module pdct_tb;
       if (!fabric_in_reset) begin
         fabric_in_reset = 1'b1;
         fabric_reset_edges = 0;
+        // the defaults, reaper on, reach the core before the bench syncs its copy
+        reaper_maybe_on = 1'b1;
       end
       fabric_reset_edges++;
       if (fabric_reset_edges > 1 && (hreadyout !== 1'b1 || hresp !== 1'b0))
@@ -917,6 +922,7 @@ module pdct_tb;
     end while (status[1:0] !== 2'b01);
     repeat (4) @(negedge clk);
     core_takes_config();
+    reaper_maybe_on = 1'b0;
   endtask
 
   task automatic set_config(input logic [11:0] address, input logic [31:0] value);
@@ -1804,7 +1810,7 @@ module pdct_tb;
         target = last_reap_ctx + int'(cycle - last_reap_cycle) / 2 + $urandom_range(16) - 4;
         low_ctx = int'(first_bucket) * 4;
         if (target >= low_ctx && target < low_ctx + 256) begin
-          for (int i = 0; i < 256; i++)
+          for (int i = (target - low_ctx) / 4 * 4; i < (target - low_ctx) / 4 * 4 + 4 && i < 256; i++)
             if (context_of(range_keys[i]) == target) begin
               case ($urandom_range(3))
                 0: send(make_event(range_keys[i], OP_SEND, 32'h0));
@@ -2094,7 +2100,8 @@ module pdct_tb;
     configure(8, 10, 14, 0, 5, 1);
     tick_gap = 8;
     tick_enable = 1'b1;
-    model.late_limit = 1;
+    // a backlog of checks under traffic may make expiries late; the probes check lateness
+    model.late_limit = 0;
     res_stall_percent = 10;
     exp_stall_percent = 10;
     create_contexts(200, 1'b1);
