@@ -24,8 +24,10 @@ add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-# Cut pitches keep the via arrays above M6 within the kit's cut spacing.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+# Cut pitches keep the via arrays above M6 within the kit's cut spacing. Seven rows at most keep the
+# stack's M6 piece, which stands across M6's direction, under 0.64 um (M6.W.2), and give V6 and V7
+# the same rows, so that M7 encloses every V7 at both ends (V7.M7.EN.1).
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows 7
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # SRAM grids: supply pins on M4, joined by M5 straps to the core grid's M6 and M8
@@ -42,5 +44,5 @@ define_pdn_grid -name sram -voltage_domains CORE -macro -cells [lsort -unique $s
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
-add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch 0.078 -max_rows 7
 
