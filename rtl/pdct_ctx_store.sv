@@ -49,8 +49,9 @@ module pdct_ctx_store (
     );
 
     // issue keeps a read off the bank that is written back in the same cycle
-    always_comb begin
-      assert (!(rst_n & read & write));
+    always_ff @(posedge clk) begin
+      if (rst_n === 1'b1)
+        assert (!(read & write));
     end
   end
 
