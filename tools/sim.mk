@@ -54,7 +54,7 @@ xcheck: xcheck-rtl xcheck-netlist
 
 xcheck-rtl: $(XCHECK_TB) $(RTL_FILES) $(SRAM_MODELS)
 	mkdir -p $(SIM_DIR)/xcheck
-	@$(call sim_run,$(SIM_DIR)/xcheck/rtl.log,XCHECK,$(POPPY) --top pdct_xcheck_tb $(XCHECK_TB) $(RTL_FILES) $(SRAM_MODELS) -v $(KIT_ICG))
+	@$(call sim_run,$(SIM_DIR)/xcheck/rtl.log,XCHECK,$(POPPY) --top pdct_xcheck_tb $(XCHECK_TB) $(RTL_FILES) $(SRAM_MODELS) $(addprefix -v ,$(KIT_CELLS)))
 
 xcheck-netlist: $(XCHECK_TB) $(XCHECK_NETLIST) $(SRAM_MODELS) $(LVT_CELLS)
 	mkdir -p $(SIM_DIR)/xcheck
@@ -66,7 +66,7 @@ xcheck-bad: $(XCHECK_TB) $(XCHECK_PATCH) $(RTL_FILES) $(SRAM_MODELS)
 	cp -r rtl $(SIM_DIR)/xcheck-bad/rtl
 	patch -s -p1 -d $(SIM_DIR)/xcheck-bad < $(XCHECK_PATCH)
 	@$(call sim_run_bad,$(SIM_DIR)/xcheck-bad/rtl.log,XCHECK,$(POPPY) --top pdct_xcheck_tb $(XCHECK_TB) \
-	  $(addprefix $(SIM_DIR)/xcheck-bad/,$(RTL_FILES)) $(SRAM_MODELS) -v $(KIT_ICG),the X check failed on ev_ready without reset)
+	  $(addprefix $(SIM_DIR)/xcheck-bad/,$(RTL_FILES)) $(SRAM_MODELS) $(addprefix -v ,$(KIT_CELLS)),the X check failed on ev_ready without reset)
 
 # Scan shift through every chain of the stitched netlist, and through one with a cut link
 scan-shift: $(SCAN_TB) $(SRAM_MODELS) $(LVT_CELLS)

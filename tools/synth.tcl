@@ -50,6 +50,9 @@ set_design_rules -same_polarity
 # Units stay apart as groups of cells, for the counts, and are still optimised across.
 set_keep_hierarchy -all -across
 
+# The reset synchronizer keeps its border, so the test-mode bypass stays one mux that case analysis can close.
+set_keep_hierarchy pdct_reset_sync
+
 read_sdc -read_dir /opt/signoff $arg(sdc)
 
 # Sign-off counts port budgets from the registers' clock arrival, so ports get no clock tree to spend here.
