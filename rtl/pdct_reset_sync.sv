@@ -20,6 +20,21 @@ module pdct_reset_sync (
   end
 
   // Scan takes the reset straight from the pin, so the synchronizer flops stay off the chains.
-  assign rst_n_out = test_mode ? rst_n_in : stage2;
+  // The bypass is built from kit cells, so that synthesis cannot fold rst_n into a gate that
+  // test_mode does not close.
+  logic test_mode_n;
+
+  INVx1_ASAP7_75t_R u_test_mode_inv (
+    .A (test_mode),
+    .Y (test_mode_n)
+  );
+
+  AO22x1_ASAP7_75t_R u_bypass (
+    .A1 (test_mode),
+    .A2 (rst_n_in),
+    .B1 (test_mode_n),
+    .B2 (stage2),
+    .Y  (rst_n_out)
+  );
 
 endmodule

@@ -4,13 +4,15 @@
 set -u
 build=${1:-/var/cache/pdct/tb/build}
 root=$(pwd)
-icg_model=${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+cells=${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7/verilog/stdcell
+icg_model=$cells/asap7sc7p5t_SEQ_RVT_TT_220101.v
+kit_cells="-v $cells/asap7sc7p5t_AO_RVT_TT_201020.v -v $cells/asap7sc7p5t_INVBUF_RVT_TT_201020.v"
 
 mkdir -p "$build"
 verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
   --top-module pdct_tb -Mdir "$build/obj" \
   "$root"/tb/models/*.sv "$root"/tb/pdct_ref.sv "$root"/tb/pdct_tb.sv \
-  "$root"/rtl/pdct_pkg.sv $(ls "$root"/rtl/*.sv | grep -v pdct_pkg.sv) "$icg_model" \
+  "$root"/rtl/pdct_pkg.sv $(ls "$root"/rtl/*.sv | grep -v pdct_pkg.sv) "$icg_model" $kit_cells \
   > "$build/build.log" 2>&1 || { tail -30 "$build/build.log"; exit 1; }
 
 status=0
