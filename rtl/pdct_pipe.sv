@@ -1,7 +1,9 @@
 // Main pipeline from the event port to the result and expiry queues.
-// Events and internal ops share one issue slot. HS hashes the key and holds the candidate, IS compares it
-// against the hazard window and the credits, and an issued op reads its tag group (TC), its context bank
-// (CR, CD), is updated in two stages (UP1, UP2) and is written back (WB). After issue nothing stalls.
+// Events and internal ops share one issue slot. HS hashes the key and holds the event, the wheel's offer
+// register holds the internal op, and IS checks both against the hazard window and the credits. The event
+// goes first, and the internal op takes any cycle in which the event does not issue. An issued op reads
+// its tag group (TC), its context bank (CR, CD), is updated in two stages (UP1, UP2) and is written back
+// (WB). After issue nothing stalls.
 module pdct_pipe #(
   parameter int HAZARD_DEPTH = 16
 ) (
@@ -192,56 +194,41 @@ module pdct_pipe #(
     internal_cand.may_link = ~iop_kind[1];
   end
 
-  // HS register
+  // HS register, events only
   logic       hs_valid;
   logic       hs_blocked;
   logic       hazard;
   logic       window_full;
   candidate_t hs;
   logic       issue;
-  logic       replace;
+  logic       issue_event;
+  logic       issue_internal;
   logic       hs_free;
-  logic       force_internal;
-  logic       internal_ready;
   logic       load_event;
-  logic       load_internal;
   logic [3:0] force_count;
   logic [2:0] expiry_credit;
   logic [3:0] result_credit;
   logic       event_ready;
   logic       hs_clk;
 
-  // a waiting event takes the slot of an internal op that stalls
-  assign replace = hs_valid & hs.internal & ~issue & event_ready;
-  assign hs_free = ~hs_valid | issue | replace;
-  assign iop_take = issue & hs.internal;
-  assign internal_ready = run & iop_valid & ~iop_take & (expiry_credit != '0);
-  assign force_internal = iop_urgent & internal_ready & (force_count == 4'(FORCE_PERIOD - 1)) & ~replace;
-  // events and internal ops both reserve their queue entry before HS takes them, so an event held back by
-  // the result port leaves HS to the internal ops
+  assign hs_free = ~hs_valid | issue_event;
   assign event_ready = run & skid_valid & (result_credit != '0);
-  assign load_event = hs_free & event_ready & ~force_internal;
-  assign load_internal = hs_free & ~load_event & internal_ready;
+  assign load_event = hs_free & event_ready;
   assign skid_pop = load_event;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       hs_valid <= 1'b0;
       hs_blocked <= 1'b0;
-      force_count <= '0;
     end else begin
-      hs_valid <= load_event | load_internal | ~hs_free;
+      hs_valid <= load_event | ~hs_free;
       hs_blocked <= ~hs_free & (hazard | window_full);
-      if (iop_take)
-        force_count <= '0;
-      else if (load_event & iop_valid & iop_urgent & force_count != 4'(FORCE_PERIOD - 1))
-        force_count <= force_count + 4'd1;
     end
   end
 
   pdct_clock_gate u_hs_gate (
     .clk     (clk),
-    .en      (load_event | load_internal),
+    .en      (load_event),
     .test_en (scan_en),
     .rst_n   (rst_n),
     .gclk    (hs_clk)
@@ -252,13 +239,11 @@ module pdct_pipe #(
       hs <= '0;
     else if (load_event)
       hs <= event_cand;
-    else if (load_internal)
-      hs <= internal_cand;
   end
 
   // IS
   logic [INDEX-1:0] alloc_index;
-  logic             read_grant;
+  logic [1:0]       read_grant;
   logic             bank_conflict;
   logic             tag_ok;
   logic             tag_yield;
@@ -266,7 +251,9 @@ module pdct_pipe #(
   logic             stall;
   logic [2:0]       tag_credit [2];
   logic [1:0]       tag_credit_ok;
+  logic [1:0]       tag_credit_spare;
   logic [4:0]       link_pending;
+  logic             link_spare;
   op_t              cr;
   logic             cr_valid;
   logic             cr_read;
@@ -278,14 +265,52 @@ module pdct_pipe #(
   logic [INDEX-1:0] wb_entry;
   logic [1:0]       drained;
   logic [INDEX-1:0] drained_entry [2];
-
-  assign bank_conflict = cd_valid & cd.may_write & (cd.bucket[2:0] == hs.bucket[2:0]);
+  candidate_t       issued;
 
   always_comb begin
-    for (int g = 0; g < 2; g++)
+    for (int g = 0; g < 2; g++) begin
       tag_credit_ok[g] = tag_credit[g] != '0;
+      tag_credit_spare[g] = tag_credit[g] > 3'd1;
+    end
   end
 
+  assign link_spare = link_free > link_pending + 5'd1;
+
+  // internal op candidate, straight from the wheel's offer register
+  logic       internal_valid;
+  logic       internal_group;
+  logic       internal_hazard;
+  logic       internal_blocked;
+  logic       internal_bank;
+  logic       internal_credit;
+  logic       internal_room;
+  logic       internal_yield;
+  logic       internal_stall;
+  logic       force_now;
+
+  assign internal_valid = run & iop_valid;
+  assign internal_group = iop_ctx[10];
+  assign internal_bank = cd_valid & cd.may_write & (cd.bucket[2:0] == iop_ctx[4:2]);
+  assign internal_credit = (expiry_credit != '0) & tag_credit_ok[internal_group]
+                         & (iop_kind[1] | (link_free > link_pending));
+
+  // Outside a forced turn the internal op must leave the waiting event everything it needs: its bank (so
+  // no bank or bucket wait follows), the last tag credit of its group and the last link credit.
+  assign internal_room = ~hs_valid
+                       | ((hs.bucket[2:0] != iop_ctx[4:2])
+                          & (~hs.may_tag | hs.bucket[8] != internal_group | tag_credit_spare[internal_group])
+                          & (~hs.may_link | iop_kind[1] | link_spare));
+
+  // While a wheel is behind, every 16th choice goes to the internal op, which the event then waits for.
+  // The force needs the op's own credits, so a held expiry port never stops the events.
+  assign force_now = internal_valid & iop_urgent & internal_credit & (force_count == 4'(FORCE_PERIOD - 1));
+
+  assign internal_yield = internal_blocked | ~internal_credit | internal_bank | window_full
+                        | (~force_now & ~internal_room);
+  assign internal_stall = internal_hazard | internal_yield;
+
+  // event checks
+  assign bank_conflict = cd_valid & cd.may_write & (cd.bucket[2:0] == hs.bucket[2:0]);
   assign tag_ok = ~hs.may_tag | tag_credit_ok[hs.bucket[8]];
 
   // A candidate whose read would be wasted lets its group drain a tag write instead: it waited last
@@ -294,7 +319,24 @@ module pdct_pipe #(
   assign tag_yield = hs_blocked | ~tag_ok | bank_conflict | ~link_ok | window_full;
   assign link_ok = ~hs.may_link | (link_free > link_pending);
   assign stall = hazard | window_full | bank_conflict | ~tag_ok | ~link_ok;
-  assign issue = hs_valid & read_grant & ~stall;
+  assign issue_event = hs_valid & ~force_now & read_grant[0] & ~stall;
+  assign issue_internal = internal_valid & read_grant[1] & ~internal_stall & ~issue_event;
+  assign issue = issue_event | issue_internal;
+  assign iop_take = issue_internal;
+  assign issued = issue_internal ? internal_cand : hs;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      internal_blocked <= 1'b0;
+      force_count <= '0;
+    end else begin
+      internal_blocked <= internal_valid & ~issue_internal & (internal_hazard | window_full);
+      if (issue_internal)
+        force_count <= '0;
+      else if (issue_event & iop_valid & iop_urgent & force_count != 4'(FORCE_PERIOD - 1))
+        force_count <= force_count + 4'd1;
+    end
+  end
 
   pdct_window #(
     .DEPTH (HAZARD_DEPTH),
@@ -305,12 +347,16 @@ module pdct_pipe #(
     .scan_en                  (scan_en),
     .cand_bucket              (hs.bucket),
     .cand_digest              (hs.digest),
-    .cand_internal            (hs.internal),
     .hazard                   (hazard),
+    .check_bucket             (internal_cand.bucket),
+    .check_hazard             (internal_hazard),
     .full                     (window_full),
     .alloc_index              (alloc_index),
     .alloc                    (issue),
-    .alloc_tag_busy           (hs.may_tag),
+    .alloc_internal           (issue_internal),
+    .alloc_bucket             (issued.bucket),
+    .alloc_digest             (issued.digest),
+    .alloc_tag_busy           (issued.may_tag),
     .ctx_release              (cd_valid),
     .ctx_release_index        (cd.entry),
     .tag_release_lookup       (lookup_release),
@@ -346,9 +392,10 @@ module pdct_pipe #(
       tc <= '0;
       tc_entry <= '0;
     end else if (issue) begin
-      tc <= '{internal: hs.internal, kind: hs.kind, node_gen: hs.node_gen, opcode: hs.opcode,
-              arm_rto: hs.arm_rto, cancel_rto: hs.cancel_rto, mode: hs.mode, psn: hs.psn, key: hs.key,
-              bucket: hs.bucket, way: hs.way, may_link: hs.may_link};
+      tc <= '{internal: issued.internal, kind: issued.kind, node_gen: issued.node_gen,
+              opcode: issued.opcode, arm_rto: issued.arm_rto, cancel_rto: issued.cancel_rto,
+              mode: issued.mode, psn: issued.psn, key: issued.key, bucket: issued.bucket,
+              way: issued.way, may_link: issued.may_link};
       tc_entry <= alloc_index;
     end
   end
@@ -371,10 +418,11 @@ module pdct_pipe #(
     .scan_en       (scan_en),
     .init          (init),
     .init_row      (init_row),
-    .read_valid    (hs_valid),
-    .read_yield    (tag_yield),
-    .read_bucket   (hs.bucket),
+    .read_valid    ({internal_valid, hs_valid & ~force_now}),
+    .read_yield    ({internal_yield, tag_yield}),
+    .read_bucket   ('{hs.bucket, internal_cand.bucket}),
     .read_grant    (read_grant),
+    .read_pick     (issue_internal),
     .way_data      (way_data),
     .insert        (tag_insert),
     .insert_group  (tag_insert_group),
@@ -683,12 +731,12 @@ module pdct_pipe #(
 
   assign result_take = load_event;
   assign expiry_return = wb_valid & wb_internal & ~wb_expiry;
-  assign link_take = issue & hs.may_link;
+  assign link_take = issue & issued.may_link;
   assign link_return = wb_may_link & ~wb_link;
 
   always_comb begin
     for (int g = 0; g < 2; g++) begin
-      tag_take[g] = issue & hs.may_tag & (hs.bucket[8] == g[0]);
+      tag_take[g] = issue & issued.may_tag & (issued.bucket[8] == g[0]);
       tag_return_lookup[g] = lookup_release & (tc.bucket[8] == g[0]);
       tag_return_done[g] = done_release & (wb_bucket[8] == g[0]);
     end
@@ -704,7 +752,7 @@ module pdct_pipe #(
         tag_credit[g] <= 3'(TAG_BUFFER);
     end else begin
       result_credit <= result_credit - {3'd0, result_take} + {3'd0, result_popped};
-      expiry_credit <= expiry_credit - {2'd0, load_internal} + {2'd0, replace} + {2'd0, expiry_popped}
+      expiry_credit <= expiry_credit - {2'd0, issue_internal} + {2'd0, expiry_popped}
                      + {2'd0, expiry_return};
       link_pending <= link_pending + {4'd0, link_take} - {4'd0, link_return} - {4'd0, link_sent};
       for (int g = 0; g < 2; g++)
@@ -718,7 +766,7 @@ module pdct_pipe #(
   logic stalled;
   logic stalled_now;
 
-  assign stalled_now = (hs_valid & ~hs.internal & ~issue) | (skid_valid & ~load_event);
+  assign stalled_now = (hs_valid & ~issue_event) | (skid_valid & ~load_event);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -11,11 +11,14 @@ module pdct_tag_store #(
   input  logic             init,
   input  logic [7:0]       init_row,
 
-  // candidate read from the HS register
-  input  logic             read_valid,
-  input  logic             read_yield,
-  input  logic [8:0]       read_bucket,
-  output logic             read_grant,
+  // reads of the event candidate (0) and the internal op candidate (1)
+  input  logic [1:0]       read_valid,
+  input  logic [1:0]       read_yield,
+  input  logic [8:0]       read_bucket [2],
+  output logic [1:0]       read_grant,
+
+  // the internal op issued, so TC takes its group
+  input  logic             read_pick,
 
   // ways of the group read at the last edge
   output pdct_pkg::tag_t   way_data [4],
@@ -43,18 +46,27 @@ module pdct_tag_store #(
   } pending_t;
 
   logic [1:0]     group_read;
+  logic [1:0]     read_group;
+  logic [1:0]     pending_for;
   logic           read_group_q;
   tag_t           macro_rdata [2][4];
   logic [1:0]     pending;
   pending_t       head [2];
   logic [1:0]     buffer_clk;
 
-  // port arbitration: a candidate that yields gives way to a pending write of its group
-  assign read_grant = read_valid & ~(read_yield & pending[read_bucket[8]]);
-
+  // Port arbitration: a candidate that yields gives way to a pending write of its group. The internal
+  // op reads only a group that the event leaves alone, and it yields as well while the event looks set
+  // to issue, so that it does not hold back the drains of its group with reads it rarely uses.
   always_comb begin
+    for (int c = 0; c < 2; c++) begin
+      read_group[c] = read_bucket[c][8];
+      pending_for[c] = pending[read_group[c]];
+    end
+    read_grant[0] = read_valid[0] & ~(read_yield[0] & pending_for[0]);
+    read_grant[1] = read_valid[1] & ~(read_grant[0] & read_group[0] == read_group[1])
+                  & ~((read_yield[1] | read_grant[0]) & pending_for[1]);
     for (int g = 0; g < 2; g++)
-      group_read[g] = read_grant & (read_bucket[8] == g[0]);
+      group_read[g] = (read_grant[0] & read_group[0] == g[0]) | (read_grant[1] & read_group[1] == g[0]);
     for (int g = 0; g < 2; g++)
       drained[g] = ~init & ~group_read[g] & pending[g];
     for (int g = 0; g < 2; g++)
@@ -64,8 +76,8 @@ module pdct_tag_store #(
   always_ff @(posedge clk) begin
     if (!rst_n)
       read_group_q <= 1'b0;
-    else if (read_grant)
-      read_group_q <= read_bucket[8];
+    else
+      read_group_q <= read_pick ? read_group[1] : read_group[0];
   end
 
   // macros
@@ -78,7 +90,9 @@ module pdct_tag_store #(
 
       assign write = init | (drained[g] & head[g].way == w[1:0]);
       assign ce = write | group_read[g];
-      assign addr = init ? init_row : group_read[g] ? read_bucket[7:0] : head[g].row;
+      assign addr = init ? init_row
+                  : (read_grant[0] & read_group[0] == g[0]) ? read_bucket[0][7:0]
+                  : group_read[g] ? read_bucket[1][7:0] : head[g].row;
       assign wdata = init ? '0 : head[g].tag;
 
       pdct_sram_256x64 u_sram (

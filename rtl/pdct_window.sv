@@ -7,16 +7,23 @@ module pdct_window #(
   input  logic             rst_n,
   input  logic             scan_en,
 
-  // candidate at IS
+  // event candidate at IS
   input  logic [8:0]       cand_bucket,
   input  logic [10:0]      cand_digest,
-  input  logic             cand_internal,
   output logic             hazard,
+
+  // internal op candidate at IS, held by any entry of its bucket
+  input  logic [8:0]       check_bucket,
+  output logic             check_hazard,
+
   output logic             full,
   output logic [INDEX-1:0] alloc_index,
 
   // allocate at issue
   input  logic             alloc,
+  input  logic             alloc_internal,
+  input  logic [8:0]       alloc_bucket,
+  input  logic [10:0]      alloc_digest,
   input  logic             alloc_tag_busy,
 
   // context read no longer ahead of the write-back
@@ -45,20 +52,23 @@ module pdct_window #(
   logic [10:0]      digest [DEPTH];
   logic [DEPTH-1:0] valid;
   logic [DEPTH-1:0] conflict;
+  logic [DEPTH-1:0] check_conflict;
   logic [GROUPS-1:0] group_clk;
 
   assign valid = ctx_busy | tag_busy;
   assign full = &valid;
 
-  // entry compare
+  // entry compares
   always_comb begin
     for (int k = 0; k < DEPTH; k++) begin
       conflict[k] = valid[k] & (bucket[k] == cand_bucket)
-                  & (cand_internal | tag_busy[k] | (~internal[k] & digest[k] == cand_digest));
+                  & (tag_busy[k] | (~internal[k] & digest[k] == cand_digest));
+      check_conflict[k] = valid[k] & (bucket[k] == check_bucket);
     end
   end
 
   assign hazard = |conflict;
+  assign check_hazard = |check_conflict;
 
   // lowest free entry
   always_comb begin
@@ -114,9 +124,9 @@ module pdct_window #(
         entry_bucket <= '0;
         entry_digest <= '0;
       end else if (alloc & alloc_index == INDEX'(k)) begin
-        entry_internal <= cand_internal;
-        entry_bucket <= cand_bucket;
-        entry_digest <= cand_digest;
+        entry_internal <= alloc_internal;
+        entry_bucket <= alloc_bucket;
+        entry_digest <= alloc_digest;
       end
     end
 
