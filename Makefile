@@ -15,6 +15,7 @@ include scripts/cells.mk
 include tools/synth.mk
 include tools/layout.mk
 include tools/sim.mk
+include tools/views.mk
 
 # Stamps that change only when the content of their inputs does
 STAMPS = $(BUILD)/stamps
