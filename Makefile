@@ -38,6 +38,7 @@ bench:
 # Approved-list proof on a DEF, and on a DEF that must fail it
 CHECK_DEF ?= $(LAYOUT_RESULTS)/6_final.def
 check-cells: $(APPROVED_CELLS)
+	mkdir -p $(BUILD)/reports
 	tclsh scripts/check_cells.tcl $(APPROVED_CELLS) $(CHECK_DEF) $(BUILD)/reports/cells.txt
 
 check-cells-bad: $(APPROVED_CELLS)
@@ -65,3 +66,12 @@ CI_STEPS = ci-signoff check-cells-bad xcheck xcheck-bad layout-place layout-repo
 
 ci:
 	bash scripts/run_steps.sh $(CI_STEPS)
+
+# Whole sign-off from a clean build: the command, then the project's own checks on the final layout
+OWN_CHECKS = check-cells check-cells-bad xcheck xcheck-bad scan-shift scan-shift-bad clock-report clock-report-bad \
+             layout-check layout-check-bad views
+signoff:
+	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/cells $(BUILD)/sim $(BUILD)/views $(BUILD)/equiv*
+	$(MAKE) --no-print-directory layout-final
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
+	CI_LOGS=$(BUILD)/own_checks bash scripts/run_steps.sh $(OWN_CHECKS)

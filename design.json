@@ -52,9 +52,37 @@
       "sync": true
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "pdct_tb",
+    "files": [
+      "tb/models/fakeram_256x64.sv",
+      "tb/models/fakeram_256x128.sv",
+      "tb/models/fakeram7_256x32.sv",
+      "tb/models/fakeram7_2048x39.sv",
+      "tb/pdct_ref.sv",
+      "tb/pdct_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 10,
+    "plusargs": [
+      "+test=workload",
+      "+test=create_burst",
+      "+test=expiry_burst",
+      "+test=timers",
+      "+test=buckets",
+      "+test=races",
+      "+test=reaper",
+      "+test=registers",
+      "+test=core_reset",
+      "+test=fabric_reset",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ],
+    "timescale": "1ns/1ps"
+  },
   "spec": "doc/interface.rst",
-  "model": null,
+  "model": "tb/pdct_ref.sv",
   "macros": [
     "fakeram_256x64",
     "fakeram_256x128",

@@ -45,3 +45,59 @@ name = ["scan_in*", "scan_out*"]
 modes = ["func"]
 input_pct = [0.0, 25.0]
 output_pct = [0.0, 25.0]
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc_core.config_ack", "u_cdc_core.core_alive", "u_cdc_core.core_up", "u_cdc_core.read_ack",
+        "u_cdc_fabric.config_request", "u_cdc_fabric.fabric_up", "u_cdc_fabric.read_request"]
+reason = "request, acknowledge and reset-status levels of the two four-phase handshakes, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.stage1", "u_reset_sync.stage2"]
+modes = ["func"]
+reason = "the core reset is asserted asynchronously and released through its own synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc_fabric.config_hold"]
+to = ["u_cdc_core.config_copy"]
+reason = "configuration word held stable from before the request until the acknowledge, loaded by the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc_fabric.read_index_hold"]
+to = ["u_cdc_core.count_index"]
+reason = "counter index held stable from before the read request until the acknowledge, taken by the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc_core.read_data_hold"]
+to = ["u_ahb.hrdata"]
+reason = "counter value held stable from before the acknowledge until the request falls, taken by the synchronized acknowledge"
+
+# Inputs that the specification leaves unread
+[[allow]]
+what = "unread_input"
+names = [
+         "ev_data[101]", "ev_data[102]", "ev_data[103]", "ev_data[104]", "ev_data[105]", "ev_data[106]",
+         "ev_data[107]", "ev_data[108]", "ev_data[109]", "ev_data[110]", "ev_data[111]", "ev_data[112]",
+         "ev_data[113]", "ev_data[114]", "ev_data[115]", "ev_data[116]", "ev_data[117]", "ev_data[118]",
+         "ev_data[119]", "ev_data[120]", "ev_data[121]", "ev_data[122]", "ev_data[123]", "ev_data[124]",
+         "ev_data[125]", "ev_data[126]", "ev_data[127]"]
+reason = "reserved bits of the event word, ignored by the specification's event layout"
+
+[[allow]]
+what = "unread_input"
+names = [
+         "hwdata[16]", "hwdata[17]", "hwdata[18]", "hwdata[19]", "hwdata[20]", "hwdata[21]", "hwdata[22]",
+         "hwdata[23]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]",
+         "hwdata[30]", "hwdata[31]"]
+reason = "upper half of the write data, which no register of the sixteen-bit register map stores"
+
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "the slave takes no bursts, so only htrans[1] tells a transfer from an idle or busy cycle"
