@@ -73,5 +73,6 @@ OWN_CHECKS = check-cells check-cells-bad xcheck xcheck-bad scan-shift scan-shift
 signoff:
 	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/cells $(BUILD)/sim $(BUILD)/views $(BUILD)/equiv*
 	$(MAKE) --no-print-directory layout-final
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
-	CI_LOGS=$(BUILD)/own_checks bash scripts/run_steps.sh $(OWN_CHECKS)
+	status=0; signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) || status=1; \
+	  CI_LOGS=$(BUILD)/own_checks bash scripts/run_steps.sh $(OWN_CHECKS) || status=1; \
+	  exit $$status
