@@ -57,7 +57,7 @@ module pdct_pipe #(
   localparam int RESULT_DEPTH = 8;
   localparam int EXPIRY_DEPTH = 4;
   localparam int FORCE_PERIOD = 16;
-  localparam int TAG_BUFFER = 3;
+  localparam int TAG_BUFFER = 5;
 
   typedef struct packed {
     logic        internal;

@@ -1,7 +1,7 @@
 // Tag table of two groups of four way macros, each group with a write buffer of BUFFER entries
 module pdct_tag_store #(
   parameter int INDEX = 5,
-  parameter int BUFFER = 3
+  parameter int BUFFER = 5
 ) (
   input  logic             clk,
   input  logic             rst_n,
