@@ -114,6 +114,18 @@ layout-ir: layout-place
 	@IR_LIMITS=$(LAYOUT_ROOT)/signoff/pdct.limits.toml $(LAYOUT_FLOW) run RUN_SCRIPT=$(LAYOUT_ROOT)/flow/ir_drop.tcl
 
 # Slack, area and congestion of the placed design
+# Legal macros and cells and connected supplies on the placed design, and the same on a spoiled copy
+layout-gate: layout-place
+	@$(LAYOUT_FLOW) run RUN_SCRIPT=$(LAYOUT_ROOT)/flow/place_gate.tcl RUN_LOG_NAME_STEM=3_place_gate
+
+layout-gate-bad: layout-place
+	@if GATE_EDIT=$(LAYOUT_ROOT)/tests/cases/place_gate_bad.tcl $(LAYOUT_FLOW) run \
+	    RUN_SCRIPT=$(LAYOUT_ROOT)/flow/place_gate.tcl RUN_LOG_NAME_STEM=3_place_gate_bad; then \
+	  echo "the placed design gate passed a spoiled design"; exit 1; \
+	else \
+	  echo "the placed design gate failed on the spoiled design, as it must"; \
+	fi
+
 layout-report: layout-place
 	@$(LAYOUT_FLOW) run RUN_SCRIPT=$(LAYOUT_ROOT)/flow/place_report.tcl RUN_LOG_NAME_STEM=3_place_report
 
