@@ -61,7 +61,8 @@ CI_CHECKS ?= lock,design,bench,mutants
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci
 
-CI_STEPS = ci-signoff check-cells-bad xcheck xcheck-bad layout-place layout-report equiv-placed early \
+CI_STEPS = ci-signoff check-cells-bad xcheck xcheck-bad layout-place layout-report layout-gate layout-gate-bad \
+           equiv-placed early \
            layout-check layout-check-bad scan-shift scan-shift-bad
 
 ci:
