@@ -55,7 +55,7 @@ module pdct_pipe #(
 
   localparam int INDEX = $clog2(HAZARD_DEPTH);
   localparam int RESULT_DEPTH = 8;
-  localparam int EXPIRY_DEPTH = 4;
+  localparam int EXPIRY_DEPTH = 8;
   localparam int FORCE_PERIOD = 16;
   localparam int TAG_BUFFER = 5;
 
@@ -206,7 +206,7 @@ module pdct_pipe #(
   logic       hs_free;
   logic       load_event;
   logic [3:0] force_count;
-  logic [2:0] expiry_credit;
+  logic [3:0] expiry_credit;
   logic [3:0] result_credit;
   logic       event_ready;
   logic       hs_clk;
@@ -746,14 +746,14 @@ module pdct_pipe #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       result_credit <= 4'(RESULT_DEPTH);
-      expiry_credit <= 3'(EXPIRY_DEPTH);
+      expiry_credit <= 4'(EXPIRY_DEPTH);
       link_pending <= '0;
       for (int g = 0; g < 2; g++)
         tag_credit[g] <= 3'(TAG_BUFFER);
     end else begin
       result_credit <= result_credit - {3'd0, result_take} + {3'd0, result_popped};
-      expiry_credit <= expiry_credit - {2'd0, issue_internal} + {2'd0, expiry_popped}
-                     + {2'd0, expiry_return};
+      expiry_credit <= expiry_credit - {3'd0, issue_internal} + {3'd0, expiry_popped}
+                     + {3'd0, expiry_return};
       link_pending <= link_pending + {4'd0, link_take} - {4'd0, link_return} - {4'd0, link_sent};
       for (int g = 0; g < 2; g++)
         tag_credit[g] <= tag_credit[g] - {2'b0, tag_take[g]} + {2'b0, tag_return_lookup[g]}
