@@ -1,0 +1,71 @@
+Runs
+====
+
+One row per run that decided something. Setup is at SS and hold at FF, in ps, with OCV and
+uncertainty. Area is standard-cell area without macros, taps and fill. A dash marks a figure
+that the run did not produce.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 18 9 7 8 10 8 10 10
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - synth-1
+     - f057d0a
+     - synthesis, depth 16
+     - +6 (estimate)
+     - 0
+     - \-
+     - \-
+     - \-
+     - 3,128
+     - first_synthesis.rst
+   * - synth-3
+     - a25f6aa
+     - synthesis, depth 24
+     - +6 (estimate)
+     - 0
+     - \-
+     - \-
+     - \-
+     - 3,256
+     - first_synthesis.rst
+   * - place-1
+     - c13fa60
+     - detailed placement
+     - +150.3
+     - 0
+     - -6.3
+     - 32 edges by one track, all with free tracks
+     - \-
+     - 3,975
+     - \-
+   * - route-1
+     - 962e977
+     - GDS, partial sign-off
+     - +124.7
+     - 0
+     - +10.0
+     - 0
+     - 0 (router)
+     - 4,195
+     - \-
+   * - signoff-1
+     - 1a54d26
+     - GDS, whole sign-off
+     - +138.5
+     - 0
+     - +7.1
+     - 0
+     - 403 (deck)
+     - 4,190
+     - first_pass.rst
