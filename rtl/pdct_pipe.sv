@@ -203,6 +203,7 @@ module pdct_pipe #(
   logic       issue;
   logic       issue_event;
   logic       issue_internal;
+  logic       internal_go;
   logic       hs_free;
   logic       load_event;
   logic [3:0] force_count;
@@ -319,11 +320,14 @@ module pdct_pipe #(
   assign tag_yield = hs_blocked | ~tag_ok | bank_conflict | ~link_ok | window_full;
   assign link_ok = ~hs.may_link | (link_free > link_pending);
   assign stall = hazard | window_full | bank_conflict | ~tag_ok | ~link_ok;
+  // The allocation and the issued fields select on issue_event and internal_go, which come one gate
+  // earlier than issue_internal.
   assign issue_event = hs_valid & ~force_now & read_grant[0] & ~stall;
-  assign issue_internal = internal_valid & read_grant[1] & ~internal_stall & ~issue_event;
-  assign issue = issue_event | issue_internal;
+  assign internal_go = internal_valid & read_grant[1] & ~internal_stall;
+  assign issue_internal = internal_go & ~issue_event;
+  assign issue = issue_event | internal_go;
   assign iop_take = issue_internal;
-  assign issued = issue_internal ? internal_cand : hs;
+  assign issued = issue_event ? hs : internal_cand;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -353,7 +357,7 @@ module pdct_pipe #(
     .full                     (window_full),
     .alloc_index              (alloc_index),
     .alloc                    (issue),
-    .alloc_internal           (issue_internal),
+    .alloc_internal           (~issue_event),
     .alloc_bucket             (issued.bucket),
     .alloc_digest             (issued.digest),
     .alloc_tag_busy           (issued.may_tag),
@@ -422,7 +426,7 @@ module pdct_pipe #(
     .read_yield    ({internal_yield, tag_yield}),
     .read_bucket   ('{hs.bucket, internal_cand.bucket}),
     .read_grant    (read_grant),
-    .read_pick     (issue_internal),
+    .read_pick     (~issue_event),
     .way_data      (way_data),
     .insert        (tag_insert),
     .insert_group  (tag_insert_group),

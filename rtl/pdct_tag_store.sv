@@ -17,7 +17,7 @@ module pdct_tag_store #(
   input  logic [8:0]       read_bucket [2],
   output logic [1:0]       read_grant,
 
-  // the internal op issued, so TC takes its group
+  // the event did not issue, so TC takes the internal op's group
   input  logic             read_pick,
 
   // ways of the group read at the last edge
