@@ -22,7 +22,7 @@ An event enters through a skid buffer, is hashed to a bucket and issues into a p
 reads the tag table, reads the context record, updates it and writes it back. One operation
 issues per cycle. An operation is an event, or an internal operation from the wheel unit (a
 pop check of a timer node or a reap check). Results and expiry words leave through queues
-whose room is reserved at issue, so nothing after issue ever stalls.
+whose room is reserved before issue, so nothing after issue ever stalls.
 
 .. list-table:: Units
    :header-rows: 1
@@ -80,12 +80,13 @@ Pipeline
    * - HS
      - 0
      - The event waits at the head of a two-entry skid buffer (``ev_ready`` is a register).
-       The CRC of its key gives bucket and digest. The candidate for issue, an event or an
-       internal operation, is chosen and registered.
+       The CRC of its key gives bucket and digest, and the event is registered in HS.
    * - IS
      - 1
-     - Issue. Hazard compare against every window entry, bank and credit checks, all from
-       registers. The tag read of the candidate's four ways starts from the same register.
+     - Issue of the event in HS or of the internal operation in the wheel unit's offer
+       register. Hazard compare against every window entry, bank and credit checks, all from
+       registers. The tag read of the issuing operation's four ways starts from the same
+       registers.
    * - TC
      - 2
      - Four key compares at the tag macro outputs, hit way or first free way, registered.
@@ -100,26 +101,27 @@ Pipeline
      - PSN distance, run of acknowledged PSNs, new deadlines and the due and idle compares.
    * - UP2
      - 6
-     - Opcode or internal operation applied. Record, result, expiry word and link request
-       registered.
+     - Opcode or internal operation applied. The result word goes straight into the head of
+       the result queue. Record, expiry word and link request registered.
    * - WB
      - 7
-     - Context write-back, tag write of a teardown into the tag write buffer, link request
-       to the wheels, result or expiry word into its queue.
+     - ``res_valid`` rises. Context write-back, tag write of a teardown into the tag write
+       buffer, link request to the wheels, expiry word into its queue.
    * - OUT
      - 8
-     - ``res_valid`` or ``exp_valid`` rises.
+     - ``exp_valid`` rises.
 
 We register the tag compare before the context address (TC to CR) because tag read, key
 compare and the context macro address would otherwise form one macro-to-macro path. The
-issue decision also stays off the tag macro address, because the tag read starts from the
-candidate register and the decision only qualifies TC. UP is split over two cycles because
-the PSN window update would not fit one cycle (see Timing budgets).
+issue decision also stays off the tag macro address, because the tag read starts from the HS
+register or the offer register and the decision only qualifies TC. UP is split over two
+cycles because the PSN window update would not fit one cycle (see Timing budgets).
 
-Latency is therefore 8 cycles from the accepting edge to ``res_valid``, against the 11
-allowed. Hits of two keys of one bucket issue in consecutive cycles. An event behind a SEND of
-another key in the same bucket issues two cycles after it (see Issue rules), which gives the
-second 9 cycles.
+Latency is therefore 7 cycles from the accepting edge to ``res_valid``, against the 11
+allowed. The result skips the UP2 register, because the result queue's head register takes
+the word straight from the UP2 logic. Hits of two keys of one bucket issue in consecutive
+cycles. An event behind a SEND of another key in the same bucket issues two cycles after it
+(see Issue rules), which gives the second 8 cycles.
 
 Queues
 ------
@@ -135,25 +137,27 @@ Queues
      - 2
      - ``ev_ready`` falls when both are full
    * - Result queue
-     - 9
-     - When an event is chosen at HS
+     - 8
+     - When HS takes an event
    * - Expiry queue
-     - 4
-     - When an internal operation is chosen at HS
+     - 8
+     - At issue of an internal operation
    * - Link queue
      - 16
      - At issue of an operation that may link (see Link queue)
    * - Tag write buffer, per group
-     - 2
+     - 5
      - At issue of a SEND or internal operation
    * - Pop queue, per wheel
      - 4
      - By the walker, before it reads the next node
 
-A result holds its credit for nine cycles, from the choice at HS to the edge at which
-``res_valid`` is taken with ``res_ready`` high, so nine entries sustain one event per cycle.
-A SEND that does not create and an internal operation that tears nothing down give the tag
-write credit back as soon as they know it.
+A result credit taken at the edge that loads HS can be taken again eight edges later while
+``res_ready`` is high, so eight entries sustain one event per cycle. An internal operation
+that sends no expiry word gives its expiry credit back at WB, in time for an issue seven
+edges after its own, so eight entries let internal operations issue in every cycle. A SEND
+that does not create and an internal operation that tears nothing down give the tag write
+credit back as soon as they know it.
 
 Issue rules
 -----------
@@ -168,9 +172,9 @@ The candidate waits at IS on any of these:
   whatever the digest. It has no key, so the digest rule cannot hold it.
 * Bank conflict. The candidate's context read two cycles later would meet the write-back of
   the operation now in UP1, in the same bank.
-* Credits. No room in the link queue (operations that may link) or in the tag write buffer
-  of its group (SEND and internal operations). The result and expiry credits are reserved
-  earlier, when HS chooses the candidate.
+* Credits. No room in the link queue (operations that may link), in the tag write buffer of
+  its group (SEND and internal operations) or, for an internal operation, in the expiry
+  queue. The result credit is reserved earlier, when HS takes the event.
 * Window full.
 * Tag port. The candidate has given its group's tag port to a pending write this cycle
   (see below).
@@ -179,7 +183,7 @@ The tag change rule exists because a create changes which way any key of the buc
 two creates in one bucket must not both see the same free way. LOOKUP, ACK and CLOSE never
 change a tag and never hold back another key of their bucket.
 
-A create puts its tag write into the two-entry buffer of its group as soon as its TC outcome
+A create puts its tag write into the five-entry buffer of its group as soon as its TC outcome
 is registered, so that it holds its tag credit only two or three cycles, and a teardown at
 WB. A write drains in a cycle in which IS does not read that group. A stalled candidate would
 read its group every cycle and keep a write that it waits for from draining. We therefore
@@ -189,16 +193,41 @@ in this cycle, and the candidate reads its tags again before it may issue. The w
 of the current cycle is left out of this choice, so that the tag address stays a short path
 from the HS register.
 
-A burst of creates needs its group's tag port twice per create (the read and the drain) and
-has two credits per group. In simulation of the pipeline it reached about 0.73 events per
-cycle (620 M/s) at full offered load and kept up at 0.8 offered, which is the port's worst
-case of 676 Mpps, with at most eight events waiting.
+A burst of creates needs its group's tag port twice per create (the read and the drain).
+With random groups a run of creates in one group uses up that group's credits, and the
+candidate then yields the port once for every further create. Five entries per group carry
+the burst above the port's worst case (see Event rate). The rest of the loss is bank conflicts
+between creates, which the bank rule requires. Creates that all fall in one group run at
+one per two cycles at best, whatever the depth of the buffer.
 
-HS chooses an event only with a result credit reserved, and an internal operation only with
-an expiry credit reserved and when no event is ready (waiting in the skid buffer with a
-result credit). A ready event replaces an internal operation that stalls at IS. Back-pressure
-on either output port therefore never reaches the other. While a wheel is behind (see Forced
-share) the wheels take one candidate choice in 16 by force.
+Internal operations
+-------------------
+
+HS holds events only, and takes one only with a result credit reserved. The internal
+operation stays in the wheel unit's offer register, and IS checks it from there beside the
+event, with a window compare of its own (bucket only), its own bank check and its own credits.
+The event issues whenever it can. The internal operation issues in any cycle in which the
+event does not, that is a cycle without an event or one in which the event stalls for any
+reason.
+
+Outside a forced turn the internal operation must leave the waiting event what it needs. It
+keeps off the event's context bank, and it leaves the event the last tag credit of their
+group (when the event is a SEND) and the last link credit (when the event may link). Taking a
+stall cycle therefore never adds a wait to the event in HS. An event of the same bucket that
+reaches IS later does wait for it, as the interface specification states under Throughput and
+latency.
+
+The internal operation reads its tag group only when the event leaves that group alone. It
+gives way to a pending write of its group on the same terms as the event, and also whenever
+the event got its read, because the event will probably issue. When both groups are read, TC
+takes the group of the operation that issued.
+
+An event needs only its result credit and an internal operation only its expiry credit, so
+back-pressure on either output port never reaches the other. While a wheel is behind (see
+Forced share) every 16th choice goes to the internal operation by force. The event is then
+held, and the forced operation may take its bank or bucket. The force fires only when the
+internal operation has its expiry, tag and link credits, so a held expiry port never stops
+events.
 
 Event rate
 ----------
@@ -211,11 +240,33 @@ event rate is then
    850 M/s × 8/9 × 0.97 ≈ 733 M events/s,
 
 which is 8% above the port's worst case of 676 Mpps at 128-byte frames. While the wheels
-force one choice in 16 the rate is 733 × 15/16 ≈ 690 M events/s, still 2% above it. In
-simulation of the pipeline, random events (a quarter SEND, a quarter LOOKUP, half ACK) over
-2000 established contexts ran at 0.93 events per cycle (787 M/s). Bank conflicts made 95% of
-the stalls there, and a LOOKUP writes nothing back, so it causes none. Uniform keys over 2000
-contexts rarely meet in the window, and the 3% allows for the locality of real traffic.
+force one choice in 16 the rate is 733 × 15/16 ≈ 690 M events/s, still 2% above it. A LOOKUP
+writes nothing back, so it causes no bank conflict. Uniform keys rarely meet in the window,
+and the 3% allows for the locality of real traffic.
+
+The testbench measures the rate in four runs on the frozen RTL (commit 0c03566), each against
+the port's worst case:
+
+.. list-table:: Measured event rates
+   :header-rows: 1
+   :widths: 22 58 20
+
+   * - Run
+     - Traffic
+     - Rate
+   * - ``+test=workload``
+     - SEND, LOOKUP, ACK and a few CLOSE over 1100 established contexts, timers running, both
+       output ports held off in a few percent of cycles
+     - 766 M/s
+   * - ``+test=create_burst``
+     - 1700 first packets of new peers, each arming its retransmit timer
+     - 717 M/s
+   * - ``+test=expiry_burst``
+     - LOOKUP and SEND at full load while 640 retransmit timers of one slot expire
+     - 751 M/s
+   * - ``+test=races``
+     - Events with ``exp_ready`` held low
+     - 794 M/s
 
 Hazard window
 =============
@@ -227,11 +278,12 @@ allocated at issue. The context bit clears as the operation leaves UP1, because 
 the bank rule keeps any later read of that context behind the write-back. The tag bit follows
 the tag change rule above. The entry is free when both bits are clear.
 
-Four operations hold a context bit (in TC, CR, CD and UP1). The tag write buffers give two
-credits per group, so at most four operations hold a tag bit. The window therefore holds at
-most eight entries. A depth of 16 or 24 never fills, and a depth of 8 fills only in the rare
-cycle in which four tag writers have all passed UP1 while four other operations are in
-flight. The event rate does not depend on the depth over the allowed range.
+Four operations hold a context bit (in TC, CR, CD and UP1). An operation holds a tag bit
+exactly while it holds a tag write credit, and each group has five, so at most ten operations
+hold a tag bit. The window therefore holds at most 14 entries, when four operations that
+write no tag are in flight and ten tag writes wait in the buffers or are on their way to
+them. A depth of 16 or 24 never fills. A depth of 8 can fill in a burst of creates, and then
+costs issue cycles.
 
 Two events of one context issue five cycles apart. Wheel links need no window entry, because
 the link flag is written in the record at WB and no later operation links the same wheel of
@@ -362,10 +414,18 @@ enter, so a placement always sees the slot that its commit lands in. Nodes come 
 slot last in, first out.
 
 The pop queues and the reaper offer one internal operation at a time to the pipeline, from a
-register that changes only when it is empty or taken. Pop checks go before reap checks and
-the two wheels take turns. The reaper starts a sweep over the 2048 context IDs after every
-slot step and offers one reap check at a time, at most one every second cycle. A step during
-a sweep starts the next sweep when the current one ends.
+register that changes only when it is empty or taken. It reloads on the edge of the take, so
+one internal operation can issue in every cycle. Pop checks go before reap checks and the two
+wheels take turns.
+
+The reaper starts a sweep over the 2048 context IDs after every slot step and offers one reap
+check at a time. Its count steps on the take itself, so it offers a new check in every cycle.
+A step during a sweep starts the next sweep when the current one ends. The 11-bit count ``c``
+visits the context ``{bucket, way} = {c[0], c[8:1], c[10:9]}``. We do not sweep in ID order,
+because the four ways of a bucket would then come in a row and each check would wait at issue
+for the write-back of the one before (an internal operation waits on every window entry of
+its bucket). In this order checks in a row alternate tag groups, change bank at least every
+second check and meet their own bucket again only 512 checks later.
 
 Link queue
 ----------
@@ -407,16 +467,18 @@ the two walkers take turns among themselves. Each walker keeps one read in fligh
 reads at most one node every second cycle. A pop check that relinks thus costs two port
 cycles, or four with the read-modify-write.
 
-A link needs a clear link flag and only a pop check clears it, so over any long stretch there
-are no more links than pop checks, apart from the first link of each context and wheel after
-the init sweep. At two to four port cycles per pop check the macro carries 212 to 425 M pop
-checks per second, more than the issue stage ever gives to internal operations (see Forced
-share). A burst of creates that arm their timers needs one port cycle per create, because a
-new context has no close-wait node, so creates at line rate fit. A burst of CLOSE events on
-contexts whose retransmit node is linked needs three port cycles each, and once the link
-queue has filled such a burst issues at one event in three cycles (283 M/s). Links to
-scattered slots, which occur when many contexts are linked for the first time after a period
-was changed, take three cycles of the commit step each and run at the same rate.
+A link needs a clear link flag and only a pop check clears it, so over any long stretch
+there are no more links than pop checks, apart from the first link of each context and wheel
+after the init sweep. At two to four port cycles per pop check the macro carries 212 to 425
+M pop checks per second. Under full event load that is more than the issue stage gives to
+internal operations (see Forced share). With the event port idle the pipeline takes one
+check per cycle, and the link port then sets the pop rate. A burst of creates that arm their
+timers needs one port cycle per create, because a new context has no close-wait node, so
+creates at line rate fit. A burst of CLOSE events on contexts whose retransmit node is
+linked needs three port cycles each, and once the link queue has filled such a burst issues
+at one event in three cycles (283 M/s). Links to scattered slots, which occur when many
+contexts are linked for the first time after a period was changed, take three cycles of the
+commit step each and run at the same rate.
 
 All arms of one wheel in one slot time have the same deadline slot, so with a fixed period
 the slot macro sees about one slot entry and one move of the filling slot per slot, plus one
@@ -427,16 +489,17 @@ come late, but none is lost while the lag stays below 2\ :sup:`15` slots.
 Forced share
 ------------
 
-Internal operations take the candidate choices that events leave, which are the cycles in
-which no event is ready. At the port's worst case of 676 Mpps the events
-need 676 × 850/733 ≈ 784 M of the 850 M cycles per second, so about 66 M pop or reap checks
-per second remain (estimate, from the event rate above). A slot whose nodes are all checked
-within its own slot time is on time.
+Internal operations take every cycle in which the event does not issue, stall cycles
+included. At the port's worst case of 676 Mpps the events issue in 676 M of the 850 M cycles
+per second. Of the 174 M cycles left, about 66 M have no event (676 × 850/733 ≈ 784 M cycles
+are taken up by events and their stalls) and about 108 M are stalls, which a check can use
+when it keeps off the waiting event's bank (estimates, from the event rate above). A slot
+whose nodes are all checked within its own slot time is on time.
 
 The backlog threshold is one slot, because a timer's resolution is one slot. A wheel is
 behind when it still has a node of a slot that the slot count has already left (in its chain,
 its read in flight, its pop queue or the offer register). Only then do the wheels take one
-candidate choice in 16 by force, so a wheel that keeps up never costs events a cycle. The
+issue in 16 by force, so a wheel that keeps up never costs events a cycle. The
 force guarantees 850/16 ≈ 53 M pop checks per second at any event load, at a cost of 6% of
 the event rate.
 
@@ -445,10 +508,11 @@ one slot over both wheels. Under full event load the force checks them in
 4096 × 16 = 65,536 cycles (77 µs). Timers whose period in time is shorter than this let the
 backlog grow under full event load, so 4096 nodes per 77 µs is the load limit of the wheels.
 
-The reaper is never forced. A sweep takes at least 4096 cycles (two per context). At the
-port's worst case the reaper gets at most the 66 M free choices per second, and only every
-second one when they come back to back, so a sweep then takes 31 to 62 µs (estimate). A slot
-step during a sweep waits for the next sweep.
+The reaper is never forced. A sweep takes 2048 free cycles, about 2.4 µs when the event port
+is idle. At the port's worst case it gets at most the 174 M cycles per second that events
+leave, less those taken by pop checks, so a sweep then takes 12 to 31 µs (estimate, the
+longer when only the cycles without an event serve it). A slot step during a sweep waits for
+the next sweep.
 
 Configuration and crossings
 ===========================
@@ -535,13 +599,17 @@ holds the ``hclk`` flops, so no chain mixes clocks and no lockup latch is needed
 are off the approved list). Synthesis maps every flop to a plain ``DFFHQN`` cell. After the
 floorplan each is swapped for the scan flop of the same drive, and the chains are stitched
 by location after the first global placement. The scan flops have only an inverting output,
-so every stage of a chain inverts. At RTL freeze the chains hold 5,544 scan flops, 762 or
-763 ``clk`` flops in each of chains 0 to 6 and the 205 ``hclk`` flops in chain 7, so one
-load takes 763 shift cycles (7.6 µs at 100 MHz). No chain ends on the first stage of a
-synchronizer or on a crossing holding register. Every flop resets synchronously, because the
-kit's scan flops have no asynchronous reset. The two flops of the core reset synchronizer
-are the exception. They keep their asynchronous reset, stay off the chains, and
-``test_mode`` takes the reset straight from the pin.
+so every stage of a chain inverts. Chains 0 to 6 are balanced to within one flop. In the
+placement of the netlist before the last RTL changes they held 762 or 763 flops each and
+chain 7 held the 205 ``hclk`` flops, 5,544 scan flops in all, so one load took 763 shift
+cycles (7.6 µs at 100 MHz). No chain ends on the first stage of a synchronizer or on a
+crossing holding register. Every flop resets synchronously, because the kit's scan flops have
+no asynchronous reset. The two flops of the core reset synchronizer are the exception. They
+keep their asynchronous reset, stay off the chains, and ``test_mode`` takes the reset
+straight from the pin. That bypass is an AO22 cell of the kit with its inverter, instantiated
+in the RTL, and synthesis keeps the synchronizer's border. Synthesis therefore cannot fold
+``rst_n`` into a gate that ``test_mode`` does not close, and the case analysis of the
+functional mode closes every path from ``rst_n`` past the synchronizer.
 
 Clock gates are ``ICGx1`` cells behind a wrapper, one per pipeline stage group, window entry
 group, queue, counter and register group, 36 in all. ``scan_en`` drives their test enable.
@@ -556,17 +624,17 @@ area plus 20,943 µm² of macros. The macro area is
 
    8 × 16.72 × 42 + 8 × 16.72 × 84 + 2 × 8.36 × 42 + 20.33 × 166.6 ≈ 20,943 µm².
 
-The netlist at RTL freeze has 3,311 µm² of cells, so the core comes to
-(3,311 + 20,943)/0.53 ≈ 45,760 µm². Rounded to whole sites and rows it is
-151.308 × 302.670 µm, and a margin of 2.16 µm (eight rows) around it takes the pins. The 50,000
-cells of about 0.13 µm² that the requirements name would have given about 160 × 320 µm.
-Placement, the clock tree and routing add buffers (see Cell and area estimate), which brings
-the utilization to about 55.5% once routed.
+The netlist at RTL freeze has 3,747.7 µm² of cells, so the core comes to
+(3,747.7 + 20,943)/0.53 ≈ 46,586 µm². Rounded to whole sites and rows it is
+152.658 × 305.370 µm, and a margin of 2.16 µm (eight rows) around it takes the pins. The
+50,000 cells of about 0.13 µm² that the requirements name would have given about
+160 × 320 µm. Placement, the clock tree and routing add buffers (see Cell and area
+estimate), which raise the utilization by a few percent once routed.
 
 .. note::
 
-   Die size, fixed at RTL freeze: **155.628 × 306.990 µm**, from the synthesized netlist of
-   22,567 cells.
+   Die size, fixed at RTL freeze: **156.978 × 309.690 µm**, from the synthesized netlist of
+   26,606 cells.
 
 The three wide ports are on the west edge and everything else is on the east edge. The data
 flow runs from west to east in columns:
@@ -619,8 +687,9 @@ limit is 15.8 mV and the block takes about 73 mA per rail, so the grid from the 
 worst point must stay below 15.8 mV / 73 mA ≈ 0.22 Ω. The largest local load is a column of
 three context banks, 7.5 mW or about 12 mA, under the same mesh as the rest of the block.
 
-The analysis of the placed block at RTL freeze gave 1.26% on VDD and 1.48% on VSS, so about
-1% is left for the activity of the sustained workload run, which sign-off uses. Activity
+The analysis of the placed block of the netlist before the last RTL changes gave 1.26% on
+VDD and 1.48% on VSS, so about 1% is left for the activity of the sustained workload run,
+which sign-off uses. Activity
 propagated through the logic instead of a flat 0.2 multiplies in the hash XOR trees and is
 not a fair figure.
 
@@ -652,7 +721,7 @@ model with a 10% derate.
    * - TC outcome register to context macro address (up to 180 µm)
      -
      - 440 to 510
-   * - Key CRC to the candidate register
+   * - Key CRC to the HS register
      - 110 clock to output, 150 XOR tree, 60 select, 30 setup
      - 350
    * - Context macro output through the 8:1 select to CD
@@ -694,9 +763,10 @@ instances, counted without tap, fill and decap cells.
 Cell and area estimate
 ======================
 
-The unit counts are those of the synthesized netlist at RTL freeze, at the slow corner on RVT
-and LVT cells before layout, with ``HAZARD_DEPTH`` at 24. The layout figures are those of the
-first routed layout, which was made from an earlier netlist of 21,980 cells.
+The unit counts are those of the synthesized netlist at RTL freeze (commit 0c03566), at the
+slow corner on RVT and LVT cells before layout, with ``HAZARD_DEPTH`` at 24. The layout
+figures are those of the first routed layout, which was made from an earlier netlist of
+21,980 cells.
 
 .. list-table:: Cells per unit
    :header-rows: 1
@@ -706,26 +776,35 @@ first routed layout, which was made from an earlier netlist of 21,980 cells.
      - Cells
      - Area (µm²)
    * - Pipeline (skid buffer, hash, window, tag and context ports, update, queues)
-     - 13,200
-     - 2,015
+     - 16,123
+     - 2,383.7
    * - Wheels, link queue, walkers and reaper
-     - 4,670
-     - 735
+     - 5,343
+     - 757.1
+   * - Top level
+     - 2,059
+     - 167.1
    * - Counters
-     - 1,840
-     - 230
+     - 1,785
+     - 232.3
+   * - Core half of the crossings
+     - 516
+     - 80.4
+   * - AHB-Lite slave and registers
+     - 378
+     - 61.3
+   * - Fabric half of the crossings
+     - 206
+     - 38.9
    * - Time base
-     - 180
-     - 25
-   * - AHB-Lite slave, registers and crossings
-     - 1,110
-     - 180
-   * - Top level and reset synchronizer
-     - 1,560
-     - 125
+     - 187
+     - 25.5
+   * - Reset synchronizer
+     - 9
+     - 1.2
    * - Synthesized netlist
-     - 22,567
-     - 3,311
+     - 26,606
+     - 3,747.7
 
 The first routed layout added about 5,100 cells to its netlist and brought its cell area from
 3,256 µm² to 4,140 µm². About 1,570 of the added cells are hold buffers, 1,090 of them on
