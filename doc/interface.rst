@@ -554,11 +554,12 @@ period was lowered) expires when the node's slot is reached, not at the new dead
 Reaper
 ------
 
-Every time the slot count advances, the reaper sweeps the context IDs 0 to 2047 once,
-offering one reap check at a time. A slot step during a sweep starts the next sweep when the
-current one ends. A context whose tag is valid, with both arm bits clear and with
-``(now - last_active) mod 65536`` at IDLE_TIMEOUT or above, is torn down and reported with
-an expiry word of kind REAP. The reaper stops while CTRL.reap_enable is clear or
+Every time the slot count advances, the reaper sweeps all 2048 context IDs once, offering
+one reap check at a time. The IDs are not taken in numeric order (the plan gives the order),
+so checks of one bucket never come in a row. A slot step during a sweep starts the next
+sweep when the current one ends. A context whose tag is valid, with both arm bits clear and
+with ``(now - last_active) mod 65536`` at IDLE_TIMEOUT or above, is torn down and reported
+with an expiry word of kind REAP. The reaper stops while CTRL.reap_enable is clear or
 IDLE_TIMEOUT is 0. A reap check already offered when CTRL.reap_enable is cleared may still
 tear down one context. No context is reaped while IDLE_TIMEOUT is 0.
 
@@ -735,8 +736,8 @@ wait, for one of these reasons:
 
 * an earlier event of the same context has not yet reached its update,
 * an earlier SEND, timer check or reap of the same bucket may still change a tag,
-* its context read would meet the write-back of the operation two stages ahead in the same
-  bank,
+* its context read would meet the write-back of the operation issued three cycles before it,
+  in the same bank,
 * the result queue, the link queue or the tag write buffer of its group has no room,
 * it waited on the window in the cycle before and a tag write of its group is pending, which
   then takes the tag port for one cycle,
@@ -748,11 +749,20 @@ On random traffic over established contexts this gives about 733 M events/s, aga
 port's worst case of 676 M packets/s. The plan derives this figure.
 
 An event that does not wait at issue has its result valid (``res_valid`` high) from the
-eighth rising edge after the edge that accepted it, as long as the result queue ahead of it
+seventh rising edge after the edge that accepted it, as long as the result queue ahead of it
 drains. The bound is 11 cycles. Two different keys of one bucket that both hit and are
-accepted back to back meet it too, because the second waits at most one cycle. So does an
-event that arrives just after a timer check or reap took the issue slot, and waits one cycle
-behind it.
+accepted back to back meet it too, because the second waits at most one cycle (behind a SEND,
+until its tag compare is done).
+
+Timer checks and reaps can hold an event for longer. Say an event of bucket ``b`` reaches
+issue while a timer check or reap of bucket ``b`` is in the hazard window. The event then
+waits until that check has been written back, about 6 cycles after the check issued. If the
+check tears the context down (a close-wait expiry or a reap), the event waits on until the
+teardown's tag write has reached the tag table. Every event accepted after it waits behind
+it in order. The 11-cycle bound applies neither to that event nor to the events behind it. A
+check takes the issue slot ahead of an event already waiting at issue only in another bank,
+and so in another bucket, except in a forced turn. The wait therefore falls on an event that
+reaches issue after the check, or behind a forced check.
 
 Back-pressure on one output port never stops the other. While ``exp_ready`` is low the event
 port goes on at the rate above, and timer checks and reaps wait once the expiry queue is
@@ -810,8 +820,12 @@ AHB-Lite during a core reset
 The fabric side goes on while ``rst_n`` is low. Writes to the configuration registers get
 OKAY and update the fabric registers, and they reach the core after its release. STATUS reads
 OKAY with core_ready 0 and config_pending 1. A counter read gets ERROR. A counter read that
-was waiting when the core reset began gets ERROR too, unless its value had already crossed,
-in which case it ends with OKAY and that value.
+was waiting when the core reset began ends with OKAY and the value read before the reset if
+the core's acknowledge was caught in ``hclk`` before the reset took it down. The fabric
+checks the acknowledge before STATUS.core_ready, so such a read never gets ERROR. Otherwise
+the read ends with ERROR once the fabric sees STATUS.core_ready fall. An acknowledge given
+less than one ``hclk`` cycle before the core reset may or may not be caught, so that read can
+end either way.
 
 Where requests meet
 ===================
@@ -841,7 +855,7 @@ them is free, and the table says so.
      - An operation whose context read would meet the write-back of another in the same
        bank waits one cycle at issue. The outcome does not change.
    * - Tag write buffer
-     - A create or teardown writes its tag through a two-entry buffer per tag group. An
+     - A create or teardown writes its tag through a five-entry buffer per tag group. An
        operation of the same bucket waits until the write is in the table. When the buffer
        has no room, issue waits.
    * - Wheel row read-modify-write
