@@ -5,7 +5,9 @@ Design review
 The plan was reviewed against the requirements before design work began, by working concrete
 cases through it. A second review of the plan followed with five more cases. Each row gives
 the failing case, its severity, the fix now in the specification, and the test or run that
-shows the fix holds.
+shows the fix holds. Runs written ``+test=...`` are testbench runs on the RTL, and model runs
+are those of the chapter Protocol models. Where a run covers a case only in part, the row says
+so.
 
 .. list-table:: Findings
    :header-rows: 1
@@ -25,73 +27,76 @@ shows the fix holds.
      - Arm bit and link flag per wheel. Only a link sets the flag, only a pop check clears
        it. Cancel clears the arm bit, and only teardown bumps the generation. Flags survive
        teardown and reuse and are cleared by the init sweep.
-     - Model runs ``context_bug1`` and ``context_bug2``. ``+test=timers``.
+     - Model runs ``context_bug1`` and ``context_bug2``. ``+test=timers`` (cancel then
+       re-arm, teardown then reuse with a linked node).
    * - DR-2
      - With a close-wait period of 1000 slots a node was relinked into the slot being
        walked and came back before the walker finished, so the slot never emptied and the
        wheel stopped.
      - serious
      - The walker detaches the slot's list on entry and walks the detached chain.
-     - Pipeline model (a period of three slots on a wheel of two). ``+test=timers``.
+     - Pipeline model (a period of three slots on a wheel of two). ``+test=timers`` (a
+       period over 256 slots).
    * - DR-3
      - With a wheel backlog, one cycle in four went to internal operations even with an
        event waiting, about 560 M events/s against 676 Mpps.
      - serious
-     - Internal operations use the cycles events cannot use, and take one in 16 by force
-       only over the backlog threshold.
-     - ``+test=expiry_burst``, event rate printed.
+     - Internal operations take every cycle in which the event does not issue, and one
+       choice in 16 by force only over the backlog threshold.
+     - ``+test=expiry_burst``, event rate checked against the port's worst case.
    * - DR-4
      - Two established peers of one bucket accepted a cycle apart were serialized by the
        bucket compare, and the second result came 13 cycles after its event.
      - serious
      - The window keeps a key digest and a tag-change flag. Different keys of one bucket
        wait only for a create or teardown, or one cycle until TC.
-     - ``+test=buckets``, latency asserted.
+     - ``+test=buckets``, latency checked for 200 back-to-back hits.
    * - DR-5
      - A burst of first packets that arm their retransmit timers held window entries until
        the link was written, with two read-modify-writes per link. The window filled and
        the rate fell to between 212 and 425 M/s.
      - serious
-     - Window entries free at WB. Links wait in a credited queue and go to the slot head
-       through filling-slot registers, writing the context's own row.
-     - ``+test=create_burst``, event rate printed.
+     - Window entries do not wait for the link. Links wait in a credited queue and go to
+       the slot head through filling-slot registers, writing the context's own row.
+     - ``+test=create_burst``, event rate checked against the port's worst case.
    * - DR-6
      - In the same burst every create wrote a tag macro, and the next read of that group
        stalled half the time, about 536 M/s.
      - serious
-     - A two-entry tag write buffer per group drains in cycles in which IS does not read
-       the group.
-     - ``+test=create_burst``.
+     - A tag write buffer per group drains in cycles in which no read uses the group. It
+       was planned with two entries and has five, because three left the burst at 667 M/s,
+       below the port's worst case.
+     - ``+test=create_burst``, event rate checked against the port's worst case.
    * - DR-7
      - Clock-gated flops with synchronous reset got no edge during reset, so a window entry
        could come up valid and block its bucket, and queue pointers could come up unequal.
      - serious
      - The clock-gate wrapper opens the gate while its domain's reset is low.
-     - Four-state simulation after reset with no unknown control output, and netlist runs
-       from random start states.
+     - The four-state reset check (``make xcheck``) and gate-level runs from random start
+       states in sign-off. The testbench simulates in two states and cannot show it.
    * - DR-8
      - A synchronizer on ``hresetn`` kept the slave in reset two edges after the master
        left it, so the first write was lost while ``hreadyout`` reported it done.
      - serious
      - ``hresetn`` is timed as an ``hclk`` input and used without a synchronizer.
-     - ``+test=fabric_reset``.
+     - ``+test=fabric_reset`` (a write in the first cycle after the release).
    * - DR-9
      - The path from the hazard compare to the tag macro address was about 1.05 ns of the
        1.141 ns available, not the 450 ps estimated.
      - minor
      - The tag read starts from the HS register, and the issue decision only qualifies TC.
-     - Placed timing at SS.
+     - Timing of the routed layout at SS in sign-off.
    * - DR-10
      - UP and the path from TC to the context macro were understated.
      - minor
-     - Budgets corrected. UP may be split over two cycles.
-     - Placed timing at SS.
+     - Budgets corrected. UP is split over two cycles.
+     - Timing of the routed layout at SS in sign-off.
    * - DR-11
      - A bank conflict costs one cycle in nine rather than eight, and hazards about 3%, so
        the rate is about 733 M/s rather than 744.
      - minor
      - Figures corrected.
-     - ``+test=workload``, event rate printed.
+     - ``+test=workload``, event rate checked against the port's worst case.
    * - DR-12
      - One window entry is about 65 cells, so the depth range moves the total by about
        1,000 cells only.
@@ -104,19 +109,22 @@ shows the fix holds.
        expected at about 430 peers.
      - minor
      - The specification states the capacity and the NO_SPACE result.
-     - ``+test=buckets``.
+     - ``+test=buckets`` fills one bucket and checks NO_SPACE for a fifth key. The capacity
+       figures are derived and not measured.
    * - DR-14
      - A context at the tail of a slot in both wheels took two interleaved
        read-modify-writes of its link row, and the second restored an old pointer.
      - minor
      - The wheel unit finishes each row's read-modify-write before any other access to it.
-     - ``+test=timers``.
+     - ``+test=timers`` (contexts on both wheels). The pipeline model has one wheel and
+       does not cover it.
    * - DR-15
      - A reset of one domain during a configuration or counter handshake left the request
        and acknowledge out of phase, so the next transfer was misread.
      - serious
      - Each side's handshake state recovers when the other side is reset in mid-transfer.
-     - ``+test=core_reset`` and ``+test=fabric_reset``.
+     - ``+test=core_reset`` and ``+test=fabric_reset``, each with a reset during a
+       configuration handshake and during a counter read.
    * - R2-1
      - A reap or pop check has no key, so the digest rule cannot hold it back. It could
        read a context before an earlier event wrote it back and then write the old record
@@ -124,28 +132,33 @@ shows the fix holds.
        node still on the wheel.
      - serious
      - An internal operation waits on every valid window entry of its bucket.
-     - Model run ``pipeline_bug1``. ``+test=races``.
+     - Model run ``pipeline_bug1``. ``+test=races`` (reap and pop checks against events).
    * - R2-2
      - An event that waits for a create of the same key read its tag group every cycle,
        so the create's tag write never drained and the event port hung.
      - serious
      - After a stalled cycle the group's tag port goes to a pending write, and the
        candidate reads its tags again before it issues.
-     - Model run ``pipeline_bug2``. ``+test=buckets``.
+     - Model run ``pipeline_bug2``. ``+test=buckets`` (second event right after a create).
    * - R2-3
      - A relink queued just before the slot count moved on was written after the walker had
        entered the next slot, so the expiry came a whole revolution late.
      - serious
      - A link into a slot already entered for its deadline goes into the next slot to be
        entered.
-     - Model run ``pipeline_bug4``. ``+test=timers``, expiry slot asserted.
+     - Model run ``pipeline_bug4``. ``+test=timers`` (zero period, and a relink just after
+       the slot was entered), expiry slot checked.
    * - R2-4
      - An internal operation without an expiry credit stalled at IS and held events behind
        it while ``exp_ready`` was low, which could deadlock with the neighbor.
      - serious
-     - An internal operation is chosen only with an expiry credit reserved, and a waiting
-       event replaces one that stalls at IS.
-     - Model run ``pipeline_bug3``. ``+test=races``, event rate printed.
+     - The internal operation is checked at IS beside the event and never holds HS. It
+       issues only in cycles that the event does not take, needs an expiry credit to issue,
+       and is forced only when it has its own credits.
+     - In part. Model run ``pipeline_bug3`` shows only a long wait, not the deadlock
+       itself, and the model follows the earlier rule (an internal operation in HS with its
+       credit reserved there). ``+test=races`` checks the event rate with ``exp_ready``
+       held low.
    * - R2-5
      - A reset of one domain changed a crossing word while the other domain was loading it,
        so the core could take a mixture of old and reset bits.
@@ -153,4 +166,6 @@ shows the fix holds.
      - Crossing words sit in holding registers without reset, loaded only while the
        handshake is idle and the other side's synchronized signal has been seen low. Each
        side waits after its own reset before it takes part in a handshake.
-     - ``+test=core_reset`` and ``+test=fabric_reset``, and the crossing check.
+     - In part. ``+test=core_reset`` and ``+test=fabric_reset`` show that each side
+       recovers, and the crossing check of sign-off shows that only held words and
+       synchronized bits cross. Simulation cannot show a mixed sample.

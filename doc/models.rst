@@ -63,12 +63,12 @@ register as the plan does. It holds:
   queue and the reaper,
 * a one-entry expiry queue with the expiry credit reserved at HS.
 
-The stalls are those of the plan with the fixes of R2-1 to R2-4: same key, a tag change or an entry
-without its TC outcome for events, any window entry for internal ops, an op of the same
-bank in CD, and the expiry and link credits. A waiting event replaces an internal op that
-stalled at IS. The neighbor may hold ``exp_ready`` low only while its own event waits at
-the port, which is the case in which a neighbor sends a retransmission before it takes
-the next expiry.
+The stalls are those of the plan at the second review with the fixes of R2-1 to R2-4: same
+key, a tag change or an entry without its TC outcome for events, any window entry for
+internal ops, an op of the same bank in CD, and the expiry and link credits. A waiting event
+replaces an internal op that stalled at IS. The neighbor may hold ``exp_ready`` low only
+while its own event waits at the port, which is the case in which a neighbor sends a
+retransmission before it takes the next expiry.
 
 The deadline and the last-active time are kept relative to the slot count and shift at
 each slot step. The first keeps the state space small, and the second is exact because the
@@ -135,9 +135,10 @@ The plan left the following open. Each is a rule of the specification.
    an arm, a relink or the lateness rule. At a slot step the filling list is written in
    front of its slot's list before the walker may enter the new slot. No merge needs the
    slot's tail.
-#. An internal op holds its expiry credit from its choice at HS until WB, even when it ends
-   without an expiry word. An event with ``arm_rto`` and a pop check hold a link credit
-   from IS until their link is written.
+#. An internal op holds its expiry credit until WB, even when it ends without an expiry
+   word. The model reserves it when HS chooses the op. The RTL takes it at issue, because
+   there the op never enters HS. An event with ``arm_rto`` and a pop check hold a link
+   credit from IS until their link is written.
 #. The bank rule stalls the candidate on any op of its bank in CD, whether or not that op
    will write, because the write is decided only in UP.
 #. After a stalled cycle with a tag write pending in its group, the write takes the tag port
@@ -194,7 +195,8 @@ test of the testbench.
        create, then for the reap check's own window entry, and has not issued after 8
        cycles. This is the shortest counterexample. With the expiry queue full and
        ``exp_ready`` held low for the event, the wait has no end (R2-4).
-     - Credit reserved at HS, event replaces a stalled internal op
+     - Credit reserved at HS, event replaces a stalled internal op (in the RTL the op
+       never holds HS)
    * - ``pipeline_bug4``
      - A link is written into its deadline's slot even when the walker has entered it.
      - A pop check finds its deadline one slot ahead and relinks. The slot count steps, the
@@ -224,6 +226,11 @@ The pipeline model leaves out the following:
 * the sharing of the slot and link macro ports in the wheel unit, so a link write, a detach
   and an offer can all happen in one cycle,
 * a change of a period register while timers are linked,
+* the issue arbitration of the RTL. The model loads an internal op into HS with its expiry
+  credit and lets a waiting event replace it. The RTL checks the op at IS straight from the
+  offer register beside the event and gives it only the cycles that the event does not take.
+  The model's tag write buffer has two entries and its expiry queue one, against five and
+  eight in the RTL,
 * a liveness property over all queues. With it the pipeline run had not finished after
   200 s, most of them in the liveness proof, so the deadlock check of the pipeline model is
   the bound on the event port.
