@@ -80,7 +80,7 @@ load on each output. In scan shift every port has a quarter of the 10 ns period 
 Pins and outline
 ================
 
-The outline is a portrait rectangle of 1:2, 155.628 × 306.990 µm, fixed at RTL freeze.
+The outline is a portrait rectangle of 1:2, 156.978 × 309.690 µm, fixed at RTL freeze.
 
 The three wide ports are on the west edge, from south to north in this order:
 ``ev_data[0..127]``, ``ev_valid``, ``ev_ready``, ``res_ready``, ``res_valid``,
@@ -123,8 +123,8 @@ Scan
      - Eight chains. Chains 0 to 6 are clocked by ``clk`` and chain 7 by ``hclk``.
 
 Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. Chains are stitched by placement,
-so their order is handed over with the netlist. At RTL freeze chains 0 to 6 hold 762 or 763
-flops each and chain 7 holds 205. The scan flops have an inverting
+so their order and lengths are handed over with the netlist. Chains 0 to 6 are balanced to
+within one flop, and chain 7 holds every ``hclk`` flop. The scan flops have an inverting
 output, so every stage inverts the shifted bit. No chain mixes clocks, and there are no
 lockup latches. Both clocks run at 100 MHz in shift. The reset synchronizer flops are not on
 a chain.
