@@ -600,9 +600,9 @@ are off the approved list). Synthesis maps every flop to a plain ``DFFHQN`` cell
 floorplan each is swapped for the scan flop of the same drive, and the chains are stitched
 by location after the first global placement. The scan flops have only an inverting output,
 so every stage of a chain inverts. Chains 0 to 6 are balanced to within one flop. In the
-placement of the netlist before the last RTL changes they held 762 or 763 flops each and
-chain 7 held the 205 ``hclk`` flops, 5,544 scan flops in all, so one load took 763 shift
-cycles (7.6 µs at 100 MHz). No chain ends on the first stage of a synchronizer or on a
+routed layout of the frozen RTL (run signoff-2) they hold 842 or 843 flops each and chain 7
+holds the 205 ``hclk`` flops, 6,103 scan flops in all, so one load takes 843 shift cycles
+(8.4 µs at 100 MHz). No chain ends on the first stage of a synchronizer or on a
 crossing holding register. Every flop resets synchronously, because the kit's scan flops have
 no asynchronous reset. The two flops of the core reset synchronizer are the exception. They
 keep their asynchronous reset, stay off the chains, and ``test_mode`` takes the reset
@@ -629,7 +629,8 @@ The netlist at RTL freeze has 3,747.7 µm² of cells, so the core comes to
 152.658 × 305.370 µm, and a margin of 2.16 µm (eight rows) around it takes the pins. The
 50,000 cells of about 0.13 µm² that the requirements name would have given about
 160 × 320 µm. Placement, the clock tree and routing add buffers (see Cell and area
-estimate), which raise the utilization by a few percent once routed.
+estimate). The routed layout of the frozen RTL (run signoff-2) holds 31,859 cells of
+4,702 µm² besides taps and fill, a utilization of 55.4%.
 
 .. note::
 
@@ -688,10 +689,12 @@ worst point must stay below 15.8 mV / 73 mA ≈ 0.22 Ω. The largest local load 
 three context banks, 7.5 mW or about 12 mA, under the same mesh as the rest of the block.
 
 The analysis of the placed block of the netlist before the last RTL changes gave 1.26% on
-VDD and 1.48% on VSS, so about 1% is left for the activity of the sustained workload run,
-which sign-off uses. Activity
-propagated through the logic instead of a flat 0.2 multiplies in the hash XOR trees and is
-not a fair figure.
+VDD and 1.48% on VSS with a flat activity of 0.2. Activity propagated through the logic
+instead of a flat 0.2 multiplies in the hash XOR trees and is not a fair figure. Sign-off
+takes the activity of the sustained workload run instead, and on the routed layout of the
+frozen RTL (run signoff-2) it found a static drop of 0.65% (4.5 mV) at 90.7 mW, of which the
+SRAM estimates are 83.4 mW. Both figures are estimates, since the macros have only a typical
+timing view and no power model.
 
 The block is one level, so the whole 2.5% is its own, measured from its M9 pins.
 
