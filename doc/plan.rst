@@ -601,7 +601,7 @@ floorplan each is swapped for the scan flop of the same drive, and the chains ar
 by location after the first global placement. The scan flops have only an inverting output,
 so every stage of a chain inverts. Chains 0 to 6 are balanced to within one flop. In the
 routed layout of the frozen RTL (run signoff-2) they hold 842 or 843 flops each and chain 7
-holds the 205 ``hclk`` flops, 6,103 scan flops in all, so one load takes 843 shift cycles
+holds the 205 ``hclk`` flops, 6,104 scan flops in all, so one load takes 843 shift cycles
 (8.4 µs at 100 MHz). No chain ends on the first stage of a synchronizer or on a
 crossing holding register. Every flop resets synchronously, because the kit's scan flops have
 no asynchronous reset. The two flops of the core reset synchronizer are the exception. They
