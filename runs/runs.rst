@@ -69,3 +69,23 @@ that the run did not produce.
      - 403 (deck)
      - 4,190
      - first_pass.rst
+   * - synth-4
+     - 0c03566
+     - synthesis at RTL freeze
+     - +47 (estimate)
+     - 0
+     - \-
+     - \-
+     - \-
+     - 3,748
+     - rtl_freeze.rst
+   * - signoff-2
+     - e5fc7fd
+     - GDS, whole sign-off
+     - +113.6
+     - 0
+     - +5.8
+     - 0
+     - 0 (deck)
+     - 4,702
+     - signoff_2.rst
