@@ -57,7 +57,7 @@ equiv-placed: layout-def
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(LAYOUT_WORK)/pdct_placed.v EQUIV_DIR=$(BUILD)/equiv_placed
 
 # Function checks of the sign-off command that need only the sources
-CI_CHECKS ?= lock,design,bench,mutants
+CI_CHECKS ?= lock,design,bench,coverage,mutants
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci
 
