@@ -33,7 +33,16 @@ SYNTH_LEFS = $(ASAP7)/lef/asap7_tech_1x_201209.lef \
 synth: $(SYNTH_NETLIST)
 equiv: $(EQUIV_DIR)/passed
 
-$(SYNTH_NETLIST): $(RTL_FILES) $(SYNTH_SDC) $(DONT_USE_LIST) $(APPROVED_CELLS) tools/synth.tcl $(DESIGN_JSON)
+# Synthesis runs again only when the content of its inputs changes; the stamp keeps its date otherwise.
+SYNTH_INPUTS = $(RTL_FILES) $(SYNTH_SDC) $(DONT_USE_LIST) $(APPROVED_CELLS) tools/synth.tcl $(DESIGN_JSON)
+SYNTH_STAMP = $(BUILD)/stamps/synth.sha
+.PHONY: synth-stamp
+$(SYNTH_STAMP): synth-stamp $(SYNTH_INPUTS)
+	@mkdir -p $(dir $@)
+	@{ echo "$(SYNTH_VT) $(SYNTH_PARAMS) $(SYNTH_EFFORT)"; sha256sum $(SYNTH_INPUTS); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+
+$(SYNTH_NETLIST): $(SYNTH_STAMP)
 	rm -rf $(SYNTH_DIR)
 	mkdir -p $(SYNTH_DIR)
 	gatesyn tools/synth.tcl netlist=$@ out=$(SYNTH_DIR) top=$(DESIGN_TOP) sdc=$(SYNTH_SDC) \
