@@ -20,6 +20,7 @@ module pdct_tb;
   localparam int RESPONSE_HUNG = 3;
 
   localparam int LATENCY_LIMIT = 11;
+  localparam int LATENCY_NOMINAL = 7;
   localparam real LINE_RATE_MPS = 676.0;
 
   // ---------------------------------------------------------------------------------------
@@ -236,6 +237,7 @@ module pdct_tb;
     longint accept_cycle;
     logic [15:0] now_accept;
     longint first_cycle;
+    bit near_check;
   } accepted_t;
 
   typedef struct {
@@ -246,6 +248,7 @@ module pdct_tb;
     longint arrive_cycle;
     logic [15:0] now_low;
     logic [15:0] now_high;
+    bit near_check;
   } result_t;
 
   typedef struct {
@@ -275,7 +278,6 @@ module pdct_tb;
   longint expiries_total;
   longint expiry_kind_total[3];
   logic [63:0] last_expiry_word;
-  longint last_expiry_cycle;
   longint last_result_cycle;
 
   // port behaviour
@@ -315,7 +317,12 @@ module pdct_tb;
 
   int match_wait;
   int settle_wait;
-  bit timers_linked;
+
+  // last cycle in which a timer check of each bucket may still issue
+  longint check_until[512];
+  longint bucket_expiry_cycle[512];
+  bit previous_held;
+  longint previous_first_cycle;
 
   // ---------------------------------------------------------------------------------------
   // checker: pairs results and expiries with the model
@@ -534,8 +541,11 @@ module pdct_tb;
   // The bound holds when the event did not wait at issue. The bench sees no issue stage, so
   // it leaves out events that may have waited: a result port stall, an earlier event of the
   // same key within 7 cycles or a create in the bucket within 20 cycles (also for events up
-  // to 20 cycles ahead, which hold this one in order), a reaper at work, an expiry nearby,
-  // and the first cycles of a slot while timer nodes may be checked.
+  // to 20 cycles ahead, which hold this one in order), a reaper at work, an expiry of the
+  // same bucket nearby, and events of a bucket whose timer nodes may be checked in the
+  // current slot, from a few cycles before the slot starts until 8 cycles after its walk may
+  // end. An event still in the pipeline behind an exempt one that came later than the
+  // nominal 7 cycles, and whose result came right after that one, is exempt as well.
 
   function automatic bit latency_exempt_for(input result_t item);
     logic [8:0] bucket;
@@ -546,9 +556,12 @@ module pdct_tb;
       return 1'b1;
     if (last_reaper_on >= item.accept_cycle - 64)
       return 1'b1;
-    if (last_expiry_cycle >= item.accept_cycle - 64)
+    if (item.near_check)
       return 1'b1;
-    if (timers_linked && last_step_cycle >= item.accept_cycle - pop_window)
+    if (bucket_expiry_cycle[bucket] >= item.accept_cycle - 64)
+      return 1'b1;
+    if (previous_held && item.accept_cycle < previous_first_cycle &&
+        item.first_cycle <= previous_first_cycle + 2)
       return 1'b1;
     foreach (history[y]) begin
       if (history[y].accept_cycle < window_start)
@@ -568,6 +581,7 @@ module pdct_tb;
 
   function automatic void judge_latency(input result_t item);
     int latency;
+    bit exempt;
     history.push_back('{key: item.ev.key, bucket: key_bucket(item.ev.key), accept_cycle: item.accept_cycle,
                         status: int'(item.word[3:0])});
     while (history.size() > 48)
@@ -575,7 +589,10 @@ module pdct_tb;
     latency = int'(item.first_cycle - item.accept_cycle);
     if (item.ev.key == watch_key && latency > watch_latency)
       watch_latency = latency;
-    if (latency_exempt_for(item)) begin
+    exempt = latency_exempt_for(item);
+    previous_held = exempt && latency > LATENCY_NOMINAL;
+    previous_first_cycle = item.first_cycle;
+    if (exempt) begin
       latency_exempt++;
       return;
     end
@@ -666,6 +683,7 @@ module pdct_tb;
             tick_divide = 0;
             bench_now = bench_now + 16'd1;
             last_step_cycle = cycle;
+            mark_checked_buckets();
           end
         end
       end
@@ -684,6 +702,7 @@ module pdct_tb;
         taken.accept_cycle = cycle + 1;
         taken.now_accept = bench_now;
         taken.first_cycle = 0;
+        taken.near_check = cycle + 1 <= check_until[key_bucket(taken.ev.key)] + 8;
         accepted.push_back(taken);
         bucket_busy[key_bucket(taken.ev.key)]++;
         accepted_total++;
@@ -722,6 +741,7 @@ module pdct_tb;
           item.arrive_cycle = cycle + 1;
           item.now_low = accepted[0].now_accept - 16'(now_slack);
           item.now_high = bench_now + 16'(now_slack);
+          item.near_check = accepted[0].near_check;
           void'(accepted.pop_front());
           judge_latency(item);
           results.push_back(item);
@@ -762,7 +782,7 @@ module pdct_tb;
         if (exp_data[1:0] != 2'd3)
           expiry_kind_total[exp_data[1:0]]++;
         last_expiry_word = exp_data;
-        last_expiry_cycle = cycle;
+        bucket_expiry_cycle[expiry_bucket(exp_data)] = cycle;
       end else if (exp_valid !== 1'b0 && exp_valid !== 1'b1) begin
         fail("exp_valid unknown");
       end
@@ -1062,16 +1082,25 @@ module pdct_tb;
     return latest;
   endfunction
 
-  task automatic update_timers_linked();
-    timers_linked = 1'b0;
+  // At a slot step, every bucket that may have a node on a wheel may see timer checks until
+  // the walk ends. The model learns of links late, so events in flight and expiries not yet
+  // matched count as links too.
+  function automatic void mark_checked_buckets();
+    bit linked[512];
+    foreach (linked[b])
+      linked[b] = bucket_busy[b] > 0;
     for (int ctx = 0; ctx < 2048; ctx++)
       if (model.record[ctx].rto_linked || model.record[ctx].cw_linked)
-        timers_linked = 1'b1;
-  endtask
-
-  always @(negedge clk)
-    if (cycle == last_step_cycle && core_up)
-      update_timers_linked();
+        linked[ctx / 4] = 1'b1;
+    foreach (expiries[i])
+      linked[expiry_bucket(expiries[i].word)] = 1'b1;
+    foreach (linked[b])
+      if (linked[b])
+        check_until[b] = cycle + pop_window;
+    foreach (accepted[i])
+      if (linked[key_bucket(accepted[i].ev.key)] && accepted[i].accept_cycle >= cycle - 4)
+        accepted[i].near_check = 1'b1;
+  endfunction
 
   // counters over AHB-Lite against the model; expect_stale < 0 bounds the stale drops only
   task automatic check_counters(input int expect_stale);
@@ -1270,7 +1299,8 @@ module pdct_tb;
     configure(256, 2, 2, 0, 7, 1);
     tick_gap = 8;
     tick_enable = 1'b1;
-    pop_window = 800;
+    // Under full load the walk takes only free cycles, so it may lag into the next slot.
+    pop_window = 4200;
     model.late_limit = 2;
     max_expiry_age = 2;
     res_stall_percent = 2;
@@ -1604,6 +1634,33 @@ module pdct_tb;
       fail("MAX_RETRY: ACK did not restart the timer");
     settle_timers(5, 1);
 
+    // A second link into a slot whose row was just written moves the fill buffer to that slot.
+    // The row must still be emptied when the slot is entered from the buffer, else its old nodes
+    // come back a revolution later as stale drops of the torn-down contexts.
+    note("timers: slot entered from the fill buffer");
+    set_config(ADDR_MAX_RETRY, 7);
+    set_config(ADDR_CW_PERIOD, 2);
+    keys.delete();
+    for (int i = 0; i < 3; i++) begin
+      keys.push_back(random_key());
+      send(make_event(keys[i], OP_SEND, 32'hB000));
+    end
+    drain();
+    stop_ticks();
+    set_config(ADDR_RTO_PERIOD, 9);
+    send(make_event(keys[0], OP_SEND, 32'h0, 1'b1));
+    drain();
+    set_config(ADDR_RTO_PERIOD, 8);
+    send(make_event(keys[1], OP_SEND, 32'h0, 1'b1));
+    send(make_event(keys[2], OP_SEND, 32'h0, 1'b1));
+    drain();
+    tick_enable = 1'b1;
+    settle_timers(12, 1);
+    foreach (keys[i])
+      send(make_event(keys[i], OP_CLOSE));
+    drain();
+    settle_timers(262, 1);
+
     quiesce();
     check_counters(stale);
   endtask
@@ -1627,7 +1684,6 @@ module pdct_tb;
     start_up();
     configure(16, 16, 64, 0, 7, 1);
     tick_enable = 1'b0;
-    timers_linked = 1'b0;
 
     // five keys of one bucket back to back, then more on the full bucket
     note("buckets: four ways and NO_SPACE");
@@ -1706,6 +1762,22 @@ module pdct_tb;
     read_reg(ADDR_COUNT + 12'(4 * COUNT_STALLS), stalls_after);
     if (stalls_after == stalls_before)
       fail("buckets: back-to-back events of one context counted no stall cycles");
+
+    // The window fills with creates that wait for their tag writes, and the second ACK of each
+    // pair must still see the update of the first, whichever window entry that one took.
+    note("buckets: ACK pairs among creates of one tag group");
+    for (int i = 0; i < 400; i++) begin
+      do key = random_key(); while (key_bucket(key) / 256 != 0);
+      send(make_event(key, OP_SEND, 32'h0));
+      if (i % 2 == 0) begin
+        key = group_keys[0][$urandom_range(39)];
+        send(make_event(key, OP_ACK, base_of(key) + 32'd1));
+        send(make_event(key, OP_ACK, base_of(key) + 32'd1));
+      end
+      while (stimulus.size() > 32)
+        @(negedge clk);
+    end
+    drain();
 
     quiesce();
     check_counters(0);
@@ -1955,6 +2027,7 @@ module pdct_tb;
     logic [59:0] key;
     logic [59:0] keys[$];
     longint expiries_before;
+    real core_period_ns;
 
     start_up();
     note("registers: reset values");
@@ -2069,6 +2142,17 @@ module pdct_tb;
 
     quiesce();
     check_counters(-1);
+
+    // The read crossing must not depend on the clock ratio. With the core clock at 100 MHz the
+    // fabric takes the value within three of its cycles of the acknowledge, so an acknowledge
+    // sent ahead of its value would show as the previous read's value.
+    note("registers: counter reads with a slow core clock");
+    core_period_ns = period_ns;
+    period_ns = 10.0;
+    wait_cycles(4);
+    check_counters(-1);
+    period_ns = core_period_ns;
+    wait_cycles(4);
   endtask
 
   // ---------------------------------------------------------------------------------------
@@ -2095,6 +2179,7 @@ module pdct_tb;
     logic [31:0] value;
     int response;
     logic [59:0] key;
+    longint creates;
 
     start_up();
     configure(8, 10, 14, 0, 5, 1);
@@ -2144,26 +2229,34 @@ module pdct_tb;
     tick_enable = 1'b1;
     probe_timers();
 
-    // reset while a counter read waits for the core
+    // reset while a counter read waits for the core; an acknowledge that came back before the
+    // reset still ends the read with the old value
     note("core reset: during a counter read");
-    random_traffic(200, 1'b0);
-    drain();
-    fork
-      begin
-        ahb_transfer(1'b0, ADDR_COUNT + 12'd4, 32'h0, 3'd2, value, response);
-        if (response != RESPONSE_ERROR)
-          fail($sformatf("counter read cut by the core reset got response %0d", response));
-      end
-      begin
-        repeat (3) @(negedge hclk);
-        stop_ticks();
-        core_reset_pulse(12);
-      end
-    join
-    pool.delete();
-    wait_core_up();
-    sync_config();
-    tick_enable = 1'b1;
+    for (int delay = 1; delay <= 7; delay += 3) begin
+      random_traffic(200, 1'b0);
+      drain();
+      stop_ticks();
+      creates = model.count[COUNT_CREATES];
+      fork
+        begin
+          ahb_transfer(1'b0, ADDR_COUNT + 12'd4, 32'h0, 3'd2, value, response);
+          if (response == RESPONSE_OKAY && value !== 32'(creates))
+            fail($sformatf("counter read cut by the core reset gave %0d, expected %0d", value, creates));
+          else if (response != RESPONSE_OKAY && response != RESPONSE_ERROR)
+            fail($sformatf("counter read cut by the core reset got response %0d", response));
+          note($sformatf("counter read cut by the core reset after %0d hclk cycles: response %0d", delay,
+                         response));
+        end
+        begin
+          repeat (delay) @(negedge hclk);
+          core_reset_pulse(12);
+        end
+      join
+      pool.delete();
+      wait_core_up();
+      sync_config();
+      tick_enable = 1'b1;
+    end
     random_traffic(300, 1'b0);
     drain();
     check_counters(0);
@@ -2201,9 +2294,27 @@ module pdct_tb;
       fail("core reset: event offered from the release on was lost");
     sync_config();
     probe_timers();
-
     quiesce();
     check_counters(-1);
+
+    // test mode takes the reset straight from the pin, past the synchronizer
+    note("core reset: in test mode");
+    random_traffic(300, 1'b0);
+    wait_cycles(40);
+    @(negedge clk);
+    test_mode = 1'b1;
+    wait_cycles(2);
+    core_reset_pulse(6);
+    wait_cycles(4);
+    test_mode = 1'b0;
+    pool.delete();
+    wait_core_up();
+    sync_config();
+    tick_enable = 1'b1;
+    random_traffic(300, 1'b0);
+    drain();
+    quiesce();
+    check_counters(0);
   endtask
 
   // ---------------------------------------------------------------------------------------
@@ -2430,7 +2541,12 @@ module pdct_tb;
     last_res_stall = -1000;
     last_exp_stall = -1000;
     last_reaper_on = -1000;
-    last_expiry_cycle = -1000;
+    foreach (check_until[b]) begin
+      check_until[b] = -1000;
+      bucket_expiry_cycle[b] = -1000;
+    end
+    previous_held = 1'b0;
+    previous_first_cycle = 0;
     last_step_cycle = -1000;
     worst_rate = 1.0e9;
 
