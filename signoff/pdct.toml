@@ -101,3 +101,19 @@ reason = "upper half of the write data, which no register of the sixteen-bit reg
 what = "unread_input"
 names = ["htrans[0]"]
 reason = "the slave takes no bursts, so only htrans[1] tells a transfer from an idle or busy cycle"
+
+# Coverage points that no input reaches
+[[coverage.exclude]]
+module = "pdct_ahb"
+text = ["default: ;"]
+reason = "write_select only holds haddr[4:2] of an accepted write, and a write is accepted only for the six configuration registers (codes 0 and 2 to 6), each of which has its own case item"
+
+[[coverage.exclude]]
+module = "pdct_ahb"
+text = ["default: begin"]
+reason = "phase resets to PHASE_IDLE and is only ever assigned one of its three named codes, so the fourth code of the two-bit state never occurs"
+
+[[coverage.exclude]]
+module = "pdct_wheel_slots"
+text = ["default: begin"]
+reason = "state resets to SLOTS_IDLE and is only ever assigned one of its six named codes, so the two spare codes of the three-bit state never occur"
