@@ -89,3 +89,13 @@ that the run did not produce.
      - 0 (deck)
      - 4,702
      - signoff_2.rst
+   * - signoff-3
+     - 5c22d77
+     - GDS, whole sign-off, recorded
+     - +113.6
+     - 0
+     - +5.8
+     - 0
+     - 0 (deck)
+     - 4,702
+     - signoff_3.rst

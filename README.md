@@ -11,8 +11,9 @@ about 32,000 placed cells, and it uses only the approved cell list.
 
 ## Targets and results
 
-Figures are from the whole sign-off run signoff-2 on the layout of commit e5fc7fd (RTL frozen
-at 0c03566), unless the last column names another run. Records are in `runs/`.
+Figures are from the whole sign-off runs signoff-2 and signoff-3 on the layout of commit
+e5fc7fd (RTL frozen at 0c03566), unless the last column names another check. Records are in
+`runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -36,12 +37,14 @@ at 0c03566), unless the last column names another run. Records are in `runs/`.
 
 ## Status
 
-Not signed off. The last whole sign-off run (signoff-2) passed 26 checks and failed three:
-mutants (24 of 30 caught, 26 needed), gate-level simulation (one reset race of the testbench's
-core reset run) and record. Every physical, timing, equivalence, crossing and power check
-passed. The open items and their figures are in `signoff/pending`. The block has fewer cells
-than the planned 50,000 even with the largest hazard window allowed; `runs/first_synthesis.rst`
-gives the count per unit.
+Not signed off. The last whole sign-off run (signoff-3, recorded in `runs/signoff.csv`) passed
+every physical, timing, equivalence, crossing, power, coverage and testbench check, and left
+two items open: mutants (25 of 30 caught over all modules, 26 needed) and gate-level
+simulation (one event of a 549-timer burst beyond the testbench's latency exemption, from
+one random start of the netlists). Both are testbench work; their figures and causes are in
+`signoff/pending` and `runs/signoff_3.rst`. The block has fewer cells than the planned 50,000
+even with the largest hazard window allowed; `runs/first_synthesis.rst` and
+`runs/rtl_freeze.rst` give the count per unit. The RTL is frozen at 0c03566.
 
 ## Repository
 
