@@ -21,10 +21,12 @@ caught over all modules from 24 to 25 of 30.
    * - gatesim (open)
      - expiry_burst failed on both netlists from the third random start and from all ones:
        latency 13 for one event while 549 timers fell due in one slot
-     - Gate-level runs draw another random stream. The event's bucket still had timer checks
-       being walked after the testbench's exemption window for that slot had closed, a
-       contention the specification allows. The window must follow the walk, not a fixed
-       number of cycles. A testbench fix.
+     - The RTL run and the gate-level runs from two other random starts pass with the same
+       stimulus, and the run's exemption covers timer checks of every linked bucket for the
+       whole burst. So some state that reset does not set (SRAM contents, the crossing
+       holding registers, or a testbench variable left uninitialized) changes the timing of
+       one event. Not traced yet. It may be an allowed contention the testbench cannot see,
+       or a fault.
    * - mutants (open)
      - 25 of 30 caught over all modules, 17 of 20 in control logic
      - Of the five survivors, #27 (the skid buffer's second-entry load) is hidden by the
