@@ -25,8 +25,9 @@ caught over all modules from 24 to 25 of 30.
        stimulus, and the run's exemption covers timer checks of every linked bucket for the
        whole burst. So some state that reset does not set (SRAM contents, the crossing
        holding registers, or a testbench variable left uninitialized) changes the timing of
-       one event. Not traced yet. It may be an allowed contention the testbench cannot see,
-       or a fault.
+       one event. The RTL fails alike when its run starts from the same random state, and
+       passes from another. Not traced yet. It may be an allowed contention the testbench
+       cannot see, or a fault.
    * - mutants (open)
      - 25 of 30 caught over all modules, 17 of 20 in control logic
      - Of the five survivors, #27 (the skid buffer's second-entry load) is hidden by the
