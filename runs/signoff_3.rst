@@ -21,13 +21,11 @@ caught over all modules from 24 to 25 of 30.
    * - gatesim (open)
      - expiry_burst failed on both netlists from the third random start and from all ones:
        latency 13 for one event while 549 timers fell due in one slot
-     - The RTL run and the gate-level runs from two other random starts pass with the same
-       stimulus, and the run's exemption covers timer checks of every linked bucket for the
-       whole burst. So some state that reset does not set (SRAM contents, the crossing
-       holding registers, or a testbench variable left uninitialized) changes the timing of
-       one event. The RTL fails alike when its run starts from the same random state, and
-       passes from another. Not traced yet. It may be an allowed contention the testbench
-       cannot see, or a fault.
+     - A random start also reseeds the testbench's stimulus, and the RTL fails alike when
+       its run gets the same seed, so the netlists are not at fault. The event was a SEND to
+       a context with no timer armed, in a bucket with no timer linked, during a phase of
+       creates and pop checks. Not traced yet. It may be a contention that the testbench
+       cannot see, such as a tag write drain, or a fault.
    * - mutants (open)
      - 25 of 30 caught over all modules, 17 of 20 in control logic
      - Of the five survivors, #27 (the skid buffer's second-entry load) is hidden by the

@@ -40,8 +40,8 @@ e5fc7fd (RTL frozen at 0c03566), unless the last column names another check. Rec
 Not signed off. The last whole sign-off run (signoff-3, recorded in `runs/signoff.csv`) passed
 every physical, timing, equivalence, crossing, power, coverage and testbench check, and left
 two items open: mutants (25 of 30 caught over all modules, 26 needed) and gate-level
-simulation (one event of a 549-timer burst at 13 cycles of latency, on the netlists from one
-random start and from all ones only, not yet traced). Their figures are in `signoff/pending`
+simulation (one event of a 549-timer burst at 13 cycles of latency, with a stimulus seed
+that the RTL fails alike, not yet traced). Their figures are in `signoff/pending`
 and `runs/signoff_3.rst`. The block has fewer cells than the planned 50,000
 even with the largest hazard window allowed; `runs/first_synthesis.rst` and
 `runs/rtl_freeze.rst` give the count per unit. The RTL is frozen at 0c03566.
