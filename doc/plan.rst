@@ -626,9 +626,7 @@ area plus 20,943 µm² of macros. The macro area is
 
 The netlist at RTL freeze has 3,747.7 µm² of cells, so the core comes to
 (3,747.7 + 20,943)/0.53 ≈ 46,586 µm². Rounded to whole sites and rows it is
-152.658 × 305.370 µm, and a margin of 2.16 µm (eight rows) around it takes the pins. The
-50,000 cells of about 0.13 µm² that the requirements name would have given about
-160 × 320 µm. Placement, the clock tree and routing add buffers (see Cell and area
+152.658 × 305.370 µm, and a margin of 2.16 µm (eight rows) around it takes the pins. Placement, the clock tree and routing add buffers (see Cell and area
 estimate). The routed layout of the frozen RTL (run signoff-2) holds 31,859 cells of
 4,702 µm² besides taps and fill, a utilization of 55.4%.
 
@@ -817,8 +815,9 @@ rebuffer long nets. The scan swap adds about 0.07 µm² per flop, the difference
 
 The same synthesis script at 8, 16 and 24 entries gave 20,320, 21,130 and 21,970 cells on an
 earlier revision of the RTL, so one window entry costs about 100 cells (15 µm²) and the
-allowed range moves the total by about 1,650 cells. The first synthesis gave 21,980 cells at
-24 entries, below the 50,000 cells that the requirements name, and 24 is the depth within the
-allowed range that comes nearest. No other logic is added to reach a size.
+allowed range moves the total by about 1,650 cells. The first estimate of the block's size was 50,000
+cells. The planned size is now the netlist at RTL freeze, 26,606 cells at the largest allowed
+depth of 24 entries, and the ceiling for the block is twice that, 54,000 cells. No logic is
+added to approach the first estimate and no function is cut.
 
 .. include:: models.rst

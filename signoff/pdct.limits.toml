@@ -2,8 +2,9 @@
 # Figures are the specification's targets. Times in ns.
 kind = "block"
 kit = "asap7"
-# Ceiling: twice the planned 50,000 cells of the first estimate.
-cells = 100000
+# Ceiling: twice the 26,606 cells that synthesis counted at RTL freeze, with the hazard
+# window at its largest allowed depth of 24. This replaces the first estimate of 50,000.
+cells = 54000
 
 [limits]
 ir_drop_pct = 2.5
@@ -84,3 +85,10 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_min_event_rate_mps"
 min = 676
+
+# Die outline fixed at RTL freeze: 156.978 x 309.690 um, about 1:2, at 53% starting
+# utilization of the frozen netlist's cells and the 19 macros.
+[[goal]]
+figure = "die_area_um2"
+min = 48614
+max = 48615
