@@ -181,8 +181,9 @@ and every output drives 4 fF.
      - 2.5 ns in shift
      - Scan chain outputs
 
-The outputs ``ev_ready``, ``res_valid``, ``res_data``, ``exp_valid``, ``exp_data``,
-``hreadyout``, ``hresp`` and ``hrdata`` come straight from flops. The scan budgets are a
+The outputs ``res_data``, ``exp_data``, ``hreadyout``, ``hresp`` and ``hrdata`` come straight
+from flops. ``ev_ready``, ``res_valid`` and ``exp_valid`` come from flops through a gate that
+the core reset closes (see Resets and initialization). The scan budgets are a
 quarter of the 10 ns shift period and apply to both clocks.
 
 Handshakes
@@ -736,14 +737,15 @@ wait, for one of these reasons:
 
 * an earlier event of the same context has not yet reached its update,
 * an earlier SEND, timer check or reap of the same bucket may still change a tag,
-* its context read would meet the write-back of the operation issued three cycles before it,
+* its context read would meet the write-back of the operation issued four cycles before it,
   in the same bank,
 * the result queue, the link queue or the tag write buffer of its group has no room,
 * it waited on the window in the cycle before and a tag write of its group is pending, which
   then takes the tag port for one cycle,
 * the hazard window is full,
 * a timer check takes the issue slot by force (one choice in 16, and only while a wheel is
-  behind).
+  behind), which holds the event for at most two cycles in all (see below),
+* a forced timer check of its own bucket is due and waits on the hazard window.
 
 On random traffic over established contexts this gives about 733 M events/s, against the
 port's worst case of 676 M packets/s. The plan derives this figure.
@@ -751,8 +753,9 @@ port's worst case of 676 M packets/s. The plan derives this figure.
 An event that does not wait at issue has its result valid (``res_valid`` high) from the
 seventh rising edge after the edge that accepted it, as long as the result queue ahead of it
 drains. The bound is 11 cycles. Two different keys of one bucket that both hit and are
-accepted back to back meet it too, because the second waits at most one cycle (behind a SEND,
-until its tag compare is done).
+accepted back to back meet it too. The second waits behind a SEND only until the SEND's tag
+compare is done, and otherwise only for bank conflicts and a tag-port yield, so its result
+comes at the latest on the eleventh edge.
 
 Timer checks and reaps can hold an event for longer. Say an event of bucket ``b`` reaches
 issue while a timer check or reap of bucket ``b`` is in the hazard window. The event then
@@ -763,6 +766,16 @@ it in order. The 11-cycle bound applies neither to that event nor to the events 
 check takes the issue slot ahead of an event already waiting at issue only in another bank,
 and so in another bucket, except in a forced turn. The wait therefore falls on an event that
 reaches issue after the check, or behind a forced check.
+
+A forced turn (one choice in 16 while a wheel is behind) holds the event at issue for the
+cycle in which the check issues. When the check meets the hazard window in its first forced
+cycle, the event is held for that cycle too, and then goes on while the check waits. The turn
+stays due, and an event of the check's bucket ``b`` that reaches issue in that time waits
+until the check has issued. That wait lasts until the check's bucket has no entry left in the
+hazard window, about 6 cycles after the last operation of bucket ``b`` issued, or longer when
+one of them writes a tag. Such an event of bucket ``b``, and the events behind it, fall under
+the case above. Any other event loses at most two cycles to a forced turn, so a forced turn
+alone never takes it past the 11-cycle bound.
 
 Back-pressure on one output port never stops the other. While ``exp_ready`` is low the event
 port goes on at the rate above, and timer checks and reaps wait once the expiry queue is

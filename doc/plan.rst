@@ -213,21 +213,29 @@ reason.
 Outside a forced turn the internal operation must leave the waiting event what it needs. It
 keeps off the event's context bank, and it leaves the event the last tag credit of their
 group (when the event is a SEND) and the last link credit (when the event may link). Taking a
-stall cycle therefore never adds a wait to the event in HS. An event of the same bucket that
+stall cycle therefore adds no bank or credit wait to the event in HS. An event of the same bucket that
 reaches IS later does wait for it, as the interface specification states under Throughput and
 latency.
 
 The internal operation reads its tag group only when the event leaves that group alone. It
 gives way to a pending write of its group on the same terms as the event, and also whenever
 the event got its read, because the event will probably issue. When both groups are read, TC
-takes the group of the operation that issued.
+takes the group of the operation that issued. Note that an internal operation that does not
+yield can take a tag port that a stalled event gave up, so a pending write of that group can
+drain a cycle later.
 
 An event needs only its result credit and an internal operation only its expiry credit, so
 back-pressure on either output port never reaches the other. While a wheel is behind (see
 Forced share) every 16th choice goes to the internal operation by force. The event is then
-held, and the forced operation may take its bank or bucket. The force fires only when the
-internal operation has its expiry, tag and link credits, so a held expiry port never stops
-events.
+held for that cycle, and the forced operation may take its bank or bucket. The force fires
+only when the internal operation has its expiry, tag and link credits, so a held expiry port
+never stops events. It also holds no event when the internal operation waited on the window
+in the cycle before. The turn then stays due, and an event of the operation's bucket waits at
+IS (and gives way to a pending tag write) until the operation has issued, so that the
+operation's window entries drain. Events of other buckets go on. Once the operation no
+longer waits on the window, the force holds the event for the cycle in which it issues. An
+event is therefore held by a forced turn for at most two cycles, one in which the operation
+first meets the window and one in which it issues.
 
 Event rate
 ----------
@@ -410,7 +418,11 @@ relink into the slot being walked therefore joins the next revolution, and the w
 loops. The walker reads a node's next pointer before it offers the node, so a relink that
 rewrites the pointer cannot cut the chain. A wheel's walker does not enter while a link of
 that wheel is between place and write, and no link leaves the queue while a walker wants to
-enter, so a placement always sees the slot that its commit lands in. Nodes come out of a
+enter, so a placement always sees the slot that its commit lands in. A walker wants to enter
+when it is idle, has read its detached chain to the end, and the slot count is ahead of the
+last slot it entered. While it reads a chain, enters a slot or commits a link, the queue
+drains. When slots pass faster than the walker can enter them, entries and links therefore
+take turns, and neither the walker nor an event that waits for a link credit is starved. Nodes come out of a
 slot last in, first out.
 
 The pop queues and the reaper offer one internal operation at a time to the pipeline, from a
@@ -508,7 +520,9 @@ one slot over both wheels. Under full event load the force checks them in
 4096 × 16 = 65,536 cycles (77 µs). Timers whose period in time is shorter than this let the
 backlog grow under full event load, so 4096 nodes per 77 µs is the load limit of the wheels.
 
-The reaper is never forced. A sweep takes 2048 free cycles, about 2.4 µs when the event port
+The reaper's checks are not forced for their own sake, since only a wheel that is behind
+makes a turn due. A reap check that holds the offer register when a wheel falls behind is
+forced like a pop check, because the register reloads only when its operation is taken. A sweep takes 2048 free cycles, about 2.4 µs when the event port
 is idle. At the port's worst case it gets at most the 174 M cycles per second that events
 leave, less those taken by pop checks, so a sweep then takes 12 to 31 µs (estimate, the
 longer when only the cycles without an event serve it). A slot step during a sweep waits for

@@ -47,6 +47,9 @@ module pdct #(
 );
 
   logic        core_rst_n;
+  logic        pipe_ev_ready;
+  logic        pipe_res_valid;
+  logic        pipe_exp_valid;
 
   logic [15:0] now;
   logic        slot_step;
@@ -108,6 +111,12 @@ module pdct #(
     .rst_n_out (core_rst_n)
   );
 
+  // The core's handshakes drop with the reset pin, ahead of the edge that resets the core, so that no
+  // transfer completes at that edge.
+  assign ev_ready = pipe_ev_ready & core_rst_n;
+  assign res_valid = pipe_res_valid & core_rst_n;
+  assign exp_valid = pipe_exp_valid & core_rst_n;
+
   // Core
   pdct_timebase u_timebase (
     .clk              (clk),
@@ -141,10 +150,10 @@ module pdct #(
     .iop_gen           (iop_gen),
     .iop_urgent        (iop_urgent),
     .link_free         (link_free),
-    .ev_ready          (ev_ready),
-    .res_valid         (res_valid),
+    .ev_ready          (pipe_ev_ready),
+    .res_valid         (pipe_res_valid),
     .res_data          (res_data),
-    .exp_valid         (exp_valid),
+    .exp_valid         (pipe_exp_valid),
     .exp_data          (exp_data),
     .core_ready        (core_ready),
     .iop_take          (iop_take),

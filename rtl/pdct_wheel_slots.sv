@@ -78,6 +78,7 @@ module pdct_wheel_slots (
   logic [10:0] held_tail;
   logic        held_nonempty;
   logic        miss_commit;
+  logic        enter_due;
 
   logic [15:0] entered;
   logic        place_late;
@@ -120,8 +121,12 @@ module pdct_wheel_slots (
   assign slots_idle = (state == SLOTS_IDLE) && !init_active;
   assign enter_slot = entered[7:0] + 8'd1;
   assign enter_from_fill = fill_valid && (fill_slot == enter_slot);
-  assign enter_wanted = !init_active && !chain_active && (entered != now);
-  assign enter_start = enter_wanted && slots_idle && !link_lock;
+  // The walker wants to enter once it is idle with no chain left and the count is ahead. New links wait for
+  // it only then, so while it is busy entering or committing the link queue drains, and neither starves
+  // the other when slots pass faster than the walker enters them.
+  assign enter_due = !init_active && !chain_active && (entered != now);
+  assign enter_wanted = enter_due && slots_idle;
+  assign enter_start = enter_wanted && !link_lock;
   assign commit_hit = slots_idle && fill_valid && (fill_slot == commit_slot);
 
   assign miss_start = commit_pending && slots_idle && !commit_hit && !enter_start;

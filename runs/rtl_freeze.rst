@@ -70,3 +70,33 @@ flow settings and changes no more.
 
 The testbench on the frozen RTL passed all twelve runs: the workload at 766 M/s, the create
 burst at 717 M/s and the expiry burst at 751 M/s, against the port's 676 Mpps.
+
+Changes after the freeze
+------------------------
+
+Each change below has a failing run or a review finding as its reason, and sends the design
+back through synthesis and layout with the outline unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 44 34
+
+   * - Unit
+     - Change
+     - Reason
+   * - ``pdct_pipe``
+     - A forced turn holds no event when its check waited on the hazard window in the cycle
+       before. Events of the check's bucket wait until it has issued.
+     - ``+test=expiry_burst`` from random start 3: 13 cycles of latency behind a forced check
+       that waited on the window (``latency_trace.rst``).
+   * - ``pdct_wheel_slots``
+     - A walker holds the link queue only while it is idle and would enter.
+     - ``+test=random +seed=217`` from random start 17: both walkers behind for 440 cycles held
+       every link, and an event waited 425 cycles (``latency_trace.rst``). Design review
+       finding R3-2.
+   * - ``pdct``
+     - ``ev_ready``, ``res_valid`` and ``exp_valid`` are gated by the synchronized core
+       reset, which falls with the pin.
+     - Design review finding R3-5: a handshake could complete on the edge that resets the
+       core, against the rule that no port takes a transfer while the logic behind it is in
+       reset.
