@@ -71,8 +71,9 @@ set_output_delay {*}$fabric -max 625 [get_ports {scan_out[7]}]
 set_output_delay {*}$fabric -min 0 [get_ports {scan_out[7]}]
 
 # Core reset
-# rst_n is asynchronous at the pin and only reaches the two flops of the reset synchronizer,
-# so we bound its wire to one core period and leave removal to the synchronizer.
+# rst_n is asynchronous at the pin. It clears the two flops of the reset synchronizer, and through
+# their clear it closes the ev_ready, res_valid and exp_valid gates at once. We bound those paths to
+# one core period and leave removal to the synchronizer.
 set_max_delay -ignore_clock_latency -from [get_ports rst_n] 1176
 # Removal at the synchronizer has no fixed edge to be checked against.
 set_false_path -hold -from [get_ports rst_n]

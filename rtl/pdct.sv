@@ -47,6 +47,7 @@ module pdct #(
 );
 
   logic        core_rst_n;
+  logic        core_sync_n;
   logic        pipe_ev_ready;
   logic        pipe_res_valid;
   logic        pipe_exp_valid;
@@ -108,14 +109,16 @@ module pdct #(
     .clk       (clk),
     .rst_n_in  (rst_n),
     .test_mode (test_mode),
-    .rst_n_out (core_rst_n)
+    .rst_n_out (core_rst_n),
+    .sync_n    (core_sync_n)
   );
 
   // The core's handshakes drop with the reset pin, ahead of the edge that resets the core, so that no
-  // transfer completes at that edge.
-  assign ev_ready = pipe_ev_ready & core_rst_n;
-  assign res_valid = pipe_res_valid & core_rst_n;
-  assign exp_valid = pipe_exp_valid & core_rst_n;
+  // transfer completes at that edge. They take the synchronizer's own output, which the pin clears at
+  // once, rather than the reset tree behind the test-mode bypass.
+  assign ev_ready = pipe_ev_ready & core_sync_n;
+  assign res_valid = pipe_res_valid & core_sync_n;
+  assign exp_valid = pipe_exp_valid & core_sync_n;
 
   // Core
   pdct_timebase u_timebase (

@@ -3,7 +3,8 @@ module pdct_reset_sync (
   input  logic clk,
   input  logic rst_n_in,
   input  logic test_mode,
-  output logic rst_n_out
+  output logic rst_n_out,
+  output logic sync_n
 );
 
   logic stage1;
@@ -18,6 +19,8 @@ module pdct_reset_sync (
       stage2 <= stage1;
     end
   end
+
+  assign sync_n = stage2;
 
   // Scan takes the reset straight from the pin, so the synchronizer flops stay off the chains.
   // The bypass is built from kit cells, so that synthesis cannot fold rst_n into a gate that
