@@ -94,9 +94,11 @@ back through synthesis and layout with the outline unchanged.
      - ``+test=random +seed=217`` from random start 17: both walkers behind for 440 cycles held
        every link, and an event waited 425 cycles (``latency_trace.rst``). Design review
        finding R3-2.
-   * - ``pdct``
-     - ``ev_ready``, ``res_valid`` and ``exp_valid`` are gated by the synchronized core
-       reset, which falls with the pin.
+   * - ``pdct``, ``pdct_reset_sync``
+     - ``ev_ready``, ``res_valid`` and ``exp_valid`` are gated by the last flop of the core
+       reset synchronizer, which the pin clears at once. The gate takes that flop rather
+       than the reset tree behind the test-mode bypass, which in shift mode put 6,000 loads
+       in front of the ports and missed their budget by 1.76 ns.
      - Design review finding R3-5: a handshake could complete on the edge that resets the
        core, against the rule that no port takes a transfer while the logic behind it is in
        reset.
