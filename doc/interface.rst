@@ -59,7 +59,7 @@ and every output drives 4 fF.
      - 1
      - ``clk``
      - 530 ps
-     - Event ready, a register output
+     - Event ready, a register output gated by the core reset
    * - ``res_valid``
      - out
      - 1
@@ -193,7 +193,12 @@ The three wide ports use valid and ready. A word is transferred on every rising 
 at which valid and ready are both high. The block places no rule on ``ev_valid`` between
 transfers, so the sender may withdraw an event that has not been taken. The block itself
 holds ``res_valid``, ``res_data``, ``exp_valid`` and ``exp_data`` stable from the cycle in
-which valid rises until the word is taken.
+which valid rises until the word is taken, unless ``rst_n`` falls first. ``ev_ready``,
+``res_valid`` and ``exp_valid`` fall as soon as ``rst_n`` falls, like outputs of flops with an
+asynchronous clear, so no handshake completes on the edge that resets the core. A neighbor
+that samples them while ``rst_n`` falls must treat that edge as asynchronous, as it treats the
+reset itself. A word whose valid falls this way is lost with the other words queued in the
+core.
 
 Event word
 ==========
@@ -745,7 +750,9 @@ wait, for one of these reasons:
 * the hazard window is full,
 * a timer check takes the issue slot by force (one choice in 16, and only while a wheel is
   behind), which holds the event for at most two cycles in all (see below),
-* a forced timer check of its own bucket is due and waits on the hazard window.
+* a forced timer check of its own bucket is due and waits on the hazard window,
+* a forced timer check of its tag group is due and waits on the hazard window, and a tag
+  write of that group is pending, which then takes the tag port for one cycle.
 
 On random traffic over established contexts this gives about 733 M events/s, against the
 port's worst case of 676 M packets/s. The plan derives this figure.
@@ -767,15 +774,17 @@ check takes the issue slot ahead of an event already waiting at issue only in an
 and so in another bucket, except in a forced turn. The wait therefore falls on an event that
 reaches issue after the check, or behind a forced check.
 
-A forced turn (one choice in 16 while a wheel is behind) holds the event at issue for the
-cycle in which the check issues. When the check meets the hazard window in its first forced
-cycle, the event is held for that cycle too, and then goes on while the check waits. The turn
-stays due, and an event of the check's bucket ``b`` that reaches issue in that time waits
-until the check has issued. That wait lasts until the check's bucket has no entry left in the
-hazard window, about 6 cycles after the last operation of bucket ``b`` issued, or longer when
-one of them writes a tag. Such an event of bucket ``b``, and the events behind it, fall under
-the case above. Any other event loses at most two cycles to a forced turn, so a forced turn
-alone never takes it past the 11-cycle bound.
+A forced turn (one choice in 16 while a wheel is behind, and only while the check has its
+expiry, tag and link credits) holds the event at issue for the cycle in which the check
+issues. The turn holds no event while the check meets a bank conflict. When the check meets
+the hazard window in its first forced cycle, the event is held for that cycle too, and then
+goes on while the check waits. The turn stays due, and an event of the check's bucket ``b``
+that reaches issue in that time waits until the check has issued. That wait lasts until the
+check's bucket has no entry left in the hazard window, about 6 cycles after the last
+operation of bucket ``b`` issued, or longer when one of them writes a tag. Such an event of
+bucket ``b``, and the events behind it, fall under the case above. An event of the check's
+tag group gives way to each pending tag write of that group while the check waits, one cycle
+a write. Any other event loses at most two cycles to a forced turn itself.
 
 Back-pressure on one output port never stops the other. While ``exp_ready`` is low the event
 port goes on at the rate above, and timer checks and reaps wait once the expiry queue is

@@ -79,7 +79,8 @@ Pipeline
      - Work
    * - HS
      - 0
-     - The event waits at the head of a two-entry skid buffer (``ev_ready`` is a register).
+     - The event waits at the head of a two-entry skid buffer (``ev_ready`` is a register, gated
+       by the core reset).
        The CRC of its key gives bucket and digest, and the event is registered in HS.
    * - IS
      - 1
@@ -229,13 +230,17 @@ back-pressure on either output port never reaches the other. While a wheel is be
 Forced share) every 16th choice goes to the internal operation by force. The event is then
 held for that cycle, and the forced operation may take its bank or bucket. The force fires
 only when the internal operation has its expiry, tag and link credits, so a held expiry port
-never stops events. It also holds no event when the internal operation waited on the window
-in the cycle before. The turn then stays due, and an event of the operation's bucket waits at
-IS (and gives way to a pending tag write) until the operation has issued, so that the
-operation's window entries drain. Events of other buckets go on. Once the operation no
-longer waits on the window, the force holds the event for the cycle in which it issues. An
-event is therefore held by a forced turn for at most two cycles, one in which the operation
-first meets the window and one in which it issues.
+never stops events. It also holds no event while the internal operation meets a bank
+conflict of its own or waited on the window in the cycle before. The turn then stays due as
+long as the operation has its credits. While it waits on the window, an event of the
+operation's bucket waits at IS until the operation has issued, so that the operation's
+window entries drain, and an event of the operation's tag group gives way to each pending tag
+write of that group, which the operation may be waiting for. Other events go on. Once the
+operation no longer waits, the force holds the event for the cycle in which it issues. An
+event is therefore held by a forced turn itself for at most two cycles, one in which the
+operation first meets the window and one in which it issues, plus one cycle for each tag
+write of its group that drains ahead of it while the operation waits (at most five, the
+depth of the buffer).
 
 Event rate
 ----------
@@ -420,9 +425,13 @@ rewrites the pointer cannot cut the chain. A wheel's walker does not enter while
 that wheel is between place and write, and no link leaves the queue while a walker wants to
 enter, so a placement always sees the slot that its commit lands in. A walker wants to enter
 when it is idle, has read its detached chain to the end, and the slot count is ahead of the
-last slot it entered. While it reads a chain, enters a slot or commits a link, the queue
-drains. When slots pass faster than the walker can enter them, entries and links therefore
-take turns, and neither the walker nor an event that waits for a link credit is starved. Nodes come out of a
+last slot it entered. The slot counts as entered from the cycle in which the entry starts, and
+a commit waits while an entry is in progress, so a link placed during an entry goes to a later
+slot and never touches the row or registers being entered. While a walker reads a chain or
+enters a slot, or while a commit of its wheel is in progress, the queue drains. When slots pass faster than the walker can enter them, entries and links therefore
+take turns, and neither the walker nor an event that waits for a link credit is starved. Links
+then leave the queue about once in three cycles, so events that link (an arm or a CLOSE) run
+at about a third of the port's rate while slots pass that fast. Nodes come out of a
 slot last in, first out.
 
 The pop queues and the reaper offer one internal operation at a time to the pipeline, from a
@@ -623,7 +632,10 @@ keep their asynchronous reset, stay off the chains, and ``test_mode`` takes the 
 straight from the pin. That bypass is an AO22 cell of the kit with its inverter, instantiated
 in the RTL, and synthesis keeps the synchronizer's border. Synthesis therefore cannot fold
 ``rst_n`` into a gate that ``test_mode`` does not close, and the case analysis of the
-functional mode closes every path from ``rst_n`` past the synchronizer.
+functional mode closes every path from ``rst_n`` through the bypass. The last synchronizer
+flop also gates ``ev_ready``, ``res_valid`` and ``exp_valid``, so ``rst_n`` reaches those
+three ports through the flop's clear. That path is bounded to one core period like the pin's
+wire to the synchronizer.
 
 Clock gates are ``ICGx1`` cells behind a wrapper, one per pipeline stage group, window entry
 group, queue, counter and register group, 36 in all. ``scan_en`` drives their test enable.

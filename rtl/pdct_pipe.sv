@@ -289,6 +289,7 @@ module pdct_pipe #(
   logic       internal_stall;
   logic       force_due;
   logic       force_now;
+  logic       force_wait;
   logic       force_reserve;
 
   assign internal_valid = run & iop_valid;
@@ -305,12 +306,14 @@ module pdct_pipe #(
                           & (~hs.may_link | iop_kind[1] | link_spare));
 
   // While a wheel is behind, every 16th choice goes to the internal op, which the event then waits for.
-  // The force needs the op's own credits, so a held expiry port never stops the events. An op that waited
-  // on the window in the cycle before holds no event. Its turn stays due, events of its bucket wait for it
-  // so that its window entries drain, and the other events go on.
+  // The force needs the op's own credits, so a held expiry port never stops the events. It holds no event
+  // while the op meets a bank conflict or waited on the window in the cycle before. The turn then stays
+  // due. Events of the op's bucket wait for it, so that its window entries drain, and events of its tag
+  // group give way to pending tag writes, which it may be waiting for. Other events go on.
   assign force_due = internal_valid & iop_urgent & internal_credit & (force_count == 4'(FORCE_PERIOD - 1));
-  assign force_now = force_due & ~internal_blocked;
-  assign force_reserve = force_due & internal_blocked & (hs.bucket == internal_cand.bucket);
+  assign force_now = force_due & ~internal_blocked & ~internal_bank;
+  assign force_wait = force_due & internal_blocked;
+  assign force_reserve = force_wait & (hs.bucket == internal_cand.bucket);
 
   assign internal_yield = internal_blocked | ~internal_credit | internal_bank | window_full
                         | (~force_now & ~internal_room);
@@ -323,7 +326,8 @@ module pdct_pipe #(
   // A candidate whose read would be wasted lets its group drain a tag write instead: it waited last
   // cycle on the window (which a pending tag write may hold), or a cheap check already stalls it. The
   // window compare itself is left out to keep the tag address path short.
-  assign tag_yield = hs_blocked | ~tag_ok | bank_conflict | ~link_ok | window_full | force_reserve;
+  assign tag_yield = hs_blocked | ~tag_ok | bank_conflict | ~link_ok | window_full
+                   | (force_wait & (hs.bucket[8] == internal_group));
   assign link_ok = ~hs.may_link | (link_free > link_pending);
   assign stall = hazard | window_full | bank_conflict | ~tag_ok | ~link_ok | force_reserve;
   // The allocation and the issued fields select on issue_event and internal_go, which come one gate

@@ -86,9 +86,13 @@ back through synthesis and layout with the outline unchanged.
      - Reason
    * - ``pdct_pipe``
      - A forced turn holds no event when its check waited on the hazard window in the cycle
-       before. Events of the check's bucket wait until it has issued.
+       before or meets a bank conflict. While the check waits on the window, events of its
+       bucket wait until it has issued and events of its tag group give way to pending tag
+       writes.
      - ``+test=expiry_burst`` from random start 3: 13 cycles of latency behind a forced check
-       that waited on the window (``latency_trace.rst``).
+       that waited on the window (``latency_trace.rst``). Design review findings R4-3 (a
+       forced check starved by tag reads of its group) and R4-4 (a forced turn repeated
+       on bank conflicts).
    * - ``pdct_wheel_slots``
      - A walker holds the link queue only while it is idle and would enter.
      - ``+test=random +seed=217`` from random start 17: both walkers behind for 440 cycles held
