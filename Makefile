@@ -25,7 +25,7 @@ define content_stamp
 	@if cmp -s $(1).new $(1); then rm -f $(1).new; else mv $(1).new $(1); fi
 endef
 
-.PHONY: views ci signoff bench lint model early check-cells check-cells-bad place route final
+.PHONY: views ci signoff bench bench-seeds lint model early check-cells check-cells-bad place route final
 
 # Protocol models, outside CI
 model:
@@ -34,6 +34,10 @@ model:
 # Testbench on the RTL, through the sign-off command's function group
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
+
+# Every bench run from 20 random start states, outside CI
+bench-seeds:
+	BUILD=$(BUILD) bash scripts/bench_seeds.sh
 
 # Approved-list proof on a DEF, and on a DEF that must fail it
 CHECK_DEF ?= $(LAYOUT_RESULTS)/6_final.def

@@ -279,6 +279,7 @@ module pdct_tb;
   longint expiry_kind_total[3];
   logic [63:0] last_expiry_word;
   longint last_result_cycle;
+  longint port_progress_cycle;
 
   // port behaviour
   int res_stall_percent;
@@ -711,10 +712,12 @@ module pdct_tb;
         void'(stimulus.pop_front());
         if (stimulus.size() > 0)
           stimulus_wait = stimulus[0].gap;
+        port_progress_cycle = cycle;
       end
     end else begin
       ev_valid = 1'b0;
       ev_data = {$urandom, $urandom, $urandom, $urandom};
+      port_progress_cycle = cycle;
     end
     if (ev_ready === 1'b1 && (!core_up || rst_n !== 1'b1) && core_reset_edges > 2)
       fail("ev_ready high while the core is in reset or init");
@@ -1001,6 +1004,23 @@ module pdct_tb;
     repeat (count) @(negedge clk);
   endtask
 
+  // A stuck port fails here rather than at the watchdog: events to send and none taken for
+  // 20000 cycles, or an event without its result for as long. The events to send are dropped.
+  // A function, so that the waiting loops keep their place among the processes of a clock edge.
+  function automatic bit traffic_stuck();
+    if (stimulus.size() > 0 && cycle - port_progress_cycle > 20000) begin
+      fail($sformatf("event port took nothing for 20000 cycles, %0d events to send", stimulus.size()));
+      stimulus.delete();
+      return 1'b1;
+    end
+    if (accepted.size() > 0 && cycle - accepted[0].accept_cycle > 20000) begin
+      fail($sformatf("no result for 20000 cycles, %0d events waiting", accepted.size()));
+      stimulus.delete();
+      return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
   function automatic bit traffic_idle();
     return stimulus.size() == 0 && accepted.size() == 0 && results.size() == 0 && expiries.size() == 0;
   endfunction
@@ -1129,6 +1149,10 @@ module pdct_tb;
     longint last_seen;
     stop_ticks();
     drain();
+    // The sweep under way and one more that a step during it called for may still reap, with
+    // gaps longer than the quiet time between their reaps. Two sweeps take about 4100 cycles.
+    if (model.reap_enable && model.idle_timeout != 0)
+      wait_cycles(5000);
     last_seen = expiries_total;
     do begin
       last_seen = expiries_total;
@@ -1330,7 +1354,7 @@ module pdct_tb;
         send(traffic_event(key, 4, 30, 1));
       end
       // keep the stimulus ahead of the port without building a long queue
-      while (stimulus.size() > 64)
+      while (stimulus.size() > 64 && !traffic_stuck())
         @(negedge clk);
     end
     drain();
@@ -1392,6 +1416,7 @@ module pdct_tb;
     int index_first;
     int index_last;
     longint count_before;
+    longint burst_start;
     int burst;
 
     start_up();
@@ -1417,15 +1442,16 @@ module pdct_tb;
     count_before = expiry_kind_total[KIND_RETRANSMIT];
     first = 0;
     last = 0;
+    burst_start = cycle;
     while (expiry_kind_total[KIND_RETRANSMIT] - count_before < burst) begin
       key = pool[$urandom_range(pool.size() - 1)];
       send(make_event(key, ($urandom_range(1) == 0) ? OP_LOOKUP : OP_SEND, $urandom));
       if (first == 0 && expiry_kind_total[KIND_RETRANSMIT] > count_before)
         first = cycle;
-      while (stimulus.size() > 32)
+      while (stimulus.size() > 32 && !traffic_stuck())
         @(negedge clk);
-      if (cycle > 2_000_000) begin
-        fail("expiry burst never drained");
+      if (cycle - burst_start > 100_000) begin
+        fail("expiry burst not drained after 100000 cycles");
         break;
       end
     end
@@ -1680,6 +1706,10 @@ module pdct_tb;
     int opcode;
     logic [31:0] stalls_before;
     logic [31:0] stalls_after;
+    logic [59:0] upper_keys[2][$];
+    logic [59:0] creates[$];
+    bit used_buckets[logic [8:0]];
+    int filler_count;
 
     start_up();
     configure(16, 16, 64, 0, 7, 1);
@@ -1774,10 +1804,53 @@ module pdct_tb;
         send(make_event(key, OP_ACK, base_of(key) + 32'd1));
         send(make_event(key, OP_ACK, base_of(key) + 32'd1));
       end
-      while (stimulus.size() > 32)
+      while (stimulus.size() > 32 && !traffic_stuck())
         @(negedge clk);
     end
     drain();
+
+    // Five creates of group 1 back to back keep their tag writes in the buffer while the
+    // lookups behind them read that group, so the ACK pair of group 0 that follows finds the
+    // lower window entries taken. Its first ACK takes one of entries 5 to 9 by the number of
+    // lookups (entry 7 behind two, entry 8 behind three). The second ACK has no tag write of
+    // its own group to yield to, so only the window holds it until the first is written back.
+    note("buckets: ACK pair on an upper window entry");
+    for (int group = 0; group < 2; group++) begin
+      used_buckets.delete();
+      foreach (group_keys[group][i]) begin
+        bucket = key_bucket(group_keys[group][i]);
+        if (bucket[2:0] >= 3'd5 && !used_buckets.exists(bucket)) begin
+          used_buckets[bucket] = 1'b1;
+          upper_keys[group].push_back(group_keys[group][i]);
+        end
+      end
+    end
+    if (upper_keys[0].size() < 1 || upper_keys[1].size() < 3)
+      fail($sformatf("buckets: only %0d and %0d keys for the upper window entries", upper_keys[0].size(),
+                     upper_keys[1].size()));
+    for (int round = 0; round < 24 && upper_keys[0].size() >= 1 && upper_keys[1].size() >= 3; round++) begin
+      filler_count = 1 + round % 6;
+      if (filler_count > upper_keys[1].size())
+        filler_count = upper_keys[1].size();
+      upper_keys[1].shuffle();
+      creates.delete();
+      for (int bank = 0; bank < 5; bank++) begin
+        do begin
+          key = random_key();
+          bucket = key_bucket(key);
+        end while (!bucket[8] || bucket[2:0] != 3'(bank) || model.free_ways(bucket) == 0);
+        creates.push_back(key);
+      end
+      wait_cycles(8);
+      foreach (creates[i])
+        send(make_event(creates[i], OP_SEND, 32'h0));
+      for (int i = 0; i < filler_count; i++)
+        send(make_event(upper_keys[1][i], OP_LOOKUP));
+      key = upper_keys[0][$urandom_range(upper_keys[0].size() - 1)];
+      send(advance_ack(key));
+      send(advance_ack(key));
+      drain();
+    end
 
     quiesce();
     check_counters(0);
@@ -1821,7 +1894,7 @@ module pdct_tb;
       timer_keys.push_back(key);
       send(make_event(key, OP_SEND, 32'h0, 1'b1));
     end
-    while (stimulus.size() + accepted.size() > 0)
+    while (stimulus.size() + accepted.size() > 0 && !traffic_stuck())
       @(negedge clk);
     wait_slots(4);
     log_accepts = 1'b1;
@@ -1829,11 +1902,11 @@ module pdct_tb;
     for (int i = 0; i < 3000; i++) begin
       key = traffic_keys[$urandom_range(traffic_keys.size() - 1)];
       send(make_event(key, ($urandom_range(1) == 0) ? OP_LOOKUP : OP_SEND, $urandom));
-      while (stimulus.size() > 32)
+      while (stimulus.size() > 32 && !traffic_stuck())
         @(negedge clk);
     end
     // results are matched once the held expiries are in
-    while (stimulus.size() + accepted.size() > 0)
+    while (stimulus.size() + accepted.size() > 0 && !traffic_stuck())
       @(negedge clk);
     log_accepts = 1'b0;
     rate = rate_mps(2999, accept_cycle_log[2999] - accept_cycle_log[0]);
@@ -1988,6 +2061,27 @@ module pdct_tb;
       fail("reaper: reap with IDLE_TIMEOUT zero");
     set_config(ADDR_IDLE_TIMEOUT, 4);
     settle_timers(48, 40, 1'b1);
+
+    // A sweep follows a slot step only. With the slot count stopped and the last sweep done,
+    // contexts that a lower IDLE_TIMEOUT makes idle must wait for the next step.
+    note("reaper: no sweep without a slot step");
+    set_config(ADDR_IDLE_TIMEOUT, 1000);
+    pool.delete();
+    create_contexts(50);
+    wait_slots(3);
+    stop_ticks();
+    wait_cycles(8000);
+    drain();
+    reaps_before = expiry_kind_total[KIND_REAP];
+    set_config(ADDR_IDLE_TIMEOUT, 2);
+    wait_cycles(8000);
+    drain();
+    if (expiry_kind_total[KIND_REAP] != reaps_before)
+      fail($sformatf("reaper: %0d reaps with the slot count stopped", expiry_kind_total[KIND_REAP] - reaps_before));
+    tick_enable = 1'b1;
+    settle_timers(16, 12, 1'b1);
+    if (model.live_contexts() != 0)
+      fail($sformatf("reaper: %0d contexts left after the slot step", model.live_contexts()));
 
     quiesce();
     check_counters(-1);
@@ -2180,6 +2274,7 @@ module pdct_tb;
     int response;
     logic [59:0] key;
     longint creates;
+    int waited;
 
     start_up();
     configure(8, 10, 14, 0, 5, 1);
@@ -2296,6 +2391,41 @@ module pdct_tb;
     probe_timers();
     quiesce();
     check_counters(-1);
+
+    // With a result and an expiry held and the event port ready, the three handshakes must drop
+    // as the pin falls, ahead of the clock edge that resets the core.
+    note("core reset: handshakes drop with the pin");
+    tick_enable = 1'b1;
+    exp_hold = 1'b1;
+    key = random_key();
+    send(make_event(key, OP_SEND, 32'h99, 1'b1));
+    waited = 0;
+    while (exp_valid !== 1'b1 && waited < 20000) begin
+      @(negedge clk);
+      waited++;
+    end
+    res_hold = 1'b1;
+    for (int i = 0; i < 3; i++)
+      send(make_event(key, OP_LOOKUP));
+    wait_cycles(20);
+    if (ev_ready !== 1'b1 || res_valid !== 1'b1 || exp_valid !== 1'b1)
+      fail($sformatf("core reset: ev_ready %b res_valid %b exp_valid %b before the pin falls, all expected high",
+                     ev_ready, res_valid, exp_valid));
+    rst_n = 1'b0;
+    #(period_ns / 4.0);
+    if (ev_ready !== 1'b0 || res_valid !== 1'b0 || exp_valid !== 1'b0)
+      fail($sformatf("core reset: ev_ready %b res_valid %b exp_valid %b a quarter cycle after the pin fell",
+                     ev_ready, res_valid, exp_valid));
+    repeat (12) @(negedge clk);
+    rst_n = 1'b1;
+    res_hold = 1'b0;
+    exp_hold = 1'b0;
+    pool.delete();
+    wait_core_up();
+    sync_config();
+    tick_enable = 1'b1;
+    random_traffic(200, 1'b0);
+    drain();
 
     // test mode takes the reset straight from the pin, past the synchronizer
     note("core reset: in test mode");
@@ -2462,7 +2592,7 @@ module pdct_tb;
                $urandom_range(2));
         else
           send(traffic_event(key, 30, 30, 4), ($urandom_range(3) == 0) ? $urandom_range(3) : 0);
-        while (stimulus.size() > 32)
+        while (stimulus.size() > 32 && !traffic_stuck())
           @(negedge clk);
       end
       drain();
@@ -2550,7 +2680,7 @@ module pdct_tb;
     last_step_cycle = -1000;
     worst_rate = 1.0e9;
 
-    watchdog_ns = 2_000_000;
+    watchdog_ns = 400_000;
     void'($value$plusargs("watchdog_ns=%d", watchdog_ns));
     fork
       begin
