@@ -1,33 +1,62 @@
--- PDCT pipeline, cycle by cycle: one bucket of two ways, one wheel of two slots
+-- PDCT pipeline, cycle by cycle: two buckets of one way each, one wheel of two slots
 
 const
-  WAYS: 2;
-  KEYS: 2;
+  CTXS: 2;
+  KEYS: 3;
+
+  -- events: 0 keys 0 and 1 share bucket 0 and bucket 1 sees only reap checks,
+  -- 1 key 2 arms timers in bucket 1 beside ACKs of key 0, which miss
+  EVENTS: 0;
+
+  -- tag group and bank of bucket 1 (bucket 0 has group 0 and bank 0)
+  GROUP1: 0;
+  BANK1: 1;
+
+  -- retransmit period, in slots of a wheel of two
   PERIOD: 3;
+
+  -- against a tag write buffer of 5, an expiry queue of 8, a link queue of 16
+  -- and a force period of 16 in the RTL
   BUFFER: 2;
-  WAIT: 8;
+  EXPIRY: 2;
+  LINKS: 1;
+  FORCE: 2;
+
+  -- stall cycles allowed to an event in HS, plus one
+  WAIT: 15;
+
+  -- 0 leaves out the check on the tag port that a waiting event yields
+  PORT_CHECK: 1;
 
   -- 0 as specified, 1 internal ops stall like events (no bucket stall),
-  -- 2 no tag port release after a stall, 3 internal op chosen without an
-  -- expiry credit, 4 late relink written to its own slot
+  -- 2 no tag port yield after a window stall, 3 forced turn without the
+  -- op's own credits, 4 late relink written to its own slot, 5 internal op
+  -- beside the event takes its bank, 6 internal op beside the event takes
+  -- its last link credit
   BUG: 0;
 
 type
-  Way: 0..WAYS-1;
+  -- context c is the one way of bucket c
+  Ctx: 0..CTXS-1;
   Key: 0..KEYS-1;
+  Group: 0..1;
   Row: 0..1;
   Ahead: -2..PERIOD;
-  Stage: 1..5;
-  Depth: 0..BUFFER;
-  Kind: enum {SEND, POP, REAP};
+  Stage: 1..6;
+  Fill: 0..BUFFER;
+  Kind: enum {SEND, ACK, POP, REAP};
   Flag: enum {NONE, ARM, CANCEL};
+  Outcome: enum {MISS, HIT, CREATE};
+
+  -- events at the port: opcode, key and flag
+  Arrival: enum {QUIET, SEND0, ARM0, CANCEL0, ACK0, ACK_ARM0, SEND1, SEND2, ARM2, CANCEL2};
 
   Tag: record
     valid: boolean;
     key: Key;
   end;
 
-  -- deadline is kept relative to the slot count; owner is a checker field
+  -- deadline is kept relative to the slot count, and owner is a checker field
   Context: record
     owner: Key;
     armed: boolean;
@@ -36,200 +65,327 @@ type
     active: boolean;
   end;
 
+  -- beside is a checker field: an internal op that issued outside a forced
+  -- turn while the event in HS waited
   Op: record
     valid: boolean;
     kind: Kind;
     key: Key;
     flag: Flag;
-    way: Way;
-    create: boolean;
-    tag_write: boolean;
+    ctx: Ctx;
+    outcome: Outcome;
+    tag_valid: boolean;
+    link: boolean;
+    deadline: Ahead;
+    expiry: boolean;
+    teardown: boolean;
+    beside: boolean;
   end;
 
   TagWrite: record
-    way: Way;
+    ctx: Ctx;
     valid: boolean;
     key: Key;
+    beside: boolean;
   end;
 
   List: record
     full: boolean;
-    head: Way;
-    tail: Way;
+    head: Ctx;
+    tail: Ctx;
   end;
 
   Link: record
     valid: boolean;
-    way: Way;
+    ctx: Ctx;
     deadline: Ahead;
+    beside: boolean;
   end;
 
   Pointer: record
     valid: boolean;
-    way: Way;
+    ctx: Ctx;
+  end;
+
+  Offer: record
+    valid: boolean;
+    kind: Kind;
+    ctx: Ctx;
+  end;
+
+  Decision: record
+    event_ctx: Ctx;
+    event_group: Group;
+    hazard: boolean;
+    bank: boolean;
+    tag_ok: boolean;
+    link_ok: boolean;
+    offer_group: Group;
+    offer_hazard: boolean;
+    force: boolean;
+    grant: boolean;
+    offer_grant: boolean;
+    issue: boolean;
+    offer_issue: boolean;
+    drained: array[Group] of boolean;
   end;
 
 var
   -- tables
-  tags: array[Way] of Tag;
-  contexts: array[Way] of Context;
-  buffer: array[0..BUFFER-1] of TagWrite;
-  buffered: Depth;
+  tags: array[Ctx] of Tag;
+  contexts: array[Ctx] of Context;
+  buffer: array[Group] of array[0..BUFFER-1] of TagWrite;
+  fill: array[Group] of Fill;
+  expiries: 0..EXPIRY;
 
-  -- front and pipeline (1 TC, 2 CR, 3 CD, 4 UP, 5 WB)
-  waiting: Op;
-  candidate: Op;
-  stalled: boolean;
+  -- issue and pipeline (1 TC, 2 CR, 3 CD, 4 UP1, 5 UP2, 6 WB)
+  hs: Op;
+  blocked: boolean;
+  offer_blocked: boolean;
+  force_count: 0..FORCE-1;
+  urgent: boolean;
   pipe: array[Stage] of Op;
-  expiry_full: boolean;
   waited: 0..WAIT;
 
   -- wheel unit
   now: Row;
   lag: 0..1;
   rows: array[Row] of Pointer;
-  next: array[Way] of Pointer;
+  next: array[Ctx] of Pointer;
   filling: List;
   chain: Pointer;
-  offered: Op;
+  offer: Offer;
   queued: Link;
-  sweep: Way;
+  sweep: Ctx;
+  sweeping: boolean;
+  sweep_due: boolean;
 
-  -- case marks
-  rearmed_linked: boolean;
-  reused_linked: boolean;
-  relinked_walked: boolean;
+  -- derived from the registers above, so it adds no state
+  decision: Decision;
+
+-- keys 0 and 1 share bucket 0, key 2 has bucket 1
+
+function KeyCtx(key: Key): Ctx;
+begin
+  return key = 2 ? 1 : 0;
+end;
+
+function GroupOf(ctx: Ctx): Group;
+begin
+  return (ctx = 1 & GROUP1 = 1) ? 1 : 0;
+end;
+
+function BankOf(ctx: Ctx): 0..1;
+begin
+  return (ctx = 1 & BANK1 = 1) ? 1 : 0;
+end;
+
+function Internal(kind: Kind): boolean;
+begin
+  return kind = POP | kind = REAP;
+end;
+
+function MayLink(op: Op): boolean;
+begin
+  return op.kind = POP | (!Internal(op.kind) & op.flag = ARM);
+end;
+
+function MayWrite(op: Op): boolean;
+begin
+  return Internal(op.kind) | op.outcome != MISS;
+end;
 
 -- tag view after the buffered writes
 
-function TagValid(way: Way): boolean;
+function TagValid(ctx: Ctx): boolean;
 var
   valid: boolean;
+  group: Group;
 begin
-  valid := tags[way].valid;
+  valid := tags[ctx].valid;
+  group := GroupOf(ctx);
   for i: 0..BUFFER-1 do
-    if i < buffered then
-      if buffer[i].way = way then
-        valid := buffer[i].valid;
+    if i < fill[group] then
+      if buffer[group][i].ctx = ctx then
+        valid := buffer[group][i].valid;
       end;
     end;
   end;
   return valid;
 end;
 
-function TagKey(way: Way): Key;
+function TagKey(ctx: Ctx): Key;
 var
   key: Key;
+  group: Group;
 begin
-  if tags[way].valid then
-    key := tags[way].key;
+  if tags[ctx].valid then
+    key := tags[ctx].key;
   end;
+  group := GroupOf(ctx);
   for i: 0..BUFFER-1 do
-    if i < buffered then
-      if buffer[i].way = way & buffer[i].valid then
-        key := buffer[i].key;
+    if i < fill[group] then
+      if buffer[group][i].ctx = ctx & buffer[group][i].valid then
+        key := buffer[group][i].key;
       end;
     end;
   end;
   return key;
 end;
 
--- window and credits
-
--- every: any entry counts; compare: an event's entry with the same key counts
-function WindowHas(every: boolean; compare: boolean; key: Key): boolean;
+function Buffered(ctx: Ctx): boolean;
 var
-  found: boolean;
+  group: Group;
 begin
-  found := buffered > 0;
-  for s: Stage do
-    if pipe[s].valid then
-      if every | s = 1 | pipe[s].kind != SEND then
-        found := true;
-      elsif compare & pipe[s].key = key then
-        found := true;
-      elsif s > 1 & pipe[s].create then
-        found := true;
+  group := GroupOf(ctx);
+  for i: 0..BUFFER-1 do
+    if i < fill[group] then
+      if buffer[group][i].ctx = ctx then
+        return true;
       end;
     end;
   end;
-  return found;
+  return false;
 end;
 
-function IopInFlight(): 0..7;
+-- Window: an op holds its context bit up to UP1, a SEND its tag bit in TC,
+-- an internal op its tag bit up to WB, and a tag write until it drains.
+-- With skip set, what the ops issued beside the waiting event hold is left out.
+
+function PipeHazard(skip: boolean): boolean;
 var
-  count: 0..7;
+  ctx: Ctx;
+begin
+  ctx := KeyCtx(hs.key);
+  for s: Stage do
+    if pipe[s].valid & pipe[s].ctx = ctx & !(skip & pipe[s].beside) then
+      if Internal(pipe[s].kind) | (s = 1 & pipe[s].kind = SEND) | (s <= 4 & pipe[s].key = hs.key) then
+        return true;
+      end;
+    end;
+  end;
+  return false;
+end;
+
+function EventHazard(skip: boolean): boolean;
+var
+  ctx: Ctx;
+  group: Group;
+begin
+  ctx := KeyCtx(hs.key);
+  group := GroupOf(ctx);
+  for i: 0..BUFFER-1 do
+    if i < fill[group] then
+      if buffer[group][i].ctx = ctx & !(skip & buffer[group][i].beside) then
+        return true;
+      end;
+    end;
+  end;
+  return PipeHazard(skip);
+end;
+
+-- an internal op waits on every entry of its bucket
+function OfferHazard(): boolean;
+begin
+  for s: Stage do
+    if pipe[s].valid & pipe[s].ctx = offer.ctx then
+      if BUG = 1 then
+        if Internal(pipe[s].kind) | (s = 1 & pipe[s].kind = SEND) then
+          return true;
+        end;
+      elsif s <= 4 | Internal(pipe[s].kind) then
+        return true;
+      end;
+    end;
+  end;
+  return Buffered(offer.ctx);
+end;
+
+-- the operation in UP1 writes back when a read issued now reaches CR
+function BankConflict(ctx: Ctx; skip: boolean): boolean;
+begin
+  return pipe[4].valid & MayWrite(pipe[4]) & BankOf(pipe[4].ctx) = BankOf(ctx) & !(skip & pipe[4].beside);
+end;
+
+function Pending(group: Group; skip: boolean): boolean;
+begin
+  for i: 0..BUFFER-1 do
+    if i < fill[group] then
+      if !(skip & buffer[group][i].beside) then
+        return true;
+      end;
+    end;
+  end;
+  return false;
+end;
+
+-- credits held, from issue until the credit returns
+
+function TagHeld(group: Group; skip: boolean): 0..15;
+var
+  count: 0..15;
 begin
   count := 0;
-  if candidate.valid & candidate.kind != SEND then
-    count := count + 1;
-  end;
   for s: Stage do
-    if pipe[s].valid & pipe[s].kind != SEND & s < 5 then
+    if pipe[s].valid & !(skip & pipe[s].beside) then
+      if GroupOf(pipe[s].ctx) = group & (Internal(pipe[s].kind) | (s = 1 & pipe[s].kind = SEND)) then
+        count := count + 1;
+      end;
+    end;
+  end;
+  for i: 0..BUFFER-1 do
+    if i < fill[group] then
+      if !(skip & buffer[group][i].beside) then
+        count := count + 1;
+      end;
+    end;
+  end;
+  return count;
+end;
+
+function ExpiryHeld(): 0..15;
+var
+  count: 0..15;
+begin
+  count := expiries;
+  for s: Stage do
+    if pipe[s].valid & Internal(pipe[s].kind) then
       count := count + 1;
     end;
   end;
   return count;
 end;
 
-function ExpiryCredit(): boolean;
+function LinkHeld(skip: boolean): 0..15;
+var
+  count: 0..15;
 begin
-  return !expiry_full & IopInFlight() = 0;
-end;
-
-function LinkCredit(): boolean;
-begin
-  if queued.valid then
-    return false;
+  count := 0;
+  if queued.valid & !(skip & queued.beside) then
+    count := count + 1;
   end;
   for s: Stage do
-    if pipe[s].valid & s < 5 then
-      if pipe[s].kind = POP | (pipe[s].kind = SEND & pipe[s].flag = ARM) then
-        return false;
+    if pipe[s].valid & !(skip & pipe[s].beside) then
+      if MayLink(pipe[s]) then
+        count := count + 1;
       end;
     end;
   end;
-  return true;
-end;
-
-function MayIssue(op: Op): boolean;
-var
-  stall: boolean;
-begin
-  if op.kind = SEND then
-    stall := WindowHas(false, true, op.key);
-    if op.flag = ARM & !LinkCredit() then
-      stall := true;
-    end;
-  else
-    stall := WindowHas(BUG != 1, false, 0);
-    if op.kind = POP & !LinkCredit() then
-      stall := true;
-    end;
-    if BUG = 3 & (expiry_full | IopInFlight() > 1) then
-      stall := true;
-    end;
-  end;
-
-  -- same bank in CD
-  if pipe[3].valid then
-    stall := true;
-  end;
-  return !stall;
+  return count;
 end;
 
 -- wheel lists
 
-procedure PushFront(row: Row; way: Way);
+procedure PushFront(row: Row; ctx: Ctx);
 begin
   if rows[row].valid then
-    next[way] := rows[row];
+    next[ctx] := rows[row];
   else
-    next[way].valid := false;
-    undefine next[way].way;
+    next[ctx].valid := false;
+    undefine next[ctx].ctx;
   end;
   rows[row].valid := true;
-  rows[row].way := way;
+  rows[row].ctx := ctx;
 end;
 
 procedure WriteLink();
@@ -246,20 +402,20 @@ begin
   end;
   if row = (now + PERIOD) % 2 then
     if filling.full then
-      next[queued.way].valid := true;
-      next[queued.way].way := filling.head;
+      next[queued.ctx].valid := true;
+      next[queued.ctx].ctx := filling.head;
     else
-      next[queued.way].valid := false;
-      undefine next[queued.way].way;
-      filling.tail := queued.way;
+      next[queued.ctx].valid := false;
+      undefine next[queued.ctx].ctx;
+      filling.tail := queued.ctx;
     end;
     filling.full := true;
-    filling.head := queued.way;
+    filling.head := queued.ctx;
   else
     if row = (now - lag + 2) % 2 then
-      relinked_walked := true;
+      cover "relink into the slot being walked" true;
     end;
-    PushFront(row, queued.way);
+    PushFront(row, queued.ctx);
   end;
   undefine queued;
   queued.valid := false;
@@ -274,88 +430,92 @@ begin
   if filling.full then
     next[filling.tail] := rows[row];
     rows[row].valid := true;
-    rows[row].way := filling.head;
+    rows[row].ctx := filling.head;
   end;
   undefine filling;
   filling.full := false;
 
   now := (now + 1) % 2;
   lag := 1;
-  for w: Way do
-    if contexts[w].armed & contexts[w].deadline > -2 then
-      contexts[w].deadline := contexts[w].deadline - 1;
+  for c: Ctx do
+    if contexts[c].armed & contexts[c].deadline > -2 then
+      contexts[c].deadline := contexts[c].deadline - 1;
     end;
-    if TagValid(w) then
-      contexts[w].active := false;
+    if TagValid(c) then
+      contexts[c].active := false;
     end;
   end;
   if queued.valid & queued.deadline > -2 then
     queued.deadline := queued.deadline - 1;
   end;
+  for s: Stage do
+    if pipe[s].valid & s > 4 then
+      if pipe[s].link & pipe[s].deadline > -2 then
+        pipe[s].deadline := pipe[s].deadline - 1;
+      end;
+    end;
+  end;
 end;
 
 procedure Walk();
 begin
-  if !offered.valid then
+  if !offer.valid then
     if chain.valid then
-      offered.valid := true;
-      offered.kind := POP;
-      offered.way := chain.way;
-      chain := next[chain.way];
-      undefine next[offered.way];
+      offer.valid := true;
+      offer.kind := POP;
+      offer.ctx := chain.ctx;
+      chain := next[chain.ctx];
+      undefine next[offer.ctx];
       if !chain.valid then
-        undefine chain.way;
+        undefine chain.ctx;
       end;
     elsif lag = 1 then
       -- detach on entry
       chain := rows[now];
       rows[now].valid := false;
-      undefine rows[now].way;
+      undefine rows[now].ctx;
       lag := 0;
     end;
   end;
 end;
 
--- update stage
-
-procedure Arm(way: Way);
-begin
-  contexts[way].armed := true;
-  contexts[way].deadline := PERIOD;
-  if !contexts[way].linked then
-    assert !queued.valid "link queue overflow";
-    queued.valid := true;
-    queued.way := way;
-    queued.deadline := PERIOD;
-    contexts[way].linked := true;
-  end;
-end;
+-- UP1: due and idle compares, and the update that WB writes back
 
 procedure Update(var op: Op);
 begin
-  alias context: contexts[op.way] do
+  op.link := false;
+  op.expiry := false;
+  op.teardown := false;
+  alias context: contexts[op.ctx] do
     switch op.kind
-    case SEND:
-      if op.create then
+    case SEND, ACK:
+      if op.outcome = CREATE then
         if context.linked then
-          reused_linked := true;
+          cover "teardown then reuse with the node linked" true;
         end;
         context.owner := op.key;
         context.armed := false;
         undefine context.deadline;
-        op.tag_write := true;
-      else
+      elsif op.outcome = HIT then
         assert context.owner = op.key "key sees another key's record";
       end;
-      context.active := true;
-      if op.flag = ARM then
-        if context.linked & !context.armed then
-          rearmed_linked := true;
+      if op.outcome != MISS then
+        context.active := true;
+        if op.flag = ARM then
+          if context.linked & !context.armed then
+            cover "cancel then re-arm with the node linked" true;
+          end;
+          context.armed := true;
+          context.deadline := PERIOD;
+          if !context.linked then
+            context.linked := true;
+            op.link := true;
+            op.deadline := PERIOD;
+          end;
+        elsif op.flag = CANCEL then
+          context.armed := false;
+          undefine context.deadline;
         end;
-        Arm(op.way);
-      elsif op.flag = CANCEL then
-        context.armed := false;
-        undefine context.deadline;
       end;
 
     case POP:
@@ -363,33 +523,70 @@ begin
       if !context.armed then
         context.linked := false;
       elsif context.deadline > 0 then
-        assert !queued.valid "link queue overflow";
-        queued.valid := true;
-        queued.way := op.way;
-        queued.deadline := context.deadline;
+        op.link := true;
+        op.deadline := context.deadline;
       else
-        assert !expiry_full "expiry queue overflow";
-        expiry_full := true;
+        op.expiry := true;
         context.armed := false;
         undefine context.deadline;
         context.linked := false;
       end;
 
     case REAP:
-      if TagValid(op.way) & !context.armed & !context.active then
-        assert !expiry_full "expiry queue overflow";
-        expiry_full := true;
+      if op.tag_valid & !context.armed & !context.active then
+        op.expiry := true;
+        op.teardown := true;
         undefine context.owner;
         undefine context.active;
-        op.tag_write := true;
       end;
     end;
   end;
+
+  -- fields that no later stage reads
+  undefine op.key;
+  undefine op.tag_valid;
+  if !Internal(op.kind) & op.flag = CANCEL then
+    op.flag := NONE;
+  end;
+  if !op.link then
+    undefine op.deadline;
+  end;
+end;
+
+procedure Append(group: Group; ctx: Ctx; valid: boolean; key: Key; beside: boolean);
+begin
+  assert fill[group] < BUFFER "tag write buffer overflow";
+  buffer[group][fill[group]].ctx := ctx;
+  buffer[group][fill[group]].valid := valid;
+  if valid then
+    buffer[group][fill[group]].key := key;
+  end;
+  buffer[group][fill[group]].beside := beside;
+  fill[group] := fill[group] + 1;
+end;
+
+procedure Drain(group: Group);
+begin
+  alias write: buffer[group][0] do
+    tags[write.ctx].valid := write.valid;
+    if write.valid then
+      tags[write.ctx].key := write.key;
+    else
+      undefine tags[write.ctx].key;
+    end;
+  end;
+  for i: 0..BUFFER-2 do
+    if i + 1 < fill[group] then
+      buffer[group][i] := buffer[group][i + 1];
+    end;
+  end;
+  fill[group] := fill[group] - 1;
+  undefine buffer[group][fill[group]];
 end;
 
 -- checks
 
-function NodeCount(way: Way): 0..8;
+function NodeCount(ctx: Ctx): 0..8;
 var
   count: 0..8;
   pointer: Pointer;
@@ -399,52 +596,43 @@ begin
     pointer := rows[r];
     for i: 0..2 do
       if pointer.valid then
-        if pointer.way = way then
+        if pointer.ctx = ctx then
           count := count + 1;
         end;
-        pointer := next[pointer.way];
+        pointer := next[pointer.ctx];
       end;
     end;
   end;
   if filling.full then
     pointer.valid := true;
-    pointer.way := filling.head;
+    pointer.ctx := filling.head;
     for i: 0..2 do
       if pointer.valid then
-        if pointer.way = way then
+        if pointer.ctx = ctx then
           count := count + 1;
         end;
-        pointer := next[pointer.way];
+        pointer := next[pointer.ctx];
       end;
     end;
   end;
   pointer := chain;
   for i: 0..2 do
     if pointer.valid then
-      if pointer.way = way then
+      if pointer.ctx = ctx then
         count := count + 1;
       end;
-      pointer := next[pointer.way];
+      pointer := next[pointer.ctx];
     end;
   end;
-  if queued.valid then
-    if queued.way = way then
-      count := count + 1;
-    end;
+  if queued.valid & queued.ctx = ctx then
+    count := count + 1;
   end;
-  if offered.valid & offered.kind = POP then
-    if offered.way = way then
-      count := count + 1;
-    end;
-  end;
-  if candidate.valid & candidate.kind = POP then
-    if candidate.way = way & !(offered.valid & offered.kind = POP) then
-      count := count + 1;
-    end;
+  if offer.valid & offer.kind = POP & offer.ctx = ctx then
+    count := count + 1;
   end;
   for s: Stage do
-    if pipe[s].valid & pipe[s].kind = POP & s < 5 then
-      if pipe[s].way = way then
+    if pipe[s].valid & pipe[s].ctx = ctx then
+      if (s <= 4 & pipe[s].kind = POP) | (s > 4 & pipe[s].link) then
         count := count + 1;
       end;
     end;
@@ -453,19 +641,19 @@ begin
 end;
 
 -- a node in a slot list is popped at most one slot after its deadline
-function OnTime(way: Way): boolean;
+function OnTime(ctx: Ctx): boolean;
 var
   pointer: Pointer;
   visit: 1..2;
 begin
-  if !contexts[way].armed then
+  if !contexts[ctx].armed then
     return true;
   end;
   for r: Row do
     pointer := rows[r];
     for i: 0..2 do
       if pointer.valid then
-        if pointer.way = way then
+        if pointer.ctx = ctx then
           -- slots from now until the walker enters row r
           if lag = 1 & r = now then
             visit := 1;
@@ -475,181 +663,364 @@ begin
             visit := 2;
           end;
           if r = now & lag = 1 then
-            if contexts[way].deadline < -1 then
+            if contexts[ctx].deadline < -1 then
               return false;
             end;
-          elsif contexts[way].deadline < visit - 1 then
+          elsif contexts[ctx].deadline < visit - 1 then
             return false;
           end;
         end;
-        pointer := next[pointer.way];
+        pointer := next[pointer.ctx];
       end;
     end;
   end;
   return true;
 end;
 
+-- issue decision of a cycle, a function of the registers alone
+
+function Decide(): Decision;
+var
+  decision: Decision;
+  yield: boolean;
+  credit: boolean;
+  room: boolean;
+  offer_yield: boolean;
+begin
+  -- the event in HS
+  decision.event_ctx := 0;
+  decision.event_group := 0;
+  decision.hazard := false;
+  decision.bank := false;
+  decision.tag_ok := true;
+  decision.link_ok := true;
+  yield := false;
+  if hs.valid then
+    decision.event_ctx := KeyCtx(hs.key);
+    decision.event_group := GroupOf(decision.event_ctx);
+    decision.hazard := EventHazard(false);
+    decision.bank := BankConflict(decision.event_ctx, false);
+    decision.tag_ok := hs.kind != SEND | TagHeld(decision.event_group, false) < BUFFER;
+    decision.link_ok := !MayLink(hs) | LinkHeld(false) < LINKS;
+    yield := (blocked & BUG != 2) | !decision.tag_ok | decision.bank | !decision.link_ok;
+  end;
+
+  -- the internal op in the offer register
+  decision.offer_group := 0;
+  decision.offer_hazard := false;
+  decision.force := false;
+  offer_yield := false;
+  if offer.valid then
+    decision.offer_group := GroupOf(offer.ctx);
+    decision.offer_hazard := OfferHazard();
+    credit := ExpiryHeld() < EXPIRY & TagHeld(decision.offer_group, false) < BUFFER
+            & (offer.kind = REAP | LinkHeld(false) < LINKS);
+
+    -- Outside a forced turn the op leaves the waiting event its bank, its last
+    -- tag credit and its last link credit.
+    room := true;
+    if hs.valid then
+      if BankOf(decision.event_ctx) = BankOf(offer.ctx) & BUG != 5 then
+        room := false;
+      end;
+      if hs.kind = SEND & decision.event_group = decision.offer_group then
+        if TagHeld(decision.offer_group, false) + 1 >= BUFFER then
+          room := false;
+        end;
+      end;
+      if MayLink(hs) & offer.kind = POP & LinkHeld(false) + 1 >= LINKS & BUG != 6 then
+        room := false;
+      end;
+    end;
+
+    decision.force := urgent & force_count = FORCE - 1 & (credit | BUG = 3);
+    offer_yield := offer_blocked | !credit | BankConflict(offer.ctx, false) | (!decision.force & !room);
+  end;
+
+  -- tag port: each candidate yields to a pending write of its group
+  alias event_group: decision.event_group; offer_group: decision.offer_group do
+    decision.grant := hs.valid & !decision.force & !(yield & fill[event_group] > 0);
+    decision.offer_grant := offer.valid & !(decision.grant & event_group = offer_group)
+                          & !((offer_yield | decision.grant) & fill[offer_group] > 0);
+    decision.issue := decision.grant & !decision.hazard & !decision.bank & decision.tag_ok
+                    & decision.link_ok;
+    decision.offer_issue := decision.offer_grant & !decision.offer_hazard & !offer_yield
+                          & !decision.issue;
+    for g: Group do
+      decision.drained[g] := fill[g] > 0
+                           & !((decision.grant & event_group = g) | (decision.offer_grant & offer_group = g));
+    end;
+  end;
+  return decision;
+end;
+
+-- A slot step waits while a link on its way to the wheel is due. Slots then
+-- last longer than a link takes from UP1 to the wheel, which the order
+-- property needs (checks of a slot finish within the slot's time).
+function LinksAhead(): boolean;
+begin
+  if queued.valid & queued.deadline <= 0 then
+    return false;
+  end;
+  for s: Stage do
+    if pipe[s].valid & s > 4 then
+      if pipe[s].link & pipe[s].deadline <= 0 then
+        return false;
+      end;
+    end;
+  end;
+  return true;
+end;
+
+function Sent(arrival: Arrival): boolean;
+begin
+  switch arrival
+  case QUIET:
+    return true;
+  case SEND0, ARM0, CANCEL0, SEND1:
+    return EVENTS = 0;
+  case ACK0:
+    return true;
+  case ACK_ARM0, SEND2, ARM2, CANCEL2:
+    return EVENTS = 1;
+  end;
+  return false;
+end;
+
 -- one clock cycle
 
-ruleset arrival: 0..KEYS; flag: Flag; step: boolean; expiry_ready: boolean; reap: boolean do
+ruleset arrival: Arrival; step: boolean; expiry_ready: boolean do
   rule "cycle"
-    (arrival = KEYS -> flag = NONE)
-    & (arrival < KEYS -> !waiting.valid)
-    & (arrival = 1 -> flag = NONE)
-    & (step -> lag = 0)
-    & (reap -> !offered.valid & !chain.valid & lag = 0)
-    & (waiting.valid -> !expiry_ready)
-    & (expiry_ready -> expiry_full)
+    Sent(arrival)
+    & (arrival != QUIET -> !hs.valid | decision.issue)
+    & (step -> lag = 0 & LinksAhead())
+    & (expiry_ready -> expiries > 0)
   ==>
   var
     linking: boolean;
+    behind: boolean;
+    event_ctx: Ctx;
+    event_group: Group;
     issue: boolean;
-    read: boolean;
-    hit: boolean;
-    free: boolean;
-    way: Way;
+    offer_issue: boolean;
+    force: boolean;
+    spared: boolean;
+    issued: Op;
+    teardown: TagWrite;
   begin
     linking := queued.valid;
+    behind := lag = 1 & (chain.valid | (offer.valid & offer.kind = POP));
+    event_ctx := decision.event_ctx;
+    event_group := decision.event_group;
+    issue := decision.issue;
+    offer_issue := decision.offer_issue;
+    force := decision.force;
+
+    -- a check issued beside the event must not be what holds it
+    if hs.valid & !issue & !force then
+      spared := !EventHazard(true) & !BankConflict(event_ctx, true)
+              & (hs.kind != SEND | TagHeld(event_group, true) < BUFFER)
+              & (!MayLink(hs) | LinkHeld(true) < LINKS)
+              & !(blocked & BUG != 2 & Pending(event_group, true));
+      assert !spared "event waits on a check issued beside it";
+
+      -- a read of the group in the cycle that the event yielded keeps the write it waits for
+      if decision.offer_grant & decision.offer_group = event_group & !decision.grant & PORT_CHECK = 1 then
+        assert !(Buffered(event_ctx) & !PipeHazard(false) & !decision.bank & decision.tag_ok & decision.link_ok)
+          "check takes the tag port from a write the event waits for";
+      end;
+    end;
+    if offer_issue & hs.valid & !force then
+      cover "check issues beside a waiting event" true;
+    end;
+    if force then
+      cover "forced turn" true;
+    end;
+    if hs.valid & !decision.grant & !force then
+      cover "event yields the tag port" true;
+    end;
 
     -- expiry port
     if expiry_ready then
-      expiry_full := false;
+      expiries := expiries - 1;
     end;
 
-    -- WB: tag write into the buffer
-    if pipe[5].valid & pipe[5].tag_write then
-      assert buffered < BUFFER "tag write buffer overflow";
-      buffer[buffered].way := pipe[5].way;
-      buffer[buffered].valid := pipe[5].kind = SEND;
-      if pipe[5].kind = SEND then
-        buffer[buffered].key := pipe[5].key;
+    -- WB: expiry word, link request and teardown tag write
+    undefine teardown;
+    teardown.valid := false;
+    if pipe[6].valid then
+      if pipe[6].expiry then
+        assert expiries < EXPIRY "expiry queue overflow";
+        expiries := expiries + 1;
       end;
-      buffered := buffered + 1;
+      if pipe[6].link then
+        assert !queued.valid "link queue overflow";
+        queued.valid := true;
+        queued.ctx := pipe[6].ctx;
+        queued.deadline := pipe[6].deadline;
+        queued.beside := pipe[6].beside;
+      end;
+      if pipe[6].teardown then
+        teardown.valid := true;
+        teardown.ctx := pipe[6].ctx;
+        teardown.beside := pipe[6].beside;
+      end;
     end;
 
-    -- UP
+    -- UP1
     if pipe[4].valid then
       Update(pipe[4]);
     end;
 
-    -- CR: the read must not pass a write of the same context
-    if pipe[2].valid then
+    -- CR: the read must not pass a write of the same context, nor meet a write-back in its bank
+    if pipe[2].valid & MayWrite(pipe[2]) then
       for s: Stage do
         if s > 2 & pipe[s].valid then
-          assert pipe[s].way != pipe[2].way "context read passes an older write";
+          if MayWrite(pipe[s]) then
+            assert pipe[s].ctx != pipe[2].ctx "context read passes an older write";
+          end;
         end;
+      end;
+      if pipe[6].valid then
+        assert !(MayWrite(pipe[6]) & BankOf(pipe[6].ctx) = BankOf(pipe[2].ctx)) "context read meets a write-back of its bank";
       end;
     end;
 
-    -- IS: tag read and issue
-    issue := false;
-    read := candidate.valid & !(stalled & buffered > 0 & BUG != 2);
-    if read & MayIssue(candidate) then
-      issue := true;
+    -- tag buffers: the drained head leaves, then a create from TC and a teardown from WB enter
+    for g: Group do
+      if decision.drained[g] then
+        Drain(g);
+      end;
     end;
-
-    -- tag port: a write drains when IS does not read
-    if !read & buffered > 0 then
-      tags[buffer[0].way].valid := buffer[0].valid;
-      if buffer[0].valid then
-        tags[buffer[0].way].key := buffer[0].key;
-      else
-        undefine tags[buffer[0].way].key;
-      end;
-      for i: 0..BUFFER-2 do
-        if i + 1 < buffered then
-          buffer[i] := buffer[i + 1];
-        end;
-      end;
-      buffered := buffered - 1;
-      undefine buffer[buffered];
+    if pipe[1].valid & !Internal(pipe[1].kind) & pipe[1].outcome = CREATE then
+      Append(GroupOf(pipe[1].ctx), pipe[1].ctx, true, pipe[1].key, false);
+    end;
+    if teardown.valid then
+      Append(GroupOf(teardown.ctx), teardown.ctx, false, 0, teardown.beside);
     end;
 
     -- shift
-    for s := 5 to 2 by -1 do
+    for s := 6 to 2 by -1 do
       pipe[s] := pipe[s - 1];
+    end;
+
+    -- SEND and ACK differ only in their tag credit, which ends at TC. A miss
+    -- past UP1 holds nothing but a link credit, so without one it leaves.
+    if pipe[2].valid & pipe[2].kind = ACK then
+      pipe[2].kind := SEND;
+    end;
+    if pipe[5].valid & !Internal(pipe[5].kind) then
+      if pipe[5].outcome = MISS & pipe[5].flag != ARM then
+        undefine pipe[5];
+        pipe[5].valid := false;
+      elsif pipe[5].outcome = CREATE then
+        pipe[5].outcome := HIT;
+      end;
     end;
     undefine pipe[1];
     pipe[1].valid := false;
-    if issue then
-      if candidate.kind = SEND then
-        hit := false;
-        free := false;
-        for w: Way do
-          if !hit & tags[w].valid then
-            if tags[w].key = candidate.key then
-              hit := true;
-              way := w;
-            end;
-          end;
-        end;
-        if !hit then
-          for w: Way do
-            if !free & !tags[w].valid then
-              free := true;
-              way := w;
-            end;
-          end;
-        end;
-        -- the tag view must already hold every older tag write
-        for w: Way do
-          assert TagValid(w) = tags[w].valid "tag read misses a buffered write";
-        end;
-        if hit | free then
-          candidate.way := way;
-          candidate.create := !hit;
-          candidate.tag_write := false;
-          pipe[1] := candidate;
-        end;
-      else
-        if candidate.kind = POP then
-          undefine offered;
-          offered.valid := false;
-        end;
-        candidate.create := false;
-        candidate.tag_write := false;
-        pipe[1] := candidate;
-      end;
-      undefine candidate;
-      candidate.valid := false;
-    end;
-    stalled := candidate.valid & !issue;
 
-    -- an event at the port must issue within WAIT cycles
-    if issue & pipe[1].valid & pipe[1].kind = SEND then
-      waited := 0;
-    elsif waiting.valid | (candidate.valid & candidate.kind = SEND) then
+    -- issue
+    -- The tag read at IS must see no write still buffered for its bucket.
+    undefine issued;
+    issued.valid := false;
+    if issue then
+      issued := hs;
+      issued.ctx := event_ctx;
+      assert !Buffered(event_ctx) "tag read misses a buffered write";
+      if tags[event_ctx].valid & tags[event_ctx].key = hs.key then
+        issued.outcome := HIT;
+      elsif !tags[event_ctx].valid & hs.kind = SEND then
+        issued.outcome := CREATE;
+      else
+        issued.outcome := MISS;
+      end;
+      issued.beside := false;
+    elsif offer_issue then
+      assert !Buffered(offer.ctx) "tag read misses a buffered write";
+      issued.valid := true;
+      issued.kind := offer.kind;
+      issued.ctx := offer.ctx;
+      if offer.kind = REAP then
+        issued.tag_valid := tags[offer.ctx].valid;
+      end;
+      issued.beside := hs.valid & !force;
+      undefine offer;
+      offer.valid := false;
+    end;
+    pipe[1] := issued;
+
+    -- checker marks are relative to the event in HS
+    if issue then
+      for s: Stage do
+        if pipe[s].valid then
+          pipe[s].beside := false;
+        end;
+      end;
+      for g: Group do
+        for i: 0..BUFFER-1 do
+          if i < fill[g] then
+            buffer[g][i].beside := false;
+          end;
+        end;
+      end;
+      if queued.valid then
+        queued.beside := false;
+      end;
+    end;
+
+    -- an event in HS must issue within WAIT cycles
+    if hs.valid & !issue then
       assert waited + 1 < WAIT "event port hangs";
       waited := waited + 1;
     else
       waited := 0;
     end;
 
-    -- HS: events first, a waiting event replaces a stalled internal op
-    if candidate.valid & candidate.kind != SEND & waiting.valid & BUG != 3 then
-      undefine candidate;
-      candidate.valid := false;
-      stalled := false;
+    -- issue registers
+    blocked := hs.valid & !issue & decision.hazard;
+    offer_blocked := offer.valid & !offer_issue & decision.offer_hazard;
+    if offer_issue then
+      force_count := 0;
+    elsif issue & offer.valid & urgent & force_count != FORCE - 1 then
+      force_count := force_count + 1;
     end;
-    if !candidate.valid then
-      if waiting.valid then
-        candidate := waiting;
-        undefine waiting;
-        waiting.valid := false;
-      elsif offered.valid & (ExpiryCredit() | BUG = 3) then
-        candidate := offered;
+    urgent := behind;
+
+    -- HS takes the next event when it is empty or its event issued
+    if !hs.valid | issue then
+      undefine hs;
+      hs.valid := false;
+      if arrival != QUIET then
+        hs.valid := true;
+        hs.kind := SEND;
+        hs.key := 0;
+        hs.flag := NONE;
+        switch arrival
+        case ARM0:
+          hs.flag := ARM;
+        case CANCEL0:
+          hs.flag := CANCEL;
+        case ACK0:
+          hs.kind := ACK;
+        case ACK_ARM0:
+          hs.kind := ACK;
+          hs.flag := ARM;
+        case SEND1:
+          hs.key := 1;
+        case SEND2:
+          hs.key := 2;
+        case ARM2:
+          hs.key := 2;
+          hs.flag := ARM;
+        case CANCEL2:
+          hs.key := 2;
+          hs.flag := CANCEL;
+        end;
       end;
     end;
 
-    -- event port
-    if arrival < KEYS & !waiting.valid then
-      waiting.valid := true;
-      waiting.kind := SEND;
-      waiting.key := arrival;
-      waiting.flag := flag;
-    end;
-
-    -- wheel unit, a link queued at UP is written from the next cycle on
+    -- wheel unit, a link queued at WB is written from the next cycle on
     Walk();
     if linking then
       WriteLink();
@@ -657,12 +1028,25 @@ ruleset arrival: 0..KEYS; flag: Flag; step: boolean; expiry_ready: boolean; reap
     if step then
       SlotStep();
     end;
-    if reap & !offered.valid then
-      offered.valid := true;
-      offered.kind := REAP;
-      offered.way := sweep;
-      sweep := (sweep + 1) % WAYS;
+
+    -- reaper: one sweep per slot step, contexts in the RTL's order (bucket before way)
+    if sweeping & !offer.valid then
+      offer.valid := true;
+      offer.kind := REAP;
+      offer.ctx := sweep;
+      if sweep = CTXS - 1 then
+        sweeping := false;
+      end;
+      sweep := (sweep + 1) % CTXS;
     end;
+    if !sweeping & sweep_due then
+      sweeping := true;
+      sweep_due := step;
+    elsif step then
+      sweep_due := true;
+    end;
+
+    decision := Decide();
   end;
 end;
 
@@ -670,23 +1054,26 @@ startstate "after the init sweep"
 begin
   undefine tags;
   undefine contexts;
-  for w: Way do
-    tags[w].valid := false;
-    contexts[w].armed := false;
-    contexts[w].linked := false;
+  for c: Ctx do
+    tags[c].valid := false;
+    contexts[c].armed := false;
+    contexts[c].linked := false;
   end;
   undefine buffer;
-  buffered := 0;
-  undefine waiting;
-  waiting.valid := false;
-  undefine candidate;
-  candidate.valid := false;
-  stalled := false;
+  for g: Group do
+    fill[g] := 0;
+  end;
+  expiries := 0;
+  undefine hs;
+  hs.valid := false;
+  blocked := false;
+  offer_blocked := false;
+  force_count := 0;
+  urgent := false;
   undefine pipe;
   for s: Stage do
     pipe[s].valid := false;
   end;
-  expiry_full := false;
   waited := 0;
   now := 0;
   lag := 0;
@@ -699,42 +1086,37 @@ begin
   filling.full := false;
   undefine chain;
   chain.valid := false;
-  undefine offered;
-  offered.valid := false;
+  undefine offer;
+  offer.valid := false;
   undefine queued;
   queued.valid := false;
   sweep := 0;
-  rearmed_linked := false;
-  reused_linked := false;
-  relinked_walked := false;
+  sweeping := false;
+  sweep_due := false;
+  decision := Decide();
 end;
 
 -- properties
 
 invariant "ownership: one valid entry per key"
-  forall a: Way do forall b: Way do
+  forall a: Ctx do forall b: Ctx do
     (a != b & TagValid(a) & TagValid(b)) -> TagKey(a) != TagKey(b)
   end end;
 
 invariant "data: a valid entry's record belongs to its key"
-  forall w: Way do
-    (TagValid(w) & !isundefined(contexts[w].owner)) -> contexts[w].owner = TagKey(w)
+  forall c: Ctx do
+    (TagValid(c) & !isundefined(contexts[c].owner)) -> contexts[c].owner = TagKey(c)
   end;
 
 invariant "no armed timer without a node"
-  forall w: Way do
-    contexts[w].armed -> contexts[w].linked
+  forall c: Ctx do
+    contexts[c].armed -> contexts[c].linked
   end;
 
 invariant "link flag set exactly when one node exists"
-  forall w: Way do
-    NodeCount(w) = (contexts[w].linked ? 1 : 0)
+  forall c: Ctx do
+    NodeCount(c) = (contexts[c].linked ? 1 : 0)
   end;
 
 invariant "order: no expiry a revolution late"
-  forall w: Way do OnTime(w) end;
-
-cover "cancel then re-arm with the node linked" rearmed_linked;
-cover "teardown then reuse with the node linked" reused_linked;
-cover "relink into the slot being walked" relinked_walked;
-
+  forall c: Ctx do OnTime(c) end;

@@ -7,13 +7,30 @@ build=${BUILD:-build}/model
 mkdir -p "$build"
 failed=0
 
-# check MODEL NAME BUG EXPECT: EXPECT is "pass" or the text of the counterexample
+# check MODEL NAME BUG EXPECT [CONSTANT=VALUE ...] [unreached=COVER ...]
+# EXPECT is "pass" or the text of the counterexample. A pass must hit every
+# cover except those named unreached, which must stay unhit.
 check() {
   local model=$1 name=$2 bug=$3 expect=$4
+  shift 4
   local source=$build/$name.m log=$build/$name.log rc=0
+  local edits=(-e "s/^  BUG: 0;/  BUG: $bug;/") unreached=() setting
 
-  sed -e "s/^  BUG: 0;/  BUG: $bug;/" "$here/$model" > "$source"
+  for setting in "$@"; do
+    case $setting in
+      unreached=*) unreached+=("${setting#unreached=}") ;;
+      *=*) edits+=(-e "s/^  ${setting%%=*}: [0-9]*;/  ${setting%%=*}: ${setting#*=};/") ;;
+    esac
+  done
+  sed "${edits[@]}" "$here/$model" > "$source"
   grep -q "^  BUG: $bug;" "$source"
+  for setting in "$@"; do
+    case $setting in
+      unreached=*) ;;
+      *) grep -q "^  ${setting%%=*}: ${setting#*=};" "$source" ;;
+    esac
+  done
+
   rumur --threads 4 --deadlock-detection stuck --pack-state off \
     --output "$build/$name.c" "$source"
   cc -O2 -mcx16 -o "$build/$name" "$build/$name.c" -lpthread
@@ -24,36 +41,41 @@ check() {
   states=$(grep -E '^[[:space:]]*[0-9]+ states, [0-9]+ rules fired' "$log" | tail -1 | sed 's/^[[:space:]]*//')
   [ -n "$states" ] || states=$(grep -E 'states explored' "$log" | tail -1 | sed 's/^[[:space:]]*//')
 
-  local verdict
+  # rumur counts an unhit cover as an error
+  local verdict unhit
+  unhit=$(grep -cE 'cover ".*" not hit' "$log" || true)
   if [ $rc -eq 124 ]; then
     verdict="time-out"
-  elif [ $rc -eq 0 ] && grep -q "No error found" "$log"; then
-    verdict="pass"
   elif grep -q "The following is the error trace" "$log"; then
-    verdict=$(grep -m1 -A2 "The following is the error trace" "$log" | grep -E 'failed|hangs|passes|overflow|incarnation' | head -1 | sed 's/^[[:space:]]*//')
+    verdict=$(grep -m1 -A2 "The following is the error trace" "$log" | grep -E 'failed|hangs|passes|overflow|incarnation' | head -1 \
+      | sed 's/^[[:space:]]*//; s/ [^ ]*\.m:[0-9.-]*://')
     [ -n "$verdict" ] || verdict="counterexample"
+  elif grep -q "No error found" "$log" || { [ "$unhit" -gt 0 ] && grep -qE "^[[:space:]]*$unhit error\(s\) found" "$log"; }; then
+    verdict="pass"
   else
     verdict="error (exit $rc)"
   fi
 
-  # a pass must explore states and hit every cover of the model
   local result=ok
   if [ "$expect" = pass ]; then
     [ "$verdict" = pass ] || result=UNEXPECTED
     case "$states" in
       ""|"0 states"*) result=UNEXPECTED ;;
     esac
-    local covers hits
-    covers=$(grep -c '^cover ' "$source" || true)
-    hits=$(grep -E 'cover ".*" hit [1-9][0-9]* times' "$log" | wc -l)
-    [ "$hits" -eq "$covers" ] || result=UNEXPECTED
+    local covers hits cover
+    covers=$(grep -cE '^[[:space:]]*cover "' "$source" || true)
+    hits=$(grep -cE 'cover ".*" hit [1-9][0-9]* times' "$log" || true)
+    [ "$hits" -eq $((covers - ${#unreached[@]})) ] || result=UNEXPECTED
+    for cover in "${unreached[@]}"; do
+      grep -qF "cover \"$cover\" not hit" "$log" || result=UNEXPECTED
+    done
   else
     case "$verdict" in
       *"$expect"*) ;;
       *) result=UNEXPECTED ;;
     esac
   fi
-  printf '%-22s %-3s %4ss  %s\n    %s\n' "$name" "$result" "$SECONDS" "$states" "$verdict"
+  printf '%-24s %-10s %4ss  %s\n    %s\n' "$name" "$result" "$SECONDS" "$states" "$verdict"
   if [ $result != ok ]; then
     failed=1
   fi
@@ -62,10 +84,22 @@ check() {
 check pdct_context.m context 0 pass
 check pdct_context.m context_bug1 1 "hit on another incarnation"
 check pdct_context.m context_bug2 2 "link flag set exactly when one node exists"
+
+# keys 0 and 1 in bucket 0, both buckets in tag group 0
 check pdct_pipeline.m pipeline 0 pass
-check pdct_pipeline.m pipeline_bug1 1 "context read passes an older write"
-check pdct_pipeline.m pipeline_bug2 2 "event port hangs"
-check pdct_pipeline.m pipeline_bug3 3 "event port hangs"
-check pdct_pipeline.m pipeline_bug4 4 "no expiry a revolution late"
+check pdct_pipeline.m pipeline_port_off 0 pass PORT_CHECK=0
+
+# both buckets in bank 0, each in its own tag group
+check pdct_pipeline.m pipeline_bank 0 pass GROUP1=1 BANK1=0 "unreached=check issues beside a waiting event"
+
+# timers of key 2 in bucket 1 beside the ACKs of key 0, banks and tag groups apart
+check pdct_pipeline.m pipeline_timers 0 pass EVENTS=1 GROUP1=1
+
+check pdct_pipeline.m pipeline_bug1 1 "context read passes an older write" PORT_CHECK=0
+check pdct_pipeline.m pipeline_bug2 2 "event port hangs" PORT_CHECK=0
+check pdct_pipeline.m pipeline_bug3 3 "event port hangs" PORT_CHECK=0
+check pdct_pipeline.m pipeline_bug4 4 "no expiry a revolution late" PORT_CHECK=0
+check pdct_pipeline.m pipeline_bug5 5 "event waits on a check issued beside it" GROUP1=1 BANK1=0 PORT_CHECK=0
+check pdct_pipeline.m pipeline_bug6 6 "event waits on a check issued beside it" EVENTS=1 GROUP1=1
 
 exit $failed
