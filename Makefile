@@ -73,11 +73,12 @@ ci:
 	bash scripts/run_steps.sh $(CI_STEPS)
 
 # Whole sign-off from a clean build: the command, then the project's own checks on the final layout
-OWN_CHECKS = check-cells check-cells-bad xcheck xcheck-bad scan-shift scan-shift-bad clock-report clock-report-bad \
+OWN_CHECKS = layout-def check-cells check-cells-bad xcheck xcheck-bad scan-shift scan-shift-bad clock-report clock-report-bad \
              layout-check layout-check-bad views
 signoff:
 	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/cells $(BUILD)/sim $(BUILD)/views $(BUILD)/equiv*
 	$(MAKE) --no-print-directory layout-final
 	status=0; signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) || status=1; \
-	  CI_LOGS=$(BUILD)/own_checks bash scripts/run_steps.sh $(OWN_CHECKS) || status=1; \
+	  CI_LOGS=$(BUILD)/own_checks SCAN_NETLIST=$(LAYOUT_RESULTS)/6_final.v \
+	    bash scripts/run_steps.sh $(OWN_CHECKS) || status=1; \
 	  exit $$status
