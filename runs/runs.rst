@@ -99,3 +99,13 @@ that the run did not produce.
      - 0 (deck)
      - 4,702
      - signoff_3.rst
+   * - signoff-4
+     - d92b428
+     - clean rebuild, whole sign-off
+     - +130.0
+     - 0
+     - +8.9
+     - 0
+     - 0 (deck)
+     - 4,687
+     - signoff_4.rst
