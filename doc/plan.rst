@@ -223,7 +223,8 @@ gives way to a pending write of its group on the same terms as the event, and al
 the event got its read, because the event will probably issue. When both groups are read, TC
 takes the group of the operation that issued. Note that an internal operation that does not
 yield can take a tag port that a stalled event gave up, so a pending write of that group can
-drain a cycle later.
+drain a cycle later, and internal operations of that group in a row can hold it back one
+cycle each, up to four cycles while the group has tag credits to spare.
 
 An event needs only its result credit and an internal operation only its expiry credit, so
 back-pressure on either output port never reaches the other. While a wheel is behind (see
@@ -519,7 +520,10 @@ whose nodes are all checked within its own slot time is on time.
 
 The backlog threshold is one slot, because a timer's resolution is one slot. A wheel is
 behind when it still has a node of a slot that the slot count has already left (in its chain,
-its read in flight, its pop queue or the offer register). Only then do the wheels take one
+its read in flight, its pop queue or the offer register). The wheel unit does not tag each
+node with its slot. A wheel that holds any node when the count leaves its slot counts as
+behind until it holds no node at all, so it may count as behind a little longer than it is,
+but never less. Only then do the wheels take one
 issue in 16 by force, so a wheel that keeps up never costs events a cycle. The
 force guarantees 850/16 ≈ 53 M pop checks per second at any event load, at a cost of 6% of
 the event rate.

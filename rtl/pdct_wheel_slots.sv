@@ -79,6 +79,8 @@ module pdct_wheel_slots (
   logic        held_nonempty;
   logic        miss_commit;
   logic        enter_due;
+  logic        holding;
+  logic        late;
 
   logic [15:0] entered;
   logic        place_late;
@@ -335,7 +337,17 @@ module pdct_wheel_slots (
     end
   end
 
-  // Backlog: pops of a slot that the slot count has already left
-  assign behind = (chain_active || read_inflight || pop_valid || pop_offered) && (entered != now);
+  // Backlog
+  // A wheel that holds a node when the count leaves its slot stays behind until it holds no node at all,
+  // even once the walker has entered the current slot, so that a late check keeps its forced turns.
+  assign holding = chain_active || read_inflight || pop_valid || pop_offered;
+  assign behind = holding && (late || (entered != now));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      late <= 1'b0;
+    else
+      late <= behind;
+  end
 
 endmodule

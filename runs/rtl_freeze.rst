@@ -106,3 +106,11 @@ back through synthesis and layout with the outline unchanged.
      - Design review finding R3-5: a handshake could complete on the edge that resets the
        core, against the rule that no port takes a transfer while the logic behind it is in
        reset.
+   * - ``pdct_wheel_slots``
+     - A wheel that holds a node when the slot count leaves its slot stays behind until it
+       holds no node at all.
+     - Model run ``pipeline_backlog``: the backlog flag dropped once the walker entered the
+       current slot, so a pop check left in the offer register was never forced. In a
+       directed simulation with LOOKUPs of its tag group streaming in, the expiry came 41
+       slots late; with the change it comes after its forced turn, 13 slots late at a slot
+       of 12 cycles.
