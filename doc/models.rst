@@ -6,9 +6,9 @@ Events, pop checks and reap checks race for the same tags and records, and the w
 keep nodes of contexts that may have been cancelled, torn down or reused since. We check
 these rules with two small Murphi models. The first follows the context life cycle message
 by message. The second follows the pipeline cycle by cycle with every table that it reads
-and writes, and it makes the issue decision of the RTL. Both are in ``model/`` and
-``make model`` runs them with rumur outside CI. The runner compiles each verifier with
-``-O2 -mcx16``, uses four threads and stops a run after 300 s.
+and writes, and it makes the issue decision of the RTL with the plan's backlog flag. Both
+are in ``model/`` and ``make model`` runs them with rumur outside CI. The runner compiles
+each verifier with ``-O2 -mcx16``, uses four threads and stops a run after 300 s.
 
 Context life cycle model
 ========================
@@ -98,9 +98,10 @@ Every size is cut to the smallest at which the requests on it still meet.
      - Keys 0 and 1 hash to bucket 0 and key 2 to bucket 1.
    * - Tag write buffer, per group
      - 5
-     - 2
-     - A pending write and the waiting SEND's own credit fill it, so the last-credit rule
-       decides whether a check may issue.
+     - 2, and 3 in ``pipeline_port``
+     - A pending write and the waiting SEND's own credit fill two, so the last-credit rule
+       decides whether a check may issue. With three, two checks can hold credits of the
+       group beside a pending write.
    * - Expiry queue
      - 8
      - 2
@@ -127,18 +128,18 @@ Configurations
 --------------
 
 Two armed contexts in two buckets give more states than a run may take, so the model has
-two sets of events (constant ``EVENTS``). The tag group and bank of bucket 1 are constants
+three sets of events (constant ``EVENTS``). The tag group and bank of bucket 1 are constants
 too (``GROUP1``, ``BANK1``), and bucket 0 has group 0 and bank 0.
 
 .. list-table:: Configurations of the pipeline model
    :header-rows: 1
    :widths: 22 30 16 32
 
-   * - Run
+   * - Runs
      - Events
      - Bucket 1
      - What meets
-   * - ``pipeline``, ``pipeline_port_off``
+   * - ``pipeline``, ``pipeline_port_never``, ``pipeline_backlog``
      - SEND of key 0 with no flag, ``arm_rto`` or ``cancel_rto``, ACK of key 0 without
        flags, SEND of key 1 without flags
      - group 0, bank 1, reap checks only
@@ -149,12 +150,17 @@ too (``GROUP1``, ``BANK1``), and bucket 0 has group 0 and bank 0.
      - group 1, bank 0, reap checks only
      - Checks of bucket 1 and events of bucket 0 on one context bank. No check can issue
        beside an event.
-   * - ``pipeline_timers``
+   * - ``pipeline_timers``, ``pipeline_timers_credits``
      - ACK of key 0 with no flag or ``arm_rto`` (always a miss), SEND of key 2 with no flag,
        ``arm_rto`` or ``cancel_rto``
      - group 1, bank 1
      - Checks of bucket 1 beside waiting events of bucket 0, with both tag groups read in
        one cycle, and a pop check and an ACK with ``arm_rto`` on the one link credit.
+   * - ``pipeline_port``
+     - SEND and ACK of key 0 without flags, SEND of key 2 with ``arm_rto``
+     - group 0, bank 1
+     - A create in bucket 0 with an ACK behind it, and the pop and reap checks of bucket 1
+       on the same tag group.
 
 Each cycle may bring an event of the run's set, a slot step and ``exp_ready``, which the
 neighbor may hold low for any time. ``res_ready`` is held high. The reaper is always
@@ -162,29 +168,54 @@ enabled and sweeps both contexts after every slot step, bucket 0 first. That is 
 order at two buckets of one way, where checks in a row alternate buckets.
 
 A slot step waits until the walker has entered the current slot, and while a link on its way
-from UP1 to the wheel is already due. Slots then last longer than a check and its relink,
-which is the condition under which the interface specification promises an expiry in its
-deadline's slot or the next (see Pop check). Without the second condition two steps can
-pass during a relink, and the node then comes two slots late, as the specification allows
-when slots pass faster than the wheels (rule 9).
+from UP1 to the wheel is already due. Without the second condition two steps can pass during
+a relink, and the node then comes two slots late, as the specification allows when slots
+pass faster than the wheels (rule 9). The walker enters as soon as it has read its chain, so
+a slot can pass while a pop check of it still waits in the offer register. That check is
+then late.
+
+Walker and link queue
+---------------------
+
+The walker wants to enter when it has read its chain to the end and the slot count is ahead
+of the slot it entered last, whatever the offer register holds. An entry takes no time in
+the model. The slot counts as entered in the cycle in which the entry starts, and its list
+is detached in that cycle. A link queued at WB is written in the next cycle, after that
+cycle's walker step, so a link that meets a wanted entry goes after it and sees the slot
+entered, and no commit meets an entry in progress. This is the RTL's order, where the link
+queue waits only in a cycle in which a walker is idle, has read its chain and is behind, and
+a commit waits while an entry is in progress. Because neither step takes time, the model
+cannot show the turns that entries and links take when slots pass faster than the walker.
 
 Issue
 -----
 
 IS decides as the RTL does. The event issues unless a window entry of its bucket has its
-key or may still change a tag, the operation in UP1 may write the event's bank, or its tag
-or link credit is missing. The internal operation issues in any cycle in which the event
-does not, unless any window entry of its bucket is valid, the operation in UP1 may write its
-bank, or it lacks its expiry credit, its tag credit or (a pop check) a link credit. Outside a
-forced turn it also keeps off the event's bank and leaves the event the last tag credit of
-their group (for a SEND) and the last link credit (for an event that may link). The forced
-turn comes after ``FORCE - 1`` event issues while the wheel is behind, and only with the
-check's own credits. The event is then held.
+key or may still change a tag, the operation in UP1 may write the event's bank, its tag or
+link credit is missing, or a forced turn holds it. The internal operation issues in any
+cycle in which the event does not, unless any window entry of its bucket is valid, the
+operation in UP1 may write its bank, or it lacks its expiry credit, its tag credit or (a pop
+check) a link credit. Outside a forced turn it also keeps off the event's bank and leaves the
+event the last tag credit of their group (for a SEND) and the last link credit (for an event
+that may link).
+
+A forced turn is due after ``FORCE - 1`` event issues while the wheel is behind, and only
+while the check has its own expiry, tag and link credits. It holds the event only in a cycle
+in which the check meets no bank conflict of its own and did not wait on the window in the
+cycle before. While the turn is due and the check waited on the window in the cycle before,
+an event of the check's bucket waits at IS, and an event of the check's tag group gives its
+group to a pending tag write.
+
+The wheel is behind while the walker has not entered the current slot and still has a
+chain, or while the offer register holds a late pop check. That is the plan's backlog (see
+Forced share). The RTL sets its flag only until the walker enters the current slot, and
+``pipeline_backlog`` runs with that flag instead (constant ``BEHIND``).
 
 Each candidate reads its tag group at IS. It yields the group to a pending write when it
-waited on the window in the cycle before, or when a credit, the bank or (for the check) the
-room rule above stalls it now. The check reads only a group that the event leaves alone, and
-it also yields a pending write of its group whenever the event got its read.
+waited on the window in the cycle before, when a credit, the bank or (for the check) the room
+rule above stalls it now, or (for the event) when a forced check of its group waits. The
+check reads only a group that the event leaves alone, and it also yields a pending write of
+its group whenever the event got its read.
 
 Checks
 ======
@@ -222,8 +253,13 @@ Checks
      - context, pipeline
    * - Issue
      - Outside a forced turn, an event in HS never waits on what a check issued beside it
-       holds. A check never reads the event's tag group in a cycle in which the event yields
-       the group to the write that is all it waits for.
+       holds. A check that reads the tag group which the waiting event gave up holds each
+       pending write of that group back by one cycle at most.
+     - pipeline
+   * - Forced turn
+     - A forced turn holds an event that could otherwise issue for at most two cycles. A
+       check that has its credits and is owed a turn (its forced turn is due, or it is a
+       late pop check) issues within 15 such cycles.
      - pipeline
 
 The issue property needs a mark. The model marks every check that issues outside a forced
@@ -231,14 +267,31 @@ turn while an event waits in HS, and clears the marks when that event issues. In
 which the event does not issue, the model asks whether it would issue if the marked checks
 held nothing: no window entry, no write-back in UP1, no tag or link credit and no tag write.
 If it would, a check has added a wait, which the plan rules out (see Internal operations).
+For the tag port the model counts the cycles in which the event gives up its group while it
+waits for a buffered write of its bucket and the check reads that group. Two such cycles
+without a drain of the group between them break the plan's statement that the write can
+drain a cycle later. ``pipeline_port_never`` checks the earlier statement instead, that no
+such cycle exists when the write is all the event waits for (constant ``PORT_CHECK``).
 
-The pipeline model also has six cover properties, which a run must hit: a cancel then re-arm
-while the node is still linked, a teardown then reuse while the node is still linked, a
-relink into the slot that the walker has entered, a check issued beside a waiting event, a
-forced turn, and an event that yields its tag group. ``pipeline_bank`` cannot hit the fourth,
-because there every check shares the event's bank, and the runner checks that it stays
-unhit. A context on both wheels (DR-14) is only in the context model, because the pipeline
-model has one wheel.
+The hold of a forced turn is counted only in cycles in which the event would otherwise
+issue. A cycle in which the event gives its group to a pending write because the forced
+check waits is not counted, since the check yields the port too and the write drains in that
+cycle. That is the plan's one cycle for each tag write that drains ahead of the event. An
+event of the check's bucket that waits for the check waits on the window, as the interface
+specification states under Throughput and latency, and only the bound of 14 stall cycles
+applies to it. The bound of 15 cycles for a check owed a turn is tight. The model finds a
+check that waits 14 such cycles: it waits out the window of its bucket, then ``FORCE - 1``
+event issues, then the window again. Cycles without the check's credits are not counted,
+because the turn is not due then. ``pipeline_timers`` and ``pipeline_bug8`` count only
+while the forced turn stays due, which is the plan's own claim (constant ``TURN_CHECK``).
+
+The pipeline model also has seven cover properties, which a run must hit: a cancel then
+re-arm while the node is still linked, a teardown then reuse while the node is still linked,
+a relink into the slot that the walker has entered, a check issued beside a waiting event, a
+forced turn, an event that waits for a forced check of its bucket, and an event that yields
+its tag group. ``pipeline_bank`` cannot hit the fourth, because there every check shares the
+event's bank, and the runner checks that it stays unhit. A context on both wheels (DR-14) is
+only in the context model, because the pipeline model has one wheel.
 
 Rules decided by the models
 ===========================
@@ -277,44 +330,162 @@ The plan left the following open. Each is a rule of the specification.
 Counterexamples
 ===============
 
-Tag port taken from a waiting event
+Three runs find faults of the rules as they stand. Each stays in ``make model`` as a listed
+miss, which the runner reports as ``listed`` and which fails ``make model`` until the rule or
+the claim changes. With four threads a run may report another trace of the same fault.
+
+Backlog flag dropped at slot entry
+----------------------------------
+
+``pipeline_backlog`` runs with the RTL's backlog flag and finds a late pop check that never
+issues. The plan counts a wheel as behind while it has a node of a slot that the slot count
+has left, in its chain, its read in flight, its pop queue or the offer register. The RTL
+clears the flag as soon as the walker has entered the current slot (``behind`` in
+``pdct_wheel_slots``). The walker enters once it has read its chain, so the last nodes of a
+slot, in the pop queue and the offer register, are behind for one cycle after each slot step
+and are then never forced. They get only the stall cycles that the event leaves them. An
+event in HS reads its tag group in every cycle of a window stall, and a check reads only a
+group that the event leaves alone. A single peer that sends without a pause therefore keeps
+every check of its tag group from issuing for as long as it sends.
+
+In the model's trace key 0 creates its context with ``arm_rto``, the node's check is offered
+as the slot count steps past its slot, and the walker enters the next slot at once. A SEND
+of key 0 in every sixth cycle then keeps the check waiting on the window for ever, with no
+further slot step. A simulation of the RTL shows the same at the top-level ports with every
+register at its reset value except CTRL, which is set to 0x1 so that the reaper stays out
+(with the reaper on, a reap check of tag group 0 holds the offer register in the same way).
+``res_ready`` and ``exp_ready`` are high throughout. Cycles count from the edge that
+accepts the SEND.
+
+.. list-table:: Pop check that the backlog flag leaves unforced
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Cycle
+     - Ports, and what happens
+   * - 0
+     - SEND of key 0x148 with ``arm_rto`` (bucket 0x013, tag group 0, bank 3, context 76)
+       is accepted at slot 0. Its deadline is slot 16.
+   * - 1 on
+     - ``ev_valid`` stays high with LOOKUP (opcode 0) of key 0x2000 (bucket 0x026, tag
+       group 0, bank 6). The LOOKUPs of this one key issue five cycles apart, and each waits
+       in HS in between, reading tag group 0.
+   * - every 12th
+     - A one-cycle pulse on ``tick``, so a slot lasts 12 cycles.
+   * - 199
+     - Slot 16 has been entered and the pop check of context 76 is in the offer register.
+       It needs tag group 0, which the waiting LOOKUP reads in every cycle.
+   * - 207, 219, ...
+     - After each slot step the wheel is behind for one cycle, until the walker has entered
+       the next slot, which is empty.
+   * - 674
+     - ``ev_valid`` falls at slot 56. Once the LOOKUPs still in the block have issued, the
+       pop check issues, and the retransmit expiry of context 76 comes at cycle 691, in slot
+       57, 41 slots late.
+
+Per the plan the wheel would stay behind from slot 17 on and the turn would be due after 15
+event issues, about 75 cycles here, so the expiry would come about six slots late. Without
+the LOOKUPs it comes at cycle 206, in slot 17. LOOKUPs of key 0x148 itself give the same
+result. Not yet covered by a test.
+
+Forced check that loses its credits
 -----------------------------------
 
-The ``pipeline`` run finds a fault of the rules as they stand. The plan lets a check read
-its tag group whenever the event leaves that group alone (see Internal operations), and an
-event that yields its group to a pending write does. A check of another bank in the same
-group then reads the group in that cycle, the write that the event waits for stays in the
-buffer a cycle longer, and the event waits a cycle longer. This contradicts "Taking a stall cycle
-therefore never adds a wait to the event in HS" and the statement under Throughput and
-latency in the interface specification that a check's wait falls only on an event that
-reaches issue after it. It needs an event that takes no tag credit (any event but a SEND),
-or a SEND while its group has two credits to spare. The RTL implements the rule as
-written, so the RTL shows the same. The run stays in ``make model`` as a listed miss, and
-``pipeline_port_off`` checks everything else on the same state space.
+``pipeline_timers_credits`` finds a late pop check that never issues although the wheel stays
+behind. The plan's turn stays due only while the check has its expiry, tag and link credits,
+and while it is not due, events of the check's bucket no longer wait for it. An event of
+another bucket that goes on while the check waits on the window can take the last credit
+that the check needs. In the next cycles the turn is not due, an event of the check's bucket
+issues, and when the credit comes back the check meets the window again. In the model
+(keys 0 and 2 in buckets 0 and 1, one link credit) the cycle below repeats for ever:
 
-The run's trace has 15 cycles, and the decisive ones are below. With four threads a run
-may report another trace of the same fault.
+.. list-table:: Trace of ``pipeline_timers_credits``, one round
+   :header-rows: 1
+   :widths: 10 90
 
-.. list-table:: Trace of ``pipeline``
+   * - Cycle
+     - State after the cycle
+   * - 1 to 11
+     - SEND of key 2 with ``arm_rto`` creates context 1 in bucket 1. Its node is linked
+       and walked, and in cycle 11 the walker offers the pop check as the slot count steps
+       past the node's slot, so the check is late and the wheel is behind. SEND of key 2
+       arrives.
+   * - 12 to 17
+     - The SEND (a hit) issues, and the check waits on it. The next SEND of key 2 arrives.
+   * - 18
+     - That SEND issues, and the turn becomes due.
+   * - 19
+     - The forced check meets the SEND in the window. No event is in HS.
+   * - 20 to 22
+     - The check waits on the window, and the turn stays due. ACK of key 0 with
+       ``arm_rto`` arrives.
+   * - 23
+     - The window is clear, but the check waited in the cycle before. The ACK (bucket 0,
+       so not held) issues and takes the only link credit.
+   * - 24 to 28
+     - Without a link credit the turn is not due. The ACK holds the credit until WB. SEND
+       of key 2 arrives.
+   * - 29
+     - The SEND issues, since nothing holds events of bucket 1 now.
+   * - 30
+     - The credit is back, the turn is due again, and the check meets the SEND. The round
+       from cycle 19 repeats.
+
+In the RTL the same needs the link queue full, for example during a burst of CLOSE events on
+contexts whose retransmit node is linked, which links at about one in three cycles. At the
+ports a testbench would keep such a burst going while the wheel is behind with more nodes in
+one slot than its pop queue holds, and put a LOOKUP of the bucket of the node at the head of
+the offer register right behind each CLOSE. The tag credits of a group can play the same part
+with a SEND in front of each LOOKUP. Not yet simulated, and not yet covered by a test.
+
+Checks in a row holding a tag write back
+----------------------------------------
+
+``pipeline_port`` finds a pending tag write held back for two cycles by two checks in a
+row, against the plan's "a pending write of that group can drain a cycle later". The first
+check takes the tag port that the waiting event gave up and issues. The second is offered in
+the next cycle, reads the same group in its first cycle and only then meets the window.
+
+.. list-table:: Trace of ``pipeline_port``
    :header-rows: 1
    :widths: 10 90
 
    * - Cycle
      - State after the cycle
    * - 1 to 7
-     - SEND of key 0 creates context 0 (bucket 0). A slot step starts a reap sweep.
-   * - 8
-     - The reap check of context 0 issues. ACK of key 0 enters HS and waits on it, as
-       allowed for a check of its own bucket. The reap check of context 1 (bucket 1, tag
-       group 0, bank 1) waits in the offer, because the event reads group 0 in every cycle.
-   * - 11, 12
-     - A slot step makes context 0 idle, and the check finds it idle in UP1 and tears it
-       down.
+     - SEND of key 2 with ``arm_rto`` creates context 1 (bucket 1, tag group 0, bank 1).
+       The reap check of context 0 issues, and that of context 1 waits in the offer
+       register, first on the create. SEND of key 0 arrives.
+   * - 8 to 11
+     - The SEND waits for the reap check of context 0 and issues in cycle 11, a create in
+       bucket 0. Meanwhile it reads tag group 0 in every cycle, so the reap check of
+       context 1 still waits. ACK of key 0 arrives, and the slot count steps.
+   * - 12
+     - The ACK waits on the SEND, which is in TC. The create's tag write enters the buffer
+       of group 0, and the walker enters the slot of context 1's node.
+   * - 13
+     - The ACK waited in the cycle before, so it gives group 0 up. The reap check of
+       context 1 reads group 0 and issues. The walker offers the pop check of context 1.
    * - 14
-     - The teardown's tag write enters the buffer of group 0 at WB.
-   * - 15
-     - The ACK yields group 0 to that write. The check of context 1 is not stalled, so it
-       reads group 0 and issues, and the write does not drain. The ACK waits one more cycle.
+     - The pop check reads group 0 and only then meets the reap check in the window. The
+       write has been held back a second cycle.
+
+In the RTL every check holds a tag credit of its group, so a group's five credits let up to
+four checks in a row hold one write back by four cycles. The pop queues of both wheels can
+offer a check in every cycle. At the ports a testbench would arm the retransmit timers of
+several contexts of tag group 0 in one slot, all outside the bank of bucket ``b``, and
+send a SEND that creates in bucket ``b`` followed by a LOOKUP of another key of ``b`` as
+those nodes are walked. Not yet simulated, and not yet covered by a test.
+
+Tag port taken from a waiting event
+-----------------------------------
+
+``pipeline_port_never`` keeps the plan's earlier claim that a stall cycle taken by a check
+never adds a wait to the event in HS, and must give its counterexample. The plan now states
+that an internal operation that does not yield can take the tag port that a stalled event
+gave up. A check of another bank in the event's tag group reads the group in the cycle in
+which the event yields it to the write that it waits for, the write stays in the buffer a
+cycle longer, and the event waits a cycle longer.
 
 A directed test shows it at the top-level ports with every register at its reset value
 (CTRL 0x3, TICK_DIV 1, IDLE_TIMEOUT 1024, so nothing is reaped), ``res_ready`` and
@@ -326,30 +497,26 @@ A directed test shows it at the top-level ports with every register at its reset
    and in the next cycle LOOKUP (opcode 0) of key 0x341, which has the same bucket.
 #. The SEND returns CREATED and the LOOKUP returns MISS.
 
-Without the sweep the LOOKUP issues three cycles after the SEND, and its result is valid 10
-cycles after the edge that accepted it. The sweep must not change that, because no check may
-add a wait to an event in HS. In a simulation of the RTL the LOOKUP issues five cycles after
-the SEND and its result comes 12 cycles after acceptance, beyond the 11-cycle bound, for 8
-of the 10 start offsets tried (0 to 9 cycles after the pulse). The check of the next bucket of group 0 reads the group while the LOOKUP
-yields to the create's tag write. One cycle late, the LOOKUP then meets the create's own
-write-back in bank 3 and waits once more. In the other two offsets the check in the offer
-has bank 3 and keeps off. The same test without the ``tick`` pulse gives 10 cycles.
+Without the sweep the LOOKUP's result is valid 10 cycles after the edge that accepted it.
+With the sweep it came 12 cycles after acceptance for 8 of the 10 start offsets tried (0 to
+9 cycles after the pulse). The check of the next bucket of group 0 reads the group while
+the LOOKUP yields to the create's tag write, and one cycle late the LOOKUP then meets the
+create's own write-back in bank 3. Not yet covered by a test.
 
 Runs with an old rule
 ---------------------
 
 Each run below switches one old or weakened rule on with the constant ``BUG`` and must give
-a counterexample, which shows that the checks bite. Every counterexample is also a directed
-test of the testbench.
+a counterexample, which shows that the checks bite.
 
 .. list-table:: Runs with an old rule
    :header-rows: 1
-   :widths: 16 24 40 20
+   :widths: 16 22 40 22
 
    * - Run
      - Rule
      - Counterexample
-     - Answered by
+     - Covered by
    * - ``context_bug1``
      - Cancel adds one to the generation, and a pop drops a node whose generation differs
        (DR-1).
@@ -357,45 +524,46 @@ test of the testbench.
        a generation that it never saw created. Had the neighbor accepted that, a re-arm
        would keep the old node, whose pop drops it as stale, and the armed timer would have
        no node.
-     - DR-1, rule 2
+     - ``+test=timers`` (cancel then re-arm with a linked node)
    * - ``context_bug2``
      - Cancel clears the link flag (DR-1).
      - Key 0 creates its context with ``arm_rto``, then cancels. The link flag is clear
        while the node is still queued for the wheel, so a re-arm would link a second node
        of the context and overwrite its one next pointer.
-     - DR-1, only the pop check clears the flag
+     - ``+test=timers`` (cancel then re-arm, teardown then reuse with a linked node)
    * - ``pipeline_bug1``
      - Internal operations stall like events, so only on an entry that may change a tag.
      - A SEND of key 0 on its context (a hit, or a create whose tag write has drained)
        holds no tag bit after TC, so the reap check of the context issues while the SEND is
        in CD. The check reads the record in CR while the SEND is in UP2, before its
        write-back (R2-1).
-     - An internal operation waits on every window entry of its bucket
+     - ``+test=races`` (reap and pop checks against events)
    * - ``pipeline_bug2``
      - No tag port yield after a window stall.
      - A reap check tears context 0 down after a slot step. A SEND of bucket 0 waits on the
        check and then on its teardown write, but reads tag group 0 in every cycle, so the
        write never drains and the port hangs (R2-2).
-     - Rule 8
+     - ``+test=buckets`` (second event right after a create)
    * - ``pipeline_bug3``
      - A forced turn fires without the check's own credits.
-     - Two expiry words fill the queue and ``exp_ready`` stays low. A pop check of a slot
-       the slot count has left waits in the offer, so the wheel is behind. After one event
-       issue the forced turn holds the next event, and the check can never issue, so the
-       port hangs (R2-4).
-     - The force needs the check's expiry, tag and link credits
+     - Two expiry words fill the queue and ``exp_ready`` stays low. A reap check waits in
+       the offer register while a pop check of a slot that the slot count has left waits
+       in the walker's chain, so the wheel is behind. After one event issue the forced turn
+       holds the next event, and the check can never issue (R2-4). The hold bound fails in
+       the third cycle, before the port is seen to hang.
+     - ``+test=races`` (event rate with ``exp_ready`` held low)
    * - ``pipeline_bug4``
      - A link is written into its deadline's slot even when the walker has entered it.
      - A pop check finds its deadline one slot ahead and relinks. The slot count steps, the
        walker enters the deadline's slot and detaches it, and the link is written there
        afterwards. The node waits a whole revolution (R2-3).
-     - Lateness rule, rule 4
+     - ``+test=timers`` (zero period, and a relink just after the slot was entered)
    * - ``pipeline_bug5``
      - A check beside a waiting event may take its bank (run as ``pipeline_bank``).
      - SEND of key 0 waits on the reap check of its own context. The reap check of context
        1, in the same bank and the other tag group, issues beside it. When the first check
        has gone, the second is in UP1, and the event waits on its bank.
-     - The check keeps off the event's bank
+     - not yet covered by a test
    * - ``pipeline_bug6``
      - A check beside a waiting event may take its last link credit (run as
        ``pipeline_timers``).
@@ -403,12 +571,30 @@ test of the testbench.
        earlier ACK of key 0 in the window, and the pop check of context 1 issues beside it
        with the only link credit. When the earlier ACK leaves UP1, the event waits on that
        credit.
-     - The check leaves the event its last link credit
+     - not yet covered by a test
+   * - ``pipeline_bug7``
+     - A forced turn holds the event while its check waits on the window.
+     - ACK of key 0 issues, and the reap check of context 0 waits on it. A pop check in the
+       walker's chain makes the wheel behind, and the turn is due. SEND of key 1, which
+       waits on nothing, is held in three cycles in a row while the check waits.
+     - ``+test=expiry_burst`` (forced-turn chase, the SEND of a quiet bucket)
+   * - ``pipeline_bug8``
+     - Events of the forced check's bucket do not wait for it.
+     - A check of context 0 is forced (a late pop check, or a reap check while a pop check
+       of a slot that the slot count has left waits in the walker's chain). It waits on a
+       SEND of key 0. Each time the window clears, the check still waited in the cycle
+       before, and the next SEND of key 0 issues first. The turn stays due and the check
+       never issues.
+     - not yet covered by a test
 
-The last-tag-credit rule has no counterexample at these sizes. A check can read a shared tag
-group only while the event yields it to a pending write, and every credit then held is given
-back by the time the event's own wait ends. The rule is in the model but is not shown to
-bite, so it has no run.
+Two rules have no such run, because they cannot bite at these sizes. The last-tag-credit
+rule needs a check that reads a shared tag group while the event yields it to a pending
+write, and every credit then held is given back by the time the event's own wait ends. The
+tag port yield of events of a forced check's group needs events that read the group in every
+cycle, and two keys of one bucket cannot do that, since each waits five cycles behind its
+own previous event and yields after the first cycle of a window stall. ``+test=expiry_burst``
+covers that rule (forced check behind a create, with LOOKUPs of its tag group in every
+cycle).
 
 What the models leave out
 =========================
@@ -431,28 +617,32 @@ The pipeline model leaves out the following:
 * the skid buffer, since HS takes an event straight from the port,
 * a walker more than one slot behind the slot count, and slot steps while a due link is in
   flight (see Configurations),
-* the pop queue and the sharing of the slot and link macro ports in the wheel unit, so a
-  link write, a detach and an offer can all happen in one cycle,
+* the pop queue, so the walker offers a node straight from its chain, and the time that
+  entries and links take, so the turns they take when slots pass fast are not shown,
+* the sharing of the slot and link macro ports in the wheel unit, so a link write, a detach
+  and an offer can all happen in one cycle,
 * the tag group select at TC, because a tag read is taken from the table at issue, and a full
   window,
 * the cycle after WB in which the RTL still counts a link credit as pending, so the model
   gives the credit back one cycle early,
+* more than two checks in a row on one tag group, which needs more tag credits than the
+  model has,
 * ``reap_enable`` cleared and a change of a period register while timers are linked,
 * a liveness property over all queues, which kept an earlier and smaller pipeline model
-  running past 200 s, so the deadlock check of the pipeline model is the bound on the wait
-  in HS.
+  running past 200 s, so the deadlock checks of the pipeline model are the bounds on the
+  wait in HS and on the wait of a check owed a turn.
 
 Runs
 ====
 
-The figures below are from ``make model`` on 2026-12-20 with four threads. The whole run
-takes about ten minutes. A run whose verdict differs from the table's, or which times
-out, makes ``make model`` fail, so ``make model`` fails on ``pipeline`` until the tag port
-rule or the plan's claim changes.
+The figures below are from ``make model`` on 2026-12-21 with four threads. The whole run
+takes about 16 minutes. A run whose verdict differs from the table's, or which times out,
+makes ``make model`` fail, and so does a listed miss, so ``make model`` fails until the
+three faults under Counterexamples are resolved.
 
 .. list-table:: Model runs
    :header-rows: 1
-   :widths: 22 14 16 10 38
+   :widths: 24 14 16 10 36
 
    * - Run
      - States
@@ -462,7 +652,7 @@ rule or the plan's claim changes.
    * - ``context``
      - 596,176
      - 7,434,256
-     - 21
+     - 23
      - pass
    * - ``context_bug1``
      - 10
@@ -475,55 +665,80 @@ rule or the plan's claim changes.
      - 0
      - link flag set exactly when one node exists
    * - ``pipeline``
-     - 14,147
-     - 32,633
+     - 5,482,520
+     - 29,332,450
+     - 173
+     - pass, all seven covers hit
+   * - ``pipeline_port_never``
+     - 19,969
+     - 53,852
      - 1
-     - check takes the tag port from a write the event waits for (listed miss)
-   * - ``pipeline_port_off``
-     - 3,642,010
-     - 19,536,908
-     - 101
-     - pass, all six covers hit
+     - check takes the tag port from a write the event waits for
+   * - ``pipeline_backlog``
+     - 2,506,441
+     - 9,983,590
+     - 59
+     - forced check starves (listed miss)
+   * - ``pipeline_port``
+     - 74,193
+     - 160,466
+     - 1
+     - check holds a write back a second cycle (listed miss)
    * - ``pipeline_bank``
-     - 3,330,914
-     - 17,532,882
-     - 93
-     - pass, five covers hit
+     - 5,086,268
+     - 26,691,288
+     - 159
+     - pass, six covers hit
    * - ``pipeline_timers``
-     - 5,408,208
-     - 26,993,612
-     - 146
-     - pass, all six covers hit
+     - 6,625,834
+     - 36,758,310
+     - 214
+     - pass, all seven covers hit
+   * - ``pipeline_timers_credits``
+     - 5,509,422
+     - 22,677,069
+     - 144
+     - forced check starves (listed miss)
    * - ``pipeline_bug1``
-     - 1,060
-     - 1,245
+     - 1,058
+     - 1,180
      - 0
      - context read passes an older write
    * - ``pipeline_bug2``
-     - 163,296
-     - 495,807
-     - 3
+     - 244,755
+     - 783,554
+     - 5
      - event port hangs
    * - ``pipeline_bug3``
-     - 2,963,291
-     - 14,688,195
-     - 84
-     - event port hangs
+     - 3,643,930
+     - 16,310,433
+     - 99
+     - forced turn holds an event beyond two cycles
    * - ``pipeline_bug4``
-     - 1,398,252
-     - 5,840,257
-     - 34
+     - 506,162
+     - 1,768,532
+     - 10
      - no expiry a revolution late
    * - ``pipeline_bug5``
-     - 111,801
-     - 353,190
-     - 2
+     - 204,237
+     - 693,620
+     - 4
      - event waits on a check issued beside it
    * - ``pipeline_bug6``
-     - 180,098
-     - 455,297
-     - 3
+     - 311,019
+     - 796,555
+     - 5
      - event waits on a check issued beside it
+   * - ``pipeline_bug7``
+     - 116,957
+     - 348,046
+     - 2
+     - forced turn holds an event beyond two cycles
+   * - ``pipeline_bug8``
+     - 925,470
+     - 3,211,486
+     - 19
+     - forced check starves
 
 The state counts of a run that finds a counterexample vary from run to run, because the
 four threads race to the first error.

@@ -5,7 +5,8 @@ const
   KEYS: 3;
 
   -- events: 0 keys 0 and 1 share bucket 0 and bucket 1 sees only reap checks,
-  -- 1 key 2 arms timers in bucket 1 beside ACKs of key 0, which miss
+  -- 1 key 2 arms timers in bucket 1 beside ACKs of key 0, which miss, 2 key 0
+  -- creates and is acked beside the timers of key 2
   EVENTS: 0;
 
   -- tag group and bank of bucket 1 (bucket 0 has group 0 and bank 0)
@@ -25,14 +26,28 @@ const
   -- stall cycles allowed to an event in HS, plus one
   WAIT: 15;
 
-  -- 0 leaves out the check on the tag port that a waiting event yields
+  -- cycles that an op owed a forced turn may wait, plus one
+  TURN: 15;
+
+  -- op owed a turn: 1 while its forced turn stays due, 2 over all cycles in
+  -- which it has its credits and a due turn or is a pop check of a slot
+  -- that the count has left
+  TURN_CHECK: 2;
+
+  -- backlog flag: 0 set by a node of a slot that the count has left, in the
+  -- chain or the offer, 1 set only until the walker enters the current slot
+  BEHIND: 0;
+
+  -- tag port that a waiting event yields: 1 a check holds each write back
+  -- by one cycle at most, 2 a check never takes it
   PORT_CHECK: 1;
 
   -- 0 as specified, 1 internal ops stall like events (no bucket stall),
   -- 2 no tag port yield after a window stall, 3 forced turn without the
   -- op's own credits, 4 late relink written to its own slot, 5 internal op
   -- beside the event takes its bank, 6 internal op beside the event takes
-  -- its last link credit
+  -- its last link credit, 7 forced turn holds the event while its op waits
+  -- on the window, 8 no wait of events of the forced op's bucket
   BUG: 0;
 
 type
@@ -107,10 +122,12 @@ type
     ctx: Ctx;
   end;
 
+  -- late: a pop check of a slot that the count has left
   Offer: record
     valid: boolean;
     kind: Kind;
     ctx: Ctx;
+    late: boolean;
   end;
 
   Decision: record
@@ -122,8 +139,14 @@ type
     link_ok: boolean;
     offer_group: Group;
     offer_hazard: boolean;
+    credit: boolean;
+    force_due: boolean;
     force: boolean;
+    force_wait: boolean;
+    reserve: boolean;
+    force_yield: boolean;
     grant: boolean;
+    ready: boolean;
     offer_grant: boolean;
     issue: boolean;
     offer_issue: boolean;
@@ -145,7 +168,12 @@ var
   force_count: 0..FORCE-1;
   urgent: boolean;
   pipe: array[Stage] of Op;
+
+  -- checker counters of the event in HS and of the op in the offer
   waited: 0..WAIT;
+  held: 0..2;
+  stolen: boolean;
+  turn: 0..TURN;
 
   -- wheel unit
   now: Row;
@@ -448,6 +476,9 @@ begin
   if queued.valid & queued.deadline > -2 then
     queued.deadline := queued.deadline - 1;
   end;
+  if offer.valid & offer.kind = POP then
+    offer.late := true;
+  end;
   for s: Stage do
     if pipe[s].valid & s > 4 then
       if pipe[s].link & pipe[s].deadline > -2 then
@@ -457,25 +488,28 @@ begin
   end;
 end;
 
+-- The walker enters once its chain is read, whatever the offer holds. The
+-- entry goes ahead of a queued link, which then sees the slot entered.
 procedure Walk();
 begin
-  if !offer.valid then
-    if chain.valid then
+  if chain.valid then
+    if !offer.valid then
       offer.valid := true;
       offer.kind := POP;
       offer.ctx := chain.ctx;
+      offer.late := lag = 1;
       chain := next[chain.ctx];
       undefine next[offer.ctx];
       if !chain.valid then
         undefine chain.ctx;
       end;
-    elsif lag = 1 then
-      -- detach on entry
-      chain := rows[now];
-      rows[now].valid := false;
-      undefine rows[now].ctx;
-      lag := 0;
     end;
+  elsif lag = 1 then
+    -- detach on entry
+    chain := rows[now];
+    rows[now].valid := false;
+    undefine rows[now].ctx;
+    lag := 0;
   end;
 end;
 
@@ -685,6 +719,7 @@ var
   yield: boolean;
   credit: boolean;
   room: boolean;
+  offer_bank: boolean;
   offer_yield: boolean;
 begin
   -- the event in HS
@@ -694,7 +729,6 @@ begin
   decision.bank := false;
   decision.tag_ok := true;
   decision.link_ok := true;
-  yield := false;
   if hs.valid then
     decision.event_ctx := KeyCtx(hs.key);
     decision.event_group := GroupOf(decision.event_ctx);
@@ -702,19 +736,23 @@ begin
     decision.bank := BankConflict(decision.event_ctx, false);
     decision.tag_ok := hs.kind != SEND | TagHeld(decision.event_group, false) < BUFFER;
     decision.link_ok := !MayLink(hs) | LinkHeld(false) < LINKS;
-    yield := (blocked & BUG != 2) | !decision.tag_ok | decision.bank | !decision.link_ok;
   end;
 
   -- the internal op in the offer register
   decision.offer_group := 0;
   decision.offer_hazard := false;
+  decision.credit := false;
+  decision.force_due := false;
   decision.force := false;
+  decision.force_wait := false;
   offer_yield := false;
   if offer.valid then
     decision.offer_group := GroupOf(offer.ctx);
     decision.offer_hazard := OfferHazard();
     credit := ExpiryHeld() < EXPIRY & TagHeld(decision.offer_group, false) < BUFFER
             & (offer.kind = REAP | LinkHeld(false) < LINKS);
+    decision.credit := credit;
+    offer_bank := BankConflict(offer.ctx, false);
 
     -- Outside a forced turn the op leaves the waiting event its bank, its last
     -- tag credit and its last link credit.
@@ -733,17 +771,32 @@ begin
       end;
     end;
 
-    decision.force := urgent & force_count = FORCE - 1 & (credit | BUG = 3);
-    offer_yield := offer_blocked | !credit | BankConflict(offer.ctx, false) | (!decision.force & !room);
+    -- The turn holds the event only while its op meets no bank conflict and
+    -- did not wait on the window in the cycle before.
+    decision.force_due := urgent & force_count = FORCE - 1 & (credit | BUG = 3);
+    decision.force := decision.force_due & !offer_bank & (!offer_blocked | BUG = 7);
+    decision.force_wait := decision.force_due & offer_blocked & BUG != 7;
+    offer_yield := offer_blocked | !credit | offer_bank | (!decision.force & !room);
   end;
+
+  -- a forced op that waits on the window holds events of its bucket, and
+  -- events of its group let pending tag writes drain
+  decision.reserve := decision.force_wait & hs.valid & decision.event_ctx = offer.ctx
+                     & BUG != 8;
+  decision.force_yield := decision.force_wait & hs.valid
+                        & decision.event_group = decision.offer_group;
+  yield := hs.valid & ((blocked & BUG != 2) | !decision.tag_ok | decision.bank
+                       | !decision.link_ok | decision.force_yield);
 
   -- tag port: each candidate yields to a pending write of its group
   alias event_group: decision.event_group; offer_group: decision.offer_group do
     decision.grant := hs.valid & !decision.force & !(yield & fill[event_group] > 0);
+    decision.ready := hs.valid & !(yield & fill[event_group] > 0) & !decision.hazard
+                    & !decision.bank & decision.tag_ok & decision.link_ok & !decision.reserve;
     decision.offer_grant := offer.valid & !(decision.grant & event_group = offer_group)
                           & !((offer_yield | decision.grant) & fill[offer_group] > 0);
     decision.issue := decision.grant & !decision.hazard & !decision.bank & decision.tag_ok
-                    & decision.link_ok;
+                    & decision.link_ok & !decision.reserve;
     decision.offer_issue := decision.offer_grant & !decision.offer_hazard & !offer_yield
                           & !decision.issue;
     for g: Group do
@@ -777,11 +830,15 @@ begin
   switch arrival
   case QUIET:
     return true;
-  case SEND0, ARM0, CANCEL0, SEND1:
+  case SEND0:
+    return EVENTS != 1;
+  case ARM0, CANCEL0, SEND1:
     return EVENTS = 0;
   case ACK0:
     return true;
-  case ACK_ARM0, SEND2, ARM2, CANCEL2:
+  case ARM2:
+    return EVENTS != 0;
+  case ACK_ARM0, SEND2, CANCEL2:
     return EVENTS = 1;
   end;
   return false;
@@ -799,17 +856,27 @@ ruleset arrival: Arrival; step: boolean; expiry_ready: boolean do
   var
     linking: boolean;
     behind: boolean;
+    owed: boolean;
     event_ctx: Ctx;
     event_group: Group;
     issue: boolean;
     offer_issue: boolean;
     force: boolean;
     spared: boolean;
+    stole: boolean;
     issued: Op;
     teardown: TagWrite;
   begin
     linking := queued.valid;
-    behind := lag = 1 & (chain.valid | (offer.valid & offer.kind = POP));
+    -- the op has its credits and a due forced turn, or it is a pop check of
+    -- a slot that the count has left
+    owed := offer.valid & decision.credit
+          & (decision.force_due | (TURN_CHECK = 2 & offer.kind = POP & offer.late));
+    if BEHIND = 1 then
+      behind := lag = 1 & (chain.valid | (offer.valid & offer.kind = POP));
+    else
+      behind := (lag = 1 & chain.valid) | (offer.valid & offer.kind = POP & offer.late);
+    end;
     event_ctx := decision.event_ctx;
     event_group := decision.event_group;
     issue := decision.issue;
@@ -817,24 +884,45 @@ ruleset arrival: Arrival; step: boolean; expiry_ready: boolean do
     force := decision.force;
 
     -- a check issued beside the event must not be what holds it
-    if hs.valid & !issue & !force then
+    stole := false;
+    if hs.valid & !issue & !force & !decision.reserve then
       spared := !EventHazard(true) & !BankConflict(event_ctx, true)
               & (hs.kind != SEND | TagHeld(event_group, true) < BUFFER)
               & (!MayLink(hs) | LinkHeld(true) < LINKS)
-              & !(blocked & BUG != 2 & Pending(event_group, true));
+              & !(((blocked & BUG != 2) | decision.force_yield) & Pending(event_group, true));
       assert !spared "event waits on a check issued beside it";
 
-      -- a read of the group in the cycle that the event yielded keeps the write it waits for
-      if decision.offer_grant & decision.offer_group = event_group & !decision.grant & PORT_CHECK = 1 then
-        assert !(Buffered(event_ctx) & !PipeHazard(false) & !decision.bank & decision.tag_ok & decision.link_ok)
-          "check takes the tag port from a write the event waits for";
+      -- a check that reads the group the event gave up keeps a write it waits for
+      if decision.offer_grant & decision.offer_group = event_group & !decision.grant
+         & Buffered(event_ctx) then
+        stole := true;
+        if PORT_CHECK = 2 then
+          assert PipeHazard(false) | decision.bank | !decision.tag_ok | !decision.link_ok
+            "check takes the tag port from a write the event waits for";
+        else
+          assert !stolen "check holds a write back a second cycle";
+        end;
       end;
     end;
+
+    -- a forced turn holds a ready event for two cycles at most
+    if force & decision.ready then
+      assert held < 2 "forced turn holds an event beyond two cycles";
+    end;
+
+    -- an op that is owed a forced turn gets it
+    if owed & !offer_issue then
+      assert turn + 1 < TURN "forced check starves";
+    end;
+
     if offer_issue & hs.valid & !force then
       cover "check issues beside a waiting event" true;
     end;
     if force then
       cover "forced turn" true;
+    end;
+    if decision.reserve then
+      cover "event waits for a forced check of its bucket" true;
     end;
     if hs.valid & !decision.grant & !force then
       cover "event yields the tag port" true;
@@ -973,8 +1061,23 @@ ruleset arrival: Arrival; step: boolean; expiry_ready: boolean do
     if hs.valid & !issue then
       assert waited + 1 < WAIT "event port hangs";
       waited := waited + 1;
+      if force & decision.ready then
+        held := held + 1;
+      end;
+      if decision.drained[event_group] then
+        stolen := false;
+      elsif stole then
+        stolen := true;
+      end;
     else
       waited := 0;
+      held := 0;
+      stolen := false;
+    end;
+    if owed & !offer_issue then
+      turn := turn + 1;
+    elsif !offer.valid | TURN_CHECK = 1 then
+      turn := 0;
     end;
 
     -- issue registers
@@ -1075,6 +1178,9 @@ begin
     pipe[s].valid := false;
   end;
   waited := 0;
+  held := 0;
+  stolen := false;
+  turn := 0;
   now := 0;
   lag := 0;
   undefine rows;

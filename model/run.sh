@@ -7,18 +7,21 @@ build=${BUILD:-build}/model
 mkdir -p "$build"
 failed=0
 
-# check MODEL NAME BUG EXPECT [CONSTANT=VALUE ...] [unreached=COVER ...]
+# check MODEL NAME BUG EXPECT [CONSTANT=VALUE ...] [unreached=COVER ...] [listed=TEXT]
 # EXPECT is "pass" or the text of the counterexample. A pass must hit every
-# cover except those named unreached, which must stay unhit.
+# cover except those named unreached, which must stay unhit. A listed miss
+# should pass but is known to give the counterexample TEXT, and it still
+# fails the whole run.
 check() {
   local model=$1 name=$2 bug=$3 expect=$4
   shift 4
   local source=$build/$name.m log=$build/$name.log rc=0
-  local edits=(-e "s/^  BUG: 0;/  BUG: $bug;/") unreached=() setting
+  local edits=(-e "s/^  BUG: 0;/  BUG: $bug;/") unreached=() listed="" setting
 
   for setting in "$@"; do
     case $setting in
       unreached=*) unreached+=("${setting#unreached=}") ;;
+      listed=*) listed=${setting#listed=} ;;
       *=*) edits+=(-e "s/^  ${setting%%=*}: [0-9]*;/  ${setting%%=*}: ${setting#*=};/") ;;
     esac
   done
@@ -26,7 +29,7 @@ check() {
   grep -q "^  BUG: $bug;" "$source"
   for setting in "$@"; do
     case $setting in
-      unreached=*) ;;
+      unreached=*|listed=*) ;;
       *) grep -q "^  ${setting%%=*}: ${setting#*=};" "$source" ;;
     esac
   done
@@ -75,6 +78,11 @@ check() {
       *) result=UNEXPECTED ;;
     esac
   fi
+  if [ $result != ok ] && [ -n "$listed" ]; then
+    case "$verdict" in
+      *"$listed"*) result=listed ;;
+    esac
+  fi
   printf '%-24s %-10s %4ss  %s\n    %s\n' "$name" "$result" "$SECONDS" "$states" "$verdict"
   if [ $result != ok ]; then
     failed=1
@@ -87,19 +95,26 @@ check pdct_context.m context_bug2 2 "link flag set exactly when one node exists"
 
 # keys 0 and 1 in bucket 0, both buckets in tag group 0
 check pdct_pipeline.m pipeline 0 pass
-check pdct_pipeline.m pipeline_port_off 0 pass PORT_CHECK=0
+check pdct_pipeline.m pipeline_port_never 0 "check takes the tag port from a write the event waits for" PORT_CHECK=2
+check pdct_pipeline.m pipeline_backlog 0 pass BEHIND=1 "listed=forced check starves"
+
+# key 0 creates beside the timers of key 2, three tag credits a group
+check pdct_pipeline.m pipeline_port 0 pass EVENTS=2 BUFFER=3 "listed=check holds a write back a second cycle"
 
 # both buckets in bank 0, each in its own tag group
 check pdct_pipeline.m pipeline_bank 0 pass GROUP1=1 BANK1=0 "unreached=check issues beside a waiting event"
 
 # timers of key 2 in bucket 1 beside the ACKs of key 0, banks and tag groups apart
-check pdct_pipeline.m pipeline_timers 0 pass EVENTS=1 GROUP1=1
+check pdct_pipeline.m pipeline_timers 0 pass EVENTS=1 GROUP1=1 TURN_CHECK=1
+check pdct_pipeline.m pipeline_timers_credits 0 pass EVENTS=1 GROUP1=1 "listed=forced check starves"
 
-check pdct_pipeline.m pipeline_bug1 1 "context read passes an older write" PORT_CHECK=0
-check pdct_pipeline.m pipeline_bug2 2 "event port hangs" PORT_CHECK=0
-check pdct_pipeline.m pipeline_bug3 3 "event port hangs" PORT_CHECK=0
-check pdct_pipeline.m pipeline_bug4 4 "no expiry a revolution late" PORT_CHECK=0
-check pdct_pipeline.m pipeline_bug5 5 "event waits on a check issued beside it" GROUP1=1 BANK1=0 PORT_CHECK=0
-check pdct_pipeline.m pipeline_bug6 6 "event waits on a check issued beside it" EVENTS=1 GROUP1=1
+check pdct_pipeline.m pipeline_bug1 1 "context read passes an older write"
+check pdct_pipeline.m pipeline_bug2 2 "event port hangs"
+check pdct_pipeline.m pipeline_bug3 3 "forced turn holds an event beyond two cycles"
+check pdct_pipeline.m pipeline_bug4 4 "no expiry a revolution late"
+check pdct_pipeline.m pipeline_bug5 5 "event waits on a check issued beside it" GROUP1=1 BANK1=0
+check pdct_pipeline.m pipeline_bug6 6 "event waits on a check issued beside it" EVENTS=1 GROUP1=1 TURN_CHECK=1
+check pdct_pipeline.m pipeline_bug7 7 "forced turn holds an event beyond two cycles"
+check pdct_pipeline.m pipeline_bug8 8 "forced check starves" TURN_CHECK=1
 
 exit $failed
