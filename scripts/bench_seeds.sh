@@ -15,6 +15,7 @@ mapfile -t rtl_files < <(jq -r '.files[]' design.json)
 if [ -z "${NO_BUILD:-}" ]; then
   rm -rf "$build/obj"
   verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+    --output-groups 4 --output-split-cfuncs 1000 \
     --x-initial unique --x-assign unique \
     --top-module "$(jq -r '.bench.top' design.json)" -Mdir "$build/obj" -o bench \
     "${bench_files[@]}" "${rtl_files[@]}" \

@@ -316,6 +316,18 @@ module pdct_tb;
   logic [59:0] watch_key;
   int watch_latency;
 
+  // latency of chosen keys, event by event
+  typedef struct {
+    int results;
+    int checked;
+    int exempt;
+    int longest;
+    int latency;
+    longint accept_cycle;
+  } probe_t;
+
+  probe_t probes[logic [59:0]];
+
   int match_wait;
   int settle_wait;
 
@@ -593,6 +605,18 @@ module pdct_tb;
     exempt = latency_exempt_for(item);
     previous_held = exempt && latency > LATENCY_NOMINAL;
     previous_first_cycle = item.first_cycle;
+    if (probes.exists(item.ev.key)) begin
+      probes[item.ev.key].results++;
+      probes[item.ev.key].latency = latency;
+      probes[item.ev.key].accept_cycle = item.accept_cycle;
+      if (exempt) begin
+        probes[item.ev.key].exempt++;
+      end else begin
+        probes[item.ev.key].checked++;
+        if (latency > probes[item.ev.key].longest)
+          probes[item.ev.key].longest = latency;
+      end
+    end
     if (exempt) begin
       latency_exempt++;
       return;
@@ -608,12 +632,24 @@ module pdct_tb;
   // ---------------------------------------------------------------------------------------
   // core clock ports, driven and sampled at the falling edge
 
+  // words the bench took at the falling edge, for the handshake at the next rising edge
+  bit take_event;
+  stimulus_t take_entry;
+  bit take_result;
+  bit take_expiry;
+  int handover_events;
+  int handover_words;
+
   always @(negedge clk) begin : core_ports
     accepted_t taken;
     result_t item;
     expiry_t word;
     int age;
     logic [6:0] now_bits;
+
+    take_event = 1'b0;
+    take_result = 1'b0;
+    take_expiry = 1'b0;
 
     // reset tracking
     if (rst_n !== 1'b1) begin
@@ -709,6 +745,8 @@ module pdct_tb;
         accepted_total++;
         if (log_accepts)
           accept_cycle_log.push_back(cycle + 1);
+        take_event = 1'b1;
+        take_entry = stimulus[0];
         void'(stimulus.pop_front());
         if (stimulus.size() > 0)
           stimulus_wait = stimulus[0].gap;
@@ -734,6 +772,7 @@ module pdct_tb;
       res_waiting = (res_valid === 1'b1) && !res_ready;
       res_waiting_word = res_data;
       if (res_valid === 1'b1 && res_ready) begin
+        take_result = 1'b1;
         if (accepted.size() == 0) begin
           fail($sformatf("result without an event: %s", result_text(res_data)));
         end else begin
@@ -768,6 +807,7 @@ module pdct_tb;
       exp_waiting = (exp_valid === 1'b1) && !exp_ready;
       exp_waiting_word = exp_data;
       if (exp_valid === 1'b1 && exp_ready) begin
+        take_expiry = 1'b1;
         now_bits = exp_data[63:57];
         age = int'(7'(bench_now[6:0] - now_bits));
         if (age > 127 - now_slack)
@@ -794,6 +834,38 @@ module pdct_tb;
     end
 
     run_checker();
+  end
+
+  // The bench decides each handshake at the falling edge. When rst_n falls before the rising edge,
+  // no handshake completes. The event is then offered again, and a result or expiry is lost with
+  // the other words of the core.
+  always @(posedge clk) begin : handshake_edge
+    if (take_event && ev_ready !== 1'b1) begin
+      if (rst_n === 1'b1)
+        fail("ev_ready fell between the falling and the rising edge");
+      stimulus.push_front(take_entry);
+      stimulus_wait = 0;
+      bucket_busy[key_bucket(take_entry.ev.key)]--;
+      void'(accepted.pop_back());
+      accepted_total--;
+      if (log_accepts)
+        void'(accept_cycle_log.pop_back());
+      handover_events++;
+    end else if (!take_event && ev_valid === 1'b1 && ev_ready === 1'b1) begin
+      fail("an event was taken at an edge at which the bench did not hand it over");
+    end
+    if (take_result && res_valid !== 1'b1 || take_expiry && exp_valid !== 1'b1) begin
+      if (rst_n === 1'b1)
+        fail("res_valid or exp_valid fell between the falling and the rising edge");
+      handover_words++;
+    end
+    if (!take_result && res_valid === 1'b1 && res_ready === 1'b1)
+      fail("a result was handed over at an edge at which the bench did not take it");
+    if (!take_expiry && exp_valid === 1'b1 && exp_ready === 1'b1)
+      fail("an expiry was handed over at an edge at which the bench did not take it");
+    take_event = 1'b0;
+    take_result = 1'b0;
+    take_expiry = 1'b0;
   end
 
   // fabric reset monitor
@@ -1102,13 +1174,23 @@ module pdct_tb;
     return latest;
   endfunction
 
+  function automatic bit may_link(input event_t ev);
+    return ev.opcode == OP_CLOSE || ev.arm && (ev.opcode == OP_SEND || ev.opcode == OP_ACK);
+  endfunction
+
   // At a slot step, every bucket that may have a node on a wheel may see timer checks until
-  // the walk ends. The model learns of links late, so events in flight and expiries not yet
-  // matched count as links too.
+  // the walk ends. The model learns of links late, so events in flight that may link and
+  // expiries not yet matched count as links too.
   function automatic void mark_checked_buckets();
     bit linked[512];
     foreach (linked[b])
-      linked[b] = bucket_busy[b] > 0;
+      linked[b] = 1'b0;
+    foreach (accepted[i])
+      if (may_link(accepted[i].ev))
+        linked[key_bucket(accepted[i].ev.key)] = 1'b1;
+    foreach (results[i])
+      if (may_link(results[i].ev))
+        linked[key_bucket(results[i].ev.key)] = 1'b1;
     for (int ctx = 0; ctx < 2048; ctx++)
       if (model.record[ctx].rto_linked || model.record[ctx].cw_linked)
         linked[ctx / 4] = 1'b1;
@@ -1471,6 +1553,321 @@ module pdct_tb;
 
     quiesce();
     check_counters(0);
+
+    chase_forced_turns();
+    starve_forced_check();
+    quiesce();
+    check_counters(0);
+  endtask
+
+  function automatic bit bucket_linked(input logic [8:0] bucket);
+    for (int way = 0; way < 4; way++)
+      if (model.record[{bucket, 2'(way)}].rto_linked || model.record[{bucket, 2'(way)}].cw_linked)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // A bucket without a node on either wheel sees no timer check, so the marks that earlier slot
+  // steps left on it are dropped. Only with the traffic drained.
+  function automatic void forget_checks();
+    for (int b = 0; b < 512; b++)
+      if (!bucket_linked(9'(b)))
+        check_until[b] = -1000;
+  endfunction
+
+  // While the wheel is behind with many checks due and every 16th choice forced, each pair is a
+  // LOOKUP of the bucket whose check comes next and, right behind it, a SEND of a quiet bucket,
+  // every second one to context 296. The pairs sweep the delay after an expiry and the check they
+  // aim at, so that some put the LOOKUP in the window just as a forced turn comes. The check then
+  // waits, and the SEND must not wait with it.
+  task automatic chase_forced_turns();
+    localparam int TIMER_BUCKETS = 48;
+    localparam int QUIET_BUCKETS = 16;
+    localparam int PAIRS = 48;
+    logic [8:0] buckets[$];
+    bit used[512];
+    logic [59:0] timer_keys[$];
+    logic [59:0] quiet_keys[$];
+    logic [59:0] filler_keys[$];
+    logic [59:0] key;
+    int check_ctx[$];
+    int position[int];
+    int timer_buckets;
+    logic [15:0] armed_slot;
+    longint seen;
+    int pairs;
+    int countdown;
+    int target;
+    int filler;
+    int waited;
+    int checked;
+    int exempt;
+    int longest;
+
+    note("expiry burst: forced turns against SENDs of quiet buckets");
+    set_config(ADDR_RTO_PERIOD, 1);
+    tick_enable = 1'b1;
+
+    // context 296 (bucket 74, way 0), without a timer
+    if (!model.tag[296].valid) begin
+      do key = key_for_bucket(9'd74); while (context_of(key) >= 0);
+      send(make_event(key, OP_SEND, 32'h296));
+      drain();
+    end
+    if (!model.tag[296].valid || bucket_linked(9'd74)) begin
+      fail("expiry burst: no context 296 free of timers");
+      return;
+    end
+    quiet_keys.push_back(model.tag[296].key);
+    used[74] = 1'b1;
+
+    // quiet buckets with a context, due buckets filled to four ways, LOOKUPs of the rest
+    for (int b = 0; b < 512; b++)
+      buckets.push_back(9'(b));
+    buckets.shuffle();
+    timer_buckets = 0;
+    foreach (buckets[i]) begin
+      if (used[buckets[i]] || bucket_linked(buckets[i]))
+        continue;
+      if (quiet_keys.size() < QUIET_BUCKETS && model.free_ways(buckets[i]) < 4) begin
+        for (int way = 0; way < 4; way++)
+          if (model.tag[{buckets[i], 2'(way)}].valid) begin
+            quiet_keys.push_back(model.tag[{buckets[i], 2'(way)}].key);
+            break;
+          end
+        used[buckets[i]] = 1'b1;
+      end else if (timer_buckets < TIMER_BUCKETS) begin
+        for (int way = 0; way < 4; way++) begin
+          if (model.tag[{buckets[i], 2'(way)}].valid) begin
+            timer_keys.push_back(model.tag[{buckets[i], 2'(way)}].key);
+          end else begin
+            do key = key_for_bucket(buckets[i]); while (context_of(key) >= 0);
+            timer_keys.push_back(key);
+          end
+        end
+        used[buckets[i]] = 1'b1;
+        timer_buckets++;
+      end
+    end
+    foreach (pool[i])
+      if (filler_keys.size() < 64 && !used[key_bucket(pool[i])] && context_of(pool[i]) >= 0)
+        filler_keys.push_back(pool[i]);
+    foreach (quiet_keys[i])
+      probes[quiet_keys[i]] = '{default: 0};
+
+    // Every due node is linked in one slot, so they are checked last linked first. Two idle
+    // cycles between the arms keep each off the write-back of the one before.
+    forget_checks();
+    wait_slots(1);
+    armed_slot = bench_now;
+    foreach (timer_keys[i])
+      send(make_event(timer_keys[i], OP_SEND, $urandom, 1'b1), 2);
+    drain();
+    if (bench_now != armed_slot)
+      fail("expiry burst: the arms for the forced turns spread over two slots");
+    for (int i = timer_keys.size() - 1; i >= 0; i--) begin
+      position[context_of(timer_keys[i])] = check_ctx.size();
+      check_ctx.push_back(context_of(timer_keys[i]));
+    end
+
+    // no free cycle from here on, so the checks wait until the wheel is behind
+    filler = 0;
+    while (bench_now != armed_slot + 16'd2 && !traffic_stuck()) begin
+      if (stimulus.size() < 2) begin
+        send(make_event(filler_keys[filler % filler_keys.size()], OP_LOOKUP));
+        filler++;
+      end
+      @(negedge clk);
+    end
+
+    seen = expiries_total;
+    pairs = 0;
+    countdown = -1;
+    target = 0;
+    waited = 0;
+    while (pairs < PAIRS && waited < 4000 && !traffic_stuck()) begin
+      if (expiries_total != seen) begin
+        seen = expiries_total;
+        waited = 0;
+        if (countdown < 0 && position.exists(int'(last_expiry_word[16:6]))) begin
+          target = position[int'(last_expiry_word[16:6])] + 1 + pairs % 3;
+          countdown = pairs / 3 % 16;
+        end
+      end
+      if (countdown == 0) begin
+        if (target < check_ctx.size()) begin
+          send(make_event(model.tag[check_ctx[target]].key, OP_LOOKUP));
+          if (pairs % 2 == 1)
+            send(make_event(quiet_keys[0], OP_SEND, $urandom));
+          else
+            send(make_event(quiet_keys[1 + pairs / 2 % (quiet_keys.size() - 1)], OP_SEND, $urandom));
+          pairs++;
+        end
+        countdown = -1;
+      end else begin
+        if (countdown > 0)
+          countdown--;
+        if (stimulus.size() < 2) begin
+          send(make_event(filler_keys[filler % filler_keys.size()], OP_LOOKUP));
+          filler++;
+        end
+      end
+      @(negedge clk);
+      waited++;
+    end
+    if (pairs < PAIRS)
+      fail($sformatf("expiry burst: only %0d of %0d pairs met the backlog", pairs, PAIRS));
+
+    // the rest of the backlog in free cycles
+    drain();
+    waited = 0;
+    while (model.armed_timers() > 0 && waited < 40) begin
+      wait_cycles(200);
+      drain();
+      waited++;
+    end
+    if (model.armed_timers() > 0)
+      fail($sformatf("expiry burst: %0d timers left after the forced turns", model.armed_timers()));
+
+    checked = 0;
+    exempt = 0;
+    longest = 0;
+    foreach (quiet_keys[i]) begin
+      checked += probes[quiet_keys[i]].checked;
+      exempt += probes[quiet_keys[i]].exempt;
+      if (probes[quiet_keys[i]].longest > longest)
+        longest = probes[quiet_keys[i]].longest;
+    end
+    note($sformatf("forced turn chase: %0d pairs, %0d SENDs checked (longest %0d cycles) and %0d exempt; context 296: %0d checked, longest %0d cycles",
+                   pairs, checked, longest, exempt, probes[quiet_keys[0]].checked, probes[quiet_keys[0]].longest));
+    $display("FIGURE chase_checked_sends %0d", checked);
+    $display("FIGURE chase_longest_cycles %0d", longest);
+    if (probes[quiet_keys[0]].checked == 0)
+      fail("expiry burst: no SEND to context 296 had its latency checked");
+    if (checked < PAIRS / 2)
+      fail($sformatf("expiry burst: only %0d of %0d SENDs had their latency checked", checked, PAIRS));
+    foreach (quiet_keys[i])
+      probes.delete(quiet_keys[i]);
+  endtask
+
+  // While the wheel is behind, a create in the bucket of a due node leaves its tag write pending,
+  // and LOOKUPs of other buckets of that tag group read the group in every cycle. The node's check
+  // then waits on the window for that write, which drains only when the events of the group give
+  // way to it. Every due node is in the same tag group and context bank, so that the forced turns
+  // ahead of it read the group too and the LOOKUPs, kept off that bank, never meet a bank conflict.
+  task automatic starve_forced_check();
+    localparam int AHEAD = 9;
+    localparam int BEHIND = 30;
+    localparam int STREAM = 600;
+    logic [8:0] buckets[$];
+    logic [8:0] home;
+    logic [8:0] bucket;
+    logic [59:0] timer_key;
+    logic [59:0] create_key;
+    logic [59:0] node_keys[$];
+    logic [59:0] stream_keys[$];
+    int timer_ctx;
+    int next;
+    int ahead_seen;
+    int bound;
+    logic [15:0] armed_slot;
+    longint step_cycle;
+    longint expiry_cycle;
+    longint retransmits;
+    longint seen;
+
+    note("expiry burst: a forced check behind a pending tag write");
+    for (int b = 0; b < 512; b++)
+      buckets.push_back(9'(b));
+    buckets.shuffle();
+    timer_ctx = -1;
+    foreach (buckets[i])
+      if (timer_ctx < 0 && !bucket_linked(buckets[i]) && model.free_ways(buckets[i]) > 0 &&
+          model.free_ways(buckets[i]) < 4) begin
+        home = buckets[i];
+        for (int way = 3; way >= 0; way--)
+          if (model.tag[{home, 2'(way)}].valid)
+            timer_ctx = int'({home, 2'(way)});
+      end
+    if (timer_ctx < 0) begin
+      fail("expiry burst: no bucket with a context and a free way");
+      return;
+    end
+    timer_key = model.tag[timer_ctx].key;
+    for (int ctx = 0; ctx < 2048; ctx++) begin
+      bucket = 9'(ctx / 4);
+      if (!model.tag[ctx].valid || bucket == home || bucket[8] != home[8] || bucket_linked(bucket))
+        continue;
+      if (bucket[2:0] == home[2:0] && node_keys.size() < AHEAD + BEHIND)
+        node_keys.push_back(model.tag[ctx].key);
+      else if (bucket[2:0] != home[2:0] && stream_keys.size() < 64)
+        stream_keys.push_back(model.tag[ctx].key);
+    end
+    if (node_keys.size() < AHEAD + BEHIND || stream_keys.size() < 64) begin
+      fail($sformatf("expiry burst: %0d due nodes and %0d LOOKUP keys for the pending tag write", node_keys.size(),
+                     stream_keys.size()));
+      return;
+    end
+    node_keys.shuffle();
+    do create_key = key_for_bucket(home); while (context_of(create_key) >= 0);
+
+    // The node of context timer_ctx is checked after AHEAD others. The arms are five cycles apart,
+    // because a run of write-backs in one bank holds each event for one cycle per write-back ahead.
+    forget_checks();
+    wait_slots(1);
+    armed_slot = bench_now;
+    retransmits = expiry_kind_total[KIND_RETRANSMIT];
+    for (int i = 0; i < BEHIND; i++)
+      send(make_event(node_keys[i], OP_SEND, $urandom, 1'b1), 4);
+    send(make_event(timer_key, OP_SEND, $urandom, 1'b1), 4);
+    for (int i = BEHIND; i < BEHIND + AHEAD; i++)
+      send(make_event(node_keys[i], OP_SEND, $urandom, 1'b1), 4);
+    next = 0;
+    while (bench_now != armed_slot + 16'd2 && !traffic_stuck()) begin
+      if (stimulus.size() < 2) begin
+        send(make_event(stream_keys[next % stream_keys.size()], OP_LOOKUP));
+        next++;
+      end
+      @(negedge clk);
+    end
+    if (expiry_kind_total[KIND_RETRANSMIT] != retransmits)
+      fail("expiry burst: a check issued before the wheel was behind");
+
+    // the create goes in as the wheel falls behind, and the LOOKUPs go on without a gap
+    send(make_event(create_key, OP_SEND, $urandom));
+    step_cycle = cycle;
+    expiry_cycle = 0;
+    ahead_seen = 0;
+    seen = expiries_total;
+    while (cycle - step_cycle < STREAM && !traffic_stuck()) begin
+      if (expiries_total != seen) begin
+        seen = expiries_total;
+        if (expiry_cycle == 0 && last_expiry_word[16:6] == 11'(timer_ctx))
+          expiry_cycle = cycle;
+        else if (expiry_cycle == 0)
+          ahead_seen++;
+      end
+      if (stimulus.size() < 2) begin
+        send(make_event(stream_keys[next % stream_keys.size()], OP_LOOKUP));
+        next++;
+      end
+      @(negedge clk);
+    end
+    drain();
+
+    // One forced choice in 16 for each check ahead and for its own, five drains of its group at
+    // most, the two cycles the turn holds an event and the path to exp_valid.
+    bound = 16 * (ahead_seen + 1) + 24;
+    note($sformatf("pending tag write: the check of context %0d came after %0d others, %0d cycles after the wheel fell behind (bound %0d)",
+                   timer_ctx, ahead_seen, (expiry_cycle == 0) ? -1 : expiry_cycle - step_cycle, bound));
+    if (expiry_cycle == 0)
+      fail($sformatf("expiry burst: the check of context %0d, behind a pending tag write of its bucket, had no expiry while LOOKUPs of its tag group ran for %0d cycles",
+                     timer_ctx, STREAM));
+    else if (expiry_cycle - step_cycle > bound)
+      fail($sformatf("expiry burst: the check of context %0d came %0d cycles after the wheel fell behind, bound %0d",
+                     timer_ctx, expiry_cycle - step_cycle, bound));
+    if (expiry_cycle != 0)
+      $display("FIGURE pending_write_check_cycles %0d", expiry_cycle - step_cycle);
   endtask
 
   // ---------------------------------------------------------------------------------------
@@ -1687,8 +2084,92 @@ module pdct_tb;
     drain();
     settle_timers(262, 1);
 
+    fast_slots();
+
     quiesce();
     check_counters(stale);
+  endtask
+
+  // Slots pass every four cycles while first packets of new peers arm their retransmit timers at
+  // the port rate, so that every event links a node. The walker is first put about 100 slots
+  // behind, on a chain whose checks wait for a held expiry port, so that it then has slot after
+  // slot to enter while the arms come. Entries and links take turns, so the event port never
+  // stops for long, and the linking events run at about a third of the port rate. A stop of 100
+  // cycles is about two full link queues at one link in three cycles.
+  task automatic fast_slots();
+    localparam int EVENTS = 1200;
+    localparam int STOP_LIMIT = 100;
+    localparam int HOLD = 400;
+    longint longest_stop;
+    longint first;
+    longint last;
+    real rate;
+    int waited;
+
+    note($sformatf("timers: fast slots with arms at the port rate, %0d contexts live", model.live_contexts()));
+    set_config(ADDR_RTO_PERIOD, 4);
+    model.late_limit = 0;
+    max_expiry_age = 120;
+
+    // a chain of 24 nodes in one slot, then fast slots with the expiry port held
+    wait_slots(1);
+    for (int i = 0; i < 24; i++)
+      send(make_event(random_key(), OP_SEND, $urandom, 1'b1));
+    drain();
+    stop_ticks();
+    set_config(ADDR_TICK_DIV, 1);
+    tick_gap = 4;
+    exp_hold = 1'b1;
+    tick_enable = 1'b1;
+    wait_cycles(HOLD);
+    exp_hold = 1'b0;
+
+    log_accepts = 1'b1;
+    accept_cycle_log.delete();
+    longest_stop = 0;
+    for (int i = 0; i < EVENTS; i++) begin
+      send(make_event(random_key(), OP_SEND, $urandom, 1'b1));
+      while (stimulus.size() > 32 && !traffic_stuck()) begin
+        @(negedge clk);
+        if (cycle - port_progress_cycle > longest_stop)
+          longest_stop = cycle - port_progress_cycle;
+      end
+    end
+    while (stimulus.size() > 0 && !traffic_stuck()) begin
+      @(negedge clk);
+      if (cycle - port_progress_cycle > longest_stop)
+        longest_stop = cycle - port_progress_cycle;
+    end
+    log_accepts = 1'b0;
+    drain();
+
+    if (accept_cycle_log.size() >= EVENTS) begin
+      first = accept_cycle_log[0];
+      last = accept_cycle_log[EVENTS - 1];
+      rate = rate_mps(EVENTS - 1, last - first);
+      $display("FIGURE fast_slot_link_event_rate_mps %0d", int'(rate));
+      note($sformatf("fast slots: %0d linking events in %0d cycles, %0.2f of the port rate", EVENTS, last - first,
+                     real'(EVENTS - 1) / real'(last - first)));
+    end
+    $display("FIGURE fast_slot_longest_stop_cycles %0d", longest_stop);
+    if (longest_stop > STOP_LIMIT)
+      fail($sformatf("timers: the event port stopped for %0d cycles while slots passed every %0d cycles", longest_stop,
+                     tick_gap));
+
+    // slow slots again, until every timer has expired
+    stop_ticks();
+    set_config(ADDR_TICK_DIV, 16);
+    tick_enable = 1'b1;
+    waited = 0;
+    while (model.armed_timers() > 0 && waited < 200) begin
+      wait_slots(1);
+      drain();
+      waited++;
+    end
+    if (model.armed_timers() > 0)
+      fail($sformatf("timers: %0d timers still armed after the fast slots", model.armed_timers()));
+    model.late_limit = 1;
+    max_expiry_age = 3;
   endtask
 
   // ---------------------------------------------------------------------------------------
@@ -1852,8 +2333,79 @@ module pdct_tb;
       drain();
     end
 
+    bank_distance();
+
     quiesce();
     check_counters(0);
+  endtask
+
+  // Two advancing ACKs in different buckets of one context bank, accepted d cycles apart with the
+  // port otherwise idle. The second's context read meets the first's write-back only at d = 4, and
+  // then it waits one cycle.
+  task automatic bank_distance();
+    logic [59:0] keys[8][2][$];
+    logic [59:0] first;
+    logic [59:0] second;
+    logic [8:0] bucket;
+    int bank;
+    int first_group;
+    int second_group;
+    int expect_latency;
+    int tries;
+    string latencies;
+
+    note("buckets: bank conflict distance");
+    for (int ctx = 0; ctx < 2048; ctx++)
+      if (model.tag[ctx].valid && !model.record[ctx].rto_armed && !model.record[ctx].cw_armed) begin
+        bucket = 9'(ctx / 4);
+        keys[bucket[2:0]][bucket[8]].push_back(model.tag[ctx].key);
+      end
+
+    latencies = "";
+    for (int distance = 1; distance <= 8; distance++) begin
+      for (int round = 0; round < 6; round++) begin
+        first_group = (round / 2) % 2;
+        second_group = first_group ^ (round % 2);
+        tries = 0;
+        do begin
+          bank = $urandom_range(7);
+          first = '0;
+          second = '0;
+          if (keys[bank][first_group].size() > 0 && keys[bank][second_group].size() > 0) begin
+            first = keys[bank][first_group][$urandom_range(keys[bank][first_group].size() - 1)];
+            second = keys[bank][second_group][$urandom_range(keys[bank][second_group].size() - 1)];
+          end
+          tries++;
+        end while ((first == second || key_bucket(first) == key_bucket(second)) && tries < 1000);
+        if (tries >= 1000) begin
+          fail("buckets: no two established contexts in one bank for the bank distance");
+          return;
+        end
+
+        drain();
+        wait_cycles(12);
+        probes[first] = '{default: 0};
+        probes[second] = '{default: 0};
+        send(advance_ack(first));
+        send(advance_ack(second), distance - 1);
+        drain();
+        expect_latency = (distance == 4) ? LATENCY_NOMINAL + 1 : LATENCY_NOMINAL;
+        if (probes[first].results != 1 || probes[second].results != 1)
+          fail("buckets: bank distance pair without its two results");
+        else if (probes[second].accept_cycle - probes[first].accept_cycle != distance)
+          fail($sformatf("buckets: bank distance pair accepted %0d cycles apart, %0d intended",
+                         probes[second].accept_cycle - probes[first].accept_cycle, distance));
+        else if (probes[first].latency != LATENCY_NOMINAL || probes[second].latency != expect_latency)
+          fail($sformatf("buckets: ACKs of buckets %0d and %0d (bank %0d) accepted %0d cycles apart took %0d and %0d cycles, expected %0d and %0d",
+                         key_bucket(first), key_bucket(second), bank, distance, probes[first].latency,
+                         probes[second].latency, LATENCY_NOMINAL, expect_latency));
+        if (round == 0)
+          latencies = {latencies, $sformatf(" %0d", probes[second].latency)};
+        probes.delete(first);
+        probes.delete(second);
+      end
+    end
+    note($sformatf("bank distance: latency of the second ACK at d = 1 to 8:%s", latencies));
   endtask
 
   // ---------------------------------------------------------------------------------------
@@ -2275,6 +2827,9 @@ module pdct_tb;
     logic [59:0] key;
     longint creates;
     int waited;
+    logic [59:0] handover_key;
+    int handovers;
+    longint expiries_before;
 
     start_up();
     configure(8, 10, 14, 0, 5, 1);
@@ -2393,39 +2948,70 @@ module pdct_tb;
     check_counters(-1);
 
     // With a result and an expiry held and the event port ready, the three handshakes must drop
-    // as the pin falls, ahead of the clock edge that resets the core.
+    // as the pin falls, ahead of the clock edge that resets the core. The pin falls between a
+    // falling and a rising edge, after an event was offered and both ready inputs were raised, so
+    // each handshake would complete at that rising edge but for the reset. None may complete. The
+    // event is offered again after the reset and gets one result, and the held words are lost.
     note("core reset: handshakes drop with the pin");
-    tick_enable = 1'b1;
-    exp_hold = 1'b1;
-    key = random_key();
-    send(make_event(key, OP_SEND, 32'h99, 1'b1));
-    waited = 0;
-    while (exp_valid !== 1'b1 && waited < 20000) begin
+    for (int round = 0; round < 3; round++) begin
+      tick_enable = 1'b1;
+      exp_hold = 1'b1;
+      key = random_key();
+      send(make_event(key, OP_SEND, 32'h99, 1'b1));
+      waited = 0;
+      while (exp_valid !== 1'b1 && waited < 20000) begin
+        @(negedge clk);
+        waited++;
+      end
+      res_hold = 1'b1;
+      for (int i = 0; i < 3; i++)
+        send(make_event(key, OP_LOOKUP));
+      wait_cycles(20);
+      if (ev_ready !== 1'b1 || res_valid !== 1'b1 || exp_valid !== 1'b1)
+        fail($sformatf("core reset: ev_ready %b res_valid %b exp_valid %b before the pin falls, all expected high",
+                       ev_ready, res_valid, exp_valid));
+
+      // Offered at the next falling edge, the pin falls 3/16, 5/16 or 7/16 of a cycle after it. No
+      // delay of the bench may end on a clock edge, because Verilator then misses that edge.
+      #(period_ns / 8.0);
+      handover_key = random_key();
+      probes[handover_key] = '{default: 0};
+      send(make_event(handover_key, OP_SEND, 32'h77, 1'b0, 1'b0, 3'd5));
+      handovers = handover_events;
+      expiries_before = expiries_total;
       @(negedge clk);
-      waited++;
+      #(period_ns / 16.0);
+      res_ready = 1'b1;
+      exp_ready = 1'b1;
+      #(period_ns * (2 * round + 2) / 16.0);
+      rst_n = 1'b0;
+      #(period_ns / 4.0);
+      if (ev_ready !== 1'b0 || res_valid !== 1'b0 || exp_valid !== 1'b0)
+        fail($sformatf("core reset: ev_ready %b res_valid %b exp_valid %b a quarter cycle after the pin fell",
+                       ev_ready, res_valid, exp_valid));
+      @(negedge clk);
+      if (handover_events != handovers + 1 || stimulus.size() == 0 || stimulus[0].ev.key != handover_key)
+        fail("core reset: the event offered as the pin fell was taken");
+
+      repeat (12) @(negedge clk);
+      rst_n = 1'b1;
+      res_hold = 1'b0;
+      exp_hold = 1'b0;
+      pool.delete();
+      wait_core_up();
+      drain();
+      if (probes[handover_key].results != 1 || context_of(handover_key) < 0 || model.count[COUNT_EVENTS] != 1)
+        fail($sformatf("core reset: the event offered as the pin fell got %0d results, %0d events counted",
+                       probes[handover_key].results, model.count[COUNT_EVENTS]));
+      if (expiries_total != expiries_before)
+        fail("core reset: an expiry held as the pin fell was delivered");
+      probes.delete(handover_key);
+      sync_config();
+      check_counters(0);
+      tick_enable = 1'b1;
+      random_traffic(200, 1'b0);
+      drain();
     end
-    res_hold = 1'b1;
-    for (int i = 0; i < 3; i++)
-      send(make_event(key, OP_LOOKUP));
-    wait_cycles(20);
-    if (ev_ready !== 1'b1 || res_valid !== 1'b1 || exp_valid !== 1'b1)
-      fail($sformatf("core reset: ev_ready %b res_valid %b exp_valid %b before the pin falls, all expected high",
-                     ev_ready, res_valid, exp_valid));
-    rst_n = 1'b0;
-    #(period_ns / 4.0);
-    if (ev_ready !== 1'b0 || res_valid !== 1'b0 || exp_valid !== 1'b0)
-      fail($sformatf("core reset: ev_ready %b res_valid %b exp_valid %b a quarter cycle after the pin fell",
-                     ev_ready, res_valid, exp_valid));
-    repeat (12) @(negedge clk);
-    rst_n = 1'b1;
-    res_hold = 1'b0;
-    exp_hold = 1'b0;
-    pool.delete();
-    wait_core_up();
-    sync_config();
-    tick_enable = 1'b1;
-    random_traffic(200, 1'b0);
-    drain();
 
     // test mode takes the reset straight from the pin, past the synchronizer
     note("core reset: in test mode");
