@@ -3,7 +3,11 @@ Design review
 #############
 
 The plan was reviewed against the requirements before design work began, by working concrete
-cases through it. A second review of the plan followed with five more cases. Each row gives
+cases through it. A second review of the plan followed with five more cases. After the issue
+rules changed (internal operations beside the event, the tag-port yield, five tag buffer
+entries a group, eight expiry queue entries and the reaper's new order), the specification
+was reviewed a third time (R3), and the changes that came out of that review and of the
+latency trace were reviewed a fourth time (R4). Each row gives
 the failing case, its severity, the fix now in the specification, and the test or run that
 shows the fix holds. Runs written ``+test=...`` are testbench runs on the RTL, and model runs
 are those of the chapter Protocol models. Where a run covers a case only in part, the row says
@@ -155,10 +159,9 @@ so.
      - The internal operation is checked at IS beside the event and never holds HS. It
        issues only in cycles that the event does not take, needs an expiry credit to issue,
        and is forced only when it has its own credits.
-     - In part. Model run ``pipeline_bug3`` shows only a long wait, not the deadlock
-       itself, and the model follows the earlier rule (an internal operation in HS with its
-       credit reserved there). ``+test=races`` checks the event rate with ``exp_ready``
-       held low.
+     - Model run ``pipeline_bug3`` (a forced turn without the check's own credits, with
+       ``exp_ready`` held low) holds an event beyond the bound. ``+test=races`` checks the
+       event rate with ``exp_ready`` held low.
    * - R2-5
      - A reset of one domain changed a crossing word while the other domain was loading it,
        so the core could take a mixture of old and reset bits.
@@ -169,3 +172,126 @@ so.
      - In part. ``+test=core_reset`` and ``+test=fabric_reset`` show that each side
        recovers, and the crossing check of sign-off shows that only held words and
        synchronized bits cross. Simulation cannot show a mixed sample.
+
+   * - R3-1
+     - A forced turn held the event while the forced check waited on the hazard window, and
+       the held event was not among the candidates that give their tag port to a pending
+       write. A check waiting on a create's tag write could then wait for ever.
+     - serious
+     - The RTL already cleared the event's tag read during a forced turn, so the write
+       drained. The forced turn now holds no event while its check waits on the window,
+       events of the check's bucket wait for it, and events of its tag group give way to
+       pending tag writes. The specification states all three (Issue rules, Throughput and
+       latency).
+     - ``+test=expiry_burst``: the forced-turn chase (48 pairs, the SEND to context 296
+       among them, latency checked, 13 cycles on the old forced turn) and the forced check
+       behind a create with LOOKUPs of its tag group on every cycle (no expiry in 600 cycles
+       before the group yield). ``make bench-seeds``, 240 of 240.
+   * - R3-2
+     - "No link leaves the queue while a walker wants to enter" was undefined. Read as
+       "while the wheel is behind", it froze the link queue for as long as slots passed
+       faster than the walker entered them. An event waited 425 cycles in
+       ``+test=random +seed=217`` from random start 17.
+     - serious
+     - A walker wants to enter only when it is idle, has read its chain and is behind. Links
+       and entries take turns. RTL change in ``pdct_wheel_slots``.
+     - ``+test=timers``: slots every 4 cycles with 1,200 arming events at the port rate,
+       the event port never stopped for more than 100 cycles (longest 8, against 314 with
+       the old walker). ``latency_trace.rst``.
+   * - R3-3
+     - A reap check held in the offer register was forced when a wheel fell behind, against
+       "the reaper is never forced". Only pop checks forced would have left the wheel
+       unserved while the reap check held the register.
+     - minor
+     - The RTL forces whatever the register holds, which keeps the wheel served. The
+       plan (Forced share) now says so.
+     - Not covered by a directed test. The forced-turn runs of ``+test=expiry_burst`` run
+       with the reaper off.
+   * - R3-4
+     - The interface put the bank conflict at the operation issued three cycles before the
+       candidate. The plan's stage table gives four.
+     - minor
+     - The interface now says four, as the RTL does.
+     - ``+test=buckets``: two write-backs of one bank accepted 1 to 8 cycles apart, the
+       second takes 8 cycles exactly at a gap of 4 and 7 otherwise.
+   * - R3-5
+     - ``ev_ready``, ``res_valid`` and ``exp_valid`` were plain flops, so a handshake could
+       complete on the edge that resets the core, against the rule that no port takes a
+       transfer while the logic behind it is in reset.
+     - serious
+     - The three handshakes are gated by the last flop of the core reset synchronizer,
+       which the pin clears at once. RTL change in ``pdct`` and ``pdct_reset_sync``.
+     - ``+test=core_reset``: the three handshakes are low a quarter cycle after the pin
+       falls, and in three rounds an event offered as the pin falls is not taken, is offered
+       again after the reset and gets exactly one result, and a held result and expiry are
+       not delivered.
+   * - R3-6
+     - The plan claimed that a stall cycle taken by an internal operation never adds a wait
+       to the event in HS, but an internal operation that does not yield can take a tag
+       port that a stalled event gave up.
+     - minor
+     - The plan now says that a pending write can drain a cycle later.
+     - Wording only. The latency checks of every run cover the added cycle.
+   * - R3-7
+     - The interface said the second of two hits of one bucket waits at most one cycle. It
+       can also wait for bank conflicts and a tag-port yield, and still meets 11 cycles.
+     - minor
+     - The interface now lists those waits.
+     - ``+test=buckets`` (200 back-to-back hits of one bucket, latency checked).
+   * - R4-1
+     - With links leaving the queue during a slot entry, a link placed while the walker
+       entered its slot could race the entry on the slot macro and be lost or walked twice.
+     - serious
+     - No change to the RTL, which counts the slot as entered when the entry starts and
+       commits a link only while the walker is idle. The plan now states both rules.
+     - ``+test=timers`` (fast slots, every expiry checked against the reference model) and
+       ``make bench-seeds``.
+   * - R4-2
+     - The wait of events of the forced check's bucket was keyed only on the turn being due,
+       so with ``exp_ready`` held low it could stop the event port.
+     - serious
+     - No change to the RTL, where a turn is due only while the check has its expiry, tag
+       and link credits. The interface now says so.
+     - ``+test=races`` (event rate with ``exp_ready`` held low, 794 M/s).
+   * - R4-3
+     - A forced check waiting on a tag write of its bucket could be starved by events of its
+       tag group that read the tag port every cycle.
+     - serious
+     - While a forced check waits on the window, events of its tag group give way to pending
+       tag writes. RTL change in ``pdct_pipe``.
+     - ``+test=expiry_burst`` (forced check behind a create, LOOKUPs of its tag group on
+       every cycle for 600 cycles, expiry within 184 cycles, 171 measured).
+   * - R4-4
+     - A forced turn held the event again in every cycle in which the check met a bank
+       conflict, up to five cycles, so the result could come on the twelfth edge.
+     - serious
+     - The force holds no event while its check meets a bank conflict. RTL change in
+       ``pdct_pipe``.
+     - ``+test=expiry_burst`` (forced-turn chase) and the latency checks of every run.
+   * - R4-5
+     - The reset gate makes three clocked outputs fall between clock edges, which a
+       neighbor may sample near its own edge.
+     - minor
+     - Kept. The outputs fall like those of flops with an asynchronous clear, and the
+       interface (Handshakes) says that a neighbor must treat that edge as asynchronous, as
+       it treats the reset itself.
+     - ``+test=core_reset``. Not shown at gate level with timing.
+   * - R4-6
+     - Found by the pipeline model (run ``pipeline_backlog``): the wheel unit's backlog
+       flag dropped once the walker entered the current slot, so a pop check of an earlier
+       slot left in the offer register was never forced, and behind a stream of events of
+       its tag group its expiry came 41 slots late.
+     - serious
+     - A wheel that holds any node when the count leaves its slot stays behind until it
+       holds no node. RTL change in ``pdct_wheel_slots``.
+     - Model run ``pipeline_backlog``. A directed simulation of the case (expiry 13 slots
+       late at a slot of 12 cycles, after its forced turn).
+   * - R4-7
+     - Found by the pipeline model (run ``pipeline_timers_credits``): while a forced check
+       waits on the window, an event of another bucket can take its last link credit. The
+       turn then lapses, and with it the wait of events of the check's bucket, so such an
+       event can keep the check waiting again.
+     - serious
+     - Open. Not fixed in the RTL. It needs a full link queue and an event of the check's
+       bucket behind each credit loss.
+     - Model run ``pipeline_timers_credits`` (listed miss). Not simulated at the ports.

@@ -743,7 +743,7 @@ wait, for one of these reasons:
 * an earlier event of the same context has not yet reached its update,
 * an earlier SEND, timer check or reap of the same bucket may still change a tag,
 * its context read would meet the write-back of the operation issued four cycles before it,
-  in the same bank,
+  in the same bank (behind a run of write-backs to one bank it waits one cycle for each),
 * the result queue, the link queue or the tag write buffer of its group has no room,
 * it waited on the window in the cycle before and a tag write of its group is pending, which
   then takes the tag port for one cycle,
