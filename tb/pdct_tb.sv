@@ -639,6 +639,7 @@ module pdct_tb;
   bit take_expiry;
   int handover_events;
   int handover_words;
+  bit core_reset_acted;
 
   always @(negedge clk) begin : core_ports
     accepted_t taken;
@@ -839,6 +840,9 @@ module pdct_tb;
   // The bench decides each handshake at the falling edge. When rst_n falls before the rising edge,
   // no handshake completes. The event is then offered again, and a result or expiry is lost with
   // the other words of the core.
+  // Handovers are judged only after a rising edge has seen rst_n low. Because rst_n is low from
+  // time 0, the simulator sees no falling edge, and the synchronizer flops keep their random start
+  // value until that edge, whereas in silicon the clear acts at once.
   always @(posedge clk) begin : handshake_edge
     if (take_event && ev_ready !== 1'b1) begin
       if (rst_n === 1'b1)
@@ -851,7 +855,7 @@ module pdct_tb;
       if (log_accepts)
         void'(accept_cycle_log.pop_back());
       handover_events++;
-    end else if (!take_event && ev_valid === 1'b1 && ev_ready === 1'b1) begin
+    end else if (core_reset_acted && !take_event && ev_valid === 1'b1 && ev_ready === 1'b1) begin
       fail("an event was taken at an edge at which the bench did not hand it over");
     end
     if (take_result && res_valid !== 1'b1 || take_expiry && exp_valid !== 1'b1) begin
@@ -859,13 +863,15 @@ module pdct_tb;
         fail("res_valid or exp_valid fell between the falling and the rising edge");
       handover_words++;
     end
-    if (!take_result && res_valid === 1'b1 && res_ready === 1'b1)
+    if (core_reset_acted && !take_result && res_valid === 1'b1 && res_ready === 1'b1)
       fail("a result was handed over at an edge at which the bench did not take it");
-    if (!take_expiry && exp_valid === 1'b1 && exp_ready === 1'b1)
+    if (core_reset_acted && !take_expiry && exp_valid === 1'b1 && exp_ready === 1'b1)
       fail("an expiry was handed over at an edge at which the bench did not take it");
     take_event = 1'b0;
     take_result = 1'b0;
     take_expiry = 1'b0;
+    if (rst_n !== 1'b1)
+      core_reset_acted = 1'b1;
   end
 
   // fabric reset monitor
@@ -1557,6 +1563,8 @@ module pdct_tb;
     chase_forced_turns();
     starve_forced_check();
     quiesce();
+    lone_forced_check();
+    quiesce();
     check_counters(0);
   endtask
 
@@ -1868,6 +1876,115 @@ module pdct_tb;
                      timer_ctx, expiry_cycle - step_cycle, bound));
     if (expiry_cycle != 0)
       $display("FIGURE pending_write_check_cycles %0d", expiry_cycle - step_cycle);
+  endtask
+
+  // A lone node falls due while LOOKUPs of its tag group, kept off its context bank, fill every
+  // cycle, so its check finds no free cycle and issues only on a forced turn. The wheel must stay
+  // behind from the step that leaves the node's slot until the check has issued, even though the
+  // walker enters the next slot a few cycles after that step.
+  task automatic lone_forced_check();
+    localparam int SLOTS = 40;
+    logic [8:0] buckets[$];
+    logic [8:0] home;
+    logic [8:0] bucket;
+    logic [59:0] timer_key;
+    logic [59:0] stream_keys[$];
+    int timer_ctx;
+    int next;
+    int waited;
+    int bound;
+    logic [15:0] armed_slot;
+    longint step_cycle;
+    longint expiry_cycle;
+    longint seen;
+
+    note("expiry burst: a lone check with no free cycle");
+    stop_ticks();
+    set_config(ADDR_TICK_DIV, 16);
+    tick_enable = 1'b1;
+    waited = 0;
+    while (model.armed_timers() > 0 && waited < 40) begin
+      wait_slots(1);
+      drain();
+      waited++;
+    end
+    if (model.armed_timers() > 0)
+      fail($sformatf("expiry burst: %0d timers left before the lone check", model.armed_timers()));
+
+    // timer context, LOOKUPs of its tag group in the other banks
+    for (int b = 0; b < 512; b++)
+      buckets.push_back(9'(b));
+    buckets.shuffle();
+    timer_ctx = -1;
+    foreach (buckets[i])
+      if (timer_ctx < 0 && model.free_ways(buckets[i]) < 4) begin
+        home = buckets[i];
+        for (int way = 3; way >= 0; way--)
+          if (model.tag[{home, 2'(way)}].valid)
+            timer_ctx = int'({home, 2'(way)});
+      end
+    if (timer_ctx < 0) begin
+      fail("expiry burst: no context for the lone check");
+      return;
+    end
+    timer_key = model.tag[timer_ctx].key;
+    for (int ctx = 0; ctx < 2048; ctx++) begin
+      bucket = 9'(ctx / 4);
+      if (model.tag[ctx].valid && bucket[8] == home[8] && bucket[2:0] != home[2:0] && stream_keys.size() < 64)
+        stream_keys.push_back(model.tag[ctx].key);
+    end
+    if (stream_keys.size() < 64) begin
+      fail($sformatf("expiry burst: only %0d LOOKUP keys for the lone check", stream_keys.size()));
+      return;
+    end
+    stream_keys.shuffle();
+
+    // arm in one slot for the next, then LOOKUPs without a gap until the count leaves that slot
+    forget_checks();
+    wait_slots(1);
+    armed_slot = bench_now;
+    seen = expiries_total;
+    send(make_event(timer_key, OP_SEND, $urandom, 1'b1));
+    next = 0;
+    while (bench_now != armed_slot + 16'd2 && !traffic_stuck()) begin
+      if (stimulus.size() < 2) begin
+        send(make_event(stream_keys[next % stream_keys.size()], OP_LOOKUP));
+        next++;
+      end
+      @(negedge clk);
+    end
+    step_cycle = last_step_cycle;
+    if (expiries_total != seen)
+      fail("expiry burst: the lone check issued before its slot was left");
+
+    expiry_cycle = 0;
+    while (expiry_cycle == 0 && slot_distance(bench_now, armed_slot) < SLOTS && !traffic_stuck()) begin
+      if (expiries_total != seen) begin
+        seen = expiries_total;
+        if (last_expiry_word[16:6] == 11'(timer_ctx))
+          expiry_cycle = bucket_expiry_cycle[home];
+      end
+      if (stimulus.size() < 2) begin
+        send(make_event(stream_keys[next % stream_keys.size()], OP_LOOKUP));
+        next++;
+      end
+      @(negedge clk);
+    end
+    drain();
+
+    // Two cycles for the tick to step the slot count, 16 choices until the forced turn, two that
+    // the turn may hold the event, and the check's way to exp_valid.
+    bound = 2 + 16 + 2 + LATENCY_LIMIT;
+    note($sformatf("lone check: context %0d, %0d LOOKUPs, expiry %0d cycles after the step that left its slot (bound %0d)",
+                   timer_ctx, next, (expiry_cycle == 0) ? -1 : expiry_cycle - step_cycle, bound));
+    if (expiry_cycle == 0)
+      fail($sformatf("expiry burst: no expiry of context %0d while LOOKUPs of its tag group ran for %0d slots", timer_ctx,
+                     SLOTS - 2));
+    else if (expiry_cycle - step_cycle > bound)
+      fail($sformatf("expiry burst: the lone check of context %0d came %0d cycles after the step that left its slot, bound %0d",
+                     timer_ctx, expiry_cycle - step_cycle, bound));
+    else
+      $display("FIGURE lone_check_cycles %0d", expiry_cycle - step_cycle);
   endtask
 
   // ---------------------------------------------------------------------------------------
@@ -3253,6 +3370,7 @@ module pdct_tb;
     core_in_reset = 1'b0;
     core_up = 1'b0;
     core_reset_edges = 0;
+    core_reset_acted = 1'b0;
     fabric_in_reset = 1'b0;
     last_res_stall = -1000;
     last_exp_stall = -1000;
