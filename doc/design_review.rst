@@ -284,8 +284,9 @@ so.
      - serious
      - A wheel that holds any node when the count leaves its slot stays behind until it
        holds no node. RTL change in ``pdct_wheel_slots``.
-     - Model run ``pipeline_backlog``. A directed simulation of the case (expiry 13 slots
-       late at a slot of 12 cycles, after its forced turn).
+     - Model run ``pipeline_backlog``. ``+test=expiry_burst`` (a lone due node behind
+       gapless LOOKUPs of its tag group: expiry 25 cycles after its slot is left, bound 31,
+       and 1,930 cycles with the old flag).
    * - R4-7
      - Found by the pipeline model (run ``pipeline_timers_credits``): while a forced check
        waits on the window, an event of another bucket can take its last link credit. The
