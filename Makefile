@@ -78,7 +78,7 @@ OWN_CHECKS = layout-def check-cells check-cells-bad xcheck xcheck-bad scan-shift
 signoff:
 	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/cells $(BUILD)/sim $(BUILD)/views $(BUILD)/equiv*
 	$(MAKE) --no-print-directory layout-final
-	status=0; signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) || status=1; \
+	status=0; signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --record || status=1; \
 	  CI_LOGS=$(BUILD)/own_checks SCAN_NETLIST=$(LAYOUT_RESULTS)/6_final.v \
 	    bash scripts/run_steps.sh $(OWN_CHECKS) || status=1; \
 	  exit $$status
