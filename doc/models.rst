@@ -98,7 +98,7 @@ Every size is cut to the smallest at which the requests on it still meet.
      - Keys 0 and 1 hash to bucket 0 and key 2 to bucket 1.
    * - Tag write buffer, per group
      - 5
-     - 2, and 3 in ``pipeline_port``
+     - 2, and 3 in ``pipeline_port`` and ``pipeline_port_once``
      - A pending write and the waiting SEND's own credit fill two, so the last-credit rule
        decides whether a check may issue. With three, two checks can hold credits of the
        group beside a pending write.
@@ -139,7 +139,8 @@ too (``GROUP1``, ``BANK1``), and bucket 0 has group 0 and bank 0.
      - Events
      - Bucket 1
      - What meets
-   * - ``pipeline``, ``pipeline_port_never``, ``pipeline_backlog``
+   * - ``pipeline``, ``pipeline_port_never``, ``pipeline_backlog``,
+       ``pipeline_backlog_entry``
      - SEND of key 0 with no flag, ``arm_rto`` or ``cancel_rto``, ACK of key 0 without
        flags, SEND of key 1 without flags
      - group 0, bank 1, reap checks only
@@ -156,7 +157,7 @@ too (``GROUP1``, ``BANK1``), and bucket 0 has group 0 and bank 0.
      - group 1, bank 1
      - Checks of bucket 1 beside waiting events of bucket 0, with both tag groups read in
        one cycle, and a pop check and an ACK with ``arm_rto`` on the one link credit.
-   * - ``pipeline_port``
+   * - ``pipeline_port``, ``pipeline_port_once``
      - SEND and ACK of key 0 without flags, SEND of key 2 with ``arm_rto``
      - group 0, bank 1
      - A create in bucket 0 with an ACK behind it, and the pop and reap checks of bucket 1
@@ -208,8 +209,17 @@ group to a pending tag write.
 
 The wheel is behind while the walker has not entered the current slot and still has a
 chain, or while the offer register holds a late pop check. That is the plan's backlog (see
-Forced share). The RTL sets its flag only until the walker enters the current slot, and
-``pipeline_backlog`` runs with that flag instead (constant ``BEHIND``).
+Forced share). The RTL does not know the slot of each node. A wheel that holds a node (in
+its chain or the offer register) when the slot count leaves its slot stays behind until it
+holds none, and ``pipeline_backlog`` runs with that flag (constant ``BEHIND`` set to 2).
+``pipeline_backlog_entry`` keeps the flag that the RTL had before, set only until the walker
+enters the current slot (``BEHIND`` set to 1).
+
+In every configuration only one context arms a timer, so the wheel never holds more than one
+node. The RTL's flag then agrees with the plan's in every state, and ``pipeline_backlog``
+reaches exactly the states of ``pipeline``. The cycles in which the RTL counts a wheel as
+behind longer than the plan does (the next slot's nodes after a late check has issued) need
+two armed contexts, which no run has.
 
 Each candidate reads its tag group at IS. It yields the group to a pending write when it
 waited on the window in the cycle before, when a credit, the bank or (for the check) the room
@@ -253,8 +263,9 @@ Checks
      - context, pipeline
    * - Issue
      - Outside a forced turn, an event in HS never waits on what a check issued beside it
-       holds. A check that reads the tag group which the waiting event gave up holds each
-       pending write of that group back by one cycle at most.
+       holds. A check that reads the tag group which the waiting event gave up holds a
+       pending write of that group back by one cycle at most, and checks in a row hold it
+       back by ``BUFFER - 1`` cycles at most (two in the model, four in the RTL).
      - pipeline
    * - Forced turn
      - A forced turn holds an event that could otherwise issue for at most two cycles. A
@@ -268,10 +279,16 @@ which the event does not issue, the model asks whether it would issue if the mar
 held nothing: no window entry, no write-back in UP1, no tag or link credit and no tag write.
 If it would, a check has added a wait, which the plan rules out (see Internal operations).
 For the tag port the model counts the cycles in which the event gives up its group while it
-waits for a buffered write of its bucket and the check reads that group. Two such cycles
-without a drain of the group between them break the plan's statement that the write can
-drain a cycle later. ``pipeline_port_never`` checks the earlier statement instead, that no
-such cycle exists when the write is all the event waits for (constant ``PORT_CHECK``).
+waits for a buffered write of its bucket and the check reads that group. The count starts
+again when the group drains or the event issues, and the check in the offer register is
+marked once it has taken such a cycle. A second cycle of one check, or more than
+``BUFFER - 1`` cycles before the group drains, breaks the plan's statement. The tag credits
+give that bound, because a pending write holds one credit and every check that issues holds
+another until WB. Two runs keep earlier statements, which must fail (constant
+``PORT_CHECK``). ``pipeline_port_once`` allows one such cycle in all, and
+``pipeline_port_never`` none while the write is all the event waits for. The mark of a check
+that took a cycle has not yet been seen to fail, because no run with an old rule lets a
+check read its group again while the write is pending.
 
 The hold of a forced turn is counted only in cycles in which the event would otherwise
 issue. A cycle in which the event gives its group to a pending write because the forced
@@ -330,18 +347,75 @@ The plan left the following open. Each is a rule of the specification.
 Counterexamples
 ===============
 
-Three runs find faults of the rules as they stand. Each stays in ``make model`` as a listed
-miss, which the runner reports as ``listed`` and which fails ``make model`` until the rule or
-the claim changes. With four threads a run may report another trace of the same fault.
+Two runs find faults of the current rules. Each stays in ``make model`` as a listed miss,
+which the runner reports as ``listed`` and which fails ``make model`` until the rule or the
+claim changes. With four threads a run may report another trace of the same fault.
+
+Forced check that loses its credits
+-----------------------------------
+
+This is an open fault of the rules as they stand. In ``pipeline_timers_credits`` a late pop
+check never issues although the wheel stays behind. Its turn is due only while it has its
+expiry, tag and link credits, and events of its bucket wait for it only while the turn is
+due. An event of another bucket that issues while the check waits on the window can take the
+last credit that the check needs. The turn then lapses, an event of the check's bucket
+issues, and when the credit comes back the check meets the window again. In the model (keys
+0 and 2 in buckets 0 and 1, one link credit) the trace is short:
+
+#. SEND of key 2 with ``arm_rto`` creates context 1. The node's pop check is offered as the
+   slot count leaves its slot (cycle 11), and two more SENDs of key 2 make the turn due
+   (cycle 18).
+#. The forced check meets the last SEND in the window and waits (cycles 19 to 22).
+#. ACK of key 0 with ``arm_rto`` issues in cycle 23, because bucket 0 is not held, and takes
+   the only link credit. The turn is no longer due.
+#. SEND of key 2 issues in cycle 29, since nothing holds bucket 1 now. The credit is back in
+   cycle 30, the check meets that SEND, and the round from step 2 repeats for ever.
+
+In the RTL the same needs the link queue full, for example during a burst of CLOSE events on
+contexts whose retransmit node is linked, which links at about one in three cycles. At the
+ports a testbench would keep such a burst going while the wheel is behind with more nodes in
+one slot than its pop queue holds, and put a LOOKUP of the bucket of the node at the head of
+the offer register right behind each CLOSE. The tag credits of a group can play the same part
+with a SEND in front of each LOOKUP. Not yet simulated, and not yet covered by a test.
+
+Event wait behind checks in a row
+---------------------------------
+
+``pipeline_port`` checks the plan's statement on the tag port, and finds no break of it. It
+finds an ACK that stalls in HS for 15 cycles, one more than the model's bound of 14 stall
+cycles. The ACK waits for a teardown's tag write, as the interface specification allows, and
+two checks in a row hold that write back one cycle each, as the plan allows. The bound of 14
+was reached with a buffer of two, where only one check can do that. With the bound raised to
+15 the run passes (3,623,624 states in 108 s), so the tag port statement holds at these
+sizes. The run stays a listed miss until the bound is derived from the buffer depth.
+
+#. SEND of key 2 with ``arm_rto`` creates context 1 (cycle 3), and SEND of key 0 creates
+   context 0 (cycle 8). The slot count leaves the slot of context 1's node in cycle 12, so
+   the wheel is behind. The reap check of context 0 waits in the offer register.
+#. SEND of key 0 issues in cycle 14, and ACK of key 0 arrives. In cycle 15 the forced reap
+   check meets the SEND in the window, and the ACK, which waits on that SEND too, then waits
+   for the check of its bucket.
+#. The reap check issues in its forced turn in cycle 20 and tears context 0 down. Its tag
+   write enters the buffer of group 0 in cycle 26.
+#. The ACK gives group 0 up to that write. The pop check of context 1 (bucket 1, group 0)
+   reads the group and issues in cycle 27. The reap check of context 1 reads it in cycle 28
+   and meets the pop check in the window.
+#. The write drains in cycle 29, which is the ACK's 15th stall cycle.
+
+Earlier rules and claims
+------------------------
+
+Three runs keep a rule or a claim that has since changed, and each must give its
+counterexample.
 
 Backlog flag dropped at slot entry
-----------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``pipeline_backlog`` runs with the RTL's backlog flag and finds a late pop check that never
-issues. The plan counts a wheel as behind while it has a node of a slot that the slot count
-has left, in its chain, its read in flight, its pop queue or the offer register. The RTL
-clears the flag as soon as the walker has entered the current slot (``behind`` in
-``pdct_wheel_slots``). The walker enters once it has read its chain, so the last nodes of a
+``pipeline_backlog_entry`` runs with the backlog flag that the RTL had before it kept a wheel
+behind until the wheel holds no node, and finds a late pop check that never issues. The plan
+counts a wheel as behind while it has a node of a slot that the slot count has left, in its
+chain, its read in flight, its pop queue or the offer register. The earlier flag cleared as
+soon as the walker had entered the current slot. The walker enters once it has read its chain, so the last nodes of a
 slot, in the pop queue and the offer register, are behind for one cycle after each slot step
 and are then never forced. They get only the stall cycles that the event leaves them. An
 event in HS reads its tag group in every cycle of a window stall, and a check reads only a
@@ -351,7 +425,7 @@ every check of its tag group from issuing for as long as it sends.
 In the model's trace key 0 creates its context with ``arm_rto``, the node's check is offered
 as the slot count steps past its slot, and the walker enters the next slot at once. A SEND
 of key 0 in every sixth cycle then keeps the check waiting on the window for ever, with no
-further slot step. A simulation of the RTL shows the same at the top-level ports with every
+further slot step. A simulation of the RTL with the earlier flag showed the same at the top-level ports with every
 register at its reset value except CTRL, which is set to 0x1 so that the reaper stays out
 (with the reaper on, a reap check of tag group 0 holds the offer register in the same way).
 ``res_ready`` and ``exp_ready`` are high throughout. Cycles count from the edge that
@@ -383,70 +457,20 @@ accepts the SEND.
        pop check issues, and the retransmit expiry of context 76 comes at cycle 691, in slot
        57, 41 slots late.
 
-Per the plan the wheel would stay behind from slot 17 on and the turn would be due after 15
-event issues, about 75 cycles here, so the expiry would come about six slots late. Without
-the LOOKUPs it comes at cycle 206, in slot 17. LOOKUPs of key 0x148 itself give the same
-result. Not yet covered by a test.
-
-Forced check that loses its credits
------------------------------------
-
-``pipeline_timers_credits`` finds a late pop check that never issues although the wheel stays
-behind. The plan's turn stays due only while the check has its expiry, tag and link credits,
-and while it is not due, events of the check's bucket no longer wait for it. An event of
-another bucket that goes on while the check waits on the window can take the last credit
-that the check needs. In the next cycles the turn is not due, an event of the check's bucket
-issues, and when the credit comes back the check meets the window again. In the model
-(keys 0 and 2 in buckets 0 and 1, one link credit) the cycle below repeats for ever:
-
-.. list-table:: Trace of ``pipeline_timers_credits``, one round
-   :header-rows: 1
-   :widths: 10 90
-
-   * - Cycle
-     - State after the cycle
-   * - 1 to 11
-     - SEND of key 2 with ``arm_rto`` creates context 1 in bucket 1. Its node is linked
-       and walked, and in cycle 11 the walker offers the pop check as the slot count steps
-       past the node's slot, so the check is late and the wheel is behind. SEND of key 2
-       arrives.
-   * - 12 to 17
-     - The SEND (a hit) issues, and the check waits on it. The next SEND of key 2 arrives.
-   * - 18
-     - That SEND issues, and the turn becomes due.
-   * - 19
-     - The forced check meets the SEND in the window. No event is in HS.
-   * - 20 to 22
-     - The check waits on the window, and the turn stays due. ACK of key 0 with
-       ``arm_rto`` arrives.
-   * - 23
-     - The window is clear, but the check waited in the cycle before. The ACK (bucket 0,
-       so not held) issues and takes the only link credit.
-   * - 24 to 28
-     - Without a link credit the turn is not due. The ACK holds the credit until WB. SEND
-       of key 2 arrives.
-   * - 29
-     - The SEND issues, since nothing holds events of bucket 1 now.
-   * - 30
-     - The credit is back, the turn is due again, and the check meets the SEND. The round
-       from cycle 19 repeats.
-
-In the RTL the same needs the link queue full, for example during a burst of CLOSE events on
-contexts whose retransmit node is linked, which links at about one in three cycles. At the
-ports a testbench would keep such a burst going while the wheel is behind with more nodes in
-one slot than its pop queue holds, and put a LOOKUP of the bucket of the node at the head of
-the offer register right behind each CLOSE. The tag credits of a group can play the same part
-with a SEND in front of each LOOKUP. Not yet simulated, and not yet covered by a test.
+Without the LOOKUPs the expiry comes at cycle 206, in slot 17, and LOOKUPs of key 0x148 itself
+give the same result. With the present flag the wheel stays behind from slot 17 on, and the
+same simulation gives the expiry after its forced turn, 13 slots late. Not yet covered by a
+test.
 
 Checks in a row holding a tag write back
-----------------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``pipeline_port`` finds a pending tag write held back for two cycles by two checks in a
-row, against the plan's "a pending write of that group can drain a cycle later". The first
-check takes the tag port that the waiting event gave up and issues. The second is offered in
+``pipeline_port_once`` keeps the plan's earlier statement that a pending write of the group
+drains at most a cycle later, and finds a write held back for two cycles by two checks in a
+row, which the plan now allows. The first check takes the tag port that the waiting event gave up and issues. The second is offered in
 the next cycle, reads the same group in its first cycle and only then meets the window.
 
-.. list-table:: Trace of ``pipeline_port``
+.. list-table:: Trace of ``pipeline_port_once``
    :header-rows: 1
    :widths: 10 90
 
@@ -471,14 +495,14 @@ the next cycle, reads the same group in its first cycle and only then meets the 
        write has been held back a second cycle.
 
 In the RTL every check holds a tag credit of its group, so a group's five credits let up to
-four checks in a row hold one write back by four cycles. The pop queues of both wheels can
+four checks in a row hold one write back by four cycles, as the plan states. The pop queues of both wheels can
 offer a check in every cycle. At the ports a testbench would arm the retransmit timers of
 several contexts of tag group 0 in one slot, all outside the bank of bucket ``b``, and
 send a SEND that creates in bucket ``b`` followed by a LOOKUP of another key of ``b`` as
 those nodes are walked. Not yet simulated, and not yet covered by a test.
 
 Tag port taken from a waiting event
------------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``pipeline_port_never`` keeps the plan's earlier claim that a stall cycle taken by a check
 never adds a wait to the event in HS, and must give its counterexample. The plan now states
@@ -636,9 +660,10 @@ Runs
 ====
 
 The figures below are from ``make model`` on 2026-12-21 with four threads. The whole run
-takes about 16 minutes. A run whose verdict differs from the table's, or which times out,
-makes ``make model`` fail, and so does a listed miss, so ``make model`` fails until the
-three faults under Counterexamples are resolved.
+takes about 21 minutes, and ``pipeline_timers`` is the longest at 234 s of its 300 s. A run
+whose verdict differs from the table's, or which times out, makes ``make model`` fail, and so
+does a listed miss, so ``make model`` fails until the two faults under Counterexamples are
+resolved.
 
 .. list-table:: Model runs
    :header-rows: 1
@@ -667,23 +692,33 @@ three faults under Counterexamples are resolved.
    * - ``pipeline``
      - 5,482,520
      - 29,332,450
-     - 173
+     - 177
      - pass, all seven covers hit
    * - ``pipeline_port_never``
-     - 19,969
-     - 53,852
+     - 33,777
+     - 87,221
      - 1
      - check takes the tag port from a write the event waits for
    * - ``pipeline_backlog``
-     - 2,506,441
-     - 9,983,590
-     - 59
-     - forced check starves (listed miss)
+     - 5,482,520
+     - 29,332,450
+     - 173
+     - pass, all seven covers hit
+   * - ``pipeline_backlog_entry``
+     - 1,995,996
+     - 7,842,594
+     - 46
+     - forced check starves
    * - ``pipeline_port``
-     - 74,193
-     - 160,466
+     - 1,420,939
+     - 4,512,641
+     - 33
+     - event port hangs (listed miss)
+   * - ``pipeline_port_once``
+     - 95,267
+     - 196,556
      - 1
-     - check holds a write back a second cycle (listed miss)
+     - check holds a write back a second cycle
    * - ``pipeline_bank``
      - 5,086,268
      - 26,691,288
@@ -692,52 +727,52 @@ three faults under Counterexamples are resolved.
    * - ``pipeline_timers``
      - 6,625,834
      - 36,758,310
-     - 214
+     - 234
      - pass, all seven covers hit
    * - ``pipeline_timers_credits``
-     - 5,509,422
-     - 22,677,069
-     - 144
+     - 5,548,715
+     - 23,035,215
+     - 142
      - forced check starves (listed miss)
    * - ``pipeline_bug1``
-     - 1,058
-     - 1,180
+     - 7,623
+     - 12,510
      - 0
      - context read passes an older write
    * - ``pipeline_bug2``
-     - 244,755
-     - 783,554
-     - 5
+     - 197,287
+     - 648,469
+     - 4
      - event port hangs
    * - ``pipeline_bug3``
-     - 3,643,930
-     - 16,310,433
-     - 99
+     - 4,266,659
+     - 20,414,584
+     - 122
      - forced turn holds an event beyond two cycles
    * - ``pipeline_bug4``
-     - 506,162
-     - 1,768,532
+     - 470,579
+     - 1,628,349
      - 10
      - no expiry a revolution late
    * - ``pipeline_bug5``
-     - 204,237
-     - 693,620
+     - 213,478
+     - 711,719
      - 4
      - event waits on a check issued beside it
    * - ``pipeline_bug6``
-     - 311,019
-     - 796,555
-     - 5
+     - 215,221
+     - 545,834
+     - 3
      - event waits on a check issued beside it
    * - ``pipeline_bug7``
-     - 116,957
-     - 348,046
-     - 2
+     - 223,529
+     - 746,815
+     - 5
      - forced turn holds an event beyond two cycles
    * - ``pipeline_bug8``
-     - 925,470
-     - 3,211,486
-     - 19
+     - 1,792,032
+     - 7,546,088
+     - 50
      - forced check starves
 
 The state counts of a run that finds a counterexample vary from run to run, because the

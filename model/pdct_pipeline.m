@@ -35,12 +35,15 @@ const
   TURN_CHECK: 2;
 
   -- backlog flag: 0 set by a node of a slot that the count has left, in the
-  -- chain or the offer, 1 set only until the walker enters the current slot
+  -- chain or the offer, 1 set only until the walker enters the current slot,
+  -- 2 set by any node when the count leaves its slot and kept until the
+  -- wheel holds no node (the RTL)
   BEHIND: 0;
 
-  -- tag port that a waiting event yields: 1 a check holds each write back
-  -- by one cycle at most, 2 a check never takes it
-  PORT_CHECK: 1;
+  -- tag port that a waiting event yields: 0 each check holds a write back by
+  -- one cycle at most, and all of them by BUFFER - 1 cycles, 1 one cycle in
+  -- all, 2 a check never takes it
+  PORT_CHECK: 0;
 
   -- 0 as specified, 1 internal ops stall like events (no bucket stall),
   -- 2 no tag port yield after a window stall, 3 forced turn without the
@@ -122,12 +125,14 @@ type
     ctx: Ctx;
   end;
 
-  -- late: a pop check of a slot that the count has left
+  -- late: a pop check of a slot that the count has left, and stole is a
+  -- checker field, set once the op took the tag port from a write still pending
   Offer: record
     valid: boolean;
     kind: Kind;
     ctx: Ctx;
     late: boolean;
+    stole: boolean;
   end;
 
   Decision: record
@@ -172,7 +177,7 @@ var
   -- checker counters of the event in HS and of the op in the offer
   waited: 0..WAIT;
   held: 0..2;
-  stolen: boolean;
+  stolen: 0..BUFFER-1;
   turn: 0..TURN;
 
   -- wheel unit
@@ -498,6 +503,7 @@ begin
       offer.kind := POP;
       offer.ctx := chain.ctx;
       offer.late := lag = 1;
+      offer.stole := false;
       chain := next[chain.ctx];
       undefine next[offer.ctx];
       if !chain.valid then
@@ -874,6 +880,8 @@ ruleset arrival: Arrival; step: boolean; expiry_ready: boolean do
           & (decision.force_due | (TURN_CHECK = 2 & offer.kind = POP & offer.late));
     if BEHIND = 1 then
       behind := lag = 1 & (chain.valid | (offer.valid & offer.kind = POP));
+    elsif BEHIND = 2 then
+      behind := (chain.valid | (offer.valid & offer.kind = POP)) & (lag = 1 | urgent);
     else
       behind := (lag = 1 & chain.valid) | (offer.valid & offer.kind = POP & offer.late);
     end;
@@ -896,11 +904,15 @@ ruleset arrival: Arrival; step: boolean; expiry_ready: boolean do
       if decision.offer_grant & decision.offer_group = event_group & !decision.grant
          & Buffered(event_ctx) then
         stole := true;
-        if PORT_CHECK = 2 then
+        switch PORT_CHECK
+        case 0:
+          assert !offer.stole "one check holds a write back twice";
+          assert stolen + 1 < BUFFER "checks hold a write back beyond their tag credits";
+        case 1:
+          assert stolen = 0 "check holds a write back a second cycle";
+        case 2:
           assert PipeHazard(false) | decision.bank | !decision.tag_ok | !decision.link_ok
             "check takes the tag port from a write the event waits for";
-        else
-          assert !stolen "check holds a write back a second cycle";
         end;
       end;
     end;
@@ -1065,14 +1077,21 @@ ruleset arrival: Arrival; step: boolean; expiry_ready: boolean do
         held := held + 1;
       end;
       if decision.drained[event_group] then
-        stolen := false;
-      elsif stole then
-        stolen := true;
+        stolen := 0;
+      elsif stole & stolen < BUFFER - 1 then
+        stolen := stolen + 1;
       end;
     else
       waited := 0;
       held := 0;
-      stolen := false;
+      stolen := 0;
+    end;
+    if offer.valid then
+      if stolen = 0 then
+        offer.stole := false;
+      elsif stole then
+        offer.stole := true;
+      end;
     end;
     if owed & !offer_issue then
       turn := turn + 1;
@@ -1137,6 +1156,7 @@ ruleset arrival: Arrival; step: boolean; expiry_ready: boolean do
       offer.valid := true;
       offer.kind := REAP;
       offer.ctx := sweep;
+      offer.stole := false;
       if sweep = CTXS - 1 then
         sweeping := false;
       end;
@@ -1179,7 +1199,7 @@ begin
   end;
   waited := 0;
   held := 0;
-  stolen := false;
+  stolen := 0;
   turn := 0;
   now := 0;
   lag := 0;

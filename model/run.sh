@@ -96,10 +96,13 @@ check pdct_context.m context_bug2 2 "link flag set exactly when one node exists"
 # keys 0 and 1 in bucket 0, both buckets in tag group 0
 check pdct_pipeline.m pipeline 0 pass
 check pdct_pipeline.m pipeline_port_never 0 "check takes the tag port from a write the event waits for" PORT_CHECK=2
-check pdct_pipeline.m pipeline_backlog 0 pass BEHIND=1 "listed=forced check starves"
+check pdct_pipeline.m pipeline_backlog 0 pass BEHIND=2
+check pdct_pipeline.m pipeline_backlog_entry 0 "forced check starves" BEHIND=1
 
 # key 0 creates beside the timers of key 2, three tag credits a group
-check pdct_pipeline.m pipeline_port 0 pass EVENTS=2 BUFFER=3 "listed=check holds a write back a second cycle"
+check pdct_pipeline.m pipeline_port 0 pass EVENTS=2 BUFFER=3 "unreached=teardown then reuse with the node linked" \
+  "unreached=cancel then re-arm with the node linked" "listed=event port hangs"
+check pdct_pipeline.m pipeline_port_once 0 "check holds a write back a second cycle" EVENTS=2 BUFFER=3 PORT_CHECK=1
 
 # both buckets in bank 0, each in its own tag group
 check pdct_pipeline.m pipeline_bank 0 pass GROUP1=1 BANK1=0 "unreached=check issues beside a waiting event"
