@@ -109,3 +109,13 @@ that the run did not produce.
      - 0 (deck)
      - 4,687
      - signoff_4.rst
+   * - signoff-5
+     - d30fd83
+     - clean rebuild, whole sign-off, recorded
+     - +86.9
+     - 0
+     - +7.5
+     - 0
+     - 0 (deck)
+     - 4,705
+     - signoff_5.rst

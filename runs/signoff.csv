@@ -1,19 +1,25 @@
 name,figure,value
 pdct,bench_blocked_expiry_event_rate_mps,794
+pdct,bench_chase_checked_sends,35
+pdct,bench_chase_longest_cycles,8
 pdct,bench_cycles,56136
-pdct,bench_event_rate_mps,766
-pdct,bench_workload_end_ns,46399
+pdct,bench_event_rate_mps,767
+pdct,bench_fast_slot_link_event_rate_mps,338
+pdct,bench_fast_slot_longest_stop_cycles,8
+pdct,bench_lone_check_cycles,25
+pdct,bench_pending_write_check_cycles,171
+pdct,bench_workload_end_ns,46367
 pdct,bench_workload_start_ns,7243
-pdct,cell_area_um2,4702.17
+pdct,cell_area_um2,4704.98
 pdct,core_area_um2,46617.2
 pdct,die_area_um2,48614.5
-pdct,excepted_endpoints,12328
+pdct,excepted_endpoints,12332
 pdct,exceptions,16
-pdct,hold_slack_ns,0.005833
+pdct,hold_slack_ns,0.007527
 pdct,max_delays_ns,1.176
 pdct,period_ns,1.176
-pdct,power_mw,90.7353
-pdct,setup_slack_ns,0.113575
-pdct,synth_cells,26606
-pdct,timed_endpoints,28569
-pdct,wire_length_um,420989
+pdct,power_mw,90.7801
+pdct,setup_slack_ns,0.086909
+pdct,synth_cells,26639
+pdct,timed_endpoints,28577
+pdct,wire_length_um,430788

@@ -11,39 +11,65 @@ about 32,000 placed cells, and it uses only the approved cell list.
 
 ## Targets and results
 
-Figures are from the whole sign-off runs signoff-2 and signoff-3 on the layout of commit
-e5fc7fd (RTL frozen at 0c03566), unless the last column names another check. Records are in
-`runs/`.
+Figures are from run signoff-5, `make signoff` on a clean clone of commit d30fd83 (RTL of
+commit cf9a3e1), recorded in `runs/signoff.csv`, unless the last column names another check.
+Slack per clock and per port group comes from that run's reports through
+`scripts/port_figures.py`. Records are in `runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, OCV 5%, setup uncertainty 35 ps | 850 MHz (1.176 ns) | setup slack +113.6 ps | signoff-2 |
-| Hold at FF (and SS, TT), uncertainty 10 ps | no negative slack | +5.8 ps | signoff-2 |
-| Fabric clock, asynchronous, setup uncertainty 75 ps | 400 MHz | met (inside the slack above) | signoff-2 |
-| Scan shift mode | 100 MHz | setup +275.7 ps, hold +5.8 ps | signoff-2 |
-| Port budgets | 470 ps in, 530 ps out, 1.25 ns AHB-Lite, 590 ps tick | as constrained, checked by sign-off | signoff-2 |
-| Skew at port registers | within sign-off's bar | 11.3 ps | signoff-2 |
-| Outline | about 2:1, 53% starting utilization | 156.978 x 309.690 um, 53% at the floorplan | rtl_freeze |
+| Core clock `clk`, SS 0.63 V 100 C, OCV 5%, setup uncertainty 35 ps | 850 MHz (1.176 ns) | setup slack +86.9 ps | signoff-5 |
+| Hold of `clk` at SS, TT, FF, uncertainty 10 ps | no negative slack | +7.5 ps (FF) | signoff-5 |
+| Fabric clock `hclk`, asynchronous, setup uncertainty 75 ps | 400 MHz (2.5 ns) | setup slack +500.3 ps (SS), hold +8.9 ps (FF) | signoff-5 |
+| Scan shift mode | 100 MHz | setup +198.2 ps, hold +7.5 ps | signoff-5 |
+| Event in (`ev_valid`, `ev_data`, `ev_ready`) | 470 ps in, 530 ps out | setup +110.4 ps, hold +7.5 ps | signoff-5 |
+| Result out (`res_valid`, `res_data`, `res_ready`) | 530 ps out, 470 ps in | setup +198.3 ps, hold +27.6 ps | signoff-5 |
+| Expiry out (`exp_valid`, `exp_data`, `exp_ready`) | 530 ps out, 470 ps in | setup +176.4 ps, hold +39.7 ps | signoff-5 |
+| AHB-Lite in | 1.25 ns | setup +500.3 ps, hold +19.0 ps | signoff-5 |
+| AHB-Lite out | 1.25 ns | setup +950.2 ps, hold +60.0 ps | signoff-5 |
+| `tick` | 590 ps | setup +293.6 ps, hold +32.0 ps | signoff-5 |
+| Skew at port registers | within sign-off's bar (ASAP7: 30 ps) | 9.0 ps (clock skew 18.2 ps) | signoff-5 |
+| Outline | 156.978 x 309.690 um, fixed at RTL freeze | 48,614.5 um2, 55.4% utilization routed | signoff-5 |
 | Pins | wide ports west in pipeline order, the rest east | as specified | make layout-check |
-| Layers | signals M1 to M7, power M8 and M9 | as specified | signoff-2 |
-| Static IR drop | 2.5% per rail | 0.65% (estimate) | signoff-2 |
+| Layers | signals M1 to M7, power M8 and M9 | as specified | signoff-5 |
+| Static IR drop | 2.5% per rail | VDD 0.46%, VSS 0.65% (estimate) | signoff-5 |
 | SLVT share | at most 32% of instances | 0% | make check-cells |
-| Approved cell list | every instance | 31,859 of 31,859 logic cells | make check-cells |
-| DRC, LVS | clean | clean (DRC on 100 of 496 windows) | signoff-2 |
-| Event rate, line-rate runs | at least 676 M/s | 717 M/s (create burst), 766 (workload) | signoff-2 |
-| Latency without contention | at most 11 cycles | 7 cycles | testbench |
+| Approved cell list | every instance | every instance | make check-cells |
+| DRC, LVS | clean | clean (DRC on 100 of 496 windows) | signoff-5 |
+| Event rate, line-rate runs | at least 676 M/s | 717 M/s (create burst), 753 (expiry burst), 767 (workload) | signoff-5 |
+| Latency without contention | at most 11 cycles | 7 cycles, longest checked 11 | signoff-5 testbench |
 | Full scan | 8 chains, clocks apart | 7 chains on clk (842 to 843), 1 on hclk (205) | make scan-shift |
-| Cells | 26,606 planned (netlist at RTL freeze), at most 54,000 | 26,606 at synthesis, 31,859 placed | synth-4, signoff-3 |
+| Cells | 26,606 planned (netlist at RTL freeze), at most 54,000 | 26,639 at synthesis, 31,785 placed | signoff-5 |
+| Coverage, mutants | sign-off's bars | 99.63% lines, 96.77% branches; 26 of 30 and 18 of 20 mutants | signoff-5 |
 
 ## Status
 
-Not signed off. The last whole sign-off run (signoff-3, recorded in `runs/signoff.csv`) passed
-every physical, timing, equivalence, crossing, power, coverage and testbench check, and left
-two items open: mutants (25 of 30 caught over all modules, 26 needed) and gate-level
-simulation (one event of a 549-timer burst at 13 cycles of latency, with a stimulus seed
-that the RTL fails alike, not yet traced). Their figures are in `signoff/pending`
-and `runs/signoff_3.rst`. The planned size is the netlist at RTL freeze (26,606 cells, ceiling 54,000);
-`runs/first_synthesis.rst` and `runs/rtl_freeze.rst` give the count per unit. The RTL is frozen at 0c03566.
+Signed off. `make signoff` on a clean clone of commit d30fd83 gave SIGNOFF PASS at `pdct`
+(28 checks passed, the rest not applicable to a flat block) and passed all twelve own checks.
+The figures above come from that run (`runs/signoff_5.rst`).
+
+The RTL frozen at 0c03566 changed after the freeze for the reasons listed in
+`runs/rtl_freeze.rst`: a 13-cycle latency behind a forced timer check (traced in
+`runs/latency_trace.rst`), a link queue held by a walker that was behind, the core handshakes
+at a reset, and a backlog flag that let a late check starve. The outline did not change.
+
+Open, outside the sign-off command:
+
+- `make model` ends with two listed misses. `pipeline_timers_credits`: a forced check whose
+  link credit is taken by an event of another bucket loses its turn, and with it the wait of
+  events of its bucket (design review R4-7, not fixed, not simulated at the ports).
+  `pipeline_port`: an event waits 15 stall cycles against the model's own bound of 14, in a
+  sequence that the specification allows.
+- Mutant survivors #3, #20, #28 and #30 (all modules) and #90 and #94 (control) have no test
+  that reaches them; `runs/signoff_4.rst` says why for each.
+- The testbench leaves out from the 11-cycle check every event that may have waited at issue
+  (about half of the workload's events, and all of the reaper and random runs), because it
+  cannot see the issue stage. The directed phases check the cases that matter exactly.
+- An event behind a run of write-backs to one context bank waits a cycle for each, so the
+  11-cycle bound depends on the traffic; the testbench does not exempt this case and has not
+  seen it break the bound on random traffic.
+- Power and IR drop rest on the SRAMs' estimated power and typical-only timing views, and the
+  DRC deck ran on a sample of the windows.
 
 ## Repository
 
@@ -74,6 +100,7 @@ project's sign-off.
 | `make ci` | The test command: function checks of the sign-off command, flow through placement, equivalence, early sign-off, own checks |
 | `make signoff` | Clean rebuild to GDS, the whole sign-off run and the project's own checks |
 | `make bench` | The testbench on the RTL |
-| `make model` | The protocol models (outside CI, needs Debian's rumur) |
+| `make bench-seeds` | Every testbench run from 20 random start states and seeds (outside CI, about an hour) |
+| `make model` | The protocol models (outside CI, needs Debian's rumur, about 20 minutes) |
 
 CI runs `.ci/run`, which installs what it needs and calls `make ci`.
