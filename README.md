@@ -45,7 +45,7 @@ Slack per clock and per port group comes from that run's reports through
 ## Status
 
 Signed off. `make signoff` on a clean clone of commit d30fd83 gave SIGNOFF PASS at `pdct`
-(28 checks passed, the rest not applicable to a flat block) and passed all twelve own checks.
+(28 checks passed; frozen, antenna, rebuilt, levels, faults and record did not apply) and passed all twelve own checks.
 The figures above come from that run (`runs/signoff_5.rst`).
 
 The RTL frozen at 0c03566 changed after the freeze for the reasons listed in
@@ -63,8 +63,9 @@ Open, outside the sign-off command:
 - Mutant survivors #3, #20, #28 and #30 (all modules) and #90 and #94 (control) have no test
   that reaches them; `runs/signoff_4.rst` says why for each.
 - The testbench leaves out from the 11-cycle check every event that may have waited at issue
-  (about half of the workload's events, and all of the reaper and random runs), because it
-  cannot see the issue stage. The directed phases check the cases that matter exactly.
+  (about four in five of the workload's events, and all events of the reaper and random
+  runs), because it cannot see the issue stage. The directed phases count the latency of the
+  forced-turn chase, the bank-conflict distances and the reset handover exactly.
 - An event behind a run of write-backs to one context bank waits a cycle for each, so the
   11-cycle bound depends on the traffic; the testbench does not exempt this case and has not
   seen it break the bound on random traffic.
