@@ -74,7 +74,7 @@ ci:
 
 # Whole sign-off from a clean build: the command, then the project's own checks on the final layout
 OWN_CHECKS = layout-def check-cells check-cells-bad xcheck xcheck-bad scan-shift scan-shift-bad clock-report clock-report-bad \
-             layout-check layout-check-bad views
+             layout-check layout-check-bad views views-check-bad
 signoff:
 	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/cells $(BUILD)/sim $(BUILD)/views $(BUILD)/equiv*
 	$(MAKE) --no-print-directory layout-final
