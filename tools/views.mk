@@ -22,12 +22,15 @@ VIEWS_LIBERTY = $(VIEWS_DIR)/pdct_SS.lib $(VIEWS_DIR)/pdct_FF.lib
 VIEWS_NETLIST = $(VIEWS_DIR)/pdct.v $(VIEWS_DIR)/pdct_physical.v
 VIEWS_SPEF    = $(VIEWS_DIR)/pdct_SS.spef $(VIEWS_DIR)/pdct_FF.spef
 VIEWS_SDC     = $(VIEWS_DIR)/pdct_func.sdc $(VIEWS_DIR)/pdct_shift.sdc
+VIEWS_CELLS   = $(VIEWS_DIR)/pdct_cells.txt
+VIEWS_CHAINS  = $(VIEWS_DIR)/pdct_scan_chains.txt
 VIEWS_PINS    = $(VIEWS_WORK)/pins.txt
 VIEWS_MODEL_SDC = $(VIEWS_WORK)/pdct_model.sdc
 
 # Checks, one stamp each
 VIEWS_LEF_CHECKED     = $(VIEWS_WORK)/lef.checked
 VIEWS_LIBERTY_CHECKED = $(VIEWS_WORK)/FF.checked $(VIEWS_WORK)/SS.checked
+VIEWS_LAYOUT_CHECKED  = $(VIEWS_WORK)/layout.checked
 
 # laypnr through the flow's own command line, on the pinned thread count
 VIEWS_FLOW     = $(LAYOUT_FLOW) NUM_CORES=$(VIEWS_THREADS)
@@ -40,7 +43,8 @@ VIEWS_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 .PHONY: views views-gds views-lef views-liberty views-netlist views-spef views-sdc views-check-bad
 
 views: layout-final
-	@$(VIEWS_MAKE) $(VIEWS_GDS) $(VIEWS_LEF_CHECKED) $(VIEWS_LIBERTY_CHECKED) $(VIEWS_NETLIST) $(VIEWS_SPEF) $(VIEWS_SDC)
+	@$(VIEWS_MAKE) $(VIEWS_GDS) $(VIEWS_LEF_CHECKED) $(VIEWS_LAYOUT_CHECKED) $(VIEWS_LIBERTY_CHECKED) $(VIEWS_NETLIST) \
+	  $(VIEWS_SPEF) $(VIEWS_SDC) $(VIEWS_CELLS) $(VIEWS_CHAINS)
 	@ls -l $(VIEWS_DIR)
 
 views-gds: layout-final
@@ -63,6 +67,15 @@ views-sdc:
 
 # GDS
 $(VIEWS_GDS): $(VIEWS_GDS_SOURCE)
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+# Approved-list proof and SLVT share of the final database, and the scan chains in shift order
+$(VIEWS_CELLS): $(LAYOUT_RESULTS)/6_final.def $(APPROVED_CELLS) $(LAYOUT_ROOT)/scripts/check_cells.tcl
+	@mkdir -p $(dir $@)
+	tclsh $(LAYOUT_ROOT)/scripts/check_cells.tcl $(APPROVED_CELLS) $< $@ > /dev/null || { cat $@; rm -f $@; exit 1; }
+
+$(VIEWS_CHAINS): $(LAYOUT_RESULTS)/scan_chains.txt
 	@mkdir -p $(dir $@)
 	cp $< $@
 
@@ -133,6 +146,14 @@ $(VIEWS_LEF_CHECKED): $(VIEWS_LEF) $(VIEWS_PINS) $(LAYOUT_ROOT)/scripts/check_le
 	@$(call views_check,$(VIEWS_WORK)/check_lef.log,lef,CHECK_LEF=$(VIEWS_LEF) $(VIEWS_CHECK_LEF))
 	@touch $@
 
+# The abstract's pins, supply pins and obstructions, and both netlists, against the GDS
+VIEWS_LYT = $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
+VIEWS_PYTHON ?= $(or $(PYTHON_EXE),python3)
+VIEWS_CHECK_LAYOUT = $(VIEWS_PYTHON) $(LAYOUT_ROOT)/scripts/check_views.py $(VIEWS_LYT) $(VIEWS_GDS)
+$(VIEWS_LAYOUT_CHECKED): $(VIEWS_GDS) $(VIEWS_LEF) $(VIEWS_NETLIST) $(LAYOUT_ROOT)/scripts/check_views.py
+	@$(call views_check,$(VIEWS_WORK)/check_layout.log,views,$(VIEWS_CHECK_LAYOUT) $(VIEWS_LEF) $(VIEWS_NETLIST))
+	@touch $@
+
 # Each model with one cell pdct and every signal pin; the slow one's clk to res_data above the fast one's
 $(VIEWS_WORK)/FF.checked: $(VIEWS_DIR)/pdct_FF.lib $(VIEWS_PINS) $(LAYOUT_ROOT)/scripts/check_liberty.tcl
 	@$(call views_check,$(VIEWS_WORK)/check_FF.log,liberty,CHECK_LIBERTY=$< CHECK_ARC=$(VIEWS_WORK)/FF.arc $(VIEWS_CHECK_LIBERTY))
@@ -143,11 +164,19 @@ $(VIEWS_WORK)/SS.checked: $(VIEWS_DIR)/pdct_SS.lib $(VIEWS_WORK)/FF.checked
 	  CHECK_FASTER_ARC=$(VIEWS_WORK)/FF.arc $(VIEWS_CHECK_LIBERTY))
 	@touch $@
 
-# The checks must fail on an abstract without the pin tick, and on the fast model taken for the
-# slow one, as a model written with both corners loaded would be
+# The checks must fail on an abstract without the pin tick, with a pin one track off its GDS shape
+# or without its M8 obstructions, on the physical netlist taken for the plain one, and on the fast
+# model taken for the slow one, as a model written with both corners loaded would be
 views-check-bad: views
 	@mkdir -p $(VIEWS_WORK)/bad
 	awk '/^  PIN tick$$/ { skip = 1 } !skip { print } /^  END tick$$/ { skip = 0 }' $(VIEWS_LEF) > $(VIEWS_WORK)/bad/pdct.lef
 	@$(call views_check_bad,$(VIEWS_WORK)/bad/check_lef.log,lef,CHECK_LEF=$(VIEWS_WORK)/bad/pdct.lef $(VIEWS_CHECK_LEF),an abstract without tick)
+	awk '/^  PIN ev_data\[5\]$$/ { pin = 1 } pin && /^ +RECT/ { printf "        RECT  %s %.3f %s %.3f ;\n", $$2, $$3 + 0.144, $$4, $$5 + 0.144; pin = 0; next } { print }' \
+	  $(VIEWS_LEF) > $(VIEWS_WORK)/bad/moved.lef
+	@$(call views_check_bad,$(VIEWS_WORK)/bad/check_moved.log,views,$(VIEWS_CHECK_LAYOUT) $(VIEWS_WORK)/bad/moved.lef $(VIEWS_NETLIST),an abstract with ev_data[5] one track off)
+	awk '/^    LAYER M8 ;$$/ { skip = 1; next } skip && /^ +RECT/ { next } { skip = 0; print }' $(VIEWS_LEF) > $(VIEWS_WORK)/bad/open.lef
+	@$(call views_check_bad,$(VIEWS_WORK)/bad/check_open.log,views,$(VIEWS_CHECK_LAYOUT) $(VIEWS_WORK)/bad/open.lef $(VIEWS_NETLIST),an abstract without M8 obstructions)
+	@$(call views_check_bad,$(VIEWS_WORK)/bad/check_netlist.log,views,$(VIEWS_CHECK_LAYOUT) $(VIEWS_LEF) \
+	  $(VIEWS_DIR)/pdct_physical.v $(VIEWS_DIR)/pdct_physical.v,the physical netlist as the plain one)
 	@$(call views_check_bad,$(VIEWS_WORK)/bad/check_liberty.log,liberty,CHECK_LIBERTY=$(VIEWS_DIR)/pdct_FF.lib \
 	  CHECK_ARC=$(VIEWS_WORK)/bad/FF.arc CHECK_FASTER_ARC=$(VIEWS_WORK)/SS.arc $(VIEWS_CHECK_LIBERTY),the fast model as the slow one)
