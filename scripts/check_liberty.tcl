@@ -1,5 +1,6 @@
-# A timing model of the block: one cell pdct with every signal pin of the layout, and a
-# clock-to-output of res_data above that of a faster corner's model, when one is given
+# A timing model of the block: one cell pdct with every signal pin of the layout, the arcs that
+# the constraints ask of each port, and a clock-to-output of res_data above that of a faster
+# corner's model, when one is given
 
 set failures 0
 proc fail {message} {
@@ -51,17 +52,18 @@ foreach name [dict keys $missing] {
   fail "$name of the layout is missing"
 }
 
-# Worst clock-to-output of res_data, on an instance of the model in an empty top
-set top [open $::env(CHECK_TOP) w]
-puts $top "module views_top ();\nendmodule"
-close $top
+if {$failures} {
+  puts "liberty FAIL: $failures findings"
+  exit 1
+}
+
+# The model in a top with the layout's ports
 read_verilog $::env(CHECK_TOP)
-link_design views_top
-make_instance model $library/pdct
+link_design pdct_top
 
 set worst 0.0
-foreach pin [get_pins model/res_data*] {
-  foreach edge [get_timing_edges -from [get_pins model/clk] -to $pin] {
+foreach pin [get_pins block/res_data*] {
+  foreach edge [get_timing_edges -from [get_pins block/clk] -to $pin] {
     foreach arc [$edge timing_arcs] {
       foreach delay [$edge arc_delay_strings $arc 0 3] {
         set worst [expr {max($worst, $delay)}]
@@ -76,6 +78,77 @@ if {$worst <= 0.0} {
 set arc [open $::env(CHECK_ARC) w]
 puts $arc $worst
 close $arc
+
+# Arcs against the ports' constraints, as flat timing read them
+# rst_n has no port delay. Its path bound reaches the recovery checks of the reset synchronizer,
+# which the model gives as a setup arc to clk, and its hold is a false path.
+set declared {rst_n {{setup clk}}}
+
+set arcs {}
+foreach edge [join [get_timing_edges -of_objects [get_cells block]]] {
+  set role [$edge role]
+  if {$role in {period width}} {
+    continue
+  }
+  dict lappend arcs [get_name [$edge to_pin]] [list [expr {$role eq "Reg Clk to Q" ? "output" : $role}] \
+    [get_name [$edge from_pin]]]
+}
+
+set counts {}
+set file [open $::env(CHECK_PORTS)]
+while {[gets $file line] >= 0} {
+  set fields [lassign $line name direction loads]
+  set found {}
+  if {[dict exists $arcs $name]} {
+    set found [lsort -unique [dict get $arcs $name]]
+  }
+  set clocks [dict get $fields clock]
+  set expected {}
+  if {[llength $clocks]} {
+    if {![llength [get_lib_pins -quiet $library/pdct/$name]] ||
+        ![get_property [get_lib_pins $library/pdct/$name] is_clock]} {
+      fail "$name is the source of clock $clocks but not a clock pin"
+    }
+    set kind "clock pin"
+  } elseif {[llength [dict get $fields input]]} {
+    if {$loads == 0} {
+      set kind "input without a load"
+    } else {
+      foreach clock [dict get $fields input] {
+        lappend expected [list setup $clock] [list hold $clock]
+      }
+      set kind "input on [join [dict get $fields input] /]"
+    }
+  } elseif {[llength [dict get $fields output]]} {
+    foreach clock [dict get $fields output] {
+      lappend expected [list output $clock]
+    }
+    set kind "output on [join [dict get $fields output] /]"
+  } elseif {[llength [dict get $fields case]]} {
+    set kind "constant input"
+  } elseif {[dict exists $declared $name]} {
+    set expected [dict get $declared $name]
+    set kind "$name with [join [lmap arc $expected {join $arc { to }}] {, }]"
+  } else {
+    fail "$name has no port delay, case analysis or declared arcs"
+    continue
+  }
+  foreach arc $expected {
+    if {$arc ni $found} {
+      fail "$name has no [lindex $arc 0] arc from [lindex $arc 1]"
+    }
+  }
+  foreach arc $found {
+    if {$arc ni $expected} {
+      fail "$name has a [lindex $arc 0] arc from [lindex $arc 1], which its constraints do not ask for"
+    }
+  }
+  dict incr counts $kind
+}
+close $file
+dict for {kind count} $counts {
+  puts "liberty: $count [expr {$count == 1 ? "port" : "ports"}]: $kind"
+}
 
 # A model written with both corners loaded has the slow clock-to-output at the fast corner too.
 if {[info exists ::env(CHECK_FASTER_ARC)] && $::env(CHECK_FASTER_ARC) ne ""} {
