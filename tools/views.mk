@@ -10,9 +10,6 @@ VIEWS_TECH_LEF = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 VIEWS_ODB = $(LAYOUT_RESULTS)/6_final.odb
 VIEWS_GDS_SOURCE = $(LAYOUT_RESULTS)/6_final.gds
 
-# The kit has one extraction model, so the flow writes a single SPEF and sign-off copies its own
-# extraction to every corner. Sign-off's copies are taken when they are newer than the routed DEF.
-VIEWS_SIGNOFF_SPEF ?= $(BUILD)/signoff/pdct/parasitics
 VIEWS_FLOW_SPEF = $(LAYOUT_RESULTS)/6_final.spef
 
 # Views
@@ -31,6 +28,11 @@ VIEWS_MODEL_SDC = $(VIEWS_WORK)/pdct_model.sdc
 VIEWS_LEF_CHECKED     = $(VIEWS_WORK)/lef.checked
 VIEWS_LIBERTY_CHECKED = $(VIEWS_WORK)/FF.checked $(VIEWS_WORK)/SS.checked
 VIEWS_LAYOUT_CHECKED  = $(VIEWS_WORK)/layout.checked
+VIEWS_SDC_CHECKED     = $(foreach mode,func shift,$(VIEWS_WORK)/sdc_$(mode)_SS.checked $(VIEWS_WORK)/sdc_$(mode)_FF.checked)
+VIEWS_COMPARE         = $(VIEWS_WORK)/timing_compare.txt
+
+# A hand-off SDC may move a port group's slack this far (ps) from the project's constraints.
+VIEWS_SDC_TOLERANCE = 2
 
 # laypnr through the flow's own command line, on the pinned thread count
 VIEWS_FLOW     = $(LAYOUT_FLOW) NUM_CORES=$(VIEWS_THREADS)
@@ -40,11 +42,11 @@ VIEWS_STA      = sta -no_init -no_splash -threads $(VIEWS_THREADS) -exit
 # The layout stages are phony, so the view files are made in a second make that judges them by date.
 VIEWS_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
-.PHONY: views views-gds views-lef views-liberty views-netlist views-spef views-sdc views-check-bad
+.PHONY: views views-gds views-lef views-liberty views-netlist views-spef views-sdc views-compare views-check-bad
 
 views: layout-final
 	@$(VIEWS_MAKE) $(VIEWS_GDS) $(VIEWS_LEF_CHECKED) $(VIEWS_LAYOUT_CHECKED) $(VIEWS_LIBERTY_CHECKED) $(VIEWS_NETLIST) \
-	  $(VIEWS_SPEF) $(VIEWS_SDC) $(VIEWS_CELLS) $(VIEWS_CHAINS)
+	  $(VIEWS_SPEF) $(VIEWS_SDC) $(VIEWS_CELLS) $(VIEWS_CHAINS) $(VIEWS_SDC_CHECKED) $(VIEWS_COMPARE)
 	@ls -l $(VIEWS_DIR)
 
 views-gds: layout-final
@@ -62,8 +64,11 @@ views-netlist: layout-final
 views-spef: layout-final
 	@$(VIEWS_MAKE) $(VIEWS_SPEF)
 
-views-sdc:
-	@$(VIEWS_MAKE) $(VIEWS_SDC)
+views-sdc: layout-final
+	@$(VIEWS_MAKE) $(VIEWS_SDC) $(VIEWS_SDC_CHECKED)
+
+views-compare: layout-final
+	@$(VIEWS_MAKE) $(VIEWS_COMPARE)
 
 # GDS
 $(VIEWS_GDS): $(VIEWS_GDS_SOURCE)
@@ -90,18 +95,87 @@ $(VIEWS_LEF) $(VIEWS_NETLIST) $(VIEWS_PINS) &: $(VIEWS_ODB) $(LAYOUT_ROOT)/flow/
 	@grep '^views:' $(VIEWS_WORK)/abstract.log
 
 # SPEF per corner
+# The kit has one set of extraction rules, so both corners take the final stage's extraction of the
+# routed database, the one the timing models are written with.
 $(VIEWS_SPEF): $(VIEWS_DIR)/pdct_%.spef: $(VIEWS_FLOW_SPEF)
 	@mkdir -p $(dir $@)
-	@if test $(VIEWS_SIGNOFF_SPEF)/$*.spef -nt $(LAYOUT_RESULTS)/6_final.def; then \
-	  echo "views: $* parasitics from sign-off's extraction"; cp $(VIEWS_SIGNOFF_SPEF)/$*.spef $@; \
-	else \
-	  echo "views: $* parasitics from the final stage's extraction"; cp $(VIEWS_FLOW_SPEF) $@; \
-	fi
-
-# Constraints of each mode
-$(VIEWS_SDC): $(VIEWS_DIR)/%.sdc: $(LAYOUT_ROOT)/constraints/%.sdc
-	@mkdir -p $(dir $@)
 	cp $< $@
+
+# Libraries of each corner and the LEF files, as the flow reads them
+$(VIEWS_WORK)/libs_SS.txt: VIEWS_LIST = SLOW_LIB_FILES
+$(VIEWS_WORK)/libs_FF.txt: VIEWS_LIST = FAST_LIB_FILES
+$(VIEWS_WORK)/lefs.txt: VIEWS_LIST = TECH_LEF SC_LEF ADDITIONAL_LEFS
+$(VIEWS_WORK)/libs_SS.txt $(VIEWS_WORK)/libs_FF.txt $(VIEWS_WORK)/lefs.txt: $(LAYOUT_ROOT)/flow/config.mk
+	@mkdir -p $(dir $@)
+	@$(VIEWS_FLOW) $(addprefix print-,$(VIEWS_LIST)) | sed -n 's/^[A-Z_]*: //p' | tr '\n' ' ' > $@
+	@test -n "$$(cat $@)" || { echo "views: the flow gave no $(VIEWS_LIST)"; rm -f $@; exit 1; }
+
+# Timing runs: OpenROAD on the routed netlist, each view's SPEF and one corner's libraries
+# usage: $(call views_timing,MODE_CORNER) or $(call views_timing,CORNER)
+views_corner = $(lastword $(subst _, ,$1))
+views_mode = $(firstword $(subst _, ,$1))
+views_timing = TIMING_LEF="$(file <$(VIEWS_WORK)/lefs.txt)" TIMING_LIBERTY="$(file <$(VIEWS_WORK)/libs_$(call views_corner,$1).txt)" \
+  TIMING_NETLIST=$(VIEWS_DIR)/pdct.v TIMING_TOP=pdct TIMING_SPEF=$(VIEWS_DIR)/pdct_$(call views_corner,$1).spef
+VIEWS_TIMING = $(VIEWS_OPENROAD) $(LAYOUT_ROOT)/scripts/port_timing.tcl
+VIEWS_TIMING_INPUTS = $(VIEWS_DIR)/pdct.v $(VIEWS_SPEF) $(VIEWS_WORK)/libs_SS.txt $(VIEWS_WORK)/libs_FF.txt \
+                      $(VIEWS_WORK)/lefs.txt $(LAYOUT_ROOT)/scripts/port_timing.tcl
+
+# Flat timing with the project's constraints: port slack, parasitics of every loaded net, the clock
+# arrival of each register and each port's constraints. The results are written last.
+VIEWS_FLAT = $(foreach mode,func shift,$(VIEWS_WORK)/flat_$(mode)_SS.slack $(VIEWS_WORK)/flat_$(mode)_FF.slack)
+$(VIEWS_FLAT): $(VIEWS_WORK)/flat_%.slack: $(VIEWS_TIMING_INPUTS) $(LAYOUT_ROOT)/constraints/pdct_func.sdc \
+                                           $(LAYOUT_ROOT)/constraints/pdct_shift.sdc
+	@echo "views: flat timing, $(call views_mode,$*) at $(call views_corner,$*)"
+	@$(call views_check,$(VIEWS_WORK)/flat_$*.log,timing,$(call views_timing,$*) \
+	  TIMING_SDC=$(LAYOUT_ROOT)/constraints/pdct_$(call views_mode,$*).sdc TIMING_ANNOTATION=$(VIEWS_WORK)/flat_$*.annotation \
+	  TIMING_PATHS=$(VIEWS_WORK)/flat_$*.paths TIMING_ARRIVALS=$(VIEWS_WORK)/flat_$*.arrivals \
+	  TIMING_PORTS=$(VIEWS_WORK)/flat_$*.ports TIMING_RESULTS=$@.new $(VIEWS_TIMING))
+	@mv $@.new $@
+
+# Reference register of each clock's budgets in each mode, from both corners
+$(VIEWS_WORK)/clock_reference_func.txt $(VIEWS_WORK)/clock_reference_shift.txt: $(VIEWS_WORK)/clock_reference_%.txt: \
+    $(VIEWS_WORK)/flat_%_SS.slack $(VIEWS_WORK)/flat_%_FF.slack $(LAYOUT_ROOT)/scripts/clock_reference.tcl
+	@tclsh $(LAYOUT_ROOT)/scripts/clock_reference.tcl $@ SS $(VIEWS_WORK)/flat_$*_SS.arrivals FF $(VIEWS_WORK)/flat_$*_FF.arrivals
+
+# Constraints of each mode, standing alone
+$(VIEWS_SDC): $(VIEWS_DIR)/pdct_%.sdc: $(LAYOUT_ROOT)/constraints/pdct_%.sdc $(VIEWS_WORK)/clock_reference_%.txt \
+                                       $(LAYOUT_ROOT)/scripts/handoff_sdc.tcl
+	@mkdir -p $(dir $@)
+	@tclsh $(LAYOUT_ROOT)/scripts/handoff_sdc.tcl $< $(VIEWS_WORK)/clock_reference_$*.txt $@
+
+# Each hand-off SDC read back on the routed netlist: nothing sourced, no path of this machine, no
+# warning, and every port group's slack within the tolerance of the project's constraints
+$(VIEWS_SDC_CHECKED): $(VIEWS_WORK)/sdc_%.checked: $(VIEWS_WORK)/flat_%.slack $(VIEWS_SDC)
+	@$(call views_check,$(VIEWS_WORK)/sdc_$*.log,timing,$(call views_timing,$*) \
+	  TIMING_SDC=$(VIEWS_DIR)/pdct_$(call views_mode,$*).sdc TIMING_STANDALONE=1 \
+	  TIMING_ANNOTATION=$(VIEWS_WORK)/sdc_$*.annotation TIMING_PATHS=$(VIEWS_WORK)/sdc_$*.paths \
+	  TIMING_RESULTS=$(VIEWS_WORK)/sdc_$*.slack TIMING_AGAINST=$< TIMING_TOLERANCE=$(VIEWS_SDC_TOLERANCE) $(VIEWS_TIMING))
+	@touch $@
+
+# Each timing model in a top with the block's ports, against the flat timing of the functional mode
+$(VIEWS_WORK)/model_top.v: $(VIEWS_PINS) $(LAYOUT_ROOT)/scripts/model_top.tcl
+	@tclsh $(LAYOUT_ROOT)/scripts/model_top.tcl $< $@
+
+$(VIEWS_WORK)/model_top_SS.sdc $(VIEWS_WORK)/model_top_FF.sdc: $(VIEWS_WORK)/model_top_%.sdc: \
+    $(LAYOUT_ROOT)/constraints/pdct_func.sdc $(VIEWS_WORK)/flat_func_%.slack $(LAYOUT_ROOT)/scripts/model_sdc.tcl
+	@tclsh $(LAYOUT_ROOT)/scripts/model_sdc.tcl $< $(VIEWS_WORK)/flat_func_$*.arrivals $* $@
+
+VIEWS_MODEL_TIMING = $(VIEWS_WORK)/model_SS.slack $(VIEWS_WORK)/model_FF.slack
+$(VIEWS_MODEL_TIMING): $(VIEWS_WORK)/model_%.slack: $(VIEWS_DIR)/pdct_%.lib $(VIEWS_LEF) $(VIEWS_WORK)/model_top.v \
+                                                    $(VIEWS_WORK)/model_top_%.sdc $(VIEWS_TIMING_INPUTS)
+	@echo "views: $* timing model in its top"
+	@$(call views_check,$(VIEWS_WORK)/model_$*.log,timing,TIMING_LEF="$(VIEWS_TECH_LEF) $(VIEWS_LEF)" \
+	  TIMING_LIBERTY="$(file <$(VIEWS_WORK)/libs_$*.txt) $<" TIMING_NETLIST=$(VIEWS_WORK)/model_top.v TIMING_TOP=pdct_top \
+	  TIMING_SDC=$(VIEWS_WORK)/model_top_$*.sdc TIMING_PATHS=$(VIEWS_WORK)/model_$*.paths TIMING_RESULTS=$@.new \
+	  $(VIEWS_TIMING))
+	@mv $@.new $@
+
+$(VIEWS_COMPARE): $(VIEWS_MODEL_TIMING) $(VIEWS_WORK)/flat_func_SS.slack $(VIEWS_WORK)/flat_func_FF.slack \
+                  $(LAYOUT_ROOT)/scripts/compare_timing.tcl
+	@$(call views_check,$(VIEWS_WORK)/compare.log,compare,tclsh $(LAYOUT_ROOT)/scripts/compare_timing.tcl $@.new \
+	  $(foreach corner,SS FF,$(corner) $(VIEWS_WORK)/flat_func_$(corner).slack $(VIEWS_WORK)/model_$(corner).slack \
+	    $(VIEWS_WORK)/flat_func_$(corner).arrivals))
+	@mv $@.new $@
 
 # The timing models' copy has no port drivers: write_timing_model counts the clock port's driving
 # cell into every arc, and the top adds its own driver again.
@@ -136,10 +210,19 @@ define views_check_bad
 	  else echo "the $(2) check passed $(4)"; exit 1; fi
 endef
 
+# A spoiled hand-off SDC read back at SS against the functional mode
+# usage: $(call views_sdc_bad,NAME,SDC,WHAT)
+views_sdc_bad = $(call views_check_bad,$(VIEWS_WORK)/bad/sdc_$1.log,timing,$(call views_timing,func_SS) TIMING_SDC=$2 \
+  TIMING_STANDALONE=1 TIMING_ANNOTATION=$(VIEWS_WORK)/bad/sdc_$1.annotation TIMING_PATHS=$(VIEWS_WORK)/bad/sdc_$1.paths \
+  TIMING_RESULTS=$(VIEWS_WORK)/bad/sdc_$1.slack TIMING_AGAINST=$(VIEWS_WORK)/flat_func_SS.slack \
+  TIMING_TOLERANCE=$(VIEWS_SDC_TOLERANCE) $(VIEWS_TIMING),$3)
+
 VIEWS_CHECK_LEF = CHECK_TECH_LEF=$(VIEWS_TECH_LEF) CHECK_PINS=$(VIEWS_PINS) \
   $(VIEWS_OPENROAD) $(LAYOUT_ROOT)/scripts/check_lef.tcl
-VIEWS_CHECK_LIBERTY = CHECK_PINS=$(VIEWS_PINS) CHECK_TOP=$(VIEWS_WORK)/views_top.v \
-  $(VIEWS_STA) $(LAYOUT_ROOT)/scripts/check_liberty.tcl
+VIEWS_CHECK_LIBERTY = CHECK_PINS=$(VIEWS_PINS) CHECK_TOP=$(VIEWS_WORK)/model_top.v \
+  CHECK_PORTS=$(VIEWS_WORK)/flat_func_SS.ports $(VIEWS_STA) $(LAYOUT_ROOT)/scripts/check_liberty.tcl
+VIEWS_LIBERTY_INPUTS = $(VIEWS_PINS) $(VIEWS_WORK)/model_top.v $(VIEWS_WORK)/flat_func_SS.slack \
+  $(LAYOUT_ROOT)/scripts/check_liberty.tcl
 
 # The abstract read back with every pin on its layers, and the supply pins on M9
 $(VIEWS_LEF_CHECKED): $(VIEWS_LEF) $(VIEWS_PINS) $(LAYOUT_ROOT)/scripts/check_lef.tcl
@@ -154,19 +237,26 @@ $(VIEWS_LAYOUT_CHECKED): $(VIEWS_GDS) $(VIEWS_LEF) $(VIEWS_NETLIST) $(LAYOUT_ROO
 	@$(call views_check,$(VIEWS_WORK)/check_layout.log,views,$(VIEWS_CHECK_LAYOUT) $(VIEWS_LEF) $(VIEWS_NETLIST))
 	@touch $@
 
-# Each model with one cell pdct and every signal pin; the slow one's clk to res_data above the fast one's
-$(VIEWS_WORK)/FF.checked: $(VIEWS_DIR)/pdct_FF.lib $(VIEWS_PINS) $(LAYOUT_ROOT)/scripts/check_liberty.tcl
+# Each model with one cell pdct, every signal pin and the arcs that the ports' constraints ask for;
+# the slow one's clk to res_data above the fast one's
+$(VIEWS_WORK)/FF.checked: $(VIEWS_DIR)/pdct_FF.lib $(VIEWS_LIBERTY_INPUTS)
 	@$(call views_check,$(VIEWS_WORK)/check_FF.log,liberty,CHECK_LIBERTY=$< CHECK_ARC=$(VIEWS_WORK)/FF.arc $(VIEWS_CHECK_LIBERTY))
 	@touch $@
 
-$(VIEWS_WORK)/SS.checked: $(VIEWS_DIR)/pdct_SS.lib $(VIEWS_WORK)/FF.checked
+$(VIEWS_WORK)/SS.checked: $(VIEWS_DIR)/pdct_SS.lib $(VIEWS_WORK)/FF.checked $(VIEWS_LIBERTY_INPUTS)
 	@$(call views_check,$(VIEWS_WORK)/check_SS.log,liberty,CHECK_LIBERTY=$< CHECK_ARC=$(VIEWS_WORK)/SS.arc \
 	  CHECK_FASTER_ARC=$(VIEWS_WORK)/FF.arc $(VIEWS_CHECK_LIBERTY))
 	@touch $@
 
-# The checks must fail on an abstract without the pin tick, with a pin one track off its GDS shape
-# or without its M8 obstructions, on the physical netlist taken for the plain one, and on the fast
-# model taken for the slow one, as a model written with both corners loaded would be
+# Each check must fail on its spoiled input. The LEF check gets an abstract without the pin tick.
+# The GDS read-back gets an abstract with a pin one track off its GDS shape, one without its M8
+# obstructions, and the physical netlist in place of the plain one. The Liberty check gets the
+# fast model in place of the slow one, as a model written with both corners loaded would be, and
+# models without ev_valid's hold arc, with that arc on hclk and with tick renamed. The SDC
+# read-back gets constraints that source sign-off's procedures and hand-off copies on the clk
+# register farthest from the mean, on one that is not there and with a port that is not there.
+# The SPEF read-back gets the SS extraction without its first net, and the comparison of the
+# models with flat timing gets the FF model against flat timing at SS.
 views-check-bad: views
 	@mkdir -p $(VIEWS_WORK)/bad
 	awk '/^  PIN tick$$/ { skip = 1 } !skip { print } /^  END tick$$/ { skip = 0 }' $(VIEWS_LEF) > $(VIEWS_WORK)/bad/pdct.lef
@@ -180,3 +270,30 @@ views-check-bad: views
 	  $(VIEWS_DIR)/pdct_physical.v $(VIEWS_DIR)/pdct_physical.v,the physical netlist as the plain one)
 	@$(call views_check_bad,$(VIEWS_WORK)/bad/check_liberty.log,liberty,CHECK_LIBERTY=$(VIEWS_DIR)/pdct_FF.lib \
 	  CHECK_ARC=$(VIEWS_WORK)/bad/FF.arc CHECK_FASTER_ARC=$(VIEWS_WORK)/SS.arc $(VIEWS_CHECK_LIBERTY),the fast model as the slow one)
+	tclsh $(LAYOUT_ROOT)/tests/cases/model_edit.tcl $(VIEWS_DIR)/pdct_FF.lib $(VIEWS_WORK)/bad/no_hold.lib drop ev_valid hold_rising
+	@$(call views_check_bad,$(VIEWS_WORK)/bad/check_no_hold.log,liberty,CHECK_LIBERTY=$(VIEWS_WORK)/bad/no_hold.lib \
+	  CHECK_ARC=$(VIEWS_WORK)/bad/no_hold.arc $(VIEWS_CHECK_LIBERTY),a model without ev_valid's hold arc)
+	tclsh $(LAYOUT_ROOT)/tests/cases/model_edit.tcl $(VIEWS_DIR)/pdct_FF.lib $(VIEWS_WORK)/bad/hclk_arc.lib relate ev_valid hclk
+	@$(call views_check_bad,$(VIEWS_WORK)/bad/check_hclk_arc.log,liberty,CHECK_LIBERTY=$(VIEWS_WORK)/bad/hclk_arc.lib \
+	  CHECK_ARC=$(VIEWS_WORK)/bad/hclk_arc.arc $(VIEWS_CHECK_LIBERTY),a model with ev_valid's first arc on hclk)
+	tclsh $(LAYOUT_ROOT)/tests/cases/model_edit.tcl $(VIEWS_DIR)/pdct_FF.lib $(VIEWS_WORK)/bad/renamed.lib rename tick tock
+	@$(call views_check_bad,$(VIEWS_WORK)/bad/check_renamed.log,liberty,CHECK_LIBERTY=$(VIEWS_WORK)/bad/renamed.lib \
+	  CHECK_ARC=$(VIEWS_WORK)/bad/renamed.arc $(VIEWS_CHECK_LIBERTY),a model with tick renamed)
+	@$(call views_sdc_bad,sourcing,$(LAYOUT_ROOT)/constraints/pdct_func.sdc,an SDC that sources the sign-off procedures)
+	@for kind in far missing; do \
+	  tclsh $(LAYOUT_ROOT)/tests/cases/sdc_reference_edit.tcl $(VIEWS_DIR)/pdct_func.sdc $(VIEWS_WORK)/bad/sdc_$$kind.sdc \
+	    $(VIEWS_WORK)/flat_func_SS.arrivals clk $$kind || exit 1; \
+	done
+	@$(call views_sdc_bad,far,$(VIEWS_WORK)/bad/sdc_far.sdc,an SDC on the farthest register)
+	@$(call views_sdc_bad,missing,$(VIEWS_WORK)/bad/sdc_missing.sdc,an SDC on a missing register)
+	{ cat $(VIEWS_DIR)/pdct_func.sdc; echo 'set_load 4 [get_ports no_such_port]'; } > $(VIEWS_WORK)/bad/sdc_unmatched.sdc
+	@$(call views_sdc_bad,unmatched,$(VIEWS_WORK)/bad/sdc_unmatched.sdc,an SDC naming a port that is not there)
+	@$(call views_check_bad,$(VIEWS_WORK)/bad/compare.log,compare,tclsh $(LAYOUT_ROOT)/scripts/compare_timing.tcl \
+	  $(VIEWS_WORK)/bad/timing_compare.txt SS $(VIEWS_WORK)/flat_func_SS.slack $(VIEWS_WORK)/model_FF.slack \
+	  $(VIEWS_WORK)/flat_func_SS.arrivals,the FF model against flat timing at SS)
+	awk '/^\*D_NET/ && !done { skip = 1 } !skip { print } /^\*END/ && skip { skip = 0; done = 1 }' \
+	  $(VIEWS_DIR)/pdct_SS.spef > $(VIEWS_WORK)/bad/pdct_SS.spef
+	@$(call views_check_bad,$(VIEWS_WORK)/bad/spef_net.log,timing,$(call views_timing,func_SS) \
+	  TIMING_SPEF=$(VIEWS_WORK)/bad/pdct_SS.spef TIMING_SDC=$(LAYOUT_ROOT)/constraints/pdct_func.sdc \
+	  TIMING_ANNOTATION=$(VIEWS_WORK)/bad/spef_net.annotation TIMING_PATHS=$(VIEWS_WORK)/bad/spef_net.paths \
+	  TIMING_RESULTS=$(VIEWS_WORK)/bad/spef_net.slack $(VIEWS_TIMING),a SPEF without its first net)
