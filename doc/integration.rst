@@ -2,179 +2,742 @@
 Integration notes
 #################
 
-PDCT is delivered as one hard block, ``pdct``, placed once per 800 Gb/s port. It sits beside
-the packet-delivery pipeline, which drives its event port and takes its results and
-expiries, and it is configured over AHB-Lite from the fabric. The ports, fields and
-registers are given in the interface specification, and the plan describes the design.
+PDCT is delivered as one hard block, ``pdct``, placed once per 800 Gb/s port. It is routed
+flat on ASAP7 with 19 SRAM macros. The core runs at 850 MHz on ``clk``, and the AHB-Lite
+slave runs at 400 MHz on ``hclk``, which is asynchronous to ``clk``. The packet-delivery
+pipeline drives the event port and takes results and expiries on the west edge, and the
+fabric configures the block over AHB-Lite on the east edge. Ports, fields and registers are
+given in *PDCT interface*, and the design in *Crimson-PDCT specification*.
 
-Clocks and resets
-=================
-
-.. list-table:: Clocks
-   :header-rows: 1
-   :widths: 12 22 16 50
-
-   * - Clock
-     - Frequency
-     - Pin side
-     - Notes
-   * - ``clk``
-     - 850 MHz, 100 MHz in shift
-     - east
-     - Core clock. ``tick`` and the three wide ports are synchronous to it.
-   * - ``hclk``
-     - 400 MHz, 100 MHz in shift
-     - east
-     - Fabric clock, asynchronous to ``clk``. AHB-Lite and ``hresetn`` are synchronous to
-       it.
-
-The block's clock trees start at the two clock pins, and each macro is clocked from a buffer
-beside the register tree, about 25 ps ahead of the registers. In the first routed layout the
-insertion delay of ``clk`` was about 300 ps at SS and 180 ps at FF, and that of ``hclk``
-about 145 ps at SS. The Liberty views carry the figures of the delivered layout, which the
-chip tree must balance against the registers that talk to the block. No generated or divided
-clock leaves the block, and the block expects no phase relation between ``clk`` and
-``hclk``. Its crossings do assume a frequency ratio, which the functional and shift modes
-both meet. ``clk`` must run at least at half the ``hclk`` frequency, and ``hclk`` above about
-60 MHz while ``clk`` runs at 850 MHz.
-
-``rst_n`` may be asserted at any time. The block releases it through a two-flop synchronizer
-on ``clk``, so its release needs no timing at the chip. ``hresetn`` is different. It must be
-released on an ``hclk`` edge and meet the 1.25 ns input budget, because the block uses it
-without a synchronizer in order to take a transfer in the first cycle after the release.
-Every flop behind either reset resets synchronously, so each reset must stay low for at
-least two cycles of its running clock. Either reset may be applied alone. The interface
-specification gives what each one does and when each port accepts again.
-
-Port budgets
-============
-
-.. list-table:: Budgets in functional mode
-   :header-rows: 1
-   :widths: 45 20 35
-
-   * - Ports
-     - Clock
-     - External delay
-   * - ``ev_valid``, ``ev_data``, ``res_ready``, ``exp_ready``
-     - ``clk``
-     - 470 ps input
-   * - ``ev_ready``, ``res_valid``, ``res_data``, ``exp_valid``, ``exp_data``
-     - ``clk``
-     - 530 ps output
-   * - ``tick``
-     - ``clk``
-     - 590 ps input
-   * - AHB-Lite inputs and ``hresetn``
-     - ``hclk``
-     - 1.25 ns input
-   * - AHB-Lite outputs
-     - ``hclk``
-     - 1.25 ns output
-
-Every output comes straight from a flop, and every ready input drives register inputs only,
-so the chip can register or pipeline the wires to the neighbors without a combinational path
-through the block. The budgets assume a ``BUFx2_ASAP7_75t_R`` driving each input and a 4 fF
-load on each output. In scan shift every port has a quarter of the 10 ns period each way.
-
-Pins and outline
-================
-
-The outline is a portrait rectangle of 1:2, 156.978 × 309.690 µm, fixed at RTL freeze.
-
-The three wide ports are on the west edge, from south to north in this order:
-``ev_data[0..127]``, ``ev_valid``, ``ev_ready``, ``res_ready``, ``res_valid``,
-``res_data[0..95]``, ``exp_ready``, ``exp_valid``, ``exp_data[0..63]``. The chip should place
-the packet-delivery pipeline's side in the same order, so that the buses do not cross.
-AHB-Lite, ``tick``, the clocks, the resets and the scan ports are on the north end of the
-east edge.
-
-Signals use M1 to M7 inside the block. M8 and M9 carry power, and the block's supply pins are
-its M9 straps.
-
-Power and IR drop
-=================
-
-The block has one supply pair, VDD and VSS, with no power domains or switches. Both enter only
-through the block's M9 straps, which are 1.6 µm wide, alternate between VDD and VSS every
-5.4 µm and run over the full core height. The chip grid connects to them from above.
-
-The block holds its static IR drop within 2.5% per rail from its own M9 pins, assuming an
-ideal supply at those pins. The drop of the chip grid up to the pins adds to it and belongs
-to the chip's budget. The analysis assumes 37 mW of macros (1.5 mW per 256x64, 2.5 mW per
-256x128, 1.0 mW per 256x32 and 3.0 mW for the 2048x39, as estimates, because the macros have
-no power model) and the logic power from the activity of the sustained workload run.
-
-Scan
-====
-
-.. list-table:: Scan ports
-   :header-rows: 1
-   :widths: 22 78
-
-   * - Port
-     - Use
-   * - ``scan_en``
-     - Shift enable for every chain, also the test enable of every clock gate
-   * - ``test_mode``
-     - Held high during test. The core reset then comes straight from its pin, past the
-       synchronizer.
-   * - ``scan_in[7:0]``, ``scan_out[7:0]``
-     - Eight chains. Chains 0 to 6 are clocked by ``clk`` and chain 7 by ``hclk``.
-
-Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. Chains are stitched by placement,
-so their order and lengths are handed over with the netlist. Chains 0 to 6 are balanced to
-within one flop, and chain 7 holds every ``hclk`` flop. The scan flops have an inverting
-output, so every stage inverts the shifted bit. No chain mixes clocks, and there are no
-lockup latches. Both clocks run at 100 MHz in shift. The reset synchronizer flops are not on
-a chain.
-
-In functional mode ``scan_en`` and ``test_mode`` must be held low.
+Figures marked signoff-5 come from the last whole sign-off run, made from a clean checkout and
+recorded in *Signed off from a clean checkout*. Its build also made the hand-off views
+described here.
 
 Hand-off views
 ==============
 
-The block is handed over as these views, all built by the repository's Makefile from its own
-checkout:
+The chip takes the block from these views alone. ``make`` builds them into ``build/views``
+from a clean checkout and reads each one back (see Checks of the views).
 
 .. list-table:: Views
+   :header-rows: 1
+   :widths: 24 26 50
+
+   * - View
+     - Files
+     - Content
+   * - GDS
+     - ``pdct.gds``
+     - Routed layout with filler, tap and decap cells. The SRAMs are empty cells (see SRAM
+       macros).
+   * - LEF abstract
+     - ``pdct.lef``
+     - Outline, signal pins, supply pins on the M9 straps, and obstructions
+   * - Liberty, SS
+     - ``pdct_SS.lib``
+     - Timing model at 0.63 V and 100 °C
+   * - Liberty, FF
+     - ``pdct_FF.lib``
+     - Timing model at 0.77 V and 0 °C
+   * - Routed netlist
+     - ``pdct.v``, ``pdct_physical.v``
+     - Verilog of the routed block with scan stitched, for simulation and timing. The second
+       adds the tap, fill and decap cells and the supply connections, for the chip's LVS.
+   * - SPEF
+     - ``pdct_SS.spef``, ``pdct_FF.spef``
+     - Parasitics of the routed block. The two files are the same extraction, because the kit
+       has one set of RC rules for both corners.
+   * - SDC
+     - ``pdct_func.sdc``, ``pdct_shift.sdc``
+     - Constraints of the functional and the scan shift mode, standalone
+   * - Cell-list and SLVT report
+     - ``pdct_cells.txt``
+     - Every instance of the final database checked against the approved cell list, and the
+       SLVT share
+   * - Scan chains
+     - ``pdct_scan_chains.txt``
+     - Flops of each chain in shift order, from ``scan_in`` to ``scan_out``
+
+Checks of the views
+-------------------
+
+``make`` reads every view back before it counts as built, and ``make views-check-bad`` shows
+each check failing on a spoiled copy.
+
+.. list-table:: Read-back checks
    :header-rows: 1
    :widths: 30 70
 
    * - View
-     - Content
-   * - GDS
-     - Full layout with the macros merged in
+     - Check
    * - LEF abstract
-     - Outline, pins, supply straps and obstructions
-   * - Liberty, SS
-     - Timing at 0.63 V and 100 °C, for setup and hold
-   * - Liberty, FF
-     - Timing at 0.77 V and 0 °C, for hold
-   * - Routed netlist
-     - Verilog of the routed block, with scan stitched
+     - Every signal pin equals its labelled pin shape in the GDS, the supply pins equal the
+       GDS's M9 straps, M1 to M7 are obstructed over the whole outline, and the M8
+       obstructions equal the GDS's M8 grid. OpenROAD reads it with the technology LEF.
+   * - GDS
+     - Top cell ``pdct`` with the LEF's outline, filler cells present, and no empty cell other
+       than the four SRAM abstracts
+   * - Netlists
+     - Ports equal to the LEF's signal pins, 19 SRAMs each, no physical-only cell in
+       ``pdct.v``, and as many instances in ``pdct_physical.v`` as in the GDS
+   * - Liberty
+     - One cell ``pdct`` with every signal pin, and for every port the setup and hold or
+       clock-to-output arcs that its constraints ask for, on its own clock. The SS model must
+       be slower than the FF one.
    * - SPEF
-     - Parasitics of the routed block
+     - Every net that drives a load has parasitics in flat timing.
    * - SDC
-     - Constraints of each mode (functional and shift), arranged by clock and interface
-   * - Cell-list and SLVT report
-     - Proof that every instance in the routed block is on the approved cell list, and the
-       SLVT share of the instances
+     - Nothing sourced and no path of the build machine. On the routed netlist it reads
+       without a message and gives every port group's slack within 2 ps of the project's
+       constraints, at SS and FF.
+   * - Timing models
+     - Compared with flat timing per port group (see Timing models). The check fails when a
+       group has no path or the model departs from flat timing by more than 12 ps beyond the
+       budget reference.
 
-The timing views rest on the SRAMs' typical-only timing models, so their figures at the
-macros are estimates.
+Outline and pins
+================
+
+The outline is 156.978 × 309.690 µm (LEF abstract), fixed at RTL freeze. Signals use M1 to
+M7 inside the block, and M8 and M9 carry the power grid. The LEF abstract obstructs M1 to M7
+and the threshold-voltage layers over the whole outline, so the chip cannot route into the
+block. On M8 it obstructs the block's grid straps, and M9 holds only the supply pins, so the
+chip may cross the block on M8 and M9 between them.
+
+Every signal pin is an M4 rectangle on the die edge, 0.024 µm wide along the edge and
+0.096 µm deep, on an M4 routing track. The 294 west pins are spaced 1.008 µm apart and the
+109 east pins 0.432 µm apart. Bus bits rise from south to north, bit 0 southmost. The LEF
+abstract is the reference for every pin, and the tables below give its order and the pin
+centres.
+
+.. list-table:: West edge (x = 0), south to north
+   :header-rows: 1
+   :widths: 40 10 50
+
+   * - Pins
+     - Dir
+     - Pin centres, y (µm)
+   * - ``ev_data[0]`` to ``ev_data[127]``
+     - in
+     - 7.164 to 135.180
+   * - ``ev_valid``
+     - in
+     - 136.188
+   * - ``ev_ready``
+     - out
+     - 137.196
+   * - ``res_ready``
+     - in
+     - 138.204
+   * - ``res_valid``
+     - out
+     - 139.212
+   * - ``res_data[0]`` to ``res_data[95]``
+     - out
+     - 140.220 to 235.980
+   * - ``exp_ready``
+     - in
+     - 236.988
+   * - ``exp_valid``
+     - out
+     - 237.996
+   * - ``exp_data[0]`` to ``exp_data[63]``
+     - out
+     - 239.004 to 302.508
+
+The west edge follows the pipeline's order, so the chip should place the packet-delivery
+pipeline's side in the same order to keep the buses from crossing.
+
+.. list-table:: East edge (x = 156.978), south to north
+   :header-rows: 1
+   :widths: 40 10 50
+
+   * - Pins
+     - Dir
+     - Pin centres, y (µm)
+   * - ``scan_en``
+     - in
+     - 259.308
+   * - ``scan_in[0]`` to ``scan_in[7]``
+     - in
+     - 259.740 to 262.764
+   * - ``scan_out[0]`` to ``scan_out[7]``
+     - out
+     - 263.196 to 266.220
+   * - ``test_mode``
+     - in
+     - 266.652
+   * - ``clk``
+     - in
+     - 267.084
+   * - ``rst_n``
+     - in
+     - 267.516
+   * - ``tick``
+     - in
+     - 267.948
+   * - ``haddr[0]`` to ``haddr[11]``
+     - in
+     - 268.380 to 273.132
+   * - ``hclk``
+     - in
+     - 273.564
+   * - ``hrdata[0]`` to ``hrdata[31]``
+     - out
+     - 273.996 to 287.388
+   * - ``hready``
+     - in
+     - 287.820
+   * - ``hreadyout``
+     - out
+     - 288.252
+   * - ``hresetn``
+     - in
+     - 288.684
+   * - ``hresp``
+     - out
+     - 289.116
+   * - ``hsel``
+     - in
+     - 289.548
+   * - ``hsize[0]`` to ``hsize[2]``
+     - in
+     - 289.980 to 290.844
+   * - ``htrans[0]`` to ``htrans[1]``
+     - in
+     - 291.276 to 291.708
+   * - ``hwdata[0]`` to ``hwdata[31]``
+     - in
+     - 292.140 to 305.532
+   * - ``hwrite``
+     - in
+     - 305.964
+
+The east pins sit at the north end of the edge, above the east macro column.
+
+Supplies and IR drop
+====================
+
+The block has one supply pair, VDD and VSS, with no power domains or switches. Both enter only
+through the block's M9 straps, which are its supply pins in the LEF abstract. The straps run
+north to south over the whole core height. Those of one net repeat every 10.8 µm, so VDD and
+VSS alternate every 5.4 µm.
+
+.. list-table:: Supply pins (LEF abstract)
+   :header-rows: 1
+   :widths: 12 12 12 32 32
+
+   * - Net
+     - Straps
+     - Width
+     - West edges, x (µm)
+     - Extent, y (µm)
+   * - VDD
+     - 14
+     - 1.6 µm
+     - 8.760 to 149.160
+     - 2.151 to 307.539
+   * - VSS
+     - 14
+     - 1.6 µm
+     - 3.360 to 143.760
+     - 2.151 to 308.109
+
+The chip grid must connect to every strap of both nets, on M9 or from above it. The block's
+M8 straps, which the LEF abstract obstructs, run east to west every 10.8 µm per net and join
+the M9 straps at each crossing. Below them the block has its own M6 and M5
+straps and the kit's M1 and M2 rails (*Crimson-PDCT specification*, section Power grid and IR
+drop).
+
+Static IR drop is limited to 2.5% per rail, and that budget is shared between the block and
+the chip grid, since their drops add. signoff-5 measured the block's own drop with an ideal
+supply on all 14 straps of each net, at 0.7 V and 90.8 mW. The rest of the 2.5% is left for
+the chip grid up to the straps.
+
+.. list-table:: Static IR drop per rail
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Rail
+     - Block, signoff-5
+     - Left for the chip grid
+   * - VDD
+     - 0.46% (3.2 mV)
+     - 2.04% (14.3 mV)
+   * - VSS
+     - 0.65% (4.55 mV)
+     - 1.85% (13.0 mV)
+
+The 90.8 mW is the power of the sustained workload run of the testbench at TT in functional
+mode (signoff-5), about 130 mA per rail at 0.7 V. Of it, 83.4 mW is the SRAMs' share, which is
+an estimate (see SRAM macros), so the drop is an estimate too. Both rails have their worst
+point at the slot macro of wheel 1, near the east edge at about (150.6, 233) µm (signoff-5).
+
+Port budgets
+============
+
+The budgets below are those of the hand-off SDC. Every minimum input and output delay is 0,
+every input is driven by ``BUFx2_ASAP7_75t_R`` and every output drives 4 fF. The port groups
+are used again in the tables of hold margin and timing models.
+
+.. list-table:: Port budgets (hand-off SDC)
+   :header-rows: 1
+   :widths: 16 40 10 20 14
+
+   * - Group
+     - Ports
+     - Clock
+     - Functional
+     - Shift
+   * - Core inputs
+     - ``ev_valid``, ``ev_data``, ``res_ready``, ``exp_ready``
+     - ``clk``
+     - 470 ps
+     - 2.5 ns
+   * - Core outputs
+     - ``ev_ready``, ``res_valid``, ``res_data``, ``exp_valid``, ``exp_data``
+     - ``clk``
+     - 530 ps
+     - 2.5 ns
+   * - Tick
+     - ``tick``
+     - ``clk``
+     - 590 ps
+     - 2.5 ns
+   * - Fabric inputs
+     - ``hresetn``, ``hsel``, ``haddr``, ``htrans``, ``hwrite``, ``hsize``, ``hwdata``,
+       ``hready``
+     - ``hclk``
+     - 1.25 ns
+     - 2.5 ns
+   * - Fabric outputs
+     - ``hreadyout``, ``hrdata``, ``hresp``
+     - ``hclk``
+     - 1.25 ns
+     - 2.5 ns
+   * - Scan core
+     - ``scan_in[6:0]``, ``scan_out[6:0]``
+     - ``clk``
+     - 294 ps
+     - 2.5 ns
+   * - Scan fabric
+     - ``scan_in[7]``, ``scan_out[7]``
+     - ``hclk``
+     - 625 ps
+     - 2.5 ns
+
+In shift each port has a quarter of the 10 ns tester period each way, and in functional mode
+the scan ports keep a quarter of their clock's period. ``scan_en`` and ``test_mode`` are held
+low in functional mode and high in shift. ``rst_n`` is asynchronous and has no budget.
+
+Every output comes from a flop, ``ev_ready``, ``res_valid`` and ``exp_valid`` through a gate
+that the core reset closes. The ready inputs drive register inputs only. The chip can
+therefore register or pipeline the wires to the neighbors, and no combinational path runs
+through the block.
+
+Clocks
+======
+
+Both clocks enter on the east edge, and each drives its own buffered tree inside the block.
+No generated or divided clock leaves the block. The table gives the insertion delay from each
+clock pin to the register clock pins in the routed layout.
+
+.. list-table:: Insertion delay (signoff-5, functional mode)
+   :header-rows: 1
+   :widths: 14 12 20 30 24
+
+   * - Clock
+     - Corner
+     - Mean (ps)
+     - Range over registers (ps)
+     - Registers
+   * - ``clk``
+     - SS
+     - 325.5
+     - 316.3 to 334.5
+     - 5,903
+   * - ``clk``
+     - FF
+     - 191.0
+     - 183.2 to 197.0
+     - 5,903
+   * - ``hclk``
+     - SS
+     - 145.3
+     - 144.0 to 146.7
+     - 205
+   * - ``hclk``
+     - FF
+     - 79.5
+     - 78.0 to 82.3
+     - 205
+
+The SRAMs are clocked ahead of the registers on purpose and are not counted here
+(*Crimson-PDCT specification*, section Clocks and modes).
+
+Budget reference
+----------------
+
+The port budgets count from the mean clock arrival at the block's registers, not from the
+clock pins. As an example, at SS an event input may arrive up to 470 ps after the clock edge
+reaches the mean register, which is about 795 ps after the edge passes the ``clk`` pin. The
+chip should therefore clock the neighbors that talk to the block in balance with the block's
+registers.
+
+The project's constraints take that reference from a procedure of the sign-off tool, which the
+chip does not have. The hand-off SDC of each mode therefore names a register clock pin instead
+(``-reference_pin``), chosen on the routed block so that its early and late clock arrivals are
+nearest the mean early and mean late arrival of its clock's registers at both SS and FF.
+Read back on the routed netlist, the hand-off SDC gives every port group's worst slack within
+0.7 ps of the project's constraints (release run).
+
+.. list-table:: Budget reference registers (release run)
+   :header-rows: 1
+   :widths: 10 10 50 15 15
+
+   * - Mode
+     - Clock
+     - Reference pin
+     - Offset at SS (ps)
+     - Offset at FF (ps)
+   * - func
+     - ``clk``
+     - ``u_pipe.u_tags.gen_buffer[0].slot_q[1][64]$_DFFE_PP_/CLK``
+     - within 0.32
+     - within 0.26
+   * - func
+     - ``hclk``
+     - ``u_ahb.tick_div[10]$_SDFFE_PP0P_/CLK``
+     - within 1.16
+     - within 1.16
+   * - shift
+     - ``clk``
+     - ``u_wheel.read_owner[1]$_DFF_P_/CLK``
+     - within 0.53
+     - within 0.54
+   * - shift
+     - ``hclk``
+     - ``u_cdc_fabric.config_release$_SDFFE_PP0P_/CLK``
+     - within 0.10
+     - within 0.07
+
+Note that the SDC's 5% derates apply to the reference's clock path too. A ``-max`` delay
+therefore counts from the reference register's late arrival and a ``-min`` delay from its
+early one. At SS the ``clk`` registers' mean arrival is 324 ps, and the late and early arrivals
+of the reference are about 350 ps and 298 ps, so an event input may arrive up to
+350 + 470 = 820 ps after the edge at the ``clk`` pin (setup) and must not change before 298 ps
+(hold). At FF the arrivals are 189, 203 and 175 ps. For ``hclk`` they are 147, 161 and 133 ps at
+SS and 80, 86 and 73 ps at FF (release run, flat timing on the hand-off SPEF).
+
+Fabric clock and crossings
+--------------------------
+
+``hclk`` needs no phase relation to ``clk``, and the chip should declare the two clocks
+asynchronous. Each data port is timed to one clock, so no port carries a crossing. Inside the
+block every crossing goes through a synchronizer or a holding register that a synchronized
+handshake enables. The hand-off SDC bounds these paths to one core period (1.176 ns) with a
+maximum delay and cuts their hold checks.
+
+The handshakes assume a frequency ratio rather than proving it. ``clk`` must run at least at
+half the ``hclk`` frequency, and ``hclk`` must stay above about 60 MHz while ``clk`` runs at
+850 MHz (*Crimson-PDCT specification*, section Configuration and crossings). The functional
+and the shift mode both meet this.
+
+Resets
+======
+
+Each clock domain has its own reset, and either can be applied alone at any time. No port
+takes a transfer while the logic behind it is in reset. Both resets act on the flops
+synchronously, and the clock gates open while their domain is in reset, so each reset must be
+held low for at least two cycles of its clock, with that clock running (*PDCT interface*,
+section Resets and initialization).
+
+.. list-table:: Resets
+   :header-rows: 1
+   :widths: 12 30 28 30
+
+   * - Reset
+     - Assertion and release
+     - Held low
+     - Ports accept again
+   * - ``rst_n``
+     - Asserted at any time. Released through a two-flop synchronizer on ``clk``, so the
+       release needs no timing at the chip.
+     - At least two ``clk`` cycles
+     - Event port at the 260th ``clk`` edge after the release. Counter reads once
+       STATUS.core_ready is set.
+   * - ``hresetn``
+     - Released on an ``hclk`` edge within the fabric input budget, because the block uses
+       it without a synchronizer.
+     - At least two ``hclk`` cycles
+     - AHB-Lite in the first ``hclk`` cycle after the release. The core ports never stop.
+
+``rst_n`` alone clears the core (contexts, timers, queued words and counters) and leaves the
+fabric registers and the AHB-Lite slave running. ``hresetn`` alone returns the fabric
+registers to their reset values, which are then sent to the core, and leaves every context,
+timer, queued word and counter in the core as it is.
+
+``ev_ready``, ``res_valid`` and ``exp_valid`` fall as soon as ``rst_n`` falls, like outputs of
+flops with an asynchronous clear. A neighbor that samples them must treat that edge as
+asynchronous, as it treats the reset itself.
+
+At power-up we start both clocks, hold both resets low, and release ``hresetn`` before
+``rst_n``. The configuration from the fabric then reaches the core within the init sweep
+that follows the release of ``rst_n``, so the first event already sees it. The 260 cycles
+before the event port accepts are two for the synchronizer, 256 for the sweep and two to
+start the pipeline. Software should wait for STATUS.core_ready before it reads a counter,
+because a counter read before then gets ERROR.
+
+Timing models
+=============
+
+``pdct_SS.lib`` and ``pdct_FF.lib`` model the routed block, one corner per file. Each was
+written with only its own corner's cell libraries and the extracted parasitics. The SS model
+belongs to the chip's slow corner (setup, and hold at SS) and the FF model to the fast corner
+(hold), and the two must not be read into one analysis corner.
+
+The models were written from the functional-mode SDC without its ``set_driving_cell``. Input
+arcs are therefore tables of the transition that the chip delivers, and output arcs tables of
+the chip's load. The scan shift mode is not modeled. The chip times it flat, with the routed
+netlist, the SPEF and the shift SDC.
+
+The clock trees are inside the arcs. The setup and hold arcs of the inputs and the
+clock-to-output arcs count from the ``clk`` and ``hclk`` pins and include the insertion delay,
+so the chip adds no latency for the block's clock pins. Each clock pin also carries min and max
+clock-tree-path arcs, which a chip clock-tree tool can balance against.
+
+Each arc is written twice. The group with ``sdf_cond : "1'b1"`` holds the early times and the
+group without it the late times, as the header of each file states. The chip's timer must keep
+both groups as parallel arcs, so that hold uses the early times and setup the late ones. Arcs
+that pass an SRAM rest on its typical-only view and are estimates (see SRAM macros).
+
+The table compares the models with flat timing of the routed netlist, its SPEF and the
+functional-mode SDC, per port group (release run). For the models, each port budget is taken
+from that corner's mean clock arrival at the registers, in a top whose clock ports are driven
+like the block's. The setup columns are at SS and the hold columns at FF.
+
+.. list-table:: Worst slack, flat timing and models (ps, release run)
+   :header-rows: 1
+   :widths: 22 13 13 13 13 13 13
+
+   * - Port group
+     - Setup, flat
+     - Setup, model
+     - Setup, rest
+     - Hold, flat
+     - Hold, model
+     - Hold, rest
+   * - Core inputs
+     - 105.3
+     - 131.5
+     - +0.0
+     - 8.2
+     - 21.4
+     - -0.8
+   * - Core outputs
+     - 292.3
+     - 264.7
+     - -1.4
+     - 49.1
+     - 35.9
+     - +0.9
+   * - Tick
+     - 290.3
+     - 316.7
+     - +0.2
+     - 33.4
+     - 46.6
+     - -0.9
+   * - Fabric inputs
+     - 494.1
+     - 498.6
+     - -9.5
+     - 18.7
+     - 20.9
+     - -5.3
+   * - Fabric outputs
+     - 948.5
+     - 932.8
+     - -1.6
+     - 60.0
+     - 53.8
+     - +1.2
+   * - Scan core inputs
+     - 466.7
+     - 493.0
+     - +0.0
+     - 21.1
+     - 36.0
+     - +0.9
+   * - Scan core outputs
+     - 436.5
+     - 408.5
+     - -1.7
+     - 65.8
+     - 52.5
+     - +0.7
+   * - Scan fabric input
+     - 1652.3
+     - 1666.6
+     - +0.3
+     - 9.6
+     - 16.2
+     - -0.9
+   * - Scan fabric output
+     - 1653.1
+     - 1637.4
+     - -1.6
+     - 54.1
+     - 47.9
+     - +1.3
+   * - rst_n
+     - 1071.8
+     - 1373.1
+     - n/a
+     - none
+     - none
+     - n/a
+
+Most of each difference is the budget reference. Flat timing counts the budgets from the
+reference register's derated late or early arrival, which at SS lies about 26 ps from the
+``clk`` mean and 14 ps from the ``hclk`` mean (14 and 7 ps at FF), while the model counts from
+the mean itself. Inputs therefore gain that much in the model and outputs lose it. The "rest"
+columns give what remains once that term is taken out, and it stays within 2 ps for every
+group but two:
+
+* The fabric inputs lose up to 9.5 ps at SS and 5.3 ps at FF in the model. The timer that wrote
+  the models reads the state-dependent arcs of the AO32 cells in the AHB-Lite address and write
+  data decode more pessimistically than the flat timer does (83.3 against 74.0 ps on one arc at
+  SS), so the model errs on the safe side.
+* ``rst_n`` has no reference term. Its bound of one core period ignores clock latency, which a
+  model arc cannot carry, and it ends partly at the reset bypass inside the block. The model
+  is 302 ps more optimistic at SS, so the chip should not take the ``rst_n`` bound from it. The
+  flat margin is above 1 ns at both corners.
+
+Flat timing reads the same hand-off SPEF as the models. That extraction is the layout flow's,
+and the sign-off's own extraction gives slightly more setup margin (core inputs at SS: 110.4 ps
+in signoff-5 against 105.3 ps here).
+
+The shift mode is timed flat only. Note that OpenSTA passes no clock edge through a clock gate
+whose test enable is held at 1, so with the shift SDC it leaves 4,970 of the 5,903 ``clk``
+registers and 140 of the 205 ``hclk`` registers without a clock. The sign-off times
+these registers (signoff-5, shift setup +198.2 ps and hold +7.5 ps). A chip timer that behaves
+the same way needs a generated clock on each clock gate's output in shift, or those registers
+go untimed.
+
+Hold margin at FF
+=================
+
+The hold margin that the block leaves is smallest at FF. The slacks below include the hold
+uncertainty of 10 ps and the derates of the hand-off SDC, and the functional and shift modes
+give the same figures. An input slack is counted against a minimum input delay of 0 from the
+budget reference, and an output slack against a minimum output delay of 0. A chip path that
+arrives before the reference edge, or a receiver with a hold requirement, uses up this margin.
+
+.. list-table:: Worst hold slack at FF (signoff-5)
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Paths
+     - Slack (ps)
+   * - Block's own paths, ``clk`` registers
+     - +7.6
+   * - Block's own paths, ``hclk`` registers
+     - +10.0
+   * - Block's own paths into SRAM inputs
+     - +14.5
+   * - Core inputs
+     - +7.5
+   * - Core outputs
+     - +48.7
+   * - Tick
+     - +32.0
+   * - Fabric inputs
+     - +19.0
+   * - Fabric outputs
+     - +60.0
+   * - Scan core, ``scan_in[6:0]``
+     - +23.9
+   * - Scan core, ``scan_out[6:0]``
+     - +65.6
+   * - Scan fabric, ``scan_in[7]``
+     - +8.9
+   * - Scan fabric, ``scan_out[7]``
+     - +54.1
+
+The core inputs and ``scan_in[7]`` leave less than 10 ps, so the chip should close hold on
+those paths with its own margin and must not deliver them before the reference edge.
+
+Scan
+====
+
+The block has full scan with eight chains, and chain ``i`` runs from ``scan_in[i]`` to
+``scan_out[i]``. No chain mixes clocks, so there are no lockup latches. The chains were
+stitched by placement, and their order can be read from the routed netlist. The lengths below
+are counted from the chain list of the signoff-5 build.
+
+.. list-table:: Scan chains
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Chains
+     - Clock
+     - Flops
+   * - 0 to 6
+     - ``clk``
+     - 843 each
+   * - 7
+     - ``hclk``
+     - 205
+
+That makes 6,106 scan flops of the 6,108 registers that signoff-5 counts. The other two are
+the flops of the core reset synchronizer, which stay off the chains. A load takes 843 shift
+cycles, 8.43 µs at 100 MHz. The scan flops have only an inverting output, so every stage
+inverts, and since every chain has an odd length, each chain delivers the inverse of the bit
+shifted in.
+
+``scan_en`` is the shift enable of every chain and the test enable of every clock gate.
+``test_mode`` is held high during test, and the core reset then comes straight from
+``rst_n``, past the synchronizer. In shift both clocks run at 100 MHz from the tester, and
+``rst_n`` must be held still while the chains shift. In functional mode ``scan_en`` and
+``test_mode`` must be held low.
+
+SRAM macros
+===========
+
+The block contains 19 SRAM macros of four kit types: 8 ``fakeram_256x64`` (tags),
+8 ``fakeram_256x128`` (contexts), 2 ``fakeram7_256x32`` (wheel slots) and one
+``fakeram7_2048x39`` (timer links). These are the kit's generated stand-ins. Their timing
+views are typical only (0.7 V, 25 °C), and they carry flat placeholder power figures, not a
+power model. Every figure that rests on them is therefore an estimate:
+
+* timing at the macros, in which the SDC gives their delays a 10% derate, twice that of the
+  cells,
+* the power, of which the SRAMs take 83.4 mW of the 90.8 mW (signoff-5), made of the Liberty
+  placeholders and the per-macro estimates of the sign-off limits (1.5 mW per 256x64, 2.5 mW
+  per 256x128, 1.0 mW per 256x32 and 3.0 mW for the 2048x39),
+* the IR drop, which rests on that power.
+
+In the GDS the four SRAM cells are empty, because the kit ships the fakeram macros as
+abstracts without layout. The chip's GDS merge must supply their layout or treat them as black
+boxes, as the sign-off's DRC and LVS did, taking each by its LEF pins. In signoff-5 the DRC deck
+ran on 100 of the die's 496 windows and found no marker outside the 11 rules that stock ASAP7
+blocks break too (42,824 such markers, not judged). The kit has no LVS deck, so the LVS traced
+the GDS's metal and vias to the cells' pins and extracted no device. A full DRC and a
+device-level LVS of the block are therefore still to be run at the chip.
 
 Approved cells
 ==============
 
-The block uses only the part of the ASAP7 library that the fab approved for this product.
-The following are excluded:
+The block uses only the part of the ASAP7 library that is approved for this product. The
+list is the kit's R, L and SL cells less those that break one of these rules:
 
 * logic cells below x1 drive,
 * AOI and OAI cells with more than six inputs,
-* latches outside the clock gates,
-* SLVT sequential cells.
+* latches, the integrated clock gates aside,
+* SLVT sequential cells (flops, latches and clock gates).
 
-The list is built by script from the installed kit and only removes cells, so the kit's
-decks still apply. SLVT cells are at most 32% of the instances, counted without tap, fill and
-decap cells. The report above is made on the final database, hold buffers and ties included.
+SLVT cells may make up at most 32% of the instances, counted without tap, fill and decap
+cells. The cell check on the final layout of signoff-5 counts the whole database, hold
+buffers and ties included. It found 31,785 logic cells, none of them off the list, and no SLVT
+cell (0.00%), because the layout uses RVT and LVT cells only.

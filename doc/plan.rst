@@ -724,7 +724,9 @@ frozen RTL (run signoff-2) it found a static drop of 0.65% (4.5 mV) at 90.7 mW, 
 SRAM estimates are 83.4 mW. Both figures are estimates, since the macros have only a typical
 timing view and no power model.
 
-The block is one level, so the whole 2.5% is its own, measured from its M9 pins.
+The block is one level, so its own check takes the whole 2.5% from its M9 pins. At the chip its
+drop adds to that of the chip's grid up to those pins, and the chip's grid has what the block
+leaves (integration notes, section Supplies and IR drop).
 
 Timing budgets
 ==============
