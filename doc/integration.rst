@@ -9,9 +9,9 @@ pipeline drives the event port and takes results and expiries on the west edge, 
 fabric configures the block over AHB-Lite on the east edge. Ports, fields and registers are
 given in *PDCT interface*, and the design in *Crimson-PDCT specification*.
 
-Figures marked signoff-5 come from the last whole sign-off run, made from a clean checkout and
-recorded in *Signed off from a clean checkout*. Its build also made the hand-off views
-described here.
+Figures marked release-1.0 come from the release run of version 1.0, ``make signoff`` and the
+sign-off command's release check on a clean checkout of the release commit, recorded in
+*Release 1.0*. Its build also made the hand-off views described here.
 
 Hand-off views
 ==============
@@ -250,7 +250,7 @@ straps and the kit's M1 and M2 rails (*Crimson-PDCT specification*, section Powe
 drop).
 
 Static IR drop is limited to 2.5% per rail, and that budget is shared between the block and
-the chip grid, since their drops add. signoff-5 measured the block's own drop with an ideal
+the chip grid, since their drops add. Run release-1.0 measured the block's own drop with an ideal
 supply on all 14 straps of each net, at 0.7 V and 90.8 mW. The rest of the 2.5% is left for
 the chip grid up to the straps.
 
@@ -259,7 +259,7 @@ the chip grid up to the straps.
    :widths: 20 40 40
 
    * - Rail
-     - Block, signoff-5
+     - Block, release-1.0
      - Left for the chip grid
    * - VDD
      - 0.46% (3.2 mV)
@@ -269,9 +269,9 @@ the chip grid up to the straps.
      - 1.85% (13.0 mV)
 
 The 90.8 mW is the power of the sustained workload run of the testbench at TT in functional
-mode (signoff-5), about 130 mA per rail at 0.7 V. Of it, 83.4 mW is the SRAMs' share, which is
+mode (release-1.0), about 130 mA per rail at 0.7 V. Of it, 83.4 mW is the SRAMs' share, which is
 an estimate (see SRAM macros), so the drop is an estimate too. Both rails have their worst
-point at the slot macro of wheel 1, near the east edge at about (150.6, 233) µm (signoff-5).
+point at the slot macro of wheel 1, near the east edge at about (150.6, 233) µm (release-1.0).
 
 Port budgets
 ============
@@ -342,7 +342,7 @@ Both clocks enter on the east edge, and each drives its own buffered tree inside
 No generated or divided clock leaves the block. The table gives the insertion delay from each
 clock pin to the register clock pins in the routed layout.
 
-.. list-table:: Insertion delay (signoff-5, functional mode)
+.. list-table:: Insertion delay (release-1.0, functional mode)
    :header-rows: 1
    :widths: 14 12 20 30 24
 
@@ -389,9 +389,9 @@ chip does not have. The hand-off SDC of each mode therefore names a register clo
 (``-reference_pin``), chosen on the routed block so that its early and late clock arrivals are
 nearest the mean early and mean late arrival of its clock's registers at both SS and FF.
 Read back on the routed netlist, the hand-off SDC gives every port group's worst slack within
-0.7 ps of the project's constraints (release run).
+0.7 ps of the project's constraints (release-1.0).
 
-.. list-table:: Budget reference registers (release run)
+.. list-table:: Budget reference registers (release-1.0)
    :header-rows: 1
    :widths: 10 10 50 15 15
 
@@ -427,7 +427,7 @@ early one. At SS the ``clk`` registers' mean arrival is 324 ps, and the late and
 of the reference are about 350 ps and 298 ps, so an event input may arrive up to
 350 + 470 = 820 ps after the edge at the ``clk`` pin (setup) and must not change before 298 ps
 (hold). At FF the arrivals are 189, 203 and 175 ps. For ``hclk`` they are 147, 161 and 133 ps at
-SS and 80, 86 and 73 ps at FF (release run, flat timing on the hand-off SPEF).
+SS and 80, 86 and 73 ps at FF (release-1.0, flat timing on the hand-off SPEF).
 
 Fabric clock and crossings
 --------------------------
@@ -512,11 +512,11 @@ both groups as parallel arcs, so that hold uses the early times and setup the la
 that pass an SRAM rest on its typical-only view and are estimates (see SRAM macros).
 
 The table compares the models with flat timing of the routed netlist, its SPEF and the
-functional-mode SDC, per port group (release run). For the models, each port budget is taken
+functional-mode SDC, per port group (release-1.0). For the models, each port budget is taken
 from that corner's mean clock arrival at the registers, in a top whose clock ports are driven
 like the block's. The setup columns are at SS and the hold columns at FF.
 
-.. list-table:: Worst slack, flat timing and models (ps, release run)
+.. list-table:: Worst slack, flat timing and models (ps, release-1.0)
    :header-rows: 1
    :widths: 22 13 13 13 13 13 13
 
@@ -616,12 +616,12 @@ group but two:
 
 Flat timing reads the same hand-off SPEF as the models. That extraction is the layout flow's,
 and the sign-off's own extraction gives slightly more setup margin (core inputs at SS: 110.4 ps
-in signoff-5 against 105.3 ps here).
+in release-1.0 against 105.3 ps here).
 
 The shift mode is timed flat only. Note that OpenSTA passes no clock edge through a clock gate
 whose test enable is held at 1, so with the shift SDC it leaves 4,970 of the 5,903 ``clk``
 registers and 140 of the 205 ``hclk`` registers without a clock. The sign-off times
-these registers (signoff-5, shift setup +198.2 ps and hold +7.5 ps). A chip timer that behaves
+these registers (release-1.0, shift setup +198.2 ps and hold +7.5 ps). A chip timer that behaves
 the same way needs a generated clock on each clock gate's output in shift, or those registers
 go untimed.
 
@@ -634,7 +634,7 @@ give the same figures. An input slack is counted against a minimum input delay o
 budget reference, and an output slack against a minimum output delay of 0. A chip path that
 arrives before the reference edge, or a receiver with a hold requirement, uses up this margin.
 
-.. list-table:: Worst hold slack at FF (signoff-5)
+.. list-table:: Worst hold slack at FF (release-1.0)
    :header-rows: 1
    :widths: 60 40
 
@@ -674,7 +674,7 @@ Scan
 The block has full scan with eight chains, and chain ``i`` runs from ``scan_in[i]`` to
 ``scan_out[i]``. No chain mixes clocks, so there are no lockup latches. The chains were
 stitched by placement, and their order can be read from the routed netlist. The lengths below
-are counted from the chain list of the signoff-5 build.
+are counted from the chain list of the release-1.0 build.
 
 .. list-table:: Scan chains
    :header-rows: 1
@@ -690,7 +690,7 @@ are counted from the chain list of the signoff-5 build.
      - ``hclk``
      - 205
 
-That makes 6,106 scan flops of the 6,108 registers that signoff-5 counts. The other two are
+That makes 6,106 scan flops of the 6,108 registers that release-1.0 counts. The other two are
 the flops of the core reset synchronizer, which stay off the chains. A load takes 843 shift
 cycles, 8.43 µs at 100 MHz. The scan flops have only an inverting output, so every stage
 inverts, and since every chain has an odd length, each chain delivers the inverse of the bit
@@ -713,14 +713,14 @@ power model. Every figure that rests on them is therefore an estimate:
 
 * timing at the macros, in which the SDC gives their delays a 10% derate, twice that of the
   cells,
-* the power, of which the SRAMs take 83.4 mW of the 90.8 mW (signoff-5), made of the Liberty
+* the power, of which the SRAMs take 83.4 mW of the 90.8 mW (release-1.0), made of the Liberty
   placeholders and the per-macro estimates of the sign-off limits (1.5 mW per 256x64, 2.5 mW
   per 256x128, 1.0 mW per 256x32 and 3.0 mW for the 2048x39),
 * the IR drop, which rests on that power.
 
 In the GDS the four SRAM cells are empty, because the kit ships the fakeram macros as
 abstracts without layout. The chip's GDS merge must supply their layout or treat them as black
-boxes, as the sign-off's DRC and LVS did, taking each by its LEF pins. In signoff-5 the DRC deck
+boxes, as the sign-off's DRC and LVS did, taking each by its LEF pins. In release-1.0 the DRC deck
 ran on 100 of the die's 496 windows and found no marker outside the 11 rules that stock ASAP7
 blocks break too (42,824 such markers, not judged). The kit has no LVS deck, so the LVS traced
 the GDS's metal and vias to the cells' pins and extracted no device. A full DRC and a
@@ -738,6 +738,6 @@ list is the kit's R, L and SL cells less those that break one of these rules:
 * SLVT sequential cells (flops, latches and clock gates).
 
 SLVT cells may make up at most 32% of the instances, counted without tap, fill and decap
-cells. The cell check on the final layout of signoff-5 counts the whole database, hold
+cells. The cell check on the final layout of release-1.0 counts the whole database, hold
 buffers and ties included. It found 31,785 logic cells, none of them off the list, and no SLVT
 cell (0.00%), because the layout uses RVT and LVT cells only.

@@ -119,3 +119,13 @@ that the run did not produce.
      - 0 (deck)
      - 4,705
      - signoff_5.rst
+   * - release-1.0
+     - 8fafa39
+     - clean rebuild, whole sign-off, views, release check
+     - +86.9
+     - 0
+     - +7.5
+     - 0
+     - 0 (deck)
+     - 4,705
+     - release_1.0.rst
