@@ -50,8 +50,9 @@ the comparison of the timing models from the views that `make signoff` built.
 Signed off and released as 1.0. The release commit is 8fafa39 (tag `v1.0`). On a clean clone of
 it, `make signoff` gave SIGNOFF PASS at `pdct` (28 checks passed; frozen, antenna, rebuilt,
 levels, faults and record did not apply) and passed all 13 own checks, and
-`signoff run signoff/pdct.toml --release` on that build gave SIGNOFF PASS with the release
-bars. `signoff/pending` is empty. The figures above come from that commit.
+`signoff run signoff/pdct.toml --release` on that build gave SIGNOFF PASS (29 passed, the
+recorded figures included) with the release bars. `signoff/pending` is empty. The figures above
+come from that commit.
 
 The block is handed over as the views that `make` builds into `build/views`, described with
 their use, the budget reference and the hold margin in the integration notes
