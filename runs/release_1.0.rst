@@ -65,6 +65,10 @@ read back on the routed netlist within 0.66 ps of the project's constraints in b
 corners. The own check ``views-check-bad`` then gave the checks fourteen spoiled inputs, and each
 failed as it must.
 
+Plain ``make`` on a second clean clone (commit 3c81133, which changed only the records) built
+every view and passed each check in 7 min 39 s. Its views equal those of the release build
+byte for byte, except the GDS, whose structure dates differ while its layout compares equal.
+
 The timing models were compared with flat timing of the routed netlist per port group. Once
 the budget reference is taken out (the reference register's derated arrival, about 26 ps from
 the ``clk`` mean at SS), every group agrees within 2 ps except the fabric inputs, where the
