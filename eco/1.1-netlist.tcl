@@ -1,0 +1,60 @@
+# Release 1.1 netlist change on the routed 1.0 database: a due forced turn keeps its credits and its bucket
+#
+# In the 1.0 netlist the stall term of the forced check is the AND3 _3689_ in front of issue_event, whose
+# pin A carries ~force_reserve from the OR4 _3625_. That OR4 joins the bucket compare (_1532_, _1543_,
+# _1573_ and the tag group bit _1562_, which synthesis folded into _1567_ with ~force_wait). We feed it
+# ~force_due (net4568) in place of _1567_, so events of the check's bucket wait for as long as the turn is
+# due, and AND in ~force_credit, built from the check's credit terms that the internal op's room logic
+# already has (_1657_ is ~credit_link wherever the event's own link check passes, _1662_ is credit_tag).
+
+set block [ord::get_db_block]
+
+proc eco_net {name} {
+  set net [[ord::get_db_block] findNet $name]
+  if {$net eq "NULL"} { error "eco: net $name is missing" }
+  return $net
+}
+
+proc eco_pin {instance pin} {
+  set inst [[ord::get_db_block] findInst $instance]
+  if {$inst eq "NULL"} { error "eco: instance $instance is missing" }
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} { error "eco: $instance has no pin $pin" }
+  return $iterm
+}
+
+proc eco_cell {name master_name connections} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} { error "eco: no cell $master_name" }
+  set inst [odb::dbInst_create $block $master $name]
+  foreach {pin net_name} $connections {
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} { set net [odb::dbNet_create $block $net_name] }
+    [$inst findITerm $pin] connect $net
+  }
+  return $inst
+}
+
+proc eco_move {instance pin from to} {
+  set iterm [eco_pin $instance $pin]
+  if {[[$iterm getNet] getName] ne $from} { error "eco: $instance/$pin is not on $from" }
+  $iterm disconnect
+  $iterm connect [eco_net $to]
+}
+
+# Nets of the change
+foreach name {_1562_ _1567_ _1574_ _1657_ _1662_ net4568} {
+  eco_net $name
+}
+
+# Bucket wait for the whole due turn
+eco_cell eco_turn_miss OR2x2_ASAP7_75t_L {A _1562_ B net4568 Y eco_turn_miss}
+eco_move _3625_ C _1567_ eco_turn_miss
+
+# Credits kept for the due turn
+eco_cell eco_credit_tag_n INVx1_ASAP7_75t_L {A _1662_ Y eco_credit_tag_n}
+eco_cell eco_credit_ok AO21x1_ASAP7_75t_L {A1 _1657_ A2 eco_credit_tag_n B net4568 Y eco_credit_ok}
+eco_cell eco_keep AND2x2_ASAP7_75t_L {A _1574_ B eco_credit_ok Y eco_keep}
+eco_move _3689_ A _1574_ eco_keep
+

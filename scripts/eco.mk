@@ -1,0 +1,36 @@
+# Release 1.1 sources: a copy of rtl/ and tb/ with the patches of eco/ applied, and its design file
+
+ECO_DIR ?= $(BUILD)/eco
+ECO_SRC = $(ECO_DIR)/src
+ECO_DESIGN = $(ECO_DIR)/design.json
+ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+ECO_SOURCES = design.json $(sort $(wildcard rtl/*.sv tb/*.sv tb/models/*.sv)) $(ECO_PATCHES) scripts/eco_design.py
+ECO_SOURCE_STAMP = $(ECO_DIR)/stamps/src.sha
+
+.PHONY: eco-src eco-src-stamp
+eco-src: $(ECO_DESIGN)
+
+$(ECO_SOURCE_STAMP): eco-src-stamp $(ECO_SOURCES)
+	@mkdir -p $(dir $@)
+	@sha256sum $(ECO_SOURCES) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+
+$(ECO_DESIGN): $(ECO_SOURCE_STAMP)
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb design.json $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do \
+	  echo "applying $$patch"; \
+	  patch --batch --forward --no-backup-if-mismatch -p1 -d $(ECO_SRC) < $$patch || exit 1; \
+	done
+	python3 scripts/eco_design.py $(ECO_SRC)/design.json $(ECO_SRC) > $@.new
+	mv $@.new $@
+
+# Release 1.1 netlist: the 1.0 synthesis script and settings on the patched sources
+ECO_SYNTH_DIR = $(ECO_DIR)/synth
+ECO_SYNTH_NETLIST = $(ECO_SYNTH_DIR)/pdct.v
+
+.PHONY: eco-synth
+eco-synth: $(ECO_DESIGN)
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) synth DESIGN_JSON=$(ECO_DESIGN) \
+	  SYNTH_DIR=$(ECO_SYNTH_DIR) SYNTH_NETLIST=$(ECO_SYNTH_NETLIST) SYNTH_STAMP=$(ECO_DIR)/stamps/synth.sha
