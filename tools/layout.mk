@@ -93,16 +93,25 @@ layout-picture: layout-def
 	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(LAYOUT_WORK)/pdct_placed.def PICTURE_FILE=$(LAYOUT_WORK)/pdct_placed.png \
 	  $(LAYOUT_FLOW) run OPENROAD_EXE=$(shell command -v openroad) RUN_SCRIPT=$(LAYOUT_ROOT)/flow/picture.tcl
 
-# Floorplan and scan targets on the placed design
-LAYOUT_CHECK = QT_QPA_PLATFORM=offscreen CHECK_DEF=$(LAYOUT_WORK)/pdct_placed.def \
-  CHECK_METRICS=$(LAYOUT_WORK)/logs/asap7/pdct/base/2_1_floorplan.json CHECK_CHAINS=$(LAYOUT_RESULTS)/scan_chains.txt \
-  $(LAYOUT_FLOW) run OPENROAD_EXE=$(shell command -v openroad) RUN_SCRIPT=$(LAYOUT_ROOT)/scripts/check_floorplan.tcl
+# Layout that the own checks read: this flow's unless the flow folder and variant name another.
+# CHECK_LAYOUT is the target that writes its placed DEF.
+CHECK_WORK    ?= $(LAYOUT_WORK)
+CHECK_VARIANT ?= base
+CHECK_LAYOUT  ?= layout-def
+CHECK_RESULTS  = $(CHECK_WORK)/results/asap7/pdct/$(CHECK_VARIANT)
+CHECK_FLOW     = $(LAYOUT_FLOW) WORK_HOME=$(CHECK_WORK) FLOW_VARIANT=$(CHECK_VARIANT)
 
-layout-check: layout-def
+# Floorplan and scan targets on the placed design
+# An ECO keeps the floorplan, so the floorplan's figures are always those of the 1.0 flow.
+LAYOUT_CHECK = QT_QPA_PLATFORM=offscreen CHECK_DEF=$(CHECK_WORK)/pdct_placed.def \
+  CHECK_METRICS=$(LAYOUT_WORK)/logs/asap7/pdct/base/2_1_floorplan.json CHECK_CHAINS=$(CHECK_RESULTS)/scan_chains.txt \
+  $(CHECK_FLOW) run OPENROAD_EXE=$(shell command -v openroad) RUN_SCRIPT=$(LAYOUT_ROOT)/scripts/check_floorplan.tcl
+
+layout-check: $(CHECK_LAYOUT)
 	@$(LAYOUT_CHECK)
 
 # The check must fail on a turned macro, an event pin on the east edge and a chain ending on a synchronizer
-layout-check-bad: layout-def
+layout-check-bad: $(CHECK_LAYOUT)
 	@if CHECK_EDIT=$(LAYOUT_ROOT)/tests/cases/check_floorplan_bad.tcl $(LAYOUT_CHECK); then \
 	  echo "check_floorplan passed a bad floorplan"; exit 1; \
 	else \

@@ -19,10 +19,12 @@ SRAM_MODELS = $(sort $(wildcard tb/models/*.sv))
 XCHECK_TB = tests/xcheck/pdct_xcheck_tb.sv
 XCHECK_PATCH = tests/cases/xcheck_no_reset.patch
 XCHECK_NETLIST ?= $(SYNTH_NETLIST)
+XCHECK_SOURCE_DIR ?= .
+XCHECK_RTL = $(addprefix $(XCHECK_SOURCE_DIR)/,$(RTL_FILES))
 SCAN_TB = tests/scan/pdct_scan_tb.sv
-SCAN_NETLIST ?= $(LAYOUT_WORK)/pdct_placed.v
-SCAN_CHAINS ?= $(LAYOUT_RESULTS)/scan_chains.txt
-CLOCK_DEF ?= $(LAYOUT_RESULTS)/6_final.def
+SCAN_NETLIST ?= $(CHECK_WORK)/pdct_placed.v
+SCAN_CHAINS ?= $(CHECK_RESULTS)/scan_chains.txt
+CLOCK_DEF ?= $(CHECK_RESULTS)/6_final.def
 CLOCK_BAD_DEF ?= $(LAYOUT_WORK)/pdct_placed.def
 CLOCK_SDC ?= $(abspath constraints/pdct_func.sdc)
 CLOCK_SPEF ?=
@@ -52,18 +54,18 @@ $(LVT_CELLS): $(KIT_CELLS)
 # X check: RTL, synthesized netlist, and RTL with one control flop left without reset
 xcheck: xcheck-rtl xcheck-netlist
 
-xcheck-rtl: $(XCHECK_TB) $(RTL_FILES) $(SRAM_MODELS)
+xcheck-rtl: $(XCHECK_TB) $(XCHECK_RTL) $(SRAM_MODELS)
 	mkdir -p $(SIM_DIR)/xcheck
-	@$(call sim_run,$(SIM_DIR)/xcheck/rtl.log,XCHECK,$(POPPY) --top pdct_xcheck_tb $(XCHECK_TB) $(RTL_FILES) $(SRAM_MODELS) $(addprefix -v ,$(KIT_CELLS)))
+	@$(call sim_run,$(SIM_DIR)/xcheck/rtl.log,XCHECK,$(POPPY) --top pdct_xcheck_tb $(XCHECK_TB) $(XCHECK_RTL) $(SRAM_MODELS) $(addprefix -v ,$(KIT_CELLS)))
 
 xcheck-netlist: $(XCHECK_TB) $(XCHECK_NETLIST) $(SRAM_MODELS) $(LVT_CELLS)
 	mkdir -p $(SIM_DIR)/xcheck
 	@$(call sim_run,$(SIM_DIR)/xcheck/netlist.log,XCHECK,$(POPPY) --top pdct_xcheck_tb $(XCHECK_TB) $(XCHECK_NETLIST) $(SRAM_MODELS) $(SIM_CELLS))
 
-xcheck-bad: $(XCHECK_TB) $(XCHECK_PATCH) $(RTL_FILES) $(SRAM_MODELS)
+xcheck-bad: $(XCHECK_TB) $(XCHECK_PATCH) $(XCHECK_RTL) $(SRAM_MODELS)
 	rm -rf $(SIM_DIR)/xcheck-bad
 	mkdir -p $(SIM_DIR)/xcheck-bad
-	cp -r rtl $(SIM_DIR)/xcheck-bad/rtl
+	cp -r $(XCHECK_SOURCE_DIR)/rtl $(SIM_DIR)/xcheck-bad/rtl
 	patch -s -p1 -d $(SIM_DIR)/xcheck-bad < $(XCHECK_PATCH)
 	@$(call sim_run_bad,$(SIM_DIR)/xcheck-bad/rtl.log,XCHECK,$(POPPY) --top pdct_xcheck_tb $(XCHECK_TB) \
 	  $(addprefix $(SIM_DIR)/xcheck-bad/,$(RTL_FILES)) $(SRAM_MODELS) $(addprefix -v ,$(KIT_CELLS)),the X check failed on ev_ready without reset)
@@ -85,7 +87,7 @@ scan-shift-bad: $(SCAN_TB) $(SRAM_MODELS) $(LVT_CELLS)
 	  $(SCAN_TB) $(SIM_DIR)/scan-bad/pdct_cut.v $(SRAM_MODELS) $(SIM_CELLS),the scan shift failed on the cut chain)
 
 # Clock tree figures at both corners, and the failure on a design without a tree
-CLOCK_REPORT = $(LAYOUT_FLOW) run OPENROAD_EXE=$(shell command -v openroad) NUM_CORES=$(SIM_THREADS) \
+CLOCK_REPORT = $(CHECK_FLOW) run OPENROAD_EXE=$(shell command -v openroad) NUM_CORES=$(SIM_THREADS) \
   RUN_SCRIPT=$(LAYOUT_ROOT)/scripts/clock_report.tcl
 
 clock-report:

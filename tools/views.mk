@@ -1,5 +1,7 @@
 # Hand-off views of the routed block, written by laypnr and checked with OpenROAD and OpenSTA
-# Included after tools/layout.mk, it takes its build folder, flow command and LAYOUT_RESULTS.
+# Included after tools/layout.mk, it takes its build folder and flow command. The routed layout is
+# that flow's unless VIEWS_FLOW_WORK and VIEWS_VARIANT name another flow folder and variant, which
+# the phony target VIEWS_LAYOUT brings up to date.
 
 VIEWS_DIR  ?= $(BUILD)/views
 VIEWS_WORK ?= $(BUILD)/views_work
@@ -7,10 +9,13 @@ VIEWS_THREADS = 4
 VIEWS_TECH_LEF = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 
 # Routed layout
-VIEWS_ODB = $(LAYOUT_RESULTS)/6_final.odb
-VIEWS_GDS_SOURCE = $(LAYOUT_RESULTS)/6_final.gds
-
-VIEWS_FLOW_SPEF = $(LAYOUT_RESULTS)/6_final.spef
+VIEWS_LAYOUT    ?= layout-final
+VIEWS_FLOW_WORK ?= $(LAYOUT_WORK)
+VIEWS_VARIANT   ?= base
+VIEWS_RESULTS    = $(VIEWS_FLOW_WORK)/results/asap7/pdct/$(VIEWS_VARIANT)
+VIEWS_ODB        = $(VIEWS_RESULTS)/6_final.odb
+VIEWS_GDS_SOURCE = $(VIEWS_RESULTS)/6_final.gds
+VIEWS_FLOW_SPEF  = $(VIEWS_RESULTS)/6_final.spef
 
 # Views
 VIEWS_GDS     = $(VIEWS_DIR)/pdct.gds
@@ -35,7 +40,7 @@ VIEWS_COMPARE         = $(VIEWS_WORK)/timing_compare.txt
 VIEWS_SDC_TOLERANCE = 2
 
 # laypnr through the flow's own command line, on the pinned thread count
-VIEWS_FLOW     = $(LAYOUT_FLOW) NUM_CORES=$(VIEWS_THREADS)
+VIEWS_FLOW     = $(LAYOUT_FLOW) WORK_HOME=$(VIEWS_FLOW_WORK) FLOW_VARIANT=$(VIEWS_VARIANT) NUM_CORES=$(VIEWS_THREADS)
 VIEWS_OPENROAD = openroad -no_init -no_splash -threads $(VIEWS_THREADS) -exit
 VIEWS_STA      = sta -no_init -no_splash -threads $(VIEWS_THREADS) -exit
 
@@ -44,30 +49,30 @@ VIEWS_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
 .PHONY: views views-gds views-lef views-liberty views-netlist views-spef views-sdc views-compare views-check-bad
 
-views: layout-final
+views: $(VIEWS_LAYOUT)
 	@$(VIEWS_MAKE) $(VIEWS_GDS) $(VIEWS_LEF_CHECKED) $(VIEWS_LAYOUT_CHECKED) $(VIEWS_LIBERTY_CHECKED) $(VIEWS_NETLIST) \
 	  $(VIEWS_SPEF) $(VIEWS_SDC) $(VIEWS_CELLS) $(VIEWS_CHAINS) $(VIEWS_SDC_CHECKED) $(VIEWS_COMPARE)
 	@ls -l $(VIEWS_DIR)
 
-views-gds: layout-final
+views-gds: $(VIEWS_LAYOUT)
 	@$(VIEWS_MAKE) $(VIEWS_GDS)
 
-views-lef: layout-final
+views-lef: $(VIEWS_LAYOUT)
 	@$(VIEWS_MAKE) $(VIEWS_LEF_CHECKED)
 
-views-liberty: layout-final
+views-liberty: $(VIEWS_LAYOUT)
 	@$(VIEWS_MAKE) $(VIEWS_LIBERTY_CHECKED)
 
-views-netlist: layout-final
+views-netlist: $(VIEWS_LAYOUT)
 	@$(VIEWS_MAKE) $(VIEWS_NETLIST)
 
-views-spef: layout-final
+views-spef: $(VIEWS_LAYOUT)
 	@$(VIEWS_MAKE) $(VIEWS_SPEF)
 
-views-sdc: layout-final
+views-sdc: $(VIEWS_LAYOUT)
 	@$(VIEWS_MAKE) $(VIEWS_SDC) $(VIEWS_SDC_CHECKED)
 
-views-compare: layout-final
+views-compare: $(VIEWS_LAYOUT)
 	@$(VIEWS_MAKE) $(VIEWS_COMPARE)
 
 # GDS
@@ -76,11 +81,11 @@ $(VIEWS_GDS): $(VIEWS_GDS_SOURCE)
 	cp $< $@
 
 # Approved-list proof and SLVT share of the final database, and the scan chains in shift order
-$(VIEWS_CELLS): $(LAYOUT_RESULTS)/6_final.def $(APPROVED_CELLS) $(LAYOUT_ROOT)/scripts/check_cells.tcl
+$(VIEWS_CELLS): $(VIEWS_RESULTS)/6_final.def $(APPROVED_CELLS) $(LAYOUT_ROOT)/scripts/check_cells.tcl
 	@mkdir -p $(dir $@)
 	tclsh $(LAYOUT_ROOT)/scripts/check_cells.tcl $(APPROVED_CELLS) $< $@ > /dev/null || { cat $@; rm -f $@; exit 1; }
 
-$(VIEWS_CHAINS): $(LAYOUT_RESULTS)/scan_chains.txt
+$(VIEWS_CHAINS): $(VIEWS_RESULTS)/scan_chains.txt
 	@mkdir -p $(dir $@)
 	cp $< $@
 

@@ -1,0 +1,49 @@
+# Release 1.1 layout: the netlist change on the routed 1.0 database with laypnr, finished by the
+# flow's final steps in the variant eco. Included after tools/layout.mk and scripts/eco.mk.
+#
+# make eco-layout [ECO_CHANGE=FILE] [ECO_REROUTE='NET ...']
+
+ECO_WORK    ?= $(abspath $(ECO_DIR)/flow)
+ECO_VARIANT  = eco
+ECO_RESULTS  = $(ECO_WORK)/results/asap7/pdct/$(ECO_VARIANT)
+ECO_CHANGE  ?= eco/1.1-netlist.tcl
+ECO_REROUTE ?=
+ECO_FLOW     = $(LAYOUT_FLOW) WORK_HOME=$(ECO_WORK) FLOW_VARIANT=$(ECO_VARIANT)
+
+ECO_STAGE_INPUTS = $(LAYOUT_RESULTS)/6_final.odb $(LAYOUT_RESULTS)/6_final.sdc $(LAYOUT_RESULTS)/scan_chains.txt \
+                   $(LAYOUT_ROOT)/flow/eco.tcl $(LAYOUT_ROOT)/flow/route_gate.tcl $(LAYOUT_ROOT)/flow/config.mk \
+                   $(ECO_CHANGE)
+ECO_FINAL_INPUTS = $(LAYOUT_ROOT)/flow/layer_rc.tcl $(LAYOUT_ROOT)/flow/final_timing.tcl $(LAYOUT_ROOT)/flow/config.mk
+ECO_STAGE_STAMP  = $(ECO_WORK)/stamps/eco
+ECO_FINAL_STAMP  = $(ECO_WORK)/stamps/final
+ECO_FINAL        = $(addprefix $(ECO_RESULTS)/6_final.,odb def v spef sdc gds)
+
+.PHONY: eco-layout eco-stamps
+
+# The 1.0 stages are phony, so the ECO's files are made in a second make that judges them by date.
+eco-layout: layout-final
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(ECO_RESULTS)/6_final.gds $(ECO_WORK)/scan_chains.txt
+
+# Stamps that change only with the content of their inputs and the flow's settings
+$(ECO_STAGE_STAMP): ECO_STAMP_INPUTS = $(ECO_STAGE_INPUTS)
+$(ECO_FINAL_STAMP): ECO_STAMP_INPUTS = $(ECO_FINAL_INPUTS)
+$(ECO_STAGE_STAMP): eco-stamps $(ECO_STAGE_INPUTS)
+$(ECO_FINAL_STAMP): eco-stamps $(ECO_FINAL_INPUTS)
+$(ECO_STAGE_STAMP) $(ECO_FINAL_STAMP):
+	@mkdir -p $(dir $@)
+	@{ echo '$(subst ','',$(ECO_FLOW)) $(ECO_REROUTE)'; sha1sum $(ECO_STAMP_INPUTS); } | sha1sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+
+# ECO stage: writes the variant's 6_1_fill.odb and SDC, its placed DEF and netlist, and the chain list
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_STAGE_STAMP)
+	rm -rf $(ECO_RESULTS) $(ECO_WORK)/logs $(ECO_WORK)/reports $(ECO_WORK)/objects $(ECO_WORK)/pdct_placed.* \
+	  $(ECO_WORK)/scan_chains.txt
+	ECO_START=$(LAYOUT_RESULTS) ECO_CHANGE=$(abspath $(ECO_CHANGE)) ECO_REROUTE='$(ECO_REROUTE)' \
+	  $(ECO_FLOW) run RUN_SCRIPT=$(LAYOUT_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+
+# Final steps of the 1.0 flow: timing on extracted parasitics, final DEF, netlist and SPEF, GDS
+$(ECO_FINAL) &: $(ECO_RESULTS)/6_1_fill.odb $(ECO_FINAL_STAMP)
+	$(ECO_FLOW) do-6_final.sdc do-6_report do-gds
+
+$(ECO_WORK)/scan_chains.txt: $(ECO_RESULTS)/6_1_fill.odb
+	cp $(ECO_RESULTS)/scan_chains.txt $@
