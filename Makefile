@@ -1,12 +1,14 @@
 # Crimson-PDCT build: RTL to the hand-off views
 #
-# make            hand-off views in build/views (GDS, LEF, Liberty SS and FF, netlist, SPEF, SDC)
+# make            release 1.1 views in build/views (GDS, LEF, Liberty SS and FF, netlist, SPEF, SDC)
+# make views-1.0  release 1.0 views in build/views-1.0
 # make ci         what CI runs on every landing
-# make signoff    the whole sign-off from a clean build, with the project's own checks
+# make signoff    the whole sign-off of both releases from a clean build, with the project's own checks
 # build/ is a link to a cache folder on the development machines and a plain folder elsewhere.
 
 BUILD ?= build
 SIGNOFF_CONFIG = signoff/pdct.toml
+ECO_SIGNOFF_CONFIG = signoff/pdct_eco.toml
 SIGNOFF_CORES ?= 8
 
 .DEFAULT_GOAL := views
@@ -15,6 +17,15 @@ include scripts/cells.mk
 include tools/synth.mk
 include tools/layout.mk
 include tools/sim.mk
+include scripts/eco.mk
+include tools/eco.mk
+
+# Release views: 1.1 from the ECO database, or 1.0 with these settings
+VIEWS_LAYOUT    ?= eco-layout
+VIEWS_FLOW_WORK ?= $(ECO_WORK)
+VIEWS_VARIANT   ?= $(ECO_VARIANT)
+VIEWS_1.0 = VIEWS_LAYOUT=layout-final VIEWS_FLOW_WORK=$(LAYOUT_WORK) VIEWS_VARIANT=base \
+            VIEWS_DIR=$(BUILD)/views-1.0 VIEWS_WORK=$(BUILD)/views_work-1.0
 include tools/views.mk
 
 # Stamps that change only when the content of their inputs does
@@ -25,7 +36,10 @@ define content_stamp
 	@if cmp -s $(1).new $(1); then rm -f $(1).new; else mv $(1).new $(1); fi
 endef
 
-.PHONY: views ci signoff bench bench-seeds lint model early check-cells check-cells-bad place route final
+.PHONY: views-1.0 ci signoff bench bench-seeds lint model early check-cells check-cells-bad place route final
+
+views-1.0:
+	@$(MAKE) --no-print-directory views $(VIEWS_1.0)
 
 # Protocol models, outside CI
 model:
@@ -40,10 +54,11 @@ bench-seeds:
 	BUILD=$(BUILD) bash scripts/bench_seeds.sh
 
 # Approved-list proof on a DEF, and on a DEF that must fail it
-CHECK_DEF ?= $(LAYOUT_RESULTS)/6_final.def
+CHECK_DEF ?= $(CHECK_RESULTS)/6_final.def
+CHECK_REPORT ?= $(BUILD)/reports/cells.txt
 check-cells: $(APPROVED_CELLS)
-	mkdir -p $(BUILD)/reports
-	tclsh scripts/check_cells.tcl $(APPROVED_CELLS) $(CHECK_DEF) $(BUILD)/reports/cells.txt
+	mkdir -p $(dir $(CHECK_REPORT))
+	tclsh scripts/check_cells.tcl $(APPROVED_CELLS) $(CHECK_DEF) $(CHECK_REPORT)
 
 check-cells-bad: $(APPROVED_CELLS)
 	@if tclsh scripts/check_cells.tcl $(APPROVED_CELLS) tests/cases/cells_off_list.def > /dev/null; then \
@@ -65,20 +80,32 @@ CI_CHECKS ?= lock,design,bench,coverage,mutants
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci
 
-CI_STEPS = ci-signoff check-cells-bad xcheck xcheck-bad layout-place layout-report layout-gate layout-gate-bad \
-           equiv-placed early \
+ci-signoff-eco: eco-src
+	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_eco
+
+CI_STEPS = ci-signoff ci-signoff-eco check-cells-bad xcheck xcheck-bad \
+           layout-place layout-report layout-gate layout-gate-bad equiv-placed early \
            layout-check layout-check-bad scan-shift scan-shift-bad
 
 ci:
 	bash scripts/run_steps.sh $(CI_STEPS)
 
-# Whole sign-off from a clean build: the command, then the project's own checks on the final layout
-OWN_CHECKS = layout-def check-cells check-cells-bad xcheck xcheck-bad scan-shift scan-shift-bad clock-report clock-report-bad \
+# Own checks of each release's final layout, after the target that writes its placed DEF
+OWN_CHECKS = check-cells check-cells-bad xcheck xcheck-bad scan-shift scan-shift-bad clock-report clock-report-bad \
              layout-check layout-check-bad views views-check-bad
+OWN_CHECKS_1.0 = SCAN_NETLIST=$(LAYOUT_RESULTS)/6_final.v $(VIEWS_1.0)
+OWN_CHECKS_1.1 = CHECK_WORK=$(ECO_WORK) CHECK_VARIANT=$(ECO_VARIANT) CHECK_LAYOUT=eco-layout \
+                 CHECK_REPORT=$(ECO_DIR)/reports/cells.txt SIM_DIR=$(ECO_DIR)/sim XCHECK_SOURCE_DIR=$(ECO_SRC) \
+                 XCHECK_NETLIST=$(ECO_SYNTH_NETLIST) SCAN_NETLIST=$(ECO_RESULTS)/6_final.v
+
+# Whole sign-off of both releases from a clean build: the command on each, one at a time, then the
+# project's own checks on each final layout
 signoff:
-	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/cells $(BUILD)/sim $(BUILD)/views $(BUILD)/equiv*
+	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/cells $(BUILD)/sim $(BUILD)/views* $(BUILD)/equiv* $(ECO_DIR)
 	$(MAKE) --no-print-directory layout-final
+	$(MAKE) --no-print-directory eco-synth eco-layout
 	status=0; signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --record || status=1; \
-	  CI_LOGS=$(BUILD)/own_checks SCAN_NETLIST=$(LAYOUT_RESULTS)/6_final.v \
-	    bash scripts/run_steps.sh $(OWN_CHECKS) || status=1; \
+	  signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --record || status=1; \
+	  CI_LOGS=$(BUILD)/own_checks $(OWN_CHECKS_1.0) bash scripts/run_steps.sh layout-def $(OWN_CHECKS) || status=1; \
+	  CI_LOGS=$(ECO_DIR)/own_checks $(OWN_CHECKS_1.1) bash scripts/run_steps.sh eco-layout $(OWN_CHECKS) || status=1; \
 	  exit $$status

@@ -49,12 +49,12 @@ foreach name {_1562_ _1567_ _1574_ _1657_ _1662_ net4568} {
 }
 
 # Bucket wait for the whole due turn
-eco_cell eco_turn_miss OR2x2_ASAP7_75t_L {A _1562_ B net4568 Y eco_turn_miss}
-eco_move _3625_ C _1567_ eco_turn_miss
+eco_cell eco_turn_miss OR2x2_ASAP7_75t_L {A _1562_ B net4568 Y eco_turn_miss_net}
+eco_move _3625_ C _1567_ eco_turn_miss_net
 
 # Credits kept for the due turn
-eco_cell eco_credit_tag_n INVx1_ASAP7_75t_L {A _1662_ Y eco_credit_tag_n}
-eco_cell eco_credit_ok AO21x1_ASAP7_75t_L {A1 _1657_ A2 eco_credit_tag_n B net4568 Y eco_credit_ok}
-eco_cell eco_keep AND2x2_ASAP7_75t_L {A _1574_ B eco_credit_ok Y eco_keep}
-eco_move _3689_ A _1574_ eco_keep
+eco_cell eco_credit_tag_n INVx1_ASAP7_75t_L {A _1662_ Y eco_credit_tag_n_net}
+eco_cell eco_credit_ok AO21x1_ASAP7_75t_L {A1 _1657_ A2 eco_credit_tag_n_net B net4568 Y eco_credit_ok_net}
+eco_cell eco_keep AND2x2_ASAP7_75t_L {A _1574_ B eco_credit_ok_net Y eco_keep_net}
+eco_move _3689_ A _1574_ eco_keep_net
 

@@ -111,10 +111,12 @@ project's sign-off.
 
 | Command | What it does |
 |---|---|
-| `make` | Hand-off views in `build/views` (GDS, LEF, Liberty SS and FF, netlists, SPEF, SDC, cell report, scan chains), each read back |
+| `make` | Release 1.1 hand-off views in `build/views` (GDS, LEF, Liberty SS and FF, netlists, SPEF, SDC, cell report, scan chains), from the ECO on the routed 1.0 layout, each read back |
+| `make views-1.0` | The same views of release 1.0 in `build/views-1.0` |
 | `make views-check-bad` | Each view check on its spoiled inputs, which must fail |
-| `make ci` | The test command: function checks of the sign-off command, flow through placement, equivalence, early sign-off, own checks |
-| `make signoff` | Clean rebuild to GDS, the whole sign-off run and the project's own checks |
+| `make eco-synth`, `make eco-layout` | The release 1.1 netlist from the patched RTL, and the ECO on the 1.0 layout with the netlist change of `eco/` |
+| `make ci` | The test command: function checks of the sign-off command on both releases, flow through placement, equivalence, early sign-off, own checks |
+| `make signoff` | Clean rebuild of both releases to GDS, the whole sign-off run of each and the project's own checks on each |
 | `make bench` | The testbench on the RTL |
 | `make bench-seeds` | Every testbench run from 20 random start states and seeds (outside CI, about an hour) |
 | `make model` | The protocol models (outside CI, needs Debian's rumur, about 20 minutes) |
