@@ -1,11 +1,11 @@
-# Release 1.1 netlist change on the routed 1.0 database: a due forced turn keeps its credits and its bucket
+# Release 1.1 netlist change on the routed 1.0 database: a due forced turn keeps its credits
 #
-# In the 1.0 netlist the stall term of the forced check is the AND3 _3689_ in front of issue_event, whose
-# pin A carries ~force_reserve from the OR4 _3625_. That OR4 joins the bucket compare (_1532_, _1543_,
-# _1573_ and the tag group bit _1562_, which synthesis folded into _1567_ with ~force_wait). We feed it
-# ~force_due (net4568) in place of _1567_, so events of the check's bucket wait for as long as the turn is
-# due, and AND in ~force_credit, built from the check's credit terms that the internal op's room logic
-# already has (_1657_ is ~credit_link wherever the event's own link check passes, _1662_ is credit_tag).
+# In the 1.0 netlist the forced check's stall term is the AND3 _3689_ in front of issue_event, whose pin A
+# carries ~force_reserve from the OR4 _3625_. We AND ~force_credit into that pin. It is built from net4568,
+# which is ~force_due, and from the credit terms that the internal op's room logic already has: _1657_ is
+# ~credit_link wherever the event's own link check passes, and _1662_ is credit_tag. The wider bucket wait
+# of the patched RTL needs no cell, because an event of the check's bucket shares its bank and so meets
+# every bank conflict that the check meets.
 
 set block [ord::get_db_block]
 
@@ -44,13 +44,9 @@ proc eco_move {instance pin from to} {
 }
 
 # Nets of the change
-foreach name {_1562_ _1567_ _1574_ _1657_ _1662_ net4568} {
+foreach name {_1574_ _1657_ _1662_ net4568} {
   eco_net $name
 }
-
-# Bucket wait for the whole due turn
-eco_cell eco_turn_miss OR2x2_ASAP7_75t_L {A _1562_ B net4568 Y eco_turn_miss_net}
-eco_move _3625_ C _1567_ eco_turn_miss_net
 
 # Credits kept for the due turn
 eco_cell eco_credit_tag_n INVx1_ASAP7_75t_L {A _1662_ Y eco_credit_tag_n_net}

@@ -16,13 +16,13 @@ gds = "build/eco/flow/results/asap7/pdct/eco/6_final.gds"
 start = "build/flow/results/asap7/pdct/base/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 
-# Size of the change, counted from eco/1.1-netlist.tcl before its first layout: four added cells
-# (eco_turn_miss, eco_credit_tag_n, eco_credit_ok, eco_keep), none removed or resized, and ten nets
-# rerouted, the four new ones and the six whose pins change (_1562_, _1567_, _1574_, _1657_, _1662_,
-# net4568). The added cells need no except entry: they move no 1.0 cell and join no clock tree.
+# Size of the change, counted from eco/1.1-netlist.tcl: three added cells (eco_credit_tag_n,
+# eco_credit_ok, eco_keep), none removed or resized, and seven nets rerouted, the three new ones and the
+# four whose pins change (_1574_, _1657_, _1662_, net4568). The added cells need no except entry: they
+# move no 1.0 cell and join no clock tree.
 [[goal]]
 figure = "cells_added"
-max = 4
+max = 3
 
 [[goal]]
 figure = "cells_removed"
@@ -34,4 +34,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 10
+max = 7
