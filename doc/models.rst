@@ -6,9 +6,10 @@ Events, pop checks and reap checks race for the same tags and records, and the w
 keep nodes of contexts that may have been cancelled, torn down or reused since. We check
 these rules with two small Murphi models. The first follows the context life cycle message
 by message. The second follows the pipeline cycle by cycle with every table that it reads
-and writes, and it makes the issue decision of the RTL with the plan's backlog flag. Both
-are in ``model/`` and ``make model`` runs them with rumur outside CI. The runner compiles
-each verifier with ``-O2 -mcx16``, uses four threads and stops a run after 300 s.
+and writes, and it makes the issue decision of the RTL of release 1.1 with the plan's backlog
+flag. A constant switches it back to the issue rules of release 1.0. Both are in ``model/``
+and ``make model`` runs them with rumur outside CI. The runner compiles each verifier with
+``-O2 -mcx16``, uses four threads and stops a run after 300 s.
 
 Context life cycle model
 ========================
@@ -98,7 +99,7 @@ Every size is cut to the smallest at which the requests on it still meet.
      - Keys 0 and 1 hash to bucket 0 and key 2 to bucket 1.
    * - Tag write buffer, per group
      - 5
-     - 2, and 3 in ``pipeline_port`` and ``pipeline_port_once``
+     - 2, and 3 in ``pipeline_port``, ``pipeline_port_14`` and ``pipeline_port_once``
      - A pending write and the waiting SEND's own credit fill two, so the last-credit rule
        decides whether a check may issue. With three, two checks can hold credits of the
        group beside a pending write.
@@ -151,17 +152,19 @@ too (``GROUP1``, ``BANK1``), and bucket 0 has group 0 and bank 0.
      - group 1, bank 0, reap checks only
      - Checks of bucket 1 and events of bucket 0 on one context bank. No check can issue
        beside an event.
-   * - ``pipeline_timers``, ``pipeline_timers_credits``
+   * - ``pipeline_timers``, ``pipeline_timers_credits``, ``pipeline_timers_credits_1_0``
      - ACK of key 0 with no flag or ``arm_rto`` (always a miss), SEND of key 2 with no flag,
        ``arm_rto`` or ``cancel_rto``
      - group 1, bank 1
      - Checks of bucket 1 beside waiting events of bucket 0, with both tag groups read in
        one cycle, and a pop check and an ACK with ``arm_rto`` on the one link credit.
-   * - ``pipeline_port``, ``pipeline_port_once``
+   * - ``pipeline_port``, ``pipeline_port_14``, ``pipeline_port_once``,
+       ``pipeline_port_credits``
      - SEND and ACK of key 0 without flags, SEND of key 2 with ``arm_rto``
      - group 0, bank 1
      - A create in bucket 0 with an ACK behind it, and the pop and reap checks of bucket 1
-       on the same tag group.
+       on the same tag group. ``pipeline_port_credits`` has two tag credits a group, so a
+       SEND of key 0 can need the last one while a check of bucket 1 is forced.
 
 Each cycle may bring an event of the run's set, a slot step and ``exp_ready``, which the
 neighbor may hold low for any time. ``res_ready`` is held high. The reaper is always
@@ -204,8 +207,26 @@ A forced turn is due after ``FORCE - 1`` event issues while the wheel is behind,
 while the check has its own expiry, tag and link credits. It holds the event only in a cycle
 in which the check meets no bank conflict of its own and did not wait on the window in the
 cycle before. While the turn is due and the check waited on the window in the cycle before,
-an event of the check's bucket waits at IS, and an event of the check's tag group gives its
-group to a pending tag write.
+an event of the check's tag group gives its group to a pending tag write.
+
+The constant ``RULES`` selects the rest of the forced turn. With 11, the default, the model
+has the rules of release 1.1, in which a due turn keeps what its check needs until the check
+has issued:
+
+#. An event that may link leaves a pop check the last link credit, and a SEND of the check's
+   tag group leaves it the last tag credit of that group. Such an event waits at IS.
+#. An event of the check's bucket waits at IS for as long as the turn is due.
+
+No event can then take the check's credits, so the turn stays due until the check issues.
+An event held only for a credit still reads its tag group, as in the RTL. With ``RULES`` set
+to 10 the model has the rules of release 1.0. An event of the check's bucket then waits only
+while the turn is due and the check waited on the window in the cycle before, and the check
+keeps no credit. Only ``pipeline_timers_credits_1_0`` runs with 10.
+
+The second rule changes no issue decision of the model by itself. In a cycle of a due turn
+in which the check did not wait on the window before, either the force holds the event or
+the check meets a bank conflict, which an event of its bucket meets too. What 1.1 fixes is
+that the turn can no longer lapse.
 
 The wheel is behind while the walker has not entered the current slot and still has a
 chain, or while the offer register holds a late pop check. That is the plan's backlog (see
@@ -259,7 +280,8 @@ Checks
      - pipeline
    * - Deadlock
      - Every queue can drain from every state (a liveness property). An event in HS issues
-       after at most 14 stall cycles, however long ``exp_ready`` stays low.
+       after at most ``BUFFER + 12`` stall cycles (see Longest event wait), however long
+       ``exp_ready`` stays low.
      - context, pipeline
    * - Issue
      - Outside a forced turn, an event in HS never waits on what a check issued beside it
@@ -295,20 +317,84 @@ issue. A cycle in which the event gives its group to a pending write because the
 check waits is not counted, since the check yields the port too and the write drains in that
 cycle. That is the plan's one cycle for each tag write that drains ahead of the event. An
 event of the check's bucket that waits for the check waits on the window, as the interface
-specification states under Throughput and latency, and only the bound of 14 stall cycles
-applies to it. The bound of 15 cycles for a check owed a turn is tight. The model finds a
-check that waits 14 such cycles: it waits out the window of its bucket, then ``FORCE - 1``
-event issues, then the window again. Cycles without the check's credits are not counted,
+specification states under Throughput and latency, and only the bound on stall cycles
+applies to it. The same holds for an event that leaves the check its last credit. The bound
+of 15 cycles for a check owed a turn is tight. The model finds a check that waits 14 such
+cycles: it waits out the window of its bucket, then ``FORCE - 1`` event issues, then the
+window again. Cycles without the check's credits are not counted,
 because the turn is not due then. ``pipeline_timers`` and ``pipeline_bug8`` count only
 while the forced turn stays due, which is the plan's own claim (constant ``TURN_CHECK``).
 
-The pipeline model also has seven cover properties, which a run must hit: a cancel then
+The pipeline model also has eight cover properties, which a run must hit: a cancel then
 re-arm while the node is still linked, a teardown then reuse while the node is still linked,
 a relink into the slot that the walker has entered, a check issued beside a waiting event, a
-forced turn, an event that waits for a forced check of its bucket, and an event that yields
-its tag group. ``pipeline_bank`` cannot hit the fourth, because there every check shares the
-event's bank, and the runner checks that it stays unhit. A context on both wheels (DR-14) is
-only in the context model, because the pipeline model has one wheel.
+forced turn, an event that waits for a forced check of its bucket, an event that would issue
+but leaves a forced check its last credit, and an event that yields its tag group. A run
+that cannot reach a cover names it, and the runner checks that it stays unhit:
+
+* ``pipeline_bank`` cannot hit the fourth, because there every check shares the event's
+  bank.
+* ``pipeline_port`` and ``pipeline_port_credits`` cannot hit the first two, because key 0
+  never arms a timer and key 2 never cancels or loses its context while its node is linked.
+* Only the timers set and ``pipeline_port_credits`` hit the seventh. The link credit is at
+  stake only between an ACK with ``arm_rto`` and a pop check of the other bucket, which only
+  the timers set has. The tag credit is at stake only with two credits a group, because a
+  forced check waits on every window entry of its bucket, so that bucket holds at most one
+  credit, and an event that is otherwise ready holds none of its own bucket's. In
+  ``pipeline_bank`` no event shares a tag group with bucket 1. In ``pipeline`` and
+  ``pipeline_backlog`` bucket 1 has no context, and a reap check of it holds a credit
+  only while the reap check of context 0 that the sweep offers next keeps every SEND
+  waiting.
+
+A context on both wheels (DR-14) is only in the context model, because the pipeline model
+has one wheel.
+
+Longest event wait
+------------------
+
+The bound on the stall cycles of an event in HS follows from the issue rules. The longest
+wait comes behind a forced reap check that tears its context down, and it needs a check of
+another bucket of the same tag group after it. In the run below (``pipeline_port``, three
+tag credits a group) an ACK of key 0 reaches HS in the cycle in which a SEND of key 0
+issues (cycle 0). The reap check of context 0 waits in the offer register and its forced
+turn is due.
+
+.. list-table:: Longest wait of an event in HS, three tag credits a group
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Cycle
+     - What the ACK waits on
+   * - 1
+     - The SEND is in TC. The reap check meets it in the window in its first forced cycle,
+       and the force holds the ACK.
+   * - 2 to 4
+     - The SEND is in CR, CD and UP1. The check waits on it, and the ACK waits for the check
+       of its bucket.
+   * - 5
+     - The SEND has left UP1, but the check waited on the window in cycle 4 and may not
+       issue yet.
+   * - 6
+     - The check issues in its forced turn.
+   * - 7 to 12
+     - The check is in TC to WB. It tears context 0 down and its tag write enters the buffer
+       of group 0 at WB.
+   * - 13 and 14
+     - The ACK gives group 0 to the write. The pop check of context 1 reads the group and
+       issues, then the reap check of context 1 reads it and meets the pop check.
+   * - 15
+     - The write drains, and the ACK issues in cycle 16.
+
+The wait is 6 cycles up to the check's issue, 6 more until its tag write is buffered, one
+cycle for each check in a row that reads the group (one less than the tag credits of a
+group, because the write holds one) and one for the drain, so ``BUFFER + 12`` cycles in all.
+That is 14 at two credits and 15 at three, and the model's bound (constant ``WAIT``) is
+derived from ``BUFFER`` in this way. Every step is allowed by the interface specification
+(Throughput and latency) and the plan (Issue rules and Internal operations). The earlier
+bound of 14 was set with two credits, where only one check can hold the write back.
+``pipeline_port`` passes with 15 and ``pipeline_port_14`` fails with 14, on the rules of both
+releases. At the RTL's five credits a group the same sequence gives 17 cycles, which has not
+been simulated.
 
 Rules decided by the models
 ===========================
@@ -347,20 +433,20 @@ The plan left the following open. Each is a rule of the specification.
 Counterexamples
 ===============
 
-Two runs find faults of the current rules. Each stays in ``make model`` as a listed miss,
-which the runner reports as ``listed`` and which fails ``make model`` until the rule or the
-claim changes. With four threads a run may report another trace of the same fault.
+No run on the issue rules of release 1.1 finds a fault. Five runs keep a rule, a bound or a
+claim that has since changed, and each must give its counterexample. With four threads a
+run may report another trace of the same fault.
 
 Forced check that loses its credits
 -----------------------------------
 
-This is an open fault of the rules as they stand. In ``pipeline_timers_credits`` a late pop
-check never issues although the wheel stays behind. Its turn is due only while it has its
-expiry, tag and link credits, and events of its bucket wait for it only while the turn is
-due. An event of another bucket that issues while the check waits on the window can take the
-last credit that the check needs. The turn then lapses, an event of the check's bucket
-issues, and when the credit comes back the check meets the window again. In the model (keys
-0 and 2 in buckets 0 and 1, one link credit) the trace is short:
+``pipeline_timers_credits_1_0`` runs on the rules of release 1.0 and finds a late pop check
+that never issues although the wheel stays behind (R4-7). In 1.0 the turn is due only while
+the check has its expiry, tag and link credits, and events of its bucket wait for it only
+while the turn is due. An event of another bucket that issues while the check waits on the
+window can take the last credit that the check needs. The turn then lapses, an event of the
+check's bucket issues, and when the credit comes back the check meets the window again. In
+the model (keys 0 and 2 in buckets 0 and 1, one link credit) the trace is short:
 
 #. SEND of key 2 with ``arm_rto`` creates context 1. The node's pop check is offered as the
    slot count leaves its slot (cycle 11), and two more SENDs of key 2 make the turn due
@@ -371,42 +457,34 @@ issues, and when the credit comes back the check meets the window again. In the 
 #. SEND of key 2 issues in cycle 29, since nothing holds bucket 1 now. The credit is back in
    cycle 30, the check meets that SEND, and the round from step 2 repeats for ever.
 
+On the rules of 1.1 the ACK in step 3 waits at IS, because the turn is due and the ACK would
+take the check's last link credit. The check issues in cycle 24, and
+``pipeline_timers_credits`` passes with every cover hit. ``pipeline_port_credits`` shows the
+same rule for the last tag credit of a group, where a SEND of key 0 waits for a forced check
+of bucket 1. On the rules of 1.0 that configuration passes too, so at the model's sizes
+only the link credit shows the fault.
+
 In the RTL the same needs the link queue full, for example during a burst of CLOSE events on
 contexts whose retransmit node is linked, which links at about one in three cycles. At the
 ports a testbench would keep such a burst going while the wheel is behind with more nodes in
 one slot than its pop queue holds, and put a LOOKUP of the bucket of the node at the head of
 the offer register right behind each CLOSE. The tag credits of a group can play the same part
-with a SEND in front of each LOOKUP. Not yet simulated, and not yet covered by a test.
-
-Event wait behind checks in a row
----------------------------------
-
-``pipeline_port`` checks the plan's statement on the tag port, and finds no break of it. It
-finds an ACK that stalls in HS for 15 cycles, one more than the model's bound of 14 stall
-cycles. The ACK waits for a teardown's tag write, as the interface specification allows, and
-two checks in a row hold that write back one cycle each, as the plan allows. The bound of 14
-was reached with a buffer of two, where only one check can do that. With the bound raised to
-15 the run passes (3,623,624 states in 108 s), so the tag port statement holds at these
-sizes. The run stays a listed miss until the bound is derived from the buffer depth.
-
-#. SEND of key 2 with ``arm_rto`` creates context 1 (cycle 3), and SEND of key 0 creates
-   context 0 (cycle 8). The slot count leaves the slot of context 1's node in cycle 12, so
-   the wheel is behind. The reap check of context 0 waits in the offer register.
-#. SEND of key 0 issues in cycle 14, and ACK of key 0 arrives. In cycle 15 the forced reap
-   check meets the SEND in the window, and the ACK, which waits on that SEND too, then waits
-   for the check of its bucket.
-#. The reap check issues in its forced turn in cycle 20 and tears context 0 down. Its tag
-   write enters the buffer of group 0 in cycle 26.
-#. The ACK gives group 0 up to that write. The pop check of context 1 (bucket 1, group 0)
-   reads the group and issues in cycle 27. The reap check of context 1 reads it in cycle 28
-   and meets the pop check in the window.
-#. The write drains in cycle 29, which is the ACK's 15th stall cycle.
+with a SEND in front of each LOOKUP. Covered by the forced-turn credit phase of
+``+test=expiry_burst``.
 
 Earlier rules and claims
 ------------------------
 
-Three runs keep a rule or a claim that has since changed, and each must give its
-counterexample.
+Event wait of 15 cycles
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``pipeline_port_14`` keeps the earlier bound of 14 stall cycles for an event in HS with three
+tag credits a group (``WAIT`` set to 15), and finds the wait of 15 cycles that the table
+under Longest event wait shows. In the model's numbering the SEND of key 0 issues in cycle
+14, after SENDs of keys 2 and 0 have created contexts 1 and 0 (cycles 3 and 8) and the slot
+count has left the slot of context 1's node (cycle 12). The ACK stalls from cycle 15 to cycle
+29. The trace is the same on the rules of both releases, because the ACK is of the forced
+check's bucket and waits for the check under either. Not yet covered by a test.
 
 Backlog flag dropped at slot entry
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -597,17 +675,21 @@ a counterexample, which shows that the checks bite.
        credit.
      - not yet covered by a test
    * - ``pipeline_bug7``
-     - A forced turn holds the event while its check waits on the window.
-     - ACK of key 0 issues, and the reap check of context 0 waits on it. A pop check in the
-       walker's chain makes the wheel behind, and the turn is due. SEND of key 1, which
-       waits on nothing, is held in three cycles in a row while the check waits.
+     - A forced turn holds the event while its check waits on the window (run with the
+       events of ``pipeline_port_credits``).
+     - Keys 2 and 0 create their contexts. ACK of key 0 issues, and the reap check of
+       context 0 waits on it. The node of context 1 in the walker's chain makes the wheel
+       behind, and the turn is due. SEND of key 2 with ``arm_rto``, which waits on nothing,
+       is held in three cycles in a row while the check waits. On the rules of 1.1 an event
+       of the check's own bucket waits for the check in any case, so the run needs an event
+       of the other bucket, which the default set lacks.
      - ``+test=expiry_burst`` (forced-turn chase, the SEND of a quiet bucket)
    * - ``pipeline_bug8``
      - Events of the forced check's bucket do not wait for it.
      - A check of context 0 is forced (a late pop check, or a reap check while a pop check
        of a slot that the slot count has left waits in the walker's chain). It waits on a
        SEND of key 0. Each time the window clears, the check still waited in the cycle
-       before, and the next SEND of key 0 issues first. The turn stays due and the check
+       before, and the next event of key 0 issues first. The turn stays due and the check
        never issues.
      - not yet covered by a test
 
@@ -631,7 +713,8 @@ ways). Its generation has one bit.
 The pipeline model leaves out the following:
 
 * more than one way per bucket, so a create never chooses among free ways, and more than two
-  buckets,
+  buckets, so the last tag credit of a forced check is at stake only with two credits a
+  group (see Checks),
 * two armed contexts in one run. ``pipeline_timers`` has only key 2's context, and a run with
   the timers of keys 0 and 2 had passed 18 million states after 430 s,
 * the close-wait wheel and CLOSE, so teardown comes only from the reaper and DR-14 (the
@@ -659,15 +742,16 @@ The pipeline model leaves out the following:
 Runs
 ====
 
-The figures below are from ``make model`` on 2026-12-21 with four threads. The whole run
-takes about 21 minutes, and ``pipeline_timers`` is the longest at 234 s of its 300 s. A run
-whose verdict differs from the table's, or which times out, makes ``make model`` fail, and so
-does a listed miss, so ``make model`` fails until the two faults under Counterexamples are
-resolved.
+The figures below are from ``make model`` on 2026-12-21 with four threads, while other jobs
+shared the machine. The whole run took 29 minutes (28 min 44 s), and
+``pipeline_timers_credits`` is the longest at 263 s of its 300 s. A run whose verdict
+differs from the table's, or which times out, makes ``make model`` fail. The runner can
+also list a run as a known miss, which fails ``make model`` as well, and no run is listed
+now.
 
 .. list-table:: Model runs
    :header-rows: 1
-   :widths: 24 14 16 10 36
+   :widths: 28 14 16 10 32
 
    * - Run
      - States
@@ -677,7 +761,7 @@ resolved.
    * - ``context``
      - 596,176
      - 7,434,256
-     - 23
+     - 21
      - pass
    * - ``context_bug1``
      - 10
@@ -690,89 +774,104 @@ resolved.
      - 0
      - link flag set exactly when one node exists
    * - ``pipeline``
-     - 5,482,520
-     - 29,332,450
-     - 177
-     - pass, all seven covers hit
+     - 5,466,970
+     - 29,270,170
+     - 176
+     - pass, seven covers hit
    * - ``pipeline_port_never``
-     - 33,777
-     - 87,221
-     - 1
+     - 28,846
+     - 73,318
+     - 0
      - check takes the tag port from a write the event waits for
    * - ``pipeline_backlog``
-     - 5,482,520
-     - 29,332,450
-     - 173
-     - pass, all seven covers hit
+     - 5,466,970
+     - 29,270,170
+     - 179
+     - pass, seven covers hit
    * - ``pipeline_backlog_entry``
-     - 1,995,996
-     - 7,842,594
-     - 46
+     - 1,693,869
+     - 6,063,151
+     - 39
      - forced check starves
    * - ``pipeline_port``
-     - 1,420,939
-     - 4,512,641
-     - 33
-     - event port hangs (listed miss)
+     - 3,614,380
+     - 16,619,342
+     - 114
+     - pass, five covers hit
+   * - ``pipeline_port_14``
+     - 1,890,793
+     - 6,785,999
+     - 45
+     - event port hangs
    * - ``pipeline_port_once``
-     - 95,267
-     - 196,556
+     - 70,632
+     - 142,746
      - 1
      - check holds a write back a second cycle
+   * - ``pipeline_port_credits``
+     - 3,556,404
+     - 16,422,506
+     - 103
+     - pass, six covers hit
    * - ``pipeline_bank``
-     - 5,086,268
-     - 26,691,288
-     - 159
+     - 5,070,836
+     - 26,629,058
+     - 153
      - pass, six covers hit
    * - ``pipeline_timers``
-     - 6,625,834
-     - 36,758,310
-     - 234
-     - pass, all seven covers hit
+     - 6,602,290
+     - 36,392,386
+     - 204
+     - pass, all eight covers hit
    * - ``pipeline_timers_credits``
-     - 5,548,715
-     - 23,035,215
-     - 142
-     - forced check starves (listed miss)
+     - 8,508,326
+     - 45,357,926
+     - 263
+     - pass, all eight covers hit
+   * - ``pipeline_timers_credits_1_0``
+     - 5,375,174
+     - 22,004,413
+     - 129
+     - forced check starves
    * - ``pipeline_bug1``
-     - 7,623
-     - 12,510
+     - 4,235
+     - 8,359
      - 0
      - context read passes an older write
    * - ``pipeline_bug2``
-     - 197,287
-     - 648,469
-     - 4
+     - 334,270
+     - 1,024,263
+     - 6
      - event port hangs
    * - ``pipeline_bug3``
-     - 4,266,659
-     - 20,414,584
-     - 122
+     - 3,416,786
+     - 14,833,476
+     - 88
      - forced turn holds an event beyond two cycles
    * - ``pipeline_bug4``
-     - 470,579
-     - 1,628,349
-     - 10
+     - 405,296
+     - 1,347,770
+     - 8
      - no expiry a revolution late
    * - ``pipeline_bug5``
-     - 213,478
-     - 711,719
+     - 202,110
+     - 694,769
      - 4
      - event waits on a check issued beside it
    * - ``pipeline_bug6``
-     - 215,221
-     - 545,834
+     - 211,134
+     - 543,112
      - 3
      - event waits on a check issued beside it
    * - ``pipeline_bug7``
-     - 223,529
-     - 746,815
-     - 5
+     - 79,919
+     - 166,627
+     - 1
      - forced turn holds an event beyond two cycles
    * - ``pipeline_bug8``
-     - 1,792,032
-     - 7,546,088
-     - 50
+     - 1,192,403
+     - 4,734,710
+     - 28
      - forced check starves
 
 The state counts of a run that finds a counterexample vary from run to run, because the

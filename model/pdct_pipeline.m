@@ -23,8 +23,11 @@ const
   LINKS: 1;
   FORCE: 2;
 
-  -- stall cycles allowed to an event in HS, plus one
-  WAIT: 15;
+  -- stall cycles allowed to an event in HS, plus one. The longest wait is
+  -- behind a forced reap check that tears its context down, 6 cycles until
+  -- the check issues and 6 until its tag write is buffered, then BUFFER - 1
+  -- checks in a row that read the group and one cycle for the drain.
+  WAIT: BUFFER + 13;
 
   -- cycles that an op owed a forced turn may wait, plus one
   TURN: 15;
@@ -44,6 +47,10 @@ const
   -- one cycle at most, and all of them by BUFFER - 1 cycles, 1 one cycle in
   -- all, 2 a check never takes it
   PORT_CHECK: 0;
+
+  -- issue rules of release 1.0 (10) or 1.1 (11). In 1.1 a due forced turn
+  -- keeps the op's credits and holds events of its bucket until the op issues.
+  RULES: 11;
 
   -- 0 as specified, 1 internal ops stall like events (no bucket stall),
   -- 2 no tag port yield after a window stall, 3 forced turn without the
@@ -149,6 +156,7 @@ type
     force: boolean;
     force_wait: boolean;
     reserve: boolean;
+    force_credit: boolean;
     force_yield: boolean;
     grant: boolean;
     ready: boolean;
@@ -751,6 +759,7 @@ begin
   decision.force_due := false;
   decision.force := false;
   decision.force_wait := false;
+  decision.force_credit := false;
   offer_yield := false;
   if offer.valid then
     decision.offer_group := GroupOf(offer.ctx);
@@ -783,12 +792,31 @@ begin
     decision.force := decision.force_due & !offer_bank & (!offer_blocked | BUG = 7);
     decision.force_wait := decision.force_due & offer_blocked & BUG != 7;
     offer_yield := offer_blocked | !credit | offer_bank | (!decision.force & !room);
+
+    -- From 1.1 on a due turn keeps what its op needs. The event leaves the op
+    -- the last link credit and the last tag credit of the op's group, so the
+    -- turn cannot lapse before the op issues.
+    if RULES = 11 & hs.valid & decision.force_due then
+      if MayLink(hs) & offer.kind = POP & LinkHeld(false) + 1 >= LINKS then
+        decision.force_credit := true;
+      end;
+      if hs.kind = SEND & decision.event_group = decision.offer_group
+         & TagHeld(decision.offer_group, false) + 1 >= BUFFER then
+        decision.force_credit := true;
+      end;
+    end;
   end;
 
-  -- a forced op that waits on the window holds events of its bucket, and
-  -- events of its group let pending tag writes drain
-  decision.reserve := decision.force_wait & hs.valid & decision.event_ctx = offer.ctx
-                     & BUG != 8;
+  -- Events of the op's bucket wait while its turn is due (from 1.1) or while
+  -- it waits on the window (1.0), and events of its group let pending tag
+  -- writes drain while it waits on the window.
+  if RULES = 11 then
+    decision.reserve := decision.force_due & hs.valid & decision.event_ctx = offer.ctx
+                       & BUG != 8;
+  else
+    decision.reserve := decision.force_wait & hs.valid & decision.event_ctx = offer.ctx
+                       & BUG != 8;
+  end;
   decision.force_yield := decision.force_wait & hs.valid
                         & decision.event_group = decision.offer_group;
   yield := hs.valid & ((blocked & BUG != 2) | !decision.tag_ok | decision.bank
@@ -798,11 +826,12 @@ begin
   alias event_group: decision.event_group; offer_group: decision.offer_group do
     decision.grant := hs.valid & !decision.force & !(yield & fill[event_group] > 0);
     decision.ready := hs.valid & !(yield & fill[event_group] > 0) & !decision.hazard
-                    & !decision.bank & decision.tag_ok & decision.link_ok & !decision.reserve;
+                    & !decision.bank & decision.tag_ok & decision.link_ok & !decision.reserve
+                    & !decision.force_credit;
     decision.offer_grant := offer.valid & !(decision.grant & event_group = offer_group)
                           & !((offer_yield | decision.grant) & fill[offer_group] > 0);
     decision.issue := decision.grant & !decision.hazard & !decision.bank & decision.tag_ok
-                    & decision.link_ok & !decision.reserve;
+                    & decision.link_ok & !decision.reserve & !decision.force_credit;
     decision.offer_issue := decision.offer_grant & !decision.offer_hazard & !offer_yield
                           & !decision.issue;
     for g: Group do
@@ -893,7 +922,7 @@ ruleset arrival: Arrival; step: boolean; expiry_ready: boolean do
 
     -- a check issued beside the event must not be what holds it
     stole := false;
-    if hs.valid & !issue & !force & !decision.reserve then
+    if hs.valid & !issue & !force & !decision.reserve & !decision.force_credit then
       spared := !EventHazard(true) & !BankConflict(event_ctx, true)
               & (hs.kind != SEND | TagHeld(event_group, true) < BUFFER)
               & (!MayLink(hs) | LinkHeld(true) < LINKS)
@@ -935,6 +964,10 @@ ruleset arrival: Arrival; step: boolean; expiry_ready: boolean do
     end;
     if decision.reserve then
       cover "event waits for a forced check of its bucket" true;
+    end;
+    if decision.force_credit & decision.grant & !decision.hazard & !decision.bank
+       & decision.tag_ok & decision.link_ok & !decision.reserve then
+      cover "event leaves a forced check its last credit" true;
     end;
     if hs.valid & !decision.grant & !force then
       cover "event yields the tag port" true;

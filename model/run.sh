@@ -22,7 +22,7 @@ check() {
     case $setting in
       unreached=*) unreached+=("${setting#unreached=}") ;;
       listed=*) listed=${setting#listed=} ;;
-      *=*) edits+=(-e "s/^  ${setting%%=*}: [0-9]*;/  ${setting%%=*}: ${setting#*=};/") ;;
+      *=*) edits+=(-e "s/^  ${setting%%=*}: [^;]*;/  ${setting%%=*}: ${setting#*=};/") ;;
     esac
   done
   sed "${edits[@]}" "$here/$model" > "$source"
@@ -83,7 +83,7 @@ check() {
       *"$listed"*) result=listed ;;
     esac
   fi
-  printf '%-24s %-10s %4ss  %s\n    %s\n' "$name" "$result" "$SECONDS" "$states" "$verdict"
+  printf '%-28s %-10s %4ss  %s\n    %s\n' "$name" "$result" "$SECONDS" "$states" "$verdict"
   if [ $result != ok ]; then
     failed=1
   fi
@@ -94,22 +94,29 @@ check pdct_context.m context_bug1 1 "hit on another incarnation"
 check pdct_context.m context_bug2 2 "link flag set exactly when one node exists"
 
 # keys 0 and 1 in bucket 0, both buckets in tag group 0
-check pdct_pipeline.m pipeline 0 pass
+check pdct_pipeline.m pipeline 0 pass "unreached=event leaves a forced check its last credit"
 check pdct_pipeline.m pipeline_port_never 0 "check takes the tag port from a write the event waits for" PORT_CHECK=2
-check pdct_pipeline.m pipeline_backlog 0 pass BEHIND=2
+check pdct_pipeline.m pipeline_backlog 0 pass BEHIND=2 "unreached=event leaves a forced check its last credit"
 check pdct_pipeline.m pipeline_backlog_entry 0 "forced check starves" BEHIND=1
 
 # key 0 creates beside the timers of key 2, three tag credits a group
 check pdct_pipeline.m pipeline_port 0 pass EVENTS=2 BUFFER=3 "unreached=teardown then reuse with the node linked" \
-  "unreached=cancel then re-arm with the node linked" "listed=event port hangs"
+  "unreached=cancel then re-arm with the node linked" "unreached=event leaves a forced check its last credit"
+check pdct_pipeline.m pipeline_port_14 0 "event port hangs" EVENTS=2 BUFFER=3 WAIT=15
 check pdct_pipeline.m pipeline_port_once 0 "check holds a write back a second cycle" EVENTS=2 BUFFER=3 PORT_CHECK=1
 
+# the same with two, so a SEND of key 0 can need the last credit of a forced check
+check pdct_pipeline.m pipeline_port_credits 0 pass EVENTS=2 "unreached=teardown then reuse with the node linked" \
+  "unreached=cancel then re-arm with the node linked"
+
 # both buckets in bank 0, each in its own tag group
-check pdct_pipeline.m pipeline_bank 0 pass GROUP1=1 BANK1=0 "unreached=check issues beside a waiting event"
+check pdct_pipeline.m pipeline_bank 0 pass GROUP1=1 BANK1=0 "unreached=check issues beside a waiting event" \
+  "unreached=event leaves a forced check its last credit"
 
 # timers of key 2 in bucket 1 beside the ACKs of key 0, banks and tag groups apart
 check pdct_pipeline.m pipeline_timers 0 pass EVENTS=1 GROUP1=1 TURN_CHECK=1
-check pdct_pipeline.m pipeline_timers_credits 0 pass EVENTS=1 GROUP1=1 "listed=forced check starves"
+check pdct_pipeline.m pipeline_timers_credits 0 pass EVENTS=1 GROUP1=1
+check pdct_pipeline.m pipeline_timers_credits_1_0 0 "forced check starves" EVENTS=1 GROUP1=1 RULES=10
 
 check pdct_pipeline.m pipeline_bug1 1 "context read passes an older write"
 check pdct_pipeline.m pipeline_bug2 2 "event port hangs"
@@ -117,7 +124,7 @@ check pdct_pipeline.m pipeline_bug3 3 "forced turn holds an event beyond two cyc
 check pdct_pipeline.m pipeline_bug4 4 "no expiry a revolution late"
 check pdct_pipeline.m pipeline_bug5 5 "event waits on a check issued beside it" GROUP1=1 BANK1=0
 check pdct_pipeline.m pipeline_bug6 6 "event waits on a check issued beside it" EVENTS=1 GROUP1=1 TURN_CHECK=1
-check pdct_pipeline.m pipeline_bug7 7 "forced turn holds an event beyond two cycles"
+check pdct_pipeline.m pipeline_bug7 7 "forced turn holds an event beyond two cycles" EVENTS=2
 check pdct_pipeline.m pipeline_bug8 8 "forced check starves" TURN_CHECK=1
 
 exit $failed
