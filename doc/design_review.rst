@@ -7,7 +7,9 @@ cases through it. A second review of the plan followed with five more cases. Aft
 rules changed (internal operations beside the event, the tag-port yield, five tag buffer
 entries a group, eight expiry queue entries and the reaper's new order), the specification
 was reviewed a third time (R3), and the changes that came out of that review and of the
-latency trace were reviewed a fourth time (R4). Each row gives
+latency trace were reviewed a fourth time (R4). The rule of release 1.1, under which a due
+forced turn keeps its credits and the wait of its bucket, was reviewed a fifth time (R5),
+with the per-event latency bound of the interface. Each row gives
 the failing case, its severity, the fix now in the specification, and the test or run that
 shows the fix holds. Runs written ``+test=...`` are testbench runs on the RTL, and model runs
 are those of the chapter Protocol models. Where a run covers a case only in part, the row says
@@ -293,6 +295,51 @@ so.
        turn then lapses, and with it the wait of events of the check's bucket, so such an
        event can keep the check waiting again.
      - serious
-     - Open. Not fixed in the RTL. It needs a full link queue and an event of the check's
-       bucket behind each credit loss.
-     - Model run ``pipeline_timers_credits`` (listed miss). Not simulated at the ports.
+     - Fixed in release 1.1 by a netlist change on the routed 1.0 database. While a turn is
+       due, events leave the check the last link credit and the last tag credit of its group,
+       and events of its bucket wait until it issues, also while it meets a bank conflict.
+     - Model runs ``pipeline_timers_credits`` (1.1 rules) and ``pipeline_timers_credits_1_0``
+       (must fail). ``+test=expiry_burst``, forced-turn credit phase (fails on 1.0).
+   * - R5-1
+     - A pop check that only relinks (its deadline not yet due) holds its bucket as long as a
+       due one. An event of that bucket behind a forced check of it came 5 cycles past the
+       latency bound, because the interface granted the wait only to buckets with due timers.
+     - serious
+     - Specification corrected. The wait behind an internal operation is granted to every
+       bucket with a context that armed a timer since the init sweep, and an event of a forced
+       check's bucket first waits until the check issues.
+     - Per-event latency check of every testbench run.
+   * - R5-2
+     - A turn comes due only with its tag credit. Events of the check's tag group at issue in
+       every cycle, none of them stalled, keep every write of that group from draining, so the
+       turn never comes due while they last.
+     - serious
+     - Not fixed in 1.1. It predates the change and needs an unbroken run of one tag group at
+       one event per cycle. The interface (Forced turns) now states the limit. A fix would give
+       the port to pending writes while a turn waits for its tag credit, which changes the
+       tag port's arbitration on the tag compare path.
+     - None. Listed as open.
+   * - R5-3
+     - The latency term behind a create (12 cycles after the create issued) broke when other
+       events of the group kept the create's tag write in the buffer before the event arrived:
+       the event came 2 cycles late.
+     - serious
+     - Specification corrected. Behind a create the bound counts from the later of the
+       create's issue and the event's own arrival at issue, since a waiting event gives the
+       port to the buffer.
+     - Per-event latency check of every testbench run.
+   * - R5-4
+     - An event that needs a credit kept for a due check waits until the check issues and
+       then for its own credit, far longer than the two cycles the interface allowed a forced
+       turn, and the event behind it missed its bound by a cycle.
+     - serious
+     - Specification corrected (Forced turns, and the table of the per-event bound). The RTL
+       keeps such an event reading its tag group, to keep the tag port's choice short.
+     - Per-event latency check of every testbench run.
+   * - R5-5
+     - The link-credit term of the per-event bound depended on when links leave the queue,
+       which the interface did not bound, and left out the links of pop checks.
+     - minor
+     - Specification corrected. The term now rests on the slowest rate at which the queue
+       drains, and it applies whether the links ahead are events' or pop checks'.
+     - Per-event latency check of every testbench run.

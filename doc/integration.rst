@@ -11,7 +11,32 @@ given in *PDCT interface*, and the design in *Crimson-PDCT specification*.
 
 Figures marked release-1.0 come from the release run of version 1.0, ``make signoff`` and the
 sign-off command's release check on a clean checkout of the release commit, recorded in
-*Release 1.0*. Its build also made the hand-off views described here.
+*Release 1.0*. Figures marked release-1.1 come from the same runs of version 1.1, recorded in
+*Release 1.1*, whose build also made the hand-off views described here.
+
+Release 1.1
+===========
+
+Release 1.1 changes one rule of the issue stage: a forced timer check whose turn is due now
+keeps the credits it needs and the wait of its bucket's events until it issues (*Crimson-PDCT
+specification*, section Internal operations). Under release 1.0 such a check could wait without
+bound behind a full link queue, so a retransmit or close-wait expiry could come arbitrarily
+late. The change was made as a netlist change on the routed 1.0 layout (*Release 1.1 ECO*).
+Three cells were added beside the issue stage, four filler cells gave way to them, and seven
+nets were routed again. No port, pin, macro, clock-tree cell or 1.0 cell moved.
+
+For the chip this means:
+
+* The ports, the pin order and shapes, the LEF abstract, the hand-off SDC of both modes and
+  the scan chains are those of release 1.0, byte for byte.
+* The Liberty models differ from those of release 1.0 only in the block's cell area. Every
+  arc is the same, and the comparison with flat timing (see Timing models) gives the figures
+  of release 1.0 again.
+* The clock tree was kept, so the insertion delays, the budget reference registers and the
+  hold margin below still hold.
+* The netlists hold the three new cells, and the GDS and SPEF are written anew.
+* The event port's rates and latency stay within the specification. An event may now wait
+  longer behind a due forced check (*PDCT interface*, section Forced turns).
 
 Hand-off views
 ==============

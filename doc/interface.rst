@@ -749,8 +749,9 @@ wait, for one of these reasons:
   then takes the tag port for one cycle,
 * the hazard window is full,
 * a timer check takes the issue slot by force (one choice in 16, and only while a wheel is
-  behind), which holds the event for at most two cycles in all (see below),
-* a forced timer check of its own bucket is due and waits on the hazard window,
+  behind), which holds the event for at most two cycles in all (see Forced turns),
+* a forced timer check is due and has not issued, and the event is of the check's bucket,
+  or would take the check's last link credit or the last tag credit of the check's group,
 * a forced timer check of its tag group is due and waits on the hazard window, and a tag
   write of that group is pending, which then takes the tag port for one cycle.
 
@@ -769,22 +770,104 @@ issue while a timer check or reap of bucket ``b`` is in the hazard window. The e
 waits until that check has been written back, about 6 cycles after the check issued. If the
 check tears the context down (a close-wait expiry or a reap), the event waits on until the
 teardown's tag write has reached the tag table. Every event accepted after it waits behind
-it in order. The 11-cycle bound applies neither to that event nor to the events behind it. A
-check takes the issue slot ahead of an event already waiting at issue only in another bank,
-and so in another bucket, except in a forced turn. The wait therefore falls on an event that
-reaches issue after the check, or behind a forced check.
+it in order. A check takes the issue slot ahead of an event already waiting at issue only in
+another bank, and so in another bucket, except in a forced turn. The wait therefore falls on
+an event that reaches issue after the check, or behind a forced check. Latency of each event
+gives the bound of every event with these waits.
 
-A forced turn (one choice in 16 while a wheel is behind, and only while the check has its
-expiry, tag and link credits) holds the event at issue for the cycle in which the check
-issues. The turn holds no event while the check meets a bank conflict. When the check meets
-the hazard window in its first forced cycle, the event is held for that cycle too, and then
-goes on while the check waits. The turn stays due, and an event of the check's bucket ``b``
-that reaches issue in that time waits until the check has issued. That wait lasts until the
-check's bucket has no entry left in the hazard window, about 6 cycles after the last
-operation of bucket ``b`` issued, or longer when one of them writes a tag. Such an event of
-bucket ``b``, and the events behind it, fall under the case above. An event of the check's
-tag group gives way to each pending tag write of that group while the check waits, one cycle
-a write. Any other event loses at most two cycles to a forced turn itself.
+Forced turns
+------------
+
+While a wheel is behind, the operation in the offer register (a pop check, or a reap check
+that held the register when the wheel fell behind) gets a forced turn once 15 events have
+issued since the last internal operation issued. The turn is due from the first cycle in
+which the check also holds its expiry, tag and link credits, and it stays due until the
+check issues. While it is due, the events leave the check what it needs:
+
+* an event leaves the check the last link credit, when the check is a pop check, and the
+  last tag credit of the check's tag group, and waits at issue where it would need it,
+* an event of the check's bucket ``b`` waits at issue until the check has issued,
+* an event of the check's tag group gives way to each pending tag write of that group while
+  the check waits on the hazard window, one cycle a write.
+
+The force holds the event at issue for the cycle in which the check issues. It holds no event
+while the check meets a bank conflict. When the check meets the hazard window in its first
+forced cycle, the event is held for that cycle too, and then goes on while the check waits.
+The check waits until its bucket has no entry left in the hazard window, about 6 cycles after
+the last operation of bucket ``b`` issued, or longer when one of them writes a tag. A due
+check issues within 20 cycles, and when it sends an expiry word, that word is valid from the
+seventh rising edge after the check issued, as long as the expiry queue ahead of it drains.
+
+An event of bucket ``b`` held by the turn waits until the check has issued and then, like any
+event behind a check of its bucket, until the check has been written back. An event that
+needs the last link credit or the last tag credit of the check's group waits until the check
+has issued and then until a credit comes back for itself. The events behind either wait in
+order. Any other event loses at most two cycles to a forced turn itself.
+
+A turn comes due only once the check holds its credits. A check whose group has no tag
+credit left therefore waits for a tag write of its group to drain, and a write drains only in
+a cycle in which no candidate reads the group. Events of one tag group at issue in every
+cycle, with no stall among them, can keep such a turn from coming due for as long as they
+last. Random traffic changes groups every other event on average, and the port's worst case
+of 676 Mpps leaves about one cycle in five without an event, so in practice the wait is a few
+cycles.
+
+As an example, take a wheel that is behind with one due node of context ``c`` in bucket
+``b``, a link queue that is full because every event arms a timer, and events of bucket
+``b`` among them. The check of ``c`` gets its turn after 15 more events. Link credits then
+come back one at a time as the queue drains. The turn comes due with the first credit that
+comes back, and that credit stays with the check, so an event that links waits for a second
+one. The events of bucket ``b`` wait too, the check's window entries drain, and the expiry of
+``c`` is valid at most 27 cycles after the turn came due. In release 1.0 an event of another
+bucket could take the credit while the check waited on the window, the turn then lapsed, and
+the next event of bucket ``b`` put the check back behind the window, with no bound on the
+wait.
+
+Latency of each event
+---------------------
+
+Every event has its own latency bound, 11 cycles when it meets no contention, which grows by
+the waits that apply to it. The bound is found in acceptance order from the latest issue
+edge ``t`` of each event, an edge count with the accepting edge as the event's ``a``:
+
+.. list-table:: Latest issue edge of an event
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Term
+     - Rule
+   * - Start
+     - ``t`` is at least ``a + 1``, one more than the latest issue edge of the event
+       before it, and two more than the edge at which the result of the eighth event before
+       it left the result port.
+   * - Same context
+     - ``t`` is at least 5 more than the latest issue edge of the last earlier event of the
+       same key.
+   * - Same bucket
+     - ``t`` is at least 2 more than that of an earlier SEND of another key in the bucket
+       that did not create, and 12 more than that of an earlier create in the bucket.
+   * - Bank
+     - ``t`` grows by one for each of the four events before it that lies in its context bank
+       (bucket bits 2 to 0) and writes its context back (a create, and every hit of SEND, ACK
+       and CLOSE).
+   * - Tag credits
+     - A SEND's ``t`` is at least 13 more than that of the fifth earlier create of its tag
+       group.
+   * - Link credits
+     - For an event that may link (an ACK or SEND with the arm flag, or a CLOSE), ``t`` is at
+       least 4 more than that of the sixteenth earlier event that may link, and 4 more for
+       each event that may link between them whose link has not left the queue.
+   * - Internal operations
+     - ``t`` grows by 2 for a forced turn, once in any 15 events in a row, plus one cycle for
+       each tag write of its group that drains ahead of a waiting forced check (at most 5),
+       and by 1 for a bank conflict with an internal operation. An event of a bucket that an
+       internal operation may hold (its timer nodes are due, or a reaper sweep is on) gets
+       the wait behind that operation, 13 cycles, once.
+
+The bound is then ``t - a + 10`` cycles, or one more than the edge at which the result of
+the event before it left the port, counted from ``a``, where that is later. The first term
+equals 11 exactly when ``t = a + 1``. An event whose result comes later than its bound breaks
+the specification.
 
 Back-pressure on one output port never stops the other. While ``exp_ready`` is low the event
 port goes on at the rate above, and timer checks and reaps wait once the expiry queue is

@@ -229,19 +229,77 @@ cycle each, up to four cycles while the group has tag credits to spare.
 An event needs only its result credit and an internal operation only its expiry credit, so
 back-pressure on either output port never reaches the other. While a wheel is behind (see
 Forced share) every 16th choice goes to the internal operation by force. The event is then
-held for that cycle, and the forced operation may take its bank or bucket. The force fires
-only when the internal operation has its expiry, tag and link credits, so a held expiry port
-never stops events. It also holds no event while the internal operation meets a bank
-conflict of its own or waited on the window in the cycle before. The turn then stays due as
-long as the operation has its credits. While it waits on the window, an event of the
-operation's bucket waits at IS until the operation has issued, so that the operation's
-window entries drain, and an event of the operation's tag group gives way to each pending tag
-write of that group, which the operation may be waiting for. Other events go on. Once the
-operation no longer waits, the force holds the event for the cycle in which it issues. An
-event is therefore held by a forced turn itself for at most two cycles, one in which the
-operation first meets the window and one in which it issues, plus one cycle for each tag
-write of its group that drains ahead of it while the operation waits (at most five, the
-depth of the buffer).
+held for that cycle, and the forced operation may take its bank or bucket. The turn is due
+only while the internal operation has its expiry, tag and link credits, so a held expiry port
+never stops events. The force also holds no event while the internal operation meets a bank
+conflict of its own or waited on the window in the cycle before. Once the operation no longer
+waits, the force holds the event for the cycle in which it issues. An event is therefore held
+by a forced turn itself for at most two cycles, one in which the operation first meets the
+window and one in which it issues, plus one cycle for each tag write of its group that
+drains ahead of it while the operation waits (at most five, the depth of the buffer).
+
+A due turn keeps what the operation needs until it issues. In release 1.0 it did not, and
+the model found the fault (design review R4-7). While the operation waited on the window, an
+event of another bucket could take the last link credit, since only events of the
+operation's own bucket waited. The turn then lapsed, because it is due only with the
+credits, and with it the wait of the bucket's events. One of them could issue and put the
+operation back behind the window, so with the link queue full the check could wait without
+bound. From release 1.1 on, while the turn is due:
+
+* an event leaves the operation the last link credit, when the operation is a pop check, and
+  the last tag credit of the operation's tag group,
+* an event of the operation's bucket waits at IS until the operation has issued, also in the
+  cycles in which the operation meets a bank conflict,
+* an event of the operation's tag group gives way to each pending tag write of that group
+  while the operation waits on the window.
+
+No event takes a credit that the operation holds, and link credits come back only through
+the queue, so the turn stays due from the first cycle in which it has its credits until the
+operation issues. An event held back by the first rule still reads its tag group, as in
+release 1.0, so that the choice of the tag port stays a short path from the HS register. It
+still gives way to the pending writes of the operation's group while the operation waits on
+the window, so it never holds back a write that the operation waits for.
+
+The wait of a due operation is bounded as follows. When the turn comes due, no new entry of
+its bucket enters the window. The last entry of the bucket issued at most one cycle earlier
+and is written back six cycles after it issued. A teardown puts its tag write into the buffer
+at WB, and the write drains within five cycles, one for each write ahead of it, since every
+reader of that group gives way while the operation waits. The operation sees the window clear
+in the following cycle and issues one cycle later, or up to four cycles later behind a run of
+write-backs to its bank. Events that issue meanwhile cannot lengthen that run, because an
+event of the bank would meet the same conflict. This gives 1 + 6 + 5 + 1 + 1 + 4 = 18
+cycles, and the specification states 20.
+
+The longest wait of an event at IS comes behind a forced reap check of its bucket that tears its
+context down, with checks of other buckets of the same tag group after it. Say an ACK reaches HS
+in the cycle in which a SEND of its context issues (cycle 0), while the reap check of that
+context holds the offer register with its turn due. The ACK stalls 6 cycles until the check
+issues, 6 more until the check's teardown write enters the buffer at WB, one cycle for each
+check in a row that reads the group while the ACK gives the port away (one fewer than the
+group's tag credits, because the write holds one), and one for the drain. That is 12 + N cycles
+for N tag credits a group, so 17 with five. The pipeline model checks the same bound at its own
+size of three credits (see Protocol models).
+
+.. list-table:: Longest wait of an event at IS
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Cycle
+     - The ACK waits on
+   * - 1
+     - the SEND in TC, which the check meets in its first forced cycle, so the force holds the ACK
+   * - 2 to 4
+     - the SEND in CR, CD and UP1, while the ACK waits for the check of its bucket
+   * - 5
+     - the check, which waited on the window in cycle 4 and may not issue yet
+   * - 6
+     - the check's issue in its forced turn
+   * - 7 to 12
+     - the check in TC to WB, where its teardown write enters the buffer
+   * - 13 to 16
+     - four checks of other buckets of the group, which read it in a row, one cycle each
+   * - 17
+     - the drain of the write, after which the ACK issues in cycle 18
 
 Event rate
 ----------
@@ -526,7 +584,10 @@ behind until it holds no node at all, so it may count as behind a little longer 
 but never less. Only then do the wheels take one
 issue in 16 by force, so a wheel that keeps up never costs events a cycle. The
 force guarantees 850/16 ≈ 53 M pop checks per second at any event load, at a cost of 6% of
-the event rate.
+the event rate, as long as each check finds its credits. The one exception is a check whose
+tag group has no credit while events of that group read the tag port in every cycle without
+a stall: no write of the group drains then, and the turn cannot come due (design review
+R5-2). A cycle in which the group is not read ends it.
 
 One slot number holds at most 2048 nodes per wheel, so at most 4096 pop checks fall due in
 one slot over both wheels. Under full event load the force checks them in
