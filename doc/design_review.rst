@@ -306,8 +306,9 @@ so.
        latency bound, because the interface granted the wait only to buckets with due timers.
      - serious
      - Specification corrected. The wait behind an internal operation is granted to every
-       bucket with a context that armed a timer since the init sweep, and an event of a forced
-       check's bucket first waits until the check issues.
+       bucket with a node on a wheel whose slot has been entered and whose walk may not have
+       ended, relinks and drops included, and to every bucket while a reaper sweep may run. An
+       event of a due forced check's bucket first waits up to 20 cycles for the check.
      - Per-event latency check of every testbench run.
    * - R5-2
      - A turn comes due only with its tag credit. Events of the check's tag group at issue in
@@ -324,22 +325,26 @@ so.
        events of the group kept the create's tag write in the buffer before the event arrived:
        the event came 2 cycles late.
      - serious
-     - Specification corrected. Behind a create the bound counts from the later of the
-       create's issue and the event's own arrival at issue, since a waiting event gives the
-       port to the buffer.
+     - Specification corrected. Behind a create whose tag write may still wait in the buffer,
+       the bound allows 11 cycles from the event's own start, since a waiting event gives the
+       port to the buffer from its second cycle. A SEND that waits for a tag credit gets 6
+       cycles from its start on the same grounds.
      - Per-event latency check of every testbench run.
    * - R5-4
      - An event that needs a credit kept for a due check waits until the check issues and
        then for its own credit, far longer than the two cycles the interface allowed a forced
        turn, and the event behind it missed its bound by a cycle.
      - serious
-     - Specification corrected (Forced turns, and the table of the per-event bound). The RTL
-       keeps such an event reading its tag group, to keep the tag port's choice short.
+     - Specification corrected (Forced turns, and the table of the per-event bound, which
+       grants 20 cycles more while a wheel may be behind). The RTL keeps such an event reading
+       its tag group, to keep the tag port's choice short.
      - Per-event latency check of every testbench run.
    * - R5-5
      - The link-credit term of the per-event bound depended on when links leave the queue,
        which the interface did not bound, and left out the links of pop checks.
      - minor
-     - Specification corrected. The term now rests on the slowest rate at which the queue
-       drains, and it applies whether the links ahead are events' or pop checks'.
+     - Specification corrected. The term now rests on the slowest step at which links leave
+       the queue, counted from the links the events make. Links of pop checks are not seen at
+       the ports, and no event has broken its bound on them in the runs, so this part stays a
+       known weakness of the check.
      - Per-event latency check of every testbench run.

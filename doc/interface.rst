@@ -828,46 +828,65 @@ Latency of each event
 
 Every event has its own latency bound, 11 cycles when it meets no contention, which grows by
 the waits that apply to it. The bound is found in acceptance order from the latest issue
-edge ``t`` of each event, an edge count with the accepting edge as the event's ``a``:
+edge ``t`` of each event, an edge count in which the edge that accepted the event is ``a``.
+Each rule below raises ``t`` to a value, or adds to it. The start ``s`` is ``t`` after the first
+row. For an earlier event, ``t`` is also at most six edges before its result became valid,
+since a result is valid six edges after its event issued.
 
 .. list-table:: Latest issue edge of an event
    :header-rows: 1
-   :widths: 30 70
+   :widths: 24 76
 
    * - Term
      - Rule
    * - Start
-     - ``t`` is at least ``a + 1``, one more than the latest issue edge of the event
-       before it, and two more than the edge at which the result of the eighth event before
-       it left the result port.
+     - At least ``a + 1``, one more than ``t`` of the event before it, and two more than the
+       edge at which the result of the eighth event before it left the result port.
    * - Same context
-     - ``t`` is at least 5 more than the latest issue edge of the last earlier event of the
-       same key.
+     - At least 5 more than ``t`` of the last earlier event of the same key.
    * - Same bucket
-     - ``t`` is at least 2 more than that of an earlier SEND of another key in the bucket
-       that did not create, and 12 more than that of an earlier create in the bucket.
-   * - Bank
-     - ``t`` grows by one for each of the four events before it that lies in its context bank
-       (bucket bits 2 to 0) and writes its context back (a create, and every hit of SEND, ACK
-       and CLOSE).
+     - At least 2 more than ``t`` of an earlier SEND of another key in the bucket that did not
+       create. Behind a create in the bucket whose tag write may still wait in the buffer (see
+       below), at least ``s + 11``: the event gives the tag port to the buffer from its second cycle at
+       issue, up to five writes drain ahead of it, up to four internal operations of the group
+       may take the port meanwhile, and the event reads its tags again before it issues.
    * - Tag credits
-     - A SEND's ``t`` is at least 13 more than that of the fifth earlier create of its tag
-       group.
+     - For a SEND, at least 13 more than ``t`` of the fifth earlier tag write of its group
+       (creates, and teardowns by close-wait expiries and reaps, whose ``t`` is taken 7 edges
+       before their expiry word was valid), and at least ``s + 6`` while that write may still
+       wait in the buffer.
    * - Link credits
-     - For an event that may link (an ACK or SEND with the arm flag, or a CLOSE), ``t`` is at
-       least 4 more than that of the sixteenth earlier event that may link, and 4 more for
-       each event that may link between them whose link has not left the queue.
+     - For an event that may link (an ACK or SEND with the arm flag, or a CLOSE), at least the
+       edge at which the sixteenth-latest credit of the earlier events that may link came back.
+       Links leave the queue in order, each no earlier than 7 edges after its event issued and
+       at most one link step after the link before it, and a credit is back one edge after its
+       link left. A link step is 1 cycle into the filling slot and 3 for a read-modify-write or a
+       link into another slot, plus 1 while a wheel may be behind (its walker then shares the
+       link macro) and 6 for each slot entry in between. A link with 15 later links behind it
+       has left by the time any later event that may link issues, since that event holds one
+       of the 16 credits. An event that may link but links nothing (a miss, or an arm ignored
+       at MAX_RETRY) has its credit back 8 edges after it issued.
+   * - Bank
+     - One more for each of the four events before it that lies in its context bank (bucket
+       bits 2 to 0) and writes its context back (a create, and every SEND, ACK and CLOSE that
+       finds its context, with result HIT, DUPLICATE or OUT_OF_WINDOW).
    * - Internal operations
-     - ``t`` grows by 2 for a forced turn, once in any 15 events in a row, plus one cycle for
-       each tag write of its group that drains ahead of a waiting forced check (at most 5),
-       and by 1 for a bank conflict with an internal operation. An event of a bucket that an
-       internal operation may hold (its timer nodes are due, or a reaper sweep is on) gets
-       the wait behind that operation, 13 cycles, once.
+     - While a wheel may be behind, 2 more for a forced turn, once in any 15 events in a row,
+       plus one for each tag write of its group that drains ahead of a waiting forced check (at
+       most 5). One more for a bank conflict with an internal operation, while a timer check or
+       reap may be under way. For an event of a bucket that a timer check or reap may hold, 13 more, or 33 while a wheel may be behind,
+       since the event of a due forced check's bucket first waits up to 20 cycles for the check
+       to issue.
 
-The bound is then ``t - a + 10`` cycles, or one more than the edge at which the result of
-the event before it left the port, counted from ``a``, where that is later. The first term
-equals 11 exactly when ``t = a + 1``. An event whose result comes later than its bound breaks
-the specification.
+A timer check may hold a bucket when one of its contexts has a node on a wheel whose slot has
+been entered and whose walk may not have ended, and every bucket while a reaper sweep may be
+running. A tag write may still wait in the buffer for 64 cycles after its create was accepted
+or its teardown's expiry word became valid. A write drains in the first cycle in which its
+group is not read, so a longer wait needs a candidate of that group at issue in every cycle,
+which the traffic of the port does not sustain (see Forced turns). The bound is ``t - a + 10`` cycles, or one more than the edge at which the result of
+the event before it left the port, counted from ``a``, where that is later. It equals 11
+exactly when ``t = a + 1``. An event whose result comes later than its bound breaks the
+specification.
 
 Back-pressure on one output port never stops the other. While ``exp_ready`` is low the event
 port goes on at the rate above, and timer checks and reaps wait once the expiry queue is

@@ -75,7 +75,15 @@ diff --git a/tb/pdct_tb.sv b/tb/pdct_tb.sv
    int latency_longest;
  
    // previous output words, for the stability check
-@@ -319,10 +321,9 @@ module pdct_tb;
+@@ -308,6 +310,7 @@ module pdct_tb;
+   logic [95:0] res_waiting_word;
+   logic exp_waiting;
+   logic [63:0] exp_waiting_word;
++  longint exp_valid_since;
+ 
+   bit tick_force;
+   int bucket_busy[512];
+@@ -319,10 +322,9 @@ module pdct_tb;
    // latency of chosen keys, event by event
    typedef struct {
      int results;
@@ -87,7 +95,7 @@ diff --git a/tb/pdct_tb.sv b/tb/pdct_tb.sv
      longint accept_cycle;
    } probe_t;
  
-@@ -331,11 +332,62 @@ module pdct_tb;
+@@ -331,11 +333,69 @@ module pdct_tb;
    int match_wait;
    int settle_wait;
  
@@ -114,6 +122,12 @@ diff --git a/tb/pdct_tb.sv b/tb/pdct_tb.sv
 +
 +  typedef longint link_edges_t[$];
 +
++  // tag write, seen at the create's accept edge or at the teardown's expiry
++  typedef struct {
++    longint issue;
++    longint seen;
++  } tag_write_t;
++
 +  bounded_t bounded[$];
 +  longint bound_index;
 +  longint forced_index;
@@ -122,8 +136,9 @@ diff --git a/tb/pdct_tb.sv b/tb/pdct_tb.sv
 +  logic [59:0] send_key[512];
 +  bit send_valid[512];
 +  longint create_issue[512];
++  longint create_accept[512];
 +  bit create_valid[512];
-+  longint group_tag_writes[2][$];
++  tag_write_t group_tag_writes[2][$];
 +  longint tag_writes[2][$];
 +  link_holder_t link_holders[$];
 +  logic [15:0] link_slot[2];
@@ -154,7 +169,7 @@ diff --git a/tb/pdct_tb.sv b/tb/pdct_tb.sv
  
    // ---------------------------------------------------------------------------------------
    // checker: pairs results and expiries with the model
-@@ -549,84 +601,394 @@ module pdct_tb;
+@@ -549,84 +609,407 @@ module pdct_tb;
    endfunction
  
    // ---------------------------------------------------------------------------------------
@@ -178,6 +193,10 @@ diff --git a/tb/pdct_tb.sv b/tb/pdct_tb.sv
 -    if (last_res_stall >= item.accept_cycle - 24)
 -      return 1'b1;
 -    if (last_reaper_on >= item.accept_cycle - 64)
+-      return 1'b1;
+-    if (item.near_check)
+-      return 1'b1;
+-    if (bucket_expiry_cycle[bucket] >= item.accept_cycle - 64)
 +  // Every event is held to its own bound, found in acceptance order from the latest issue edge
 +  // of the events before it. Timer checks cannot be seen at issue, so they are placed from the
 +  // arms: an arm or CLOSE adds a visit at its deadline's slot, and the slot step that reaches it
@@ -187,10 +206,6 @@ diff --git a/tb/pdct_tb.sv b/tb/pdct_tb.sv
 +  function automatic bit writes_back(input event_t ev, input int status);
 +    if (status == STATUS_CREATED)
        return 1'b1;
--    if (item.near_check)
--      return 1'b1;
--    if (bucket_expiry_cycle[bucket] >= item.accept_cycle - 64)
--      return 1'b1;
 -    if (previous_held && item.accept_cycle < previous_first_cycle &&
 -        item.first_cycle <= previous_first_cycle + 2)
 -      return 1'b1;
@@ -234,6 +249,8 @@ diff --git a/tb/pdct_tb.sv b/tb/pdct_tb.sv
 +    longint arrival;
 +    longint index;
 +    longint releases[$];
++    longint start;
++    tag_write_t fifth;
 +    string binding;
 +    string terms;
 +    logic [8:0] bucket;
@@ -273,18 +290,28 @@ diff --git a/tb/pdct_tb.sv b/tb/pdct_tb.sv
 +      at_least(issue, binding, bounded[$].issue, 1, "event before");
 +    if (bounded.size() >= 8)
 +      at_least(issue, binding, bounded[bounded.size() - 8].leave_edge, 2, "result credit");
++    start = issue;
 +
 +    // same context and same bucket
 +    if (key_issue.exists(item.ev.key))
 +      at_least(issue, binding, key_issue[item.ev.key], 5, "same key");
 +    if (send_valid[bucket] && send_key[bucket] != item.ev.key)
 +      at_least(issue, binding, send_issue[bucket], 2, "SEND of its bucket");
-+    if (create_valid[bucket])
++    if (create_valid[bucket]) begin
 +      at_least(issue, binding, create_issue[bucket], 12, "create in its bucket");
++      // Its tag write counts as waiting for TAG_WRITE_WINDOW cycles from the create's accept
++      // edge, the same window the forced turn and the tag credits use.
++      if (create_accept[bucket] >= arrival - TAG_WRITE_WINDOW)
++        at_least(issue, binding, start, 11, "tag write of a create in its bucket");
++    end
 +
 +    // tag and link credits
-+    if (send && group_tag_writes[group].size() >= 5)
-+      at_least(issue, binding, group_tag_writes[group][group_tag_writes[group].size() - 5], 13, "fifth tag write of its group");
++    if (send && group_tag_writes[group].size() >= 5) begin
++      fifth = group_tag_writes[group][group_tag_writes[group].size() - 5];
++      at_least(issue, binding, fifth.issue, 13, "fifth tag write of its group");
++      if (fifth.seen >= arrival - TAG_WRITE_WINDOW)
++        at_least(issue, binding, start, 6, "fifth tag write of its group in the buffer");
++    end
 +    if (may_link(item.ev) && link_holders.size() >= LINK_CREDITS) begin
 +      releases = link_releases();
 +      releases.rsort();
@@ -375,8 +402,9 @@ diff --git a/tb/pdct_tb.sv b/tb/pdct_tb.sv
 +    key_issue[item.ev.key] = issue;
 +    if (send && create) begin
 +      create_issue[bucket] = issue;
++      create_accept[bucket] = arrival;
 +      create_valid[bucket] = 1'b1;
-+      add_tag_write(group, issue);
++      add_tag_write(group, issue, arrival);
 +      tag_writes[group].push_back(arrival);
 +    end else if (send) begin
 +      send_issue[bucket] = issue;
@@ -553,9 +581,9 @@ diff --git a/tb/pdct_tb.sv b/tb/pdct_tb.sv
 +  endfunction
 +
 +  // the last five tag writes of a group by issue edge, creates and teardowns alike
-+  function automatic void add_tag_write(input int group, input longint issue);
-+    group_tag_writes[group].push_back(issue);
-+    group_tag_writes[group].sort();
++  function automatic void add_tag_write(input int group, input longint issue, input longint seen);
++    group_tag_writes[group].push_back('{issue: issue, seen: seen});
++    group_tag_writes[group].sort with (item.issue);
 +    if (group_tag_writes[group].size() > 5)
 +      void'(group_tag_writes[group].pop_front());
 +  endfunction
@@ -570,7 +598,7 @@ diff --git a/tb/pdct_tb.sv b/tb/pdct_tb.sv
 +      arm_serial[2 * ctx]++;
 +      arm_serial[2 * ctx + 1]++;
 +      tag_writes[ctx / 1024].push_back(cycle);
-+      add_tag_write(ctx / 1024, cycle - 7);
++      add_tag_write(ctx / 1024, exp_valid_since - 7, cycle);
 +    end
 +    if (word[1:0] == 2'd0)
 +      arm_serial[2 * ctx]++;
@@ -610,7 +638,7 @@ diff --git a/tb/pdct_tb.sv b/tb/pdct_tb.sv
    endfunction
  
    // ---------------------------------------------------------------------------------------
-@@ -661,7 +1023,7 @@ module pdct_tb;
+@@ -661,7 +1044,7 @@ module pdct_tb;
          accepted.delete();
          results.delete();
          expiries.delete();
@@ -619,7 +647,7 @@ diff --git a/tb/pdct_tb.sv b/tb/pdct_tb.sv
          foreach (bucket_busy[i])
            bucket_busy[i] = 0;
          res_waiting = 1'b0;
-@@ -721,7 +1083,7 @@ module pdct_tb;
+@@ -721,7 +1104,7 @@ module pdct_tb;
              tick_divide = 0;
              bench_now = bench_now + 16'd1;
              last_step_cycle = cycle;
@@ -628,7 +656,7 @@ diff --git a/tb/pdct_tb.sv b/tb/pdct_tb.sv
            end
          end
        end
-@@ -740,7 +1102,8 @@ module pdct_tb;
+@@ -740,7 +1123,8 @@ module pdct_tb;
          taken.accept_cycle = cycle + 1;
          taken.now_accept = bench_now;
          taken.first_cycle = 0;
@@ -638,7 +666,7 @@ diff --git a/tb/pdct_tb.sv b/tb/pdct_tb.sv
          accepted.push_back(taken);
          bucket_busy[key_bucket(taken.ev.key)]++;
          accepted_total++;
-@@ -784,7 +1147,8 @@ module pdct_tb;
+@@ -784,7 +1168,8 @@ module pdct_tb;
            item.arrive_cycle = cycle + 1;
            item.now_low = accepted[0].now_accept - 16'(now_slack);
            item.now_high = bench_now + 16'(now_slack);
@@ -648,7 +676,16 @@ diff --git a/tb/pdct_tb.sv b/tb/pdct_tb.sv
            void'(accepted.pop_front());
            judge_latency(item);
            results.push_back(item);
-@@ -827,6 +1191,7 @@ module pdct_tb;
+@@ -803,6 +1188,8 @@ module pdct_tb;
+       if (exp_waiting && (exp_valid !== 1'b1 || exp_data !== exp_waiting_word))
+         fail("expiry word changed or withdrawn before it was taken");
+       exp_ready = !exp_hold && ($urandom_range(99) >= exp_stall_percent);
++      if (exp_valid === 1'b1 && !exp_waiting)
++        exp_valid_since = cycle;
+       if (exp_valid === 1'b1 && !exp_ready)
+         last_exp_stall = cycle;
+       exp_waiting = (exp_valid === 1'b1) && !exp_ready;
+@@ -827,6 +1214,7 @@ module pdct_tb;
            expiry_kind_total[exp_data[1:0]]++;
          last_expiry_word = exp_data;
          bucket_expiry_cycle[expiry_bucket(exp_data)] = cycle;
@@ -656,7 +693,7 @@ diff --git a/tb/pdct_tb.sv b/tb/pdct_tb.sv
        end else if (exp_valid !== 1'b0 && exp_valid !== 1'b1) begin
          fail("exp_valid unknown");
        end
-@@ -1184,32 +1549,6 @@ module pdct_tb;
+@@ -1184,32 +1572,6 @@ module pdct_tb;
      return ev.opcode == OP_CLOSE || ev.arm && (ev.opcode == OP_SEND || ev.opcode == OP_ACK);
    endfunction
  
@@ -689,7 +726,7 @@ diff --git a/tb/pdct_tb.sv b/tb/pdct_tb.sv
    // counters over AHB-Lite against the model; expect_stale < 0 bounds the stale drops only
    task automatic check_counters(input int expect_stale);
      logic [31:0] value;
-@@ -1565,6 +1904,8 @@ module pdct_tb;
+@@ -1565,6 +1927,8 @@ module pdct_tb;
      quiesce();
      lone_forced_check();
      quiesce();
@@ -698,7 +735,7 @@ diff --git a/tb/pdct_tb.sv b/tb/pdct_tb.sv
      check_counters(0);
    endtask
  
-@@ -1575,12 +1916,14 @@ module pdct_tb;
+@@ -1575,12 +1939,14 @@ module pdct_tb;
      return 1'b0;
    endfunction
  
@@ -716,7 +753,7 @@ diff --git a/tb/pdct_tb.sv b/tb/pdct_tb.sv
    endfunction
  
    // While the wheel is behind with many checks due and every 16th choice forced, each pair is a
-@@ -1609,7 +1952,6 @@ module pdct_tb;
+@@ -1609,7 +1975,6 @@ module pdct_tb;
      int filler;
      int waited;
      int checked;
@@ -724,7 +761,7 @@ diff --git a/tb/pdct_tb.sv b/tb/pdct_tb.sv
      int longest;
  
      note("expiry burst: forced turns against SENDs of quiet buckets");
-@@ -1738,21 +2080,19 @@ module pdct_tb;
+@@ -1738,21 +2103,19 @@ module pdct_tb;
        fail($sformatf("expiry burst: %0d timers left after the forced turns", model.armed_timers()));
  
      checked = 0;
@@ -751,7 +788,7 @@ diff --git a/tb/pdct_tb.sv b/tb/pdct_tb.sv
        fail($sformatf("expiry burst: only %0d of %0d SENDs had their latency checked", checked, PAIRS));
      foreach (quiet_keys[i])
        probes.delete(quiet_keys[i]);
-@@ -1987,6 +2327,178 @@ module pdct_tb;
+@@ -1987,6 +2350,178 @@ module pdct_tb;
        $display("FIGURE lone_check_cycles %0d", expiry_cycle - step_cycle);
    endtask
  
@@ -930,7 +967,7 @@ diff --git a/tb/pdct_tb.sv b/tb/pdct_tb.sv
    // ---------------------------------------------------------------------------------------
    // timers: cancel and re-arm, reuse with a linked node, long periods, both wheels, lateness
  
-@@ -3375,12 +3887,9 @@ module pdct_tb;
+@@ -3375,12 +3910,9 @@ module pdct_tb;
      last_res_stall = -1000;
      last_exp_stall = -1000;
      last_reaper_on = -1000;
