@@ -47,3 +47,9 @@ $(ECO_FINAL) &: $(ECO_RESULTS)/6_1_fill.odb $(ECO_FINAL_STAMP)
 
 $(ECO_WORK)/scan_chains.txt: $(ECO_RESULTS)/6_1_fill.odb
 	cp $(ECO_RESULTS)/scan_chains.txt $@
+
+# Routed ECO layout as a picture, from the final DEF that sign-off reads
+.PHONY: eco-picture
+eco-picture: eco-layout
+	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO_RESULTS)/6_final.def PICTURE_FILE=$(ECO_WORK)/pdct_routed.png \
+	  $(LAYOUT_FLOW) run OPENROAD_EXE=$(shell command -v openroad) RUN_SCRIPT=$(LAYOUT_ROOT)/flow/picture.tcl
