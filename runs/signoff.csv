@@ -23,3 +23,28 @@ pdct,setup_slack_ns,0.086909
 pdct,synth_cells,26639
 pdct,timed_endpoints,28577
 pdct,wire_length_um,430788
+pdct-eco,bench_blocked_expiry_event_rate_mps,794
+pdct-eco,bench_chase_checked_sends,48
+pdct-eco,bench_chase_longest_cycles,14
+pdct-eco,bench_cycles,56136
+pdct-eco,bench_event_rate_mps,767
+pdct-eco,bench_fast_slot_link_event_rate_mps,314
+pdct-eco,bench_fast_slot_longest_stop_cycles,12
+pdct-eco,bench_link_loss_check_cycles,40
+pdct-eco,bench_lone_check_cycles,25
+pdct-eco,bench_pending_write_check_cycles,171
+pdct-eco,bench_workload_end_ns,46367
+pdct-eco,bench_workload_start_ns,7243
+pdct-eco,cell_area_um2,4705.2
+pdct-eco,core_area_um2,46617.2
+pdct-eco,die_area_um2,48614.5
+pdct-eco,excepted_endpoints,12332
+pdct-eco,exceptions,16
+pdct-eco,hold_slack_ns,0.007527
+pdct-eco,max_delays_ns,1.176
+pdct-eco,period_ns,1.176
+pdct-eco,power_mw,90.7801
+pdct-eco,setup_slack_ns,0.086909
+pdct-eco,synth_cells,26697
+pdct-eco,timed_endpoints,28577
+pdct-eco,wire_length_um,430793
