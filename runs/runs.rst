@@ -129,3 +129,23 @@ that the run did not produce.
      - 0 (deck)
      - 4,705
      - release_1.0.rst
+   * - eco-1
+     - c889e13
+     - ECO on the 1.0 layout (four cells), whole sign-off of the ECO configuration
+     - +86.9
+     - 0
+     - +7.5
+     - 0
+     - 0 (deck)
+     - 4,705
+     - eco_1.1.rst
+   * - release-1.1
+     - 5568331
+     - clean rebuild of 1.0 and the ECO, whole sign-off of both, views, release check
+     - +86.9
+     - 0
+     - +7.5
+     - 0
+     - 0 (deck)
+     - 4,705
+     - release_1.1.rst
