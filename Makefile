@@ -1,14 +1,16 @@
 # Crimson-PDCT build: RTL to the hand-off views
 #
-# make            release 1.1 views in build/views (GDS, LEF, Liberty SS and FF, netlist, SPEF, SDC)
+# make            release 1.2 views in build/views (GDS, LEF, Liberty SS and FF, netlist, SPEF, SDC)
+# make views-1.1  release 1.1 views in build/views-1.1
 # make views-1.0  release 1.0 views in build/views-1.0
 # make ci         what CI runs on every landing
-# make signoff    the whole sign-off of both releases from a clean build, with the project's own checks
+# make signoff    the whole sign-off of the three releases from a clean build, with the project's own checks
 # build/ is a link to a cache folder on the development machines and a plain folder elsewhere.
 
 BUILD ?= build
 SIGNOFF_CONFIG = signoff/pdct.toml
 ECO_SIGNOFF_CONFIG = signoff/pdct_eco.toml
+ECO2_SIGNOFF_CONFIG = signoff/pdct_eco2.toml
 SIGNOFF_CORES ?= 8
 
 .DEFAULT_GOAL := views
@@ -20,12 +22,13 @@ include tools/sim.mk
 include scripts/eco.mk
 include tools/eco.mk
 
-# Release views: 1.1 from the ECO database, or 1.0 with these settings
+# Release views: those of ECO_RELEASE from its ECO database, or 1.0 with these settings
 VIEWS_LAYOUT    ?= eco-layout
 VIEWS_FLOW_WORK ?= $(ECO_WORK)
 VIEWS_VARIANT   ?= $(ECO_VARIANT)
 VIEWS_1.0 = VIEWS_LAYOUT=layout-final VIEWS_FLOW_WORK=$(LAYOUT_WORK) VIEWS_VARIANT=base \
             VIEWS_DIR=$(BUILD)/views-1.0 VIEWS_WORK=$(BUILD)/views_work-1.0
+VIEWS_1.1 = ECO_RELEASE=1.1 VIEWS_DIR=$(BUILD)/views-1.1 VIEWS_WORK=$(BUILD)/views_work-1.1
 include tools/views.mk
 
 # Stamps that change only when the content of their inputs does
@@ -36,10 +39,13 @@ define content_stamp
 	@if cmp -s $(1).new $(1); then rm -f $(1).new; else mv $(1).new $(1); fi
 endef
 
-.PHONY: views-1.0 ci signoff bench bench-seeds lint model early check-cells check-cells-bad place route final
+.PHONY: views-1.0 views-1.1 ci signoff bench bench-seeds lint model early check-cells check-cells-bad place route final
 
 views-1.0:
 	@$(MAKE) --no-print-directory views $(VIEWS_1.0)
+
+views-1.1:
+	@$(MAKE) --no-print-directory views $(VIEWS_1.1)
 
 # Protocol models, outside CI
 model:
@@ -80,10 +86,15 @@ CI_CHECKS ?= lock,design,bench,coverage,mutants
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci
 
-ci-signoff-eco: eco-src
+ci-signoff-eco:
+	@$(MAKE) --no-print-directory eco-src ECO_RELEASE=1.1
 	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_eco
 
-CI_STEPS = ci-signoff ci-signoff-eco check-cells-bad xcheck xcheck-bad \
+ci-signoff-eco2:
+	@$(MAKE) --no-print-directory eco-src ECO_RELEASE=1.2
+	signoff run $(ECO2_SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_eco2
+
+CI_STEPS = ci-signoff ci-signoff-eco ci-signoff-eco2 check-cells-bad xcheck xcheck-bad \
            layout-place layout-report layout-gate layout-gate-bad equiv-placed early \
            layout-check layout-check-bad scan-shift scan-shift-bad
 
@@ -94,18 +105,24 @@ ci:
 OWN_CHECKS = check-cells check-cells-bad xcheck xcheck-bad scan-shift scan-shift-bad clock-report clock-report-bad \
              layout-check layout-check-bad views views-check-bad
 OWN_CHECKS_1.0 = SCAN_NETLIST=$(LAYOUT_RESULTS)/6_final.v $(VIEWS_1.0)
-OWN_CHECKS_1.1 = CHECK_WORK=$(ECO_WORK) CHECK_VARIANT=$(ECO_VARIANT) CHECK_LAYOUT=eco-layout \
-                 CHECK_REPORT=$(ECO_DIR)/reports/cells.txt SIM_DIR=$(ECO_DIR)/sim XCHECK_SOURCE_DIR=$(ECO_SRC) \
-                 XCHECK_NETLIST=$(ECO_SYNTH_NETLIST) SCAN_NETLIST=$(ECO_RESULTS)/6_final.v
+own_checks_eco = ECO_RELEASE=$1 CHECK_WORK=$(ECO_WORK_$1) CHECK_VARIANT=$(ECO_VARIANT) CHECK_LAYOUT=eco-layout \
+                 CHECK_REPORT=$(ECO_DIR_$1)/reports/cells.txt SIM_DIR=$(ECO_DIR_$1)/sim XCHECK_SOURCE_DIR=$(ECO_DIR_$1)/src \
+                 XCHECK_NETLIST=$(ECO_DIR_$1)/synth/pdct.v SCAN_NETLIST=$(ECO_RESULTS_$1)/6_final.v
+OWN_CHECKS_1.1 = $(call own_checks_eco,1.1) $(VIEWS_1.1)
+OWN_CHECKS_1.2 = $(call own_checks_eco,1.2)
 
-# Whole sign-off of both releases from a clean build: the command on each, one at a time, then the
-# project's own checks on each final layout
+# Whole sign-off of the three releases from a clean build: the command on each, one at a time, then
+# the project's own checks on each final layout
 signoff:
-	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/cells $(BUILD)/sim $(BUILD)/views* $(BUILD)/equiv* $(ECO_DIR)
+	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/cells $(BUILD)/sim $(BUILD)/views* $(BUILD)/equiv* \
+	  $(ECO_DIR_1.1) $(ECO_DIR_1.2)
 	$(MAKE) --no-print-directory layout-final
-	$(MAKE) --no-print-directory eco-synth eco-layout
+	$(MAKE) --no-print-directory eco-synth eco-layout ECO_RELEASE=1.1
+	$(MAKE) --no-print-directory eco-synth eco-layout ECO_RELEASE=1.2
 	status=0; signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --record || status=1; \
 	  signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --record || status=1; \
+	  signoff run $(ECO2_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --record || status=1; \
 	  CI_LOGS=$(BUILD)/own_checks $(OWN_CHECKS_1.0) bash scripts/run_steps.sh layout-def $(OWN_CHECKS) || status=1; \
-	  CI_LOGS=$(ECO_DIR)/own_checks $(OWN_CHECKS_1.1) bash scripts/run_steps.sh eco-layout $(OWN_CHECKS) || status=1; \
+	  CI_LOGS=$(ECO_DIR_1.1)/own_checks $(OWN_CHECKS_1.1) bash scripts/run_steps.sh eco-layout $(OWN_CHECKS) || status=1; \
+	  CI_LOGS=$(ECO_DIR_1.2)/own_checks $(OWN_CHECKS_1.2) bash scripts/run_steps.sh eco-layout $(OWN_CHECKS) || status=1; \
 	  exit $$status

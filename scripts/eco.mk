@@ -1,9 +1,21 @@
-# Release 1.1 sources: a copy of rtl/ and tb/ with the patches of eco/ applied, and its design file
+# ECO release sources: a copy of rtl/ and tb/ with the patches of eco/ up to the release applied, and
+# its design file. ECO_RELEASE picks the release: 1.2 by default, 1.1 in build/eco as it was released.
 
-ECO_DIR ?= $(BUILD)/eco
+ECO_RELEASE ?= 1.2
+ECO_RELEASES = 1.1 1.2
+ifeq ($(filter $(ECO_RELEASE),$(ECO_RELEASES)),)
+$(error ECO_RELEASE must be one of $(ECO_RELEASES))
+endif
+
+ECO_DIR_1.1 = $(BUILD)/eco
+ECO_DIR_1.2 = $(BUILD)/eco-1.2
+ECO_PATCHES_1.1 = $(sort $(wildcard eco/1.1-*.patch))
+ECO_PATCHES_1.2 = $(ECO_PATCHES_1.1) $(sort $(wildcard eco/1.2-*.patch))
+
+ECO_DIR ?= $(ECO_DIR_$(ECO_RELEASE))
 ECO_SRC = $(ECO_DIR)/src
 ECO_DESIGN = $(ECO_DIR)/design.json
-ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+ECO_PATCHES = $(ECO_PATCHES_$(ECO_RELEASE))
 ECO_SOURCES = design.json $(sort $(wildcard rtl/*.sv tb/*.sv tb/models/*.sv)) $(ECO_PATCHES) scripts/eco_design.py
 ECO_SOURCE_STAMP = $(ECO_DIR)/stamps/src.sha
 
@@ -26,7 +38,7 @@ $(ECO_DESIGN): $(ECO_SOURCE_STAMP)
 	python3 scripts/eco_design.py $(ECO_SRC)/design.json $(ECO_SRC) > $@.new
 	mv $@.new $@
 
-# Release 1.1 netlist: the 1.0 synthesis script and settings on the patched sources
+# ECO release netlist: the 1.0 synthesis script and settings on the patched sources
 ECO_SYNTH_DIR = $(ECO_DIR)/synth
 ECO_SYNTH_NETLIST = $(ECO_SYNTH_DIR)/pdct.v
 
