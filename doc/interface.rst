@@ -751,9 +751,11 @@ wait, for one of these reasons:
 * a timer check takes the issue slot by force (one choice in 16, and only while a wheel is
   behind), which holds the event for at most two cycles in all (see Forced turns),
 * a forced timer check is due and has not issued, and the event is of the check's bucket,
-  or would take the check's last link credit or the last tag credit of the check's group,
-* a forced timer check of its tag group is due and waits on the hazard window, and a tag
-  write of that group is pending, which then takes the tag port for one cycle.
+* a forced timer check is owed its turn and has not issued, and the event would take the
+  check's last link credit (a pop check) or the last tag credit of the check's group,
+* a forced timer check of its tag group is due and waits on the hazard window, or is owed its
+  turn and has no tag credit, and a tag write of that group is pending, which then takes the
+  tag port for one cycle.
 
 On random traffic over established contexts this gives about 733 M events/s, against the
 port's worst case of 676 M packets/s. The plan derives this figure.
@@ -779,13 +781,20 @@ Forced turns
 ------------
 
 While a wheel is behind, the operation in the offer register (a pop check, or a reap check
-that held the register when the wheel fell behind) gets a forced turn once 15 events have
-issued since the last internal operation issued. The turn is due from the first cycle in
-which the check also holds its expiry, tag and link credits, and it stays due until the
-check issues. While it is due, the events leave the check what it needs:
+that held the register when the wheel fell behind) is owed a forced turn once 15 events have
+issued since the last internal operation issued and the check holds its expiry credit (the
+expiry queue has room). The turn is due from the first cycle in which the check also holds
+its tag credit and, for a pop check, a link credit. It stays owed, and once due stays due,
+until the check issues.
+While it is owed, the events leave the check what it needs:
 
 * an event leaves the check the last link credit, when the check is a pop check, and the
   last tag credit of the check's tag group, and waits at issue where it would need it,
+* while the check has no tag credit, an event of its tag group gives way to each pending tag
+  write of that group, one cycle a write.
+
+While it is due, in addition:
+
 * an event of the check's bucket ``b`` waits at issue until the check has issued,
 * an event of the check's tag group gives way to each pending tag write of that group while
   the check waits on the hazard window, one cycle a write.
@@ -795,22 +804,19 @@ while the check meets a bank conflict. When the check meets the hazard window in
 forced cycle, the event is held for that cycle too, and then goes on while the check waits.
 The check waits until its bucket has no entry left in the hazard window, about 6 cycles after
 the last operation of bucket ``b`` issued, or longer when one of them writes a tag. A due
-check issues within 20 cycles, and when it sends an expiry word, that word is valid from the
-seventh rising edge after the check issued, as long as the expiry queue ahead of it drains.
+check issues within 20 cycles. An owed check issues within 28 cycles of the first cycle in
+which it is owed, plus 6 cycles for each slot entry of a wheel in that time, whatever the
+traffic at the event port. When the check sends an expiry
+word, that word is valid from the seventh rising edge after the check issued, as long as the
+expiry queue ahead of it drains.
 
 An event of bucket ``b`` held by the turn waits until the check has issued and then, like any
 event behind a check of its bucket, until the check has been written back. An event that
 needs the last link credit or the last tag credit of the check's group waits until the check
 has issued and then until a credit comes back for itself. The events behind either wait in
-order. Any other event loses at most two cycles to a forced turn itself.
-
-A turn comes due only once the check holds its credits. A check whose group has no tag
-credit left therefore waits for a tag write of its group to drain, and a write drains only in
-a cycle in which no candidate reads the group. Events of one tag group at issue in every
-cycle, with no stall among them, can keep such a turn from coming due for as long as they
-last. Random traffic changes groups every other event on average, and the port's worst case
-of 676 Mpps leaves about one cycle in five without an event, so in practice the wait is a few
-cycles.
+order. Any other event loses at most two cycles to a forced turn itself, plus one cycle for
+each tag write of its group that drains ahead of it, at most five while the check waits on the
+window and one while the check is owed without a tag credit.
 
 As an example, take a wheel that is behind with one due node of context ``c`` in bucket
 ``b``, a link queue that is full because every event arms a timer, and events of bucket
@@ -818,10 +824,7 @@ As an example, take a wheel that is behind with one due node of context ``c`` in
 come back one at a time as the queue drains. The turn comes due with the first credit that
 comes back, and that credit stays with the check, so an event that links waits for a second
 one. The events of bucket ``b`` wait too, the check's window entries drain, and the expiry of
-``c`` is valid at most 27 cycles after the turn came due. In release 1.0 an event of another
-bucket could take the credit while the check waited on the window, the turn then lapsed, and
-the next event of bucket ``b`` put the check back behind the window, with no bound on the
-wait.
+``c`` is valid at most 27 cycles after the turn came due.
 
 Latency of each event
 ---------------------

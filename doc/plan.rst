@@ -228,10 +228,11 @@ cycle each, up to four cycles while the group has tag credits to spare.
 
 An event needs only its result credit and an internal operation only its expiry credit, so
 back-pressure on either output port never reaches the other. While a wheel is behind (see
-Forced share) every 16th choice goes to the internal operation by force. The event is then
-held for that cycle, and the forced operation may take its bank or bucket. The turn is due
-only while the internal operation has its expiry, tag and link credits, so a held expiry port
-never stops events. The force also holds no event while the internal operation meets a bank
+Forced share) every 16th choice is owed to the internal operation. Once the turn is due, the
+event is held for the cycle in which the operation issues, and the forced operation may take
+its bank or bucket. The turn is owed only while the internal operation has its expiry credit,
+and due only while it also has its tag credit and, for a pop check, a link credit, so a held
+expiry port never stops events. The force also holds no event while the internal operation meets a bank
 conflict of its own or waited on the window in the cycle before. Once the operation no longer
 waits, the force holds the event for the cycle in which it issues. An event is therefore held
 by a forced turn itself for at most two cycles, one in which the operation first meets the
@@ -269,6 +270,56 @@ in the following cycle and issues one cycle later, or up to four cycles later be
 write-backs to its bank. Events that issue meanwhile cannot lengthen that run, because an
 event of the bank would meet the same conflict. This gives 1 + 6 + 5 + 1 + 1 + 4 = 18
 cycles, and the specification states 20.
+
+A turn that is not yet due had no such protection in release 1.1, and the review found the
+fault (design review R5-2). The turn comes due only once the operation holds a tag credit of
+its group, and a credit held by a write comes back only when that write drains, which needs a
+cycle in which no candidate reads the group. LOOKUPs of one tag group at one per cycle, none of
+them stalled, therefore kept the turn from coming due for as long as they lasted. Release 1.2
+splits the turn into two steps. It is owed once 15 events have issued since the last internal
+operation issued (the 16th choice) and the operation holds its expiry credit, and due once it
+also holds its tag credit and, for a pop check, a link credit. While it is owed:
+
+* an event leaves the operation the last link credit (a pop check) and the last tag credit of
+  its group, as a due turn did in release 1.1,
+* while the operation has no tag credit, an event of its tag group gives way to each pending
+  tag write of that group, one cycle a write.
+
+These rules take precedence over the rule that an internal operation leaves the waiting event
+its last credits, which holds outside a turn. The expiry credit is part of the owed point so
+that a held expiry port still never stops events. Expiry, tag and link credits only go down when an operation that needs them issues,
+and no event may take the last one, so from the owed point on each credit the operation has
+stays with it. The table gives the longest wait of an owed operation, counted from the first
+owed cycle (cycle 0).
+
+.. list-table:: Longest wait of an owed operation
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Cycles
+     - The operation waits on
+   * - 0 to 6
+     - its tag credit. A pending write of its group drains in cycle 0, since neither
+       candidate reads the group. With none pending, the five credits are held by operations
+       between TC and WB. The oldest of them returns its credit, or puts its write into the
+       buffer, by cycle 6 at the latest, and the write drains at once.
+   * - 0 to 6
+     - its link credit (a pop check), at the same time. With no credit left the queue holds
+       at least eight links, since at most eight are between IS and the queue, so one leaves
+       within a link step (at most four cycles while a wheel is behind) and its credit is back
+       one edge later. A reap check needs no link credit.
+   * - 7 to 26
+     - the due turn, which issues within 20 cycles (18 as derived above).
+
+Slot entries pause the link queue for six cycles each, so they add to the link wait. An owed
+operation thus issues within 27 cycles, plus 6 for each slot entry of a wheel in that time,
+as long as the expiry queue has room. The interface specification states 28 and 6. The events
+lose little to the new wait. An event of the operation's group gives the port away only while
+the operation lacks its tag credit, which ends with the first drain. An event that would take
+the last credit waits until the operation issues. Such an event still reads its tag group, as
+in release 1.1, so that the tag port's choice stays short, and it gets its own credit back
+only after the operation has issued. Its wait is therefore bounded by the owed wait, 28 cycles
+plus 6 for each slot entry, and the interface gives it in the event's latency bound.
 
 The longest wait of an event at IS comes behind a forced reap check of its bucket that tears its
 context down, with checks of other buckets of the same tag group after it. Say an ACK reaches HS
@@ -583,11 +634,12 @@ node with its slot. A wheel that holds any node when the count leaves its slot c
 behind until it holds no node at all, so it may count as behind a little longer than it is,
 but never less. Only then do the wheels take one
 issue in 16 by force, so a wheel that keeps up never costs events a cycle. The
-force guarantees 850/16 ≈ 53 M pop checks per second at any event load, at a cost of 6% of
-the event rate, as long as each check finds its credits. The one exception is a check whose
-tag group has no credit while events of that group read the tag port in every cycle without
-a stall: no write of the group drains then, and the turn cannot come due (design review
-R5-2). A cycle in which the group is not read ends it.
+force guarantees 850/16 ≈ 53 M pop checks per second at any event load when each check finds
+its credits and its bucket clear, at a cost of 6% of the event rate. A check that lacks its tag
+or link credit gets it within 7 cycles of its owed point, plus 6 for each slot entry, because
+from release 1.2 on the events leave it its credits and give the tag port to its group's writes
+(see Internal operations). In the worst case every check waits its whole owed bound as well,
+15 events and 28 cycles, which still gives about 20 M checks per second.
 
 One slot number holds at most 2048 nodes per wheel, so at most 4096 pop checks fall due in
 one slot over both wheels. Under full event load the force checks them in
@@ -595,7 +647,7 @@ one slot over both wheels. Under full event load the force checks them in
 backlog grow under full event load, so 4096 nodes per 77 µs is the load limit of the wheels.
 
 The reaper's checks are not forced for their own sake, since only a wheel that is behind
-makes a turn due. A reap check that holds the offer register when a wheel falls behind is
+makes a turn owed. A reap check that holds the offer register when a wheel falls behind is
 forced like a pop check, because the register reloads only when its operation is taken. A sweep takes 2048 free cycles, about 2.4 µs when the event port
 is idle. At the port's worst case it gets at most the 174 M cycles per second that events
 leave, less those taken by pop checks, so a sweep then takes 12 to 31 µs (estimate, the
