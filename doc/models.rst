@@ -6,10 +6,12 @@ Events, pop checks and reap checks race for the same tags and records, and the w
 keep nodes of contexts that may have been cancelled, torn down or reused since. We check
 these rules with two small Murphi models. The first follows the context life cycle message
 by message. The second follows the pipeline cycle by cycle with every table that it reads
-and writes, and it makes the issue decision of the RTL of release 1.1 with the plan's backlog
-flag. A constant switches it back to the issue rules of release 1.0. Both are in ``model/``
+and writes, and it makes the issue decision of the RTL of release 1.2 with the plan's backlog
+flag. A constant switches it back to the issue rules of release 1.1 or 1.0. Both are in ``model/``
 and ``make model`` runs them with rumur outside CI. The runner compiles each verifier with
-``-O2 -mcx16``, uses four threads and stops a run after 300 s.
+``-O2 -mcx16``, uses four threads and stops a run after 900 s. It gives rumur a large first
+state table (``--set-capacity``), because growing the default one cost the longest runs about
+a tenth of their time.
 
 Context life cycle model
 ========================
@@ -96,7 +98,8 @@ Every size is cut to the smallest at which the requests on it still meet.
    * - Keys
      - 2\ :sup:`60`
      - 3
-     - Keys 0 and 1 hash to bucket 0 and key 2 to bucket 1.
+     - Keys 0 and 1 hash to bucket 0 and key 2 to bucket 1. One set of events adds
+       LOOKUPs of outside keys (see Configurations).
    * - Tag write buffer, per group
      - 5
      - 2, and 3 in ``pipeline_port``, ``pipeline_port_14`` and ``pipeline_port_once``
@@ -129,7 +132,7 @@ Configurations
 --------------
 
 Two armed contexts in two buckets give more states than a run may take, so the model has
-three sets of events (constant ``EVENTS``). The tag group and bank of bucket 1 are constants
+four sets of events (constant ``EVENTS``). The tag group and bank of bucket 1 are constants
 too (``GROUP1``, ``BANK1``), and bucket 0 has group 0 and bank 0.
 
 .. list-table:: Configurations of the pipeline model
@@ -165,6 +168,18 @@ too (``GROUP1``, ``BANK1``), and bucket 0 has group 0 and bank 0.
      - A create in bucket 0 with an ACK behind it, and the pop and reap checks of bucket 1
        on the same tag group. ``pipeline_port_credits`` has two tag credits a group, so a
        SEND of key 0 can need the last one while a check of bucket 1 is forced.
+   * - ``pipeline_lookups``, ``pipeline_lookups_1_1``, ``pipeline_bug9``
+     - SEND of key 0 without flags, SEND of key 2 with ``arm_rto``, LOOKUP of an outside
+       key
+     - group 0, bank 1
+     - The creates of keys 0 and 2 hold both tag credits of group 0 while LOOKUPs read the
+       group in every cycle, and a check of either bucket is owed a turn.
+
+A LOOKUP of an outside key stands for a new key of tag group 0 in a bucket and a bank that
+nothing else uses. It misses, writes nothing and holds no credit, so it never waits on the
+window, a bank or a credit, and it leaves nothing in the pipeline after issue. A stream of
+them reads group 0 in every cycle, which two keys of one bucket cannot do, since each waits
+five cycles behind its own previous event.
 
 Each cycle may bring an event of the run's set, a slot step and ``exp_ready``, which the
 neighbor may hold low for any time. ``res_ready`` is held high. The reaper is always
@@ -203,30 +218,40 @@ check) a link credit. Outside a forced turn it also keeps off the event's bank a
 event the last tag credit of their group (for a SEND) and the last link credit (for an event
 that may link).
 
-A forced turn is due after ``FORCE - 1`` event issues while the wheel is behind, and only
-while the check has its own expiry, tag and link credits. It holds the event only in a cycle
-in which the check meets no bank conflict of its own and did not wait on the window in the
+A forced turn is owed after ``FORCE - 1`` event issues while the wheel is behind, from the
+first cycle in which the check has its expiry credit. It is due while the check also has its
+tag credit and (a pop check) a link credit. A due turn holds the event only in a cycle in
+which the check meets no bank conflict of its own and did not wait on the window in the
 cycle before. While the turn is due and the check waited on the window in the cycle before,
 an event of the check's tag group gives its group to a pending tag write.
 
-The constant ``RULES`` selects the rest of the forced turn. With 11, the default, the model
-has the rules of release 1.1, in which a due turn keeps what its check needs until the check
-has issued:
+The constant ``RULES`` selects the rest of the forced turn. With 12, the default, the model
+has the rules of release 1.2, in which an owed turn keeps what its check needs until the
+check has issued:
 
 #. An event that may link leaves a pop check the last link credit, and a SEND of the check's
    tag group leaves it the last tag credit of that group. Such an event waits at IS.
+#. While the check has no tag credit, an event of its tag group gives the group to a pending
+   tag write, so that the write drains and a credit comes back.
 #. An event of the check's bucket waits at IS for as long as the turn is due.
 
-No event can then take the check's credits, so the turn stays due until the check issues.
-An event held only for a credit still reads its tag group, as in the RTL. With ``RULES`` set
-to 10 the model has the rules of release 1.0. An event of the check's bucket then waits only
-while the turn is due and the check waited on the window in the cycle before, and the check
-keeps no credit. Only ``pipeline_timers_credits_1_0`` runs with 10.
+No event can then take a credit that the check holds, and every credit that it lacks comes
+back within a few cycles (see Wait of an owed check). The turn therefore comes due and stays
+due until the check issues. An event held only for a credit still reads its tag group, as in
+the RTL, unless the second rule applies.
 
-The second rule changes no issue decision of the model by itself. In a cycle of a due turn
+With ``RULES`` set to 11 the model has the rules of release 1.1. The first rule then holds
+only while the turn is due, and the second not at all, so a check whose tag group has no
+credit waits until a write of the group drains. Events of the group that read it in every
+cycle keep the turn from coming due for as long as they last (R5-2). With 10 the model has
+the rules of release 1.0. An event of the check's bucket then waits only while the turn is
+due and the check waited on the window in the cycle before, and the check keeps no credit.
+``pipeline_lookups_1_1`` runs with 11 and ``pipeline_timers_credits_1_0`` with 10.
+
+The third rule changes no issue decision of the model by itself. In a cycle of a due turn
 in which the check did not wait on the window before, either the force holds the event or
-the check meets a bank conflict, which an event of its bucket meets too. What 1.1 fixes is
-that the turn can no longer lapse.
+the check meets a bank conflict, which an event of its bucket meets too. What 1.1 fixed is
+that a due turn can no longer lapse, and what 1.2 fixes is that an owed turn comes due.
 
 The wheel is behind while the walker has not entered the current slot and still has a
 chain, or while the offer register holds a late pop check. That is the plan's backlog (see
@@ -291,8 +316,9 @@ Checks
      - pipeline
    * - Forced turn
      - A forced turn holds an event that could otherwise issue for at most two cycles. A
-       check that has its credits and is owed a turn (its forced turn is due, or it is a
-       late pop check) issues within 15 such cycles.
+       check that has its credits and a due turn, or is a late pop check, issues within 15
+       such cycles. A check whose turn is owed issues within ``TURN + 7`` cycles of the
+       owed point, 22 in the model (see Wait of an owed check).
      - pipeline
 
 The issue property needs a mark. The model marks every check that issues outside a forced
@@ -319,10 +345,10 @@ cycle. That is the plan's one cycle for each tag write that drains ahead of the 
 event of the check's bucket that waits for the check waits on the window, as the interface
 specification states under Throughput and latency, and only the bound on stall cycles
 applies to it. The same holds for an event that leaves the check its last credit. The bound
-of 15 cycles for a check owed a turn is tight. The model finds a check that waits 14 such
-cycles: it waits out the window of its bucket, then ``FORCE - 1`` event issues, then the
-window again. Cycles without the check's credits are not counted,
-because the turn is not due then. ``pipeline_timers`` and ``pipeline_bug8`` count only
+of 15 cycles for a check with a due turn is tight. The model finds a check that waits 14
+such cycles: it waits out the window of its bucket, then ``FORCE - 1`` event issues, then the
+window again. Cycles without the check's credits are not counted in this bound, because the
+turn is not due then. The bound of an owed turn counts them. ``pipeline_timers`` and ``pipeline_bug8`` count only
 while the forced turn stays due, which is the plan's own claim (constant ``TURN_CHECK``).
 
 The pipeline model also has eight cover properties, which a run must hit: a cancel then
@@ -336,15 +362,19 @@ that cannot reach a cover names it, and the runner checks that it stays unhit:
   bank.
 * ``pipeline_port`` and ``pipeline_port_credits`` cannot hit the first two, because key 0
   never arms a timer and key 2 never cancels or loses its context while its node is linked.
-* Only the timers set and ``pipeline_port_credits`` hit the seventh. The link credit is at
-  stake only between an ACK with ``arm_rto`` and a pop check of the other bucket, which only
-  the timers set has. The tag credit is at stake only with two credits a group, because a
-  forced check waits on every window entry of its bucket, so that bucket holds at most one
-  credit, and an event that is otherwise ready holds none of its own bucket's. In
-  ``pipeline_bank`` no event shares a tag group with bucket 1. In ``pipeline`` and
-  ``pipeline_backlog`` bucket 1 has no context, and a reap check of it holds a credit
-  only while the reap check of context 0 that the sweep offers next keeps every SEND
-  waiting.
+* ``pipeline_lookups`` cannot hit the first two for the same reason, nor the fourth. All its
+  operations share tag group 0, so a check reads the group beside a waiting event only while
+  the event gives it to a pending write. A waiting SEND then needs the group's other credit,
+  which a check outside a forced turn leaves it, and a LOOKUP gives the group away only
+  while the check has to wait as well.
+* ``pipeline_port`` and ``pipeline_bank`` cannot hit the seventh. The tag credit is at stake
+  only with two credits a group, because a forced check waits on every window entry of its
+  bucket, so that bucket holds at most one credit, and an event that is otherwise ready
+  holds none of its own bucket's. ``pipeline_port`` has three, and in ``pipeline_bank`` no
+  event shares a tag group with bucket 1. ``pipeline`` and ``pipeline_backlog`` reach the
+  cover only on the rules of 1.2. A pop check of context 0 is owed its turn but waits for
+  the link credit, so the turn is not due, and a SEND of bucket 0 leaves it the last tag
+  credit of group 0.
 
 A context on both wheels (DR-14) is only in the context model, because the pipeline model
 has one wheel.
@@ -396,6 +426,46 @@ bound of 14 was set with two credits, where only one check can hold the write ba
 releases. At the RTL's five credits a group the same sequence gives 17 cycles, which has not
 been simulated.
 
+Wait of an owed check
+---------------------
+
+From the owed point the check keeps every credit that it has or gets back, so its wait is
+the time until its last missing credit comes back plus the wait of a due turn. We count
+cycles from the first cycle in which the turn is owed (cycle 0), at the model's sizes of two
+tag credits a group, one link credit and six stages from TC to WB.
+
+.. list-table:: Wait of an owed check in the model
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Credit
+     - Back by
+   * - Tag
+     - Cycle 6. A pending write of the check's group drains in cycle 0, because the events
+       of the group give the port to it and the check, which has no credit, does not read.
+       Otherwise both credits are held in the pipeline. An internal operation issued at
+       least two cycles before the owed point, because the force count needs an event issue
+       after it, so it is in CR at the latest. It reaches WB in cycle 4, where a teardown
+       puts its write into the buffer, and the write drains in cycle 5.
+   * - Link (pop check)
+     - Cycle 7. The one credit may be held by an event with ``arm_rto`` that issued in
+       cycle -1, the issue that made the turn owed. It is at WB in cycle 5, and its link
+       is written in cycle 6.
+
+The turn is due from cycle 7 at the latest and then waits at most 14 cycles (see Checks),
+so the check issues by cycle 21. That is 7 + 14 = 21 waiting cycles, and the model's bound
+(constant ``OWED``, one more) is derived from ``TURN`` in this way. The interface
+specification (Forced turns) derives the RTL's bound in the same way, from five tag credits a
+group, a link queue of 16 whose oldest link leaves within one link step, and the 20 cycles of
+a due turn.
+
+Murphi states the bound at the model's size, but the count of owed cycles is state of its
+own and adds about a fifth to the states of a run. ``pipeline_timers_credits`` and
+``pipeline_timers_credits_1_0`` are the largest runs already, so they leave the count
+at zero (constant ``OWED_CHECK`` set to 0) and check what they checked before.
+``pipeline_timers`` has the same events and checks the bound, and every other run on the
+rules of 1.2 checks it too.
+
 Rules decided by the models
 ===========================
 
@@ -433,9 +503,67 @@ The plan left the following open. Each is a rule of the specification.
 Counterexamples
 ===============
 
-No run on the issue rules of release 1.1 finds a fault. Five runs keep a rule, a bound or a
+No run on the issue rules of release 1.2 finds a fault. Six runs keep a rule, a bound or a
 claim that has since changed, and each must give its counterexample. With four threads a
 run may report another trace of the same fault.
+
+Owed turn that never comes due
+------------------------------
+
+``pipeline_lookups_1_1`` runs on the rules of release 1.1 and finds a check whose turn is
+owed but never comes due while LOOKUPs of its tag group issue in every cycle (R5-2). The
+check has no tag credit, because both writes of its group are pending, and a write drains
+only in a cycle in which nothing reads the group. In 1.1 nothing makes the LOOKUPs give the
+group up, so the turn waits for as long as they come. In the trace below the expiry queue
+stays empty, and bucket 1 has tag group 0 and bank 1, so every operation reads group 0 and
+the LOOKUPs meet no bank.
+
+.. list-table:: Trace of ``pipeline_lookups_1_1``
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Cycle
+     - What happens
+   * - 1 to 4
+     - A slot step starts a reaper sweep. The reap check of context 0 issues in cycle 4,
+       and that of context 1 takes the offer register.
+   * - 5, 6
+     - SEND of key 2 with ``arm_rto`` issues and creates context 1. Its tag write enters the
+       buffer of group 0 in cycle 6, and its node is linked at WB.
+   * - 6 to 10
+     - A LOOKUP issues in every cycle. The reap check of context 1 waits on the create in
+       the window and then finds group 0 read by the LOOKUP in every cycle.
+   * - 11, 12
+     - SEND of key 0 issues and creates context 0. Its write joins the first, so both
+       credits of group 0 are held by pending writes.
+   * - 13 to 15
+     - The slot count steps, the walker enters the slot of context 1's node and keeps its
+       pop check in the chain behind the reap check, and the count steps again. The wheel
+       is behind.
+   * - 16, 17
+     - A LOOKUP issues while the wheel is behind, which brings the force count to
+       ``FORCE - 1``.
+   * - 18 to 36
+     - The turn is owed from cycle 18, since the reap check has its expiry credit. It has
+       no tag credit, so it is not due and holds no event, and a LOOKUP issues and reads
+       group 0 in every cycle.
+   * - 37 to 39
+     - The port falls quiet after the LOOKUP of cycle 37. The write of context 1 drains in
+       cycle 38 and the turn is due in cycle 39, its 22nd cycle since it was owed, which
+       breaks the bound.
+
+On the rules of 1.2 the LOOKUP of cycle 18 gives group 0 to the pending write, which drains
+in that cycle, and the turn is due from cycle 19. ``pipeline_lookups`` passes with every
+cover that it can reach hit, and ``pipeline_bug9`` shows that the yield, not the keeping of
+credits, is what ends the wait.
+
+At the ports the same needs the five credits of a group held by pending writes, for example
+five creates of one tag group in other buckets with a LOOKUP in every cycle between them.
+The LOOKUPs are of keys of that group in banks that no create writes back, so they never
+wait. A timer node of the group whose slot the slot count has left then has its turn owed
+after 15 more LOOKUPs, and with ``ev_valid`` held high the 1.1 RTL sends no expiry until the
+LOOKUPs stop. The owed-turn phase of ``+test=expiry_burst`` does this, and on the 1.1 RTL the
+check's expiry came 232 cycles after its owed point, against a bound of 47.
 
 Forced check that loses its credits
 -----------------------------------
@@ -457,7 +585,7 @@ the model (keys 0 and 2 in buckets 0 and 1, one link credit) the trace is short:
 #. SEND of key 2 issues in cycle 29, since nothing holds bucket 1 now. The credit is back in
    cycle 30, the check meets that SEND, and the round from step 2 repeats for ever.
 
-On the rules of 1.1 the ACK in step 3 waits at IS, because the turn is due and the ACK would
+From the rules of 1.1 on the ACK in step 3 waits at IS, because the turn is due and the ACK would
 take the check's last link credit. The check issues in cycle 24, and
 ``pipeline_timers_credits`` passes with every cover hit. ``pipeline_port_credits`` shows the
 same rule for the last tag credit of a group, where a SEND of key 0 waits for a forced check
@@ -680,7 +808,7 @@ a counterexample, which shows that the checks bite.
      - Keys 2 and 0 create their contexts. ACK of key 0 issues, and the reap check of
        context 0 waits on it. The node of context 1 in the walker's chain makes the wheel
        behind, and the turn is due. SEND of key 2 with ``arm_rto``, which waits on nothing,
-       is held in three cycles in a row while the check waits. On the rules of 1.1 an event
+       is held in three cycles in a row while the check waits. From the rules of 1.1 on an event
        of the check's own bucket waits for the check in any case, so the run needs an event
        of the other bucket, which the default set lacks.
      - ``+test=expiry_burst`` (forced-turn chase, the SEND of a quiet bucket)
@@ -692,15 +820,21 @@ a counterexample, which shows that the checks bite.
        before, and the next event of key 0 issues first. The turn stays due and the check
        never issues.
      - not yet covered by a test
+   * - ``pipeline_bug9``
+     - Events of an owed check's tag group do not give way to its pending tag writes (run
+       as ``pipeline_lookups``).
+     - The trace of ``pipeline_lookups_1_1`` (see Owed turn that never comes due). Keeping
+       the credits from the owed point is not enough, because the check has no tag credit
+       to keep while the LOOKUPs hold both writes in the buffer.
+     - ``+test=expiry_burst`` (owed-turn phase, which fails on the 1.1 RTL)
 
-Two rules have no such run, because they cannot bite at these sizes. The last-tag-credit
-rule needs a check that reads a shared tag group while the event yields it to a pending
-write, and every credit then held is given back by the time the event's own wait ends. The
-tag port yield of events of a forced check's group needs events that read the group in every
-cycle, and two keys of one bucket cannot do that, since each waits five cycles behind its
-own previous event and yields after the first cycle of a window stall. ``+test=expiry_burst``
-covers that rule (forced check behind a create, with LOOKUPs of its tag group in every
-cycle).
+Two rules have no such run. The last-tag-credit rule cannot bite at these sizes, because it
+needs a check that reads a shared tag group while the event yields it to a pending write,
+and every credit then held is given back by the time the event's own wait ends. The tag port
+yield of events of a due check's group while the check waits on the window needs events that
+read the group in every cycle. Only the LOOKUPs of ``pipeline_lookups`` do that, and no run
+takes this yield away yet. ``+test=expiry_burst`` covers it (forced check behind a create,
+with LOOKUPs of its tag group in every cycle).
 
 What the models leave out
 =========================
@@ -730,6 +864,8 @@ The pipeline model leaves out the following:
   and an offer can all happen in one cycle,
 * the tag group select at TC, because a tag read is taken from the table at issue, and a full
   window,
+* the window entries, results and records of the LOOKUPs of outside keys, which share no
+  bucket, bank or credit with the two contexts,
 * the cycle after WB in which the RTL still counts a link credit as pending, so the model
   gives the credit back one cycle early,
 * more than two checks in a row on one tag group, which needs more tag credits than the
@@ -742,9 +878,10 @@ The pipeline model leaves out the following:
 Runs
 ====
 
-The figures below are from ``make model`` on 2026-12-21 with four threads, while other jobs
-shared the machine. The whole run took 29 minutes (28 min 44 s), and
-``pipeline_timers_credits`` is the longest at 263 s of its 300 s. A run whose verdict
+The figures below are from ``make model`` on 2026-12-21 with four threads, on the rules of
+release 1.2, while other jobs shared the machine. The whole run took 39 minutes, and
+``pipeline_timers_credits`` is the longest at 311 s of its 900 s. Under the same load it had
+run out of a limit of 300 s a little earlier, which is why the limit is now 900 s. A run whose verdict
 differs from the table's, or which times out, makes ``make model`` fail. The runner can
 also list a run as a known miss, which fails ``make model`` as well, and no run is listed
 now.
@@ -761,7 +898,7 @@ now.
    * - ``context``
      - 596,176
      - 7,434,256
-     - 21
+     - 24
      - pass
    * - ``context_bug1``
      - 10
@@ -774,105 +911,120 @@ now.
      - 0
      - link flag set exactly when one node exists
    * - ``pipeline``
-     - 5,466,970
-     - 29,270,170
-     - 176
-     - pass, seven covers hit
+     - 6,493,730
+     - 32,448,680
+     - 222
+     - pass, all eight covers hit
    * - ``pipeline_port_never``
-     - 28,846
-     - 73,318
-     - 0
+     - 29,672
+     - 81,932
+     - 1
      - check takes the tag port from a write the event waits for
    * - ``pipeline_backlog``
-     - 5,466,970
-     - 29,270,170
-     - 179
-     - pass, seven covers hit
+     - 6,493,730
+     - 32,448,680
+     - 226
+     - pass, all eight covers hit
    * - ``pipeline_backlog_entry``
-     - 1,693,869
-     - 6,063,151
-     - 39
+     - 3,141,517
+     - 12,516,686
+     - 80
      - forced check starves
    * - ``pipeline_port``
-     - 3,614,380
-     - 16,619,342
-     - 114
+     - 3,864,662
+     - 17,588,158
+     - 126
      - pass, five covers hit
    * - ``pipeline_port_14``
-     - 1,890,793
-     - 6,785,999
-     - 45
+     - 1,570,442
+     - 5,157,786
+     - 40
      - event port hangs
    * - ``pipeline_port_once``
-     - 70,632
-     - 142,746
+     - 67,049
+     - 139,650
      - 1
      - check holds a write back a second cycle
    * - ``pipeline_port_credits``
-     - 3,556,404
-     - 16,422,506
-     - 103
+     - 3,821,016
+     - 17,410,546
+     - 138
      - pass, six covers hit
    * - ``pipeline_bank``
-     - 5,070,836
-     - 26,629,058
-     - 153
+     - 6,004,244
+     - 29,601,096
+     - 199
      - pass, six covers hit
    * - ``pipeline_timers``
-     - 6,602,290
-     - 36,392,386
-     - 204
+     - 7,933,946
+     - 41,831,644
+     - 278
      - pass, all eight covers hit
    * - ``pipeline_timers_credits``
      - 8,508,326
      - 45,357,926
-     - 263
+     - 311
      - pass, all eight covers hit
    * - ``pipeline_timers_credits_1_0``
-     - 5,375,174
-     - 22,004,413
-     - 129
+     - 5,990,217
+     - 25,739,686
+     - 171
      - forced check starves
+   * - ``pipeline_lookups``
+     - 3,415,164
+     - 19,518,648
+     - 143
+     - pass, five covers hit
+   * - ``pipeline_lookups_1_1``
+     - 2,983,594
+     - 15,432,645
+     - 113
+     - owed forced check starves
    * - ``pipeline_bug1``
-     - 4,235
-     - 8,359
-     - 0
+     - 4,496
+     - 7,260
+     - 1
      - context read passes an older write
    * - ``pipeline_bug2``
-     - 334,270
-     - 1,024,263
-     - 6
+     - 208,225
+     - 677,556
+     - 5
      - event port hangs
    * - ``pipeline_bug3``
-     - 3,416,786
-     - 14,833,476
-     - 88
+     - 3,650,710
+     - 15,813,087
+     - 109
      - forced turn holds an event beyond two cycles
    * - ``pipeline_bug4``
-     - 405,296
-     - 1,347,770
-     - 8
+     - 526,019
+     - 1,858,157
+     - 12
      - no expiry a revolution late
    * - ``pipeline_bug5``
-     - 202,110
-     - 694,769
-     - 4
+     - 211,986
+     - 713,419
+     - 5
      - event waits on a check issued beside it
    * - ``pipeline_bug6``
-     - 211,134
-     - 543,112
-     - 3
+     - 230,172
+     - 624,962
+     - 4
      - event waits on a check issued beside it
    * - ``pipeline_bug7``
-     - 79,919
-     - 166,627
-     - 1
+     - 114,570
+     - 231,272
+     - 2
      - forced turn holds an event beyond two cycles
    * - ``pipeline_bug8``
-     - 1,192,403
-     - 4,734,710
-     - 28
+     - 1,110,070
+     - 3,833,004
+     - 26
      - forced check starves
+   * - ``pipeline_bug9``
+     - 2,476,913
+     - 11,647,673
+     - 83
+     - owed forced check starves
 
 The state counts of a run that finds a counterexample vary from run to run, because the
 four threads race to the first error.

@@ -6,7 +6,8 @@ const
 
   -- events: 0 keys 0 and 1 share bucket 0 and bucket 1 sees only reap checks,
   -- 1 key 2 arms timers in bucket 1 beside ACKs of key 0, which miss, 2 key 0
-  -- creates and is acked beside the timers of key 2
+  -- creates and is acked beside the timers of key 2, 3 keys 0 and 2 create
+  -- beside LOOKUPs of outside keys in tag group 0
   EVENTS: 0;
 
   -- tag group and bank of bucket 1 (bucket 0 has group 0 and bank 0)
@@ -29,12 +30,21 @@ const
   -- checks in a row that read the group and one cycle for the drain.
   WAIT: BUFFER + 13;
 
-  -- cycles that an op owed a forced turn may wait, plus one
+  -- cycles that an op with a due forced turn may wait, plus one
   TURN: 15;
 
-  -- op owed a turn: 1 while its forced turn stays due, 2 over all cycles in
-  -- which it has its credits and a due turn or is a pop check of a slot
-  -- that the count has left
+  -- cycles from the owed point of a forced turn until its op issues, plus
+  -- one. The op's last credit comes back within 7 cycles (a link credit held
+  -- from TC, 6 stages and the queue write), and the due turn then takes up
+  -- to TURN - 1 more.
+  OWED: TURN + 7;
+
+  -- 1 checks the wait of an owed turn, 0 leaves the count at zero
+  OWED_CHECK: 1;
+
+  -- op entitled to a turn: 1 while its forced turn stays due, 2 over all
+  -- cycles in which it has its credits and a due turn or is a pop check of
+  -- a slot that the count has left
   TURN_CHECK: 2;
 
   -- backlog flag: 0 set by a node of a slot that the count has left, in the
@@ -48,16 +58,20 @@ const
   -- all, 2 a check never takes it
   PORT_CHECK: 0;
 
-  -- issue rules of release 1.0 (10) or 1.1 (11). In 1.1 a due forced turn
-  -- keeps the op's credits and holds events of its bucket until the op issues.
-  RULES: 11;
+  -- issue rules of release 1.0 (10), 1.1 (11) or 1.2 (12). In 1.1 a due
+  -- forced turn keeps the op's credits and holds events of its bucket until
+  -- the op issues. In 1.2 the credits are kept from the owed point on, and
+  -- events of the op's group give way to its pending tag writes until it has
+  -- a tag credit.
+  RULES: 12;
 
   -- 0 as specified, 1 internal ops stall like events (no bucket stall),
   -- 2 no tag port yield after a window stall, 3 forced turn without the
   -- op's own credits, 4 late relink written to its own slot, 5 internal op
   -- beside the event takes its bank, 6 internal op beside the event takes
   -- its last link credit, 7 forced turn holds the event while its op waits
-  -- on the window, 8 no wait of events of the forced op's bucket
+  -- on the window, 8 no wait of events of the forced op's bucket, 9 no tag
+  -- port yield to the pending writes of an owed op's group
   BUG: 0;
 
 type
@@ -69,12 +83,13 @@ type
   Ahead: -2..PERIOD;
   Stage: 1..6;
   Fill: 0..BUFFER;
-  Kind: enum {SEND, ACK, POP, REAP};
+  Kind: enum {SEND, ACK, POP, REAP, LOOKUP};
   Flag: enum {NONE, ARM, CANCEL};
   Outcome: enum {MISS, HIT, CREATE};
 
-  -- events at the port: opcode, key and flag
-  Arrival: enum {QUIET, SEND0, ARM0, CANCEL0, ACK0, ACK_ARM0, SEND1, SEND2, ARM2, CANCEL2};
+  -- events at the port: opcode, key and flag. OUTSIDE is a LOOKUP of a new
+  -- key of tag group 0 in a bucket and bank of its own.
+  Arrival: enum {QUIET, SEND0, ARM0, CANCEL0, ACK0, ACK_ARM0, SEND1, SEND2, ARM2, CANCEL2, OUTSIDE};
 
   Tag: record
     valid: boolean;
@@ -152,6 +167,7 @@ type
     offer_group: Group;
     offer_hazard: boolean;
     credit: boolean;
+    force_owed: boolean;
     force_due: boolean;
     force: boolean;
     force_wait: boolean;
@@ -187,6 +203,7 @@ var
   held: 0..2;
   stolen: 0..BUFFER-1;
   turn: 0..TURN;
+  owing: 0..OWED;
 
   -- wheel unit
   now: Row;
@@ -297,6 +314,9 @@ function PipeHazard(skip: boolean): boolean;
 var
   ctx: Ctx;
 begin
+  if hs.kind = LOOKUP then
+    return false;
+  end;
   ctx := KeyCtx(hs.key);
   for s: Stage do
     if pipe[s].valid & pipe[s].ctx = ctx & !(skip & pipe[s].beside) then
@@ -313,6 +333,9 @@ var
   ctx: Ctx;
   group: Group;
 begin
+  if hs.kind = LOOKUP then
+    return false;
+  end;
   ctx := KeyCtx(hs.key);
   group := GroupOf(ctx);
   for i: 0..BUFFER-1 do
@@ -743,7 +766,7 @@ begin
   decision.bank := false;
   decision.tag_ok := true;
   decision.link_ok := true;
-  if hs.valid then
+  if hs.valid & hs.kind != LOOKUP then
     decision.event_ctx := KeyCtx(hs.key);
     decision.event_group := GroupOf(decision.event_ctx);
     decision.hazard := EventHazard(false);
@@ -756,6 +779,7 @@ begin
   decision.offer_group := 0;
   decision.offer_hazard := false;
   decision.credit := false;
+  decision.force_owed := false;
   decision.force_due := false;
   decision.force := false;
   decision.force_wait := false;
@@ -773,7 +797,7 @@ begin
     -- tag credit and its last link credit.
     room := true;
     if hs.valid then
-      if BankOf(decision.event_ctx) = BankOf(offer.ctx) & BUG != 5 then
+      if hs.kind != LOOKUP & BankOf(decision.event_ctx) = BankOf(offer.ctx) & BUG != 5 then
         room := false;
       end;
       if hs.kind = SEND & decision.event_group = decision.offer_group then
@@ -786,17 +810,19 @@ begin
       end;
     end;
 
-    -- The turn holds the event only while its op meets no bank conflict and
-    -- did not wait on the window in the cycle before.
+    -- The turn is owed once the op has its expiry credit, and due once it
+    -- has all its credits. It holds the event only while its op meets no bank
+    -- conflict and did not wait on the window in the cycle before.
+    decision.force_owed := urgent & force_count = FORCE - 1 & ExpiryHeld() < EXPIRY;
     decision.force_due := urgent & force_count = FORCE - 1 & (credit | BUG = 3);
     decision.force := decision.force_due & !offer_bank & (!offer_blocked | BUG = 7);
     decision.force_wait := decision.force_due & offer_blocked & BUG != 7;
     offer_yield := offer_blocked | !credit | offer_bank | (!decision.force & !room);
 
-    -- From 1.1 on a due turn keeps what its op needs. The event leaves the op
-    -- the last link credit and the last tag credit of the op's group, so the
-    -- turn cannot lapse before the op issues.
-    if RULES = 11 & hs.valid & decision.force_due then
+    -- From 1.1 on a due turn keeps what its op needs, and from 1.2 on an owed
+    -- one. The event leaves the op the last link credit and the last tag
+    -- credit of the op's group, so the turn cannot lapse before the op issues.
+    if hs.valid & ((RULES = 11 & decision.force_due) | (RULES = 12 & decision.force_owed)) then
       if MayLink(hs) & offer.kind = POP & LinkHeld(false) + 1 >= LINKS then
         decision.force_credit := true;
       end;
@@ -808,17 +834,20 @@ begin
   end;
 
   -- Events of the op's bucket wait while its turn is due (from 1.1) or while
-  -- it waits on the window (1.0), and events of its group let pending tag
-  -- writes drain while it waits on the window.
-  if RULES = 11 then
-    decision.reserve := decision.force_due & hs.valid & decision.event_ctx = offer.ctx
-                       & BUG != 8;
+  -- it waits on the window (1.0). Events of its group let pending tag writes
+  -- drain while it waits on the window, and from 1.2 on also while its owed
+  -- turn lacks a tag credit.
+  if RULES >= 11 then
+    decision.reserve := decision.force_due & hs.valid & hs.kind != LOOKUP
+                       & decision.event_ctx = offer.ctx & BUG != 8;
   else
-    decision.reserve := decision.force_wait & hs.valid & decision.event_ctx = offer.ctx
-                       & BUG != 8;
+    decision.reserve := decision.force_wait & hs.valid & hs.kind != LOOKUP
+                       & decision.event_ctx = offer.ctx & BUG != 8;
   end;
-  decision.force_yield := decision.force_wait & hs.valid
-                        & decision.event_group = decision.offer_group;
+  decision.force_yield := (decision.force_wait
+                           | (RULES = 12 & decision.force_owed & BUG != 9
+                              & TagHeld(decision.offer_group, false) >= BUFFER))
+                        & hs.valid & decision.event_group = decision.offer_group;
   yield := hs.valid & ((blocked & BUG != 2) | !decision.tag_ok | decision.bank
                        | !decision.link_ok | decision.force_yield);
 
@@ -870,11 +899,13 @@ begin
   case ARM0, CANCEL0, SEND1:
     return EVENTS = 0;
   case ACK0:
-    return true;
+    return EVENTS != 3;
   case ARM2:
     return EVENTS != 0;
   case ACK_ARM0, SEND2, CANCEL2:
     return EVENTS = 1;
+  case OUTSIDE:
+    return EVENTS = 3;
   end;
   return false;
 end;
@@ -891,7 +922,7 @@ ruleset arrival: Arrival; step: boolean; expiry_ready: boolean do
   var
     linking: boolean;
     behind: boolean;
-    owed: boolean;
+    entitled: boolean;
     event_ctx: Ctx;
     event_group: Group;
     issue: boolean;
@@ -905,8 +936,8 @@ ruleset arrival: Arrival; step: boolean; expiry_ready: boolean do
     linking := queued.valid;
     -- the op has its credits and a due forced turn, or it is a pop check of
     -- a slot that the count has left
-    owed := offer.valid & decision.credit
-          & (decision.force_due | (TURN_CHECK = 2 & offer.kind = POP & offer.late));
+    entitled := offer.valid & decision.credit
+              & (decision.force_due | (TURN_CHECK = 2 & offer.kind = POP & offer.late));
     if BEHIND = 1 then
       behind := lag = 1 & (chain.valid | (offer.valid & offer.kind = POP));
     elsif BEHIND = 2 then
@@ -923,7 +954,7 @@ ruleset arrival: Arrival; step: boolean; expiry_ready: boolean do
     -- a check issued beside the event must not be what holds it
     stole := false;
     if hs.valid & !issue & !force & !decision.reserve & !decision.force_credit then
-      spared := !EventHazard(true) & !BankConflict(event_ctx, true)
+      spared := !EventHazard(true) & !(hs.kind != LOOKUP & BankConflict(event_ctx, true))
               & (hs.kind != SEND | TagHeld(event_group, true) < BUFFER)
               & (!MayLink(hs) | LinkHeld(true) < LINKS)
               & !(((blocked & BUG != 2) | decision.force_yield) & Pending(event_group, true));
@@ -931,7 +962,7 @@ ruleset arrival: Arrival; step: boolean; expiry_ready: boolean do
 
       -- a check that reads the group the event gave up keeps a write it waits for
       if decision.offer_grant & decision.offer_group = event_group & !decision.grant
-         & Buffered(event_ctx) then
+         & hs.kind != LOOKUP & Buffered(event_ctx) then
         stole := true;
         switch PORT_CHECK
         case 0:
@@ -951,9 +982,12 @@ ruleset arrival: Arrival; step: boolean; expiry_ready: boolean do
       assert held < 2 "forced turn holds an event beyond two cycles";
     end;
 
-    -- an op that is owed a forced turn gets it
-    if owed & !offer_issue then
+    -- an op entitled to a forced turn gets it, and so does one whose turn is owed
+    if entitled & !offer_issue then
       assert turn + 1 < TURN "forced check starves";
+    end;
+    if OWED_CHECK = 1 & decision.force_owed & !offer_issue then
+      assert owing + 1 < OWED "owed forced check starves";
     end;
 
     if offer_issue & hs.valid & !force then
@@ -1057,7 +1091,8 @@ ruleset arrival: Arrival; step: boolean; expiry_ready: boolean do
     -- The tag read at IS must see no write still buffered for its bucket.
     undefine issued;
     issued.valid := false;
-    if issue then
+    -- a LOOKUP of an outside key misses and leaves nothing in the pipeline
+    if issue & hs.kind != LOOKUP then
       issued := hs;
       issued.ctx := event_ctx;
       assert !Buffered(event_ctx) "tag read misses a buffered write";
@@ -1126,10 +1161,15 @@ ruleset arrival: Arrival; step: boolean; expiry_ready: boolean do
         offer.stole := true;
       end;
     end;
-    if owed & !offer_issue then
+    if entitled & !offer_issue then
       turn := turn + 1;
     elsif !offer.valid | TURN_CHECK = 1 then
       turn := 0;
+    end;
+    if OWED_CHECK = 1 & decision.force_owed & !offer_issue then
+      owing := owing + 1;
+    else
+      owing := 0;
     end;
 
     -- issue registers
@@ -1171,6 +1211,8 @@ ruleset arrival: Arrival; step: boolean; expiry_ready: boolean do
         case CANCEL2:
           hs.key := 2;
           hs.flag := CANCEL;
+        case OUTSIDE:
+          hs.kind := LOOKUP;
         end;
       end;
     end;
@@ -1234,6 +1276,7 @@ begin
   held := 0;
   stolen := 0;
   turn := 0;
+  owing := 0;
   now := 0;
   lag := 0;
   undefine rows;

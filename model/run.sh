@@ -34,12 +34,13 @@ check() {
     esac
   done
 
-  rumur --threads 4 --deadlock-detection stuck --pack-state off \
+  # start with a large state table, so that no run spends time growing it
+  rumur --threads 4 --deadlock-detection stuck --pack-state off --set-capacity 17179869184 \
     --output "$build/$name.c" "$source"
   cc -O2 -mcx16 -o "$build/$name" "$build/$name.c" -lpthread
 
   SECONDS=0
-  timeout 300 "$build/$name" > "$log" 2>&1 || rc=$?
+  timeout 900 "$build/$name" > "$log" 2>&1 || rc=$?
   local states
   states=$(grep -E '^[[:space:]]*[0-9]+ states, [0-9]+ rules fired' "$log" | tail -1 | sed 's/^[[:space:]]*//')
   [ -n "$states" ] || states=$(grep -E 'states explored' "$log" | tail -1 | sed 's/^[[:space:]]*//')
@@ -94,9 +95,9 @@ check pdct_context.m context_bug1 1 "hit on another incarnation"
 check pdct_context.m context_bug2 2 "link flag set exactly when one node exists"
 
 # keys 0 and 1 in bucket 0, both buckets in tag group 0
-check pdct_pipeline.m pipeline 0 pass "unreached=event leaves a forced check its last credit"
+check pdct_pipeline.m pipeline 0 pass
 check pdct_pipeline.m pipeline_port_never 0 "check takes the tag port from a write the event waits for" PORT_CHECK=2
-check pdct_pipeline.m pipeline_backlog 0 pass BEHIND=2 "unreached=event leaves a forced check its last credit"
+check pdct_pipeline.m pipeline_backlog 0 pass BEHIND=2
 check pdct_pipeline.m pipeline_backlog_entry 0 "forced check starves" BEHIND=1
 
 # key 0 creates beside the timers of key 2, three tag credits a group
@@ -113,10 +114,16 @@ check pdct_pipeline.m pipeline_port_credits 0 pass EVENTS=2 "unreached=teardown 
 check pdct_pipeline.m pipeline_bank 0 pass GROUP1=1 BANK1=0 "unreached=check issues beside a waiting event" \
   "unreached=event leaves a forced check its last credit"
 
-# timers of key 2 in bucket 1 beside the ACKs of key 0, banks and tag groups apart
+# timers of key 2 in bucket 1 beside the ACKs of key 0, banks and tag groups apart. With the
+# owed count the last two would not finish in time.
 check pdct_pipeline.m pipeline_timers 0 pass EVENTS=1 GROUP1=1 TURN_CHECK=1
-check pdct_pipeline.m pipeline_timers_credits 0 pass EVENTS=1 GROUP1=1
-check pdct_pipeline.m pipeline_timers_credits_1_0 0 "forced check starves" EVENTS=1 GROUP1=1 RULES=10
+check pdct_pipeline.m pipeline_timers_credits 0 pass EVENTS=1 GROUP1=1 OWED_CHECK=0
+check pdct_pipeline.m pipeline_timers_credits_1_0 0 "forced check starves" EVENTS=1 GROUP1=1 RULES=10 OWED_CHECK=0
+
+# keys 0 and 2 create beside LOOKUPs of outside keys that read tag group 0 in every cycle
+check pdct_pipeline.m pipeline_lookups 0 pass EVENTS=3 "unreached=teardown then reuse with the node linked" \
+  "unreached=cancel then re-arm with the node linked" "unreached=check issues beside a waiting event"
+check pdct_pipeline.m pipeline_lookups_1_1 0 "owed forced check starves" EVENTS=3 RULES=11
 
 check pdct_pipeline.m pipeline_bug1 1 "context read passes an older write"
 check pdct_pipeline.m pipeline_bug2 2 "event port hangs"
@@ -126,5 +133,6 @@ check pdct_pipeline.m pipeline_bug5 5 "event waits on a check issued beside it" 
 check pdct_pipeline.m pipeline_bug6 6 "event waits on a check issued beside it" EVENTS=1 GROUP1=1 TURN_CHECK=1
 check pdct_pipeline.m pipeline_bug7 7 "forced turn holds an event beyond two cycles" EVENTS=2
 check pdct_pipeline.m pipeline_bug8 8 "forced check starves" TURN_CHECK=1
+check pdct_pipeline.m pipeline_bug9 9 "owed forced check starves" EVENTS=3
 
 exit $failed
