@@ -760,6 +760,11 @@ wait, for one of these reasons:
 On random traffic over established contexts this gives about 733 M events/s, against the
 port's worst case of 676 M packets/s. The plan derives this figure.
 
+Once the link queue is full, n events that may link (an ACK or SEND with the arm flag, or a
+CLOSE) are accepted within the link steps of their links plus 12 cycles, with the link step of
+Latency of each event. With a wheel behind and no slot entry in between, that is at least one
+such event in four cycles (212 M/s).
+
 An event that does not wait at issue has its result valid (``res_valid`` high) from the
 seventh rising edge after the edge that accepted it, as long as the result queue ahead of it
 drains. The bound is 11 cycles. Two different keys of one bucket that both hit and are
@@ -877,16 +882,25 @@ since a result is valid six edges after its event issued.
      - While a wheel may be behind, 2 more for a forced turn, once in any 15 events in a row,
        plus one for each tag write of its group that drains ahead of a waiting forced check (at
        most 5). One more for a bank conflict with an internal operation, while a timer check or
-       reap may be under way. For an event of a bucket that a timer check or reap may hold, 13 more, or 33 while a wheel may be behind,
-       since the event of a due forced check's bucket first waits up to 20 cycles for the check
-       to issue.
+       reap may be under way. For an event of a bucket that a timer check or reap may hold, 13
+       more, or 33 while a wheel may be behind, since the event of a due forced check's bucket
+       first waits up to 20 cycles for the check to issue.
+   * - Kept credits
+     - While a wheel may be behind, for an event that may link and for a SEND of a tag group
+       that has a node on a wheel whose walk may not have ended, at least ``s + 35`` plus 6
+       for each slot entry of a wheel until its result is valid. Such an event may need a credit
+       that an owed check keeps, and then waits up to 28 cycles plus 6 for each slot entry until
+       the check has issued, and 7 more until a credit comes back for itself.
 
 A timer check may hold a bucket when one of its contexts has a node on a wheel whose slot has
 been entered and whose walk may not have ended, and every bucket while a reaper sweep may be
 running. A tag write may still wait in the buffer for 64 cycles after its create was accepted
-or its teardown's expiry word became valid. A write drains in the first cycle in which its
-group is not read, so a longer wait needs a candidate of that group at issue in every cycle,
-which the traffic of the port does not sustain (see Forced turns). The bound is ``t - a + 10`` cycles, or one more than the edge at which the result of
+or its teardown's expiry word became valid, and beyond that for as long as its group has been
+read in every cycle since. A write drains in the first cycle in which its group is not read,
+so the longer wait needs a candidate of that group at issue in every cycle, none of them
+stalled. Events of one tag group at one per cycle can do that for as long as they last, and
+an owed forced check of the group ends it (see Forced turns). The
+bound is ``t - a + 10`` cycles, or one more than the edge at which the result of
 the event before it left the port, counted from ``a``, where that is later. It equals 11
 exactly when ``t = a + 1``. An event whose result comes later than its bound breaks the
 specification.

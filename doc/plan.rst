@@ -611,6 +611,22 @@ at one event in three cycles (283 M/s). Links to scattered slots, which occur wh
 contexts are linked for the first time after a period was changed, take three cycles of the
 commit step each and run at the same rate.
 
+The link steps also give a floor under the rate of events that link. Once the link queue is
+full, such an event issues only when the link 16 places ahead of it has left, and links leave
+in order, each at most one link step after the one before. So n events that link, accepted
+while the queue stays full, span at most the link steps of their links plus about 12 cycles
+for the first event's way from issue to the queue and its credit's return. A link step is 1
+cycle into the filling slot and 3 otherwise, plus 1 while a wheel may be behind and 6 for each
+slot entry in between. With a wheel behind and no slot entry that is one event in four
+cycles, 212 M/s. The 6 cycles of a slot entry are its worst case, with a walk to start and
+a chain to read. The fast-slot run of the testbench enters a slot of each wheel every 4
+cycles, most of them empty, so the stated steps give only 108 M/s there, while the link port
+carries 314 M/s. That floor holds for every legal pipeline, but it is far too low to show a
+link step that has grown by one cycle. The testbench therefore also checks a tighter floor in
+that run, each link at its commit step and half a cycle for each slot step. The half cycle is
+the share of the walker and the slot entries that release 1.2 showed in that run, not a
+derived worst case.
+
 All arms of one wheel in one slot time have the same deadline slot, so with a fixed period
 the slot macro sees about one slot entry and one move of the filling slot per slot, plus one
 read and write per relink or late link. An empty slot entry takes one to three cycles, so a
