@@ -9,7 +9,9 @@ entries a group, eight expiry queue entries and the reaper's new order), the spe
 was reviewed a third time (R3), and the changes that came out of that review and of the
 latency trace were reviewed a fourth time (R4). The rule of release 1.1, under which a due
 forced turn keeps its credits and the wait of its bucket, was reviewed a fifth time (R5),
-with the per-event latency bound of the interface. Each row gives
+with the per-event latency bound of the interface. The rule of release 1.2, under which a
+forced turn is owed before it is due and the events give its tag group's writes the port, was
+reviewed a sixth time (R6). Each row gives
 the failing case, its severity, the fix now in the specification, and the test or run that
 shows the fix holds. Runs written ``+test=...`` are testbench runs on the RTL, and model runs
 are those of the chapter Protocol models. Where a run covers a case only in part, the row says
@@ -315,11 +317,15 @@ so.
        every cycle, none of them stalled, keep every write of that group from draining, so the
        turn never comes due while they last.
      - serious
-     - Not fixed in 1.1. It predates the change and needs an unbroken run of one tag group at
-       one event per cycle. The interface (Forced turns) now states the limit. A fix would give
-       the port to pending writes while a turn waits for its tag credit, which changes the
-       tag port's arbitration on the tag compare path.
-     - None. Listed as open.
+     - Fixed in release 1.2 by a netlist change on the routed 1.1 database. The turn is owed
+       once the check holds its expiry credit. From then on events leave the check its last
+       link and tag credits, and while it has no tag credit the events of its group give the
+       tag port to the group's pending writes. An owed check issues within 28 cycles, plus 6
+       for each slot entry.
+     - ``+test=expiry_burst`` (owed-turn phase, 240 cycles of LOOKUPs of one group, fails on the
+       1.1 RTL with the expiry 232 cycles after the owed point against a bound of 47, and gives 7
+       on 1.2), the forced-turn bound of every testbench run, and model runs
+       ``pipeline_lookups``, ``pipeline_lookups_1_1`` and ``pipeline_bug9``.
    * - R5-3
      - The latency term behind a create (12 cycles after the create issued) broke when other
        events of the group kept the create's tag write in the buffer before the event arrived:
@@ -348,3 +354,84 @@ so.
        the ports, and no event has broken its bound on them in the runs, so this part stays a
        known weakness of the check.
      - Per-event latency check of every testbench run.
+   * - R6-1
+     - An event that may link, behind a pop check that is owed but lacks its link credit,
+       waits for a second credit, since the first that comes back stays with the check. The
+       link-credit term of the per-event bound counted on the sixteenth-latest credit and came
+       short by up to a link step, more with a slot entry in between.
+     - serious
+     - Specification corrected. While a wheel may be behind, an event that would take a
+       credit kept for an owed check gets the owed wait in its bound (Latency of each event).
+     - Per-event latency check of every testbench run (kept-credit term). The testbench cannot
+       see whether a credit is really kept, so it grants the wait to every such event while a
+       wheel may be behind.
+   * - R6-2
+     - A SEND of the owed check's group that would take the check's last tag credit still
+       reads its group, so no write of the group drains until the check has issued. Its wait
+       runs up to the owed bound, well past the forced-turn allowance of the per-event bound.
+     - serious
+     - Kept in the RTL, which keeps the tag port's choice a short path from HS. The wait is
+       bounded by the owed bound, and the specification now grants it (plan, Internal
+       operations, and the interface's per-event bound).
+     - Per-event latency check of every testbench run (kept-credit term). The testbench cannot
+       see whether a credit is really kept, so it grants the wait to every such event while a
+       wheel may be behind.
+   * - R6-3
+     - The documents said a turn is due once the check holds its tag and link credits, which
+       read as a link credit for a reap check too. Nothing keeps a link credit for a reap
+       check, so built that way it could wait without bound behind linking events.
+     - minor
+     - Wording corrected in the plan and the interface: a link credit only for a pop check.
+       The RTL takes no link credit for a reap check.
+     - None. In the RTL the due term and the credit keep take a link credit into account only
+       for a pop check. No run holds a forced reap check beside a full link queue.
+   * - R6-4
+     - The interface gave the owed waits twice and said that any other event loses at most
+       two cycles to a forced turn, leaving out the tag drains that it lets pass.
+     - editorial
+     - The two-cycle statement now counts the drains (five while the check waits on the
+       window, one while it is owed without a tag credit).
+     - Per-event latency check of every testbench run.
+   * - R6-5
+     - The plan gave a link credit back two edges after its link left the queue, the
+       interface one.
+     - minor
+     - The plan now says one edge, as the interface and the registered free count do.
+     - Per-event latency check of every testbench run (link-credit term, one edge).
+   * - R6-6
+     - The measured event rates predate release 1.2, and a forced turn that costs two cycles
+       on average would take the rate under 676 M/s at full forced load.
+     - minor
+     - The line-rate runs were measured again on the 1.2 RTL (release 1.2 record).
+     - Line-rate runs on the 1.2 RTL: 767 M/s (workload), 717 (create burst), 753 (expiry
+       burst) and 794 (races), the same as on 1.1.
+   * - R6-7
+     - The forced share of 53 M checks per second assumes each check finds its credits. With
+       the whole owed wait on every check it falls to about 20 M per second.
+     - minor
+     - The plan (Forced share) now gives the worst case beside the usual one.
+     - None. A statement of capacity, not a bound that a run checks.
+   * - R6-8
+     - The owed and due bounds do not count a full hazard window, which at a depth of 8 can
+       fill in a create burst.
+     - minor
+     - No change. The block is built with a window of 24 entries, which at most 14 ever fill
+       (plan, Hazard window), so the window is never full.
+     - None. Stands on the plan's window sizing.
+   * - R6-9
+     - The new terms could lengthen the issue decision or the tag port's choice.
+     - minor
+     - Checked on the routed layout. The new cells sit on the tag port's choice and cost
+       about 18 ps there, and the block keeps its setup slack (release 1.2 ECO record).
+     - Sign-off of the release 1.2 configuration (slack).
+   * - R6-10
+     - Sentences of the plan still described the 1.1 turn (the 16th choice, a turn made due
+       by a wheel that is behind, credits that come back only by drains).
+     - editorial
+     - Plan corrected.
+     - None.
+   * - R6-11
+     - The interface carried the fault history of releases 1.0 and 1.1.
+     - editorial
+     - History removed from the interface. It stands in this table.
+     - None.
