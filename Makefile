@@ -39,7 +39,8 @@ define content_stamp
 	@if cmp -s $(1).new $(1); then rm -f $(1).new; else mv $(1).new $(1); fi
 endef
 
-.PHONY: views-1.0 views-1.1 ci signoff bench bench-seeds lint model early check-cells check-cells-bad place route final
+.PHONY: views-1.0 views-1.1 ci signoff bench bench-seeds lint model early check-cells check-cells-bad place route final \
+        latency-check latency-check-bad
 
 views-1.0:
 	@$(MAKE) --no-print-directory views $(VIEWS_1.0)
@@ -94,7 +95,32 @@ ci-signoff-eco2:
 	@$(MAKE) --no-print-directory eco-src ECO_RELEASE=1.2
 	signoff run $(ECO2_SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_eco2
 
-CI_STEPS = ci-signoff ci-signoff-eco ci-signoff-eco2 check-cells-bad xcheck xcheck-bad \
+# Latency of each event with the pipeline's issue register observed, on the release 1.2 sources,
+# and on two spoiled copies of them that it must fail. The large bench file builds at -O0, which
+# takes minutes where the default takes most of an hour.
+LATENCY_DIR = $(ECO_DIR_1.2)/latency
+LATENCY_RUN = OPT=-O0 JOBS=$(SIM_THREADS) FLOW_HOME=$(FLOW_HOME) sh $(CURDIR)/tests/latency/run.sh
+LATENCY_BAD = latency_slow_result latency_credit_hold_late
+
+latency-check:
+	@$(MAKE) --no-print-directory eco-src ECO_RELEASE=1.2
+	cd $(ECO_DIR_1.2)/src && $(LATENCY_RUN) $(abspath $(LATENCY_DIR))/good
+
+latency-check-bad:
+	@$(MAKE) --no-print-directory eco-src ECO_RELEASE=1.2
+	@for case in $(LATENCY_BAD); do \
+	  rm -rf $(LATENCY_DIR)/$$case; mkdir -p $(LATENCY_DIR)/$$case; \
+	  cp -r $(ECO_DIR_1.2)/src/rtl $(ECO_DIR_1.2)/src/tb $(LATENCY_DIR)/$$case/; \
+	  patch -s -p1 -d $(LATENCY_DIR)/$$case < tests/cases/$$case.patch || exit 1; \
+	  if (cd $(LATENCY_DIR)/$$case && $(LATENCY_RUN) $(abspath $(LATENCY_DIR))/$$case/build) \
+	       > $(LATENCY_DIR)/$$case.log 2>&1; then \
+	    cat $(LATENCY_DIR)/$$case.log; echo "the latency check passed $$case"; exit 1; \
+	  fi; \
+	  grep -m 1 'BENCH FAIL' $(LATENCY_DIR)/$$case.log; \
+	  echo "the latency check failed on $$case, as it must"; \
+	done
+
+CI_STEPS = ci-signoff ci-signoff-eco ci-signoff-eco2 latency-check latency-check-bad check-cells-bad xcheck xcheck-bad \
            layout-place layout-report layout-gate layout-gate-bad equiv-placed early \
            layout-check layout-check-bad scan-shift scan-shift-bad
 
@@ -124,5 +150,6 @@ signoff:
 	  signoff run $(ECO2_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --record || status=1; \
 	  CI_LOGS=$(BUILD)/own_checks $(OWN_CHECKS_1.0) bash scripts/run_steps.sh layout-def $(OWN_CHECKS) || status=1; \
 	  CI_LOGS=$(ECO_DIR_1.1)/own_checks $(OWN_CHECKS_1.1) bash scripts/run_steps.sh eco-layout $(OWN_CHECKS) || status=1; \
-	  CI_LOGS=$(ECO_DIR_1.2)/own_checks $(OWN_CHECKS_1.2) bash scripts/run_steps.sh eco-layout $(OWN_CHECKS) || status=1; \
+	  CI_LOGS=$(ECO_DIR_1.2)/own_checks $(OWN_CHECKS_1.2) bash scripts/run_steps.sh eco-layout $(OWN_CHECKS) \
+	    latency-check latency-check-bad || status=1; \
 	  exit $$status

@@ -60,7 +60,7 @@ diff --git a/tb/pdct_tb.sv b/tb/pdct_tb.sv
    int arm_serial[4096];
    int bucket_open[512];
    longint hold_until[512];
-@@ -641,6 +675,104 @@
+@@ -641,6 +675,332 @@
      end
    endfunction
  
@@ -162,20 +162,297 @@ diff --git a/tb/pdct_tb.sv b/tb/pdct_tb.sv
 +                     node.ctx, word_edge, waited, owed, left - 2, chain, allowed));
 +  endfunction
 +
++`ifdef PDCT_ISSUE_PROBE
++  // Internal operations seen at the issue register. An event waits for a check of its bucket that
++  // issued ahead of it until that check's window entry is gone, finds the credits that checks hold,
++  // and loses one edge to each forced-turn hold and to each write-back of a check in its bank that
++  // falls in its wait. Each of these can move the issue edge past further checks, so the terms are
++  // found again until the edge stays put.
++  localparam int CHECK_WINDOW = 200;
++  localparam int CHECK_KEEP = 2000;
++  localparam int CHECK_TAG_RETURN = 8;
++
++  longint link_merged;
++  longint link_carry = -1000;
++  longint send_returns[2][$];
++
++  // Pop checks that issued before the edge join the link holders in issue order.
++  function automatic void observed_links(input longint issue);
++    pdct_issue_probe_pkg::issue_t op;
++    if (link_merged < pdct_issue_probe_pkg::dropped)
++      link_merged = pdct_issue_probe_pkg::dropped;
++    while (link_merged - pdct_issue_probe_pkg::dropped < pdct_issue_probe_pkg::issues.size()) begin
++      op = pdct_issue_probe_pkg::issues[link_merged - pdct_issue_probe_pkg::dropped];
++      if (op.issued >= issue)
++        break;
++      if (op.kind != 2'd2)
++        link_holders.push_back('{issue: op.issued, links: !op.written || op.links,
++                                 cost: (!op.written || op.links) ? LINK_STEP_SLOW + 1 : 0});
++      link_merged++;
++    end
++  endfunction
++
++  // The edge by which the sixteenth-latest link credit is back, pop checks up to the edge included.
++  // While a credit is kept for an owed check that has not issued, the event waits for the fifteenth-latest.
++  function automatic longint observed_link_credit(input longint issue, input bit reserve);
++    longint releases[$];
++    int kept;
++    longint merged;
++    kept = link_holders.size();
++    merged = link_merged;
++    observed_links(issue + 1);
++    if (link_holders.size() >= LINK_CREDITS - reserve) begin
++      releases = link_releases();
++      releases.rsort();
++    end
++    while (link_holders.size() > kept)
++      void'(link_holders.pop_back());
++    link_merged = merged;
++    return (releases.size() >= LINK_CREDITS - reserve) ? releases[LINK_CREDITS - 1 - reserve] : -1000;
++  endfunction
++
++  // The edge by which the fifth-latest tag credit of the group is back, checks included. A check
++  // returns its credit when its window entry ends. A teardown write that has not drained yet is
++  // taken as still held. While a credit is kept for an owed check, the fourth-latest counts.
++  function automatic longint observed_tag_credit(input longint issue, input longint arrival, input int group,
++                                                 input bit reserve);
++    pdct_issue_probe_pkg::issue_t op;
++    longint returns[$];
++    foreach (group_tag_writes[group][i])
++      returns.push_back(group_tag_writes[group][i].issue + 13);
++    foreach (send_returns[group][i])
++      returns.push_back(send_returns[group][i]);
++    for (int i = pdct_issue_probe_pkg::issues.size() - 1; i >= 0; i--) begin
++      op = pdct_issue_probe_pkg::issues[i];
++      if (op.issued < arrival - CHECK_WINDOW)
++        break;
++      if (op.group == group[0] && op.issued <= issue)
++        returns.push_back((op.cleared != 0) ? op.cleared + 2 : (op.written && !op.teardown) ? op.issued + CHECK_TAG_RETURN
++                                                                                            : cycle);
++    end
++    if (returns.size() < 5 - reserve)
++      return -1000;
++    returns.rsort();
++    return returns[4 - reserve];
++  endfunction
++
++  // index of the first issue of the context's check at or after the edge, or -1
++  function automatic int first_issue_from(input longint from, input logic [10:0] ctx);
++    int found;
++    found = -1;
++    for (int i = pdct_issue_probe_pkg::issues.size() - 1; i >= 0 && pdct_issue_probe_pkg::issues[i].issued >= from; i--)
++      if (pdct_issue_probe_pkg::issues[i].ctx == ctx)
++        found = i;
++    return found;
++  endfunction
++
++  function automatic void observed_internal(inout longint issue, inout string terms, input result_t item,
++                                            input longint start, input int count);
++    pdct_issue_probe_pkg::issue_t op;
++    bit blocked[longint];
++    logic [8:0] bucket;
++    longint arrival;
++    longint base;
++    longint previous;
++    longint credit;
++    string raised;
++    int held_by;
++    int holds;
++    int conflicts;
++    int owner;
++    pdct_issue_probe_pkg::credit_hold_t kept;
++    bit credit_held[longint];
++    bit reserve_link;
++    bit reserve_tag;
++
++    if (pdct_issue_probe_pkg::edges != cycle)
++      fail($sformatf("issue probe at edge %0d, bench at edge %0d", pdct_issue_probe_pkg::edges, cycle));
++    bucket = key_bucket(item.ev.key);
++    arrival = item.accept_cycle;
++    base = issue - count;
++    held_by = -1;
++    raised = "";
++    do begin
++      previous = issue;
++      for (int i = pdct_issue_probe_pkg::issues.size() - 1; i >= 0; i--) begin
++        op = pdct_issue_probe_pkg::issues[i];
++        if (op.issued < arrival - CHECK_WINDOW)
++          break;
++        if (op.bucket == bucket && op.cleared != 0 && op.issued <= issue && op.cleared + 2 > base) begin
++          base = op.cleared + 2;
++          held_by = i;
++        end
++      end
++      // An event kept off the last credit of an owed check waits until that check has issued and
++      // then for a credit of its own, which the credit rules below find with the check counted.
++      // Until the check issues, its credit stays reserved, so the event needs one more back.
++      reserve_link = 1'b0;
++      reserve_tag = 1'b0;
++      for (int i = pdct_issue_probe_pkg::credit_holds.size() - 1;
++           i >= 0 && pdct_issue_probe_pkg::credit_holds[i].at >= start; i--) begin
++        kept = pdct_issue_probe_pkg::credit_holds[i];
++        if (kept.at > issue)
++          continue;
++        owner = first_issue_from(kept.at, kept.ctx);
++        if (owner < 0 || pdct_issue_probe_pkg::issues[owner].issued > issue) begin
++          reserve_link |= kept.link;
++          reserve_tag |= kept.tag;
++        end else if (pdct_issue_probe_pkg::issues[owner].issued + 1 > base) begin
++          base = pdct_issue_probe_pkg::issues[owner].issued + 1;
++          raised = $sformatf(", credit kept for the check of context %0d issued at edge %0d",
++                             kept.ctx, pdct_issue_probe_pkg::issues[owner].issued);
++        end
++      end
++
++      if (item.ev.opcode == OP_SEND) begin
++        credit = observed_tag_credit(issue, arrival, int'(bucket[8]), reserve_tag);
++        if (credit > base) begin
++          base = credit;
++          raised = reserve_tag ? ", fourth tag credit of its group, one kept for a check"
++                               : ", fifth tag credit of its group with checks";
++        end
++      end
++      if (may_link(item.ev)) begin
++        credit = observed_link_credit(issue, reserve_link);
++        if (credit > base) begin
++          base = credit;
++          raised = reserve_link ? ", fifteenth link credit, one kept for a check" : ", link credit with pop checks";
++        end
++      end
++
++      // holds and bank conflicts from the start on, one edge each
++      blocked.delete();
++      // A credit hold is covered by the wait for the check above, so it adds no edge of its own.
++      credit_held.delete();
++      foreach (pdct_issue_probe_pkg::credit_holds[i])
++        credit_held[pdct_issue_probe_pkg::credit_holds[i].at] = 1'b1;
++      for (int i = pdct_issue_probe_pkg::holds.size() - 1; i >= 0 && pdct_issue_probe_pkg::holds[i] >= start; i--)
++        if (!credit_held.exists(pdct_issue_probe_pkg::holds[i]))
++          blocked[pdct_issue_probe_pkg::holds[i]] = 1'b0;
++      for (int i = pdct_issue_probe_pkg::issues.size() - 1; i >= 0; i--) begin
++        op = pdct_issue_probe_pkg::issues[i];
++        if (op.issued + 4 < start)
++          break;
++        if (op.bank == bucket[2:0])
++          blocked[op.issued + 4] = 1'b1;
++      end
++      issue = base + count;
++      holds = 0;
++      conflicts = 0;
++      foreach (blocked[at]) begin
++        if (at > issue)
++          break;
++        issue++;
++        if (blocked[at])
++          conflicts++;
++        else
++          holds++;
++      end
++    end while (issue != previous);
++
++    if (held_by >= 0) begin
++      op = pdct_issue_probe_pkg::issues[held_by];
++      if (op.cleared + 2 == base)
++        raised = $sformatf(", %s of context %0d issued at edge %0d, window clear at %0d",
++                           op.kind == 2'd2 ? "reap" : "pop check", op.ctx, op.issued, op.cleared);
++    end
++    terms = {terms, raised};
++    if (holds > 0)
++      terms = {terms, $sformatf(", forced turn +%0d", holds)};
++    if (conflicts > 0)
++      terms = {terms, $sformatf(", bank of a check +%0d", conflicts)};
++  endfunction
++
++  // The queue chain goes on through the holders dropped here, so the leave edge of the last link
++  // dropped is kept as the start of the chain. Without it the oldest link kept would count as
++  // leaving 7 edges after its issue, which a full queue does not do.
++  function automatic void observed_prune(input longint arrival);
++    link_edges_t releases;
++    while (link_holders.size() > 3 * LINK_CREDITS - 1) begin
++      releases = link_releases();
++      if (link_holders[0].links)
++        link_carry = releases[0] - 1;
++      void'(link_holders.pop_front());
++    end
++    while (pdct_issue_probe_pkg::holds.size() > 0 && pdct_issue_probe_pkg::holds[0] < arrival - CHECK_WINDOW)
++      void'(pdct_issue_probe_pkg::holds.pop_front());
++    while (pdct_issue_probe_pkg::credit_holds.size() > 0 &&
++           pdct_issue_probe_pkg::credit_holds[0].at < arrival - CHECK_WINDOW)
++      void'(pdct_issue_probe_pkg::credit_holds.pop_front());
++    while (pdct_issue_probe_pkg::issues.size() > 0) begin
++      if (pdct_issue_probe_pkg::issues[0].issued >= arrival - CHECK_WINDOW)
++        break;
++      if (pdct_issue_probe_pkg::issues[0].cleared == 0 && pdct_issue_probe_pkg::issues[0].issued >= arrival - CHECK_KEEP)
++        break;
++      void'(pdct_issue_probe_pkg::issues.pop_front());
++      pdct_issue_probe_pkg::dropped++;
++    end
++  endfunction
++`endif
++
    function automatic void judge_latency(input result_t item);
      bounded_t entry;
      longint issue;
-@@ -706,6 +838,9 @@
+@@ -706,6 +1066,11 @@
        releases.rsort();
        at_least(issue, binding, releases[LINK_CREDITS - 1], 0, "link credit");
      end
++`ifndef PDCT_ISSUE_PROBE
 +    if (item.behind && (send && group_in_walk(group) || may_link(item.ev)))
 +      at_least(issue, binding, start, OWED_ISSUE + 2 * LINK_ENTRY * steps_between(arrival, item.first_cycle) +
 +               EXPIRY_NOMINAL, "credit kept for an owed check");
++`endif
      terms = binding;
  
      // bank
-@@ -810,11 +945,16 @@
+@@ -719,6 +1084,9 @@
+     end
+ 
+     // internal operations
++`ifdef PDCT_ISSUE_PROBE
++    observed_internal(issue, terms, item, start, count);
++`else
+     if (item.behind && index - forced_index >= FORCE_PERIOD - 1) begin
+       while (tag_writes[group].size() > 0 && tag_writes[group][0] < arrival - TAG_WRITE_WINDOW)
+         void'(tag_writes[group].pop_front());
+@@ -738,6 +1106,7 @@
+       issue += HOLD_CYCLES;
+       terms = {terms, $sformatf(", check of its bucket +%0d", HOLD_CYCLES)};
+     end
++`endif
+ 
+     bound = int'(issue - arrival) + 10;
+     if (bounded.size() > 0 && bounded[$].leave_edge + 1 - arrival > bound) begin
+@@ -762,6 +1131,11 @@
+     if (latency > bound)
+       fail($sformatf("latency %0d cycles for op %0d of key %0h (bucket %0d, %s) accepted at cycle %0d, bound %0d: %s",
+                      latency, item.ev.opcode, item.ev.key, bucket, status_name(status), arrival, bound, terms));
++`ifdef PDCT_ISSUE_PROBE
++    if (latency > bound)
++      $error("latency %0d cycles for op %0d of key %0h (bucket %0d) accepted at edge %0d, bound %0d: %s",
++             latency, item.ev.opcode, item.ev.key, bucket, arrival, bound, terms);
++`endif
+ 
+     // Later events take this one's issue edge, which was at least six edges before its result.
+     if (issue > item.first_cycle - 6)
+@@ -786,6 +1160,16 @@
+       send_key[bucket] = item.ev.key;
+       send_valid[bucket] = 1'b1;
+     end
++`ifdef PDCT_ISSUE_PROBE
++    // A SEND that does not create gives its tag credit back once its compare is registered.
++    if (send && !create) begin
++      send_returns[group].push_back(issue + 3);
++      if (send_returns[group].size() > 5)
++        void'(send_returns[group].pop_front());
++    end
++    observed_links(issue);
++    observed_prune(arrival);
++`endif
+     if (may_link(item.ev))
+       queue_link(item, issue);
+     arm_visits(item);
+@@ -810,11 +1194,16 @@
        low = item.now_low + ((wheel == 1) ? model.cw_period : model.rto_period);
        high = item.now_high + ((wheel == 1) ? model.cw_period : model.rto_period);
        cost = (low != high || link_slot[wheel] != low || other_wheel_linked(ctx, wheel)) ? LINK_STEP_SLOW : 1;
@@ -193,7 +470,19 @@ diff --git a/tb/pdct_tb.sv b/tb/pdct_tb.sv
      end
      link_holders.push_back('{issue: issue_edge, links: links, cost: cost});
      while (link_holders.size() > 3 * LINK_CREDITS)
-@@ -919,11 +1059,17 @@
+@@ -825,7 +1214,11 @@
+     longint leave;
+     longint release_edges[$];
+     int later;
++`ifdef PDCT_ISSUE_PROBE
++    leave = link_carry;
++`else
+     leave = -1000;
++`endif
+     foreach (link_holders[i]) begin
+       if (!link_holders[i].links) begin
+         release_edges.push_back(link_holders[i].issue + 8);
+@@ -919,11 +1312,17 @@
      longint walk_end;
      int nodes;
      step_count++;
@@ -211,7 +500,7 @@ diff --git a/tb/pdct_tb.sv b/tb/pdct_tb.sv
      for (int i = awaited.size() - 1; i >= 0; i--)
        if (awaited[i].ends < cycle) begin
          open_hold(9'(awaited[i].ctx / 4), awaited[i].ends);
-@@ -937,14 +1083,16 @@
+@@ -937,14 +1336,16 @@
        opened[bucket] = 1'b1;
        if (slot_distance(bench_now, visits[i].high) >= 0) begin
          if (visits[i].serial == arm_serial[2 * visits[i].ctx + visits[i].wheel]) begin
@@ -229,7 +518,7 @@ diff --git a/tb/pdct_tb.sv b/tb/pdct_tb.sv
        end
      end
      foreach (accepted[i]) begin
-@@ -982,6 +1130,7 @@
+@@ -982,6 +1383,7 @@
      wheel = int'(word[1:0]);
      foreach (awaited[i])
        if (awaited[i].ctx == ctx && awaited[i].wheel == wheel) begin
@@ -237,7 +526,7 @@ diff --git a/tb/pdct_tb.sv b/tb/pdct_tb.sv
          open_hold(9'(ctx / 4), cycle);
          bucket_open[ctx / 4]--;
          awaited.delete(i);
-@@ -1007,6 +1156,8 @@
+@@ -1007,9 +1409,17 @@
      forced_index = -1000;
      visits.delete();
      awaited.delete();
@@ -246,7 +535,16 @@ diff --git a/tb/pdct_tb.sv b/tb/pdct_tb.sv
      behind_until = -1000;
      foreach (arm_serial[i])
        arm_serial[i] = 0;
-@@ -1130,6 +1281,9 @@
++`ifdef PDCT_ISSUE_PROBE
++    pdct_issue_probe_pkg::forget();
++    for (int g = 0; g < 2; g++)
++      send_returns[g].delete();
++    link_carry = -1000;
++`endif
+   endfunction
+ 
+   // ---------------------------------------------------------------------------------------
+@@ -1130,6 +1540,9 @@
          accepted_total++;
          if (log_accepts)
            accept_cycle_log.push_back(cycle + 1);
@@ -256,7 +554,7 @@ diff --git a/tb/pdct_tb.sv b/tb/pdct_tb.sv
          take_event = 1'b1;
          take_entry = stimulus[0];
          void'(stimulus.pop_front());
-@@ -1215,6 +1369,7 @@
+@@ -1215,6 +1628,7 @@
          last_expiry_word = exp_data;
          bucket_expiry_cycle[expiry_bucket(exp_data)] = cycle;
          expiry_seen(exp_data);
@@ -264,7 +562,7 @@ diff --git a/tb/pdct_tb.sv b/tb/pdct_tb.sv
        end else if (exp_valid !== 1'b0 && exp_valid !== 1'b1) begin
          fail("exp_valid unknown");
        end
-@@ -1242,6 +1397,7 @@
+@@ -1242,6 +1656,7 @@
        accepted_total--;
        if (log_accepts)
          void'(accept_cycle_log.pop_back());
@@ -272,7 +570,7 @@ diff --git a/tb/pdct_tb.sv b/tb/pdct_tb.sv
        handover_events++;
      end else if (core_reset_acted && !take_event && ev_valid === 1'b1 && ev_ready === 1'b1) begin
        fail("an event was taken at an edge at which the bench did not hand it over");
-@@ -1929,6 +2085,10 @@
+@@ -1929,6 +2344,10 @@
      quiesce();
      link_loss_check();
      quiesce();
@@ -283,7 +581,7 @@ diff --git a/tb/pdct_tb.sv b/tb/pdct_tb.sv
      check_counters(0);
    endtask
  
-@@ -2522,6 +2682,327 @@
+@@ -2522,6 +2941,327 @@
      max_expiry_age = saved_age;
    endtask
  
@@ -611,7 +909,7 @@ diff --git a/tb/pdct_tb.sv b/tb/pdct_tb.sv
    // ---------------------------------------------------------------------------------------
    // timers: cancel and re-arm, reuse with a linked node, long periods, both wheels, lateness
  
-@@ -2755,7 +3236,16 @@
+@@ -2755,7 +3495,16 @@
      longint longest_stop;
      longint first;
      longint last;
@@ -628,7 +926,7 @@ diff --git a/tb/pdct_tb.sv b/tb/pdct_tb.sv
      int waited;
  
      note($sformatf("timers: fast slots with arms at the port rate, %0d contexts live", model.live_contexts()));
-@@ -2779,6 +3269,11 @@
+@@ -2779,6 +3528,11 @@
      log_accepts = 1'b1;
      accept_cycle_log.delete();
      longest_stop = 0;
@@ -640,7 +938,7 @@ diff --git a/tb/pdct_tb.sv b/tb/pdct_tb.sv
      for (int i = 0; i < EVENTS; i++) begin
        send(make_event(random_key(), OP_SEND, $urandom, 1'b1));
        while (stimulus.size() > 32 && !traffic_stuck()) begin
-@@ -2802,6 +3297,28 @@
+@@ -2802,6 +3556,28 @@
        $display("FIGURE fast_slot_link_event_rate_mps %0d", int'(rate));
        note($sformatf("fast slots: %0d linking events in %0d cycles, %0.2f of the port rate", EVENTS, last - first,
                       real'(EVENTS - 1) / real'(last - first)));
