@@ -11,7 +11,8 @@ latency trace were reviewed a fourth time (R4). The rule of release 1.1, under w
 forced turn keeps its credits and the wait of its bucket, was reviewed a fifth time (R5),
 with the per-event latency bound of the interface. The rule of release 1.2, under which a
 forced turn is owed before it is due and the events give its tag group's writes the port, was
-reviewed a sixth time (R6). Each row gives
+reviewed a sixth time (R6), and R6-12 came from the latency check with the pipeline's issue
+register observed. Each row gives
 the failing case, its severity, the fix now in the specification, and the test or run that
 shows the fix holds. Runs written ``+test=...`` are testbench runs on the RTL, and model runs
 are those of the chapter Protocol models. Where a run covers a case only in part, the row says
@@ -435,3 +436,15 @@ so.
      - editorial
      - History removed from the interface. It stands in this table.
      - None.
+   * - R6-12
+     - With the issue register observed, an event in the fast-slot phase of ``+test=timers``
+       issued one edge after its link-credit term allowed. A link had left the queue on the
+       edge on which another link entered it, and the pipeline counts an entering link both
+       in the queue and as pending for one edge, so the freed credit showed one edge late.
+     - minor
+     - Specification corrected. A credit is back two edges after its link left when another
+       link entered the queue on that edge (Latency of each event). The testbench still
+       applies one edge, so it is the stricter of the two, and the event met its bound on the
+       four edges between its issue and its bound.
+     - Latency check with the issue register observed (one event seen in ``+test=timers``,
+       other runs not searched for it).

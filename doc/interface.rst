@@ -868,7 +868,8 @@ since a result is valid six edges after its event issued.
        edge at which the sixteenth-latest credit of the earlier events that may link came back.
        Links leave the queue in order, each no earlier than 7 edges after its event issued and
        at most one link step after the link before it, and a credit is back one edge after its
-       link left. A link step is 1 cycle into the filling slot and 3 for a read-modify-write or a
+       link left, or two edges when another link entered the queue on the edge it left (the
+       entering link is then counted twice for one edge). A link step is 1 cycle into the filling slot and 3 for a read-modify-write or a
        link into another slot, plus 1 while a wheel may be behind (its walker then shares the
        link macro) and 6 for each slot entry in between. A link with 15 later links behind it
        has left by the time any later event that may link issues, since that event holds one
@@ -909,6 +910,42 @@ Back-pressure on one output port never stops the other. While ``exp_ready`` is l
 port goes on at the rate above, and timer checks and reaps wait once the expiry queue is
 full. While ``res_ready`` is low the event port stops once the result queue and the skid
 buffer are full, and timer checks and reaps go on.
+
+Observation points
+------------------
+
+Verification may observe the pipeline's issue register in place of the allowances for
+internal operations, since the ports cannot show where timer checks and reaps take the issue
+slot. These signals of ``pdct_pipe`` are observation points of the RTL only. They are not
+ports and have no timing budget.
+
+.. list-table:: Observation points in ``pdct_pipe``
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Signals
+     - Meaning
+   * - ``issue_internal``, ``iop_kind``, ``iop_ctx``, ``alloc_index``, ``force_now``
+     - A timer check or reap enters the issue register, with its kind, context, window entry
+       and whether it took a forced turn. Its edge is the operation's issue edge.
+   * - ``wb_valid``, ``wb_internal``, ``wb_teardown``, ``wb_link``, ``wb_entry``,
+       ``drained``, ``drained_entry``
+     - The operation's write-back, its teardown and link, and the drain of its tag write,
+       which end its window entry.
+   * - ``hs_valid``, ``issue_event``, ``read_grant``, ``force_owed``, ``force_wait``,
+       ``force_reserve``, ``force_credit``, ``link_spare``, ``tag_credit_ok``,
+       ``tag_credit_spare``
+     - The edges at which a forced turn keeps the event at issue, and why.
+
+With the issue observed, the row Internal operations of the table above reads as follows. An
+event waits for each timer check or reap of its bucket that issued ahead of it until that
+operation's window entry has ended, plus two edges. It loses one edge to each edge at which a
+forced turn held it, and one to each write-back of an operation in its context bank that
+meets its context read. Operations count as holders in the tag-credit and link-credit rules
+from their issue edge. An event that a forced turn held for a credit that the check keeps has
+``t`` at least one more than the check's issue edge, when the check issued by ``t``, and
+otherwise needs one credit more than those rules ask. The row Kept credits then does not
+apply.
 
 Resets and initialization
 =========================
