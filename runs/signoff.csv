@@ -48,3 +48,36 @@ pdct-eco,setup_slack_ns,0.086909
 pdct-eco,synth_cells,26697
 pdct-eco,timed_endpoints,28577
 pdct-eco,wire_length_um,430793
+pdct-eco2,bench_blocked_expiry_event_rate_mps,794
+pdct-eco2,bench_chase_checked_sends,48
+pdct-eco2,bench_chase_longest_cycles,14
+pdct-eco2,bench_cycles,56136
+pdct-eco2,bench_event_rate_mps,767
+pdct-eco2,bench_fast_slot_commit_rate_bound_mps,301
+pdct-eco2,bench_fast_slot_link_event_rate_mps,314
+pdct-eco2,bench_fast_slot_link_rate_bound_mps,108
+pdct-eco2,bench_fast_slot_longest_stop_cycles,12
+pdct-eco2,bench_forced_turn_longest_cycles,14
+pdct-eco2,bench_forced_turns_bounded,2
+pdct-eco2,bench_forced_turns_waited,1
+pdct-eco2,bench_last_tag_credit_longest_gap,2
+pdct-eco2,bench_last_tag_credit_sends,3
+pdct-eco2,bench_link_loss_check_cycles,40
+pdct-eco2,bench_lone_check_cycles,25
+pdct-eco2,bench_owed_check_cycles,7
+pdct-eco2,bench_pending_write_check_cycles,171
+pdct-eco2,bench_workload_end_ns,46367
+pdct-eco2,bench_workload_start_ns,7243
+pdct-eco2,cell_area_um2,4705.69
+pdct-eco2,core_area_um2,46617.2
+pdct-eco2,die_area_um2,48614.5
+pdct-eco2,excepted_endpoints,12332
+pdct-eco2,exceptions,16
+pdct-eco2,hold_slack_ns,0.007527
+pdct-eco2,max_delays_ns,1.176
+pdct-eco2,period_ns,1.176
+pdct-eco2,power_mw,90.7803
+pdct-eco2,setup_slack_ns,0.073275
+pdct-eco2,synth_cells,26575
+pdct-eco2,timed_endpoints,28577
+pdct-eco2,wire_length_um,430809
