@@ -149,3 +149,23 @@ that the run did not produce.
      - 0 (deck)
      - 4,705
      - release_1.1.rst
+   * - eco-2
+     - 9e85958
+     - ECO on the 1.1 layout (three cells), whole sign-off of the 1.2 configuration
+     - +73.3
+     - 0
+     - +7.5
+     - 0
+     - 0 (deck)
+     - 4,706
+     - eco_1.2.rst
+   * - release-1.2
+     - c397ed2
+     - clean rebuild of 1.0, 1.1 and 1.2, whole sign-off of the three, views, release check
+     - +73.3
+     - 0
+     - +7.5
+     - 0
+     - 0 (deck)
+     - 4,706
+     - release_1.2.rst
