@@ -11,8 +11,43 @@ given in *PDCT interface*, and the design in *Crimson-PDCT specification*.
 
 Figures marked release-1.0 come from the release run of version 1.0, ``make signoff`` and the
 sign-off command's release check on a clean checkout of the release commit, recorded in
-*Release 1.0*. Figures marked release-1.1 come from the same runs of version 1.1, recorded in
-*Release 1.1*, whose build also made the hand-off views described here.
+*Release 1.0*. Figures marked release-1.1 and release-1.2 come from the same runs of versions
+1.1 and 1.2, recorded in *Release 1.1* and *Release 1.2*. The build of release 1.2 made the
+hand-off views described here.
+
+Release 1.2
+===========
+
+Release 1.2 changes the forced turn of the issue stage again. A forced timer check is now owed
+its turn as soon as it holds its expiry credit, and from then on the events leave it its last
+link and tag credits and give the tag port to its group's pending writes while it lacks a tag
+credit (*Crimson-PDCT specification*, section Internal operations). Under release 1.1 a check
+whose tag group had no credit could wait without bound while events of that group were at
+issue in every cycle. An owed check now issues within 28 cycles, plus 6 for each slot entry
+(*PDCT interface*, section Forced turns). The change was made as a netlist change on the routed
+1.1 layout (*Release 1.2 ECO*). Three cells were added beside the issue stage and eleven nets
+were routed again. No port, pin, macro, clock-tree cell or 1.1 cell moved.
+
+For the chip this means:
+
+* The ports, the pin order and shapes, the LEF abstract, the hand-off SDC of both modes and
+  the scan chains are those of releases 1.0 and 1.1, byte for byte.
+* The Liberty models differ from those of release 1.1 in the block's cell area (25,258.818
+  against 25,258.322 µm²), in the minimum period at SS (1,116.6 against 1,098.6 ps, still under
+  the 1,176 ps of ``clk``), and in the arcs of ``exp_ready`` and ``exp_valid`` by at most
+  0.73 ps. The comparison with flat timing (see Timing models) gives the figures of release
+  1.0 again, to the hundredth of a picosecond.
+* The clock tree was kept, so the insertion delays, the budget reference registers and the
+  hold margin below still hold.
+* The netlists hold the three new cells, and the GDS and SPEF are written anew.
+* The event port's rates and latency stay within the specification. An event that would take
+  the last link or tag credit of an owed check may now wait for that check, within the owed
+  bound (*PDCT interface*, section Latency of each event).
+* The interface now names the pipeline's issue register as an observation point for
+  verification (*PDCT interface*, section Observation points). These are RTL signals, not
+  ports, so a chip testbench that uses them must bind to the RTL.
+* A link credit can come back two edges after its link left, where the interface said one
+  (design review R6-12). The RTL is unchanged, and the interface now states the case.
 
 Release 1.1
 ===========
@@ -539,7 +574,9 @@ that pass an SRAM rest on its typical-only view and are estimates (see SRAM macr
 The table compares the models with flat timing of the routed netlist, its SPEF and the
 functional-mode SDC, per port group (release-1.0). For the models, each port budget is taken
 from that corner's mean clock arrival at the registers, in a top whose clock ports are driven
-like the block's. The setup columns are at SS and the hold columns at FF.
+like the block's. The setup columns are at SS and the hold columns at FF. The views of releases
+1.1 and 1.2 give the same table to the hundredth of a picosecond (release-1.2), because neither
+change lies on the worst path of a port group.
 
 .. list-table:: Worst slack, flat timing and models (ps, release-1.0)
    :header-rows: 1
