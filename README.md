@@ -105,8 +105,8 @@ Open, outside the sign-off command:
   an expiry word each get a whole owed wait, and nothing is judged while the reaper may run or
   the expiry port was held.
 - The port-only latency bound grants the owed wait to every event that may need a kept credit
-  while a wheel may be behind, and its link estimate drops links older than its holder list;
-  the observed check does neither. The observed bound keeps four cycles of slack between an
+  while a wheel may be behind, and its link estimate drops links older than its holder list.
+  The observed check does neither. The observed bound keeps four cycles of slack between an
   event's issue and its bound, and it takes the reason for a forced hold from the RTL.
 - Mutant survivors #3, #20, #28 and #30 (all modules), for the reasons in `runs/signoff_4.rst`.
 - Power and IR drop rest on the SRAMs' estimated power and typical-only timing views. The DRC
