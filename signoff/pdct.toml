@@ -1,5 +1,5 @@
 # Sign-off of the flat pdct level, release 1.0
-include = ["signoff/pdct.limits.toml", "signoff/pdct_common.toml"]
+include = ["signoff/pdct.limits.toml", "signoff/pdct_modes.toml", "signoff/pdct_common.toml"]
 design = "design.json"
 
 [files]

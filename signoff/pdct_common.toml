@@ -1,13 +1,5 @@
-# Sign-off settings that the 1.0 level and the release 1.1 ECO share
+# Sign-off settings that every release and both speed grades share
 patience = 3
-
-[[mode]]
-name = "func"
-sdc = ["constraints/pdct_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/pdct_shift.sdc"]
 
 # Behavioural SRAM models of our own: registered read, a write replaces the word.
 [[macro]]

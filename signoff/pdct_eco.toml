@@ -1,5 +1,5 @@
 # Sign-off of release 1.1, the functional ECO on the routed 1.0 database
-include = ["signoff/pdct.limits.toml", "signoff/pdct_common.toml"]
+include = ["signoff/pdct.limits.toml", "signoff/pdct_modes.toml", "signoff/pdct_common.toml"]
 name = "pdct-eco"
 design = "build/eco/design.json"
 

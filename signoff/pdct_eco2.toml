@@ -1,5 +1,5 @@
 # Sign-off of release 1.2, the functional ECO on the routed 1.1 database
-include = ["signoff/pdct.limits.toml", "signoff/pdct_common.toml"]
+include = ["signoff/pdct.limits.toml", "signoff/pdct_modes.toml", "signoff/pdct_common.toml"]
 name = "pdct-eco2"
 design = "build/eco-1.2/design.json"
 
