@@ -16,12 +16,14 @@ LAYOUT_NETLIST  ?= $(abspath $(SYNTH_NETLIST))
 LAYOUT_SDC      ?= $(LAYOUT_ROOT)/constraints/pdct_func.sdc
 LAYOUT_DONT_USE_LIST ?= $(abspath $(DONT_USE_LIST))
 LAYOUT_RESULTS   = $(LAYOUT_WORK)/results/asap7/pdct/base
+LAYOUT_CONFIG   ?= $(LAYOUT_ROOT)/flow/config.mk
+LAYOUT_PLACE_HOOKS ?=
 
 # Cells off the approved list, the flop without a scan twin, and clock gates (only the RTL's)
 LAYOUT_DONT_USE = $(shell cat $(LAYOUT_DONT_USE_LIST) 2>/dev/null) DFFHQx4_ASAP7_75t_* ICG*_ASAP7_75t_*
 
 LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(LAYOUT_ROOT)/flow/config.mk \
+  DESIGN_CONFIG=$(LAYOUT_CONFIG) \
   WORK_HOME=$(LAYOUT_WORK) \
   OPENROAD_EXE=/usr/local/bin/laypnr \
   NUM_CORES=$(LAYOUT_CORES) \
@@ -42,11 +44,12 @@ LAYOUT_STEPS_route     = do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 LAYOUT_STEPS_final     = do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
 LAYOUT_INPUTS_synth     = $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(LAYOUT_DONT_USE_LIST) \
-                          $(LAYOUT_ROOT)/flow/config.mk
+                          $(sort $(LAYOUT_ROOT)/flow/config.mk $(LAYOUT_CONFIG))
 LAYOUT_INPUTS_floorplan = $(LAYOUT_ROOT)/flow/outline.mk $(LAYOUT_ROOT)/flow/pins.tcl \
                           $(LAYOUT_ROOT)/flow/scan_replace.tcl $(LAYOUT_ROOT)/flow/macros.tcl \
                           $(LAYOUT_ROOT)/flow/pdn.tcl
-LAYOUT_INPUTS_place     = $(LAYOUT_ROOT)/flow/scan_chains.tcl $(LAYOUT_ROOT)/flow/place_repair.tcl
+LAYOUT_INPUTS_place     = $(LAYOUT_ROOT)/flow/scan_chains.tcl $(LAYOUT_ROOT)/flow/place_repair.tcl \
+                          $(LAYOUT_PLACE_HOOKS)
 LAYOUT_INPUTS_cts       = $(LAYOUT_ROOT)/flow/cts.tcl $(LAYOUT_ROOT)/flow/post_cts.tcl
 LAYOUT_INPUTS_grt       =
 LAYOUT_INPUTS_route     = $(LAYOUT_ROOT)/flow/route_gate.tcl
