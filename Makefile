@@ -48,6 +48,26 @@ views-1.0:
 views-1.1:
 	@$(MAKE) --no-print-directory views $(VIEWS_1.1)
 
+# 1 GHz grade: the release 1.2 sources, and eco/1.3-*.patch, synthesized and laid out anew in
+# a folder of its own, with its constraints, SLVT logic cells and spare cells
+GRADE_DIR = $(ECO_DIR_1.3)
+GRADE_WORK ?= $(abspath $(GRADE_DIR)/flow)
+GRADE = ECO_RELEASE=1.3 DESIGN_JSON=$(GRADE_DIR)/design.json SYNTH_DIR=$(GRADE_DIR)/synth \
+        SYNTH_NETLIST=$(GRADE_DIR)/synth/pdct.v SYNTH_STAMP=$(GRADE_DIR)/stamps/synth.sha \
+        LAYOUT_NETLIST=$(abspath $(GRADE_DIR)/synth/pdct.v) \
+        SYNTH_SDC=constraints/pdct1g_func.sdc SYNTH_VT="RVT LVT SLVT" \
+        LAYOUT_CONFIG=$(CURDIR)/flow/pdct1g.mk LAYOUT_SDC=$(CURDIR)/constraints/pdct1g_func.sdc \
+        LAYOUT_WORK=$(GRADE_WORK) LAYOUT_CORES=7 LAYOUT_PLACE_HOOKS=$(CURDIR)/flow/spares.tcl
+GRADE_RESULTS = $(GRADE_WORK)/results/asap7/pdct/base
+
+.PHONY: grade-src grade-synth grade-layout grade-%
+grade-src:
+	@$(MAKE) --no-print-directory eco-src ECO_RELEASE=1.3
+
+# Any target of the 850 MHz flow on the grade, such as grade-layout-place or grade-layout-final
+grade-%: grade-src
+	@$(MAKE) --no-print-directory $* $(GRADE)
+
 # Protocol models, outside CI
 model:
 	BUILD=$(BUILD) bash model/run.sh

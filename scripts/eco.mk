@@ -1,22 +1,27 @@
-# ECO release sources: a copy of rtl/ and tb/ with the patches of eco/ up to the release applied, and
-# its design file. ECO_RELEASE picks the release: 1.2 by default, 1.1 in build/eco as it was released.
+# Release sources: a copy of rtl/ and tb/ with the patches of eco/ up to the release applied, and
+# its design file. ECO_RELEASE picks the release: 1.2 by default, 1.1 in build/eco as it was released,
+# 1.3 for the 1 GHz grade, whose design file gives its clock, constraints and flow settings.
 
 ECO_RELEASE ?= 1.2
-ECO_RELEASES = 1.1 1.2
+ECO_RELEASES = 1.1 1.2 1.3
 ifeq ($(filter $(ECO_RELEASE),$(ECO_RELEASES)),)
 $(error ECO_RELEASE must be one of $(ECO_RELEASES))
 endif
 
 ECO_DIR_1.1 = $(BUILD)/eco
 ECO_DIR_1.2 = $(BUILD)/eco-1.2
+ECO_DIR_1.3 = $(BUILD)/grade-1g
 ECO_PATCHES_1.1 = $(sort $(wildcard eco/1.1-*.patch))
 ECO_PATCHES_1.2 = $(ECO_PATCHES_1.1) $(sort $(wildcard eco/1.2-*.patch))
+ECO_PATCHES_1.3 = $(ECO_PATCHES_1.2) $(sort $(wildcard eco/1.3-*.patch))
+ECO_DESIGN_ARGS_1.3 = --period 1.000 --sdc constraints/pdct1g_func.sdc --config flow/pdct1g.mk
 
 ECO_DIR ?= $(ECO_DIR_$(ECO_RELEASE))
 ECO_SRC = $(ECO_DIR)/src
 ECO_DESIGN = $(ECO_DIR)/design.json
 ECO_PATCHES = $(ECO_PATCHES_$(ECO_RELEASE))
 ECO_SOURCES = design.json $(sort $(wildcard rtl/*.sv tb/*.sv tb/models/*.sv)) $(ECO_PATCHES) scripts/eco_design.py
+ECO_SOURCE_ARGS = $(ECO_DESIGN_ARGS_$(ECO_RELEASE))
 ECO_SOURCE_STAMP = $(ECO_DIR)/stamps/src.sha
 
 .PHONY: eco-src eco-src-stamp
@@ -24,7 +29,7 @@ eco-src: $(ECO_DESIGN)
 
 $(ECO_SOURCE_STAMP): eco-src-stamp $(ECO_SOURCES)
 	@mkdir -p $(dir $@)
-	@sha256sum $(ECO_SOURCES) | sha256sum > $@.new
+	@{ echo '$(ECO_SOURCE_ARGS)'; sha256sum $(ECO_SOURCES); } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
 
 $(ECO_DESIGN): $(ECO_SOURCE_STAMP)
@@ -35,7 +40,7 @@ $(ECO_DESIGN): $(ECO_SOURCE_STAMP)
 	  echo "applying $$patch"; \
 	  patch --batch --forward --no-backup-if-mismatch -p1 -d $(ECO_SRC) < $$patch || exit 1; \
 	done
-	python3 scripts/eco_design.py $(ECO_SRC)/design.json $(ECO_SRC) > $@.new
+	python3 scripts/eco_design.py $(ECO_DESIGN_ARGS_$(ECO_RELEASE)) $(ECO_SRC)/design.json $(ECO_SRC) > $@.new
 	mv $@.new $@
 
 # ECO release netlist: the 1.0 synthesis script and settings on the patched sources
