@@ -186,6 +186,16 @@ from flops. ``ev_ready``, ``res_valid`` and ``exp_valid`` come from flops throug
 the core reset closes (see Resets and initialization). The scan budgets are a
 quarter of the 10 ns shift period and apply to both clocks.
 
+1 GHz speed grade
+-----------------
+
+The 1 GHz grade has the same ports, pins, function and cycle timing, with ``clk`` at 1 GHz
+(1.000 ns). Its core budgets keep their shares of the shorter period: 400 ps for the event
+inputs and the ready inputs, 450 ps for ``ev_ready`` and the result and expiry outputs,
+500 ps for ``tick`` and 250 ps for ``scan_in[6:0]`` and ``scan_out[6:0]`` in the functional
+mode. The fabric port, chain 7 and scan shift keep the budgets above. Every bound below that
+is given in cycles is the same on the grade, so a bound of 11 cycles is 11 ns there.
+
 Handshakes
 ----------
 

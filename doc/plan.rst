@@ -922,6 +922,64 @@ The approved list removes logic cells below x1 drive, AOI and OAI cells with mor
 inputs, latches outside the clock gates and SLVT sequential cells. SLVT stays at most 32% of
 instances, counted without tap, fill and decap cells.
 
+1 GHz speed grade
+=================
+
+The block has a second part, a 1 GHz speed grade of release 1.2. It has the function, the
+outline of 156.978 × 309.690 µm, the ports, pins and pin order, the modes, the margins and
+the approved cell list of the 850 MHz part, and its own layout from synthesis. The 850 MHz
+part stays as released. Every cycle bound of release 1.2 holds on the grade in cycles, so the
+11-cycle event latency is 11 ns there, and the event rate in every line-rate run must stay at
+676 M/s or more.
+
+The core clock is 1.000 ns. The core ports keep their shares of the period, and the fabric
+port and scan shift do not change.
+
+.. list-table:: Budgets of the 1 GHz grade (external delay, functional mode)
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Ports
+     - 850 MHz
+     - 1 GHz
+   * - ``ev_valid``, ``ev_data``, ``res_ready``, ``exp_ready`` in
+     - 470 ps
+     - 400 ps
+   * - ``ev_ready``, ``res_valid``, ``res_data``, ``exp_valid``, ``exp_data`` out
+     - 530 ps
+     - 450 ps
+   * - ``tick`` in
+     - 590 ps
+     - 500 ps
+   * - ``scan_in[6:0]`` in, ``scan_out[6:0]`` out
+     - 294 ps
+     - 250 ps
+   * - AHB-Lite and chain 7, in and out
+     - 1.25 ns
+     - 1.25 ns
+   * - Every port in scan shift (100 MHz)
+     - 2.5 ns
+     - 2.5 ns
+
+The rest is the 850 MHz part's: setup and hold uncertainty of 35 and 10 ps on ``clk``, 5% OCV
+derates (10% on the SRAMs), the layout flow's hold margin of 5 ps, every instance on the
+approved list with SLVT at most 32% of instances, and static IR drop at most 2.5% on each
+rail. The bound on ``rst_n`` and the crossing paths is one core period, 1.000 ns. Power at
+1 GHz is reported and not bounded. The SRAM power estimates are those of the 850 MHz part
+scaled by 1000/850.
+
+Two figures of the design move with the clock. A cycle after uncertainty leaves
+1,000 − 35 = 965 ps, so an event input has 565 ps to its register, a core output 515 ps
+from its register and ``tick`` 465 ps. The crossing's 64-cycle wait for the fabric's
+reaction (see Configuration and crossings) covers it while ``hclk`` stays above about
+71 MHz, where the 850 MHz part needs about 60 MHz.
+
+The grade is synthesized at 1.000 ns with SLVT logic cells allowed beside RVT and LVT. SLVT
+flops are off the approved list, so the flops stay RVT or LVT. The layout keeps the 850 MHz
+floorplan, grid, scan chains, clock tree settings and hold margin, and it holds a set of
+spare cells for later metal-only changes. The timing plan, the SLVT share and the spare cells
+are recorded with the grade's runs (run record of the 1 GHz grade).
+
 Cell and area estimate
 ======================
 

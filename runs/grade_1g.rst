@@ -1,0 +1,159 @@
+1 GHz grade
+===========
+
+The 1 GHz grade is the release 1.2 block laid out anew from synthesis with a core clock of
+1.000 ns. This record gives the timing plan made on the 850 MHz layout, the runs of the grade
+and its final figures.
+
+Timing plan
+-----------
+
+Before the first layout of the grade, the routed 1.2 database (``6_final.odb`` of release 1.2,
+with the layout flow's own ``6_final.spef``) was timed at the slow corner against
+``constraints/pdct1g_func.sdc``. This is a static timing run of the 850 MHz layout, made by
+``scripts/timing_paths.tcl``, with the failing endpoints grouped by ``scripts/timing_groups.py``.
+On this layout the flow's extraction reads setup 14 ps worse than sign-off's (+59.4 against
++73.3 ps at 850 MHz), so the figures are on the safe side.
+
+Setup misses by 116.6 ps with a TNS of −43.3 ns over 1,075 endpoints. No port path fails, but
+the event inputs keep only +3.1 ps. Hold does not depend on the period and is not repeated here.
+
+.. list-table:: Failing setup endpoints of the 1.2 layout at 1.000 ns, by cause
+   :header-rows: 1
+   :widths: 26 9 9 9 7 40
+
+   * - Group
+     - Endpoints
+     - Worst (ps)
+     - TNS (ps)
+     - Depth
+     - Worst path
+   * - Tag compare and tag port arbitration
+     - 799
+     - −116.6
+     - −37,716
+     - 23
+     - ``expiry_credit[2]`` to the tag write buffer ``gen_buffer[1].slot_q[1][1]``
+   * - PSN window update (UP1)
+     - 20
+     - −98.6
+     - −1,300
+     - 17
+     - ``cd_record[63]`` to ``u1_advanced_map[0]``
+   * - Hazard window and skid buffer enables
+     - 138
+     - −71.4
+     - −2,727
+     - 24
+     - ``hs[8]`` to ``u_skid.second[90]``
+   * - Counters and time base
+     - 25
+     - −57.7
+     - −529
+     - 21
+     - ``u_timebase.tick_count[1]`` to ``u_timebase.now[8]``
+   * - Wheel pointer and link paths
+     - 27
+     - −56.3
+     - −460
+     - 21
+     - ``u_wheel.iop_ctx[3]`` to ``expiry_credit[3]``
+   * - Context store read, update and write-back
+     - 66
+     - −43.2
+     - −560
+     - 17
+     - ``u1_offset[0]`` to ``u_result_queue.out_data[67]``
+   * - Port paths
+     - 0
+     - +3.1
+     -
+     -
+     - event inputs (core outputs +154.6, ``tick`` +208.5, fabric +484.4 in and +928.9 out)
+
+The tag group has no macro-to-macro path, because TC registers the compare (see the
+specification, Pipeline). Its paths run from the issue decision's credit registers to the tag
+write buffer's enables (765 endpoints, a fan-out of five entries by two groups) and to the tag
+macro addresses (−71.7 ps), and from the tag macro outputs through the four key compares to the
+CR register (−61.8 ps). The other groups are single-cycle logic of 17 to 24 cells.
+
+.. list-table:: SRAM timing at SS (typical-only views, with the 10% derate)
+   :header-rows: 1
+   :widths: 30 20 20 15 15
+
+   * - Macro
+     - Clock to output
+     - Setup and hold
+     - Worst slack from
+     - Worst slack to
+   * - ``fakeram_256x64`` (tags)
+     - 218 ps (240 derated)
+     - 50 ps each
+     - −70.9
+     - −71.7
+   * - ``fakeram_256x128`` (contexts)
+     - 218 ps (240 derated)
+     - 50 ps each
+     - +268.0
+     - +84.4
+   * - ``fakeram7_256x32`` (slots)
+     - 218 ps (240 derated)
+     - 50 ps each
+     - +293.8
+     - +633.6
+   * - ``fakeram7_2048x39`` (links)
+     - 218 ps (240 derated)
+     - 50 ps each
+     - +46.9
+     - +617.1
+
+The 850 MHz layout has no SLVT cell. About 55% of the logic delay on the worst paths is in RVT
+cells and the rest in LVT. At the slow corner the kit's LVT cells are about 0.8 times as slow as
+RVT, and SLVT about 0.67 times RVT and 0.84 times LVT (INVx2, NAND2x1, AO21x1, OA21x2 and OR2x2
+at a mid-table load). Taking every logic cell on each group's worst path to SLVT would gain
+130 to 300 ps, which is the bound used below.
+
+.. list-table:: Plan per group
+   :header-rows: 1
+   :widths: 26 44 30
+
+   * - Group
+     - Fix
+     - Estimated gain
+   * - Tag compare and port arbitration
+     - Synthesis at 1.000 ns with SLVT logic, and repair with SLVT at layout. The fan-out to the
+       write buffer enables is rebuilt by synthesis for the shorter clock.
+     - up to 204 ps on the worst path, half of that expected, so about +0 to +90 ps
+   * - PSN window update
+     - As above; the path is almost all RVT (877 of 911 ps).
+     - up to 295 ps, so positive by a wide margin
+   * - Hazard window and skid enables
+     - As above.
+     - up to 202 ps
+   * - Counters and time base
+     - As above; the path is already LVT.
+     - up to 132 ps
+   * - Wheel pointer and link
+     - As above.
+     - up to 272 ps
+   * - Context store
+     - As above.
+     - up to 236 ps
+   * - Event inputs
+     - Sizing of the input path at layout; SLVT on the CRC.
+     - must not lose the +3.1 ps
+
+The other levers were weighed and kept in reserve:
+
+- Floorplan. The tag and context macros already lie between the logic column and the update
+  channel, in the order of the pipeline, with their pins facing the logic they feed. The worst
+  tag path ends on the write buffer flops, not at a macro pin, so moving macros would not
+  shorten it. The floorplan is kept for the first run.
+- Useful skew. None is planned. The port registers must stay within 30 ps of the mean arrival,
+  and the macro clocks are already set 25 ps early for hold.
+- RTL retiming. None is planned. Every group closes by the Vt estimate alone, and a retimed
+  issue decision would move the cycle in which a tag write enters its buffer.
+
+The SLVT share is planned below 10% of instances, against the cap of 32%. Synthesis at
+1.000 ns with RVT, LVT and SLVT gave 1,368 SLVT cells of 26,288 (5.2%), an estimated slack of
+−2.7 ps by its own layout estimate, and 26,307 cells in all.
