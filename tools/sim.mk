@@ -8,12 +8,13 @@ SIM_THREADS ?= 4
 # testbench runs.
 POPPY = poppy sim -nospecify --no-assert --threads $(SIM_THREADS) --build-threads $(SIM_THREADS)
 
-# Kit cell models, read in place; the LVT twins are renamed copies in the build folder
+# Kit cell models, read in place; the LVT and SLVT twins are renamed copies in the build folder
 KIT_VERILOG = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 KIT_CELLS = $(sort $(wildcard $(KIT_VERILOG)/asap7sc7p5t_*.v)) $(KIT_VERILOG)/empty.v
 KIT_ICG = $(KIT_VERILOG)/asap7sc7p5t_SEQ_RVT_TT_220101.v
 LVT_CELLS = $(SIM_DIR)/cells/asap7_lvt.v
-SIM_CELLS = $(addprefix -v ,$(KIT_CELLS) $(LVT_CELLS))
+SLVT_CELLS = $(SIM_DIR)/cells/asap7_slvt.v
+SIM_CELLS = $(addprefix -v ,$(KIT_CELLS) $(LVT_CELLS) $(SLVT_CELLS))
 SRAM_MODELS = $(sort $(wildcard tb/models/*.sv))
 
 XCHECK_TB = tests/xcheck/pdct_xcheck_tb.sv
@@ -45,10 +46,12 @@ endef
 
 .PHONY: xcheck xcheck-rtl xcheck-netlist xcheck-bad scan-shift scan-shift-bad clock-report clock-report-bad
 
-$(LVT_CELLS): $(KIT_CELLS)
+$(SIM_DIR)/cells/asap7_lvt.v: SIM_FLAVOR = L
+$(SIM_DIR)/cells/asap7_slvt.v: SIM_FLAVOR = SL
+$(LVT_CELLS) $(SLVT_CELLS): $(KIT_CELLS)
 	mkdir -p $(dir $@)
 	for file in $(KIT_CELLS); do \
-	  awk '/^primitive/ { skip = 1 } !skip { gsub(/_ASAP7_75t_R/, "_ASAP7_75t_L"); print } /^endprimitive/ { skip = 0 }' $$file; \
+	  awk '/^primitive/ { skip = 1 } !skip { gsub(/_ASAP7_75t_R/, "_ASAP7_75t_$(SIM_FLAVOR)"); print } /^endprimitive/ { skip = 0 }' $$file; \
 	done > $@
 
 # X check: RTL, synthesized netlist, and RTL with one control flop left without reset
@@ -58,7 +61,7 @@ xcheck-rtl: $(XCHECK_TB) $(XCHECK_RTL) $(SRAM_MODELS)
 	mkdir -p $(SIM_DIR)/xcheck
 	@$(call sim_run,$(SIM_DIR)/xcheck/rtl.log,XCHECK,$(POPPY) --top pdct_xcheck_tb $(XCHECK_TB) $(XCHECK_RTL) $(SRAM_MODELS) $(addprefix -v ,$(KIT_CELLS)))
 
-xcheck-netlist: $(XCHECK_TB) $(XCHECK_NETLIST) $(SRAM_MODELS) $(LVT_CELLS)
+xcheck-netlist: $(XCHECK_TB) $(XCHECK_NETLIST) $(SRAM_MODELS) $(LVT_CELLS) $(SLVT_CELLS)
 	mkdir -p $(SIM_DIR)/xcheck
 	@$(call sim_run,$(SIM_DIR)/xcheck/netlist.log,XCHECK,$(POPPY) --top pdct_xcheck_tb $(XCHECK_TB) $(XCHECK_NETLIST) $(SRAM_MODELS) $(SIM_CELLS))
 
@@ -71,14 +74,14 @@ xcheck-bad: $(XCHECK_TB) $(XCHECK_PATCH) $(XCHECK_RTL) $(SRAM_MODELS)
 	  $(addprefix $(SIM_DIR)/xcheck-bad/,$(RTL_FILES)) $(SRAM_MODELS) $(addprefix -v ,$(KIT_CELLS)),the X check failed on ev_ready without reset)
 
 # Scan shift through every chain of the stitched netlist, and through one with a cut link
-scan-shift: $(SCAN_TB) $(SRAM_MODELS) $(LVT_CELLS)
+scan-shift: $(SCAN_TB) $(SRAM_MODELS) $(LVT_CELLS) $(SLVT_CELLS)
 	mkdir -p $(SIM_DIR)/scan
 	tclsh tests/scan/chain_args.tcl $(SCAN_CHAINS) $(SCAN_NETLIST) $(SIM_DIR)/scan/chains.f \
 	  || { echo "SCAN SHIFT FAIL: chain file or netlist"; exit 1; }
 	@$(call sim_run,$(SIM_DIR)/scan/shift.log,SCAN SHIFT,$(POPPY) --top pdct_scan_tb -f $(SIM_DIR)/scan/chains.f \
 	  $(SCAN_TB) $(SCAN_NETLIST) $(SRAM_MODELS) $(SIM_CELLS))
 
-scan-shift-bad: $(SCAN_TB) $(SRAM_MODELS) $(LVT_CELLS)
+scan-shift-bad: $(SCAN_TB) $(SRAM_MODELS) $(LVT_CELLS) $(SLVT_CELLS)
 	rm -rf $(SIM_DIR)/scan-bad
 	mkdir -p $(SIM_DIR)/scan-bad
 	tclsh tests/scan/chain_args.tcl $(SCAN_CHAINS) $(SCAN_NETLIST) $(SIM_DIR)/scan-bad/chains.f

@@ -7,6 +7,8 @@ VIEWS_DIR  ?= $(BUILD)/views
 VIEWS_WORK ?= $(BUILD)/views_work
 VIEWS_THREADS = 4
 VIEWS_TECH_LEF = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+# Project constraints of the part: NAME_func.sdc and NAME_shift.sdc
+VIEWS_CONSTRAINTS ?= $(LAYOUT_ROOT)/constraints/pdct
 
 # Routed layout
 VIEWS_LAYOUT    ?= layout-final
@@ -128,11 +130,11 @@ VIEWS_TIMING_INPUTS = $(VIEWS_DIR)/pdct.v $(VIEWS_SPEF) $(VIEWS_WORK)/libs_SS.tx
 # Flat timing with the project's constraints: port slack, parasitics of every loaded net, the clock
 # arrival of each register and each port's constraints. The results are written last.
 VIEWS_FLAT = $(foreach mode,func shift,$(VIEWS_WORK)/flat_$(mode)_SS.slack $(VIEWS_WORK)/flat_$(mode)_FF.slack)
-$(VIEWS_FLAT): $(VIEWS_WORK)/flat_%.slack: $(VIEWS_TIMING_INPUTS) $(LAYOUT_ROOT)/constraints/pdct_func.sdc \
-                                           $(LAYOUT_ROOT)/constraints/pdct_shift.sdc
+$(VIEWS_FLAT): $(VIEWS_WORK)/flat_%.slack: $(VIEWS_TIMING_INPUTS) $(VIEWS_CONSTRAINTS)_func.sdc \
+                                           $(VIEWS_CONSTRAINTS)_shift.sdc
 	@echo "views: flat timing, $(call views_mode,$*) at $(call views_corner,$*)"
 	@$(call views_check,$(VIEWS_WORK)/flat_$*.log,timing,$(call views_timing,$*) \
-	  TIMING_SDC=$(LAYOUT_ROOT)/constraints/pdct_$(call views_mode,$*).sdc TIMING_ANNOTATION=$(VIEWS_WORK)/flat_$*.annotation \
+	  TIMING_SDC=$(VIEWS_CONSTRAINTS)_$(call views_mode,$*).sdc TIMING_ANNOTATION=$(VIEWS_WORK)/flat_$*.annotation \
 	  TIMING_PATHS=$(VIEWS_WORK)/flat_$*.paths TIMING_ARRIVALS=$(VIEWS_WORK)/flat_$*.arrivals \
 	  TIMING_PORTS=$(VIEWS_WORK)/flat_$*.ports TIMING_RESULTS=$@.new $(VIEWS_TIMING))
 	@mv $@.new $@
@@ -143,7 +145,7 @@ $(VIEWS_WORK)/clock_reference_func.txt $(VIEWS_WORK)/clock_reference_shift.txt: 
 	@tclsh $(LAYOUT_ROOT)/scripts/clock_reference.tcl $@ SS $(VIEWS_WORK)/flat_$*_SS.arrivals FF $(VIEWS_WORK)/flat_$*_FF.arrivals
 
 # Constraints of each mode, standing alone
-$(VIEWS_SDC): $(VIEWS_DIR)/pdct_%.sdc: $(LAYOUT_ROOT)/constraints/pdct_%.sdc $(VIEWS_WORK)/clock_reference_%.txt \
+$(VIEWS_SDC): $(VIEWS_DIR)/pdct_%.sdc: $(VIEWS_CONSTRAINTS)_%.sdc $(VIEWS_WORK)/clock_reference_%.txt \
                                        $(LAYOUT_ROOT)/scripts/handoff_sdc.tcl
 	@mkdir -p $(dir $@)
 	@tclsh $(LAYOUT_ROOT)/scripts/handoff_sdc.tcl $< $(VIEWS_WORK)/clock_reference_$*.txt $@
@@ -162,7 +164,7 @@ $(VIEWS_WORK)/model_top.v: $(VIEWS_PINS) $(LAYOUT_ROOT)/scripts/model_top.tcl
 	@tclsh $(LAYOUT_ROOT)/scripts/model_top.tcl $< $@
 
 $(VIEWS_WORK)/model_top_SS.sdc $(VIEWS_WORK)/model_top_FF.sdc: $(VIEWS_WORK)/model_top_%.sdc: \
-    $(LAYOUT_ROOT)/constraints/pdct_func.sdc $(VIEWS_WORK)/flat_func_%.slack $(LAYOUT_ROOT)/scripts/model_sdc.tcl
+    $(VIEWS_CONSTRAINTS)_func.sdc $(VIEWS_WORK)/flat_func_%.slack $(LAYOUT_ROOT)/scripts/model_sdc.tcl
 	@tclsh $(LAYOUT_ROOT)/scripts/model_sdc.tcl $< $(VIEWS_WORK)/flat_func_$*.arrivals $* $@
 
 VIEWS_MODEL_TIMING = $(VIEWS_WORK)/model_SS.slack $(VIEWS_WORK)/model_FF.slack
@@ -184,7 +186,7 @@ $(VIEWS_COMPARE): $(VIEWS_MODEL_TIMING) $(VIEWS_WORK)/flat_func_SS.slack $(VIEWS
 
 # The timing models' copy has no port drivers: write_timing_model counts the clock port's driving
 # cell into every arc, and the top adds its own driver again.
-$(VIEWS_MODEL_SDC): $(LAYOUT_ROOT)/constraints/pdct_func.sdc
+$(VIEWS_MODEL_SDC): $(VIEWS_CONSTRAINTS)_func.sdc
 	@mkdir -p $(dir $@)
 	grep -v '^[[:space:]]*set_driving_cell' $< > $@
 	@! grep -q set_driving_cell $@ || { echo "views: $@ still sets a driving cell"; rm -f $@; exit 1; }
@@ -284,7 +286,7 @@ views-check-bad: views
 	tclsh $(LAYOUT_ROOT)/tests/cases/model_edit.tcl $(VIEWS_DIR)/pdct_FF.lib $(VIEWS_WORK)/bad/renamed.lib rename tick tock
 	@$(call views_check_bad,$(VIEWS_WORK)/bad/check_renamed.log,liberty,CHECK_LIBERTY=$(VIEWS_WORK)/bad/renamed.lib \
 	  CHECK_ARC=$(VIEWS_WORK)/bad/renamed.arc $(VIEWS_CHECK_LIBERTY),a model with tick renamed)
-	@$(call views_sdc_bad,sourcing,$(LAYOUT_ROOT)/constraints/pdct_func.sdc,an SDC that sources the sign-off procedures)
+	@$(call views_sdc_bad,sourcing,$(VIEWS_CONSTRAINTS)_func.sdc,an SDC that sources the sign-off procedures)
 	@for kind in far missing; do \
 	  tclsh $(LAYOUT_ROOT)/tests/cases/sdc_reference_edit.tcl $(VIEWS_DIR)/pdct_func.sdc $(VIEWS_WORK)/bad/sdc_$$kind.sdc \
 	    $(VIEWS_WORK)/flat_func_SS.arrivals clk $$kind || exit 1; \
@@ -299,6 +301,6 @@ views-check-bad: views
 	awk '/^\*D_NET/ && !done { skip = 1 } !skip { print } /^\*END/ && skip { skip = 0; done = 1 }' \
 	  $(VIEWS_DIR)/pdct_SS.spef > $(VIEWS_WORK)/bad/pdct_SS.spef
 	@$(call views_check_bad,$(VIEWS_WORK)/bad/spef_net.log,timing,$(call views_timing,func_SS) \
-	  TIMING_SPEF=$(VIEWS_WORK)/bad/pdct_SS.spef TIMING_SDC=$(LAYOUT_ROOT)/constraints/pdct_func.sdc \
+	  TIMING_SPEF=$(VIEWS_WORK)/bad/pdct_SS.spef TIMING_SDC=$(VIEWS_CONSTRAINTS)_func.sdc \
 	  TIMING_ANNOTATION=$(VIEWS_WORK)/bad/spef_net.annotation TIMING_PATHS=$(VIEWS_WORK)/bad/spef_net.paths \
 	  TIMING_RESULTS=$(VIEWS_WORK)/bad/spef_net.slack $(VIEWS_TIMING),a SPEF without its first net)
