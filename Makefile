@@ -1,19 +1,21 @@
 # Crimson-PDCT build: RTL to the hand-off views
 #
-# make            release 1.2 views in build/views (GDS, LEF, Liberty SS and FF, netlist, SPEF, SDC)
+# make            views of both parts of release 1.3: the 850 MHz part (release 1.2) in build/views and
+#                 the 1 GHz grade in build/views-1g (GDS, LEF, Liberty SS and FF, netlist, SPEF, SDC)
 # make views-1.1  release 1.1 views in build/views-1.1
 # make views-1.0  release 1.0 views in build/views-1.0
 # make ci         what CI runs on every landing
-# make signoff    the whole sign-off of the three releases from a clean build, with the project's own checks
+# make signoff    the whole sign-off of the releases and the grade from a clean build, with the project's own checks
 # build/ is a link to a cache folder on the development machines and a plain folder elsewhere.
 
 BUILD ?= build
 SIGNOFF_CONFIG = signoff/pdct.toml
 ECO_SIGNOFF_CONFIG = signoff/pdct_eco.toml
 ECO2_SIGNOFF_CONFIG = signoff/pdct_eco2.toml
+GRADE_SIGNOFF_CONFIG = signoff/pdct1g.toml
 SIGNOFF_CORES ?= 8
 
-.DEFAULT_GOAL := views
+.DEFAULT_GOAL := release-views
 
 include scripts/cells.mk
 include tools/synth.mk
@@ -68,6 +70,40 @@ grade-src:
 grade-%: grade-src
 	@$(MAKE) --no-print-directory $* $(GRADE)
 
+# Views of the grade from its own layout and constraints
+GRADE_VIEWS = VIEWS_LAYOUT=layout-final VIEWS_FLOW_WORK=$(GRADE_WORK) VIEWS_VARIANT=base \
+              VIEWS_DIR=$(BUILD)/views-1g VIEWS_WORK=$(BUILD)/views_work-1g \
+              VIEWS_CONSTRAINTS=$(CURDIR)/constraints/pdct1g
+.PHONY: views-1g release-views
+views-1g: grade-src
+	@$(MAKE) --no-print-directory views $(GRADE) $(GRADE_VIEWS)
+
+release-views:
+	@$(MAKE) --no-print-directory views
+	@$(MAKE) --no-print-directory views-1g
+
+# The two parts drop in for each other: equal RTL, and equal outline, pins and metal obstructions
+# in the LEF abstracts of both views. The bad case moves one pin and changes one RTL file.
+PARTS_LEF_850 = $(BUILD)/views/pdct.lef
+PARTS_LEF_1G = $(BUILD)/views-1g/pdct.lef
+PARTS_WORK = $(GRADE_DIR)/parts
+.PHONY: parts-check parts-check-bad
+parts-check:
+	@$(MAKE) --no-print-directory eco-src ECO_RELEASE=1.2
+	@$(MAKE) --no-print-directory grade-src
+	@test -f $(PARTS_LEF_850) -a -f $(PARTS_LEF_1G) || { echo "parts FAIL: no views of both parts (make)"; exit 1; }
+	python3 scripts/compare_parts.py $(ECO_DIR_1.2)/src/rtl $(GRADE_DIR)/src/rtl $(PARTS_LEF_850) $(PARTS_LEF_1G)
+
+parts-check-bad: parts-check
+	rm -rf $(PARTS_WORK) && mkdir -p $(PARTS_WORK)
+	awk '/^  PIN ev_data\[5\]$$/ { pin = 1 } pin && /^ +RECT/ { printf "        RECT  %s %.3f %s %.3f ;\n", $$2, $$3 + 0.144, $$4, $$5 + 0.144; pin = 0; next } { print }' \
+	  $(PARTS_LEF_1G) > $(PARTS_WORK)/moved.lef
+	@if python3 scripts/compare_parts.py $(ECO_DIR_1.2)/src/rtl $(GRADE_DIR)/src/rtl $(PARTS_LEF_850) $(PARTS_WORK)/moved.lef; \
+	then echo "the parts check passed a pin one track off"; exit 1; else echo "the parts check failed on a moved pin, as it must"; fi
+	cp -r $(GRADE_DIR)/src/rtl $(PARTS_WORK)/rtl && echo '// changed' >> $(PARTS_WORK)/rtl/pdct_skid.sv
+	@if python3 scripts/compare_parts.py $(ECO_DIR_1.2)/src/rtl $(PARTS_WORK)/rtl $(PARTS_LEF_850) $(PARTS_LEF_1G); \
+	then echo "the parts check passed a changed RTL file"; exit 1; else echo "the parts check failed on a changed RTL file, as it must"; fi
+
 # Protocol models, outside CI
 model:
 	BUILD=$(BUILD) bash model/run.sh
@@ -115,22 +151,31 @@ ci-signoff-eco2:
 	@$(MAKE) --no-print-directory eco-src ECO_RELEASE=1.2
 	signoff run $(ECO2_SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_eco2
 
+ci-signoff-grade: grade-src
+	signoff run $(GRADE_SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_grade
+
 # Latency of each event with the pipeline's issue register observed, on the release 1.2 sources,
 # and on two spoiled copies of them that it must fail. The large bench file builds at -O0, which
 # takes minutes where the default takes most of an hour.
-LATENCY_DIR = $(ECO_DIR_1.2)/latency
-LATENCY_RUN = OPT=-O0 JOBS=$(SIM_THREADS) FLOW_HOME=$(FLOW_HOME) sh $(CURDIR)/tests/latency/run.sh
+# LATENCY_RELEASE=1.3 runs it on the 1 GHz grade's sources at its clock.
+LATENCY_RELEASE ?= 1.2
+LATENCY_PERIOD_1.2 = 1.176
+LATENCY_PERIOD_1.3 = 1.000
+LATENCY_SOURCES = $(ECO_DIR_$(LATENCY_RELEASE))/src
+LATENCY_DIR = $(ECO_DIR_$(LATENCY_RELEASE))/latency
+LATENCY_RUN = OPT=-O0 JOBS=$(SIM_THREADS) FLOW_HOME=$(FLOW_HOME) PERIOD_NS=$(LATENCY_PERIOD_$(LATENCY_RELEASE)) \
+              sh $(CURDIR)/tests/latency/run.sh
 LATENCY_BAD = latency_slow_result latency_credit_hold_late
 
 latency-check:
-	@$(MAKE) --no-print-directory eco-src ECO_RELEASE=1.2
-	cd $(ECO_DIR_1.2)/src && $(LATENCY_RUN) $(abspath $(LATENCY_DIR))/good
+	@$(MAKE) --no-print-directory eco-src ECO_RELEASE=$(LATENCY_RELEASE)
+	cd $(LATENCY_SOURCES) && $(LATENCY_RUN) $(abspath $(LATENCY_DIR))/good
 
 latency-check-bad:
-	@$(MAKE) --no-print-directory eco-src ECO_RELEASE=1.2
+	@$(MAKE) --no-print-directory eco-src ECO_RELEASE=$(LATENCY_RELEASE)
 	@for case in $(LATENCY_BAD); do \
 	  rm -rf $(LATENCY_DIR)/$$case; mkdir -p $(LATENCY_DIR)/$$case; \
-	  cp -r $(ECO_DIR_1.2)/src/rtl $(ECO_DIR_1.2)/src/tb $(LATENCY_DIR)/$$case/; \
+	  cp -r $(LATENCY_SOURCES)/rtl $(LATENCY_SOURCES)/tb $(LATENCY_DIR)/$$case/; \
 	  patch -s -p1 -d $(LATENCY_DIR)/$$case < tests/cases/$$case.patch || exit 1; \
 	  if (cd $(LATENCY_DIR)/$$case && $(LATENCY_RUN) $(abspath $(LATENCY_DIR))/$$case/build) \
 	       > $(LATENCY_DIR)/$$case.log 2>&1; then \
@@ -140,7 +185,7 @@ latency-check-bad:
 	  echo "the latency check failed on $$case, as it must"; \
 	done
 
-CI_STEPS = ci-signoff ci-signoff-eco ci-signoff-eco2 latency-check latency-check-bad check-cells-bad xcheck xcheck-bad \
+CI_STEPS = ci-signoff ci-signoff-eco ci-signoff-eco2 ci-signoff-grade latency-check latency-check-bad check-cells-bad xcheck xcheck-bad \
            layout-place layout-report layout-gate layout-gate-bad equiv-placed early \
            layout-check layout-check-bad scan-shift scan-shift-bad
 
@@ -156,20 +201,39 @@ own_checks_eco = ECO_RELEASE=$1 CHECK_WORK=$(ECO_WORK_$1) CHECK_VARIANT=$(ECO_VA
                  XCHECK_NETLIST=$(ECO_DIR_$1)/synth/pdct.v SCAN_NETLIST=$(ECO_RESULTS_$1)/6_final.v
 OWN_CHECKS_1.1 = $(call own_checks_eco,1.1) $(VIEWS_1.1)
 OWN_CHECKS_1.2 = $(call own_checks_eco,1.2)
+OWN_CHECKS_1G = $(GRADE) $(GRADE_VIEWS) CHECK_REPORT=$(GRADE_DIR)/reports/cells.txt SIM_DIR=$(GRADE_DIR)/sim \
+                XCHECK_SOURCE_DIR=$(GRADE_DIR)/src XCHECK_NETLIST=$(GRADE_DIR)/synth/pdct.v \
+                SCAN_NETLIST=$(GRADE_RESULTS)/6_final.v CLOCK_SDC=$(CURDIR)/constraints/pdct1g_func.sdc \
+                LATENCY_RELEASE=1.3
 
-# Whole sign-off of the three releases from a clean build: the command on each, one at a time, then
-# the project's own checks on each final layout
+# Whole sign-off of the three releases and the 1 GHz grade from a clean build. The grade's layout is
+# built beside the 850 MHz layouts, on 7 of the 15 cores. The command then runs on each, one at a
+# time, and the project's own checks run on each final layout, the grade's beside the command.
 signoff:
 	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/cells $(BUILD)/sim $(BUILD)/views* $(BUILD)/equiv* \
-	  $(ECO_DIR_1.1) $(ECO_DIR_1.2)
-	$(MAKE) --no-print-directory layout-final
-	$(MAKE) --no-print-directory eco-synth eco-layout ECO_RELEASE=1.1
-	$(MAKE) --no-print-directory eco-synth eco-layout ECO_RELEASE=1.2
-	status=0; signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --record || status=1; \
+	  $(ECO_DIR_1.1) $(ECO_DIR_1.2) $(GRADE_DIR)
+	$(MAKE) --no-print-directory cells grade-src
+	mkdir -p $(BUILD)/logs
+	{ $(MAKE) --no-print-directory grade-layout-final > $(BUILD)/logs/grade_layout.log 2>&1; \
+	    echo $$? > $(BUILD)/logs/grade_layout.status; } & \
+	  status=0; $(MAKE) --no-print-directory layout-final && \
+	  $(MAKE) --no-print-directory eco-synth eco-layout ECO_RELEASE=1.1 && \
+	  $(MAKE) --no-print-directory eco-synth eco-layout ECO_RELEASE=1.2 || status=1; \
+	  wait; tail -n 3 $(BUILD)/logs/grade_layout.log; \
+	  test $$status -eq 0 && test "$$(cat $(BUILD)/logs/grade_layout.status)" = 0
+	status=0; \
+	  { CI_LOGS=$(GRADE_DIR)/own_checks $(OWN_CHECKS_1G) bash scripts/run_steps.sh layout-def $(OWN_CHECKS) \
+	      latency-check latency-check-bad > $(BUILD)/logs/grade_own_checks.log 2>&1; \
+	    echo $$? > $(BUILD)/logs/grade_own_checks.status; } & \
+	  signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --record || status=1; \
 	  signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --record || status=1; \
 	  signoff run $(ECO2_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --record || status=1; \
+	  signoff run $(GRADE_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --record || status=1; \
 	  CI_LOGS=$(BUILD)/own_checks $(OWN_CHECKS_1.0) bash scripts/run_steps.sh layout-def $(OWN_CHECKS) || status=1; \
 	  CI_LOGS=$(ECO_DIR_1.1)/own_checks $(OWN_CHECKS_1.1) bash scripts/run_steps.sh eco-layout $(OWN_CHECKS) || status=1; \
 	  CI_LOGS=$(ECO_DIR_1.2)/own_checks $(OWN_CHECKS_1.2) bash scripts/run_steps.sh eco-layout $(OWN_CHECKS) \
 	    latency-check latency-check-bad || status=1; \
+	  wait; echo "own checks of the 1 GHz grade:"; grep '^ci:' $(BUILD)/logs/grade_own_checks.log; \
+	  test "$$(cat $(BUILD)/logs/grade_own_checks.status)" = 0 || status=1; \
+	  CI_LOGS=$(GRADE_DIR)/own_checks bash scripts/run_steps.sh parts-check parts-check-bad || status=1; \
 	  exit $$status

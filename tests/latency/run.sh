@@ -4,7 +4,8 @@
 # Usage: tests/latency/run.sh [build folder] [test ...], from a folder with rtl/ and tb/ (the
 # project root, or a copy with the release patches applied). A seeded run is named like
 # random:1. JOBS sets the build jobs (4), and OPT a compiler option such as -O0, which shortens
-# the build of the large bench file at the cost of a slower simulation.
+# the build of the large bench file at the cost of a slower simulation. PERIOD_NS sets the core
+# clock (1.176, or 1.000 for the 1 GHz grade).
 set -u
 build=${1:-/var/cache/pdct/tb/latency}
 [ $# -gt 0 ] && shift
@@ -42,7 +43,7 @@ for plusargs in $runs; do
   # it finish the run and print its summary.
   unset IFS
   # shellcheck disable=SC2086
-  "$build/obj/Vpdct_tb" $plusargs +period_ns=1.176 +verilator+error+limit+10000 > "$build/$name.log" 2>&1
+  "$build/obj/Vpdct_tb" $plusargs +period_ns=${PERIOD_NS:-1.176} +verilator+error+limit+10000 > "$build/$name.log" 2>&1
   IFS=,
   end=$(date +%s.%N)
   last=$(grep -v '^- ' "$build/$name.log" | grep -v '^$' | tail -1)
