@@ -12,7 +12,8 @@ forced turn keeps its credits and the wait of its bucket, was reviewed a fifth t
 with the per-event latency bound of the interface. The rule of release 1.2, under which a
 forced turn is owed before it is due and the events give its tag group's writes the port, was
 reviewed a sixth time (R6), and R6-12 came from the latency check with the pipeline's issue
-register observed. Each row gives
+register observed. The plan of the 1 GHz grade, with its constraints, spare cells and sign-off
+settings, was reviewed a seventh time (R7). Each row gives
 the failing case, its severity, the fix now in the specification, and the test or run that
 shows the fix holds. Runs written ``+test=...`` are testbench runs on the RTL, and model runs
 are those of the chapter Protocol models. Where a run covers a case only in part, the row says
@@ -448,3 +449,80 @@ so.
        four edges between its issue and its bound.
      - Latency check with the issue register observed (one event seen in ``+test=timers``,
        other runs not searched for it).
+   * - R7-1
+     - The spare flops were ``SDFHx1`` scan flops off every chain, so the floorplan and scan
+       check counted 6,106 of 6,126 scan flops on a chain and failed, and the block was no
+       longer full scan.
+     - serious
+     - The spare flops are plain ``DFFHQNx1`` cells, so every scan flop of the logic is on a
+       chain and no spare is a scan flop (run record of the 1 GHz grade, Spare cells).
+     - ``make layout-check`` and ``make scan-shift`` on the grade's layout.
+   * - R7-2
+     - The spare groups stood on a uniform grid, which put them only in the logic column and
+       the north strip, none in the update or wheel channels. Each group's tie cell stood on
+       the place of its first spare.
+     - minor
+     - The groups are chosen farthest-first over free sites at least 4 µm from every macro, so
+       each channel gets groups, and the tie cell has a place of its own.
+     - Spare group table and layout picture in the run record of the 1 GHz grade.
+   * - R7-3
+     - Every spare flop was on ``clk``, so an ECO in the fabric domain had no spare flop. The
+       spare flops also count in the mean clock arrival, and the tree gives some leaf buffers
+       to spare flops alone.
+     - minor
+     - The two groups nearest the ``hclk`` pin take ``hclk``. The 18 spare flops on ``clk`` move
+       the mean arrival of its 5,903 registers by a fraction of a picosecond, and the leaf
+       buffers that drive only spares are accepted as the price of clocked spares.
+     - Sign-off clocks check and ``make clock-report`` on the grade's layout.
+   * - R7-4
+     - The timing plan's estimate for the tag group did not follow from its bound: at half of
+       the 204 ps the group still misses by 14.6 ps, and SLVT cannot shorten the macro's output
+       delay or setup. Two figures for the tag macro outputs also seemed to disagree.
+     - minor
+     - Estimate corrected to −15 to +90 ps, with what SLVT cannot shorten. The record explains
+       that the worst path out of a tag macro ends at a flop whose own worst path starts
+       elsewhere.
+     - Global route and final slack of each grade run (run record of the 1 GHz grade).
+   * - R7-5
+     - The plan named the key CRC as the event inputs' path, but the CRC starts from the skid
+       register. The input paths run from ``ev_valid`` to the skid buffer's enable and mux
+       selects.
+     - minor
+     - Timing plan corrected.
+     - Port-group slack of the event inputs at sign-off of the grade.
+   * - R7-6
+     - The timing plan gave no figure for the three maximum delays that tighten to 1,000 ps
+       (``rst_n`` and both crossing directions), nor for hold, which the new tree and the SLVT
+       cells change.
+     - minor
+     - The plan now gives both on the 850 MHz layout at 1.000 ns.
+     - Sign-off slack check of the grade (maximum delays and hold in both modes and corners).
+   * - R7-7
+     - The block's own IR drop grows with its current at 1 GHz, which leaves the chip's grid a
+       smaller share of the 2.5%. Power is reported and not bounded, so nothing showed it.
+     - minor
+     - The integration notes give the grade's drop on each rail and what is left to the chip.
+     - Sign-off ir check of the grade.
+   * - R7-8
+     - Nothing compared the function or the footprint of the two parts beyond ports, pins, pin
+       order and outline, so a change to one part's RTL or to the LEF's supply pins or
+       obstructions would not show.
+     - minor
+     - ``make parts-check`` compares the grade's RTL with release 1.2's, and the two LEF
+       abstracts' outline, signal and supply pins and metal obstructions. It fails on a moved
+       pin and on a changed RTL file.
+     - ``make parts-check`` and ``make parts-check-bad`` in ``make signoff``.
+   * - R7-9
+     - The grade's budget table gave chain 7 the AHB-Lite budget of 1.25 ns, where the
+       constraints give it a quarter of the ``hclk`` period, 625 ps.
+     - editorial
+     - Table corrected.
+     - None.
+   * - R7-10
+     - The ``hclk`` floor of the 64-cycle crossing wait was scaled from the 850 MHz figure,
+       not derived. Counting the fabric's reaction from the RTL (two synchronizer flops, their
+       phase and the edge that drops ``config_request``) gives up to 4.5 ``hclk`` cycles.
+     - minor
+     - Derived for both parts: about 63 MHz at 850 MHz and about 74 MHz at 1 GHz, both far
+       below the 400 MHz of ``hclk``.
+     - None. No run varies ``hclk``.

@@ -700,9 +700,10 @@ other side is reset in mid-transfer.
 The two waits are sized against the clock ratio rather than proved by the handshake. The
 eight ``hclk`` cycles cover a request still inside the core's synchronizer while ``clk`` runs
 at least at half the ``hclk`` frequency. The 64 ``clk`` cycles cover the fabric's reaction
-(three ``hclk`` cycles of synchronizer and edge, three ``clk`` cycles back) while ``hclk``
-stays above about 60 MHz with ``clk`` at 850 MHz. Both hold in the functional and shift
-modes. The constraints bound the crossing paths with a maximum delay instead of cutting them.
+(up to four and a half ``hclk`` cycles of synchronizer, phase and edge, three ``clk`` cycles
+back) while ``hclk`` stays above about 63 MHz with ``clk`` at 850 MHz. Both hold in the
+functional and shift modes. The constraints bound the crossing paths with a maximum delay
+instead of cutting them.
 
 A configuration write reaches the core copy two to three ``hclk`` cycles after the write.
 After ``rst_n`` is released the fabric's registers arrive about 75 ``clk`` cycles later,
@@ -954,9 +955,12 @@ port and scan shift do not change.
    * - ``scan_in[6:0]`` in, ``scan_out[6:0]`` out
      - 294 ps
      - 250 ps
-   * - AHB-Lite and chain 7, in and out
+   * - AHB-Lite, in and out
      - 1.25 ns
      - 1.25 ns
+   * - ``scan_in[7]`` in, ``scan_out[7]`` out (on ``hclk``)
+     - 625 ps
+     - 625 ps
    * - Every port in scan shift (100 MHz)
      - 2.5 ns
      - 2.5 ns
@@ -971,8 +975,12 @@ scaled by 1000/850.
 Two figures of the design move with the clock. A cycle after uncertainty leaves
 1,000 − 35 = 965 ps, so an event input has 565 ps to its register, a core output 515 ps
 from its register and ``tick`` 465 ps. The crossing's 64-cycle wait for the fabric's
-reaction (see Configuration and crossings) covers it while ``hclk`` stays above about
-71 MHz, where the 850 MHz part needs about 60 MHz.
+reaction (see Configuration and crossings) must cover three ``clk`` cycles back and up to
+four and a half ``hclk`` cycles: the fabric's two synchronizer flops, the phase of the first
+one and the edge after which ``config_request`` falls. That leaves 61 ``clk`` cycles for
+4.5 ``hclk`` cycles, so ``hclk`` must stay above 4.5 / 61 ns, about 74 MHz, on the grade,
+and above 4.5 / 71.7 ns, about 63 MHz, on the 850 MHz part. Both are far below the 400 MHz
+of ``hclk``.
 
 The grade is synthesized at 1.000 ns with SLVT logic cells allowed beside RVT and LVT. SLVT
 flops are off the approved list, so the flops stay RVT or LVT. The layout keeps the 850 MHz

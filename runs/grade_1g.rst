@@ -16,7 +16,11 @@ On this layout the flow's extraction reads setup 14 ps worse than sign-off's (+5
 +73.3 ps at 850 MHz), so the figures are on the safe side.
 
 Setup misses by 116.6 ps with a TNS of −43.3 ns over 1,075 endpoints. No port path fails, but
-the event inputs keep only +3.1 ps. Hold does not depend on the period and is not repeated here.
+the event inputs keep only +3.1 ps. The three maximum delays that tighten from 1,176 to 1,000 ps
+keep a wide margin: +919.3 ps from ``rst_n``, +694.0 ps from ``clk`` to ``hclk`` and +724.5 ps
+from ``hclk`` to ``clk``. Hold at the fast corner is +7.6 ps, with no endpoint under 5 ps. It
+does not depend on the period, but the grade's own tree and cells will move it, so it is judged
+again on each grade run.
 
 .. list-table:: Failing setup endpoints of the 1.2 layout at 1.000 ns, by cause
    :header-rows: 1
@@ -71,11 +75,18 @@ the event inputs keep only +3.1 ps. Hold does not depend on the period and is no
      -
      - event inputs (core outputs +154.6, ``tick`` +208.5, fabric +484.4 in and +928.9 out)
 
-The tag group has no macro-to-macro path, because TC registers the compare (see the
-specification, Pipeline). Its paths run from the issue decision's credit registers to the tag
-write buffer's enables (765 endpoints, a fan-out of five entries by two groups) and to the tag
-macro addresses (−71.7 ps), and from the tag macro outputs through the four key compares to the
-CR register (−61.8 ps). The other groups are single-cycle logic of 17 to 24 cells.
+The tag group has no macro-to-macro path, because the key compare is registered before the
+context address (see the specification, Pipeline). Its paths run from the issue decision's
+credit registers to the tag write buffer's enables (765 endpoints, a fan-out of five entries by
+two groups) and to the tag macro addresses (−71.7 ps), and from the tag macro outputs through
+the four key compares to ``cr``, the register of the compare's outcome that addresses the
+context read (−61.8 ps). The worst path out of a tag macro (−70.9 ps in the table below) ends
+at a write buffer flop whose own worst path starts at the credit registers, so it is counted
+there. The other groups are single-cycle logic of 17 to 24 cells.
+
+The event inputs do not pass the key CRC, which starts from the skid register. Their paths run
+from ``ev_valid`` through the accept term to the skid buffer's clock-gate enable and to the
+selects of its 202 input muxes.
 
 .. list-table:: SRAM timing at SS (typical-only views, with the 10% derate)
    :header-rows: 1
@@ -122,8 +133,10 @@ at a mid-table load). Taking every logic cell on each group's worst path to SLVT
      - Estimated gain
    * - Tag compare and port arbitration
      - Synthesis at 1.000 ns with SLVT logic, and repair with SLVT at layout. The fan-out to the
-       write buffer enables is rebuilt by synthesis for the shorter clock.
-     - up to 204 ps on the worst path, half of that expected, so about +0 to +90 ps
+       write buffer enables is rebuilt by synthesis for the shorter clock. SLVT cannot shorten
+       the macro's 240 ps to its output or its 55 ps setup on the macro paths, nor the wire.
+     - up to 204 ps on the worst path. At half of that the group still misses by 14.6 ps, so it
+       needs most of its bound or a shorter structure from synthesis: −15 to +90 ps
    * - PSN window update
      - As above; the path is almost all RVT (877 of 911 ps).
      - up to 295 ps, so positive by a wide margin
@@ -140,7 +153,8 @@ at a mid-table load). Taking every logic cell on each group's worst path to SLVT
      - As above.
      - up to 236 ps
    * - Event inputs
-     - Sizing of the input path at layout; SLVT on the CRC.
+     - Sizing and SLVT on the fan-out of ``ev_valid`` to the skid buffer's enable and mux
+       selects, by synthesis at the grade's 400 ps budget and by repair at layout.
      - must not lose the +3.1 ps
 
 The other levers were weighed and kept in reserve:

@@ -9,6 +9,7 @@ read_sdc $::env(PATHS_SDC)
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 read_spef -corner slow $::env(PATHS_SPEF)
+read_spef -corner fast $::env(PATHS_SPEF)
 
 puts [format "paths: setup WNS %.1f TNS %.1f ps" [worst_slack -max -corner slow] [total_negative_slack -max -corner slow]]
 report_checks -path_delay max -corner slow -group_path_count 1 -format full_clock_expanded -digits 1
@@ -50,6 +51,12 @@ foreach {group ports} {
   }
 }
 puts "port fabric: in [worst -from [get_ports {hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready}]] out [worst -to [get_ports {hreadyout hrdata[*] hresp}]]"
+puts "max_delay rst_n: [worst -from [get_ports rst_n]]"
+puts "max_delay clk to hclk: [worst -from [get_clocks clk] -to [get_clocks hclk]]"
+puts "max_delay hclk to clk: [worst -from [get_clocks hclk] -to [get_clocks clk]]"
+set hold [find_timing_paths -path_delay min -corner fast]
+puts [format "hold fast: %.1f ps, %d endpoints under 5 ps" [get_property [lindex $hold 0] slack] \
+  [llength [find_timing_paths -path_delay min -corner fast -group_path_count 100000 -endpoint_path_count 1 -slack_max 5]]]
 foreach master {fakeram_256x64 fakeram_256x128 fakeram7_256x32 fakeram7_2048x39} {
   set macros [get_cells -hierarchical -filter "ref_name == $master"]
   puts "macro $master: from [worst -from [get_pins -of_objects $macros -filter {direction == output}]] to [worst -to [get_pins -of_objects $macros -filter {direction == input}]]"
