@@ -171,3 +171,233 @@ The other levers were weighed and kept in reserve:
 The SLVT share is planned below 10% of instances, against the cap of 32%. Synthesis at
 1.000 ns with RVT, LVT and SLVT gave 1,368 SLVT cells of 26,288 (5.2%), an estimated slack of
 −2.7 ps by its own layout estimate, and 26,307 cells in all.
+
+Runs
+----
+
+Every run below is a whole layout of the grade on 7 threads, from the grade's netlist through
+routing and GDS, judged at global route against the plan. A layout took about ten minutes, so
+each change got a run of its own. Slack is the layout flow's, setup at SS and hold at FF, on its
+own extraction at the final stage.
+
+.. list-table:: Grade runs
+   :header-rows: 1
+   :widths: 10 36 13 13 28
+
+   * - Run
+     - What changed
+     - Global route
+     - Final
+     - Result
+   * - grade-1
+     - First run with SLVT in repair. The layout read release 1.0's 850 MHz netlist by
+       mistake, because the outer make exported its own netlist variable to the grade's.
+     - +59.7 / +8.9
+     - +73.1 / +2.3
+     - Sign-off: equivalence with the grade's netlist failed (1,841 registers), and the 20
+       spare flops had no clock, because the hook skipped pins of use CLOCK.
+   * - grade-2
+     - Spare flop clocks connected; still the wrong netlist.
+     - +76.8 / +6.0
+     - +85.6 / +3.9
+     - Not signed off. SLVT 5.2% from repair alone, so an RVT and LVT netlist closes too.
+   * - grade-3
+     - The grade's own netlist (1.2 sources at 1.000 ns with SLVT), passed on the command line.
+     - +68.4 / +10.9
+     - +84.0 / +2.1
+     - Sign-off: setup +91.2 ps, hold +4.6 ps, 28 checks passed. gatesim failed
+       (``+test=timers`` from two of four starts) and the record had no row yet.
+   * - grade-4
+     - Spare cells as the review asked (R7-1 to R7-3): plain flops, two on ``hclk``, groups
+       spread farthest-first, tie cell on a place of its own. This is the final layout.
+     - +42.0 / +9.7
+     - +72.3 / +4.4
+     - Sign-off run grade-4, below.
+
+The first plan held without a floorplan change, useful skew or RTL change. Synthesis at
+1.000 ns with SLVT gave 26,288 cells, 1,368 of them SLVT, and the layout's repair took the
+share to 7.85% (2,536 of 32,291 logic cells), against the plan's 10% and the cap of 32%. The
+spread spare groups of grade-4 cost 26 ps at global route against grade-3, since some now sit
+in the narrow channels beside the tag and context columns, and the final slack lost 12 ps. Both
+runs were repeated bit for bit: grade-4 in a trial folder and again in the build folder gave the
+same final DEF.
+
+.. list-table:: Final layout (grade-4), from the project's own scripts
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - Value
+   * - Logic cells (without macros, taps, fill), area
+     - 32,291, 4,787.2 µm² (``flow/stage_report.tcl``)
+   * - Utilization, cells and macros in the core
+     - 56% (``report_design_area``)
+   * - ``clk`` insertion, 5,921 registers (min, mean, max)
+     - SS 289.3, 304.5, 317.8 ps; FF 170.7, 182.4, 190.3 ps
+   * - ``hclk`` insertion, 207 registers (min, mean, max)
+     - SS 143.8, 145.2, 146.6 ps; FF 77.5, 79.1, 81.5 ps
+   * - Spread of register clock arrivals around the mean
+     - ``clk`` −15.3 to +13.3 ps at SS, ``hclk`` −1.3 to +1.4 ps
+   * - Largest clock-pin slew at SS
+     - ``clk`` 51.8 ps, ``hclk`` 17.5 ps
+   * - SLVT share
+     - 7.85% (2,536 cells), every instance on the approved list (``scripts/check_cells.tcl``)
+
+Spare cells
+-----------
+
+The grade holds a set of spare cells for a later metal-only change, since the 850 MHz layout
+has none and each of its ECOs was a base-layer change. ``flow/spares.tcl`` places them after
+global placement and before the legal placement, in groups of 16 cells and one tie cell, 1.0%
+of the 32,291 logic cells. All are RVT, so that they do not count against the SLVT cap, and an
+ECO can still swap a spare to LVT or SLVT in place.
+
+Every spare input is tied low through its group's ``TIELOx1`` cell, and the outputs are open.
+The gates are ``dont_touch``, so no repair resizes, moves or removes them. Each group's flop is
+a plain ``DFFHQNx1`` with D on the tie net and its clock pin on a clock root before the tree is
+built, so the tree builder balances it like any other sink and it sits on an ordinary leaf. The
+two groups nearest the ``hclk`` pin take ``hclk`` and the other 18 ``clk``. No spare flop is a
+scan flop, and the chains, which are stitched before the spares exist, still hold exactly the
+scan flops of the logic (checked by ``make layout-check`` on the grade). A change that uses a
+spare flop gets a non-scan flop, which the change's record must then list.
+
+The groups are chosen farthest-first over free sites at least 4 µm from every macro, starting
+near the core's centre, so they reach the logic column, the update channel between the tag and
+context columns, the wheel channel and the north strip. The places below are the lower left
+corners of the legalized groups in the final DEF, and the clock net is that of the group's
+flop (``scripts/spare_cells.py``).
+
+320 spare cells in 20 groups, each with its tie cell
+
+.. list-table:: Spare cell mix
+   :header-rows: 1
+
+   * - Cell
+     - Count
+   * - ``AO22x1_ASAP7_75t_R``
+     - 40
+   * - ``AOI21x1_ASAP7_75t_R``
+     - 20
+   * - ``AOI22x1_ASAP7_75t_R``
+     - 20
+   * - ``DFFHQNx1_ASAP7_75t_R``
+     - 20
+   * - ``INVx2_ASAP7_75t_R``
+     - 60
+   * - ``NAND2x1_ASAP7_75t_R``
+     - 60
+   * - ``NOR2x1_ASAP7_75t_R``
+     - 60
+   * - ``OAI21x1_ASAP7_75t_R``
+     - 20
+   * - ``OAI22x1_ASAP7_75t_R``
+     - 20
+
+.. list-table:: Spare groups (lower left of the group, µm)
+   :header-rows: 1
+
+   * - Group
+     - x
+     - y
+     - Cells
+     - Flop clock net
+   * - 0
+     - 73.9
+     - 154.2
+     - 17
+     - ``clknet_leaf_34_clk``
+   * - 1
+     - 143.9
+     - 302.4
+     - 17
+     - ``clknet_leaf_6_hclk``
+   * - 2
+     - 5.9
+     - 6.5
+     - 17
+     - ``clknet_leaf_27_clk``
+   * - 3
+     - 6.3
+     - 278.4
+     - 17
+     - ``clknet_leaf_85_clk``
+   * - 4
+     - 124.0
+     - 40.5
+     - 17
+     - ``clknet_leaf_30_clk``
+   * - 5
+     - 6.1
+     - 95.8
+     - 17
+     - ``clknet_leaf_41_clk``
+   * - 6
+     - 136.1
+     - 216.5
+     - 17
+     - ``clknet_leaf_81_clk``
+   * - 7
+     - 6.3
+     - 198.2
+     - 17
+     - ``clknet_leaf_87_clk``
+   * - 8
+     - 77.9
+     - 262.2
+     - 17
+     - ``clknet_leaf_97_clk``
+   * - 9
+     - 73.1
+     - 86.1
+     - 17
+     - ``clknet_leaf_31_clk``
+   * - 10
+     - 69.8
+     - 6.5
+     - 17
+     - ``clknet_leaf_29_clk``
+   * - 11
+     - 123.9
+     - 120.4
+     - 17
+     - ``clknet_leaf_42_clk``
+   * - 12
+     - 66.5
+     - 207.9
+     - 17
+     - ``clknet_leaf_93_clk``
+   * - 13
+     - 16.2
+     - 146.3
+     - 17
+     - ``clknet_leaf_39_clk``
+   * - 14
+     - 50.1
+     - 302.4
+     - 17
+     - ``clknet_leaf_94_clk``
+   * - 15
+     - 123.9
+     - 167.9
+     - 17
+     - ``clknet_leaf_70_clk``
+   * - 16
+     - 124.1
+     - 260.0
+     - 17
+     - ``clknet_leaf_3_hclk``
+   * - 17
+     - 15.8
+     - 50.5
+     - 17
+     - ``clknet_leaf_28_clk``
+   * - 18
+     - 98.2
+     - 302.4
+     - 17
+     - ``clknet_leaf_95_clk``
+   * - 19
+     - 15.6
+     - 238.1
+     - 17
+     - ``clknet_leaf_86_clk``
