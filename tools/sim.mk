@@ -21,7 +21,7 @@ XCHECK_TB = tests/xcheck/pdct_xcheck_tb.sv
 XCHECK_PATCH = tests/cases/xcheck_no_reset.patch
 XCHECK_NETLIST ?= $(SYNTH_NETLIST)
 XCHECK_SOURCE_DIR ?= .
-XCHECK_RTL = $(addprefix $(XCHECK_SOURCE_DIR)/,$(RTL_FILES))
+XCHECK_RTL = $(addprefix $(XCHECK_SOURCE_DIR)/rtl/,$(notdir $(RTL_FILES)))
 SCAN_TB = tests/scan/pdct_scan_tb.sv
 SCAN_NETLIST ?= $(CHECK_WORK)/pdct_placed.v
 SCAN_CHAINS ?= $(CHECK_RESULTS)/scan_chains.txt
@@ -71,7 +71,7 @@ xcheck-bad: $(XCHECK_TB) $(XCHECK_PATCH) $(XCHECK_RTL) $(SRAM_MODELS)
 	cp -r $(XCHECK_SOURCE_DIR)/rtl $(SIM_DIR)/xcheck-bad/rtl
 	patch -s -p1 -d $(SIM_DIR)/xcheck-bad < $(XCHECK_PATCH)
 	@$(call sim_run_bad,$(SIM_DIR)/xcheck-bad/rtl.log,XCHECK,$(POPPY) --top pdct_xcheck_tb $(XCHECK_TB) \
-	  $(addprefix $(SIM_DIR)/xcheck-bad/,$(RTL_FILES)) $(SRAM_MODELS) $(addprefix -v ,$(KIT_CELLS)),the X check failed on ev_ready without reset)
+	  $(addprefix $(SIM_DIR)/xcheck-bad/rtl/,$(notdir $(RTL_FILES))) $(SRAM_MODELS) $(addprefix -v ,$(KIT_CELLS)),the X check failed on ev_ready without reset)
 
 # Scan shift through every chain of the stitched netlist, and through one with a cut link
 scan-shift: $(SCAN_TB) $(SRAM_MODELS) $(LVT_CELLS) $(SLVT_CELLS)
