@@ -206,6 +206,12 @@ OWN_CHECKS_1G = $(GRADE) $(GRADE_VIEWS) CHECK_REPORT=$(GRADE_DIR)/reports/cells.
                 SCAN_NETLIST=$(GRADE_RESULTS)/6_final.v CLOCK_SDC=$(CURDIR)/constraints/pdct1g_func.sdc \
                 LATENCY_RELEASE=1.3
 
+# Own checks of the grade's layout
+.PHONY: own-checks-1g
+own-checks-1g:
+	CI_LOGS=$(GRADE_DIR)/own_checks $(OWN_CHECKS_1G) bash scripts/run_steps.sh layout-def $(OWN_CHECKS) \
+	  latency-check latency-check-bad
+
 # Whole sign-off of the three releases and the 1 GHz grade from a clean build. The grade's layout is
 # built beside the 850 MHz layouts, on 7 of the 15 cores. The command then runs on each, one at a
 # time, and the project's own checks run on each final layout, the grade's beside the command.
@@ -222,8 +228,7 @@ signoff:
 	  wait; tail -n 3 $(BUILD)/logs/grade_layout.log; \
 	  test $$status -eq 0 && test "$$(cat $(BUILD)/logs/grade_layout.status)" = 0
 	status=0; \
-	  { CI_LOGS=$(GRADE_DIR)/own_checks $(OWN_CHECKS_1G) bash scripts/run_steps.sh layout-def $(OWN_CHECKS) \
-	      latency-check latency-check-bad > $(BUILD)/logs/grade_own_checks.log 2>&1; \
+	  { $(MAKE) --no-print-directory own-checks-1g > $(BUILD)/logs/grade_own_checks.log 2>&1; \
 	    echo $$? > $(BUILD)/logs/grade_own_checks.status; } & \
 	  signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --record || status=1; \
 	  signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --record || status=1; \
