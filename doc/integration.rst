@@ -3,10 +3,11 @@ Integration notes
 #################
 
 PDCT is delivered as one hard block, ``pdct``, placed once per 800 Gb/s port. It is routed
-flat on ASAP7 with 19 SRAM macros. The core runs at 850 MHz on ``clk``, and the AHB-Lite
-slave runs at 400 MHz on ``hclk``, which is asynchronous to ``clk``. The packet-delivery
-pipeline drives the event port and takes results and expiries on the west edge, and the
-fabric configures the block over AHB-Lite on the east edge. Ports, fields and registers are
+flat on ASAP7 with 19 SRAM macros. The core runs at 850 MHz on ``clk``, or at 1 GHz on the
+speed grade of release 1.3, and the AHB-Lite slave runs at 400 MHz on ``hclk``, which is
+asynchronous to ``clk``. The packet-delivery pipeline drives the event port and takes results
+and expiries on the west edge, and the fabric configures the block over AHB-Lite on the east
+edge. Ports, fields and registers are
 given in *PDCT interface*, and the design in *Crimson-PDCT specification*.
 
 Figures marked release-1.0 come from the release run of version 1.0, ``make signoff`` and the
@@ -14,6 +15,241 @@ sign-off command's release check on a clean checkout of the release commit, reco
 *Release 1.0*. Figures marked release-1.1 and release-1.2 come from the same runs of versions
 1.1 and 1.2, recorded in *Release 1.1* and *Release 1.2*. The build of release 1.2 made the
 hand-off views described here.
+
+1 GHz speed grade (release 1.3)
+===============================
+
+Release 1.3 adds a second part: a 1 GHz speed grade of the release 1.2 block. It has the same
+function (the RTL of release 1.2, unchanged), the same outline, ports, pins and pin order, the
+same modes, margins and approved cell list, and a layout of its own from synthesis. The
+850 MHz part is still release 1.2, and ``make`` builds the views of both parts, the grade's in
+``build/views-1g`` under the same file names. Figures marked release-1.3 come from the release
+run of version 1.3 (*Release 1.3*), and the design of the grade from *Run record of the 1 GHz
+grade*.
+
+The two parts are drop-in for each other. ``make parts-check`` compares the grade's RTL with
+that of release 1.2 and the two LEF abstracts, and finds the outline, all 405 pins (signal and
+supply, with their shapes and layers) and the obstructions of every metal and via layer equal.
+The grade's abstract also obstructs the SLVT implant layers over the whole outline, since it
+has SLVT cells. The chip's floorplan, pin assignment and grid therefore serve both parts.
+
+What differs for the integrator:
+
+.. list-table:: The two parts
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - 850 MHz part (release 1.2)
+     - 1 GHz grade (release 1.3)
+   * - ``clk`` period
+     - 1.176 ns
+     - 1.000 ns
+   * - Core inputs, core outputs, ``tick`` (functional budgets)
+     - 470, 530, 590 ps
+     - 400, 450, 500 ps
+   * - Scan core ports in functional mode
+     - 294 ps
+     - 250 ps
+   * - Fabric port, chain 7, scan shift
+     - unchanged
+     - unchanged
+   * - Power, sustained workload at TT
+     - 90.8 mW
+     - 107.5 mW
+   * - Block's own IR drop, VDD and VSS
+     - 0.46%, 0.65%
+     - 0.54%, 0.76%
+   * - Left for the chip grid, VDD and VSS
+     - 2.04%, 1.85%
+     - 1.96%, 1.74%
+   * - ``clk`` insertion at SS and FF (mean of the registers)
+     - see Clocks
+     - 304.5 and 182.4 ps
+   * - ``hclk`` insertion at SS and FF (mean)
+     - see Clocks
+     - 145.2 and 79.1 ps
+   * - SLVT share
+     - 0%
+     - 7.85%
+   * - Spare cells
+     - none
+     - 320 in 20 groups (run record of the 1 GHz grade)
+   * - Event rate, line-rate runs
+     - 717 to 794 M/s
+     - 837 to 938 M/s
+
+The budgets are the 850 MHz part's shares of the shorter period, so a chip that meets the
+850 MHz budgets at 1 GHz does not meet the grade's. Every cycle count of the interface holds on
+the grade, so a bound in cycles is shorter in time. The grade's power comes from the workload
+run of the testbench at 1 GHz, and its SRAM share rests on the 850 MHz estimates scaled by
+1000/850, so both the power and the drop are estimates. The chip grid's share of the 2.5% is
+smaller by 0.08% on VDD and 0.11% on VSS than for the 850 MHz part. The ``hclk`` floor of the
+crossing's 64-cycle wait rises from about 63 to about 74 MHz (*Crimson-PDCT specification*,
+section 1 GHz speed grade), far below the 400 MHz that the fabric runs at.
+
+Sign-off at 1 GHz gives setup +68.0 ps at SS and hold +5.4 ps at FF (release-1.3). The worst
+setup path is the event inputs' (``ev_valid`` to the skid buffer), and the worst hold path an
+``ev_data`` input. The hold margins at FF that the block leaves at its ports are smaller than
+the 850 MHz part's on the core inputs (5.4 against 7.5 ps), so a chip path to ``ev_data`` that
+arrives before the reference edge has less room.
+
+.. list-table:: Worst slack per port group at 1 GHz, sign-off (ps, release-1.3)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Group
+     - Setup, SS
+     - Hold, FF
+   * - Event in (``ev_valid``, ``ev_data``, ``ev_ready``)
+     - +68.0
+     - +5.4
+   * - Result out (``res_valid``, ``res_data``, ``res_ready``)
+     - +138.6
+     - +19.6
+   * - Expiry out (``exp_valid``, ``exp_data``, ``exp_ready``)
+     - +136.9
+     - +22.4
+   * - ``tick``
+     - +227.9
+     - +25.1
+   * - AHB-Lite in
+     - +502.9
+     - +12.6
+   * - AHB-Lite out
+     - +960.0
+     - +64.1
+
+The timing models of the grade compare with flat timing as those of the 850 MHz part do. Once
+the budget reference term is taken out, every port group agrees within 1.5 ps at SS and FF.
+The fabric inputs, which lose 9.5 ps in the 850 MHz part's model, are within 0.2 ps here. The
+grade's netlist was synthesized anew, and the cause of the difference was not traced.
+
+.. list-table:: Worst slack of the grade, flat timing and models (ps, release-1.3)
+   :header-rows: 1
+   :widths: 22 13 13 13 13 13 13
+
+   * - Port group
+     - Setup, flat
+     - Setup, model
+     - Setup, rest
+     - Hold, flat
+     - Hold, model
+     - Hold, rest
+   * - Core inputs
+     - 67.9
+     - 93.4
+     - -0.6
+     - 4.8
+     - 19.2
+     - +1.2
+   * - Core outputs
+     - 194.3
+     - 167.5
+     - -0.7
+     - 51.5
+     - 38.3
+     - +0.1
+   * - Tick
+     - 224.6
+     - 250.3
+     - -0.4
+     - 27.5
+     - 40.7
+     - +0.0
+   * - Fabric inputs
+     - 498.5
+     - 512.3
+     - -0.2
+     - 13.2
+     - 19.4
+     - -1.1
+   * - Fabric outputs
+     - 953.8
+     - 938.6
+     - -1.2
+     - 65.5
+     - 59.0
+     - +0.8
+   * - Scan core inputs
+     - 348.2
+     - 372.8
+     - -1.5
+     - 23.6
+     - 38.0
+     - +1.2
+   * - Scan core outputs
+     - 454.3
+     - 427.4
+     - -0.8
+     - 48.7
+     - 35.7
+     - +0.2
+   * - Scan fabric input
+     - 1657.5
+     - 1671.0
+     - -0.5
+     - 6.7
+     - 14.0
+     - -0.1
+   * - Scan fabric output
+     - 1627.1
+     - 1611.8
+     - -1.3
+     - 63.7
+     - 57.3
+     - +0.8
+   * - rst_n
+     - 857.7
+     - 1173.4
+     - n/a
+     - none
+     - none
+     - n/a
+
+The SPEF views of both parts are the layout flow's own extraction of the routed database, the
+one that the timing models are written with. The sign-off extraction reads slightly more
+margin on most groups. The table gives flat timing on the hand-off SPEF less flat timing with
+the sign-off's extraction, per port group (``scripts/spef_compare.py``). For the sign-off, a
+group's figure is the worst over the endpoints whose worst path starts or ends at its ports.
+
+.. list-table:: Hand-off SPEF against the sign-off extraction (ps)
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Port group
+     - 850 MHz setup, SS
+     - 850 MHz hold, FF
+     - 1 GHz setup, SS
+     - 1 GHz hold, FF
+   * - Core inputs
+     - −5.1
+     - +0.7
+     - −0.1
+     - −0.6
+   * - Core outputs
+     - +0.6
+     - +0.4
+     - −6.2
+     - −0.4
+   * - Tick
+     - −3.4
+     - +1.4
+     - −3.3
+     - +2.4
+   * - Fabric inputs
+     - −6.2
+     - −0.3
+     - −4.4
+     - +0.5
+   * - Fabric outputs
+     - −1.8
+     - −0.0
+     - −6.2
+     - +1.3
+
+The 850 MHz columns compare the release 1.2 views with the sign-off of ``pdct-eco2``
+(release-1.2), and the 1 GHz columns the grade's views with that of ``pdct1g`` (release-1.3).
 
 Release 1.2
 ===========

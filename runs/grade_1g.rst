@@ -401,3 +401,38 @@ flop (``scripts/spare_cells.py``).
      - 238.1
      - 17
      - ``clknet_leaf_86_clk``
+
+Sign-off of the final layout
+----------------------------
+
+The whole sign-off of ``signoff/pdct1g.toml`` on grade-4 (run grade-4 sign-off, with
+``--record``) passed 28 checks and failed gatesim alone. Setup is +68.0 ps at SS, on the event
+inputs, and hold +5.4 ps at FF. Power at TT on the workload is 107.5 mW, and the static drop
+0.54% on VDD and 0.76% on VSS.
+
+.. code-block:: text
+
+   FAIL  gatesim      22 of 24 items passed, 1012 s
+           fail synth/test=timers: fails from seed3, ones: BENCH FAIL 41331.0 ns cycle 41331:
+                MAX_RETRY: two expiries expected
+           fail final/test=timers: fails from seed3, ones: (the same)
+   SIGNOFF FAIL pdct1g (not signed off): 28 passed; failed: gatesim
+
+The failure is the locked testbench's, and it stays in ``signoff/pending`` as a listed miss.
+The run ``+test=timers`` falls into one of two key streams, depending on the start state of
+the simulation. The testbench draws ``$urandom`` in every cycle for the event port and the
+ready inputs, and its clocks are 4-state variables set only inside an ``initial`` block, so a
+random start adds draws before the first key and shifts the whole stream. From the zero start
+and from six of the ten random seeds tried, the stream passes. From all ones and from seeds 3,
+9, 10 and 12 at 1.000 ns, the MAX_RETRY phase draws a key of bucket 376, whose four ways hold
+contexts made earlier in the run and never closed. Its three SENDs get NO_SPACE and its ACK a
+MISS, in the design and in the reference model alike. The phase then reads the model's entry of
+no context and reports both MAX_RETRY errors, with no expiry missing. In the same stream the
+fast-slot phase takes 3,383 cycles for its accepts against the 3,378 that its floor allows.
+That floor was fitted to the 1.2 run and is not derived (an open item of release 1.2), and the
+stated link-step bound of 124.5 M/s is met at 354.4 M/s. The RTL gives the same words from
+those starts, so no netlist is at fault, and at 1.176 ns both streams pass. The same fault can
+reach the 850 MHz part from a start whose stream puts that key into a full bucket.
+
+A test that picks the MAX_RETRY key in a bucket with a free way, and clocks with a start value,
+would remove the fault. The testbench is locked for this release, so neither was made.

@@ -81,3 +81,36 @@ pdct-eco2,setup_slack_ns,0.073275
 pdct-eco2,synth_cells,26575
 pdct-eco2,timed_endpoints,28577
 pdct-eco2,wire_length_um,430809
+pdct1g,bench_blocked_expiry_event_rate_mps,938
+pdct1g,bench_chase_checked_sends,48
+pdct1g,bench_chase_longest_cycles,14
+pdct1g,bench_cycles,56170
+pdct1g,bench_event_rate_mps,906
+pdct1g,bench_fast_slot_commit_rate_bound_mps,363
+pdct1g,bench_fast_slot_link_event_rate_mps,405
+pdct1g,bench_fast_slot_link_rate_bound_mps,134
+pdct1g,bench_fast_slot_longest_stop_cycles,9
+pdct1g,bench_forced_turn_longest_cycles,0
+pdct1g,bench_forced_turns_bounded,0
+pdct1g,bench_forced_turns_waited,0
+pdct1g,bench_last_tag_credit_longest_gap,2
+pdct1g,bench_last_tag_credit_sends,3
+pdct1g,bench_link_loss_check_cycles,40
+pdct1g,bench_lone_check_cycles,25
+pdct1g,bench_owed_check_cycles,7
+pdct1g,bench_pending_write_check_cycles,171
+pdct1g,bench_workload_end_ns,39284
+pdct1g,bench_workload_start_ns,6166
+pdct1g,cell_area_um2,4787.17
+pdct1g,core_area_um2,46617.2
+pdct1g,die_area_um2,48614.5
+pdct1g,excepted_endpoints,12332
+pdct1g,exceptions,16
+pdct1g,hold_slack_ns,0.005388
+pdct1g,max_delays_ns,1
+pdct1g,period_ns,1
+pdct1g,power_mw,107.506
+pdct1g,setup_slack_ns,0.068024
+pdct1g,synth_cells,26288
+pdct1g,timed_endpoints,28577
+pdct1g,wire_length_um,425798
