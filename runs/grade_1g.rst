@@ -423,7 +423,7 @@ The run ``+test=timers`` falls into one of two key streams, depending on the sta
 the simulation. The testbench draws ``$urandom`` in every cycle for the event port and the
 ready inputs, and its clocks are 4-state variables set only inside an ``initial`` block, so a
 random start adds draws before the first key and shifts the whole stream. From the zero start
-and from six of the ten random seeds tried, the stream passes. From all ones and from seeds 3,
+and from eight of the twelve random seeds tried, the stream passes. From all ones and from seeds 3,
 9, 10 and 12 at 1.000 ns, the MAX_RETRY phase draws a key of bucket 376, whose four ways hold
 contexts made earlier in the run and never closed. Its three SENDs get NO_SPACE and its ACK a
 MISS, in the design and in the reference model alike. The phase then reads the model's entry of
