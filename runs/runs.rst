@@ -169,3 +169,53 @@ that the run did not produce.
      - 0 (deck)
      - 4,706
      - release_1.2.rst
+   * - plan-1g
+     - 8766984
+     - routed 1.2 database timed against the 1 GHz constraints (no layout)
+     - −116.6
+     - −43,292
+     - +7.6
+     - \-
+     - \-
+     - 4,706
+     - grade_1g.rst
+   * - grade-1
+     - before 3eb8da2
+     - 1 GHz layout to GDS on the 1.0 netlist by mistake, flow figures, sign-off stopped
+     - +73.1
+     - 0
+     - +2.3
+     - 0
+     - \-
+     - \-
+     - grade_1g.rst
+   * - grade-2
+     - before 3eb8da2
+     - as grade-1 with the spare flops clocked, flow figures
+     - +85.6
+     - 0
+     - +3.9
+     - 0
+     - \-
+     - \-
+     - grade_1g.rst
+   * - grade-3
+     - 3eb8da2
+     - 1 GHz grade to GDS on its own netlist, whole sign-off
+     - +91.2
+     - 0
+     - +4.6
+     - 0
+     - 0 (deck)
+     - 4,754
+     - grade_1g.rst
+   * - grade-4
+     - 1e8838f
+     - 1 GHz grade with the reviewed spare cells, whole sign-off with ``--record``
+     - +68.0
+     - 0
+     - +5.4
+     - 0
+     - 0 (deck)
+     - 4,787
+     - grade_1g.rst
