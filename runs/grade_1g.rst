@@ -402,6 +402,48 @@ flop (``scripts/spare_cells.py``).
      - 17
      - ``clknet_leaf_86_clk``
 
+Power, IR drop and event rates
+------------------------------
+
+Power is the sign-off's figure for the testbench's workload run at TT in functional mode, at
+the grade's 1.000 ns. The SRAMs' part rests on the locked estimates, those of the 850 MHz part
+scaled by 1000/850, so the total and the drop are estimates. Leakage rose by only 1%, since the
+SLVT cells are few and the SRAMs' estimate has none.
+
+.. list-table:: Power, drop and rates, 850 MHz part (release-1.2) and grade (grade-4 sign-off)
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - 850 MHz
+     - 1 GHz
+   * - Power at TT, of which SRAMs (mW)
+     - 90.8, 83.4
+     - 107.5, 98.5
+   * - Internal, switching, leakage of the cells (mW)
+     - 47.6, 3.7, 2.46
+     - 56.3, 4.3, 2.49
+   * - Static IR drop, VDD and VSS
+     - 0.46%, 0.65%
+     - 0.54%, 0.76%
+   * - Event rate: create burst, expiry burst, workload, races (M/s)
+     - 717, 753, 767, 794
+     - 837, 886, 906, 938
+   * - Link events while slots pass fast (M/s)
+     - 314
+     - 405
+   * - Clock skew, port-register skew (ps)
+     - 18.2, 9.0
+     - 27.5, 11.8
+
+Per cycle the four line-rate runs are within 1% of their rates at 850 MHz, since the grade has
+the same RTL, and each stays above the 676 M/s of the specification. The fast-slot run is not a
+line-rate run; its linking events depend on where the slots fall against the bench's AHB-Lite
+writes, which take more core cycles at 1 GHz. The latency
+check with the issue register observed (``make latency-check`` with ``LATENCY_RELEASE=1.3``, at
+1.000 ns) found every event within its own bound, with 18.4% of the workload's events bounded at
+exactly 11 cycles (19.0% at 850 MHz) and a longest latency of 22 cycles in the second random run.
+
 Sign-off of the final layout
 ----------------------------
 
