@@ -438,8 +438,8 @@ SLVT cells are few and the SRAMs' estimate has none.
 
 Per cycle the four line-rate runs are within 1% of their rates at 850 MHz, since the grade has
 the same RTL, and each stays above the 676 M/s of the specification. The fast-slot run is not a
-line-rate run; its linking events depend on where the slots fall against the bench's AHB-Lite
-writes, which take more core cycles at 1 GHz. The latency
+line-rate run, and its rate per cycle rose by 10%. Its key stream differs from the 850 MHz one,
+and the cause of the rise was not traced. The latency
 check with the issue register observed (``make latency-check`` with ``LATENCY_RELEASE=1.3``, at
 1.000 ns) found every event within its own bound, with 18.4% of the workload's events bounded at
 exactly 11 cycles (19.0% at 850 MHz) and a longest latency of 22 cycles in the second random run.
