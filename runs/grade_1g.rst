@@ -232,7 +232,7 @@ same final DEF.
      - 32,291, 4,787.2 µm² (``flow/stage_report.tcl``)
    * - Utilization, cells and macros in the core
      - 56% (``report_design_area``)
-   * - ``clk`` insertion, 5,921 registers (min, mean, max)
+   * - ``clk`` insertion on extracted wires, 5,921 registers (min, mean, max)
      - SS 289.3, 304.5, 317.8 ps; FF 170.7, 182.4, 190.3 ps
    * - ``hclk`` insertion, 207 registers (min, mean, max)
      - SS 143.8, 145.2, 146.6 ps; FF 77.5, 79.1, 81.5 ps
@@ -240,6 +240,11 @@ same final DEF.
      - ``clk`` −15.3 to +13.3 ps at SS, ``hclk`` −1.3 to +1.4 ps
    * - Largest clock-pin slew at SS
      - ``clk`` 51.8 ps, ``hclk`` 17.5 ps
+   * - Own clock report (wires estimated from placement), ``clk`` at SS
+     - 608 tree buffers and inverters, 5,940 sinks; registers 188.5 to 245.5 ps (skew 57.0),
+       macros 175.2 to 218.1 ps, port registers 203.8 to 241.1 ps (``make clock-report``)
+   * - Own clock report, ``hclk`` at SS
+     - 28 tree buffers and inverters, 207 sinks, 108.9 to 118.3 ps (skew 9.4)
    * - SLVT share
      - 7.85% (2,536 cells), every instance on the approved list (``scripts/check_cells.tcl``)
 
