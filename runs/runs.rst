@@ -219,3 +219,13 @@ that the run did not produce.
      - 0 (deck)
      - 4,787
      - grade_1g.rst
+   * - release-1.3
+     - e54b67a
+     - clean rebuild of 1.0, 1.1, 1.2 and the grade, whole sign-off of the four, views, release check of the grade
+     - +68.0
+     - 0
+     - +5.4
+     - 0
+     - 0 (deck)
+     - 4,787
+     - release_1.3.rst
