@@ -12,9 +12,11 @@ given in *PDCT interface*, and the design in *Crimson-PDCT specification*.
 
 Figures marked release-1.0 come from the release run of version 1.0, ``make signoff`` and the
 sign-off command's release check on a clean checkout of the release commit, recorded in
-*Release 1.0*. Figures marked release-1.1 and release-1.2 come from the same runs of versions
-1.1 and 1.2, recorded in *Release 1.1* and *Release 1.2*. The build of release 1.2 made the
-hand-off views described here.
+*Release 1.0*. Figures marked release-1.1, release-1.2 and release-1.3 come from the same runs
+of versions 1.1, 1.2 and 1.3, recorded in *Release 1.1*, *Release 1.2* and *Release 1.3*. The
+build of release 1.2 made the hand-off views of the 850 MHz part described here, and the build
+of release 1.3 those of the 1 GHz grade, with the 850 MHz views again byte for byte in their
+LEF.
 
 1 GHz speed grade (release 1.3)
 ===============================
