@@ -214,7 +214,9 @@ own extraction at the final stage.
      - +72.3 / +4.4
      - Sign-off run grade-4, below.
 
-The first plan held without a floorplan change, useful skew or RTL change. Synthesis at
+The first plan held without a floorplan change, useful skew or RTL change. Every run met
+setup and hold after detailed routing with no router violation, so no ECO stage on the routed
+database was needed, and none was run. Synthesis at
 1.000 ns with SLVT gave 26,288 cells, 1,368 of them SLVT, and the layout's repair took the
 share to 7.85% (2,536 of 32,291 logic cells), against the plan's 10% and the cap of 32%. The
 spread spare groups of grade-4 cost 26 ps at global route against grade-3, since some now sit
