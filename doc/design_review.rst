@@ -470,9 +470,10 @@ so.
        spare flops also count in the mean clock arrival, and the tree gives some leaf buffers
        to spare flops alone.
      - minor
-     - The two groups nearest the ``hclk`` pin take ``hclk``. The 18 spare flops on ``clk`` move
-       the mean arrival of its 5,903 registers by a fraction of a picosecond, and the leaf
-       buffers that drive only spares are accepted as the price of clocked spares.
+     - The two groups nearest the ``hclk`` pin take ``hclk``. The 18 spare flops on ``clk`` are
+       18 of its 5,921 registers, each within 16 ps of the mean, so they move the mean arrival
+       by under 0.05 ps. The leaf buffers that drive only spares are accepted as the price of
+       clocked spares.
      - Sign-off clocks check and ``make clock-report`` on the grade's layout.
    * - R7-4
      - The timing plan's estimate for the tag group did not follow from its bound: at half of

@@ -44,7 +44,7 @@ group comes from the runs' reports through `scripts/port_figures.py`.
 | Power at TT, workload run | reported | 90.8 mW (SRAMs 83.4) | 107.5 mW (SRAMs 98.5) |
 | SLVT share | at most 32% of instances | 0% | 7.85% (2,536 cells) |
 | Approved cell list | every instance | every instance | every instance |
-| Spare cells | none asked / about 1% | none | 320 in 20 groups, inputs tied, 2 flops on `hclk` |
+| Spare cells | about 1% of the cells, on the 1 GHz grade | none | 320 in 20 groups (1.0%), inputs tied, 2 of the 20 flops on `hclk` |
 | DRC, LVS | clean | clean (DRC on 100 of 496 windows, LVS by connectivity) | clean (same sampling) |
 | Event rate, line-rate runs | at least 676 M/s | 717 (create burst), 753 (expiry burst), 767 (workload), 794 M/s (races) | 837, 886, 906, 938 M/s |
 | Latency | 11 cycles without contention, each event within its own bound | 7 cycles nominal, every event within its bound | every event within its bound with the issue register observed, 18.4% of the workload's events bounded at exactly 11, longest 22 (own check latency-check at 1.000 ns) |
