@@ -67,7 +67,7 @@ Every own check passed on each layout (13, 13, 15 and 15), and the drop-in check
 parts passed. `signoff run signoff/pdct1g.toml --release` then gave SIGNOFF FAIL: 29 passed,
 the record included, and gatesim failed, since a release run allows no open item. The figures
 above for the grade come from that run (97 min for `make signoff`, 16 min for the release
-check), and the commits after e54b67a add only records and this README. `signoff/pending`
+check), and the commits after e54b67a change only records, documents and this README. `signoff/pending`
 holds the two gatesim rows of `pdct1g` and nothing else.
 
 Closed in 1.3:
