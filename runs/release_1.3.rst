@@ -37,6 +37,9 @@ Together they are run release-1.3.
 The release bars allow no open item, so the listed gatesim items fail the ``--release`` run of
 the grade. Every other check passed, the record included.
 
+CI (``.ci/run`` with an empty ``HOME``) on a clean clone of cbd3e2d, which adds records and
+documents to e54b67a, passed all 19 steps, the grade's lock, design and bench checks included.
+
 ``release-1.3_excerpt.txt`` holds the verdicts, the own checks and the check lines of the
 grade's configuration with their notes. The figures that ``--record`` wrote for all four
 configurations equal the committed rows of ``signoff.csv``, so none changed. The final DEFs of
