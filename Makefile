@@ -42,7 +42,7 @@ define content_stamp
 endef
 
 .PHONY: views-1.0 views-1.1 ci signoff bench bench-seeds lint model early check-cells check-cells-bad place route final \
-        latency-check latency-check-bad
+        latency-check latency-check-bad bench-cases stimulus-check stimulus-check-bad scan-clocks-check scan-clocks-check-bad
 
 views-1.0:
 	@$(MAKE) --no-print-directory views $(VIEWS_1.0)
@@ -112,9 +112,70 @@ model:
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
 
-# Every bench run from 20 random start states, outside CI
+# Every bench run from 20 random start states, on the RTL of releases 1.0, 1.1 and 1.2 at the clocks
+# of both parts, outside CI. The three releases run side by side.
+BENCH_SEED_DESIGNS = design.json $(ECO_DIR_1.1)/design.json $(ECO_DIR_1.2)/design.json
+BENCH_SEED_PERIODS = 1.176 1.000
 bench-seeds:
-	BUILD=$(BUILD) bash scripts/bench_seeds.sh
+	@$(MAKE) --no-print-directory eco-src ECO_RELEASE=1.1
+	@$(MAKE) --no-print-directory eco-src ECO_RELEASE=1.2
+	mkdir -p $(BUILD)/bench_seeds
+	for design in $(BENCH_SEED_DESIGNS); do \
+	  { status=0; for period in $(BENCH_SEED_PERIODS); do \
+	      DESIGN=$$design PERIOD_NS=$$period JOBS=4 BUILD=$(BUILD) bash scripts/bench_seeds.sh || status=1; \
+	    done; echo $$status > $(BUILD)/bench_seeds/$$(echo $$design | tr / _).status; } \
+	    > $(BUILD)/bench_seeds/$$(echo $$design | tr / _).log 2>&1 & \
+	done; wait
+	@status=0; for design in $(BENCH_SEED_DESIGNS); do \
+	  grep '^FAIL\|^bench-seeds:' $(BUILD)/bench_seeds/$$(echo $$design | tr / _).log; \
+	  test "$$(cat $(BUILD)/bench_seeds/$$(echo $$design | tr / _).status)" = 0 || status=1; \
+	done; exit $$status
+
+# Runs on the release 1.2 RTL, built once for the checks below
+RTL_BENCH = DESIGN=$(ECO_DIR_1.2)/design.json TAG=rtl-1.2 JOBS=$(SIM_THREADS) BUILD=$(BUILD)
+
+# Named start-state regression cases on the RTL
+bench-cases:
+	@$(MAKE) --no-print-directory eco-src ECO_RELEASE=1.1
+	@$(MAKE) --no-print-directory eco-src ECO_RELEASE=1.2
+	JOBS=$(SIM_THREADS) BUILD=$(BUILD) bash scripts/bench_cases.sh
+
+# The stimulus of every run is the same from the zero, all-ones and a random start, and a bench
+# whose result stalls follow an uninitialised variable must fail that.
+stimulus-check:
+	@$(MAKE) --no-print-directory eco-src ECO_RELEASE=1.2
+	$(RTL_BENCH) bash scripts/stimulus_check.sh
+
+STIMULUS_BAD = $(BUILD)/stimulus_bad
+stimulus-check-bad:
+	@$(MAKE) --no-print-directory eco-src ECO_RELEASE=1.2
+	rm -rf $(STIMULUS_BAD) && mkdir -p $(STIMULUS_BAD)
+	cp -r $(ECO_DIR_1.2)/src/tb $(STIMULUS_BAD)/tb
+	patch -s -p1 -d $(STIMULUS_BAD) < tests/cases/stimulus_from_start.patch
+	jq '.bench.files |= map(sub(".*/tb/"; "$(STIMULUS_BAD)/tb/"))' $(ECO_DIR_1.2)/design.json > $(STIMULUS_BAD)/design.json
+	@if DESIGN=$(STIMULUS_BAD)/design.json TAG=stimulus-bad JOBS=$(SIM_THREADS) BUILD=$(BUILD) \
+	     bash scripts/stimulus_check.sh > $(STIMULUS_BAD)/check.log 2>&1; then \
+	  tail -n 15 $(STIMULUS_BAD)/check.log; echo "the stimulus check passed a bench that reads an uninitialised variable"; exit 1; \
+	fi; grep -m 3 '^FAIL' $(STIMULUS_BAD)/check.log; echo "the stimulus check failed on that bench, as it must"
+
+# The skid buffers' clock gates opened by scan_en, which the sign-off's gate-level runs cannot do,
+# since scan_en shifts the chains there. The second run has the mutant that loads the second
+# entry on every clock.
+SCAN_CLOCKS_BAD = $(BUILD)/scan_clocks_bad
+scan-clocks-check:
+	@$(MAKE) --no-print-directory eco-src ECO_RELEASE=1.2
+	$(RTL_BENCH) PLUSARGS="+test=scan_clocks" STARTS="zero ones 3" RUNS_NAME=runs-scan-clocks bash scripts/bench_seeds.sh
+
+scan-clocks-check-bad:
+	@$(MAKE) --no-print-directory eco-src ECO_RELEASE=1.2
+	rm -rf $(SCAN_CLOCKS_BAD) && mkdir -p $(SCAN_CLOCKS_BAD)
+	cp -r $(ECO_DIR_1.2)/src/rtl $(SCAN_CLOCKS_BAD)/rtl
+	patch -s -p1 -d $(SCAN_CLOCKS_BAD) < tests/cases/skid_load_second.patch
+	jq '.files |= map(sub(".*/rtl/"; "$(SCAN_CLOCKS_BAD)/rtl/"))' $(ECO_DIR_1.2)/design.json > $(SCAN_CLOCKS_BAD)/design.json
+	@if DESIGN=$(SCAN_CLOCKS_BAD)/design.json TAG=scan-clocks-bad JOBS=$(SIM_THREADS) BUILD=$(BUILD) \
+	     PLUSARGS="+test=scan_clocks" STARTS="zero" bash scripts/bench_seeds.sh > $(SCAN_CLOCKS_BAD)/check.log 2>&1; then \
+	  tail -n 5 $(SCAN_CLOCKS_BAD)/check.log; echo "the scan-clock run passed the skid mutant"; exit 1; \
+	fi; grep -m 1 '^FAIL' $(SCAN_CLOCKS_BAD)/check.log; echo "the scan-clock run failed on the skid mutant, as it must"
 
 # Approved-list proof on a DEF, and on a DEF that must fail it
 CHECK_DEF ?= $(CHECK_RESULTS)/6_final.def
@@ -163,7 +224,7 @@ LATENCY_PERIOD_1.2 = 1.176
 LATENCY_PERIOD_1.3 = 1.000
 LATENCY_SOURCES = $(ECO_DIR_$(LATENCY_RELEASE))/src
 LATENCY_DIR = $(ECO_DIR_$(LATENCY_RELEASE))/latency
-LATENCY_RUN = OPT=-O0 JOBS=$(SIM_THREADS) FLOW_HOME=$(FLOW_HOME) PERIOD_NS=$(LATENCY_PERIOD_$(LATENCY_RELEASE)) \
+LATENCY_RUN = JOBS=$(SIM_THREADS) FLOW_HOME=$(FLOW_HOME) PERIOD_NS=$(LATENCY_PERIOD_$(LATENCY_RELEASE)) \
               sh $(CURDIR)/tests/latency/run.sh
 LATENCY_BAD = latency_slow_result latency_credit_hold_late
 
@@ -185,7 +246,8 @@ latency-check-bad:
 	  echo "the latency check failed on $$case, as it must"; \
 	done
 
-CI_STEPS = ci-signoff ci-signoff-eco ci-signoff-eco2 ci-signoff-grade latency-check latency-check-bad check-cells-bad xcheck xcheck-bad \
+CI_STEPS = ci-signoff ci-signoff-eco ci-signoff-eco2 ci-signoff-grade bench-cases stimulus-check stimulus-check-bad \
+           scan-clocks-check scan-clocks-check-bad latency-check latency-check-bad check-cells-bad xcheck xcheck-bad \
            layout-place layout-report layout-gate layout-gate-bad equiv-placed early \
            layout-check layout-check-bad scan-shift scan-shift-bad
 
