@@ -1,7 +1,6 @@
-diff --git a/tb/pdct_tb.sv b/tb/pdct_tb.sv
 --- a/tb/pdct_tb.sv
 +++ b/tb/pdct_tb.sv
-@@ -21,6 +21,13 @@ module pdct_tb;
+@@ -21,6 +21,13 @@
  
    localparam int LATENCY_LIMIT = 11;
    localparam int LATENCY_NOMINAL = 7;
@@ -15,8 +14,8 @@ diff --git a/tb/pdct_tb.sv b/tb/pdct_tb.sv
    localparam real LINE_RATE_MPS = 676.0;
  
    // ---------------------------------------------------------------------------------------
-@@ -121,8 +128,9 @@ module pdct_tb;
-   always @(posedge hclk) hcycle <= hcycle + 1;
+@@ -227,8 +234,9 @@
+   endfunction
  
    function automatic void finish_run();
 -    $display("latency: %0d events checked, longest %0d cycles, %0d events exempt", latency_checked,
@@ -24,10 +23,10 @@ diff --git a/tb/pdct_tb.sv b/tb/pdct_tb.sv
 +    $display("latency: %0d events checked, longest %0d, %0.1f%% with a bound of exactly %0d", latency_checked,
 +             latency_longest, (latency_checked == 0) ? 0.0 : 100.0 * real'(latency_at_limit) / real'(latency_checked),
 +             LATENCY_LIMIT);
+     $display("FIGURE stimulus_digest %0d", stimulus_digest());
      $display("FIGURE cycles %0d", cycle);
      if (errors == 0)
-       $display("BENCH PASS");
-@@ -237,7 +245,8 @@ module pdct_tb;
+@@ -344,7 +352,8 @@
      longint accept_cycle;
      logic [15:0] now_accept;
      longint first_cycle;
@@ -37,7 +36,7 @@ diff --git a/tb/pdct_tb.sv b/tb/pdct_tb.sv
    } accepted_t;
  
    typedef struct {
-@@ -248,7 +257,8 @@ module pdct_tb;
+@@ -355,7 +364,8 @@
      longint arrive_cycle;
      logic [15:0] now_low;
      logic [15:0] now_high;
@@ -47,7 +46,7 @@ diff --git a/tb/pdct_tb.sv b/tb/pdct_tb.sv
    } result_t;
  
    typedef struct {
-@@ -257,18 +267,10 @@ module pdct_tb;
+@@ -364,18 +374,10 @@
      logic [15:0] check_now;
    } expiry_t;
  
@@ -64,26 +63,26 @@ diff --git a/tb/pdct_tb.sv b/tb/pdct_tb.sv
    expiry_t expiries[$];
 -  history_t history[$];
  
-   int stimulus_wait;
-   longint accepted_total;
-@@ -300,7 +302,7 @@ module pdct_tb;
+   int stimulus_wait = '0;
+   longint accepted_total = '0;
+@@ -407,7 +409,7 @@
  
    // latency figures
-   longint latency_checked;
--  longint latency_exempt;
-+  longint latency_at_limit;
-   int latency_longest;
+   longint latency_checked = '0;
+-  longint latency_exempt = '0;
++  longint latency_at_limit = '0;
+   int latency_longest = '0;
  
    // previous output words, for the stability check
-@@ -308,6 +310,7 @@ module pdct_tb;
-   logic [95:0] res_waiting_word;
-   logic exp_waiting;
-   logic [63:0] exp_waiting_word;
-+  longint exp_valid_since;
+@@ -415,6 +417,7 @@
+   logic [95:0] res_waiting_word = '0;
+   logic exp_waiting = '0;
+   logic [63:0] exp_waiting_word = '0;
++  longint exp_valid_since = '0;
  
-   bit tick_force;
-   int bucket_busy[512];
-@@ -319,10 +322,9 @@ module pdct_tb;
+   bit tick_force = '0;
+   int bucket_busy[512] = '{default: 0};
+@@ -426,10 +429,9 @@
    // latency of chosen keys, event by event
    typedef struct {
      int results;
@@ -95,15 +94,15 @@ diff --git a/tb/pdct_tb.sv b/tb/pdct_tb.sv
      longint accept_cycle;
    } probe_t;
  
-@@ -331,11 +333,69 @@ module pdct_tb;
-   int match_wait;
-   int settle_wait;
+@@ -442,11 +444,69 @@
+   int match_wait = '0;
+   int settle_wait = '0;
  
 -  // last cycle in which a timer check of each bucket may still issue
--  longint check_until[512];
-   longint bucket_expiry_cycle[512];
--  bit previous_held;
--  longint previous_first_cycle;
+-  longint check_until[512] = '{default: 0};
+   longint bucket_expiry_cycle[512] = '{default: 0};
+-  bit previous_held = '0;
+-  longint previous_first_cycle = '0;
 +
 +  // issue edges of the events judged so far
 +  typedef struct {
@@ -129,21 +128,21 @@ diff --git a/tb/pdct_tb.sv b/tb/pdct_tb.sv
 +  } tag_write_t;
 +
 +  bounded_t bounded[$];
-+  longint bound_index;
-+  longint forced_index;
++  longint bound_index = '0;
++  longint forced_index = '0;
 +  longint key_issue[logic [59:0]];
-+  longint send_issue[512];
-+  logic [59:0] send_key[512];
-+  bit send_valid[512];
-+  longint create_issue[512];
-+  longint create_accept[512];
-+  bit create_valid[512];
++  longint send_issue[512] = '{default: 0};
++  logic [59:0] send_key[512] = '{default: 0};
++  bit send_valid[512] = '{default: 0};
++  longint create_issue[512] = '{default: 0};
++  longint create_accept[512] = '{default: 0};
++  bit create_valid[512] = '{default: 0};
 +  tag_write_t group_tag_writes[2][$];
 +  longint tag_writes[2][$];
 +  link_holder_t link_holders[$];
-+  logic [15:0] link_slot[2];
-+  longint step_count;
-+  longint link_step_count;
++  logic [15:0] link_slot[2] = '{default: 0};
++  longint step_count = '0;
++  longint link_step_count = '0;
 +
 +  // timer checks that may be under way
 +  typedef struct {
@@ -162,14 +161,14 @@ diff --git a/tb/pdct_tb.sv b/tb/pdct_tb.sv
 +
 +  visit_t visits[$];
 +  awaited_t awaited[$];
-+  int arm_serial[4096];
-+  int bucket_open[512];
-+  longint hold_until[512];
-+  longint behind_until;
++  int arm_serial[4096] = '{default: 0};
++  int bucket_open[512] = '{default: 0};
++  longint hold_until[512] = '{default: 0};
++  longint behind_until = '0;
  
    // ---------------------------------------------------------------------------------------
    // checker: pairs results and expiries with the model
-@@ -549,84 +609,407 @@ module pdct_tb;
+@@ -668,84 +728,407 @@
    endfunction
  
    // ---------------------------------------------------------------------------------------
@@ -184,28 +183,27 @@ diff --git a/tb/pdct_tb.sv b/tb/pdct_tb.sv
 -  // current slot, from a few cycles before the slot starts until 8 cycles after its walk may
 -  // end. An event still in the pipeline behind an exempt one that came later than the
 -  // nominal 7 cycles, and whose result came right after that one, is exempt as well.
--
--  function automatic bit latency_exempt_for(input result_t item);
--    logic [8:0] bucket;
--    longint window_start;
--    bucket = key_bucket(item.ev.key);
--    window_start = item.accept_cycle - 20;
--    if (last_res_stall >= item.accept_cycle - 24)
--      return 1'b1;
--    if (last_reaper_on >= item.accept_cycle - 64)
--      return 1'b1;
--    if (item.near_check)
--      return 1'b1;
--    if (bucket_expiry_cycle[bucket] >= item.accept_cycle - 64)
 +  // Every event is held to its own bound, found in acceptance order from the latest issue edge
 +  // of the events before it. Timer checks cannot be seen at issue, so they are placed from the
 +  // arms: an arm or CLOSE adds a visit at its deadline's slot, and the slot step that reaches it
 +  // opens a check of that bucket until its expiry arrives, or for a relink or drop until the walk
 +  // may have ended (pop_window). While any check is open a wheel may be behind.
-+
+ 
+-  function automatic bit latency_exempt_for(input result_t item);
+-    logic [8:0] bucket = '0;
+-    longint window_start = '0;
+-    bucket = key_bucket(item.ev.key);
+-    window_start = item.accept_cycle - 20;
+-    if (last_res_stall >= item.accept_cycle - 24)
+-      return 1'b1;
+-    if (last_reaper_on >= item.accept_cycle - 64)
 +  function automatic bit writes_back(input event_t ev, input int status);
 +    if (status == STATUS_CREATED)
        return 1'b1;
+-    if (item.near_check)
+-      return 1'b1;
+-    if (bucket_expiry_cycle[bucket] >= item.accept_cycle - 64)
+-      return 1'b1;
 -    if (previous_held && item.accept_cycle < previous_first_cycle &&
 -        item.first_cycle <= previous_first_cycle + 2)
 -      return 1'b1;
@@ -245,29 +243,29 @@ diff --git a/tb/pdct_tb.sv b/tb/pdct_tb.sv
  
    function automatic void judge_latency(input result_t item);
 +    bounded_t entry;
-+    longint issue;
-+    longint arrival;
-+    longint index;
++    longint issue = '0;
++    longint arrival = '0;
++    longint index = '0;
 +    longint releases[$];
-+    longint start;
++    longint start = '0;
 +    tag_write_t fifth;
 +    string binding;
 +    string terms;
-+    logic [8:0] bucket;
-+    int status;
-     int latency;
--    bit exempt;
++    logic [8:0] bucket = '0;
++    int status = '0;
+     int latency = '0;
+-    bit exempt = '0;
 -    history.push_back('{key: item.ev.key, bucket: key_bucket(item.ev.key), accept_cycle: item.accept_cycle,
 -                        status: int'(item.word[3:0])});
 -    while (history.size() > 48)
 -      history.pop_front();
 -    latency = int'(item.first_cycle - item.accept_cycle);
-+    int bound;
-+    int count;
-+    int writes;
-+    int group;
-+    bit send;
-+    bit create;
++    int bound = '0;
++    int count = '0;
++    int writes = '0;
++    int group = '0;
++    bit send = '0;
++    bit create = '0;
 +
 +    arrival = item.accept_cycle;
 +    bucket = key_bucket(item.ev.key);
@@ -421,12 +419,12 @@ diff --git a/tb/pdct_tb.sv b/tb/pdct_tb.sv
 +  // its credit back at WB. A link with 15 later links queued behind it has left by the time
 +  // any later event that may link issued, which keeps the estimate close to what was seen.
 +  function automatic void queue_link(input result_t item, input longint issue_edge);
-+    int ctx;
-+    int wheel;
-+    int cost;
-+    logic [15:0] low;
-+    logic [15:0] high;
-+    bit links;
++    int ctx = '0;
++    int wheel = '0;
++    int cost = '0;
++    logic [15:0] low = '0;
++    logic [15:0] high = '0;
++    bit links = '0;
 +    ctx = int'(item.word[14:4]);
 +    wheel = (item.ev.opcode == OP_CLOSE) ? 1 : 0;
 +    links = (wheel == 1) ? item.word[3:0] == 4'(STATUS_HIT) : arm_taken(item);
@@ -447,9 +445,9 @@ diff --git a/tb/pdct_tb.sv b/tb/pdct_tb.sv
 +  endfunction
 +
 +  function automatic link_edges_t link_releases();
-+    longint leave;
++    longint leave = '0;
 +    longint release_edges[$];
-+    int later;
++    int later = '0;
 +    leave = -1000;
 +    foreach (link_holders[i]) begin
 +      if (!link_holders[i].links) begin
@@ -481,7 +479,7 @@ diff --git a/tb/pdct_tb.sv b/tb/pdct_tb.sv
 +
 +  // the arm of the event took effect (an arm at MAX_RETRY is ignored)
 +  function automatic bit arm_taken(input result_t item);
-+    int status;
++    int status = '0;
 +    status = int'(item.word[3:0]);
 +    if (!item.ev.arm || (item.ev.opcode != OP_SEND && item.ev.opcode != OP_ACK))
 +      return 1'b0;
@@ -493,9 +491,9 @@ diff --git a/tb/pdct_tb.sv b/tb/pdct_tb.sv
 +
 +  // timer visits of one event: an arm or CLOSE adds one, a cancel or CLOSE ends the arm
 +  function automatic void arm_visits(input result_t item);
-+    int ctx;
-+    int status;
-+    logic [15:0] period;
++    int ctx = '0;
++    int status = '0;
++    logic [15:0] period = '0;
 +    status = int'(item.word[3:0]);
 +    if (status == STATUS_MISS || status == STATUS_NO_SPACE)
 +      return;
@@ -539,10 +537,10 @@ diff --git a/tb/pdct_tb.sv b/tb/pdct_tb.sv
 +  // is a relink or a drop that the ports never show, so its check stays open until the walk may
 +  // have ended: the run's own window, and one forced turn for each node left to check.
 +  function automatic void visit_slot();
-+    logic [8:0] bucket;
-+    bit opened[512];
-+    longint walk_end;
-+    int nodes;
++    logic [8:0] bucket = '0;
++    bit opened[512] = '{default: 0};
++    longint walk_end = '0;
++    int nodes = '0;
 +    step_count++;
 +    nodes = awaited.size();
 +    foreach (visits[i])
@@ -591,8 +589,8 @@ diff --git a/tb/pdct_tb.sv b/tb/pdct_tb.sv
 +  // An expiry closes the check of its node, and a teardown ends both arms. A teardown also held
 +  // a tag credit of its group, from an issue at least seven edges before its word was valid.
 +  function automatic void expiry_seen(input logic [63:0] word);
-+    int ctx;
-+    int wheel;
++    int ctx = '0;
++    int wheel = '0;
 +    ctx = int'(word[16:6]);
 +    if (word[1:0] == 2'd1 || word[1:0] == 2'd2) begin
 +      arm_serial[2 * ctx]++;
@@ -638,7 +636,7 @@ diff --git a/tb/pdct_tb.sv b/tb/pdct_tb.sv
    endfunction
  
    // ---------------------------------------------------------------------------------------
-@@ -661,7 +1044,7 @@ module pdct_tb;
+@@ -780,7 +1163,7 @@
          accepted.delete();
          results.delete();
          expiries.delete();
@@ -647,7 +645,7 @@ diff --git a/tb/pdct_tb.sv b/tb/pdct_tb.sv
          foreach (bucket_busy[i])
            bucket_busy[i] = 0;
          res_waiting = 1'b0;
-@@ -721,7 +1104,7 @@ module pdct_tb;
+@@ -840,7 +1223,7 @@
              tick_divide = 0;
              bench_now = bench_now + 16'd1;
              last_step_cycle = cycle;
@@ -656,7 +654,7 @@ diff --git a/tb/pdct_tb.sv b/tb/pdct_tb.sv
            end
          end
        end
-@@ -740,7 +1123,8 @@ module pdct_tb;
+@@ -859,7 +1242,8 @@
          taken.accept_cycle = cycle + 1;
          taken.now_accept = bench_now;
          taken.first_cycle = 0;
@@ -666,7 +664,7 @@ diff --git a/tb/pdct_tb.sv b/tb/pdct_tb.sv
          accepted.push_back(taken);
          bucket_busy[key_bucket(taken.ev.key)]++;
          accepted_total++;
-@@ -784,7 +1168,8 @@ module pdct_tb;
+@@ -903,7 +1287,8 @@
            item.arrive_cycle = cycle + 1;
            item.now_low = accepted[0].now_accept - 16'(now_slack);
            item.now_high = bench_now + 16'(now_slack);
@@ -676,16 +674,16 @@ diff --git a/tb/pdct_tb.sv b/tb/pdct_tb.sv
            void'(accepted.pop_front());
            judge_latency(item);
            results.push_back(item);
-@@ -803,6 +1188,8 @@ module pdct_tb;
+@@ -922,6 +1307,8 @@
        if (exp_waiting && (exp_valid !== 1'b1 || exp_data !== exp_waiting_word))
          fail("expiry word changed or withdrawn before it was taken");
-       exp_ready = !exp_hold && ($urandom_range(99) >= exp_stall_percent);
+       exp_ready = !exp_hold && (stream_range(STREAM_EXPIRY_READY, 99) >= exp_stall_percent);
 +      if (exp_valid === 1'b1 && !exp_waiting)
 +        exp_valid_since = cycle;
        if (exp_valid === 1'b1 && !exp_ready)
          last_exp_stall = cycle;
        exp_waiting = (exp_valid === 1'b1) && !exp_ready;
-@@ -827,6 +1214,7 @@ module pdct_tb;
+@@ -946,6 +1333,7 @@
            expiry_kind_total[exp_data[1:0]]++;
          last_expiry_word = exp_data;
          bucket_expiry_cycle[expiry_bucket(exp_data)] = cycle;
@@ -693,7 +691,7 @@ diff --git a/tb/pdct_tb.sv b/tb/pdct_tb.sv
        end else if (exp_valid !== 1'b0 && exp_valid !== 1'b1) begin
          fail("exp_valid unknown");
        end
-@@ -1184,32 +1572,6 @@ module pdct_tb;
+@@ -1354,32 +1742,6 @@
      return ev.opcode == OP_CLOSE || ev.arm && (ev.opcode == OP_SEND || ev.opcode == OP_ACK);
    endfunction
  
@@ -701,7 +699,7 @@ diff --git a/tb/pdct_tb.sv b/tb/pdct_tb.sv
 -  // the walk ends. The model learns of links late, so events in flight that may link and
 -  // expiries not yet matched count as links too.
 -  function automatic void mark_checked_buckets();
--    bit linked[512];
+-    bit linked[512] = '{default: 0};
 -    foreach (linked[b])
 -      linked[b] = 1'b0;
 -    foreach (accepted[i])
@@ -725,8 +723,8 @@ diff --git a/tb/pdct_tb.sv b/tb/pdct_tb.sv
 -
    // counters over AHB-Lite against the model; expect_stale < 0 bounds the stale drops only
    task automatic check_counters(input int expect_stale);
-     logic [31:0] value;
-@@ -1565,6 +1927,8 @@ module pdct_tb;
+     logic [31:0] value = '0;
+@@ -1742,6 +2104,8 @@
      quiesce();
      lone_forced_check();
      quiesce();
@@ -735,7 +733,7 @@ diff --git a/tb/pdct_tb.sv b/tb/pdct_tb.sv
      check_counters(0);
    endtask
  
-@@ -1575,12 +1939,14 @@ module pdct_tb;
+@@ -1752,12 +2116,14 @@
      return 1'b0;
    endfunction
  
@@ -753,15 +751,15 @@ diff --git a/tb/pdct_tb.sv b/tb/pdct_tb.sv
    endfunction
  
    // While the wheel is behind with many checks due and every 16th choice forced, each pair is a
-@@ -1609,7 +1975,6 @@ module pdct_tb;
-     int filler;
-     int waited;
-     int checked;
--    int exempt;
-     int longest;
+@@ -1786,7 +2152,6 @@
+     int filler = '0;
+     int waited = '0;
+     int checked = '0;
+-    int exempt = '0;
+     int longest = '0;
  
      note("expiry burst: forced turns against SENDs of quiet buckets");
-@@ -1738,21 +2103,19 @@ module pdct_tb;
+@@ -1920,21 +2285,19 @@
        fail($sformatf("expiry burst: %0d timers left after the forced turns", model.armed_timers()));
  
      checked = 0;
@@ -788,7 +786,7 @@ diff --git a/tb/pdct_tb.sv b/tb/pdct_tb.sv
        fail($sformatf("expiry burst: only %0d of %0d SENDs had their latency checked", checked, PAIRS));
      foreach (quiet_keys[i])
        probes.delete(quiet_keys[i]);
-@@ -1987,6 +2350,178 @@ module pdct_tb;
+@@ -2169,6 +2532,178 @@
        $display("FIGURE lone_check_cycles %0d", expiry_cycle - step_cycle);
    endtask
  
@@ -804,28 +802,28 @@ diff --git a/tb/pdct_tb.sv b/tb/pdct_tb.sv
 +    localparam int STREAM = 240;
 +    localparam int LINK_WAIT = LINK_STEP_SLOW + 1;
 +    logic [8:0] buckets[$];
-+    logic [8:0] home;
-+    logic [8:0] bucket;
-+    logic [59:0] timer_key;
-+    logic [59:0] key;
++    logic [8:0] home = '0;
++    logic [8:0] bucket = '0;
++    logic [59:0] timer_key = '0;
++    logic [59:0] key = '0;
 +    logic [59:0] closed_keys[8][$];
 +    logic [59:0] arm_keys[$];
 +    logic [59:0] lookup_keys[$];
 +    logic [59:0] filler_keys[$];
 +    bit digests[logic [10:0]];
-+    int timer_ctx;
-+    int next;
-+    int filler;
-+    int left;
-+    int bound;
-+    int saved_age;
-+    logic [15:0] armed_slot;
-+    longint step_cycle;
-+    longint expiry_cycle;
-+    longint count_cycle;
-+    longint accepted_before;
-+    longint arms_after;
-+    longint seen;
++    int timer_ctx = '0;
++    int next = '0;
++    int filler = '0;
++    int left = '0;
++    int bound = '0;
++    int saved_age = '0;
++    logic [15:0] armed_slot = '0;
++    longint step_cycle = '0;
++    longint expiry_cycle = '0;
++    longint count_cycle = '0;
++    longint accepted_before = '0;
++    longint arms_after = '0;
++    longint seen = '0;
 +
 +    note("expiry burst: a forced check with a full link queue");
 +    stop_ticks();
@@ -836,7 +834,7 @@ diff --git a/tb/pdct_tb.sv b/tb/pdct_tb.sv
 +    // the check's context, LOOKUP keys of its bucket and fillers of its tag group
 +    for (int b = 0; b < 512; b++)
 +      buckets.push_back(9'(b));
-+    buckets.shuffle();
++    shuffle_buckets(buckets);
 +    timer_ctx = -1;
 +    foreach (buckets[i])
 +      if (timer_ctx < 0 && !bucket_linked(buckets[i]) && model.free_ways(buckets[i]) < 4) begin
@@ -892,7 +890,7 @@ diff --git a/tb/pdct_tb.sv b/tb/pdct_tb.sv
 +    wait_slots(1);
 +    armed_slot = bench_now;
 +    seen = expiries_total;
-+    send(make_event(timer_key, OP_SEND, $urandom, 1'b1));
++    send(make_event(timer_key, OP_SEND, stim_word(), 1'b1));
 +    filler = 0;
 +    next = 0;
 +    forever begin
@@ -926,7 +924,7 @@ diff --git a/tb/pdct_tb.sv b/tb/pdct_tb.sv
 +          last_expiry_word[16:6] == 11'(timer_ctx))
 +        expiry_cycle = bucket_expiry_cycle[home];
 +      if (stimulus.size() < 2) begin
-+        send(make_event(arm_keys[next], OP_SEND, $urandom, 1'b1));
++        send(make_event(arm_keys[next], OP_SEND, stim_word(), 1'b1));
 +        send(make_event(lookup_keys[next % lookup_keys.size()], OP_LOOKUP));
 +        next++;
 +      end
@@ -967,7 +965,7 @@ diff --git a/tb/pdct_tb.sv b/tb/pdct_tb.sv
    // ---------------------------------------------------------------------------------------
    // timers: cancel and re-arm, reuse with a linked node, long periods, both wheels, lateness
  
-@@ -3375,12 +3910,9 @@ module pdct_tb;
+@@ -3709,12 +4244,9 @@
      last_res_stall = -1000;
      last_exp_stall = -1000;
      last_reaper_on = -1000;

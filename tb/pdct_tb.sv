@@ -26,9 +26,9 @@ module pdct_tb;
   // ---------------------------------------------------------------------------------------
   // clocks
 
-  real period_ns;
-  logic clk;
-  logic hclk;
+  real period_ns = 0.0;
+  logic clk = '0;
+  logic hclk = '0;
 
   initial begin
     period_ns = 1.176;
@@ -46,31 +46,33 @@ module pdct_tb;
   // ---------------------------------------------------------------------------------------
   // design under test
 
-  logic rst_n;
-  logic hresetn;
-  logic ev_valid;
+  // The reset pins start high and fall at time 0, so the asynchronous clears act at once from
+  // any start state of the synchronizers.
+  logic rst_n = 1'b1;
+  logic hresetn = 1'b1;
+  logic ev_valid = '0;
   logic ev_ready;
-  logic [127:0] ev_data;
+  logic [127:0] ev_data = '0;
   logic res_valid;
-  logic res_ready;
+  logic res_ready = '0;
   logic [95:0] res_data;
   logic exp_valid;
-  logic exp_ready;
+  logic exp_ready = '0;
   logic [63:0] exp_data;
-  logic tick;
-  logic hsel;
-  logic hwrite;
+  logic tick = '0;
+  logic hsel = '0;
+  logic hwrite = '0;
   logic hready;
-  logic [11:0] haddr;
-  logic [1:0] htrans;
-  logic [2:0] hsize;
-  logic [31:0] hwdata;
+  logic [11:0] haddr = '0;
+  logic [1:0] htrans = '0;
+  logic [2:0] hsize = '0;
+  logic [31:0] hwdata = '0;
   logic hreadyout;
   logic hresp;
   logic [31:0] hrdata;
-  logic scan_en;
-  logic test_mode;
-  logic [7:0] scan_in;
+  logic scan_en = '0;
+  logic test_mode = '0;
+  logic [7:0] scan_in = '0;
   logic [7:0] scan_out;
 
   // single slave on the bus
@@ -111,18 +113,123 @@ module pdct_tb;
   // run state
 
   string test_name;
-  int seed;
-  int errors;
-  longint cycle;
-  longint hcycle;
+  int seed = '0;
+  int errors = '0;
+  longint cycle = '0;
+  longint hcycle = '0;
   pdct_ref model;
 
   always @(posedge clk) cycle <= cycle + 1;
   always @(posedge hclk) hcycle <= hcycle + 1;
 
+  // ---------------------------------------------------------------------------------------
+  // stimulus streams
+
+  // Every draw comes from a splitmix64 stream seeded from +seed alone, so a start state that
+  // fills registers and memories at random changes no stimulus. Each process draws from a
+  // stream of its own, because the order of processes within a time step is free.
+  localparam int STREAM_MAIN = 0;
+  localparam int STREAM_EVENT_FILL = 1;
+  localparam int STREAM_RESULT_READY = 2;
+  localparam int STREAM_EXPIRY_READY = 3;
+  localparam int STREAMS = 4;
+
+  logic [63:0] stream_state[STREAMS] = '{default: 64'h0};
+
+  function automatic logic [63:0] stream_next(input int stream);
+    logic [63:0] mixed = '0;
+    stream_state[stream] = stream_state[stream] + 64'h9E37_79B9_7F4A_7C15;
+    mixed = stream_state[stream];
+    mixed = (mixed ^ (mixed >> 30)) * 64'hBF58_476D_1CE4_E5B9;
+    mixed = (mixed ^ (mixed >> 27)) * 64'h94D0_49BB_1331_11EB;
+    return mixed ^ (mixed >> 31);
+  endfunction
+
+  function automatic void seed_streams(input int unsigned value);
+    for (int stream = 0; stream < STREAMS; stream++) begin
+      stream_state[stream] = {32'(value), 32'(stream)};
+      void'(stream_next(stream));
+    end
+  endfunction
+
+  function automatic logic [31:0] stream_word(input int stream);
+    return 32'(stream_next(stream) >> 32);
+  endfunction
+
+  // inclusive, with the bounds in either order
+  function automatic int unsigned stream_range(input int stream, input int unsigned high, input int unsigned low = 0);
+    int unsigned bottom = (high < low) ? high : low;
+    logic [63:0] span = 64'((high < low) ? low : high) - 64'(bottom) + 64'd1;
+    return bottom + 32'(stream_next(stream) % span);
+  endfunction
+
+  function automatic logic [31:0] stim_word();
+    return stream_word(STREAM_MAIN);
+  endfunction
+
+  function automatic int unsigned stim_range(input int unsigned high, input int unsigned low = 0);
+    return stream_range(STREAM_MAIN, high, low);
+  endfunction
+
+  function automatic logic [127:0] fill_word();
+    return {stream_word(STREAM_EVENT_FILL), stream_word(STREAM_EVENT_FILL), stream_word(STREAM_EVENT_FILL),
+            stream_word(STREAM_EVENT_FILL)};
+  endfunction
+
+  function automatic void shuffle_buckets(inout logic [8:0] items[$]);
+    logic [8:0] held = '0;
+    int other = '0;
+    for (int i = items.size() - 1; i > 0; i--) begin
+      other = int'(stim_range(i));
+      held = items[i];
+      items[i] = items[other];
+      items[other] = held;
+    end
+  endfunction
+
+  function automatic void shuffle_keys(inout logic [59:0] items[$]);
+    logic [59:0] held = '0;
+    int other = '0;
+    for (int i = items.size() - 1; i > 0; i--) begin
+      other = int'(stim_range(i));
+      held = items[i];
+      items[i] = items[other];
+      items[other] = held;
+    end
+  endfunction
+
+  // ---------------------------------------------------------------------------------------
+  // stimulus digest
+
+  // FNV-1a over the inputs of the design at the rising edges at which it samples them. The two
+  // clocks keep digests of their own, because their edges may share a time step.
+  logic [31:0] core_digest = 32'h811C_9DC5;
+  logic [31:0] fabric_digest = 32'h811C_9DC5;
+
+  function automatic logic [31:0] fnv_fold(input logic [31:0] hash, input logic [127:0] value, input int bytes);
+    for (int i = 0; i < bytes; i++)
+      hash = (hash ^ 32'(value[8 * i +: 8])) * 32'h0100_0193;
+    return hash;
+  endfunction
+
+  always @(posedge clk) begin : core_stimulus
+    core_digest = fnv_fold(core_digest, {scan_in, ev_valid, res_ready, exp_ready, tick, rst_n, scan_en, test_mode}, 2);
+    if (ev_valid === 1'b1)
+      core_digest = fnv_fold(core_digest, ev_data, 16);
+  end
+
+  always @(posedge hclk) begin : fabric_stimulus
+    fabric_digest = fnv_fold(fabric_digest, {hresetn, hsel, htrans, hwrite, hsize, haddr, hwdata}, 7);
+  end
+
+  function automatic logic [31:0] stimulus_digest();
+    return fnv_fold(core_digest, fabric_digest, 4);
+  endfunction
+
   function automatic void finish_run();
     $display("latency: %0d events checked, longest %0d cycles, %0d events exempt", latency_checked,
              latency_longest, latency_exempt);
+    $display("FIGURE stimulus_digest %0d", stimulus_digest());
     $display("FIGURE cycles %0d", cycle);
     if (errors == 0)
       $display("BENCH PASS");
@@ -145,16 +252,16 @@ module pdct_tb;
   // ---------------------------------------------------------------------------------------
   // fabric register copies
 
-  logic [31:0] fabric_ctrl;
-  logic [31:0] fabric_tick_div;
-  logic [31:0] fabric_rto_period;
-  logic [31:0] fabric_cw_period;
-  logic [31:0] fabric_idle_timeout;
-  logic [31:0] fabric_max_retry;
+  logic [31:0] fabric_ctrl = '0;
+  logic [31:0] fabric_tick_div = '0;
+  logic [31:0] fabric_rto_period = '0;
+  logic [31:0] fabric_cw_period = '0;
+  logic [31:0] fabric_idle_timeout = '0;
+  logic [31:0] fabric_max_retry = '0;
 
   // core copy as the time base uses it
-  logic core_wheel_enable;
-  logic [15:0] core_tick_div;
+  logic core_wheel_enable = '0;
+  logic [15:0] core_tick_div = '0;
 
   function automatic void fabric_defaults();
     fabric_ctrl = 32'h3;
@@ -175,7 +282,7 @@ module pdct_tb;
   endfunction
 
   function automatic void fabric_store(input logic [11:0] address, input logic [31:0] value);
-    logic [31:0] masked;
+    logic [31:0] masked = '0;
     masked = value & register_mask(address);
     case (address)
       ADDR_CTRL: fabric_ctrl = masked;
@@ -214,15 +321,15 @@ module pdct_tb;
   // ---------------------------------------------------------------------------------------
   // time base copy
 
-  bit tick_enable;
-  int tick_gap;
-  int tick_wait;
-  int tick_divide;
-  logic [15:0] bench_now;
-  longint last_step_cycle;
-  int now_slack;
-  int max_expiry_age;
-  int pop_window;
+  bit tick_enable = '0;
+  int tick_gap = '0;
+  int tick_wait = '0;
+  int tick_divide = '0;
+  logic [15:0] bench_now = '0;
+  longint last_step_cycle = '0;
+  int now_slack = '0;
+  int max_expiry_age = '0;
+  int pop_window = '0;
 
   // ---------------------------------------------------------------------------------------
   // traffic queues
@@ -270,51 +377,51 @@ module pdct_tb;
   expiry_t expiries[$];
   history_t history[$];
 
-  int stimulus_wait;
-  longint accepted_total;
+  int stimulus_wait = '0;
+  longint accepted_total = '0;
   longint accept_cycle_log[$];
-  bit log_accepts;
-  longint results_total;
-  longint expiries_total;
-  longint expiry_kind_total[3];
-  logic [63:0] last_expiry_word;
-  longint last_result_cycle;
-  longint port_progress_cycle;
+  bit log_accepts = '0;
+  longint results_total = '0;
+  longint expiries_total = '0;
+  longint expiry_kind_total[3] = '{default: 0};
+  logic [63:0] last_expiry_word = '0;
+  longint last_result_cycle = '0;
+  longint port_progress_cycle = '0;
 
   // port behaviour
-  int res_stall_percent;
-  int exp_stall_percent;
-  bit exp_hold;
-  bit res_hold;
-  longint last_res_stall;
-  longint last_exp_stall;
-  longint last_reaper_on;
+  int res_stall_percent = '0;
+  int exp_stall_percent = '0;
+  bit exp_hold = '0;
+  bit res_hold = '0;
+  longint last_res_stall = '0;
+  longint last_exp_stall = '0;
+  longint last_reaper_on = '0;
 
   // reset state seen by the monitors
-  bit core_in_reset;
-  bit core_up;
-  int core_reset_edges;
-  longint core_release_cycle;
-  bit fabric_in_reset;
-  int fabric_reset_edges;
+  bit core_in_reset = '0;
+  bit core_up = '0;
+  int core_reset_edges = '0;
+  longint core_release_cycle = '0;
+  bit fabric_in_reset = '0;
+  int fabric_reset_edges = '0;
 
   // latency figures
-  longint latency_checked;
-  longint latency_exempt;
-  int latency_longest;
+  longint latency_checked = '0;
+  longint latency_exempt = '0;
+  int latency_longest = '0;
 
   // previous output words, for the stability check
-  logic res_waiting;
-  logic [95:0] res_waiting_word;
-  logic exp_waiting;
-  logic [63:0] exp_waiting_word;
+  logic res_waiting = '0;
+  logic [95:0] res_waiting_word = '0;
+  logic exp_waiting = '0;
+  logic [63:0] exp_waiting_word = '0;
 
-  bit tick_force;
-  int bucket_busy[512];
-  bit reaper_maybe_on;
-  int trace_bucket;
-  logic [59:0] watch_key;
-  int watch_latency;
+  bit tick_force = '0;
+  int bucket_busy[512] = '{default: 0};
+  bit reaper_maybe_on = '0;
+  int trace_bucket = '0;
+  logic [59:0] watch_key = '0;
+  int watch_latency = '0;
 
   // latency of chosen keys, event by event
   typedef struct {
@@ -328,14 +435,18 @@ module pdct_tb;
 
   probe_t probes[logic [59:0]];
 
-  int match_wait;
-  int settle_wait;
+  logic [59:0] pool[$];
+
+  string mismatch_label = "";
+
+  int match_wait = '0;
+  int settle_wait = '0;
 
   // last cycle in which a timer check of each bucket may still issue
-  longint check_until[512];
-  longint bucket_expiry_cycle[512];
-  bit previous_held;
-  longint previous_first_cycle;
+  longint check_until[512] = '{default: 0};
+  longint bucket_expiry_cycle[512] = '{default: 0};
+  bit previous_held = '0;
+  longint previous_first_cycle = '0;
 
   // ---------------------------------------------------------------------------------------
   // checker: pairs results and expiries with the model
@@ -358,7 +469,7 @@ module pdct_tb;
   endfunction
 
   function automatic bit event_fits(input result_t item);
-    logic [95:0] expect_word;
+    logic [95:0] expect_word = '0;
     expect_word = model.apply_event(item.ev, item.now_low, item.now_high);
     return expect_word === item.word;
   endfunction
@@ -395,13 +506,13 @@ module pdct_tb;
   // that fits, unless the next related expiry fits before the result but not after it.
   function automatic bit try_result();
     result_t item;
-    logic [8:0] bucket;
+    logic [8:0] bucket = '0;
     int pending[$];
     bucket_copy_t copy;
-    int chosen;
-    int fallback;
-    bit prefix_ok;
-    int next;
+    int chosen = '0;
+    int fallback = '0;
+    bit prefix_ok = '0;
+    int next = '0;
 
     item = results[0];
     bucket = key_bucket(item.ev.key);
@@ -461,8 +572,8 @@ module pdct_tb;
 
   // An expiry whose bucket has no event in flight goes in at once.
   function automatic bit try_expiry();
-    logic [8:0] bucket;
-    bit blocked;
+    logic [8:0] bucket = '0;
+    bit blocked = '0;
     bucket_copy_t copy;
 
     for (int i = 0; i < expiries.size(); i++) begin
@@ -487,14 +598,18 @@ module pdct_tb;
 
   function automatic void report_result_mismatch();
     result_t item;
-    logic [8:0] bucket;
+    logic [8:0] bucket = '0;
     bucket_copy_t copy;
-    logic [95:0] expect_word;
+    logic [95:0] expect_word = '0;
     item = results[0];
     bucket = key_bucket(item.ev.key);
     copy = model.save_bucket(bucket);
     expect_word = model.apply_event(item.ev, item.now_low, item.now_high);
     model.restore_bucket(bucket, copy);
+    if (mismatch_label != "") begin
+      fail(mismatch_label);
+      mismatch_label = "";
+    end
     fail($sformatf("result of op %0d key %0h psn %0h arm %0b cancel %0b accepted at cycle %0d: seen %s, expected %s",
                    item.ev.opcode, item.ev.key, item.ev.psn, item.ev.arm, item.ev.cancel, item.accept_cycle,
                    result_text(item.word), result_text(expect_word)));
@@ -510,20 +625,24 @@ module pdct_tb;
   endfunction
 
   function automatic void report_expiry_mismatch();
-    logic [8:0] bucket;
+    logic [8:0] bucket = '0;
     bucket_copy_t copy;
     string why;
     bucket = expiry_bucket(expiries[0].word);
     copy = model.save_bucket(bucket);
     why = model.apply_expiry(expiries[0].word, expiries[0].check_now);
     model.restore_bucket(bucket, copy);
+    if (mismatch_label != "") begin
+      fail(mismatch_label);
+      mismatch_label = "";
+    end
     fail($sformatf("expiry %s at slot %0d: %s", expiry_text(expiries[0].word), expiries[0].check_now, why));
     expiries.pop_front();
   endfunction
 
   function automatic void run_checker();
-    bit progress;
-    longint quiet_since;
+    bit progress = '0;
+    longint quiet_since = '0;
     do begin
       progress = 1'b0;
       // an expiry issued before the head result may still wait behind a stalled expiry port
@@ -561,8 +680,8 @@ module pdct_tb;
   // nominal 7 cycles, and whose result came right after that one, is exempt as well.
 
   function automatic bit latency_exempt_for(input result_t item);
-    logic [8:0] bucket;
-    longint window_start;
+    logic [8:0] bucket = '0;
+    longint window_start = '0;
     bucket = key_bucket(item.ev.key);
     window_start = item.accept_cycle - 20;
     if (last_res_stall >= item.accept_cycle - 24)
@@ -593,8 +712,8 @@ module pdct_tb;
   endfunction
 
   function automatic void judge_latency(input result_t item);
-    int latency;
-    bit exempt;
+    int latency = '0;
+    bit exempt = '0;
     history.push_back('{key: item.ev.key, bucket: key_bucket(item.ev.key), accept_cycle: item.accept_cycle,
                         status: int'(item.word[3:0])});
     while (history.size() > 48)
@@ -633,20 +752,20 @@ module pdct_tb;
   // core clock ports, driven and sampled at the falling edge
 
   // words the bench took at the falling edge, for the handshake at the next rising edge
-  bit take_event;
-  stimulus_t take_entry;
-  bit take_result;
-  bit take_expiry;
-  int handover_events;
-  int handover_words;
-  bit core_reset_acted;
+  bit take_event = '0;
+  stimulus_t take_entry = '{default: '0};
+  bit take_result = '0;
+  bit take_expiry = '0;
+  int handover_events = '0;
+  int handover_words = '0;
+  bit core_reset_acted = '0;
 
   always @(negedge clk) begin : core_ports
     accepted_t taken;
     result_t item;
     expiry_t word;
-    int age;
-    logic [6:0] now_bits;
+    int age = '0;
+    logic [6:0] now_bits = '0;
 
     take_event = 1'b0;
     take_result = 1'b0;
@@ -731,7 +850,7 @@ module pdct_tb;
     if (stimulus.size() > 0 && stimulus_wait > 0) begin
       stimulus_wait--;
       ev_valid = 1'b0;
-      ev_data = {$urandom, $urandom, $urandom, $urandom};
+      ev_data = fill_word();
     end else if (stimulus.size() > 0) begin
       ev_valid = 1'b1;
       ev_data = event_word(stimulus[0].ev);
@@ -755,7 +874,7 @@ module pdct_tb;
       end
     end else begin
       ev_valid = 1'b0;
-      ev_data = {$urandom, $urandom, $urandom, $urandom};
+      ev_data = fill_word();
       port_progress_cycle = cycle;
     end
     if (ev_ready === 1'b1 && (!core_up || rst_n !== 1'b1) && core_reset_edges > 2)
@@ -767,7 +886,7 @@ module pdct_tb;
         fail("result word changed or withdrawn before it was taken");
       if (res_valid === 1'b1 && accepted.size() > 0 && accepted[0].first_cycle == 0)
         accepted[0].first_cycle = cycle;
-      res_ready = !res_hold && ($urandom_range(99) >= res_stall_percent);
+      res_ready = !res_hold && (stream_range(STREAM_RESULT_READY, 99) >= res_stall_percent);
       if (res_valid === 1'b1 && !res_ready)
         last_res_stall = cycle;
       res_waiting = (res_valid === 1'b1) && !res_ready;
@@ -795,14 +914,14 @@ module pdct_tb;
         fail("res_valid unknown");
       end
     end else begin
-      res_ready = $urandom_range(1);
+      res_ready = stream_range(STREAM_RESULT_READY, 1);
     end
 
     // expiry port
     if (core_up) begin
       if (exp_waiting && (exp_valid !== 1'b1 || exp_data !== exp_waiting_word))
         fail("expiry word changed or withdrawn before it was taken");
-      exp_ready = !exp_hold && ($urandom_range(99) >= exp_stall_percent);
+      exp_ready = !exp_hold && (stream_range(STREAM_EXPIRY_READY, 99) >= exp_stall_percent);
       if (exp_valid === 1'b1 && !exp_ready)
         last_exp_stall = cycle;
       exp_waiting = (exp_valid === 1'b1) && !exp_ready;
@@ -831,7 +950,7 @@ module pdct_tb;
         fail("exp_valid unknown");
       end
     end else begin
-      exp_ready = $urandom_range(1);
+      exp_ready = stream_range(STREAM_EXPIRY_READY, 1);
     end
 
     run_checker();
@@ -840,9 +959,7 @@ module pdct_tb;
   // The bench decides each handshake at the falling edge. When rst_n falls before the rising edge,
   // no handshake completes. The event is then offered again, and a result or expiry is lost with
   // the other words of the core.
-  // Handovers are judged only after a rising edge has seen rst_n low. Because rst_n is low from
-  // time 0, the simulator sees no falling edge, and the synchronizer flops keep their random start
-  // value until that edge, whereas in silicon the clear acts at once.
+  // Handovers are judged only after a rising edge has seen rst_n low.
   always @(posedge clk) begin : handshake_edge
     if (take_event && ev_ready !== 1'b1) begin
       if (rst_n === 1'b1)
@@ -894,7 +1011,7 @@ module pdct_tb;
   // ---------------------------------------------------------------------------------------
   // AHB-Lite master
 
-  bit ahb_trace;
+  bit ahb_trace = '0;
 
   task automatic ahb_idle();
     hsel = 1'b0;
@@ -908,8 +1025,8 @@ module pdct_tb;
   task automatic ahb_transfer(input bit write, input logic [11:0] address, input logic [31:0] data,
                               input logic [2:0] size, output logic [31:0] read_data, output int response,
                               input bit at_once = 1'b0);
-    int waited;
-    bit error_first;
+    int waited = '0;
+    bit error_first = '0;
     if (!at_once)
       @(negedge hclk);
     hsel = 1'b1;
@@ -975,8 +1092,8 @@ module pdct_tb;
   endtask
 
   task automatic write_reg(input logic [11:0] address, input logic [31:0] value);
-    logic [31:0] unused;
-    int response;
+    logic [31:0] unused = '0;
+    int response = '0;
     ahb_transfer(1'b1, address, value, 3'd2, unused, response);
     if (response != RESPONSE_OKAY)
       fail($sformatf("write of %0h to %0h got response %0d", value, address, response));
@@ -985,22 +1102,22 @@ module pdct_tb;
   endtask
 
   task automatic read_reg(input logic [11:0] address, output logic [31:0] value);
-    int response;
+    int response = '0;
     ahb_transfer(1'b0, address, 32'h0, 3'd2, value, response);
     if (response != RESPONSE_OKAY)
       fail($sformatf("read of %0h got response %0d", address, response));
   endtask
 
   task automatic expect_reg(input logic [11:0] address, input logic [31:0] value);
-    logic [31:0] seen;
+    logic [31:0] seen = '0;
     read_reg(address, seen);
     if (seen !== value)
       fail($sformatf("register %0h reads %0h, expected %0h", address, seen, value));
   endtask
 
   task automatic expect_error(input bit write, input logic [11:0] address, input logic [2:0] size);
-    logic [31:0] unused;
-    int response;
+    logic [31:0] unused = '0;
+    int response = '0;
     ahb_transfer(write, address, 32'hFFFF_FFFF, size, unused, response);
     if (response != RESPONSE_ERROR)
       fail($sformatf("%s of %0h size %0d got response %0d, expected ERROR", write ? "write" : "read",
@@ -1010,8 +1127,8 @@ module pdct_tb;
   // Waits until the core is ready and no configuration write is on its way, then takes the
   // fabric registers as the core copy.
   task automatic sync_config();
-    logic [31:0] status;
-    int tries;
+    logic [31:0] status = '0;
+    int tries = '0;
     tries = 0;
     do begin
       read_reg(ADDR_STATUS, status);
@@ -1035,11 +1152,11 @@ module pdct_tb;
   // stimulus helpers
 
   function automatic logic [59:0] random_key();
-    return {$urandom, $urandom} & 60'hFFF_FFFF_FFFF_FFFF;
+    return {stim_word(), stim_word()} & 60'hFFF_FFFF_FFFF_FFFF;
   endfunction
 
   function automatic logic [59:0] key_for_bucket(input logic [8:0] bucket);
-    logic [59:0] key;
+    logic [59:0] key = '0;
     do key = random_key(); while (key_bucket(key) != bucket);
     return key;
   endfunction
@@ -1068,9 +1185,61 @@ module pdct_tb;
   endfunction
 
   function automatic logic [31:0] base_of(input logic [59:0] key);
-    int ctx;
+    int ctx = '0;
     ctx = model.find_key(key);
     return (ctx < 0) ? 32'h0 : model.record[ctx].base_psn;
+  endfunction
+
+
+  // Ways taken by keys picked since the last drain, so that keys picked for one bucket before
+  // their creates reach the model do not count the same free way twice.
+  int way_claims[512] = '{default: 0};
+
+  function automatic void clear_claims();
+    foreach (way_claims[b])
+      way_claims[b] = 0;
+  endfunction
+
+  // a new key whose bucket has at least ways free ways, found through the model
+  function automatic logic [59:0] fresh_key(input string phase, input int ways = 1);
+    logic [59:0] key = '0;
+    for (int draw = 0; draw < 1000; draw++) begin
+      key = random_key();
+      if (context_of(key) < 0 && model.free_ways(key_bucket(key)) - way_claims[key_bucket(key)] >= ways) begin
+        way_claims[key_bucket(key)]++;
+        return key;
+      end
+    end
+    fail($sformatf("%s: no key with %0d free way%s in 1000 draws", phase, ways, (ways == 1) ? "" : "s"));
+    return key;
+  endfunction
+
+  // context of a key that must exist
+  function automatic int live_context(input logic [59:0] key, input string phase);
+    int ctx = context_of(key);
+    if (ctx < 0)
+      fail($sformatf("%s: key %h has no context", phase, key));
+    return ctx;
+  endfunction
+
+  function automatic record_t record_of(input logic [59:0] key, input string phase);
+    int ctx = live_context(key, phase);
+    record_t empty = '{default: '0};
+    return (ctx < 0) ? empty : model.record[ctx];
+  endfunction
+
+  function automatic void expect_contexts(input logic [59:0] keys[$], input string phase);
+    int missing = 0;
+    foreach (keys[i])
+      if (context_of(keys[i]) < 0)
+        missing++;
+    if (missing != 0)
+      fail($sformatf("%s: %0d of %0d keys have no context", phase, missing, keys.size()));
+  endfunction
+
+  function automatic void expect_pool(input int count, input string phase);
+    if (pool.size() < count)
+      fail($sformatf("%s: %0d contexts in the pool, %0d needed", phase, pool.size(), count));
   endfunction
 
   // ACK that advances base_psn by one
@@ -1105,7 +1274,7 @@ module pdct_tb;
 
   // every event has its result and every word is matched
   task automatic drain(input int limit = 20000);
-    int waited;
+    int waited = '0;
     waited = 0;
     while (!traffic_idle()) begin
       @(negedge clk);
@@ -1117,11 +1286,12 @@ module pdct_tb;
         break;
       end
     end
+    clear_claims();
   endtask
 
   task automatic wait_slots(input int count);
-    logic [15:0] target;
-    longint start;
+    logic [15:0] target = '0;
+    longint start = '0;
     target = bench_now + 16'(count);
     start = cycle;
     while (bench_now != target) begin
@@ -1162,8 +1332,8 @@ module pdct_tb;
 
   // latest moment an armed timer can fire
   function automatic int slots_to_last_deadline();
-    int latest;
-    int distance;
+    int latest = '0;
+    int distance = '0;
     latest = 0;
     for (int ctx = 0; ctx < 2048; ctx++) begin
       if (model.record[ctx].rto_armed) begin
@@ -1188,7 +1358,7 @@ module pdct_tb;
   // the walk ends. The model learns of links late, so events in flight that may link and
   // expiries not yet matched count as links too.
   function automatic void mark_checked_buckets();
-    bit linked[512];
+    bit linked[512] = '{default: 0};
     foreach (linked[b])
       linked[b] = 1'b0;
     foreach (accepted[i])
@@ -1212,8 +1382,8 @@ module pdct_tb;
 
   // counters over AHB-Lite against the model; expect_stale < 0 bounds the stale drops only
   task automatic check_counters(input int expect_stale);
-    logic [31:0] value;
-    longint teardowns;
+    logic [31:0] value = '0;
+    longint teardowns = '0;
     for (int i = 0; i <= COUNT_REAPS; i++) begin
       read_reg(ADDR_COUNT + 12'(4 * i), value);
       if (value !== 32'(model.count[i]))
@@ -1234,7 +1404,7 @@ module pdct_tb;
 
   // stop the time base and let the wheels and the reaper go quiet
   task automatic quiesce(input int quiet = 300);
-    longint last_seen;
+    longint last_seen = '0;
     stop_ticks();
     drain();
     // The sweep under way and one more that a step during it called for may still reap, with
@@ -1260,7 +1430,7 @@ module pdct_tb;
   endtask
 
   task automatic wait_core_up(input int limit = 1000);
-    int waited;
+    int waited = '0;
     waited = 0;
     while (!core_up) begin
       @(negedge clk);
@@ -1289,14 +1459,12 @@ module pdct_tb;
   // ---------------------------------------------------------------------------------------
   // traffic building blocks
 
-  logic [59:0] pool[$];
-
   // creates count contexts with fresh keys; keys that find no way are dropped
   task automatic create_contexts(input int count, input bit arm = 1'b0, input int gap = 0);
     logic [59:0] keys[$];
     for (int i = 0; i < count; i++) begin
       keys.push_back(random_key());
-      send(make_event(keys[i], OP_SEND, $urandom, arm, 1'b0, 3'($urandom)), gap);
+      send(make_event(keys[i], OP_SEND, stim_word(), arm, 1'b0, 3'(stim_word())), gap);
     end
     drain();
     foreach (keys[i])
@@ -1307,30 +1475,30 @@ module pdct_tb;
   // a random event on an established key
   function automatic event_t traffic_event(input logic [59:0] key, input int arm_percent,
                                            input int cancel_percent, input int close_percent);
-    int choice;
-    logic [31:0] base;
-    int offset;
+    int choice = '0;
+    logic [31:0] base = '0;
+    int offset = '0;
     base = base_of(key);
-    choice = $urandom_range(99);
+    choice = stim_range(99);
     if (choice < close_percent)
-      return make_event(key, OP_CLOSE, $urandom);
-    choice = $urandom_range(99);
+      return make_event(key, OP_CLOSE, stim_word());
+    choice = stim_range(99);
     if (choice < 35)
-      return make_event(key, (choice < 3) ? 4 + $urandom_range(11) : OP_LOOKUP, $urandom, $urandom_range(1),
-                        $urandom_range(1));
+      return make_event(key, (choice < 3) ? 4 + stim_range(11) : OP_LOOKUP, stim_word(), stim_range(1),
+                        stim_range(1));
     if (choice < 60)
-      return make_event(key, OP_SEND, $urandom, $urandom_range(99) < arm_percent, 1'b0, 3'($urandom));
-    offset = $urandom_range(99);
+      return make_event(key, OP_SEND, stim_word(), stim_range(99) < arm_percent, 1'b0, 3'(stim_word()));
+    offset = stim_range(99);
     if (offset < 70)
-      offset = $urandom_range(4);
+      offset = stim_range(4);
     else if (offset < 85)
-      offset = $urandom_range(32);
+      offset = stim_range(32);
     else if (offset < 93)
-      offset = 33 + $urandom_range(100);
+      offset = 33 + stim_range(100);
     else
-      offset = -1 - $urandom_range(20);
-    return make_event(key, OP_ACK, base + 32'(offset), $urandom_range(99) < arm_percent,
-                      $urandom_range(99) < cancel_percent);
+      offset = -1 - stim_range(20);
+    return make_event(key, OP_ACK, base + 32'(offset), stim_range(99) < arm_percent,
+                      stim_range(99) < cancel_percent);
   endfunction
 
   // accepted events per microsecond over a window of accept cycles
@@ -1340,11 +1508,11 @@ module pdct_tb;
     return real'(events) * 1000.0 / (real'(cycles) * period_ns);
   endfunction
 
-  real worst_rate;
+  real worst_rate = 0.0;
 
   function automatic void line_rate_figure(input string label, input longint first, input longint last,
                                            input longint events);
-    real rate;
+    real rate = 0.0;
     rate = rate_mps(events - 1, last - first);
     $display("%s: %0d events from cycle %0d to %0d", label, events, first, last);
     $display("FIGURE event_rate_mps %0d", int'(rate));
@@ -1370,21 +1538,25 @@ module pdct_tb;
   // a retransmit and a close-wait timer show that the core copy of the periods and of
   // TICK_DIV equals the fabric registers
   task automatic probe_timers();
-    logic [59:0] armed_key;
-    logic [59:0] closed_key;
-    int armed_ctx;
-    int closed_ctx;
-    int save_late;
+    logic [59:0] armed_key = '0;
+    logic [59:0] closed_key = '0;
+    int armed_ctx = '0;
+    int closed_ctx = '0;
+    int save_late = '0;
     save_late = model.late_limit;
     model.late_limit = 1;
-    armed_key = random_key();
-    closed_key = random_key();
+    armed_key = fresh_key("probe");
+    closed_key = fresh_key("probe");
     send(make_event(armed_key, OP_SEND, 32'h100, 1'b1));
     send(make_event(closed_key, OP_SEND, 32'h200));
     send(make_event(closed_key, OP_CLOSE));
     drain();
-    armed_ctx = context_of(armed_key);
-    closed_ctx = context_of(closed_key);
+    armed_ctx = live_context(armed_key, "probe");
+    closed_ctx = live_context(closed_key, "probe");
+    if (armed_ctx >= 0 && !model.record[armed_ctx].rto_armed)
+      fail("probe: the retransmit timer is not armed");
+    if (closed_ctx >= 0 && !model.record[closed_ctx].cw_armed)
+      fail("probe: the close-wait timer is not armed");
     settle_timers(((model.rto_period > model.cw_period) ? model.rto_period : model.cw_period) + 3, 1);
     if (armed_ctx >= 0 && model.record[armed_ctx].rto_armed)
       fail("probe: retransmit timer did not expire");
@@ -1397,13 +1569,13 @@ module pdct_tb;
   // workload: sustained random traffic over established contexts
 
   task automatic test_workload();
-    int events;
-    int warm;
-    int window;
-    longint first;
-    longint last;
-    logic [59:0] key;
-    int pick;
+    int events = '0;
+    int warm = '0;
+    int window = '0;
+    longint first = '0;
+    longint last = '0;
+    logic [59:0] key = '0;
+    int pick = '0;
     logic [59:0] retired[$];
 
     start_up();
@@ -1420,6 +1592,7 @@ module pdct_tb;
 
     create_contexts(1100);
     note($sformatf("workload: %0d contexts", pool.size()));
+    expect_pool(1, "workload");
 
     events = 36000;
     warm = 4000;
@@ -1427,16 +1600,16 @@ module pdct_tb;
     log_accepts = 1'b1;
     accept_cycle_log.delete();
     for (int i = 0; i < events; i++) begin
-      pick = $urandom_range(pool.size() - 1);
+      pick = stim_range(pool.size() - 1);
       key = pool[pick];
-      if ($urandom_range(999) < 5) begin
+      if (stim_range(999) < 5) begin
         // a peer goes away: its timer, if armed, will fire
-        send(make_event(key, OP_SEND, $urandom, 1'b1));
+        send(make_event(key, OP_SEND, stim_word(), 1'b1));
         retired.push_back(key);
         pool.delete(pick);
         key = random_key();
         pool.push_back(key);
-        send(make_event(key, OP_SEND, $urandom, 1'b1));
+        send(make_event(key, OP_SEND, stim_word(), 1'b1));
         i++;
       end else begin
         send(traffic_event(key, 4, 30, 1));
@@ -1463,7 +1636,7 @@ module pdct_tb;
   // create burst: first packets of new peers at line rate, each arming its timer
 
   task automatic test_create_burst();
-    int creates;
+    int creates = '0;
     start_up();
     configure(64, 1000, 64, 0, 7, 1);
     tick_gap = 4;
@@ -1474,13 +1647,14 @@ module pdct_tb;
 
     // warm-up with some established peers
     create_contexts(100);
+    expect_pool(1, "create burst");
     wait_cycles(100);
 
     creates = 1700;
     log_accepts = 1'b1;
     accept_cycle_log.delete();
     for (int i = 0; i < creates; i++)
-      send(make_event(random_key(), OP_SEND, $urandom, 1'b1, 1'b0, 3'($urandom)));
+      send(make_event(random_key(), OP_SEND, stim_word(), 1'b1, 1'b0, 3'(stim_word())));
     drain();
     log_accepts = 1'b0;
     line_rate_figure("create burst", accept_cycle_log[0], accept_cycle_log[creates - 1], creates);
@@ -1496,16 +1670,16 @@ module pdct_tb;
 
   task automatic test_expiry_burst();
     logic [59:0] timer_keys[$];
-    logic [59:0] key;
-    logic [15:0] due_slot;
-    longint first;
-    longint last;
-    longint count_at;
-    int index_first;
-    int index_last;
-    longint count_before;
-    longint burst_start;
-    int burst;
+    logic [59:0] key = '0;
+    logic [15:0] due_slot = '0;
+    longint first = '0;
+    longint last = '0;
+    longint count_at = '0;
+    int index_first = '0;
+    int index_last = '0;
+    longint count_before = '0;
+    longint burst_start = '0;
+    int burst = '0;
 
     start_up();
     // 1024-cycle slots: the timers are armed within one slot
@@ -1521,6 +1695,9 @@ module pdct_tb;
     count_before = pool.size();
     create_contexts(640, 1'b1);
     burst = pool.size() - int'(count_before);
+    if (burst <= 0 || model.armed_timers() != burst)
+      fail($sformatf("expiry burst: %0d new contexts and %0d armed timers, expected as many of each", burst,
+                     model.armed_timers()));
     due_slot = bench_now + 16'(model.rto_period);
     note($sformatf("expiry burst: %0d timers due at slot %0d", burst, due_slot));
 
@@ -1532,8 +1709,8 @@ module pdct_tb;
     last = 0;
     burst_start = cycle;
     while (expiry_kind_total[KIND_RETRANSMIT] - count_before < burst) begin
-      key = pool[$urandom_range(pool.size() - 1)];
-      send(make_event(key, ($urandom_range(1) == 0) ? OP_LOOKUP : OP_SEND, $urandom));
+      key = pool[stim_range(pool.size() - 1)];
+      send(make_event(key, (stim_range(1) == 0) ? OP_LOOKUP : OP_SEND, stim_word()));
       if (first == 0 && expiry_kind_total[KIND_RETRANSMIT] > count_before)
         first = cycle;
       while (stimulus.size() > 32 && !traffic_stuck())
@@ -1593,24 +1770,24 @@ module pdct_tb;
     localparam int QUIET_BUCKETS = 16;
     localparam int PAIRS = 48;
     logic [8:0] buckets[$];
-    bit used[512];
+    bit used[512] = '{default: 0};
     logic [59:0] timer_keys[$];
     logic [59:0] quiet_keys[$];
     logic [59:0] filler_keys[$];
-    logic [59:0] key;
+    logic [59:0] key = '0;
     int check_ctx[$];
-    int position[int];
-    int timer_buckets;
-    logic [15:0] armed_slot;
-    longint seen;
-    int pairs;
-    int countdown;
-    int target;
-    int filler;
-    int waited;
-    int checked;
-    int exempt;
-    int longest;
+    int position[int] = '{default: 0};
+    int timer_buckets = '0;
+    logic [15:0] armed_slot = '0;
+    longint seen = '0;
+    int pairs = '0;
+    int countdown = '0;
+    int target = '0;
+    int filler = '0;
+    int waited = '0;
+    int checked = '0;
+    int exempt = '0;
+    int longest = '0;
 
     note("expiry burst: forced turns against SENDs of quiet buckets");
     set_config(ADDR_RTO_PERIOD, 1);
@@ -1632,7 +1809,7 @@ module pdct_tb;
     // quiet buckets with a context, due buckets filled to four ways, LOOKUPs of the rest
     for (int b = 0; b < 512; b++)
       buckets.push_back(9'(b));
-    buckets.shuffle();
+    shuffle_buckets(buckets);
     timer_buckets = 0;
     foreach (buckets[i]) begin
       if (used[buckets[i]] || bucket_linked(buckets[i]))
@@ -1660,6 +1837,11 @@ module pdct_tb;
     foreach (pool[i])
       if (filler_keys.size() < 64 && !used[key_bucket(pool[i])] && context_of(pool[i]) >= 0)
         filler_keys.push_back(pool[i]);
+    if (timer_buckets < TIMER_BUCKETS || quiet_keys.size() < 2 || filler_keys.size() == 0) begin
+      fail($sformatf("expiry burst: %0d due buckets, %0d quiet keys and %0d LOOKUP keys for the forced turns",
+                     timer_buckets, quiet_keys.size(), filler_keys.size()));
+      return;
+    end
     foreach (quiet_keys[i])
       probes[quiet_keys[i]] = '{default: 0};
 
@@ -1669,12 +1851,12 @@ module pdct_tb;
     wait_slots(1);
     armed_slot = bench_now;
     foreach (timer_keys[i])
-      send(make_event(timer_keys[i], OP_SEND, $urandom, 1'b1), 2);
+      send(make_event(timer_keys[i], OP_SEND, stim_word(), 1'b1), 2);
     drain();
     if (bench_now != armed_slot)
       fail("expiry burst: the arms for the forced turns spread over two slots");
     for (int i = timer_keys.size() - 1; i >= 0; i--) begin
-      position[context_of(timer_keys[i])] = check_ctx.size();
+      position[live_context(timer_keys[i], "expiry burst: forced turns")] = check_ctx.size();
       check_ctx.push_back(context_of(timer_keys[i]));
     end
 
@@ -1706,9 +1888,9 @@ module pdct_tb;
         if (target < check_ctx.size()) begin
           send(make_event(model.tag[check_ctx[target]].key, OP_LOOKUP));
           if (pairs % 2 == 1)
-            send(make_event(quiet_keys[0], OP_SEND, $urandom));
+            send(make_event(quiet_keys[0], OP_SEND, stim_word()));
           else
-            send(make_event(quiet_keys[1 + pairs / 2 % (quiet_keys.size() - 1)], OP_SEND, $urandom));
+            send(make_event(quiet_keys[1 + pairs / 2 % (quiet_keys.size() - 1)], OP_SEND, stim_word()));
           pairs++;
         end
         countdown = -1;
@@ -1768,26 +1950,26 @@ module pdct_tb;
     localparam int BEHIND = 30;
     localparam int STREAM = 600;
     logic [8:0] buckets[$];
-    logic [8:0] home;
-    logic [8:0] bucket;
-    logic [59:0] timer_key;
-    logic [59:0] create_key;
+    logic [8:0] home = '0;
+    logic [8:0] bucket = '0;
+    logic [59:0] timer_key = '0;
+    logic [59:0] create_key = '0;
     logic [59:0] node_keys[$];
     logic [59:0] stream_keys[$];
-    int timer_ctx;
-    int next;
-    int ahead_seen;
-    int bound;
-    logic [15:0] armed_slot;
-    longint step_cycle;
-    longint expiry_cycle;
-    longint retransmits;
-    longint seen;
+    int timer_ctx = '0;
+    int next = '0;
+    int ahead_seen = '0;
+    int bound = '0;
+    logic [15:0] armed_slot = '0;
+    longint step_cycle = '0;
+    longint expiry_cycle = '0;
+    longint retransmits = '0;
+    longint seen = '0;
 
     note("expiry burst: a forced check behind a pending tag write");
     for (int b = 0; b < 512; b++)
       buckets.push_back(9'(b));
-    buckets.shuffle();
+    shuffle_buckets(buckets);
     timer_ctx = -1;
     foreach (buckets[i])
       if (timer_ctx < 0 && !bucket_linked(buckets[i]) && model.free_ways(buckets[i]) > 0 &&
@@ -1816,7 +1998,7 @@ module pdct_tb;
                      stream_keys.size()));
       return;
     end
-    node_keys.shuffle();
+    shuffle_keys(node_keys);
     do create_key = key_for_bucket(home); while (context_of(create_key) >= 0);
 
     // The node of context timer_ctx is checked after AHEAD others. The arms are five cycles apart,
@@ -1826,10 +2008,10 @@ module pdct_tb;
     armed_slot = bench_now;
     retransmits = expiry_kind_total[KIND_RETRANSMIT];
     for (int i = 0; i < BEHIND; i++)
-      send(make_event(node_keys[i], OP_SEND, $urandom, 1'b1), 4);
-    send(make_event(timer_key, OP_SEND, $urandom, 1'b1), 4);
+      send(make_event(node_keys[i], OP_SEND, stim_word(), 1'b1), 4);
+    send(make_event(timer_key, OP_SEND, stim_word(), 1'b1), 4);
     for (int i = BEHIND; i < BEHIND + AHEAD; i++)
-      send(make_event(node_keys[i], OP_SEND, $urandom, 1'b1), 4);
+      send(make_event(node_keys[i], OP_SEND, stim_word(), 1'b1), 4);
     next = 0;
     while (bench_now != armed_slot + 16'd2 && !traffic_stuck()) begin
       if (stimulus.size() < 2) begin
@@ -1842,7 +2024,7 @@ module pdct_tb;
       fail("expiry burst: a check issued before the wheel was behind");
 
     // the create goes in as the wheel falls behind, and the LOOKUPs go on without a gap
-    send(make_event(create_key, OP_SEND, $urandom));
+    send(make_event(create_key, OP_SEND, stim_word()));
     step_cycle = cycle;
     expiry_cycle = 0;
     ahead_seen = 0;
@@ -1885,18 +2067,18 @@ module pdct_tb;
   task automatic lone_forced_check();
     localparam int SLOTS = 40;
     logic [8:0] buckets[$];
-    logic [8:0] home;
-    logic [8:0] bucket;
-    logic [59:0] timer_key;
+    logic [8:0] home = '0;
+    logic [8:0] bucket = '0;
+    logic [59:0] timer_key = '0;
     logic [59:0] stream_keys[$];
-    int timer_ctx;
-    int next;
-    int waited;
-    int bound;
-    logic [15:0] armed_slot;
-    longint step_cycle;
-    longint expiry_cycle;
-    longint seen;
+    int timer_ctx = '0;
+    int next = '0;
+    int waited = '0;
+    int bound = '0;
+    logic [15:0] armed_slot = '0;
+    longint step_cycle = '0;
+    longint expiry_cycle = '0;
+    longint seen = '0;
 
     note("expiry burst: a lone check with no free cycle");
     stop_ticks();
@@ -1914,7 +2096,7 @@ module pdct_tb;
     // timer context, LOOKUPs of its tag group in the other banks
     for (int b = 0; b < 512; b++)
       buckets.push_back(9'(b));
-    buckets.shuffle();
+    shuffle_buckets(buckets);
     timer_ctx = -1;
     foreach (buckets[i])
       if (timer_ctx < 0 && model.free_ways(buckets[i]) < 4) begin
@@ -1937,14 +2119,14 @@ module pdct_tb;
       fail($sformatf("expiry burst: only %0d LOOKUP keys for the lone check", stream_keys.size()));
       return;
     end
-    stream_keys.shuffle();
+    shuffle_keys(stream_keys);
 
     // arm in one slot for the next, then LOOKUPs without a gap until the count leaves that slot
     forget_checks();
     wait_slots(1);
     armed_slot = bench_now;
     seen = expiries_total;
-    send(make_event(timer_key, OP_SEND, $urandom, 1'b1));
+    send(make_event(timer_key, OP_SEND, stim_word(), 1'b1));
     next = 0;
     while (bench_now != armed_slot + 16'd2 && !traffic_stuck()) begin
       if (stimulus.size() < 2) begin
@@ -1992,11 +2174,11 @@ module pdct_tb;
 
   task automatic test_timers();
     logic [59:0] keys[$];
-    logic [59:0] key;
-    int ctx;
-    int old_ctx[4];
-    logic [15:0] start_slot;
-    int stale;
+    logic [59:0] key = '0;
+    int ctx = '0;
+    int old_ctx[4] = '{default: 0};
+    logic [15:0] start_slot = '0;
+    int stale = '0;
 
     start_up();
     // 64-cycle slots, so a few dozen nodes in one slot make no backlog
@@ -2012,10 +2194,13 @@ module pdct_tb;
     note("timers: cancel then re-arm");
     keys.delete();
     for (int i = 0; i < 2; i++)
-      keys.push_back(random_key());
+      keys.push_back(fresh_key("cancel then re-arm"));
     foreach (keys[i])
       send(make_event(keys[i], OP_SEND, 32'h1000, 1'b1));
     drain();
+    foreach (keys[i])
+      if (!record_of(keys[i], "cancel then re-arm").rto_armed)
+        fail($sformatf("cancel then re-arm: key %0d has no armed timer to cancel", i));
     wait_slots(2);
     foreach (keys[i])
       send(advance_ack(keys[i], 1'b0, 1'b1));
@@ -2028,24 +2213,23 @@ module pdct_tb;
     drain();
     settle_timers(24, 1);
     foreach (keys[i])
-      if (model.record[context_of(keys[i])].retry != 4'd1)
+      if (record_of(keys[i], "timers: cancel then re-arm").retry != 4'd1)
         fail($sformatf("cancel then re-arm: key %0d has retry %0d, expected one expiry", i,
-                       model.record[context_of(keys[i])].retry));
+                       record_of(keys[i], "timers: cancel then re-arm").retry));
 
     // teardown then reuse while the retransmit node is linked
     note("timers: teardown then reuse with a linked node");
     set_config(ADDR_RTO_PERIOD, 40);
     keys.delete();
     for (int i = 0; i < 2; i++) begin
-      do key = random_key(); while (model.free_ways(key_bucket(key)) != 4);
-      keys.push_back(key);
+      keys.push_back(fresh_key("teardown then reuse", 4));
     end
     foreach (keys[i])
       send(make_event(keys[i], OP_SEND, 32'h2000, 1'b1));
     drain();
     start_slot = bench_now;
     foreach (keys[i]) begin
-      old_ctx[i] = context_of(keys[i]);
+      old_ctx[i] = live_context(keys[i], "teardown then reuse");
       send(make_event(keys[i], OP_CLOSE));
     end
     drain();
@@ -2067,9 +2251,9 @@ module pdct_tb;
     drain();
     settle_timers(44, 1);
     foreach (keys[i])
-      if (model.record[context_of(keys[i])].retry != 4'd1 || model.record[context_of(keys[i])].generation != 8'd1)
+      if (record_of(keys[i], "timers: teardown then reuse with a linked node").retry != 4'd1 || record_of(keys[i], "timers: teardown then reuse with a linked node").generation != 8'd1)
         fail($sformatf("teardown then reuse: key %0d has retry %0d generation %0d", i,
-                       model.record[context_of(keys[i])].retry, model.record[context_of(keys[i])].generation));
+                       record_of(keys[i], "timers: teardown then reuse with a linked node").retry, record_of(keys[i], "timers: teardown then reuse with a linked node").generation));
 
     // close-wait period over 256 slots with several nodes in one slot, while the
     // retransmit wheel keeps working
@@ -2078,10 +2262,11 @@ module pdct_tb;
     set_config(ADDR_RTO_PERIOD, 5);
     keys.delete();
     for (int i = 0; i < 12; i++)
-      keys.push_back(random_key());
+      keys.push_back(fresh_key("long period"));
     foreach (keys[i])
       send(make_event(keys[i], OP_SEND, 32'h5000));
     drain();
+    expect_contexts(keys, "long period");
     for (int i = 0; i < 6; i++)
       send(make_event(keys[i], OP_CLOSE));
     drain();
@@ -2103,7 +2288,7 @@ module pdct_tb;
     set_config(ADDR_CW_PERIOD, 20);
     keys.delete();
     for (int i = 0; i < 24; i++)
-      keys.push_back(random_key());
+      keys.push_back(fresh_key("both wheels"));
     for (int i = 0; i < 16; i++)
       send(make_event(keys[i], OP_SEND, 32'h6000, 1'b1));
     for (int i = 0; i < 8; i++) begin
@@ -2111,6 +2296,7 @@ module pdct_tb;
       send(make_event(keys[16 + i], OP_SEND, 32'h7000, 1'b1));
     end
     drain();
+    expect_contexts(keys, "both wheels");
     for (int i = 0; i < 8; i++)
       send(advance_ack(keys[i], 1'b1));
     drain();
@@ -2119,11 +2305,11 @@ module pdct_tb;
     // a zero period links into the slot already entered: one slot late, never a revolution
     note("timers: zero period");
     set_config(ADDR_RTO_PERIOD, 0);
-    key = random_key();
+    key = fresh_key("zero period");
     send(make_event(key, OP_SEND, 32'h8000, 1'b1));
     drain();
     settle_timers(4, 1);
-    if (model.record[context_of(key)].rto_armed)
+    if (record_of(key, "timers: zero period").rto_armed)
       fail("zero period: retransmit did not expire in the next slot");
 
     // relinks around the slot boundary: 200 nodes re-armed one slot after the first arm
@@ -2135,10 +2321,11 @@ module pdct_tb;
       wait_slots(1);
       keys.delete();
       for (int i = 0; i < 200; i++) begin
-        keys.push_back(random_key());
+        keys.push_back(fresh_key("relink"));
         send(make_event(keys[i], OP_SEND, 32'h9000, 1'b1));
       end
       drain();
+      expect_contexts(keys, "relink");
       wait_slots(1);
       foreach (keys[i])
         send(advance_ack(keys[i], 1'b1));
@@ -2154,25 +2341,34 @@ module pdct_tb;
     note("timers: MAX_RETRY");
     set_config(ADDR_RTO_PERIOD, 3);
     set_config(ADDR_MAX_RETRY, 2);
-    key = random_key();
+    if (model.max_retry != 4'd2)
+      fail($sformatf("MAX_RETRY: the core copy holds %0d, 2 written", model.max_retry));
+    key = fresh_key("MAX_RETRY");
     send(make_event(key, OP_SEND, 32'hA000, 1'b1));
     drain();
-    settle_timers(5, 1);
-    send(make_event(key, OP_SEND, 32'h0, 1'b1));
-    drain();
-    settle_timers(5, 1);
-    ctx = context_of(key);
-    if (model.record[ctx].retry != 4'd2)
-      fail("MAX_RETRY: two expiries expected");
-    send(make_event(key, OP_SEND, 32'h0, 1'b1));
-    drain();
-    if (model.record[ctx].rto_armed)
-      fail("MAX_RETRY: arm not ignored at the limit");
-    send(advance_ack(key, 1'b1));
-    drain();
-    if (!model.record[ctx].rto_armed || model.record[ctx].retry != 0)
-      fail("MAX_RETRY: ACK did not restart the timer");
-    settle_timers(5, 1);
+    ctx = live_context(key, "MAX_RETRY");
+    if (ctx < 0) begin
+      fail("MAX_RETRY: the first SEND created no context, phase not run");
+    end else begin
+      if (!model.record[ctx].rto_armed || model.record[ctx].retry != 4'd0)
+        fail($sformatf("MAX_RETRY: new context %0d has armed %0b retry %0d, expected armed with no retry", ctx,
+                       model.record[ctx].rto_armed, model.record[ctx].retry));
+      settle_timers(5, 1);
+      send(make_event(key, OP_SEND, 32'h0, 1'b1));
+      drain();
+      settle_timers(5, 1);
+      if (model.record[ctx].retry != 4'd2)
+        fail("MAX_RETRY: two expiries expected");
+      send(make_event(key, OP_SEND, 32'h0, 1'b1));
+      drain();
+      if (model.record[ctx].rto_armed)
+        fail("MAX_RETRY: arm not ignored at the limit");
+      send(advance_ack(key, 1'b1));
+      drain();
+      if (!model.record[ctx].rto_armed || model.record[ctx].retry != 0)
+        fail("MAX_RETRY: ACK did not restart the timer");
+      settle_timers(5, 1);
+    end
 
     // A second link into a slot whose row was just written moves the fill buffer to that slot.
     // The row must still be emptied when the slot is entered from the buffer, else its old nodes
@@ -2182,10 +2378,11 @@ module pdct_tb;
     set_config(ADDR_CW_PERIOD, 2);
     keys.delete();
     for (int i = 0; i < 3; i++) begin
-      keys.push_back(random_key());
+      keys.push_back(fresh_key("fill buffer"));
       send(make_event(keys[i], OP_SEND, 32'hB000));
     end
     drain();
+    expect_contexts(keys, "fill buffer");
     stop_ticks();
     set_config(ADDR_RTO_PERIOD, 9);
     send(make_event(keys[0], OP_SEND, 32'h0, 1'b1));
@@ -2217,11 +2414,11 @@ module pdct_tb;
     localparam int EVENTS = 1200;
     localparam int STOP_LIMIT = 100;
     localparam int HOLD = 400;
-    longint longest_stop;
-    longint first;
-    longint last;
-    real rate;
-    int waited;
+    longint longest_stop = '0;
+    longint first = '0;
+    longint last = '0;
+    real rate = 0.0;
+    int waited = '0;
 
     note($sformatf("timers: fast slots with arms at the port rate, %0d contexts live", model.live_contexts()));
     set_config(ADDR_RTO_PERIOD, 4);
@@ -2231,7 +2428,7 @@ module pdct_tb;
     // a chain of 24 nodes in one slot, then fast slots with the expiry port held
     wait_slots(1);
     for (int i = 0; i < 24; i++)
-      send(make_event(random_key(), OP_SEND, $urandom, 1'b1));
+      send(make_event(random_key(), OP_SEND, stim_word(), 1'b1));
     drain();
     stop_ticks();
     set_config(ADDR_TICK_DIV, 1);
@@ -2245,7 +2442,7 @@ module pdct_tb;
     accept_cycle_log.delete();
     longest_stop = 0;
     for (int i = 0; i < EVENTS; i++) begin
-      send(make_event(random_key(), OP_SEND, $urandom, 1'b1));
+      send(make_event(random_key(), OP_SEND, stim_word(), 1'b1));
       while (stimulus.size() > 32 && !traffic_stuck()) begin
         @(negedge clk);
         if (cycle - port_progress_cycle > longest_stop)
@@ -2294,20 +2491,20 @@ module pdct_tb;
   // create, and one context back to back
 
   task automatic test_buckets();
-    logic [8:0] bucket;
-    logic [8:0] other;
+    logic [8:0] bucket = '0;
+    logic [8:0] other = '0;
     logic [59:0] keys[$];
     logic [59:0] group_keys[2][$];
-    logic [59:0] key;
-    logic [59:0] sequence_keys[8];
-    longint checked;
-    int opcode;
-    logic [31:0] stalls_before;
-    logic [31:0] stalls_after;
+    logic [59:0] key = '0;
+    logic [59:0] sequence_keys[8] = '{default: 0};
+    longint checked = '0;
+    int opcode = '0;
+    logic [31:0] stalls_before = '0;
+    logic [31:0] stalls_after = '0;
     logic [59:0] upper_keys[2][$];
     logic [59:0] creates[$];
     bit used_buckets[logic [8:0]];
-    int filler_count;
+    int filler_count = '0;
 
     start_up();
     configure(16, 16, 64, 0, 7, 1);
@@ -2315,7 +2512,9 @@ module pdct_tb;
 
     // five keys of one bucket back to back, then more on the full bucket
     note("buckets: four ways and NO_SPACE");
-    bucket = 9'($urandom);
+    bucket = 9'(stim_word());
+    if (model.free_ways(bucket) != 4)
+      fail($sformatf("buckets: bucket %0d holds %0d contexts before the fill", bucket, 4 - model.free_ways(bucket)));
     for (int i = 0; i < 6; i++)
       keys.push_back(key_for_bucket(bucket));
     for (int i = 0; i < 5; i++)
@@ -2330,9 +2529,11 @@ module pdct_tb;
     if (model.count[COUNT_NO_SPACE] != 2 || model.free_ways(bucket) != 0)
       fail("buckets: a fifth key found a way");
 
+    full_bucket();
+
     // hits of different keys of one bucket, back to back, within the latency limit
     note("buckets: back-to-back hits in one bucket");
-    do other = 9'($urandom); while (other[2:0] == bucket[2:0] || other == bucket);
+    do other = 9'(stim_word()); while (other[2:0] == bucket[2:0] || other == bucket);
     for (int i = 0; i < 4; i++) begin
       sequence_keys[(i / 2) * 4 + (i % 2)] = keys[i];
       do key = key_for_bucket(other); while (context_of(key) >= 0);
@@ -2340,11 +2541,13 @@ module pdct_tb;
       send(make_event(key, OP_SEND, 32'h800 + i));
     end
     drain();
+    for (int i = 0; i < 8; i++)
+      void'(live_context(sequence_keys[i], "buckets: back-to-back hits"));
     wait_cycles(40);
     checked = latency_checked;
     for (int round = 0; round < 25; round++)
       for (int i = 0; i < 8; i++) begin
-        opcode = $urandom_range(2);
+        opcode = stim_range(2);
         send(make_event(sequence_keys[i], opcode, base_of(sequence_keys[i]) - 32'd1));
       end
     drain();
@@ -2372,7 +2575,7 @@ module pdct_tb;
       send(make_event(key, OP_SEND, 32'h10));
       send(make_event(key, OP_LOOKUP));
       for (int i = 0; i < 30; i++)
-        send(make_event(group_keys[round % 2][$urandom_range(39)], OP_LOOKUP));
+        send(make_event(group_keys[round % 2][stim_range(39)], OP_LOOKUP));
       drain(2000);
       if (watch_latency > 24)
         fail($sformatf("buckets: event right after its create took %0d cycles", watch_latency));
@@ -2384,6 +2587,7 @@ module pdct_tb;
     note("buckets: one context back to back");
     read_reg(ADDR_COUNT + 12'(4 * COUNT_STALLS), stalls_before);
     key = group_keys[0][0];
+    void'(live_context(key, "buckets: one context back to back"));
     for (int i = 0; i < 12; i++)
       send(make_event(key, (i % 3 == 2) ? OP_SEND : OP_ACK, base_of(key) + 32'(i % 5), i % 4 == 1, i % 4 == 3));
     drain();
@@ -2394,11 +2598,12 @@ module pdct_tb;
     // The window fills with creates that wait for their tag writes, and the second ACK of each
     // pair must still see the update of the first, whichever window entry that one took.
     note("buckets: ACK pairs among creates of one tag group");
+    expect_contexts(group_keys[0], "buckets: ACK pairs");
     for (int i = 0; i < 400; i++) begin
       do key = random_key(); while (key_bucket(key) / 256 != 0);
       send(make_event(key, OP_SEND, 32'h0));
       if (i % 2 == 0) begin
-        key = group_keys[0][$urandom_range(39)];
+        key = group_keys[0][stim_range(39)];
         send(make_event(key, OP_ACK, base_of(key) + 32'd1));
         send(make_event(key, OP_ACK, base_of(key) + 32'd1));
       end
@@ -2430,7 +2635,7 @@ module pdct_tb;
       filler_count = 1 + round % 6;
       if (filler_count > upper_keys[1].size())
         filler_count = upper_keys[1].size();
-      upper_keys[1].shuffle();
+      shuffle_keys(upper_keys[1]);
       creates.delete();
       for (int bank = 0; bank < 5; bank++) begin
         do begin
@@ -2444,7 +2649,7 @@ module pdct_tb;
         send(make_event(creates[i], OP_SEND, 32'h0));
       for (int i = 0; i < filler_count; i++)
         send(make_event(upper_keys[1][i], OP_LOOKUP));
-      key = upper_keys[0][$urandom_range(upper_keys[0].size() - 1)];
+      key = upper_keys[0][stim_range(upper_keys[0].size() - 1)];
       send(advance_ack(key));
       send(advance_ack(key));
       drain();
@@ -2456,19 +2661,87 @@ module pdct_tb;
     check_counters(0);
   endtask
 
+  // A full bucket, found through the model, refuses new keys: SENDs get NO_SPACE and an ACK gets
+  // MISS, and the four live ways keep their contexts and state.
+  task automatic full_bucket();
+    logic [8:0] bucket = '0;
+    logic [59:0] live_keys[4];
+    int live_ctx[4];
+    logic [59:0] key = '0;
+    bucket_copy_t ways_before;
+    longint no_space_before;
+    longint events_before;
+    longint creates_before;
+    longint hits_before;
+    logic [31:0] value = '0;
+    bit found = 1'b0;
+
+    note("buckets: full bucket refuses new keys");
+    for (int b = 0; b < 512 && !found; b++)
+      if (model.free_ways(9'(b)) == 0 && !bucket_linked(9'(b))) begin
+        bucket = 9'(b);
+        found = 1'b1;
+      end
+    if (!found) begin
+      fail("buckets: no full bucket in the model");
+      return;
+    end
+    for (int way = 0; way < 4; way++) begin
+      live_ctx[way] = int'({bucket, 2'(way)});
+      live_keys[way] = model.tag[live_ctx[way]].key;
+    end
+    ways_before = model.save_bucket(bucket);
+    no_space_before = model.count[COUNT_NO_SPACE];
+    events_before = model.count[COUNT_EVENTS];
+    creates_before = model.count[COUNT_CREATES];
+    hits_before = model.count[COUNT_HITS];
+
+    for (int i = 0; i < 3; i++) begin
+      do key = key_for_bucket(bucket); while (context_of(key) >= 0);
+      send(make_event(key, OP_SEND, 32'h40 * i, 1'b1, 1'b0, 3'(i)));
+    end
+    do key = key_for_bucket(bucket); while (context_of(key) >= 0);
+    probes[key] = '{default: 0};
+    send(make_event(key, OP_ACK, 32'h1, 1'b1));
+    drain();
+
+    if (model.count[COUNT_NO_SPACE] - no_space_before != 3)
+      fail($sformatf("buckets: %0d NO_SPACE for three SENDs of new keys into full bucket %0d",
+                     model.count[COUNT_NO_SPACE] - no_space_before, bucket));
+    if (model.count[COUNT_EVENTS] - events_before != 4 || probes[key].results != 1)
+      fail("buckets: the events of new keys into the full bucket did not all get a result");
+    if (model.count[COUNT_CREATES] != creates_before || model.count[COUNT_HITS] != hits_before)
+      fail("buckets: a new key into the full bucket was created or hit instead of NO_SPACE or MISS");
+    probes.delete(key);
+    read_reg(ADDR_COUNT + 12'(4 * COUNT_NO_SPACE), value);
+    if (value !== 32'(model.count[COUNT_NO_SPACE]))
+      fail($sformatf("buckets: COUNT[5] (NO_SPACE) reads %0d after the full bucket, expected %0d", value,
+                     model.count[COUNT_NO_SPACE]));
+    if (!model.same_bucket(ways_before, model.save_bucket(bucket)))
+      fail($sformatf("buckets: new keys changed the ways of full bucket %0d", bucket));
+
+    // the design shows the same four ways: each LOOKUP must hit its old context
+    for (int way = 0; way < 4; way++) begin
+      if (context_of(live_keys[way]) != live_ctx[way])
+        fail($sformatf("buckets: way %0d of full bucket %0d lost its key", way, bucket));
+      send(make_event(live_keys[way], OP_LOOKUP));
+    end
+    drain();
+  endtask
+
   // Two advancing ACKs in different buckets of one context bank, accepted d cycles apart with the
   // port otherwise idle. The second's context read meets the first's write-back only at d = 4, and
   // then it waits one cycle.
   task automatic bank_distance();
     logic [59:0] keys[8][2][$];
-    logic [59:0] first;
-    logic [59:0] second;
-    logic [8:0] bucket;
-    int bank;
-    int first_group;
-    int second_group;
-    int expect_latency;
-    int tries;
+    logic [59:0] first = '0;
+    logic [59:0] second = '0;
+    logic [8:0] bucket = '0;
+    int bank = '0;
+    int first_group = '0;
+    int second_group = '0;
+    int expect_latency = '0;
+    int tries = '0;
     string latencies;
 
     note("buckets: bank conflict distance");
@@ -2485,12 +2758,12 @@ module pdct_tb;
         second_group = first_group ^ (round % 2);
         tries = 0;
         do begin
-          bank = $urandom_range(7);
+          bank = stim_range(7);
           first = '0;
           second = '0;
           if (keys[bank][first_group].size() > 0 && keys[bank][second_group].size() > 0) begin
-            first = keys[bank][first_group][$urandom_range(keys[bank][first_group].size() - 1)];
-            second = keys[bank][second_group][$urandom_range(keys[bank][second_group].size() - 1)];
+            first = keys[bank][first_group][stim_range(keys[bank][first_group].size() - 1)];
+            second = keys[bank][second_group][stim_range(keys[bank][second_group].size() - 1)];
           end
           tries++;
         end while ((first == second || key_bucket(first) == key_bucket(second)) && tries < 1000);
@@ -2530,18 +2803,18 @@ module pdct_tb;
 
   task automatic test_races();
     logic [59:0] traffic_keys[$];
-    logic [59:0] range_keys[256];
+    logic [59:0] range_keys[256] = '{default: 0};
     logic [59:0] timer_keys[$];
-    logic [59:0] key;
-    logic [8:0] first_bucket;
-    longint window_start;
-    longint blocked_events;
-    longint expiries_before;
-    longint last_reap_cycle;
-    int last_reap_ctx;
-    int target;
-    int low_ctx;
-    real rate;
+    logic [59:0] key = '0;
+    logic [8:0] first_bucket = '0;
+    longint window_start = '0;
+    longint blocked_events = '0;
+    longint expiries_before = '0;
+    longint last_reap_cycle = '0;
+    int last_reap_ctx = '0;
+    int target = '0;
+    int low_ctx = '0;
+    real rate = 0.0;
 
     start_up();
     configure(64, 2, 64, 0, 7, 1);
@@ -2553,13 +2826,16 @@ module pdct_tb;
     // expiry port held low: events go on at line rate
     note("races: expiry port held low");
     create_contexts(1100);
+    expect_pool(1, "races");
     traffic_keys = pool;
     pool.delete();
+    if (expiries_total != 0)
+      fail($sformatf("races: %0d expiries taken before the expiry port was held", expiries_total));
     // the hold stays below 128 slots, so the slot bits of each expiry word stay unambiguous
     exp_hold = 1'b1;
     max_expiry_age = 120;
     for (int i = 0; i < 64; i++) begin
-      key = random_key();
+      key = fresh_key("races: expiry port held low");
       timer_keys.push_back(key);
       send(make_event(key, OP_SEND, 32'h0, 1'b1));
     end
@@ -2569,8 +2845,8 @@ module pdct_tb;
     log_accepts = 1'b1;
     accept_cycle_log.delete();
     for (int i = 0; i < 3000; i++) begin
-      key = traffic_keys[$urandom_range(traffic_keys.size() - 1)];
-      send(make_event(key, ($urandom_range(1) == 0) ? OP_LOOKUP : OP_SEND, $urandom));
+      key = traffic_keys[stim_range(traffic_keys.size() - 1)];
+      send(make_event(key, (stim_range(1) == 0) ? OP_LOOKUP : OP_SEND, stim_word()));
       while (stimulus.size() > 32 && !traffic_stuck())
         @(negedge clk);
     end
@@ -2588,7 +2864,7 @@ module pdct_tb;
     settle_timers(4, 4);
     max_expiry_age = 3;
     foreach (timer_keys[i])
-      if (context_of(timer_keys[i]) >= 0 && model.record[context_of(timer_keys[i])].rto_armed)
+      if (record_of(timer_keys[i], "races: expiry port held low").rto_armed)
         fail("races: a timer held back by the expiry port never expired");
 
     // reap checks chased by events of the same contexts
@@ -2596,7 +2872,7 @@ module pdct_tb;
     quiesce();
     stop_ticks();
     pool.delete();
-    do first_bucket = 9'($urandom_range(447)); while (0);
+    do first_bucket = 9'(stim_range(447)); while (0);
     for (int i = 0; i < 256; i++) begin
       do key = key_for_bucket(first_bucket + 9'(i / 4)); while (0);
       range_keys[i] = key;
@@ -2621,12 +2897,12 @@ module pdct_tb;
       end
       if (last_reap_ctx >= 0) begin
         // the sweep moves one context per free cycle, about one every two cycles here
-        target = last_reap_ctx + int'(cycle - last_reap_cycle) / 2 + $urandom_range(16) - 4;
+        target = last_reap_ctx + int'(cycle - last_reap_cycle) / 2 + stim_range(16) - 4;
         low_ctx = int'(first_bucket) * 4;
         if (target >= low_ctx && target < low_ctx + 256) begin
           for (int i = (target - low_ctx) / 4 * 4; i < (target - low_ctx) / 4 * 4 + 4 && i < 256; i++)
             if (context_of(range_keys[i]) == target) begin
-              case ($urandom_range(3))
+              case (stim_range(3))
                 0: send(make_event(range_keys[i], OP_SEND, 32'h0));
                 1: send(advance_ack(range_keys[i]));
                 2: send(make_event(range_keys[i], OP_CLOSE));
@@ -2637,12 +2913,14 @@ module pdct_tb;
         end
       end
       wait_cycles(2);
-      if (($urandom_range(199)) == 0)
+      if ((stim_range(199)) == 0)
         for (int i = 0; i < 256; i++)
-          if (context_of(range_keys[i]) < 0 && $urandom_range(3) == 0)
+          if (context_of(range_keys[i]) < 0 && stim_range(3) == 0)
             send(make_event(range_keys[i], OP_SEND, 32'h0), 1);
     end
     drain();
+    if (last_reap_ctx < 0)
+      fail("races: no reap in 6000 cycles of the reap race");
     set_config(ADDR_IDLE_TIMEOUT, 0);
 
     // pop checks met by events of the same contexts across the slot boundary
@@ -2652,16 +2930,17 @@ module pdct_tb;
       wait_slots(1);
       timer_keys.delete();
       for (int i = 0; i < 48; i++) begin
-        key = random_key();
+        key = fresh_key("races: pop checks");
         timer_keys.push_back(key);
         send(make_event(key, OP_SEND, 32'h0, 1'b1));
       end
       drain();
+      expect_contexts(timer_keys, "races: pop checks");
       wait_slots(3);
       wait_cycles(64 - 24 - 10 * round);
       for (int i = 0; i < 96; i++) begin
-        key = timer_keys[$urandom_range(47)];
-        case ($urandom_range(4))
+        key = timer_keys[stim_range(47)];
+        case (stim_range(4))
           0: send(make_event(key, OP_SEND, 32'h0, 1'b1));
           1: send(advance_ack(key, 1'b0, 1'b1));
           2: send(advance_ack(key, 1'b1, 1'b1));
@@ -2682,7 +2961,7 @@ module pdct_tb;
 
   task automatic test_reaper();
     logic [59:0] keys[$];
-    longint reaps_before;
+    longint reaps_before = '0;
     start_up();
     // 256-cycle slots, so a sweep of all contexts takes about eight slots when idle
     configure(16, 20, 8, 6, 7, 3);
@@ -2692,6 +2971,7 @@ module pdct_tb;
     pop_window = 300;
 
     create_contexts(300);
+    expect_pool(170, "reaper");
     keys = pool;
     for (int round = 0; round < 6; round++) begin
       wait_slots(2);
@@ -2711,6 +2991,7 @@ module pdct_tb;
     set_config(ADDR_CTRL, 1);
     pool.delete();
     create_contexts(50);
+    expect_pool(1, "reaper: reap_enable clear");
     reaps_before = expiry_kind_total[KIND_REAP];
     wait_slots(20);
     drain();
@@ -2723,6 +3004,7 @@ module pdct_tb;
     set_config(ADDR_IDLE_TIMEOUT, 0);
     pool.delete();
     create_contexts(50);
+    expect_pool(1, "reaper: IDLE_TIMEOUT zero");
     reaps_before = expiry_kind_total[KIND_REAP];
     wait_slots(20);
     drain();
@@ -2737,6 +3019,7 @@ module pdct_tb;
     set_config(ADDR_IDLE_TIMEOUT, 1000);
     pool.delete();
     create_contexts(50);
+    expect_pool(1, "reaper: no sweep without a slot step");
     wait_slots(3);
     stop_ticks();
     wait_cycles(8000);
@@ -2760,7 +3043,7 @@ module pdct_tb;
   // registers: map, reset values, masks, responses, and the effect of CTRL and TICK_DIV
 
   task automatic ahb_write_then_read(input logic [11:0] address, input logic [31:0] value);
-    int waited;
+    int waited = '0;
     @(negedge hclk);
     hsel = 1'b1;
     haddr = address;
@@ -2785,12 +3068,12 @@ module pdct_tb;
   endtask
 
   task automatic test_registers();
-    logic [11:0] writable[6];
-    logic [31:0] value;
-    logic [59:0] key;
+    logic [11:0] writable[6] = '{default: 0};
+    logic [31:0] value = '0;
+    logic [59:0] key = '0;
     logic [59:0] keys[$];
-    longint expiries_before;
-    real core_period_ns;
+    longint expiries_before = '0;
+    real core_period_ns = 0.0;
 
     start_up();
     note("registers: reset values");
@@ -2859,6 +3142,7 @@ module pdct_tb;
     tick_enable = 1'b1;
     model.late_limit = 1;
     create_contexts(16, 1'b1);
+    expect_pool(8, "registers: configuration in use");
     keys = pool;
     for (int i = 0; i < 4; i++)
       send(make_event(keys[i], OP_CLOSE));
@@ -2878,9 +3162,11 @@ module pdct_tb;
     // TICK_DIV zero and wheel_enable clear both stop the slot count
     for (int mode = 0; mode < 2; mode++) begin
       note($sformatf("registers: slot count stopped by %s", (mode == 0) ? "TICK_DIV" : "CTRL"));
-      key = random_key();
+      key = fresh_key("registers: slot count stopped");
       send(make_event(key, OP_SEND, 32'h0, 1'b1));
       drain();
+      if (!record_of(key, "registers: slot count stopped").rto_armed)
+        fail("registers: slot count stopped: the SEND armed no timer");
       stop_ticks();
       if (mode == 0)
         set_config(ADDR_TICK_DIV, 0);
@@ -2899,7 +3185,7 @@ module pdct_tb;
         set_config(ADDR_CTRL, 1);
       tick_enable = 1'b1;
       settle_timers(8, 1);
-      if (model.record[context_of(key)].rto_armed)
+      if (record_of(key, "registers: configuration in use").rto_armed)
         fail("registers: timer did not expire after the slot count restarted");
     end
 
@@ -2922,31 +3208,31 @@ module pdct_tb;
   // core reset alone
 
   task automatic random_traffic(input int count, input bit timers);
-    logic [59:0] key;
+    logic [59:0] key = '0;
     for (int i = 0; i < count; i++) begin
-      if (pool.size() == 0 || $urandom_range(19) == 0) begin
+      if (pool.size() == 0 || stim_range(19) == 0) begin
         key = random_key();
         pool.push_back(key);
-        send(make_event(key, OP_SEND, $urandom, timers && $urandom_range(1)), $urandom_range(1));
+        send(make_event(key, OP_SEND, stim_word(), timers && stim_range(1)), stim_range(1));
       end else begin
-        key = pool[$urandom_range(pool.size() - 1)];
+        key = pool[stim_range(pool.size() - 1)];
         if (timers)
-          send(traffic_event(key, 30, 30, 3), $urandom_range(1));
+          send(traffic_event(key, 30, 30, 3), stim_range(1));
         else
-          send(make_event(key, $urandom_range(2), base_of(key) + 32'($urandom_range(3))), $urandom_range(1));
+          send(make_event(key, stim_range(2), base_of(key) + 32'(stim_range(3))), stim_range(1));
       end
     end
   endtask
 
   task automatic test_core_reset();
-    logic [31:0] value;
-    int response;
-    logic [59:0] key;
-    longint creates;
-    int waited;
-    logic [59:0] handover_key;
-    int handovers;
-    longint expiries_before;
+    logic [31:0] value = '0;
+    int response = '0;
+    logic [59:0] key = '0;
+    longint creates = '0;
+    int waited = '0;
+    logic [59:0] handover_key = '0;
+    int handovers = '0;
+    longint expiries_before = '0;
 
     start_up();
     configure(8, 10, 14, 0, 5, 1);
@@ -3073,7 +3359,7 @@ module pdct_tb;
     for (int round = 0; round < 3; round++) begin
       tick_enable = 1'b1;
       exp_hold = 1'b1;
-      key = random_key();
+      key = fresh_key("core reset: handshakes drop with the pin");
       send(make_event(key, OP_SEND, 32'h99, 1'b1));
       waited = 0;
       while (exp_valid !== 1'b1 && waited < 20000) begin
@@ -3163,10 +3449,10 @@ module pdct_tb;
   endtask
 
   task automatic test_fabric_reset();
-    logic [31:0] value;
-    int response;
+    logic [31:0] value = '0;
+    int response = '0;
     logic [59:0] keys[$];
-    logic [59:0] key;
+    logic [59:0] key = '0;
 
     start_up();
     configure(8, 10, 14, 0, 5, 1);
@@ -3270,12 +3556,12 @@ module pdct_tb;
   // random: few keys in few buckets, every opcode, timers, reaps and back-pressure
 
   task automatic test_random();
-    logic [8:0] buckets[6];
+    logic [8:0] buckets[6] = '{default: 0};
     logic [59:0] keys[$];
-    logic [59:0] key;
+    logic [59:0] key = '0;
     start_up();
-    configure($urandom_range(4, 12), $urandom_range(2, 10), $urandom_range(3, 12), $urandom_range(16, 40),
-              $urandom_range(2, 7), 3);
+    configure(stim_range(4, 12), stim_range(2, 10), stim_range(3, 12), stim_range(16, 40),
+              stim_range(2, 7), 3);
     tick_gap = 1;
     tick_enable = 1'b1;
     model.late_limit = 0;
@@ -3284,27 +3570,74 @@ module pdct_tb;
     exp_stall_percent = 25;
     pop_window = 1_000_000;
     foreach (buckets[i])
-      buckets[i] = 9'($urandom);
+      buckets[i] = 9'(stim_word());
     for (int i = 0; i < 42; i++)
       keys.push_back(key_for_bucket(buckets[i % 6]));
     for (int block = 0; block < 4; block++) begin
       for (int i = 0; i < 1500; i++) begin
-        key = keys[$urandom_range(keys.size() - 1)];
-        if ($urandom_range(3) == 0)
-          send(make_event(key, OP_SEND, $urandom, $urandom_range(1), $urandom_range(1), 3'($urandom)),
-               $urandom_range(2));
+        key = keys[stim_range(keys.size() - 1)];
+        if (stim_range(3) == 0)
+          send(make_event(key, OP_SEND, stim_word(), stim_range(1), stim_range(1), 3'(stim_word())),
+               stim_range(2));
         else
-          send(traffic_event(key, 30, 30, 4), ($urandom_range(3) == 0) ? $urandom_range(3) : 0);
+          send(traffic_event(key, 30, 30, 4), (stim_range(3) == 0) ? stim_range(3) : 0);
         while (stimulus.size() > 32 && !traffic_stuck())
           @(negedge clk);
       end
       drain();
       res_stall_percent = (block % 2 == 0) ? 0 : 25;
-      wait_cycles($urandom_range(200));
+      wait_cycles(stim_range(200));
     end
     res_stall_percent = 0;
     exp_stall_percent = 0;
     quiesce();
+    check_counters(-1);
+  endtask
+
+  // ---------------------------------------------------------------------------------------
+  // scan_clocks: traffic with scan_en high and test_mode low
+
+  // scan_en reaches only the test enables of the clock gates, so every gated register is clocked
+  // in every cycle. Registers with an enable of their own must then behave as before. The output
+  // queues hold a waiting word only through their gates, so both output ports stay ready here,
+  // and the skid buffer fills from issue waits instead: runs of events on a few contexts, with
+  // ev_data changing behind a full buffer. Not for a netlist, where scan_en shifts the chains.
+  task automatic test_scan_clocks();
+    logic [59:0] key = '0;
+    int hot = 0;
+    int scan_level = 1;
+    // +scan_level=0 runs the same traffic with scan_en low, as a control
+    void'($value$plusargs("scan_level=%d", scan_level));
+    start_up();
+    // timers far out, so that no check or expiry comes into the traffic
+    configure(64, 1000, 1000, 0, 7, 1);
+    tick_gap = 4;
+    tick_enable = 1'b1;
+    model.late_limit = 0;
+    pop_window = 300;
+    res_stall_percent = 0;
+    exp_stall_percent = 0;
+
+    note("scan clocks: traffic with scan_en high");
+    @(negedge clk);
+    scan_en = scan_level != 0;
+    mismatch_label = "scan_clocks: a result or expiry differs from the model with scan_en high";
+    create_contexts(300, 1'b1);
+    expect_pool(8, "scan clocks");
+    for (int block = 0; block < 4; block++) begin
+      hot = (block % 2 == 0) ? 4 : 32;
+      for (int i = 0; i < 1500; i++) begin
+        key = pool[stim_range(hot - 1)];
+        send(traffic_event(key, 30, 20, 0), (stim_range(15) == 0) ? stim_range(3) : 0);
+        while (stimulus.size() > 32 && !traffic_stuck())
+          @(negedge clk);
+      end
+      drain();
+    end
+    quiesce();
+    @(negedge clk);
+    scan_en = 1'b0;
+    mismatch_label = "";
     check_counters(-1);
   endtask
 
@@ -3321,6 +3654,7 @@ module pdct_tb;
       "core_reset": test_core_reset();
       "fabric_reset": test_fabric_reset();
       "random": test_random();
+      "scan_clocks": test_scan_clocks();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
@@ -3329,7 +3663,7 @@ module pdct_tb;
   // start
 
   initial begin
-    longint watchdog_ns;
+    longint watchdog_ns = '0;
     errors = 0;
     cycle = 0;
     hcycle = 0;
@@ -3338,7 +3672,7 @@ module pdct_tb;
     void'($value$plusargs("seed=%d", seed));
     trace_bucket = -1;
     void'($value$plusargs("trace_bucket=%d", trace_bucket));
-    void'($urandom(seed));
+    seed_streams(seed);
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
 
