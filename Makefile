@@ -131,6 +131,36 @@ bench-seeds:
 	  test "$$(cat $(BUILD)/bench_seeds/$$(echo $$design | tr / _).status)" = 0 || status=1; \
 	done; exit $$status
 
+# Every check of the release 1.3 testbenches and its counterpart in the current ones, as the table
+# runs/testbench_checks_table.rst, which must be up to date. The bad case drops one check.
+CHECKS_BEFORE = e54b67a
+CHECKS_WORK = $(BUILD)/check_table
+CHECKS_TABLE = runs/testbench_checks_table.rst
+CHECKS_ARGS = runs/testbench_checks.csv $(CHECKS_WORK)/1.0/tb/pdct_tb.sv tb/pdct_tb.sv \
+              $(CHECKS_WORK)/1.1/tb/pdct_tb.sv $(ECO_DIR_1.1)/src/tb/pdct_tb.sv $(CHECKS_WORK)/1.2/tb/pdct_tb.sv
+.PHONY: check-table check-table-bad check-table-sources
+check-table-sources:
+	@$(MAKE) --no-print-directory eco-src ECO_RELEASE=1.1
+	@$(MAKE) --no-print-directory eco-src ECO_RELEASE=1.2
+	rm -rf $(CHECKS_WORK) && mkdir -p $(CHECKS_WORK)/1.0/tb
+	git show $(CHECKS_BEFORE):tb/pdct_tb.sv > $(CHECKS_WORK)/1.0/tb/pdct_tb.sv
+	cp -r $(CHECKS_WORK)/1.0 $(CHECKS_WORK)/1.1
+	git show $(CHECKS_BEFORE):eco/1.1-tb.patch | patch -s -p1 -d $(CHECKS_WORK)/1.1
+	cp -r $(CHECKS_WORK)/1.1 $(CHECKS_WORK)/1.2
+	git show $(CHECKS_BEFORE):eco/1.2-tb.patch | patch -s -p1 -d $(CHECKS_WORK)/1.2
+
+check-table: check-table-sources
+	python3 scripts/check_table.py $(CHECKS_ARGS) $(ECO_DIR_1.2)/src/tb/pdct_tb.sv > $(CHECKS_WORK)/table.rst
+	@cmp -s $(CHECKS_WORK)/table.rst $(CHECKS_TABLE) || { diff $(CHECKS_TABLE) $(CHECKS_WORK)/table.rst | head -20; \
+	  echo "$(CHECKS_TABLE) is not up to date: cp $(CHECKS_WORK)/table.rst $(CHECKS_TABLE)"; exit 1; }
+	@echo "every check of the release 1.3 testbenches has its counterpart"
+
+check-table-bad: check-table-sources
+	grep -v 'fail("MAX_RETRY: two expiries expected");' $(ECO_DIR_1.2)/src/tb/pdct_tb.sv > $(CHECKS_WORK)/dropped.sv
+	@if python3 scripts/check_table.py $(CHECKS_ARGS) $(CHECKS_WORK)/dropped.sv > /dev/null; then \
+	  echo "the check table passed a bench without the MAX_RETRY expiry check"; exit 1; \
+	fi; echo "the check table failed on a bench without the MAX_RETRY expiry check, as it must"
+
 # Runs on the release 1.2 RTL, built once for the checks below
 RTL_BENCH = DESIGN=$(ECO_DIR_1.2)/design.json TAG=rtl-1.2 JOBS=$(SIM_THREADS) BUILD=$(BUILD)
 
@@ -247,6 +277,7 @@ latency-check-bad:
 	done
 
 CI_STEPS = ci-signoff ci-signoff-eco ci-signoff-eco2 ci-signoff-grade bench-cases stimulus-check stimulus-check-bad \
+           check-table check-table-bad \
            scan-clocks-check scan-clocks-check-bad latency-check latency-check-bad check-cells-bad xcheck xcheck-bad \
            layout-place layout-report layout-gate layout-gate-bad equiv-placed early \
            layout-check layout-check-bad scan-shift scan-shift-bad

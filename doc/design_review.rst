@@ -444,11 +444,15 @@ so.
        in the queue and as pending for one edge, so the freed credit showed one edge late.
      - minor
      - Specification corrected. A credit is back two edges after its link left when another
-       link entered the queue on that edge (Latency of each event). The testbench still
-       applies one edge, so it is the stricter of the two, and the event met its bound on the
-       four edges between its issue and its bound.
-     - Latency check with the issue register observed (one event seen in ``+test=timers``,
-       other runs not searched for it).
+       link entered the queue on that edge (Latency of each event). Until release 1.3.1 the
+       latency check kept one edge, the stricter rule, and the event met its bound on the four
+       edges between its issue and its bound. The check now applies the two-edge rule, and a
+       credit that comes back later than the stated edge fails with a message of its own, so
+       the check follows the specification in both directions.
+     - Latency check with the issue register observed on the release 1.2 sources at 1.176 ns
+       and on the grade's at 1.000 ns (``make latency-check``), and its spoiled copy with the
+       credit hold one edge late, which fails with both messages (``make
+       latency-check-bad``).
    * - R7-1
      - The spare flops were ``SDFHx1`` scan flops off every chain, so the floorplan and scan
        check counted 6,106 of 6,126 scan flops on a chain and failed, and the block was no

@@ -775,6 +775,13 @@ CLOSE) are accepted within the link steps of their links plus 12 cycles, with th
 Latency of each event. With a wheel behind and no slot entry in between, that is at least one
 such event in four cycles (212 M/s).
 
+While no wheel is behind and the slot count stands still, links leave the full queue exactly
+one link step apart, and the events that wait for their credits are accepted at the same pace.
+The port may take two of them in successive cycles, because the skid buffer holds one more,
+but m such events in a row span at most the steps of the m links whose credits they take, plus
+one cycle for a credit that took two edges. Links into the filling slot keep pace with the
+event port, so n events that link into it, offered one per cycle, are accepted in n - 1 cycles.
+
 An event that does not wait at issue has its result valid (``res_valid`` high) from the
 seventh rising edge after the edge that accepted it, as long as the result queue ahead of it
 drains. The bound is 11 cycles. Two different keys of one bucket that both hit and are
@@ -879,9 +886,14 @@ since a result is valid six edges after its event issued.
        Links leave the queue in order, each no earlier than 7 edges after its event issued and
        at most one link step after the link before it, and a credit is back one edge after its
        link left, or two edges when another link entered the queue on the edge it left (the
-       entering link is then counted twice for one edge). A link step is 1 cycle into the filling slot and 3 for a read-modify-write or a
-       link into another slot, plus 1 while a wheel may be behind (its walker then shares the
-       link macro) and 6 for each slot entry in between. A link with 15 later links behind it
+       entering link is then counted twice for one edge). A link step is 1 cycle into the
+       filling slot and 3 for a read-modify-write, a link into another slot, or a link that is
+       both. It grows by 1 while a wheel may be behind (its walker then shares the link macro)
+       and by 6 for each slot step in between, in which both wheels enter their next slot. With
+       no wheel behind and no slot step, the step is exact. Each wheel has at most one filling
+       slot. A link into another slot makes that slot the filling slot when the wheel has none,
+       or when the wheel's previous link into another slot went to the same slot, and the
+       walker's entry into the filling slot gives it up. A link with 15 later links behind it
        has left by the time any later event that may link issues, since that event holds one
        of the 16 credits. An event that may link but links nothing (a miss, or an arm ignored
        at MAX_RETRY) has its credit back 8 edges after it issued.

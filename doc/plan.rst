@@ -525,6 +525,23 @@ The next link reaches the write step only after the row write of the last one is
 two read-modify-writes of one row never interleave. The idle cycle of a read-modify-write may
 carry a walker read of another row.
 
+The commit and write steps overlap, so each kind of link costs a fixed number of cycles while
+the walkers are idle. A link into the filling slot commits and writes its row in the cycle it
+reaches the commit step, so these links leave the queue one per cycle. A link into another
+slot reads the slot's row in its first cycle at the commit step and commits in the third, when
+the row returns. A read-modify-write holds the write step for three cycles (read, idle, merged
+write), and the next link commits in the cycle of the merged write. When a link into another
+slot follows a read-modify-write, its row read falls into the read and idle cycles of the write
+before it, so it too takes three cycles and not five. The queue pops in the cycle in which the
+link ahead moves from place to commit, so links leave the queue exactly one step apart.
+
+Take 40 CLOSE events on contexts whose retransmit node is linked, with the time base stopped.
+Every link is a read-modify-write of the close-wait wheel, and once the queue is full the port
+takes one event every three cycles (283 M/s). If the first two go to a slot other than the
+filling slot, they still take three cycles each. A commit that waits one cycle more for the
+slot row makes each of these two links one cycle longer, and the accepts 16 events later come
+two cycles later than the steps allow.
+
 When the slot count passes a slot, the walker of each wheel enters the next slot. Slots are
 entered in order and never skipped. Entry takes the slot's list from the filling registers
 or reads the row, and writes the row empty. The walker then reads the detached chain from
@@ -620,12 +637,13 @@ cycle into the filling slot and 3 otherwise, plus 1 while a wheel may be behind 
 slot entry in between. With a wheel behind and no slot entry that is one event in four
 cycles, 212 M/s. The 6 cycles of a slot entry are its worst case, with a walk to start and
 a chain to read. The fast-slot run of the testbench enters a slot of each wheel every 4
-cycles, most of them empty, so the stated steps give only 108 M/s there, while the link port
-carries 314 M/s. That floor holds for every legal pipeline, but it is far too low to show a
-link step that has grown by one cycle. The testbench therefore also checks a tighter floor in
-that run, each link at its commit step and half a cycle for each slot step. The half cycle is
-the share of the walker and the slot entries that release 1.2 showed in that run, not a
-derived worst case.
+cycles, most of them empty, so the stated steps give only about 108 M/s there, while the link
+port carries about three times that. That floor holds for every legal pipeline and every stimulus, but
+it is far too low to show a link step that has grown by one cycle. With the time base stopped
+and no wheel behind, though, the steps are exact, and the testbench checks them to the cycle
+in a directed phase of its own: 40 links into the filling slot must keep pace with the port,
+and 80 read-modify-writes, two of them into another slot, must be accepted 3 cycles apart
+once the queue is full, with one cycle more for a credit that took two edges.
 
 All arms of one wheel in one slot time have the same deadline slot, so with a fixed period
 the slot macro sees about one slot entry and one move of the filling slot per slot, plus one
