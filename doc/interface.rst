@@ -777,10 +777,11 @@ such event in four cycles (212 M/s).
 
 While no wheel is behind and the slot count stands still, links leave the full queue exactly
 one link step apart, and the events that wait for their credits are accepted at the same pace.
-The port may take two of them in successive cycles, because the skid buffer holds one more,
-but m such events in a row span at most the steps of the m links whose credits they take, plus
-one cycle for a credit that took two edges. Links into the filling slot keep pace with the
-event port, so n events that link into it, offered one per cycle, are accepted in n - 1 cycles.
+The port may take two of them in successive cycles, because the skid buffer holds one more.
+With every step equal, every credit comes back the same number of edges after its link left,
+so m such events in a row, taken once the queue has filled, are accepted over exactly m - 1
+steps. Links into the filling slot keep pace with the event port, so n events that link into
+it, offered one per cycle, are accepted in n - 1 cycles.
 
 An event that does not wait at issue has its result valid (``res_valid`` high) from the
 seventh rising edge after the edge that accepted it, as long as the result queue ahead of it
@@ -883,7 +884,8 @@ since a result is valid six edges after its event issued.
    * - Link credits
      - For an event that may link (an ACK or SEND with the arm flag, or a CLOSE), at least the
        edge at which the sixteenth-latest credit of the earlier events that may link came back.
-       Links leave the queue in order, each no earlier than 7 edges after its event issued and
+       A link enters the queue 6 edges after its event issued. Links leave the queue in order,
+       each no earlier than 7 edges after its event issued and
        at most one link step after the link before it, and a credit is back one edge after its
        link left, or two edges when another link entered the queue on the edge it left (the
        entering link is then counted twice for one edge). A link step is 1 cycle into the

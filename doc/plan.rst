@@ -642,8 +642,8 @@ port carries about three times that. That floor holds for every legal pipeline a
 it is far too low to show a link step that has grown by one cycle. With the time base stopped
 and no wheel behind, though, the steps are exact, and the testbench checks them to the cycle
 in a directed phase of its own: 40 links into the filling slot must keep pace with the port,
-and 80 read-modify-writes, two of them into another slot, must be accepted 3 cycles apart
-once the queue is full, with one cycle more for a credit that took two edges.
+and in each of two runs of 80 read-modify-writes, with two links into another slot on one
+wheel, the accepts must come exactly 3 cycles apart on average once the queue is full.
 
 All arms of one wheel in one slot time have the same deadline slot, so with a fixed period
 the slot macro sees about one slot entry and one move of the filling slot per slot, plus one

@@ -14,7 +14,7 @@
    localparam real LINE_RATE_MPS = 676.0;
  
    // ---------------------------------------------------------------------------------------
-@@ -227,8 +234,9 @@
+@@ -234,8 +241,9 @@
    endfunction
  
    function automatic void finish_run();
@@ -26,7 +26,7 @@
      $display("FIGURE stimulus_digest %0d", stimulus_digest());
      $display("FIGURE cycles %0d", cycle);
      if (errors == 0)
-@@ -344,7 +352,8 @@
+@@ -351,7 +359,8 @@
      longint accept_cycle;
      logic [15:0] now_accept;
      longint first_cycle;
@@ -36,7 +36,7 @@
    } accepted_t;
  
    typedef struct {
-@@ -355,7 +364,8 @@
+@@ -362,7 +371,8 @@
      longint arrive_cycle;
      logic [15:0] now_low;
      logic [15:0] now_high;
@@ -46,7 +46,7 @@
    } result_t;
  
    typedef struct {
-@@ -364,18 +374,10 @@
+@@ -371,18 +381,10 @@
      logic [15:0] check_now;
    } expiry_t;
  
@@ -65,7 +65,7 @@
  
    int stimulus_wait = '0;
    longint accepted_total = '0;
-@@ -407,7 +409,7 @@
+@@ -414,7 +416,7 @@
  
    // latency figures
    longint latency_checked = '0;
@@ -74,7 +74,7 @@
    int latency_longest = '0;
  
    // previous output words, for the stability check
-@@ -415,6 +417,7 @@
+@@ -422,6 +424,7 @@
    logic [95:0] res_waiting_word = '0;
    logic exp_waiting = '0;
    logic [63:0] exp_waiting_word = '0;
@@ -82,7 +82,7 @@
  
    bit tick_force = '0;
    int bucket_busy[512] = '{default: 0};
-@@ -426,10 +429,9 @@
+@@ -433,10 +436,9 @@
    // latency of chosen keys, event by event
    typedef struct {
      int results;
@@ -94,7 +94,7 @@
      longint accept_cycle;
    } probe_t;
  
-@@ -442,11 +444,69 @@
+@@ -449,11 +451,69 @@
    int match_wait = '0;
    int settle_wait = '0;
  
@@ -168,7 +168,7 @@
  
    // ---------------------------------------------------------------------------------------
    // checker: pairs results and expiries with the model
-@@ -668,84 +728,407 @@
+@@ -675,84 +735,407 @@
    endfunction
  
    // ---------------------------------------------------------------------------------------
@@ -636,7 +636,7 @@
    endfunction
  
    // ---------------------------------------------------------------------------------------
-@@ -780,7 +1163,7 @@
+@@ -787,7 +1170,7 @@
          accepted.delete();
          results.delete();
          expiries.delete();
@@ -645,7 +645,7 @@
          foreach (bucket_busy[i])
            bucket_busy[i] = 0;
          res_waiting = 1'b0;
-@@ -840,7 +1223,7 @@
+@@ -847,7 +1230,7 @@
              tick_divide = 0;
              bench_now = bench_now + 16'd1;
              last_step_cycle = cycle;
@@ -654,7 +654,7 @@
            end
          end
        end
-@@ -859,7 +1242,8 @@
+@@ -866,7 +1249,8 @@
          taken.accept_cycle = cycle + 1;
          taken.now_accept = bench_now;
          taken.first_cycle = 0;
@@ -664,7 +664,7 @@
          accepted.push_back(taken);
          bucket_busy[key_bucket(taken.ev.key)]++;
          accepted_total++;
-@@ -903,7 +1287,8 @@
+@@ -910,7 +1294,8 @@
            item.arrive_cycle = cycle + 1;
            item.now_low = accepted[0].now_accept - 16'(now_slack);
            item.now_high = bench_now + 16'(now_slack);
@@ -674,7 +674,7 @@
            void'(accepted.pop_front());
            judge_latency(item);
            results.push_back(item);
-@@ -922,6 +1307,8 @@
+@@ -929,6 +1314,8 @@
        if (exp_waiting && (exp_valid !== 1'b1 || exp_data !== exp_waiting_word))
          fail("expiry word changed or withdrawn before it was taken");
        exp_ready = !exp_hold && (stream_range(STREAM_EXPIRY_READY, 99) >= exp_stall_percent);
@@ -683,7 +683,7 @@
        if (exp_valid === 1'b1 && !exp_ready)
          last_exp_stall = cycle;
        exp_waiting = (exp_valid === 1'b1) && !exp_ready;
-@@ -946,6 +1333,7 @@
+@@ -953,6 +1340,7 @@
            expiry_kind_total[exp_data[1:0]]++;
          last_expiry_word = exp_data;
          bucket_expiry_cycle[expiry_bucket(exp_data)] = cycle;
@@ -691,7 +691,7 @@
        end else if (exp_valid !== 1'b0 && exp_valid !== 1'b1) begin
          fail("exp_valid unknown");
        end
-@@ -1354,32 +1742,6 @@
+@@ -1364,32 +1752,6 @@
      return ev.opcode == OP_CLOSE || ev.arm && (ev.opcode == OP_SEND || ev.opcode == OP_ACK);
    endfunction
  
@@ -724,7 +724,7 @@
    // counters over AHB-Lite against the model; expect_stale < 0 bounds the stale drops only
    task automatic check_counters(input int expect_stale);
      logic [31:0] value = '0;
-@@ -1742,6 +2104,8 @@
+@@ -1752,6 +2114,8 @@
      quiesce();
      lone_forced_check();
      quiesce();
@@ -733,7 +733,7 @@
      check_counters(0);
    endtask
  
-@@ -1752,12 +2116,14 @@
+@@ -1762,12 +2126,14 @@
      return 1'b0;
    endfunction
  
@@ -751,7 +751,7 @@
    endfunction
  
    // While the wheel is behind with many checks due and every 16th choice forced, each pair is a
-@@ -1786,7 +2152,6 @@
+@@ -1796,7 +2162,6 @@
      int filler = '0;
      int waited = '0;
      int checked = '0;
@@ -759,7 +759,7 @@
      int longest = '0;
  
      note("expiry burst: forced turns against SENDs of quiet buckets");
-@@ -1920,21 +2285,19 @@
+@@ -1930,21 +2295,19 @@
        fail($sformatf("expiry burst: %0d timers left after the forced turns", model.armed_timers()));
  
      checked = 0;
@@ -786,7 +786,7 @@
        fail($sformatf("expiry burst: only %0d of %0d SENDs had their latency checked", checked, PAIRS));
      foreach (quiet_keys[i])
        probes.delete(quiet_keys[i]);
-@@ -2169,6 +2532,178 @@
+@@ -2179,6 +2542,178 @@
        $display("FIGURE lone_check_cycles %0d", expiry_cycle - step_cycle);
    endtask
  
@@ -965,7 +965,7 @@
    // ---------------------------------------------------------------------------------------
    // timers: cancel and re-arm, reuse with a linked node, long periods, both wheels, lateness
  
-@@ -3709,12 +4244,9 @@
+@@ -3721,12 +4256,9 @@
      last_res_stall = -1000;
      last_exp_stall = -1000;
      last_reaper_on = -1000;

@@ -172,8 +172,10 @@ module pdct_tb;
   endfunction
 
   function automatic logic [127:0] fill_word();
-    return {stream_word(STREAM_EVENT_FILL), stream_word(STREAM_EVENT_FILL), stream_word(STREAM_EVENT_FILL),
-            stream_word(STREAM_EVENT_FILL)};
+    logic [127:0] word = '0;
+    for (int i = 3; i >= 0; i--)
+      word[32 * i +: 32] = stream_word(STREAM_EVENT_FILL);
+    return word;
   endfunction
 
   function automatic void shuffle_buckets(inout logic [8:0] items[$]);
@@ -205,6 +207,7 @@ module pdct_tb;
   // clocks keep digests of their own, because their edges may share a time step.
   logic [31:0] core_digest = 32'h811C_9DC5;
   logic [31:0] fabric_digest = 32'h811C_9DC5;
+  logic [31:0] reset_digest = 32'h811C_9DC5;
 
   function automatic logic [31:0] fnv_fold(input logic [31:0] hash, input logic [127:0] value, input int bytes);
     for (int i = 0; i < bytes; i++)
@@ -214,8 +217,12 @@ module pdct_tb;
 
   always @(posedge clk) begin : core_stimulus
     core_digest = fnv_fold(core_digest, {scan_in, ev_valid, res_ready, exp_ready, tick, rst_n, scan_en, test_mode}, 2);
-    if (ev_valid === 1'b1)
-      core_digest = fnv_fold(core_digest, ev_data, 16);
+    core_digest = fnv_fold(core_digest, ev_data, 16);
+  end
+
+  // The reset pins may change between clock edges, so their times are folded as well.
+  always @(rst_n or hresetn) begin : reset_stimulus
+    reset_digest = fnv_fold(reset_digest, {rst_n, hresetn, longint'($realtime * 1000.0)}, 9);
   end
 
   always @(posedge hclk) begin : fabric_stimulus
@@ -223,7 +230,7 @@ module pdct_tb;
   end
 
   function automatic logic [31:0] stimulus_digest();
-    return fnv_fold(core_digest, fabric_digest, 4);
+    return fnv_fold(fnv_fold(core_digest, fabric_digest, 4), reset_digest, 4);
   endfunction
 
   function automatic void finish_run();
@@ -1152,7 +1159,10 @@ module pdct_tb;
   // stimulus helpers
 
   function automatic logic [59:0] random_key();
-    return {stim_word(), stim_word()} & 60'hFFF_FFFF_FFFF_FFFF;
+    logic [63:0] word = '0;
+    word[63:32] = stim_word();
+    word[31:0] = stim_word();
+    return word[59:0];
   endfunction
 
   function automatic logic [59:0] key_for_bucket(input logic [8:0] bucket);
@@ -2305,7 +2315,7 @@ module pdct_tb;
     // a zero period links into the slot already entered: one slot late, never a revolution
     note("timers: zero period");
     set_config(ADDR_RTO_PERIOD, 0);
-    key = fresh_key("zero period");
+    key = fresh_key("timers: zero period");
     send(make_event(key, OP_SEND, 32'h8000, 1'b1));
     drain();
     settle_timers(4, 1);
@@ -2464,6 +2474,8 @@ module pdct_tb;
       $display("FIGURE fast_slot_link_event_rate_mps %0d", int'(rate));
       note($sformatf("fast slots: %0d linking events in %0d cycles, %0.2f of the port rate", EVENTS, last - first,
                      real'(EVENTS - 1) / real'(last - first)));
+    end else begin
+      fail($sformatf("timers: %0d accepts logged in the fast slots, %0d expected", accept_cycle_log.size(), EVENTS));
     end
     $display("FIGURE fast_slot_longest_stop_cycles %0d", longest_stop);
     if (longest_stop > STOP_LIMIT)
@@ -2665,14 +2677,14 @@ module pdct_tb;
   // MISS, and the four live ways keep their contexts and state.
   task automatic full_bucket();
     logic [8:0] bucket = '0;
-    logic [59:0] live_keys[4];
-    int live_ctx[4];
+    logic [59:0] live_keys[4] = '{default: '0};
+    int live_ctx[4] = '{default: 0};
     logic [59:0] key = '0;
     bucket_copy_t ways_before;
-    longint no_space_before;
-    longint events_before;
-    longint creates_before;
-    longint hits_before;
+    longint no_space_before = '0;
+    longint events_before = '0;
+    longint creates_before = '0;
+    longint hits_before = '0;
     logic [31:0] value = '0;
     bit found = 1'b0;
 
@@ -3185,7 +3197,7 @@ module pdct_tb;
         set_config(ADDR_CTRL, 1);
       tick_enable = 1'b1;
       settle_timers(8, 1);
-      if (record_of(key, "registers: configuration in use").rto_armed)
+      if (record_of(key, "registers: slot count stopped").rto_armed)
         fail("registers: timer did not expire after the slot count restarted");
     end
 
