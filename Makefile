@@ -170,23 +170,28 @@ bench-cases:
 	@$(MAKE) --no-print-directory eco-src ECO_RELEASE=1.2
 	JOBS=$(SIM_THREADS) BUILD=$(BUILD) bash scripts/bench_cases.sh
 
-# The stimulus of every run is the same from the zero, all-ones and a random start, and a bench
-# whose result stalls follow an uninitialised variable must fail that.
+# The stimulus of every run is the same from the zero, all-ones and two random starts at both
+# clocks, and a bench whose result stalls or idle event words follow an uninitialised variable
+# must fail that.
 stimulus-check:
 	@$(MAKE) --no-print-directory eco-src ECO_RELEASE=1.2
 	$(RTL_BENCH) bash scripts/stimulus_check.sh
 
 STIMULUS_BAD = $(BUILD)/stimulus_bad
+STIMULUS_BAD_CASES = stimulus_from_start stimulus_fill_from_start
 stimulus-check-bad:
 	@$(MAKE) --no-print-directory eco-src ECO_RELEASE=1.2
-	rm -rf $(STIMULUS_BAD) && mkdir -p $(STIMULUS_BAD)
-	cp -r $(ECO_DIR_1.2)/src/tb $(STIMULUS_BAD)/tb
-	patch -s -p1 -d $(STIMULUS_BAD) < tests/cases/stimulus_from_start.patch
-	jq '.bench.files |= map(sub(".*/tb/"; "$(STIMULUS_BAD)/tb/"))' $(ECO_DIR_1.2)/design.json > $(STIMULUS_BAD)/design.json
-	@if DESIGN=$(STIMULUS_BAD)/design.json TAG=stimulus-bad JOBS=$(SIM_THREADS) BUILD=$(BUILD) \
-	     bash scripts/stimulus_check.sh > $(STIMULUS_BAD)/check.log 2>&1; then \
-	  tail -n 15 $(STIMULUS_BAD)/check.log; echo "the stimulus check passed a bench that reads an uninitialised variable"; exit 1; \
-	fi; grep -m 3 '^FAIL' $(STIMULUS_BAD)/check.log; echo "the stimulus check failed on that bench, as it must"
+	@for case in $(STIMULUS_BAD_CASES); do \
+	  rm -rf $(STIMULUS_BAD)/$$case && mkdir -p $(STIMULUS_BAD)/$$case || exit 1; \
+	  cp -r $(ECO_DIR_1.2)/src/tb $(STIMULUS_BAD)/$$case/tb; \
+	  patch -s -p1 -d $(STIMULUS_BAD)/$$case < tests/cases/$$case.patch || exit 1; \
+	  jq --arg tb $(STIMULUS_BAD)/$$case/tb/ '.bench.files |= map(sub(".*/tb/"; $$tb))' $(ECO_DIR_1.2)/design.json \
+	    > $(STIMULUS_BAD)/$$case/design.json; \
+	  if DESIGN=$(STIMULUS_BAD)/$$case/design.json TAG=$$case PERIODS=1.176 JOBS=$(SIM_THREADS) BUILD=$(BUILD) \
+	       bash scripts/stimulus_check.sh > $(STIMULUS_BAD)/$$case/check.log 2>&1; then \
+	    tail -n 15 $(STIMULUS_BAD)/$$case/check.log; echo "the stimulus check passed $$case"; exit 1; \
+	  fi; grep -m 2 '^FAIL' $(STIMULUS_BAD)/$$case/check.log; echo "the stimulus check failed on $$case, as it must"; \
+	done
 
 # The skid buffers' clock gates opened by scan_en, which the sign-off's gate-level runs cannot do,
 # since scan_en shifts the chains there. The second run has the mutant that loads the second
@@ -254,7 +259,7 @@ LATENCY_PERIOD_1.2 = 1.176
 LATENCY_PERIOD_1.3 = 1.000
 LATENCY_SOURCES = $(ECO_DIR_$(LATENCY_RELEASE))/src
 LATENCY_DIR = $(ECO_DIR_$(LATENCY_RELEASE))/latency
-LATENCY_RUN = JOBS=$(SIM_THREADS) FLOW_HOME=$(FLOW_HOME) PERIOD_NS=$(LATENCY_PERIOD_$(LATENCY_RELEASE)) \
+LATENCY_RUN = OPT=-O0 JOBS=$(SIM_THREADS) FLOW_HOME=$(FLOW_HOME) PERIOD_NS=$(LATENCY_PERIOD_$(LATENCY_RELEASE)) \
               sh $(CURDIR)/tests/latency/run.sh
 LATENCY_BAD = latency_slow_result latency_credit_hold_late
 

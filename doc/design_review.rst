@@ -13,7 +13,9 @@ with the per-event latency bound of the interface. The rule of release 1.2, unde
 forced turn is owed before it is due and the events give its tag group's writes the port, was
 reviewed a sixth time (R6), and R6-12 came from the latency check with the pipeline's issue
 register observed. The plan of the 1 GHz grade, with its constraints, spare cells and sign-off
-settings, was reviewed a seventh time (R7). Each row gives
+settings, was reviewed a seventh time (R7). The testbench of release 1.3.1, whose stimulus
+follows the seed alone and whose phases assert their own preconditions, was reviewed an eighth
+time (R8), against the interface specification. Each row gives
 the failing case, its severity, the fix now in the specification, and the test or run that
 shows the fix holds. Runs written ``+test=...`` are testbench runs on the RTL, and model runs
 are those of the chapter Protocol models. Where a run covers a case only in part, the row says
@@ -531,3 +533,109 @@ so.
      - Derived for both parts: about 63 MHz at 850 MHz and about 74 MHz at 1 GHz, both far
        below the 400 MHz of ``hclk``.
      - None. No run varies ``hclk``.
+   * - R8-1
+     - The link-step phase put both of its links into another slot on the close-wait wheel, so
+       a slot-miss commit one cycle late in the retransmit wheel's slot unit alone passed all
+       twelve runs (144 cycles, the same as the correct design).
+     - major
+     - A second read-modify-write run on contexts of its own changes the retransmit period
+       instead, so each wheel has its two misses inside the timed window.
+     - ``+test=timers`` on a copy of the release 1.2 RTL with that commit late on the
+       retransmit wheel only: the second run reads 146 cycles and fails. Mutant #90 in the
+       sign-off's draw.
+   * - R8-2
+     - The span bound of the full queue allowed one cycle for a credit that took two edges, so
+       a design in which only the miss that moves the filling slot commits late read 145
+       against a bound of 145 and passed from every start.
+     - major
+     - With equal steps every credit takes the same number of edges, so the interface
+       specification (Throughput and latency) now states the span exactly, m - 1 steps for m
+       events once the queue has filled, and the phase requires exactly that.
+     - ``+test=timers`` on that design fails with 145 cycles against 144, and the correct RTL
+       of every release passes at both clocks from every start (``make bench-seeds``).
+   * - R8-3
+     - The link-step checks rested on text that the specification did not yet hold: that the
+       steps are exact, what the filling slot is, and the span rules.
+     - major
+     - The interface specification (Latency of each event, Link credits, and Throughput and
+       latency) and the plan (Timer wheels and reaper) now give them.
+     - None (documents).
+   * - R8-4
+     - The drafted rule gave m events the steps of m links, one too many, which read literally
+       would have let the late design above comply.
+     - minor
+     - Corrected to m - 1 steps.
+     - As R8-2.
+   * - R8-5
+     - The floor that stays in the fast-slot phase has about three times the headroom, so
+       neither mutant above fails it, and the terms of a wheel behind (one cycle) and of a slot
+       step (six) are checked tightly nowhere.
+     - minor
+     - Open. A directed run with a wheel held behind would check one event in four cycles to
+       the cycle.
+     - None.
+   * - R8-6
+     - The digest folded ``ev_data`` only while ``ev_valid`` was high, so idle event words drawn
+       from a start state passed unseen, and it could not see where between two edges the
+       reset pins changed.
+     - minor
+     - The digest folds every ``ev_data`` and the time of each edge of ``rst_n`` and
+       ``hresetn``.
+     - ``make stimulus-check-bad``, whose second case gives the idle event words a term from
+       an uninitialised variable and must fail.
+   * - R8-7
+     - The reset pins start high and fall at time 0 in an ``initial`` block, an edge that a
+       simulator other than Verilator could miss.
+     - minor
+     - Not changed. The sign-off and every own check run on Verilator, which takes the edge.
+     - None.
+   * - R8-8
+     - The stimulus check compared only release 1.2 at 1.176 ns from one random start, and left
+       out ``+test=scan_clocks``, though the fault was found at 1.000 ns.
+     - minor
+     - It now runs every run and ``+test=scan_clocks`` at both clocks from the zero, all-ones
+       and two random starts.
+     - ``make stimulus-check``.
+   * - R8-9
+     - Two messages named the wrong phase or named one phase two ways.
+     - editorial
+     - Names corrected.
+     - None.
+   * - R8-10
+     - The fast-slot phase skipped its rate check without a message when fewer accepts than
+       planned were logged (older than this release).
+     - minor
+     - The phase now fails in that case.
+     - None. No run has logged fewer.
+   * - R8-11
+     - The late-credit message fires only beside a latency failure and can name the link
+       credit where a later term set the bound, and the entry edge of a link (6 after issue)
+       that the two-edge rule needs was not stated.
+     - note
+     - The interface specification (Latency of each event, Link credits) now states the entry
+       edge. The message stays a pointer to the cause, not a check of its own.
+     - ``make latency-check-bad``, whose late credit hold gives both messages.
+   * - R8-12
+     - The constant of 12 cycles in the link-step bound is sound, with a cycle to spare.
+     - note
+     - None needed.
+     - None.
+   * - R8-13
+     - ``+test=scan_clocks`` catches the skid mutant during its 300 creates, not in the runs on
+       few contexts that its notes named.
+     - note
+     - The record says so.
+     - ``make scan-clocks-check-bad``.
+   * - R8-14
+     - A few locals of the full-bucket phase had no start value, and the order in which a
+       concatenation of two draws is evaluated is not fixed by the language.
+     - note
+     - Start values given, and the draws of a key and of an idle event word are taken one by
+       one in a fixed order.
+     - ``make stimulus-check``.
+   * - R8-15
+     - The full-bucket phase checks what it claims: every result word against the model, the
+       NO_SPACE counter read back, and the four old keys looked up again.
+     - note
+     - None needed.
+     - ``+test=buckets``.

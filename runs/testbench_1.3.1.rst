@@ -145,16 +145,20 @@ the time base stopped:
   cycles;
 * two runs of 80 read-modify-write links, with the first two links of the second wheel of
   each run into another slot, must take at most 3 cycles a link plus 12, and once the queue
-  is full at most 3 cycles a link plus one for a credit that took two edges. The first run
-  has its misses on the close-wait wheel and the second on the retransmit wheel.
+  has filled the accepts of its last 49 events must span exactly 48 steps (144 cycles). The
+  first run has its misses on the close-wait wheel and the second on the retransmit wheel.
 
-On every release and at both clocks the phase counts 39 cycles for the first and 187 (144
-once the queue was full, against a bound of 145) for each read-modify-write run.
+The exact span rests on the specification's statement that with equal steps every credit
+comes back the same number of edges after its link left. On every release and at both clocks
+the phase counts 39 cycles for the filling-slot run and 187 (144 once the queue was full) for
+each read-modify-write run.
 
 Control mutant #90, which commits a slot-miss link of the retransmit wheel's slot unit one
 cycle late, gives 146 cycles in the second run and fails there. The first version of the phase
-had both misses on the close-wait wheel, and the sign-off's mutant run showed #90 surviving
-it, which is why the second run was added.
+had both misses on the close-wait wheel and allowed 145 cycles. The sign-off's mutant run
+showed #90 surviving it, and the review (R8-1, R8-2) found a design with only the miss that
+moves the filling slot late reading 145. The second run and the exact span were added for
+these, and that design now fails with 145 against 144.
 
 Link credits (R6-12)
 ~~~~~~~~~~~~~~~~~~~~
@@ -174,9 +178,10 @@ Scan enable (mutant #28)
 
 Mutant #28 loads the skid buffer's second entry on every clock of its gate, which only shows
 when ``scan_en`` holds the gate open. ``+test=scan_clocks`` runs 6000 events with ``scan_en``
-high and ``test_mode`` low, alternating between 4 and 32 hot contexts so that the issue stage
-waits and the input skid buffer stays full while ``ev_data`` changes behind it, with every
-result checked against the model. It is not in the sign-off's list of runs, because on a
+high and ``test_mode`` low, after 300 creates, alternating between 4 and 32 hot contexts so
+that the issue stage waits and the input skid buffer stays full while ``ev_data`` changes
+behind it, with every result checked against the model. The mutant is caught during the
+creates already, at cycle 825. It is not in the sign-off's list of runs, because on a
 netlist ``scan_en`` shifts the chains, so ``make scan-clocks-check`` runs it on the release
 1.2 RTL and ``make scan-clocks-check-bad`` on that RTL with ``tests/cases/skid_load_second.patch``
 (#28 written into the source), which it must fail. The sign-off's own draw still counts #28 as
@@ -199,3 +204,62 @@ reason. ``make check-table-bad`` drops one check and must fail. No check was rem
 four that changed are the two fast-slot floors and the two latency checks of release 1.2.
 
 .. include:: testbench_checks_table.rst
+
+New checks on bad inputs
+------------------------
+
+Each new check was run once on an input that must fail it. The RTL copies are
+``tests/cases/*.patch`` on the release 1.2 sources, run with ``+test=timers`` at 1.176 ns from the
+zero start, and "release 1.3" is the release 1.3 testbench on the same copy.
+
+.. list-table:: New checks and the inputs that fail them
+   :header-rows: 1
+   :widths: 26 34 40
+
+   * - Check
+     - Bad input
+     - Result
+   * - Filling-slot links keep pace with the port
+     - ``link_fill_commit_late.patch``: a filling-slot commit one cycle late, so each such
+       link takes 2 cycles
+     - ``40 events that link into the filling slot took 52 cycles at the port, expected 39``,
+       the only failure. Release 1.3 passes it.
+   * - Exact span of a full queue, each wheel
+     - control mutant #90 (retransmit wheel), and a copy with only the miss that moves the
+       filling slot late (close-wait wheel)
+     - 146 and 145 cycles against 144. Release 1.3 caught #90 with its fitted floor; the
+       second copy was not run on it.
+   * - Stated bound of a read-modify-write run (3 cycles a link plus 12)
+     - ``link_rmw_stall.patch`` (a stall of 100 cycles before a read-modify-write after 64 idle
+       cycles) with ``bench_many_errors.patch`` (the run ends after 10,000 errors, not 8)
+     - ``80 read-modify-write links accepted in 286 cycles, above 252 from the stated link
+       steps``, after 62 latency failures. With 8 errors the per-event latency check ends the
+       run before it, and no link-path fault was found that reaches the bound first.
+   * - Fast-slot floor from the stated steps
+     - ``link_pop_slow_behind.patch`` (the link queue pops once in 8 cycles while a wheel is
+       behind) with ``fast_slot_floor_no_slot_term.patch`` (the floor without its 6 cycles for
+       each slot step)
+     - ``128.1 below 221.1 M/s``, and the correct RTL passes the spoiled floor at 296 M/s. With
+       the slot-step term no RTL can fail this floor in that phase, since slots pass every 4
+       cycles and the floor allows 6 for each.
+   * - Stimulus digest
+     - ``stimulus_from_start.patch`` (result stalls) and ``stimulus_fill_from_start.patch``
+       (idle event words), each reading an uninitialised variable
+     - different digests from the zero, all-ones and random starts (``make stimulus-check-bad``)
+   * - ``+test=scan_clocks``
+     - ``skid_load_second.patch`` (#28)
+     - ``scan_clocks: a result or expiry differs from the model with scan_en high`` at cycle
+       825 (``make scan-clocks-check-bad``)
+   * - Full bucket, preconditions
+     - copies of the testbench with the free-way search, the bucket search and the first SEND
+       forced to fail
+     - each fails with its own message
+   * - Check table
+     - a testbench without ``MAX_RETRY: two expiries expected``
+     - ``make check-table-bad`` fails it
+
+The copy with the link queue popping slowly while a wheel is behind was caught by the release 1.3
+testbench's fitted floor (130.6 below 257.3 M/s) and passes the new one, though it breaks the
+212 M/s that the specification states for a wheel behind with no slot step. No phase holds a
+wheel behind with the slot count still and the link queue full, so that rate is not checked
+tightly (R8-5).
