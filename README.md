@@ -52,63 +52,61 @@ group comes from the runs' reports through `scripts/port_figures.py`.
 | Full scan | 8 chains, clocks apart | 7 chains on clk (843 each), 1 on hclk (205) | the same chains by count; spares off the chains |
 | Cells | 26,606 planned, at most 54,000 | 26,575 at synthesis, 31,791 placed | 26,288 at synthesis, 32,291 placed |
 | Coverage, mutants | sign-off's bars | 99.63% lines, 96.77% branches; 26 of 30 and 20 of 20 | the same RTL: 99.63%, 96.77%; 26 of 30 and 20 of 20 |
-| Testbench (locked 1.2 testbench) | every run passes | every run passes | every run passes on the RTL; gatesim fails `+test=timers` from two of four starts (open, below) |
+| Testbench (release 1.3.1) | every run passes from every start | every run passes on the RTL from 22 starts at both clocks | every run passes on the RTL from 22 starts; gatesim 24 of 24 on the release 1.3 netlists (development run) |
 | Hand-off views | GDS, LEF, Liberty SS and FF, netlists, SPEF, SDC per mode, cell report | built and read back | built and read back, LEF equal to the 850 MHz part's in pins and metal |
 | Timing models against flat timing | stated per port group | within 2 ps beyond the budget reference, except fabric inputs (9.5 ps) and `rst_n` | within 1.5 ps beyond the budget reference, except `rst_n` |
 
 ## Status
 
-Release 1.3 is commit e54b67a. It adds the 1 GHz grade (`signoff/pdct1g.toml`) and keeps the
-850 MHz part as released: release 1.2 is commit c397ed2, release 1.1 commit 5568331 and
-release 1.0 commit 8fafa39, each with the records that follow it. On a clean clone of e54b67a,
-`make signoff` rebuilt all four layouts and gave SIGNOFF PASS at `pdct`, `pdct-eco` and
-`pdct-eco2`, and SIGNOFF OPEN at `pdct1g`, whose only failure is the listed gatesim item below.
-Every own check passed on each layout (13, 13, 15 and 15), and the drop-in check of the two
-parts passed. `signoff run signoff/pdct1g.toml --release` then gave SIGNOFF FAIL: 29 passed,
-the record included, and gatesim failed, since a release run allows no open item. The figures
-above for the grade come from that run (97 min for `make signoff`, 16 min for the release
-check), and the commits after e54b67a change only records, documents and this README. `signoff/pending`
-holds the two gatesim rows of `pdct1g` and nothing else.
+Release 1.3.1 changes only the testbench, so that its verdict depends on the design alone, and
+signs off the 1 GHz grade. The RTL, the constraints, the flow and the four layouts are those of
+release 1.3 (commit e54b67a). Release 1.2 is commit c397ed2, release 1.1 commit 5568331 and
+release 1.0 commit 8fafa39, each with the records that follow it. The figures above come from
+the release runs named in each column, and the record of the testbench change is
+`runs/testbench_1.3.1.rst`.
 
-Closed in 1.3:
+Closed in 1.3.1:
 
-- The 1 GHz grade meets the 1.000 ns clock and every port budget of its specification with
-  the locked limits: setup +68.0 ps, hold +5.4 ps, no SLVT flop, SLVT at 7.85%. Synthesis at
-  1.000 ns with SLVT logic closed it without a floorplan change, useful skew or RTL change. The
-  timing plan, made on the routed 1.2 database at 1.000 ns before the first layout (worst
-  −116.6 ps), and each run are in `runs/grade_1g.rst`.
-- The grade's RTL is that of release 1.2, so `equiv` and `rtl` compare against the same sources,
-  and the locked 1.2 testbench passes every run on it. `make parts-check` shows the two parts
-  equal in RTL, outline, pins and metal obstructions, and fails on a moved pin and a changed
-  RTL file.
-- 320 spare cells in 20 groups (inverters, NAND2, NOR2, AOI/OAI, AO22 in place of a MUX2 that
-  the approved list lacks, and flops) stand in every channel of the core for a later metal-only
-  change. Their places and clocks are in the grade's record.
-- The plan had an independent review (design review R7-1 to R7-10), and each finding has its
-  row: the spare flops left the chains' check failing (R7-1), the `hclk` floor of the crossing
-  wait was scaled rather than derived (R7-10, now about 63 MHz at 850 MHz and 74 MHz at 1 GHz),
-  and the rest.
-- `make` builds the views of both parts, the integration notes have a section on the grade, and
-  CI runs the lock, design and bench checks on `pdct1g`.
+- The testbench's stimulus follows its seed alone. Every draw comes from its own generator, every
+  bench variable and both clocks have start values, and a digest of every input driven into the
+  design is the same from the zero, all-ones and random starts at both clocks (`make
+  stimulus-check`, which fails on two spoiled copies). In release 1.3 a clock that started at 1
+  shifted the whole stream by one draw, and in that stream at 1.000 ns the MAX_RETRY phase took
+  a key in a full bucket. The failing starts are kept as named cases (`make bench-cases`).
+- Every directed phase sets up and asserts its own preconditions (a free way, a live context, an
+  armed timer, a quiet wheel), and a new phase checks a full bucket (NO_SPACE and MISS, ways
+  unchanged).
+- The fast-slot floor fitted to one run is replaced by the floor from the stated link steps and a
+  directed phase that checks the steps to the cycle with the time base stopped, now stated in
+  the interface specification. Mutant #90 stays caught, and control mutants are 20 of 20.
+- The latency check with the issue register observed applies the specification's two-edge
+  link-credit rule (R6-12).
+- `+test=scan_clocks` runs traffic with `scan_en` high on the RTL and catches mutant #28
+  (`make scan-clocks-check`), which the sign-off's draw still counts as a survivor, since its
+  gate-level runs cannot hold `scan_en` high.
+- Every check of the release 1.3 testbenches is kept, strengthened or changed with its reason
+  in `runs/testbench_checks_table.rst`, which `make check-table` keeps up to date. No check was
+  removed.
+- `make bench-seeds` passes every run from 20 random starts on the RTL of releases 1.0, 1.1 and
+  1.2 at 1.176 and 1.000 ns (1,440 of 1,440).
+- The testbench change had an independent review (design review R8-1 to R8-15).
+- `signoff/pending` is empty.
 
 Open:
 
-- gatesim of `pdct1g` fails `+test=timers` on the synthesized and the final netlist from the
-  starts seed3 and all ones (`signoff/pending`). The locked testbench's key stream depends on the
-  start state, and in one of its two streams at 1.000 ns the MAX_RETRY phase draws a key whose
-  bucket is full, so its SENDs get NO_SPACE in the design and the model alike and the phase
-  reports a missing retry. In the same stream the fast-slot floor that was fitted to release 1.2
-  misses by 5 cycles. The RTL fails the same way from those starts; nothing in the design or
-  the netlists is at fault, and the testbench is locked, so the test stays as it is. The same
-  fault can reach the 850 MHz part from another start.
-- The floor on the linking rate that catches mutant #90 is fitted to the fast-slot run of
-  release 1.2, not derived, as the gatesim stream above shows. The derived floor (108 M/s at
-  850 MHz) is far too low to show a link step one cycle late.
+- The rate checks of a wheel behind (one cycle a link step) and of a slot step (six) are loose:
+  the fast-slot floor has three times the headroom, so a link queue that pops once in 8 cycles
+  while a wheel is behind passes it (R8-5).
+- With timers near, traffic on few hot contexts fails the forced-turn check of the 1.2
+  testbench on the correct RTL, because the check pairs an expiry with a node that was re-armed
+  before its check. A fix that judges only the current arm passed 48 of 50 such runs; two are not
+  yet traced. No run of the sign-off's list meets the case.
 - The check of every forced turn judges few turns outside the directed phases, since the ports
   do not show a check in the offer register. The port-only latency bound grants the owed wait
   to every event that may need a kept credit while a wheel may be behind, and the observed bound
   keeps four cycles of slack and takes the reason for a forced hold from the RTL.
-- Mutant survivors #3, #20, #28 and #30 (all modules), for the reasons in `runs/signoff_4.rst`.
+- Mutant survivors #3, #20 and #30 (all modules), for the reasons in `runs/signoff_4.rst`, and
+  #28 in the sign-off's draw (caught by `make scan-clocks-check`).
 - Power and IR drop rest on the SRAMs' estimated power and typical-only timing views, those of
   the grade on the 850 MHz estimates scaled by 1000/850. The DRC deck ran on a sample of 100 of
   the die's 496 windows, and LVS traced connectivity only, since the kit has no LVS deck.
@@ -157,7 +155,11 @@ project's sign-off.
 | `make parts-check`, `make parts-check-bad` | The grade's RTL and LEF against the 850 MHz part's, and the same on a moved pin and a changed RTL file, which must fail |
 | `make latency-check`, `make latency-check-bad` | The release 1.2 testbench with the pipeline's issue register observed, and on two spoiled RTL copies, which must fail (`LATENCY_RELEASE=1.3` for the grade at 1.000 ns) |
 | `make bench` | The 1.0 testbench on the 1.0 RTL (CI runs the 1.1 and 1.2 testbenches on their patched RTL) |
-| `make bench-seeds` | Every testbench run from 20 random start states and seeds (outside CI, about an hour) |
+| `make bench-seeds` | Every testbench run from 20 random start states and seeds, on the RTL of releases 1.0, 1.1 and 1.2 at 1.176 and 1.000 ns (outside CI, about ten minutes) |
+| `make bench-cases` | The named start-state cases of `tests/cases/bench_starts.txt` on the RTL |
+| `make stimulus-check`, `make stimulus-check-bad` | The stimulus digest of every run from four starts at both clocks, and on two spoiled testbenches, which must fail |
+| `make scan-clocks-check`, `make scan-clocks-check-bad` | `+test=scan_clocks` on the release 1.2 RTL, and on it with mutant #28, which must fail |
+| `make check-table`, `make check-table-bad` | The table of the release 1.3 testbench checks and their counterparts, and the same with one check dropped, which must fail |
 | `make model` | The protocol models (outside CI, needs Debian's rumur, about 40 minutes) |
 
 CI runs `.ci/run`, which installs what it needs and calls `make ci`.
