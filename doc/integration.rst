@@ -16,7 +16,9 @@ sign-off command's release check on a clean checkout of the release commit, reco
 of versions 1.1, 1.2 and 1.3, recorded in *Release 1.1*, *Release 1.2* and *Release 1.3*. The
 build of release 1.2 made the hand-off views of the 850 MHz part described here, and the build
 of release 1.3 those of the 1 GHz grade, with the 850 MHz views again byte for byte in their
-LEF.
+LEF. Release 1.3.1 changed only the testbench, and its release run (release-1.3.1, recorded in
+*Release 1.3.1*) rebuilt both layouts byte for byte. Of the figures here, only the event rates
+of the testbench's runs moved, because the testbench now draws a different stimulus stream.
 
 1 GHz speed grade (release 1.3)
 ===============================
@@ -77,9 +79,9 @@ What differs for the integrator:
    * - Spare cells
      - none
      - 320 in 20 groups (run record of the 1 GHz grade)
-   * - Event rate, line-rate runs
-     - 717 to 794 M/s
-     - 837 to 938 M/s
+   * - Event rate, line-rate runs (release-1.3.1)
+     - 725 to 792 M/s
+     - 853 to 931 M/s
 
 The budgets are the 850 MHz part's shares of the shorter period, so a chip that meets the
 850 MHz budgets at 1 GHz does not meet the grade's. Every cycle count of the interface holds on

@@ -229,3 +229,23 @@ that the run did not produce.
      - 0 (deck)
      - 4,787
      - release_1.3.rst
+   * - tb-1.3.1
+     - 352b9f7
+     - new testbench on the release 1.3 layouts: gatesim of the grade, mutants and coverage of 1.2, starts of every release
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - testbench_1.3.1.rst
+   * - release-1.3.1
+     - f9e28b6
+     - clean rebuild of 1.0, 1.1, 1.2 and the grade, whole sign-off of the four, release checks of the grade and 1.2
+     - +68.0
+     - 0
+     - +5.4
+     - 0
+     - 0 (deck)
+     - 4,787
+     - release_1.3.1.rst

@@ -1,15 +1,16 @@
 name,figure,value
-pdct,bench_blocked_expiry_event_rate_mps,794
-pdct,bench_chase_checked_sends,35
+pdct,bench_blocked_expiry_event_rate_mps,792
+pdct,bench_chase_checked_sends,29
 pdct,bench_chase_longest_cycles,8
 pdct,bench_cycles,56136
-pdct,bench_event_rate_mps,767
-pdct,bench_fast_slot_link_event_rate_mps,338
+pdct,bench_event_rate_mps,766
+pdct,bench_fast_slot_link_event_rate_mps,288
 pdct,bench_fast_slot_longest_stop_cycles,8
 pdct,bench_lone_check_cycles,25
 pdct,bench_pending_write_check_cycles,171
-pdct,bench_workload_end_ns,46367
-pdct,bench_workload_start_ns,7243
+pdct,bench_stimulus_digest,2.94009e+09
+pdct,bench_workload_end_ns,46358
+pdct,bench_workload_start_ns,7204
 pdct,cell_area_um2,4704.98
 pdct,core_area_um2,46617.2
 pdct,die_area_um2,48614.5
@@ -18,23 +19,24 @@ pdct,exceptions,16
 pdct,hold_slack_ns,0.007527
 pdct,max_delays_ns,1.176
 pdct,period_ns,1.176
-pdct,power_mw,90.7801
+pdct,power_mw,90.7668
 pdct,setup_slack_ns,0.086909
 pdct,synth_cells,26639
 pdct,timed_endpoints,28577
 pdct,wire_length_um,430788
-pdct-eco,bench_blocked_expiry_event_rate_mps,794
+pdct-eco,bench_blocked_expiry_event_rate_mps,792
 pdct-eco,bench_chase_checked_sends,48
 pdct-eco,bench_chase_longest_cycles,14
 pdct-eco,bench_cycles,56136
-pdct-eco,bench_event_rate_mps,767
-pdct-eco,bench_fast_slot_link_event_rate_mps,314
-pdct-eco,bench_fast_slot_longest_stop_cycles,12
+pdct-eco,bench_event_rate_mps,766
+pdct-eco,bench_fast_slot_link_event_rate_mps,288
+pdct-eco,bench_fast_slot_longest_stop_cycles,8
 pdct-eco,bench_link_loss_check_cycles,40
 pdct-eco,bench_lone_check_cycles,25
 pdct-eco,bench_pending_write_check_cycles,171
-pdct-eco,bench_workload_end_ns,46367
-pdct-eco,bench_workload_start_ns,7243
+pdct-eco,bench_stimulus_digest,2.94009e+09
+pdct-eco,bench_workload_end_ns,46358
+pdct-eco,bench_workload_start_ns,7204
 pdct-eco,cell_area_um2,4705.2
 pdct-eco,core_area_um2,46617.2
 pdct-eco,die_area_um2,48614.5
@@ -43,31 +45,31 @@ pdct-eco,exceptions,16
 pdct-eco,hold_slack_ns,0.007527
 pdct-eco,max_delays_ns,1.176
 pdct-eco,period_ns,1.176
-pdct-eco,power_mw,90.7801
+pdct-eco,power_mw,90.7668
 pdct-eco,setup_slack_ns,0.086909
 pdct-eco,synth_cells,26697
 pdct-eco,timed_endpoints,28577
 pdct-eco,wire_length_um,430793
-pdct-eco2,bench_blocked_expiry_event_rate_mps,794
+pdct-eco2,bench_blocked_expiry_event_rate_mps,792
 pdct-eco2,bench_chase_checked_sends,48
 pdct-eco2,bench_chase_longest_cycles,14
 pdct-eco2,bench_cycles,56136
-pdct-eco2,bench_event_rate_mps,767
-pdct-eco2,bench_fast_slot_commit_rate_bound_mps,301
-pdct-eco2,bench_fast_slot_link_event_rate_mps,314
-pdct-eco2,bench_fast_slot_link_rate_bound_mps,108
-pdct-eco2,bench_fast_slot_longest_stop_cycles,12
-pdct-eco2,bench_forced_turn_longest_cycles,14
-pdct-eco2,bench_forced_turns_bounded,2
-pdct-eco2,bench_forced_turns_waited,1
+pdct-eco2,bench_event_rate_mps,766
+pdct-eco2,bench_fast_slot_link_event_rate_mps,319
+pdct-eco2,bench_fast_slot_link_rate_bound_mps,109
+pdct-eco2,bench_fast_slot_longest_stop_cycles,8
+pdct-eco2,bench_forced_turn_longest_cycles,0
+pdct-eco2,bench_forced_turns_bounded,0
+pdct-eco2,bench_forced_turns_waited,0
 pdct-eco2,bench_last_tag_credit_longest_gap,2
 pdct-eco2,bench_last_tag_credit_sends,3
 pdct-eco2,bench_link_loss_check_cycles,40
 pdct-eco2,bench_lone_check_cycles,25
 pdct-eco2,bench_owed_check_cycles,7
 pdct-eco2,bench_pending_write_check_cycles,171
-pdct-eco2,bench_workload_end_ns,46367
-pdct-eco2,bench_workload_start_ns,7243
+pdct-eco2,bench_stimulus_digest,2.94009e+09
+pdct-eco2,bench_workload_end_ns,46358
+pdct-eco2,bench_workload_start_ns,7204
 pdct-eco2,cell_area_um2,4705.69
 pdct-eco2,core_area_um2,46617.2
 pdct-eco2,die_area_um2,48614.5
@@ -76,20 +78,19 @@ pdct-eco2,exceptions,16
 pdct-eco2,hold_slack_ns,0.007527
 pdct-eco2,max_delays_ns,1.176
 pdct-eco2,period_ns,1.176
-pdct-eco2,power_mw,90.7803
+pdct-eco2,power_mw,90.767
 pdct-eco2,setup_slack_ns,0.073275
 pdct-eco2,synth_cells,26575
 pdct-eco2,timed_endpoints,28577
 pdct-eco2,wire_length_um,430809
-pdct1g,bench_blocked_expiry_event_rate_mps,938
+pdct1g,bench_blocked_expiry_event_rate_mps,931
 pdct1g,bench_chase_checked_sends,48
 pdct1g,bench_chase_longest_cycles,14
 pdct1g,bench_cycles,56170
-pdct1g,bench_event_rate_mps,906
-pdct1g,bench_fast_slot_commit_rate_bound_mps,363
-pdct1g,bench_fast_slot_link_event_rate_mps,405
-pdct1g,bench_fast_slot_link_rate_bound_mps,134
-pdct1g,bench_fast_slot_longest_stop_cycles,9
+pdct1g,bench_event_rate_mps,900
+pdct1g,bench_fast_slot_link_event_rate_mps,376
+pdct1g,bench_fast_slot_link_rate_bound_mps,129
+pdct1g,bench_fast_slot_longest_stop_cycles,8
 pdct1g,bench_forced_turn_longest_cycles,0
 pdct1g,bench_forced_turns_bounded,0
 pdct1g,bench_forced_turns_waited,0
@@ -99,8 +100,9 @@ pdct1g,bench_link_loss_check_cycles,40
 pdct1g,bench_lone_check_cycles,25
 pdct1g,bench_owed_check_cycles,7
 pdct1g,bench_pending_write_check_cycles,171
-pdct1g,bench_workload_end_ns,39284
-pdct1g,bench_workload_start_ns,6166
+pdct1g,bench_stimulus_digest,3.07896e+09
+pdct1g,bench_workload_end_ns,39445
+pdct1g,bench_workload_start_ns,6130
 pdct1g,cell_area_um2,4787.17
 pdct1g,core_area_um2,46617.2
 pdct1g,die_area_um2,48614.5
@@ -109,7 +111,7 @@ pdct1g,exceptions,16
 pdct1g,hold_slack_ns,0.005388
 pdct1g,max_delays_ns,1
 pdct1g,period_ns,1
-pdct1g,power_mw,107.506
+pdct1g,power_mw,107.516
 pdct1g,setup_slack_ns,0.068024
 pdct1g,synth_cells,26288
 pdct1g,timed_endpoints,28577

@@ -263,3 +263,92 @@ testbench's fitted floor (130.6 below 257.3 M/s) and passes the new one, though 
 212 M/s that the specification states for a wheel behind with no slot step. No phase holds a
 wheel behind with the slot count still and the link queue full, so that rate is not checked
 tightly (R8-5).
+
+Runs with the new testbench
+---------------------------
+
+All on the development tree, with the layouts of release 1.3 left as they were.
+
+.. list-table:: Runs of the new testbench
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Run
+     - Result
+   * - ``make bench-seeds``: every run of the 1.0, 1.1 and 1.2 RTL through their patches, from
+       20 random starts with their own seeds, at 1.176 and 1.000 ns
+     - 1,440 of 1,440 passed
+   * - ``make bench-cases``: the 24 named start cases on the RTL
+     - 24 of 24 passed (all 24 fail with the release 1.3 testbench)
+   * - ``make stimulus-check``: the 12 runs and ``+test=scan_clocks`` of the release 1.2
+       sources from the zero, all-ones and random starts 3 and 7, at both clocks
+     - one digest for each run at each clock, 104 compared; ``make stimulus-check-bad`` fails
+       on both spoiled copies
+   * - ``signoff run signoff/pdct1g.toml --only gatesim``: the grade's synthesized and final
+       netlists from three random starts and all ones
+     - 24 of 24 runs passed. The two rows of ``signoff/pending`` then failed, since nothing
+       failed under them, and were removed.
+   * - ``signoff run signoff/pdct_eco2.toml --only lock,design,bench,coverage,mutants``
+     - bench 16 of 16; lines 99.629%, branches 96.774%; mutants 26 of 30 over all modules and
+       20 of 20 in control logic, survivors #3, #20, #28 and #30
+   * - ``make latency-check``, ``make latency-check-bad`` (release 1.2, 1.176 ns)
+     - every event within its bound; both spoiled copies fail, the late credit hold with the
+       latency message and the late-credit message
+   * - ``make scan-clocks-check``, ``make scan-clocks-check-bad``
+     - passes from the zero, all-ones and random start 3; fails on #28
+   * - ``make check-table``, ``make check-table-bad``
+     - up to date; fails without the MAX_RETRY expiry check
+
+The first mutant run, with the first version of the link-step phase, had #90 surviving
+(19 of 20 in control logic), which led to the second read-modify-write run.
+
+What stays open
+---------------
+
+* The rate of a wheel behind (one cycle more a step) and of a slot step (six) are checked only
+  by the floor from the stated steps, which has about three times the headroom in the
+  fast-slot phase (R8-5).
+* With timers near, traffic on few hot contexts (``+test=scan_clocks`` with its timers moved
+  close, ``scan_en`` low or high, start zero at 1.176 ns) failed the forced-turn check of the 1.2
+  testbench on the correct RTL in 50 of 223 runs, and every failure traced so far is a fault of
+  the check, not of the design:
+
+  - In 48, the check paired an expiry with a node whose context had been re-armed before its
+    check, so the design relinked the node, as the interface specification requires (Pop
+    check), and sent the expiry from a later check. The bound of Forced turns applies to the
+    owed check, not to a later node.
+  - In the other two, and three more found in a further 180 runs, the retransmit walker was far
+    behind the slot count. The check placed the owed point as if the walker had reached the
+    node's slot when the count left it, which the specification does not give: a walker that
+    lags sends its expiries late and loses none (Pop check), and the bound of Forced turns
+    starts once the check is in the offer register. Each of these checks issued within 5 to 45
+    cycles of its offer.
+
+  Fixes for both (judge only the current arm, and give no owed point to a node whose wheel still
+  has an open check of an earlier slot) pass all of those runs and still fail a design whose
+  forced turn never comes due, but they leave the check judging almost nothing outside
+  ``+test=expiry_burst``. They are not in this release, since no run of the sign-off's list meets
+  either case. A probe of the RTL's own owed signal found no check over the bound in those runs
+  when the 15 events of Forced turns are counted only while a wheel is behind, and 187 checks in
+  49 runs over it when every event since the last internal issue counts, so the specification
+  should say which events count.
+* Two runs of that traffic (TICK_DIV 4, RTO 20, CW 10, seeds 107 and 108) fail the port-only
+  latency check on the correct RTL (13 and 14 cycles against bounds of 12). Both are faults of
+  the check: the retransmit walker was almost a revolution behind the slot count, so it entered
+  a node's slot before its deadline and the node's check held a LOOKUP of its bucket, as Latency
+  of each event allows while a walk may not have ended. The check assumes that a node is reached
+  only once the slot count reaches its deadline's slot. The latency check with the issue
+  register observed passes both runs and names the pop check that held the event. A fix that
+  counts every bucket with an armed context as possibly held while a wheel may be behind passes
+  both, but loosens the port-only bound for about a tenth of the events, so it is not in this
+  release. The interface specification would be clearer with a sentence that a lagging wheel may
+  enter a node's slot a revolution or more before its deadline.
+
+The traffic of these runs is ``tests/cases/scan_clocks_near_timers.patch`` on the release 1.2
+testbench, run as ``+test=scan_clocks +scan_level=0 +near_div=D +near_rto=R +near_cw=C
++seed=S`` (for example D 4, R 20, C 10 and S 25).
+* The forced-turn and port-only latency weaknesses of release 1.2 are unchanged.
+* Mutant survivors #3, #20 and #30 stay, for the reasons in the run record of sign-off 4. #28
+  survives in the sign-off's draw and is caught by ``make scan-clocks-check``.
+* The reset pins fall at time 0, an edge that Verilator takes but another simulator might miss
+  (R8-7).

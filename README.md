@@ -15,16 +15,16 @@ grade of release 1.3, laid out anew from synthesis in the same outline with the 
 
 ## Targets and results
 
-The 850 MHz figures are those of the release run release-1.2 (`make signoff` on a clean clone
-of commit c397ed2, and `signoff run signoff/pdct_eco2.toml --release`), recorded in
-`runs/release_1.2.rst`. The 1 GHz figures are those of the release run release-1.3 (`make
-signoff` on a clean clone of commit e54b67a, which rebuilt and signed off all four
-configurations, and `signoff run signoff/pdct1g.toml --release`), recorded in
-`runs/release_1.3.rst` and, for the grade's design, in `runs/grade_1g.rst`. The command's
-figures are in `runs/signoff.csv` (rows `pdct-eco2` and `pdct1g`). Slack per clock and per port
-group comes from the runs' reports through `scripts/port_figures.py`.
+The figures are those of the release run release-1.3.1: `make signoff` on a clean clone of
+commit f9e28b6, which rebuilt and signed off all four configurations, then `signoff run
+signoff/pdct1g.toml --release` and `signoff run signoff/pdct_eco2.toml --release`, recorded in
+`runs/release_1.3.1.rst`. The layouts are those of release 1.2 (850 MHz) and release 1.3 (1 GHz),
+byte for byte, so their timing, area and drop are as recorded in `runs/release_1.2.rst` and
+`runs/grade_1g.rst`; only the figures of the testbench's runs moved. The command's figures are
+in `runs/signoff.csv` (rows `pdct-eco2` and `pdct1g`). Slack per clock and per port group comes
+from the runs' reports through `scripts/port_figures.py`.
 
-| Target | Specification (850 MHz / 1 GHz) | 850 MHz part, release-1.2 | 1 GHz grade, release-1.3 |
+| Target | Specification (850 MHz / 1 GHz) | 850 MHz part (release 1.2 design) | 1 GHz grade (release 1.3 design) |
 |---|---|---|---|
 | Core clock `clk`, SS 0.63 V 100 C, OCV 5%, setup uncertainty 35 ps | 1.176 ns / 1.000 ns | setup +73.3 ps | setup +68.0 ps |
 | Hold of `clk` at SS, TT, FF, uncertainty 10 ps | no negative slack | +7.5 ps (FF) | +5.4 ps (FF) |
@@ -46,13 +46,13 @@ group comes from the runs' reports through `scripts/port_figures.py`.
 | Approved cell list | every instance | every instance | every instance |
 | Spare cells | about 1% of the cells, on the 1 GHz grade | none | 320 in 20 groups (1.0%), inputs tied, 2 of the 20 flops on `hclk` |
 | DRC, LVS | clean | clean (DRC on 100 of 496 windows, LVS by connectivity) | clean (same sampling) |
-| Event rate, line-rate runs | at least 676 M/s | 717 (create burst), 753 (expiry burst), 767 (workload), 794 M/s (races) | 837, 886, 906, 938 M/s |
-| Latency | 11 cycles without contention, each event within its own bound | 7 cycles nominal, every event within its bound | every event within its bound with the issue register observed, 18.4% of the workload's events bounded at exactly 11, longest 22 (own check latency-check at 1.000 ns) |
-| Forced turn | an owed check within 28 cycles plus 6 per slot entry | expiry 7 cycles after the owed point, bound 47 | the same (locked testbench) |
+| Event rate, line-rate runs | at least 676 M/s | 725 (create burst), 752 (expiry burst), 766 (workload), 792 M/s (races) | 853, 884, 900, 931 M/s |
+| Latency | 11 cycles without contention, each event within its own bound | 7 cycles nominal, every event within its bound | every event within its bound with the issue register observed, 19.1% of the workload's events bounded at exactly 11, longest 23 (own check latency-check at 1.000 ns) |
+| Forced turn | an owed check within 28 cycles plus 6 per slot entry | expiry 7 cycles after the owed point, bound 47 | the same |
 | Full scan | 8 chains, clocks apart | 7 chains on clk (843 each), 1 on hclk (205) | the same chains by count; spares off the chains |
 | Cells | 26,606 planned, at most 54,000 | 26,575 at synthesis, 31,791 placed | 26,288 at synthesis, 32,291 placed |
 | Coverage, mutants | sign-off's bars | 99.63% lines, 96.77% branches; 26 of 30 and 20 of 20 | the same RTL: 99.63%, 96.77%; 26 of 30 and 20 of 20 |
-| Testbench (release 1.3.1) | every run passes from every start | every run passes on the RTL from 22 starts at both clocks | every run passes on the RTL from 22 starts; gatesim 24 of 24 on the release 1.3 netlists (development run) |
+| Testbench (release 1.3.1) | every run passes from every start | every run passes on the RTL from 20 random starts at both clocks; gatesim 24 of 24 | every run passes on the RTL from 20 random starts; gatesim 24 of 24 |
 | Hand-off views | GDS, LEF, Liberty SS and FF, netlists, SPEF, SDC per mode, cell report | built and read back | built and read back, LEF equal to the 850 MHz part's in pins and metal |
 | Timing models against flat timing | stated per port group | within 2 ps beyond the budget reference, except fabric inputs (9.5 ps) and `rst_n` | within 1.5 ps beyond the budget reference, except `rst_n` |
 
@@ -97,10 +97,16 @@ Open:
 - The rate checks of a wheel behind (one cycle a link step) and of a slot step (six) are loose:
   the fast-slot floor has three times the headroom, so a link queue that pops once in 8 cycles
   while a wheel is behind passes it (R8-5).
-- With timers near, traffic on few hot contexts fails the forced-turn check of the 1.2
-  testbench on the correct RTL, because the check pairs an expiry with a node that was re-armed
-  before its check. A fix that judges only the current arm passed 48 of 50 such runs; two are not
-  yet traced. No run of the sign-off's list meets the case.
+- With timers near, traffic on few hot contexts (a variant of `+test=scan_clocks`) fails the
+  forced-turn check of the 1.2 testbench on the correct RTL in about one run in five. Every
+  failure traced is a fault of the check: it pairs an expiry with a node re-armed before its
+  check, or places the owed point as if a lagging walker had reached the node's slot. Fixes for
+  both pass those runs but leave the check judging little outside `+test=expiry_burst`, so they
+  are not in this release; no run of the sign-off's list meets either case. The interface
+  specification should say which events count toward the owed point of Forced turns. Two runs
+  of that traffic also fail the port-only latency check, again a fault of the check (it assumes a
+  lagging walker never enters a node's slot before its deadline); the check with the issue
+  register observed passes them (`runs/testbench_1.3.1.rst`).
 - The check of every forced turn judges few turns outside the directed phases, since the ports
   do not show a check in the offer register. The port-only latency bound grants the owed wait
   to every event that may need a kept credit while a wheel may be behind, and the observed bound
