@@ -12,7 +12,7 @@ signoff/pdct_eco2.toml --release -j 8``. Together they are run release-1.3.1.
 
 .. code-block:: text
 
-   make signoff
+   make signoff (120 min 43 s)
    SIGNOFF PASS pdct: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
    SIGNOFF PASS pdct-eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
    SIGNOFF PASS pdct-eco2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
@@ -31,9 +31,20 @@ signoff/pdct_eco2.toml --release -j 8``. Together they are run release-1.3.1.
    PASS  record       35 of 35 items passed, 0 s
    SIGNOFF PASS pdct1g: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
+.. code-block:: text
+
+   signoff run signoff/pdct_eco2.toml --release -j 8 (21 min 22 s)
+   PASS  gatesim      24 of 24 items passed, 1099 s
+   PASS  record       35 of 35 items passed, 0 s
+   SIGNOFF PASS pdct-eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
 The grade is signed off at 1.000 ns: every gate-level run passes on both netlists from the three
 random starts and all ones, and the release bars, which allow no open item, pass with the record
-included. ``signoff/pending`` is empty.
+included. The 850 MHz part's release check passes too. ``signoff/pending`` is empty.
+``release-1.3.1_excerpt.txt`` holds the verdicts, the own checks and the check lines of both
+release runs with their notes. The grade's own checks ran beside the sign-off runs, and the
+``--release`` runs one after the other on the same build once ``make signoff`` had written its
+records, so ``make signoff`` took longer than in release 1.3 (97 min).
 
 The final DEFs of all four layouts, and the four synthesized netlists, are byte-identical to
 those of the release 1.3 build, since neither the design nor the flow changed. The GDS files

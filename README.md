@@ -58,12 +58,17 @@ from the runs' reports through `scripts/port_figures.py`.
 
 ## Status
 
-Release 1.3.1 changes only the testbench, so that its verdict depends on the design alone, and
-signs off the 1 GHz grade. The RTL, the constraints, the flow and the four layouts are those of
-release 1.3 (commit e54b67a). Release 1.2 is commit c397ed2, release 1.1 commit 5568331 and
-release 1.0 commit 8fafa39, each with the records that follow it. The figures above come from
-the release runs named in each column, and the record of the testbench change is
-`runs/testbench_1.3.1.rst`.
+Release 1.3.1 is commit f9e28b6. It changes only the testbench, so that its verdict depends on
+the design alone, and signs off the 1 GHz grade. The RTL, the constraints, the flow and the four
+layouts are those of release 1.3 (commit e54b67a). Release 1.2 is commit c397ed2, release 1.1
+commit 5568331 and release 1.0 commit 8fafa39, each with the records that follow it. On a clean
+clone of f9e28b6, `make signoff` rebuilt all four layouts, byte for byte those of release 1.3,
+and gave SIGNOFF PASS at `pdct`, `pdct-eco`, `pdct-eco2` and `pdct1g`, with every own check
+passing on each layout (13, 13, 15 and 15) and the drop-in check of the two parts. `signoff run
+signoff/pdct1g.toml --release` and `signoff run signoff/pdct_eco2.toml --release` then both gave
+SIGNOFF PASS, 30 passed each, the record included. The records are
+`runs/release_1.3.1.rst` and, for the testbench change, `runs/testbench_1.3.1.rst`; the commits
+after f9e28b6 change only records, documents and this README.
 
 Closed in 1.3.1:
 
