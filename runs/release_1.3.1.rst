@@ -99,3 +99,8 @@ releases. The fast-slot rate of those two benches fell from 338 and 314 to 288 M
 streams; we did not trace which part of the stream moved it. The forced-turn figure of the 850 MHz workload
 fell to 0 because no forced turn came up in its new stream; the directed phases of
 ``+test=expiry_burst`` still judge them.
+
+CI (``.ci/run`` with an empty ``HOME``) on a clean clone of 0f84cdc, which adds the first records
+to f9e28b6, passed all 26 steps in 39 min, among them the named start cases, the stimulus digest
+and its spoiled copies, the check table and the scan-clock run with its mutant. The later commits
+change only records, documents and the README.

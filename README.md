@@ -118,6 +118,8 @@ Open:
   keeps four cycles of slack and takes the reason for a forced hold from the RTL.
 - Mutant survivors #3, #20 and #30 (all modules), for the reasons in `runs/signoff_4.rst`, and
   #28 in the sign-off's draw (caught by `make scan-clocks-check`).
+- The testbench's reset pins fall at time 0, an edge that Verilator takes but another simulator
+  might miss (R8-7).
 - Power and IR drop rest on the SRAMs' estimated power and typical-only timing views, those of
   the grade on the 850 MHz estimates scaled by 1000/850. The DRC deck ran on a sample of 100 of
   the die's 496 windows, and LVS traced connectivity only, since the kit has no LVS deck.
