@@ -335,24 +335,39 @@ latency-check-bad:
 	  echo "the latency check failed on $$case, as it must"; \
 	done
 
-CI_STEPS = ci-signoff ci-signoff-eco ci-signoff-eco2 ci-signoff-grade bench-cases stimulus-check stimulus-check-bad \
-           check-table check-table-bad \
-           scan-clocks-check scan-clocks-check-bad latency-check latency-check-bad check-cells-bad xcheck xcheck-bad \
-           layout-place layout-report layout-gate layout-gate-bad equiv-placed early \
-           layout-check layout-check-bad scan-shift scan-shift-bad
-
-# The derivative's steps run beside the others, on the layout's own 7 cores.
+# CI runs its steps in four chains side by side, each in folders of its own, after the sources of
+# every release are made once: the sign-off command's function checks (8 cores) and then the
+# derivative's flow through placement with its checks (7 cores); the RTL bench runs, which share
+# one build of the release 1.2 bench (4 threads); and the latency checks followed by the 850 MHz
+# flow through placement with its checks (4 to 8 threads). A chain goes on past a failed step,
+# and CI fails if any step of any chain failed.
+CI_SIGNOFF_STEPS = ci-signoff ci-signoff-eco ci-signoff-eco2 ci-signoff-grade
 CI_COMPACT_STEPS = layout-place layout-def equiv-placed early layout-check layout-check-bad
+CI_BENCH_STEPS = bench-cases stimulus-check stimulus-check-bad check-table check-table-bad \
+                 scan-clocks-check scan-clocks-check-bad
+CI_FLOW_STEPS = latency-check latency-check-bad check-cells-bad xcheck xcheck-bad \
+                layout-place layout-report layout-gate layout-gate-bad equiv-placed early \
+                layout-check layout-check-bad scan-shift scan-shift-bad
+CI_CHAINS = signoff compact bench flow
+
 ci:
-	$(MAKE) --no-print-directory cells compact-src
-	mkdir -p $(BUILD)/ci
-	status=0; \
-	  { CI_LOGS=$(BUILD)/ci-compact $(COMPACT) bash scripts/run_steps.sh $(CI_COMPACT_STEPS) \
+	$(MAKE) --no-print-directory cells grade-src compact-src
+	$(MAKE) --no-print-directory eco-src ECO_RELEASE=1.1
+	$(MAKE) --no-print-directory eco-src ECO_RELEASE=1.2
+	rm -rf $(BUILD)/ci && mkdir -p $(BUILD)/ci
+	{ CI_LOGS=$(BUILD)/ci/signoff bash scripts/run_steps.sh $(CI_SIGNOFF_STEPS) > $(BUILD)/ci/signoff.log 2>&1; \
+	    echo $$? > $(BUILD)/ci/signoff.status; \
+	    CI_LOGS=$(BUILD)/ci/compact $(COMPACT) bash scripts/run_steps.sh $(CI_COMPACT_STEPS) \
 	      > $(BUILD)/ci/compact.log 2>&1; echo $$? > $(BUILD)/ci/compact.status; } & \
-	  bash scripts/run_steps.sh $(CI_STEPS) || status=1; \
-	  wait; echo "steps of the compact derivative:"; grep '^ci:' $(BUILD)/ci/compact.log; \
-	  test "$$(cat $(BUILD)/ci/compact.status)" = 0 || { tail -n 60 $(BUILD)/ci/compact.log; status=1; }; \
-	  exit $$status
+	  { CI_LOGS=$(BUILD)/ci/bench bash scripts/run_steps.sh $(CI_BENCH_STEPS) > $(BUILD)/ci/bench.log 2>&1; \
+	    echo $$? > $(BUILD)/ci/bench.status; } & \
+	  { CI_LOGS=$(BUILD)/ci/flow bash scripts/run_steps.sh $(CI_FLOW_STEPS) > $(BUILD)/ci/flow.log 2>&1; \
+	    echo $$? > $(BUILD)/ci/flow.status; } & \
+	  wait
+	@status=0; for chain in $(CI_CHAINS); do \
+	  echo "steps of the $$chain chain:"; grep '^ci:' $(BUILD)/ci/$$chain.log; \
+	  test "$$(cat $(BUILD)/ci/$$chain.status 2>/dev/null)" = 0 || { tail -n 60 $(BUILD)/ci/$$chain.log; status=1; }; \
+	done; exit $$status
 
 # Own checks of each release's final layout, after the target that writes its placed DEF
 OWN_CHECKS = check-cells check-cells-bad xcheck xcheck-bad scan-shift scan-shift-bad clock-report clock-report-bad \

@@ -31,10 +31,12 @@ ECO_SOURCE_STAMP = $(ECO_DIR)/stamps/src.sha
 .PHONY: eco-src eco-src-stamp
 eco-src: $(ECO_DESIGN)
 
+# The stamp is written under a name of its own process and renamed, so that steps that run side
+# by side and ask for the same sources see either the old stamp or the new one.
 $(ECO_SOURCE_STAMP): eco-src-stamp $(ECO_SOURCES)
 	@mkdir -p $(dir $@)
-	@{ echo '$(ECO_SOURCE_ARGS)'; sha256sum $(ECO_SOURCES); } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+	@{ echo '$(ECO_SOURCE_ARGS)'; sha256sum $(ECO_SOURCES); } | sha256sum > $@.$$$$; \
+	  if cmp -s $@.$$$$ $@; then rm -f $@.$$$$; else mv $@.$$$$ $@; fi
 
 $(ECO_DESIGN): $(ECO_SOURCE_STAMP)
 	rm -rf $(ECO_SRC)
