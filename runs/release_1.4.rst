@@ -4,10 +4,10 @@ Release 1.4
 Release 1.4 is commit fccc28c with its records. It adds the compact derivative ``pdctc``
 (*Compact derivative* record): the release 1.2 sources at 850 MHz, laid out anew in
 140.238 × 269.730 µm (37,826.4 µm²). The RTL, the testbench, the constraints and the four earlier
-layouts do not change. We cloned the repository afresh with ``build/`` linked to an empty folder
-and ran ``make signoff``, which rebuilt all five layouts, ran the whole sign-off of each
+layouts do not change. On a fresh clone with ``build/`` linked to an empty folder,
+``make signoff`` rebuilt all five layouts, ran the whole sign-off of each
 configuration with ``--record``, one after the other, and the own checks of each layout. On the
-same build we then ran ``signoff run signoff/pdctc.toml --release -j 8``. Together they are run
+same build ``signoff run signoff/pdctc.toml --release -j 8`` ran next. Together they are run
 release-1.4.
 
 .. code-block:: text
@@ -27,8 +27,8 @@ release-1.4.
 
 ``make signoff`` took twice as long as in release 1.3.1 (121 min). It signs off five
 configurations instead of four, and for its first 11 minutes the layouts of release 1.3.1 were
-rebuilt beside it at low priority for the comparison below. We did not trace the rest of the
-difference.
+rebuilt beside it at low priority for the comparison below. The rest of the difference was not
+traced.
 
 ``--record`` wrote no figure that differs from ``signoff.csv`` as committed: the derivative's
 figures, first recorded on the development build at commit 00087e1, are those of this run.
@@ -71,11 +71,15 @@ The release check
 Sampled DRC draws
 -----------------
 
-Each draw is ``signoff run CONFIG --only drc --seed N -j 4`` (``-j 3`` on the derivative), each
-with its own ``--out``, on builds whose final DEFs are those above. The default draw is the one
-of ``make signoff``.
+Each draw is ``signoff run CONFIG --only drc [--seed N] -j 4``, each with its own ``--out``. All
+fifteen draws below, the default draws included, were run again on 2026-12-22 on a clean clone of
+the release commit, whose rebuilt final DEFs carry the SHA-256 sums above (run release-1.4-drc).
+The three runs of each layout ran side by side at low priority beside CI; a draw took 8 to 10
+minutes on ``pdctc`` and 12 to 13 minutes on the other two. Seeds 2 and 3 of ``pdct-eco2`` and
+``pdctc`` had passed before on the release build; their second run gave the same verdicts and
+the same windows.
 
-.. list-table:: DRC draws of the three layouts that ship
+.. list-table:: DRC draws of the three layouts that ship (run release-1.4-drc)
    :header-rows: 1
    :widths: 16 14 14 14 14 14
 
@@ -89,27 +93,50 @@ of ``make signoff``.
      - PASS
      - PASS
      - PASS
-     - not finished
-     - not run
+     - PASS
+     - PASS
    * - ``pdct1g`` (100 of 496 windows)
      - PASS
-     - not run
-     - not run
-     - not run
-     - not run
+     - PASS
+     - PASS
+     - PASS
+     - PASS
    * - ``pdctc`` (81 of 405 windows)
      - PASS
      - PASS
      - PASS
-     - not finished
-     - not run
+     - PASS
+     - PASS
 
-Each draw took 25 to 27 minutes beside the other runs, and the session's time ran out before
-the remaining draws: four draws of ``pdct1g``, and seeds 4 and 5 of the other two, are not run in
-this record and stay open. The reports do not name their windows; they say only how many windows
-the deck ran on. ``scripts/drc_windows.py`` places each window from the clips a draw leaves: the
-three finished draws of ``pdct-eco2`` covered 167 distinct windows of 496 (100, then 46 and 21
-new), and those of ``pdctc`` 159 of 405 (81, then 47 and 31 new).
+Each verdict line reads ``PASS  drc  3 of 3 items passed``. Each report also notes 41,000 to
+43,000 markers (34,000 on ``pdctc``) in 11 to 15 rules that stock blocks break too, which the
+command does not judge.
+
+The reports do not name their windows; they say only how many windows the deck ran on.
+``scripts/drc_windows.py`` places each window from the clips a draw leaves, and tells all the
+windows of every draw apart. The five draws covered:
+
+.. list-table:: Distinct windows of the five draws (run release-1.4-drc)
+   :header-rows: 1
+   :widths: 16 16 44
+
+   * - Layout
+     - windows covered
+     - new windows per draw (default, seeds 2 to 5)
+   * - ``pdct-eco2``
+     - 206 of 496
+     - 100, 46, 21, 21, 18
+   * - ``pdct1g``
+     - 209 of 496
+     - 100, 42, 21, 27, 19
+   * - ``pdctc``
+     - 186 of 405
+     - 81, 47, 31, 19, 8
+
+Five independent draws of 100 windows among 496, each window equally likely, would cover about
+334 windows, and of 81 among 405 about 272. The draws overlap far more than that, so the command
+does not draw windows uniformly; the reports do not say how it weighs them. More than half of
+each die's windows have not been checked by any draw.
 
 Figures of the derivative against the 850 MHz part
 --------------------------------------------------
@@ -135,6 +162,36 @@ than a few percent, and why:
 CI
 --
 
-CI was not run on the release commit in this record: the session's time went to the release
-run and the DRC draws. The last CI result on a clean clone, before the release commit, is not
-recorded here either, so CI on the release commit stays open.
+The CI service ran ``.ci/run`` on commit 33438f4, which holds the release commit's Makefile and
+CI, and passed in 3,722 s (62 min). Release 1.3.1's CI had taken 2,175 s there. The service keeps
+no output of a passing run, so the time of each step there is not known.
+
+On this machine, a clean clone of 33438f4 with ``build/`` linked to an empty folder and an empty
+HOME passed ``.ci/run`` in 2,159 s (36 min), with the DRC draws above running at low priority
+beside it. The derivative's six steps took 141 s in their own chain beside the 26 others, so on
+this machine they did not lengthen CI, which took about 39 minutes at release 1.3.1. Almost all
+of the time went to steps that ran one after another on 4 to 8 threads of the 15 cores: the
+sign-off command's function checks (682 s), the RTL bench cases (379 s), the two spoiled
+stimulus runs (280 s), the latency check and its two spoiled runs (491 s) and the spoiled
+scan-clock run (133 s).
+
+Commit bae641d therefore runs CI's steps in four chains side by side, after the sources of every
+release are made once: the sign-off command's function checks and then the derivative's steps;
+the RTL bench runs, which share one build of the release 1.2 bench; and the latency checks and
+then the 850 MHz flow through placement with its checks. Each chain works in folders of its own;
+the one file they share, the stamp of each release's sources, is now written under a name of its
+own process and renamed, so that no chain can read half of it. A clean clone of bae641d with an
+empty HOME passed ``.ci/run`` in 856 s (14 min 16 s), again beside DRC draws at low priority:
+
+.. code-block:: text
+
+   chain      steps   passed   time
+   signoff        4        4   689 s, then compact (6 steps, 133 s)
+   bench          7        7   833 s
+   flow          15       15   632 s
+   .ci/run                     856 s, rc 0
+
+The longest chain is now the bench chain's 833 s, under the requirements' aim of 20 minutes on
+this machine. With a missing step named in one chain and trivial steps in the others, ``make ci``
+printed that chain's failure and ended with status 2, as it must. The service's time for the
+four chains is not yet known.

@@ -299,3 +299,23 @@ that the run did not produce.
      - 0 (deck)
      - 4,793
      - release_1.4.rst
+   * - release-1.4-drc
+     - fccc28c
+     - drc check alone, default draw and seeds 2 to 5, on ``pdct-eco2``, ``pdct1g`` and ``pdctc``: all fifteen pass
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0 (deck)
+     - \-
+     - release_1.4.rst
+   * - ci-1.4
+     - 33438f4, bae641d
+     - CI on clean clones with an empty HOME: 36 min in one chain beside the derivative's, 14 min in four chains
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - release_1.4.rst

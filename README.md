@@ -45,7 +45,7 @@ comes from the runs' reports through `scripts/port_figures.py`.
 | SLVT share | at most 32% of instances | 0% | 7.85% (2,536 cells) | 0% |
 | Approved cell list | every instance | every instance | every instance | every instance |
 | Spare cells | about 1% of the cells, on the 1 GHz grade and the derivative | none | 320 in 20 groups (1.0%), inputs tied, 2 of the 20 flops on `hclk` | 320 in 20 groups (0.98%), the same mix and clocks (own check spare-check) |
-| DRC, LVS | clean | clean (DRC on 100 of 496 windows, LVS by connectivity) | clean (same sampling) | clean (DRC on 81 of 405 windows, LVS by connectivity) |
+| DRC, LVS | clean | clean (DRC on 100 of 496 windows a draw; five draws, all clean, covered 206; LVS by connectivity) | clean (same sampling; five draws covered 209 of 496) | clean (DRC on 81 of 405 windows a draw; five draws, all clean, covered 186; LVS by connectivity) |
 | Event rate, line-rate runs | at least 676 M/s | 725 (create burst), 752 (expiry burst), 766 (workload), 792 M/s (races) | 853, 884, 900, 931 M/s | 725, 752, 766, 792 M/s (the same RTL) |
 | Latency | 11 cycles without contention, each event within its own bound | 7 cycles nominal, every event within its bound | every event within its bound with the issue register observed, 19.1% of the workload's events bounded at exactly 11, longest 23 (own check latency-check at 1.000 ns) | the RTL of release 1.2, checked there |
 | Forced turn | an owed check within 28 cycles plus 6 per slot entry | expiry 7 cycles after the owed point, bound 47 | the same | the same |
@@ -87,13 +87,21 @@ Closed in 1.4:
 - `make` builds the derivative's views in `build/views-compact`, each read back, and the
   integration notes have a section for it. CI runs its placement, early sign-off, placed-netlist
   equivalence and floorplan checks beside the other steps.
+- The drc check passes on four more `--seed` draws of each layout that ships (`pdct-eco2`,
+  `pdct1g`, `pdctc`), fifteen draws in all with the default ones (run release-1.4-drc,
+  `runs/release_1.4.rst`).
+- CI passes on a clean clone with an empty HOME: in 36 minutes at commit 33438f4, as long as at
+  release 1.3.1, and in 14 minutes in four chains from commit bae641d, which changes only CI and
+  how the source stamps are written.
 
 Open:
 
-- Of the twelve extra DRC draws asked for (four seeds on `pdct-eco2`, `pdct1g` and `pdctc`), four
-  passed (seeds 2 and 3 of `pdct-eco2` and `pdctc`); the other eight were not run or not
-  finished, and the distinct windows covered are not counted (`runs/release_1.4.rst`).
-- CI was not run on the release commit.
+- The CI service ran `.ci/run` on commit 33438f4 (the release commit's records) in 62 minutes,
+  where a clean clone of the same commit took 36 minutes on this machine, the derivative's chain
+  taking 2 minutes 21 seconds beside the others. The service keeps no output of a passing run,
+  so the cause of the difference is not known. Commit bae641d runs CI in four chains side by
+  side; a clean clone of it passes all 32 steps in 14 minutes 16 seconds on this machine, and
+  the service's time for it is not yet known (`runs/release_1.4.rst`, section CI).
 
 - The derivative's global route ended with one gcell edge one track over the router's derated
   capacity, with free tracks on it (the rule is no overflow); three trials to clear it did worse,
@@ -122,9 +130,11 @@ Open:
 - The testbench's reset pins fall at time 0, an edge that Verilator takes but another simulator
   might miss (R8-7).
 - Power and IR drop rest on the SRAMs' estimated power and typical-only timing views, those of
-  the grade on the 850 MHz estimates scaled by 1000/850. The DRC deck ran on a sample of 100 of
-  the die's 496 windows (81 of 405 on the derivative), and LVS traced connectivity only, since the
-  kit has no LVS deck.
+  the grade on the 850 MHz estimates scaled by 1000/850. The DRC deck runs on a sample of 100 of
+  the die's 496 windows a draw (81 of 405 on the derivative); five draws of each part that ships,
+  all clean, covered 206 (`pdct-eco2`), 209 (`pdct1g`) and 186 of 405 (`pdctc`) windows, so more
+  than half of each die has been checked by no draw. LVS traced connectivity only, since the kit
+  has no LVS deck.
 - The timing models cannot carry the latency-free bound on `rst_n`, and OpenSTA leaves the
   registers behind clock gates untimed in the shift SDC; the integration notes say how to treat
   both.
@@ -164,7 +174,7 @@ project's sign-off.
 | `make views-1.1`, `make views-1.0` | The same views of release 1.1 in `build/views-1.1` and of release 1.0 in `build/views-1.0` |
 | `make views-check-bad` | Each view check on its spoiled inputs, which must fail |
 | `make eco-synth`, `make eco-layout` | The release 1.2 netlist from the patched RTL, and the ECO on the 1.1 layout with the netlist change of `eco/` (`ECO_RELEASE=1.1` for release 1.1 on the 1.0 layout) |
-| `make ci` | The test command: function checks of the sign-off command on the three releases and the grade, the latency check with the issue register observed, flow through placement, equivalence, early sign-off, own checks, and beside them the derivative's placement, equivalence, early sign-off and floorplan checks |
+| `make ci` | The test command, in four chains side by side (about 14 minutes on this machine): function checks of the sign-off command on the three releases and the grade, then the derivative's placement, equivalence, early sign-off and floorplan checks; the RTL bench cases, stimulus, check-table and scan-clock checks; the latency check with the issue register observed, then the 850 MHz flow through placement, equivalence, early sign-off and own checks |
 | `make signoff` | Clean rebuild of the three releases, the grade and the derivative to GDS, the whole sign-off run of each, the project's own checks on each, and the drop-in check of the two 850 MHz-outline parts |
 | `make grade-synth`, `make grade-layout-final`, `make own-checks-1g` | The grade's synthesis, its layout to GDS in `build/grade-1g`, and its own checks |
 | `make compact-synth`, `make compact-layout-final`, `make own-checks-compact` | The derivative's synthesis, its layout to GDS in `build/compact`, and its own checks (any flow target works as `compact-TARGET`) |
