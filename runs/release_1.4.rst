@@ -112,6 +112,8 @@ Each verdict line reads ``PASS  drc  3 of 3 items passed``. Each report also not
 43,000 markers (34,000 on ``pdctc``) in 11 to 15 rules that stock blocks break too, which the
 command does not judge.
 
+``release-1.4-drc_excerpt.txt`` holds each draw's verdict lines and the window counts.
+
 The reports do not name their windows; they say only how many windows the deck ran on.
 ``scripts/drc_windows.py`` places each window from the clips a draw leaves, and tells all the
 windows of every draw apart. The five draws covered:
