@@ -68,6 +68,26 @@ The release check
 
 ``release-1.4_excerpt.txt`` holds the verdicts, the own checks and the release run's verdict lines.
 
+Rebuild after the CI change
+---------------------------
+
+Commit bae641d changes CI and the way the source stamps are written, which ``make signoff`` also
+uses. A fresh clone of bae641d with ``build/`` linked to an empty folder ran ``make signoff``
+again (run release-1.4-rebuild, 124 min , beside no other run):
+
+.. code-block:: text
+
+   SIGNOFF PASS pdct: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS pdct-eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS pdct-eco2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS pdct1g: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS pdctc: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   ci: 13, 13, 15, 17 and 15 passed, 0 failed (own checks of the five layouts)
+   ci: 2 passed, 0 failed               (parts-check, parts-check-bad)
+
+Its five final DEFs and five synthesized netlists carry the SHA-256 sums above, and ``--record``
+left ``signoff.csv`` unchanged.
+
 Sampled DRC draws
 -----------------
 

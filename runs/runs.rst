@@ -319,3 +319,13 @@ that the run did not produce.
      - \-
      - \-
      - release_1.4.rst
+   * - release-1.4-rebuild
+     - bae641d
+     - clean rebuild of all five layouts and their whole sign-off after the CI change: all five pass, DEFs and netlists as in release-1.4
+     - +125.7
+     - 0
+     - +7.6
+     - 1 (derated)
+     - 0 (deck)
+     - 4,793
+     - release_1.4.rst
