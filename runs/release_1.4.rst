@@ -73,7 +73,7 @@ Rebuild after the CI change
 
 Commit bae641d changes CI and the way the source stamps are written, which ``make signoff`` also
 uses. A fresh clone of bae641d with ``build/`` linked to an empty folder ran ``make signoff``
-again (run release-1.4-rebuild, 124 min , beside no other run):
+again (run release-1.4-rebuild, 124 min, beside no other run):
 
 .. code-block:: text
 
