@@ -90,8 +90,8 @@ Closed in 1.4:
 - The drc check passes on four more `--seed` draws of each layout that ships (`pdct-eco2`,
   `pdct1g`, `pdctc`), fifteen draws in all with the default ones (run release-1.4-drc,
   `runs/release_1.4.rst`).
-- CI passes on a clean clone with an empty HOME: in 36 minutes at commit 33438f4, as long as at
-  release 1.3.1, and in 14 minutes in four chains from commit bae641d, which changes only CI and
+- CI passes on a clean clone with an empty HOME: in 36 minutes at commit 33438f4, no longer than at
+  release 1.3.1 (39 minutes), and in 14 minutes in four chains from commit bae641d, which changes only CI and
   how the source stamps are written. `make signoff` from a clean clone of bae641d passes all five
   configurations and every own check again, with the same DEFs and netlists (run
   release-1.4-rebuild).
