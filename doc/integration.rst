@@ -1007,7 +1007,7 @@ handshake enables. The hand-off SDC bounds these paths to one core period (1.176
 maximum delay and cuts their hold checks.
 
 The handshakes assume a frequency ratio rather than proving it. ``clk`` must run at least at
-half the ``hclk`` frequency, and ``hclk`` must stay above about 60 MHz while ``clk`` runs at
+half the ``hclk`` frequency, and ``hclk`` must stay above about 63 MHz while ``clk`` runs at
 850 MHz (*Crimson-PDCT specification*, section Configuration and crossings). The functional
 and the shift mode both meet this.
 

@@ -101,7 +101,7 @@ and every output drives 4 fF.
      - 1
      - ``clk``
      - 590 ps
-     - Time base pulse, one ``clk`` cycle long
+     - Time base pulses (see Slot count)
    * - ``hclk``
      - in
      - 1
@@ -361,6 +361,10 @@ The slot count ``now`` is the 16-bit time of the timer wheels (see Timer wheels)
 deadline and idle time is compared modulo 2\ :sup:`16`. A deadline ``D`` is due when
 ``(now - D) mod 65536`` is less than 32768.
 
+An event, timer check or reap check uses ``now``, the periods and IDLE_TIMEOUT as they stand
+after the fourth edge after its issue edge (two edges before an event's result is valid), and
+MAX_RETRY as it stands after the fifth.
+
 .. list-table:: Effect of each opcode
    :header-rows: 1
    :widths: 14 14 18 54
@@ -494,11 +498,12 @@ Timer wheels
 Slot count
 ----------
 
-The slot count ``now`` starts at 0 when the core leaves reset. It advances by one after
-every TICK_DIV pulses of ``tick`` while CTRL.wheel_enable is set, two cycles after the pulse
-that completes the slot. Pulses are not counted while CTRL.wheel_enable is clear or TICK_DIV
-is 0. A new TICK_DIV acts at once, so a slot ends at the first pulse at which the pulses
-counted in it reach the new value.
+The slot count ``now`` starts at 0 when the core leaves reset. ``tick`` is sampled on every
+``clk`` edge, and each cycle in which it is high counts as one pulse. The count advances by one
+after every TICK_DIV pulses while CTRL.wheel_enable is set, two cycles after the pulse that
+completes the slot. Pulses are not counted while CTRL.wheel_enable is clear or TICK_DIV is 0,
+and the pulses already counted in the slot are kept. A new TICK_DIV acts at once, so a slot
+ends at the first pulse that brings the pulses counted in it to the new value or above.
 
 There are two wheels, 0 for retransmit and 1 for close-wait, of 256 slots each. A timer with
 deadline ``D`` waits in slot ``D[7:0]``. When ``now`` enters a slot, that wheel checks every
@@ -551,8 +556,8 @@ A node whose generation differs from the record's serves the current context whe
 context has the wheel's arm bit set. The generation in the expiry word is always the
 record's.
 
-The deadline is compared with ``now`` at the time the check reaches the update stage, so an
-expiry never comes before its deadline.
+The deadline is compared with ``now`` at the edge given under Event processing, so an expiry
+never comes before its deadline.
 
 Each wheel enters its slots in order, one after another, as ``now`` advances. A node whose
 deadline is at or before the last slot that its wheel has entered (compared modulo
@@ -575,9 +580,12 @@ one reap check at a time. The IDs are not taken in numeric order (the plan gives
 so checks of one bucket never come in a row. A slot step during a sweep starts the next
 sweep when the current one ends. A context whose tag is valid, with both arm bits clear and
 with ``(now - last_active) mod 65536`` at IDLE_TIMEOUT or above, is torn down and reported
-with an expiry word of kind REAP. The reaper stops while CTRL.reap_enable is clear or
-IDLE_TIMEOUT is 0. A reap check already offered when CTRL.reap_enable is cleared may still
-tear down one context. No context is reaped while IDLE_TIMEOUT is 0.
+with an expiry word of kind REAP. IDLE_TIMEOUT must stay at 32768 or below, because a context
+is reaped only when a sweep finds its idle time, modulo 65536, at IDLE_TIMEOUT or above.
+
+Clearing CTRL.reap_enable or setting IDLE_TIMEOUT to 0 pauses the sweep, which resumes where
+it stopped. A reap check already offered when CTRL.reap_enable is cleared may still tear down
+one context. No context is reaped while IDLE_TIMEOUT is 0.
 
 Pop checks go before reap checks, and the two wheels take turns.
 
@@ -654,7 +662,7 @@ read as 0, and writes to them are ignored.
      - IDLE_TIMEOUT
      - RW
      - 1024
-     - [15:0] idle time in slots before a reap, 0 stops the reaper
+     - [15:0] idle time in slots before a reap, at most 32768, 0 stops the reaper
    * - 0x018
      - MAX_RETRY
      - RW
@@ -704,7 +712,7 @@ always ends equal to the fabric registers.
    * - 9
      - Stale drops
    * - 10
-     - Stall cycles, in which an event waited at issue
+     - Stall cycles, in which an event waited at issue or in the skid buffer before it
 
 The counters are 32 bits wide, wrap, and live in the core. Only the core reset clears them.
 A read returns the value either before or after the increment of the cycle in which the core
@@ -738,11 +746,11 @@ transfers get a zero-wait OKAY and do nothing.
 An ERROR response takes two cycles, with ``hresp`` high in both and ``hreadyout`` low in the
 first. During wait states ``hreadyout`` is low and ``hresp`` is low.
 
-A counter read takes five wait states, or six to seven right behind another counter read
-while the handshake returns to idle. For eight ``hclk`` cycles after ``hresetn`` is released
-the crossing settles, and a counter read in that time waits until it has (about 12 wait
-states in the first cycle). A read of a register right behind a write to
-it returns the new value.
+At 400 MHz ``hclk``, with ``clk`` at 850 or 1000 MHz, a counter read takes five wait states,
+or up to eight right behind another counter read while the handshake returns to idle. For
+eight ``hclk`` cycles after ``hresetn`` is released the crossing settles, and a counter read in
+that time waits until it has (about 12 wait states in the first cycle). A read of a register
+right behind a write to it returns the new value.
 
 Throughput and latency
 ======================
@@ -754,7 +762,8 @@ wait, for one of these reasons:
 * an earlier SEND, timer check or reap of the same bucket may still change a tag,
 * its context read would meet the write-back of the operation issued four cycles before it,
   in the same bank (behind a run of write-backs to one bank it waits one cycle for each),
-* the result queue, the link queue or the tag write buffer of its group has no room,
+* the result queue, the link queue or the tag write buffer of its tag group has no room (the
+  tag group of bucket ``b`` is ``b[8]``),
 * it waited on the window in the cycle before and a tag write of its group is pending, which
   then takes the tag port for one cycle,
 * the hazard window is full,
@@ -776,12 +785,12 @@ Latency of each event. With a wheel behind and no slot entry in between, that is
 such event in four cycles (212 M/s).
 
 While no wheel is behind and the slot count stands still, links leave the full queue exactly
-one link step apart, and the events that wait for their credits are accepted at the same pace.
-The port may take two of them in successive cycles, because the skid buffer holds one more.
-With every step equal, every credit comes back the same number of edges after its link left,
-so m such events in a row, taken once the queue has filled, are accepted over exactly m - 1
-steps. Links into the filling slot keep pace with the event port, so n events that link into
-it, offered one per cycle, are accepted in n - 1 cycles.
+one link step apart, and the events that wait for their credits are accepted at the same pace
+on average. The port may take two of them in successive cycles, because the skid buffer holds
+one more. With every step equal, m such events in a row, taken once the queue has filled, are
+accepted over m - 1 steps within two cycles either way. With steps of 3, for example, they
+can come 1, 3, 5, 1, 3, 5 ... cycles apart. Links into the filling slot keep pace with the
+event port, so n events that link into it, offered one per cycle, are accepted in n - 1 cycles.
 
 An event that does not wait at issue has its result valid (``res_valid`` high) from the
 seventh rising edge after the edge that accepted it, as long as the result queue ahead of it
@@ -805,10 +814,11 @@ Forced turns
 
 While a wheel is behind, the operation in the offer register (a pop check, or a reap check
 that held the register when the wheel fell behind) is owed a forced turn once 15 events have
-issued since the last internal operation issued and the check holds its expiry credit (the
-expiry queue has room). The turn is due from the first cycle in which the check also holds
-its tag credit and, for a pop check, a link credit. It stays owed, and once due stays due,
-until the check issues.
+issued, each while an operation was in the offer register and a wheel was behind, since the
+last internal operation issued, and the check holds its expiry credit (the expiry queue has
+room). The turn is due from the first cycle in which the check also holds its tag credit and,
+for a pop check, a link credit. It stays owed, and once due stays due, until the check
+issues.
 While it is owed, the events leave the check what it needs:
 
 * an event leaves the check the last link credit, when the check is a pop check, and the
@@ -853,13 +863,13 @@ Latency of each event
 ---------------------
 
 Every event has its own latency bound, 11 cycles when it meets no contention, which grows by
-the waits that apply to it. The bound is found in acceptance order from the latest issue
-edge ``t`` of each event, an edge count in which the edge that accepted the event is ``a``.
+the waits that apply to it. The bound is found in acceptance order from an edge ``t`` of each
+event, in an edge count in which the edge that accepted the event is ``a``.
 Each rule below raises ``t`` to a value, or adds to it. The start ``s`` is ``t`` after the first
 row. For an earlier event, ``t`` is also at most six edges before its result became valid,
 since a result is valid six edges after its event issued.
 
-.. list-table:: Latest issue edge of an event
+.. list-table:: Edge ``t`` of an event
    :header-rows: 1
    :widths: 24 76
 
@@ -886,12 +896,12 @@ since a result is valid six edges after its event issued.
        edge at which the sixteenth-latest credit of the earlier events that may link came back.
        A link enters the queue 6 edges after its event issued. Links leave the queue in order,
        each no earlier than 7 edges after its event issued and
-       at most one link step after the link before it, and a credit is back one edge after its
-       link left, or two edges when another link entered the queue on the edge it left (the
-       entering link is then counted twice for one edge). A link step is 1 cycle into the
-       filling slot and 3 for a read-modify-write, a link into another slot, or a link that is
-       both. It grows by 1 while a wheel may be behind (its walker then shares the link macro)
-       and by 6 for each slot step in between, in which both wheels enter their next slot. With
+       at most one link step after the link before it. A credit is back one edge after its
+       link left, and every link that enters the queue holds a second credit for the edge
+       after it entered. A link step is 1 cycle into the filling slot and 3 for a
+       read-modify-write, a link into another slot, or a link that is both. It grows by 1
+       while a wheel may be behind (its walker then shares the link macro) and by 6 for each
+       slot step in between, in which both wheels enter their next slot. With
        no wheel behind and no slot step, the step is exact. Each wheel has at most one filling
        slot. A link into another slot makes that slot the filling slot when the wheel has none,
        or when the wheel's previous link into another slot went to the same slot, and the
@@ -927,8 +937,12 @@ stalled. Events of one tag group at one per cycle can do that for as long as the
 an owed forced check of the group ends it (see Forced turns). The
 bound is ``t - a + 10`` cycles, or one more than the edge at which the result of
 the event before it left the port, counted from ``a``, where that is later. It equals 11
-exactly when ``t = a + 1``. An event whose result comes later than its bound breaks the
-specification.
+exactly when ``t = a + 1``. An event issues at the latest on edge ``t + 4``, so its result
+meets the bound while the result queue drains. An event whose result comes later than its
+bound breaks the specification.
+
+The rules hold for the specification's HAZARD_DEPTH of 14 to 24, at which the hazard window
+never fills (*Crimson-PDCT specification*, section Hazard window).
 
 Back-pressure on one output port never stops the other. While ``exp_ready`` is low the event
 port goes on at the rate above, and timer checks and reaps wait once the expiry queue is
@@ -1093,8 +1107,9 @@ them is free, and the table says so.
        a mixture of two words. After either reset the fabric sends the whole configuration
        again. A counter read ends as described under AHB-Lite during a core reset.
    * - Configuration write and events
-     - The core copy changes between two events, and the order against the event stream is
-       free. An event takes each period from the core copy when it reaches the update stage.
+     - Each event takes the core copy at the edges given under Event processing, and the
+       order against the event stream is free. An event can see a new MAX_RETRY with the
+       periods of the copy before.
    * - Counter read and an increment
      - The read returns the value before or after that cycle's increment, and the order is
        free.

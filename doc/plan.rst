@@ -276,9 +276,9 @@ fault (design review R5-2). The turn comes due only once the operation holds a t
 its group, and a credit held by a write comes back only when that write drains, which needs a
 cycle in which no candidate reads the group. LOOKUPs of one tag group at one per cycle, none of
 them stalled, therefore kept the turn from coming due for as long as they lasted. Release 1.2
-splits the turn into two steps. It is owed once 15 events have issued since the last internal
-operation issued (the 16th choice) and the operation holds its expiry credit, and due once it
-also holds its tag credit and, for a pop check, a link credit. While it is owed:
+splits the turn into two steps. It is owed at the 16th choice (the interface specification
+gives which events count, under Forced turns) once the operation holds its expiry credit, and
+due once it also holds its tag credit and, for a pop check, a link credit. While it is owed:
 
 * an event leaves the operation the last link credit (a pop check) and the last tag credit of
   its group, as a due turn did in release 1.1,
@@ -394,7 +394,7 @@ the port's worst case:
 Hazard window
 =============
 
-The window has ``HAZARD_DEPTH`` entries, 8 to 24 allowed. It was planned at 16 and is 24
+The window has ``HAZARD_DEPTH`` entries, 14 to 24 allowed. It was planned at 16 and is 24
 since the first synthesis (see Cell and area estimate). An entry holds the bucket, the key
 digest, an internal flag and two busy bits, one for the context and one for the tag. It is
 allocated at issue. The context bit clears as the operation leaves UP1, because from then on
@@ -403,10 +403,12 @@ the tag change rule above. The entry is free when both bits are clear.
 
 Four operations hold a context bit (in TC, CR, CD and UP1). An operation holds a tag bit
 exactly while it holds a tag write credit, and each group has five, so at most ten operations
-hold a tag bit. The window therefore holds at most 14 entries, when four operations that
-write no tag are in flight and ten tag writes wait in the buffers or are on their way to
-them. A depth of 16 or 24 never fills. A depth of 8 can fill in a burst of creates, and then
-costs issue cycles.
+hold a tag bit. Fourteen entries would need four events in a row that take no tag credit
+while all ten credits are held. An event issues only with its group's tag read, and a pending
+write of the other group drains in that cycle, so when the last of the four issues only the
+three operations issued just before them can hold the other group's credits, and two of those
+credits at least are free. The window therefore holds at most 13 entries, and a depth of 14 or
+more never fills, as the latency bounds of the interface specification assume.
 
 Two events of one context issue five cycles apart. Wheel links need no window entry, because
 the link flag is written in the record at WB and no later operation links the same wheel of
@@ -723,7 +725,8 @@ back) while ``hclk`` stays above about 63 MHz with ``clk`` at 850 MHz. Both hold
 functional and shift modes. The constraints bound the crossing paths with a maximum delay
 instead of cutting them.
 
-A configuration write reaches the core copy two to three ``hclk`` cycles after the write.
+At 400 MHz ``hclk``, with ``clk`` at 850 or 1000 MHz, a configuration write reaches the core
+copy two to three ``hclk`` cycles after the write.
 After ``rst_n`` is released the fabric's registers arrive about 75 ``clk`` cycles later,
 within the init sweep.
 
