@@ -1,11 +1,12 @@
 # Crimson-PDCT build: RTL to the hand-off views
 #
-# make            views of both parts of release 1.3: the 850 MHz part (release 1.2) in build/views and
-#                 the 1 GHz grade in build/views-1g (GDS, LEF, Liberty SS and FF, netlist, SPEF, SDC)
-# make views-1.1  release 1.1 views in build/views-1.1
-# make views-1.0  release 1.0 views in build/views-1.0
+# make            views of the three parts of release 1.5: the 850 MHz part in build/views, the 1 GHz
+#                 grade in build/views-1g and the compact derivative in build/views-compact (GDS, LEF,
+#                 Liberty SS and FF, netlist, SPEF, SDC)
+# make views-1.2 views-1g-1.3 views-compact-1.4 views-1.1 views-1.0
+#                 views of the earlier releases, each in the folder of that name
 # make ci         what CI runs on every landing
-# make signoff    the whole sign-off of the releases and the grade from a clean build, with the project's own checks
+# make signoff    the whole sign-off of every release and part from a clean build, with the project's own checks
 # build/ is a link to a cache folder on the development machines and a plain folder elsewhere.
 
 BUILD ?= build
@@ -13,6 +14,9 @@ SIGNOFF_CONFIG = signoff/pdct.toml
 ECO_SIGNOFF_CONFIG = signoff/pdct_eco.toml
 ECO2_SIGNOFF_CONFIG = signoff/pdct_eco2.toml
 GRADE_SIGNOFF_CONFIG = signoff/pdct1g.toml
+ECO3_SIGNOFF_CONFIG = signoff/pdct_eco3.toml
+GRADE_ECO_SIGNOFF_CONFIG = signoff/pdct1g_eco.toml
+COMPACT_ECO_SIGNOFF_CONFIG = signoff/pdctc_eco.toml
 SIGNOFF_CORES ?= 8
 
 .DEFAULT_GOAL := release-views
@@ -31,6 +35,7 @@ VIEWS_VARIANT   ?= $(ECO_VARIANT)
 VIEWS_1.0 = VIEWS_LAYOUT=layout-final VIEWS_FLOW_WORK=$(LAYOUT_WORK) VIEWS_VARIANT=base \
             VIEWS_DIR=$(BUILD)/views-1.0 VIEWS_WORK=$(BUILD)/views_work-1.0
 VIEWS_1.1 = ECO_RELEASE=1.1 VIEWS_DIR=$(BUILD)/views-1.1 VIEWS_WORK=$(BUILD)/views_work-1.1
+VIEWS_1.2 = ECO_RELEASE=1.2 VIEWS_DIR=$(BUILD)/views-1.2 VIEWS_WORK=$(BUILD)/views_work-1.2
 include tools/views.mk
 
 # Stamps that change only when the content of their inputs does
@@ -41,7 +46,7 @@ define content_stamp
 	@if cmp -s $(1).new $(1); then rm -f $(1).new; else mv $(1).new $(1); fi
 endef
 
-.PHONY: views-1.0 views-1.1 ci signoff bench bench-seeds lint model early check-cells check-cells-bad place route final \
+.PHONY: views-1.0 views-1.1 views-1.2 ci signoff bench bench-seeds lint model early check-cells check-cells-bad place route final \
         latency-check latency-check-bad bench-cases stimulus-check stimulus-check-bad scan-clocks-check scan-clocks-check-bad
 
 views-1.0:
@@ -49,6 +54,9 @@ views-1.0:
 
 views-1.1:
 	@$(MAKE) --no-print-directory views $(VIEWS_1.1)
+
+views-1.2:
+	@$(MAKE) --no-print-directory views $(VIEWS_1.2)
 
 # 1 GHz grade: the release 1.2 sources, and eco/1.3-*.patch, synthesized and laid out anew in
 # a folder of its own, with its constraints, SLVT logic cells and spare cells
@@ -70,13 +78,21 @@ grade-src:
 grade-%: grade-src
 	@$(MAKE) --no-print-directory $* $(GRADE)
 
-# Views of the grade from its own layout and constraints
+# Views of the grade from its own layout and constraints: release 1.3 from the layout, release 1.5
+# from its ECO
 GRADE_VIEWS = VIEWS_LAYOUT=layout-final VIEWS_FLOW_WORK=$(GRADE_WORK) VIEWS_VARIANT=base \
-              VIEWS_DIR=$(BUILD)/views-1g VIEWS_WORK=$(BUILD)/views_work-1g \
+              VIEWS_DIR=$(BUILD)/views-1g-1.3 VIEWS_WORK=$(BUILD)/views_work-1g-1.3 \
               VIEWS_CONSTRAINTS=$(CURDIR)/constraints/pdct1g
-.PHONY: views-1g release-views
-views-1g: grade-src
+GRADE_ECO_VIEWS = VIEWS_LAYOUT=eco-layout VIEWS_FLOW_WORK=$(ECO_WORK_1.5-1g) VIEWS_VARIANT=$(ECO_VARIANT) \
+                  VIEWS_DIR=$(BUILD)/views-1g VIEWS_WORK=$(BUILD)/views_work-1g \
+                  VIEWS_CONSTRAINTS=$(CURDIR)/constraints/pdct1g
+.PHONY: views-1g views-1g-1.3 release-views
+views-1g-1.3: grade-src
 	@$(MAKE) --no-print-directory views $(GRADE) $(GRADE_VIEWS)
+
+views-1g:
+	@$(MAKE) --no-print-directory eco-src $(GRADE_ECO)
+	@$(MAKE) --no-print-directory views $(GRADE_ECO) $(GRADE_ECO_VIEWS)
 
 release-views:
 	@$(MAKE) --no-print-directory views
@@ -108,51 +124,81 @@ compact-src:
 compact-%: compact-src
 	@$(MAKE) --no-print-directory $* $(COMPACT)
 
+# Release 1.5 of the grade and the derivative: the netlist change of eco/1.5-*-netlist.tcl in spare
+# cells on each part's routed database, with the part's own flow settings
+GRADE_ECO = $(GRADE) ECO_RELEASE=1.5-1g
+COMPACT_ECO = $(COMPACT) ECO_RELEASE=1.5-compact
+
+.PHONY: grade-1.5-% compact-1.5-%
+# Any target of the ECO flow on the part, such as grade-1.5-eco-synth or compact-1.5-eco-layout
+grade-1.5-%:
+	@$(MAKE) --no-print-directory eco-src $(GRADE_ECO)
+	@$(MAKE) --no-print-directory $* $(GRADE_ECO)
+
+compact-1.5-%:
+	@$(MAKE) --no-print-directory eco-src $(COMPACT_ECO)
+	@$(MAKE) --no-print-directory $* $(COMPACT_ECO)
+
 # Views of the derivative from its own layout, with the 850 MHz constraints
 # Its hclk registers spread more between early and late arrival: the flat constraints' reference
 # register stands 2.0 ps inside the mean early and late arrivals and the hand-off one 1.3 ps
 # outside, so the fabric port groups may differ by 3.3 ps between the two, where 2 ps served the
 # other parts.
 COMPACT_VIEWS = VIEWS_LAYOUT=layout-final VIEWS_FLOW_WORK=$(COMPACT_WORK) VIEWS_VARIANT=base \
-                VIEWS_DIR=$(BUILD)/views-compact VIEWS_WORK=$(BUILD)/views_work-compact VIEWS_SDC_TOLERANCE=4
-.PHONY: views-compact
-views-compact: compact-src
+                VIEWS_DIR=$(BUILD)/views-compact-1.4 VIEWS_WORK=$(BUILD)/views_work-compact-1.4 VIEWS_SDC_TOLERANCE=4
+COMPACT_ECO_VIEWS = VIEWS_LAYOUT=eco-layout VIEWS_FLOW_WORK=$(ECO_WORK_1.5-compact) VIEWS_VARIANT=$(ECO_VARIANT) \
+                    VIEWS_DIR=$(BUILD)/views-compact VIEWS_WORK=$(BUILD)/views_work-compact VIEWS_SDC_TOLERANCE=4
+.PHONY: views-compact views-compact-1.4
+views-compact-1.4: compact-src
 	@$(MAKE) --no-print-directory views $(COMPACT) $(COMPACT_VIEWS)
 
+views-compact:
+	@$(MAKE) --no-print-directory eco-src $(COMPACT_ECO)
+	@$(MAKE) --no-print-directory views $(COMPACT_ECO) $(COMPACT_ECO_VIEWS)
+
 # Spare cells of a final layout against the plan, and a copy with one input untied and one flop
-# without its clock, which must fail
+# without its clock, which must fail. SPARES_USED names the spares an ECO has wired in, and for
+# each a copy in which it drives nothing must fail too.
 SPARE_DEF ?= $(CHECK_RESULTS)/6_final.def
 SPARE_BAD_DEF = $(dir $(SPARE_DEF))spares_bad.def
 .PHONY: spare-check spare-check-bad
 spare-check:
-	python3 scripts/check_spares.py $(SPARE_DEF)
+	python3 scripts/check_spares.py $(SPARE_DEF) $(SPARES_USED)
 
 spare-check-bad:
 	sed -e 's/( spare_g0_c0 A ) //' -e 's/( spare_g1_c15 CLK ) //' $(SPARE_DEF) > $(SPARE_BAD_DEF)
-	@if python3 scripts/check_spares.py $(SPARE_BAD_DEF); then \
+	@if python3 scripts/check_spares.py $(SPARE_BAD_DEF) $(SPARES_USED); then \
 	  echo "the spare-cell check passed an untied input and a flop without its clock"; exit 1; \
 	fi; echo "the spare-cell check failed on an untied input and a flop without its clock, as it must"
+	@for spare in $(SPARES_USED); do \
+	  sed -e "s/( $$spare Y ) //" $(SPARE_DEF) > $(SPARE_BAD_DEF); \
+	  if python3 scripts/check_spares.py $(SPARE_BAD_DEF) $(SPARES_USED); then \
+	    echo "the spare-cell check passed $$spare without a load"; exit 1; \
+	  fi; echo "the spare-cell check failed on $$spare without a load, as it must"; \
+	done
 
 # The two parts drop in for each other: equal RTL, and equal outline, pins and metal obstructions
 # in the LEF abstracts of both views. The bad case moves one pin and changes one RTL file.
 PARTS_LEF_850 = $(BUILD)/views/pdct.lef
 PARTS_LEF_1G = $(BUILD)/views-1g/pdct.lef
-PARTS_WORK = $(GRADE_DIR)/parts
+PARTS_WORK = $(ECO_DIR_1.5-1g)/parts
+PARTS_RTL_850 = $(ECO_DIR_1.5)/src/rtl
+PARTS_RTL_1G = $(ECO_DIR_1.5-1g)/src/rtl
 .PHONY: parts-check parts-check-bad
 parts-check:
-	@$(MAKE) --no-print-directory eco-src ECO_RELEASE=1.2
-	@$(MAKE) --no-print-directory grade-src
+	@$(MAKE) --no-print-directory eco-src ECO_RELEASE=1.5
+	@$(MAKE) --no-print-directory eco-src ECO_RELEASE=1.5-1g
 	@test -f $(PARTS_LEF_850) -a -f $(PARTS_LEF_1G) || { echo "parts FAIL: no views of both parts (make)"; exit 1; }
-	python3 scripts/compare_parts.py $(ECO_DIR_1.2)/src/rtl $(GRADE_DIR)/src/rtl $(PARTS_LEF_850) $(PARTS_LEF_1G)
+	python3 scripts/compare_parts.py $(PARTS_RTL_850) $(PARTS_RTL_1G) $(PARTS_LEF_850) $(PARTS_LEF_1G)
 
 parts-check-bad: parts-check
 	rm -rf $(PARTS_WORK) && mkdir -p $(PARTS_WORK)
 	awk '/^  PIN ev_data\[5\]$$/ { pin = 1 } pin && /^ +RECT/ { printf "        RECT  %s %.3f %s %.3f ;\n", $$2, $$3 + 0.144, $$4, $$5 + 0.144; pin = 0; next } { print }' \
 	  $(PARTS_LEF_1G) > $(PARTS_WORK)/moved.lef
-	@if python3 scripts/compare_parts.py $(ECO_DIR_1.2)/src/rtl $(GRADE_DIR)/src/rtl $(PARTS_LEF_850) $(PARTS_WORK)/moved.lef; \
+	@if python3 scripts/compare_parts.py $(PARTS_RTL_850) $(PARTS_RTL_1G) $(PARTS_LEF_850) $(PARTS_WORK)/moved.lef; \
 	then echo "the parts check passed a pin one track off"; exit 1; else echo "the parts check failed on a moved pin, as it must"; fi
-	cp -r $(GRADE_DIR)/src/rtl $(PARTS_WORK)/rtl && echo '// changed' >> $(PARTS_WORK)/rtl/pdct_skid.sv
-	@if python3 scripts/compare_parts.py $(ECO_DIR_1.2)/src/rtl $(PARTS_WORK)/rtl $(PARTS_LEF_850) $(PARTS_LEF_1G); \
+	cp -r $(PARTS_RTL_1G) $(PARTS_WORK)/rtl && echo '// changed' >> $(PARTS_WORK)/rtl/pdct_skid.sv
+	@if python3 scripts/compare_parts.py $(PARTS_RTL_850) $(PARTS_WORK)/rtl $(PARTS_LEF_850) $(PARTS_LEF_1G); \
 	then echo "the parts check passed a changed RTL file"; exit 1; else echo "the parts check failed on a changed RTL file, as it must"; fi
 
 # Protocol models, outside CI
@@ -163,13 +209,14 @@ model:
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
 
-# Every bench run from 20 random start states, on the RTL of releases 1.0, 1.1 and 1.2 at the clocks
-# of both parts, outside CI. The three releases run side by side.
-BENCH_SEED_DESIGNS = design.json $(ECO_DIR_1.1)/design.json $(ECO_DIR_1.2)/design.json
+# Every bench run from 20 random start states, on the RTL of releases 1.0, 1.1, 1.2 and 1.5 at the
+# clocks of both parts, outside CI. The releases run side by side.
+BENCH_SEED_DESIGNS = design.json $(ECO_DIR_1.1)/design.json $(ECO_DIR_1.2)/design.json $(ECO_DIR_1.5)/design.json
 BENCH_SEED_PERIODS = 1.176 1.000
 bench-seeds:
 	@$(MAKE) --no-print-directory eco-src ECO_RELEASE=1.1
 	@$(MAKE) --no-print-directory eco-src ECO_RELEASE=1.2
+	@$(MAKE) --no-print-directory eco-src ECO_RELEASE=1.5
 	mkdir -p $(BUILD)/bench_seeds
 	for design in $(BENCH_SEED_DESIGNS); do \
 	  { status=0; for period in $(BENCH_SEED_PERIODS); do \
@@ -212,8 +259,8 @@ check-table-bad: check-table-sources
 	  echo "the check table passed a bench without the MAX_RETRY expiry check"; exit 1; \
 	fi; echo "the check table failed on a bench without the MAX_RETRY expiry check, as it must"
 
-# Runs on the release 1.2 RTL, built once for the checks below
-RTL_BENCH = DESIGN=$(ECO_DIR_1.2)/design.json TAG=rtl-1.2 JOBS=$(SIM_THREADS) BUILD=$(BUILD)
+# Runs on the release 1.5 RTL, built once for the checks below
+RTL_BENCH = DESIGN=$(ECO_DIR_1.5)/design.json TAG=rtl-1.5 JOBS=$(SIM_THREADS) BUILD=$(BUILD)
 
 # Named start-state regression cases on the RTL
 bench-cases:
@@ -225,18 +272,18 @@ bench-cases:
 # clocks, and a bench whose result stalls or idle event words follow an uninitialised variable
 # must fail that.
 stimulus-check:
-	@$(MAKE) --no-print-directory eco-src ECO_RELEASE=1.2
+	@$(MAKE) --no-print-directory eco-src ECO_RELEASE=1.5
 	$(RTL_BENCH) bash scripts/stimulus_check.sh
 
 STIMULUS_BAD = $(BUILD)/stimulus_bad
 STIMULUS_BAD_CASES = stimulus_from_start stimulus_fill_from_start
 stimulus-check-bad:
-	@$(MAKE) --no-print-directory eco-src ECO_RELEASE=1.2
+	@$(MAKE) --no-print-directory eco-src ECO_RELEASE=1.5
 	@for case in $(STIMULUS_BAD_CASES); do \
 	  rm -rf $(STIMULUS_BAD)/$$case && mkdir -p $(STIMULUS_BAD)/$$case || exit 1; \
-	  cp -r $(ECO_DIR_1.2)/src/tb $(STIMULUS_BAD)/$$case/tb; \
+	  cp -r $(ECO_DIR_1.5)/src/tb $(STIMULUS_BAD)/$$case/tb; \
 	  patch -s -p1 -d $(STIMULUS_BAD)/$$case < tests/cases/$$case.patch || exit 1; \
-	  jq --arg tb $(STIMULUS_BAD)/$$case/tb/ '.bench.files |= map(sub(".*/tb/"; $$tb))' $(ECO_DIR_1.2)/design.json \
+	  jq --arg tb $(STIMULUS_BAD)/$$case/tb/ '.bench.files |= map(sub(".*/tb/"; $$tb))' $(ECO_DIR_1.5)/design.json \
 	    > $(STIMULUS_BAD)/$$case/design.json; \
 	  if DESIGN=$(STIMULUS_BAD)/$$case/design.json TAG=$$case PERIODS=1.176 JOBS=$(SIM_THREADS) BUILD=$(BUILD) \
 	       bash scripts/stimulus_check.sh > $(STIMULUS_BAD)/$$case/check.log 2>&1; then \
@@ -249,15 +296,15 @@ stimulus-check-bad:
 # entry on every clock.
 SCAN_CLOCKS_BAD = $(BUILD)/scan_clocks_bad
 scan-clocks-check:
-	@$(MAKE) --no-print-directory eco-src ECO_RELEASE=1.2
+	@$(MAKE) --no-print-directory eco-src ECO_RELEASE=1.5
 	$(RTL_BENCH) PLUSARGS="+test=scan_clocks" STARTS="zero ones 3" RUNS_NAME=runs-scan-clocks bash scripts/bench_seeds.sh
 
 scan-clocks-check-bad:
-	@$(MAKE) --no-print-directory eco-src ECO_RELEASE=1.2
+	@$(MAKE) --no-print-directory eco-src ECO_RELEASE=1.5
 	rm -rf $(SCAN_CLOCKS_BAD) && mkdir -p $(SCAN_CLOCKS_BAD)
-	cp -r $(ECO_DIR_1.2)/src/rtl $(SCAN_CLOCKS_BAD)/rtl
+	cp -r $(ECO_DIR_1.5)/src/rtl $(SCAN_CLOCKS_BAD)/rtl
 	patch -s -p1 -d $(SCAN_CLOCKS_BAD) < tests/cases/skid_load_second.patch
-	jq '.files |= map(sub(".*/rtl/"; "$(SCAN_CLOCKS_BAD)/rtl/"))' $(ECO_DIR_1.2)/design.json > $(SCAN_CLOCKS_BAD)/design.json
+	jq '.files |= map(sub(".*/rtl/"; "$(SCAN_CLOCKS_BAD)/rtl/"))' $(ECO_DIR_1.5)/design.json > $(SCAN_CLOCKS_BAD)/design.json
 	@if DESIGN=$(SCAN_CLOCKS_BAD)/design.json TAG=scan-clocks-bad JOBS=$(SIM_THREADS) BUILD=$(BUILD) \
 	     PLUSARGS="+test=scan_clocks" STARTS="zero" bash scripts/bench_seeds.sh > $(SCAN_CLOCKS_BAD)/check.log 2>&1; then \
 	  tail -n 5 $(SCAN_CLOCKS_BAD)/check.log; echo "the scan-clock run passed the skid mutant"; exit 1; \
@@ -288,10 +335,15 @@ EQUIV_PLACED_DIR ?= $(BUILD)/equiv_placed
 equiv-placed: layout-def
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(LAYOUT_WORK)/pdct_placed.v EQUIV_DIR=$(EQUIV_PLACED_DIR)
 
-# Function checks of the sign-off command that need only the sources
+# Function checks of the sign-off command that need only the sources: coverage and mutants on the
+# RTL that ships, that of release 1.5, and the bench on every release and part
 CI_CHECKS ?= lock,design,bench,coverage,mutants
+ci-signoff-eco3:
+	@$(MAKE) --no-print-directory eco-src ECO_RELEASE=1.5
+	signoff run $(ECO3_SIGNOFF_CONFIG) --only $(CI_CHECKS) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_eco3
+
 ci-signoff:
-	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci
 
 ci-signoff-eco:
 	@$(MAKE) --no-print-directory eco-src ECO_RELEASE=1.1
@@ -304,13 +356,25 @@ ci-signoff-eco2:
 ci-signoff-grade: grade-src
 	signoff run $(GRADE_SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_grade
 
+ci-signoff-grade-eco:
+	@$(MAKE) --no-print-directory eco-src ECO_RELEASE=1.5-1g
+	signoff run $(GRADE_ECO_SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_grade_eco
+
+# The derivative's release 1.5 runs the same bench on the same RTL at the same clocks as the 850 MHz
+# part's, so only its design file is checked.
+ci-signoff-compact-eco:
+	@$(MAKE) --no-print-directory eco-src ECO_RELEASE=1.5-compact
+	signoff run $(COMPACT_ECO_SIGNOFF_CONFIG) --only lock,design -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_compact_eco
+
 # Latency of each event with the pipeline's issue register observed, on the release 1.2 sources,
 # and on two spoiled copies of them that it must fail. The large bench file builds at -O0, which
 # takes minutes where the default takes most of an hour.
 # LATENCY_RELEASE=1.3 runs it on the 1 GHz grade's sources at its clock.
-LATENCY_RELEASE ?= 1.2
+LATENCY_RELEASE ?= 1.5
 LATENCY_PERIOD_1.2 = 1.176
 LATENCY_PERIOD_1.3 = 1.000
+LATENCY_PERIOD_1.5 = 1.176
+LATENCY_PERIOD_1.5-1g = 1.000
 LATENCY_SOURCES = $(ECO_DIR_$(LATENCY_RELEASE))/src
 LATENCY_DIR = $(ECO_DIR_$(LATENCY_RELEASE))/latency
 LATENCY_RUN = OPT=-O0 JOBS=$(SIM_THREADS) FLOW_HOME=$(FLOW_HOME) PERIOD_NS=$(LATENCY_PERIOD_$(LATENCY_RELEASE)) \
@@ -338,10 +402,11 @@ latency-check-bad:
 # CI runs its steps in four chains side by side, each in folders of its own, after the sources of
 # every release are made once: the sign-off command's function checks (8 cores) and then the
 # derivative's flow through placement with its checks (7 cores); the RTL bench runs, which share
-# one build of the release 1.2 bench (4 threads); and the latency checks followed by the 850 MHz
+# one build of the release 1.5 bench (4 threads); and the latency checks followed by the 850 MHz
 # flow through placement with its checks (4 to 8 threads). A chain goes on past a failed step,
 # and CI fails if any step of any chain failed.
-CI_SIGNOFF_STEPS = ci-signoff ci-signoff-eco ci-signoff-eco2 ci-signoff-grade
+CI_SIGNOFF_STEPS = ci-signoff-eco3 ci-signoff ci-signoff-eco ci-signoff-eco2 ci-signoff-grade ci-signoff-grade-eco \
+                   ci-signoff-compact-eco
 CI_COMPACT_STEPS = layout-place layout-def equiv-placed early layout-check layout-check-bad
 CI_BENCH_STEPS = bench-cases stimulus-check stimulus-check-bad check-table check-table-bad \
                  scan-clocks-check scan-clocks-check-bad
@@ -352,8 +417,9 @@ CI_CHAINS = signoff compact bench flow
 
 ci:
 	$(MAKE) --no-print-directory cells grade-src compact-src
-	$(MAKE) --no-print-directory eco-src ECO_RELEASE=1.1
-	$(MAKE) --no-print-directory eco-src ECO_RELEASE=1.2
+	for release in 1.1 1.2 1.5 1.5-1g 1.5-compact; do \
+	  $(MAKE) --no-print-directory eco-src ECO_RELEASE=$$release || exit 1; \
+	done
 	rm -rf $(BUILD)/ci && mkdir -p $(BUILD)/ci
 	{ CI_LOGS=$(BUILD)/ci/signoff bash scripts/run_steps.sh $(CI_SIGNOFF_STEPS) > $(BUILD)/ci/signoff.log 2>&1; \
 	    echo $$? > $(BUILD)/ci/signoff.status; \
@@ -377,7 +443,8 @@ own_checks_eco = ECO_RELEASE=$1 CHECK_WORK=$(ECO_WORK_$1) CHECK_VARIANT=$(ECO_VA
                  CHECK_REPORT=$(ECO_DIR_$1)/reports/cells.txt SIM_DIR=$(ECO_DIR_$1)/sim XCHECK_SOURCE_DIR=$(ECO_DIR_$1)/src \
                  XCHECK_NETLIST=$(ECO_DIR_$1)/synth/pdct.v SCAN_NETLIST=$(ECO_RESULTS_$1)/6_final.v
 OWN_CHECKS_1.1 = $(call own_checks_eco,1.1) $(VIEWS_1.1)
-OWN_CHECKS_1.2 = $(call own_checks_eco,1.2)
+OWN_CHECKS_1.2 = $(call own_checks_eco,1.2) $(VIEWS_1.2) LATENCY_RELEASE=1.2
+OWN_CHECKS_1.5 = $(call own_checks_eco,1.5)
 OWN_CHECKS_1G = $(GRADE) $(GRADE_VIEWS) CHECK_REPORT=$(GRADE_DIR)/reports/cells.txt SIM_DIR=$(GRADE_DIR)/sim \
                 XCHECK_SOURCE_DIR=$(GRADE_DIR)/src XCHECK_NETLIST=$(GRADE_DIR)/synth/pdct.v \
                 SCAN_NETLIST=$(GRADE_RESULTS)/6_final.v CLOCK_SDC=$(CURDIR)/constraints/pdct1g_func.sdc \
@@ -387,8 +454,15 @@ OWN_CHECKS_C = $(COMPACT) $(COMPACT_VIEWS) CHECK_REPORT=$(COMPACT_DIR)/reports/c
                XCHECK_SOURCE_DIR=$(COMPACT_DIR)/src XCHECK_NETLIST=$(COMPACT_DIR)/synth/pdct.v \
                SCAN_NETLIST=$(COMPACT_RESULTS)/6_final.v
 
-# Own checks of the grade's and the derivative's layouts
-.PHONY: own-checks-1g own-checks-compact
+# The spares that eco/1.5-1g-netlist.tcl and eco/1.5-compact-netlist.tcl wire in, each the nearest
+# unused NAND2 to its pins
+OWN_CHECKS_1G_ECO = $(GRADE_ECO) $(call own_checks_eco,1.5-1g) $(GRADE_ECO_VIEWS) \
+                    CLOCK_SDC=$(CURDIR)/constraints/pdct1g_func.sdc LATENCY_RELEASE=1.5-1g SPARES_USED=spare_g6_c3
+OWN_CHECKS_C_ECO = $(COMPACT_ECO) $(call own_checks_eco,1.5-compact) $(COMPACT_ECO_VIEWS) SPARES_USED=spare_g12_c5
+
+# Own checks of the grade's and the derivative's layouts, the first two on their own layouts and
+# the last two on their release 1.5 ECOs
+.PHONY: own-checks-1g own-checks-compact own-checks-1g-eco own-checks-compact-eco
 own-checks-1g:
 	CI_LOGS=$(GRADE_DIR)/own_checks $(OWN_CHECKS_1G) bash scripts/run_steps.sh layout-def $(OWN_CHECKS) \
 	  spare-check spare-check-bad latency-check latency-check-bad
@@ -397,39 +471,55 @@ own-checks-compact:
 	CI_LOGS=$(COMPACT_DIR)/own_checks $(OWN_CHECKS_C) bash scripts/run_steps.sh layout-def $(OWN_CHECKS) \
 	  spare-check spare-check-bad
 
-# Whole sign-off of the three releases and the 1 GHz grade from a clean build. The grade's layout is
-# built beside the 850 MHz layouts, on 7 of the 15 cores. The command then runs on each, one at a
-# time, and the project's own checks run on each final layout, the grade's beside the command.
+own-checks-1g-eco:
+	CI_LOGS=$(ECO_DIR_1.5-1g)/own_checks $(OWN_CHECKS_1G_ECO) bash scripts/run_steps.sh eco-layout $(OWN_CHECKS) \
+	  spare-check spare-check-bad latency-check latency-check-bad
+
+own-checks-compact-eco:
+	CI_LOGS=$(ECO_DIR_1.5-compact)/own_checks $(OWN_CHECKS_C_ECO) bash scripts/run_steps.sh eco-layout $(OWN_CHECKS) \
+	  spare-check spare-check-bad
+
+# Whole sign-off of every release and part from a clean build. The grade's and the derivative's
+# layouts and ECOs are built beside the 850 MHz layouts, on 7 of the 15 cores. The command then runs
+# on each, one at a time, and the project's own checks run on each final layout, those of the grade
+# and the derivative beside the command.
+SIGNOFF_CONFIGS = $(SIGNOFF_CONFIG) $(ECO_SIGNOFF_CONFIG) $(ECO2_SIGNOFF_CONFIG) $(GRADE_SIGNOFF_CONFIG) \
+                  $(COMPACT_SIGNOFF_CONFIG) $(ECO3_SIGNOFF_CONFIG) $(GRADE_ECO_SIGNOFF_CONFIG) \
+                  $(COMPACT_ECO_SIGNOFF_CONFIG)
+SIGNOFF_PARTS = own-checks-1g own-checks-1g-eco own-checks-compact own-checks-compact-eco
 signoff:
 	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/cells $(BUILD)/sim $(BUILD)/views* $(BUILD)/equiv* \
-	  $(ECO_DIR_1.1) $(ECO_DIR_1.2) $(GRADE_DIR) $(COMPACT_DIR)
+	  $(ECO_DIR_1.1) $(ECO_DIR_1.2) $(ECO_DIR_1.5) $(GRADE_DIR) $(COMPACT_DIR) $(ECO_DIR_1.5-1g) $(ECO_DIR_1.5-compact)
 	$(MAKE) --no-print-directory cells grade-src compact-src
 	mkdir -p $(BUILD)/logs
 	{ $(MAKE) --no-print-directory grade-layout-final > $(BUILD)/logs/grade_layout.log 2>&1 && \
-	    $(MAKE) --no-print-directory compact-layout-final > $(BUILD)/logs/compact_layout.log 2>&1; \
+	    $(MAKE) --no-print-directory grade-1.5-eco-synth grade-1.5-eco-layout >> $(BUILD)/logs/grade_layout.log 2>&1 && \
+	    $(MAKE) --no-print-directory compact-layout-final > $(BUILD)/logs/compact_layout.log 2>&1 && \
+	    $(MAKE) --no-print-directory compact-1.5-eco-synth compact-1.5-eco-layout >> $(BUILD)/logs/compact_layout.log 2>&1; \
 	    echo $$? > $(BUILD)/logs/grade_layout.status; } & \
 	  status=0; $(MAKE) --no-print-directory layout-final && \
 	  $(MAKE) --no-print-directory eco-synth eco-layout ECO_RELEASE=1.1 && \
-	  $(MAKE) --no-print-directory eco-synth eco-layout ECO_RELEASE=1.2 || status=1; \
+	  $(MAKE) --no-print-directory eco-synth eco-layout ECO_RELEASE=1.2 && \
+	  $(MAKE) --no-print-directory eco-synth eco-layout ECO_RELEASE=1.5 || status=1; \
 	  wait; tail -n 3 $(BUILD)/logs/grade_layout.log $(BUILD)/logs/compact_layout.log; \
 	  test $$status -eq 0 && test "$$(cat $(BUILD)/logs/grade_layout.status)" = 0
 	status=0; \
-	  { $(MAKE) --no-print-directory own-checks-1g > $(BUILD)/logs/grade_own_checks.log 2>&1; \
-	    echo $$? > $(BUILD)/logs/grade_own_checks.status; \
-	    $(MAKE) --no-print-directory own-checks-compact > $(BUILD)/logs/compact_own_checks.log 2>&1; \
-	    echo $$? > $(BUILD)/logs/compact_own_checks.status; } & \
-	  signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --record || status=1; \
-	  signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --record || status=1; \
-	  signoff run $(ECO2_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --record || status=1; \
-	  signoff run $(GRADE_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --record || status=1; \
-	  signoff run $(COMPACT_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --record || status=1; \
+	  { for part in $(SIGNOFF_PARTS); do \
+	      $(MAKE) --no-print-directory $$part > $(BUILD)/logs/$$part.log 2>&1; \
+	      echo $$? > $(BUILD)/logs/$$part.status; \
+	    done; } & \
+	  for config in $(SIGNOFF_CONFIGS); do \
+	    signoff run $$config -j $(SIGNOFF_CORES) --record || status=1; \
+	  done; \
 	  CI_LOGS=$(BUILD)/own_checks $(OWN_CHECKS_1.0) bash scripts/run_steps.sh layout-def $(OWN_CHECKS) || status=1; \
 	  CI_LOGS=$(ECO_DIR_1.1)/own_checks $(OWN_CHECKS_1.1) bash scripts/run_steps.sh eco-layout $(OWN_CHECKS) || status=1; \
 	  CI_LOGS=$(ECO_DIR_1.2)/own_checks $(OWN_CHECKS_1.2) bash scripts/run_steps.sh eco-layout $(OWN_CHECKS) \
 	    latency-check latency-check-bad || status=1; \
-	  wait; echo "own checks of the 1 GHz grade:"; grep '^ci:' $(BUILD)/logs/grade_own_checks.log; \
-	  test "$$(cat $(BUILD)/logs/grade_own_checks.status)" = 0 || status=1; \
-	  echo "own checks of the compact derivative:"; grep '^ci:' $(BUILD)/logs/compact_own_checks.log; \
-	  test "$$(cat $(BUILD)/logs/compact_own_checks.status)" = 0 || status=1; \
-	  CI_LOGS=$(GRADE_DIR)/own_checks bash scripts/run_steps.sh parts-check parts-check-bad || status=1; \
+	  CI_LOGS=$(ECO_DIR_1.5)/own_checks $(OWN_CHECKS_1.5) bash scripts/run_steps.sh eco-layout $(OWN_CHECKS) \
+	    latency-check latency-check-bad || status=1; \
+	  wait; for part in $(SIGNOFF_PARTS); do \
+	    echo "$$part:"; grep '^ci:' $(BUILD)/logs/$$part.log; \
+	    test "$$(cat $(BUILD)/logs/$$part.status)" = 0 || status=1; \
+	  done; \
+	  CI_LOGS=$(ECO_DIR_1.5-1g)/own_checks bash scripts/run_steps.sh parts-check parts-check-bad || status=1; \
 	  exit $$status

@@ -1,7 +1,10 @@
 #!/usr/bin/env python3
 """Spare cells of a final DEF against the plan: 20 groups of the planned mix, each input tied low by
 its group's tie cell, no output loaded, every flop clocked from the clk or hclk port through
-buffers only, two groups on hclk."""
+buffers only, two groups on hclk. Spares that an ECO has wired in are named after the DEF, and
+each of them must be off its tie net and drive a load.
+
+usage: check_spares.py DEF [USED_SPARE ...]"""
 import collections
 import re
 import sys
@@ -28,6 +31,7 @@ def check(name, ok, detail):
 
 def main():
     text = open(sys.argv[1]).read()
+    used = set(sys.argv[2:])
     masters = {}
     components = text[text.index("\nCOMPONENTS "):text.index("\nEND COMPONENTS")]
     for line in components.splitlines():
@@ -79,7 +83,7 @@ def main():
         low = net_of_pin.get((ties[0], "L"))
         tied = collections.Counter(instance for instance, pin in pins_of_net.get(low, []) if pin in INPUTS)
         for name in members:
-            if name in ties:
+            if name in ties or name in used:
                 continue
             if tied[name] != INPUT_COUNT[masters[name].split("_")[0]]:
                 untied.append(f"{name} ({tied[name]} tied)")
@@ -96,6 +100,20 @@ def main():
                     unclocked.append(name)
                 else:
                     clock_ports[port] += 1
+    spare_names = {name for members in groups.values() for name in members}
+    idle = []
+    for name in sorted(used):
+        if name not in spare_names or masters[name].startswith("TIE"):
+            idle.append(f"{name} (no spare)")
+            continue
+        group = int(re.match(r"spare_g(\d+)_", name).group(1))
+        ties = [member for member in groups[group] if masters[member].startswith("TIELO")]
+        low = net_of_pin.get((ties[0], "L")) if len(ties) == 1 else None
+        inputs = [net for (instance, pin), net in net_of_pin.items() if instance == name and pin in INPUTS]
+        outputs = [net for (instance, pin), net in net_of_pin.items() if instance == name and pin in OUTPUTS]
+        if low in inputs or not any(len(pins_of_net[net]) > 1 for net in outputs):
+            idle.append(name)
+    check("used", not idle, f"{len(used)} spares named as wired in, {len(idle)} of them still tied or unloaded {idle[:3]}")
     check("mix", not wrong_mix, f"{len(wrong_mix)} groups off the planned mix and one tie cell {wrong_mix[:3]}")
     check("inputs_tied", not untied, f"{len(untied)} spare inputs not on their group's tie net {untied[:3]}")
     check("outputs_open", not loaded, f"{len(loaded)} spare outputs with a load {loaded[:3]}")
