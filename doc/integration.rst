@@ -523,6 +523,31 @@ the event rates (725, 752, 766 and 792 M/s in the four line-rate runs, as on the
 the RTL is the same) are those of the 850 MHz part. The derivative holds 320 spare cells in 20
 groups for later metal-only changes, as the 1 GHz grade does.
 
+Release 1.5
+===========
+
+Release 1.5 mends STATUS.config_pending on all three parts. A STATUS read whose address phase
+lay in the data phase of a configuration write returned config_pending 0, so software that
+wrote a period and polled STATUS left its loop before the new value was in use. Such a read now
+returns config_pending 1 (*PDCT interface*, section Registers). The change was made on each
+routed database (*Release 1.5 ECO*): one new cell beside the AHB-Lite slave of the 850 MHz part,
+and one spare NAND2 wired in on the grade and on the derivative, a change in metal only. No port,
+pin, macro, clock-tree cell or placed cell moved.
+
+For the chip this means:
+
+* The ports, the pin order and shapes, the LEF abstracts, the scan chains and the hand-off SDC
+  of each part are those of its previous release.
+* The Liberty models differ from the previous release's only where the change and the rerouted
+  nets touch the fabric arcs, and in the 850 MHz part's cell area (one AND2).
+* The netlists hold the change, and the GDS and SPEF are written anew.
+* The grade's hand-off SDC budgets the five ``clk`` port groups up to 2.3 ps apart from the
+  sign-off constraints at SS. The sign-off constraints count those budgets from the register
+  whose midway arrival is nearest the mean, and after the change that is a register with a
+  narrower spread between early and late arrival. The hand-off SDC still counts from the
+  register nearest the mean early and the mean late arrival, as before. The project's check
+  allows 2 ps, so this is listed as open.
+
 Release 1.2
 ===========
 
