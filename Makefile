@@ -461,7 +461,8 @@ OWN_CHECKS_1G_ECO = $(GRADE_ECO) $(call own_checks_eco,1.5-1g) $(GRADE_ECO_VIEWS
 OWN_CHECKS_C_ECO = $(COMPACT_ECO) $(call own_checks_eco,1.5-compact) $(COMPACT_ECO_VIEWS) SPARES_USED=spare_g12_c5
 
 # Own checks of the grade's and the derivative's layouts, the first two on their own layouts and
-# the last two on their release 1.5 ECOs
+# the last two on their release 1.5 ECOs. The spoiled clock report reads the part's placed DEF,
+# which layout-def writes.
 .PHONY: own-checks-1g own-checks-compact own-checks-1g-eco own-checks-compact-eco
 own-checks-1g:
 	CI_LOGS=$(GRADE_DIR)/own_checks $(OWN_CHECKS_1G) bash scripts/run_steps.sh layout-def $(OWN_CHECKS) \
@@ -472,21 +473,21 @@ own-checks-compact:
 	  spare-check spare-check-bad
 
 own-checks-1g-eco:
-	CI_LOGS=$(ECO_DIR_1.5-1g)/own_checks $(OWN_CHECKS_1G_ECO) bash scripts/run_steps.sh eco-layout $(OWN_CHECKS) \
+	CI_LOGS=$(ECO_DIR_1.5-1g)/own_checks $(OWN_CHECKS_1G_ECO) bash scripts/run_steps.sh layout-def eco-layout $(OWN_CHECKS) \
 	  spare-check spare-check-bad latency-check latency-check-bad
 
 own-checks-compact-eco:
-	CI_LOGS=$(ECO_DIR_1.5-compact)/own_checks $(OWN_CHECKS_C_ECO) bash scripts/run_steps.sh eco-layout $(OWN_CHECKS) \
+	CI_LOGS=$(ECO_DIR_1.5-compact)/own_checks $(OWN_CHECKS_C_ECO) bash scripts/run_steps.sh layout-def eco-layout $(OWN_CHECKS) \
 	  spare-check spare-check-bad
 
 # Whole sign-off of every release and part from a clean build. The grade's and the derivative's
 # layouts and ECOs are built beside the 850 MHz layouts, on 7 of the 15 cores. The command then runs
 # on each, one at a time, and the project's own checks run on each final layout, those of the grade
-# and the derivative beside the command.
-SIGNOFF_CONFIGS = $(SIGNOFF_CONFIG) $(ECO_SIGNOFF_CONFIG) $(ECO2_SIGNOFF_CONFIG) $(GRADE_SIGNOFF_CONFIG) \
-                  $(COMPACT_SIGNOFF_CONFIG) $(ECO3_SIGNOFF_CONFIG) $(GRADE_ECO_SIGNOFF_CONFIG) \
-                  $(COMPACT_ECO_SIGNOFF_CONFIG)
-SIGNOFF_PARTS = own-checks-1g own-checks-1g-eco own-checks-compact own-checks-compact-eco
+# and the derivative beside the command. The parts as they ship come first.
+SIGNOFF_CONFIGS = $(ECO3_SIGNOFF_CONFIG) $(GRADE_ECO_SIGNOFF_CONFIG) $(COMPACT_ECO_SIGNOFF_CONFIG) \
+                  $(SIGNOFF_CONFIG) $(ECO_SIGNOFF_CONFIG) $(ECO2_SIGNOFF_CONFIG) $(GRADE_SIGNOFF_CONFIG) \
+                  $(COMPACT_SIGNOFF_CONFIG)
+SIGNOFF_PARTS = own-checks-1g-eco own-checks-compact-eco own-checks-1g own-checks-compact
 signoff:
 	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/cells $(BUILD)/sim $(BUILD)/views* $(BUILD)/equiv* \
 	  $(ECO_DIR_1.1) $(ECO_DIR_1.2) $(ECO_DIR_1.5) $(GRADE_DIR) $(COMPACT_DIR) $(ECO_DIR_1.5-1g) $(ECO_DIR_1.5-compact)
@@ -508,14 +509,17 @@ signoff:
 	      $(MAKE) --no-print-directory $$part > $(BUILD)/logs/$$part.log 2>&1; \
 	      echo $$? > $(BUILD)/logs/$$part.status; \
 	    done; } & \
-	  for config in $(SIGNOFF_CONFIGS); do \
+	  for config in $(wordlist 1,3,$(SIGNOFF_CONFIGS)); do \
+	    signoff run $$config -j $(SIGNOFF_CORES) --record || status=1; \
+	  done; \
+	  CI_LOGS=$(ECO_DIR_1.5)/own_checks $(OWN_CHECKS_1.5) bash scripts/run_steps.sh layout-def eco-layout $(OWN_CHECKS) \
+	    latency-check latency-check-bad || status=1; \
+	  for config in $(wordlist 4,$(words $(SIGNOFF_CONFIGS)),$(SIGNOFF_CONFIGS)); do \
 	    signoff run $$config -j $(SIGNOFF_CORES) --record || status=1; \
 	  done; \
 	  CI_LOGS=$(BUILD)/own_checks $(OWN_CHECKS_1.0) bash scripts/run_steps.sh layout-def $(OWN_CHECKS) || status=1; \
 	  CI_LOGS=$(ECO_DIR_1.1)/own_checks $(OWN_CHECKS_1.1) bash scripts/run_steps.sh eco-layout $(OWN_CHECKS) || status=1; \
 	  CI_LOGS=$(ECO_DIR_1.2)/own_checks $(OWN_CHECKS_1.2) bash scripts/run_steps.sh eco-layout $(OWN_CHECKS) \
-	    latency-check latency-check-bad || status=1; \
-	  CI_LOGS=$(ECO_DIR_1.5)/own_checks $(OWN_CHECKS_1.5) bash scripts/run_steps.sh eco-layout $(OWN_CHECKS) \
 	    latency-check latency-check-bad || status=1; \
 	  wait; for part in $(SIGNOFF_PARTS); do \
 	    echo "$$part:"; grep '^ci:' $(BUILD)/logs/$$part.log; \
