@@ -15,9 +15,9 @@ Figures marked release-1.0 come from the release run of version 1.0, ``make sign
 sign-off command's release check on a clean checkout of the release commit, recorded in
 *Release 1.0*. Figures marked release-1.1, release-1.2 and release-1.3 come from the same runs
 of versions 1.1, 1.2 and 1.3, recorded in *Release 1.1*, *Release 1.2* and *Release 1.3*. The
-build of release 1.2 made the hand-off views of the 850 MHz part described here, and the build
-of release 1.3 those of the 1 GHz grade, with the 850 MHz views again byte for byte in their
-LEF. Release 1.3.1 changed only the testbench, and its release run (release-1.3.1, recorded in
+hand-off views described here are those of release 1.5, which differ from the views that the
+builds of releases 1.2, 1.3 and 1.4 made only as given under Release 1.5, and figures marked
+release-1.5 come from its release run (*Release 1.5*). Release 1.3.1 changed only the testbench, and its release run (release-1.3.1, recorded in
 *Release 1.3.1*) rebuilt both layouts byte for byte. Of the figures here, only the event rates
 of the testbench's runs moved, because the testbench now draws a different stimulus stream.
 
@@ -291,11 +291,11 @@ in all three, so a chip instances one of them and reads the views of that part o
      - 156.978 BY 309.69
      - 140.238 BY 269.73
    * - Liberty ``area`` of ``pdct``
-     - 25,258.818
+     - 25,258.906
      - 25,340.291
      - 25,346.327
    * - Cell report: logic cells, SLVT share
-     - 31,791, 0%
+     - 31,792, 0%
      - 32,291, 7.85%
      - 32,728, 0%
    * - Hand-off SDC
@@ -536,10 +536,18 @@ pin, macro, clock-tree cell or placed cell moved.
 
 For the chip this means:
 
-* The ports, the pin order and shapes, the LEF abstracts, the scan chains and the hand-off SDC
-  of each part are those of its previous release.
-* The Liberty models differ from the previous release's only where the change and the rerouted
-  nets touch the fabric arcs, and in the 850 MHz part's cell area (one AND2).
+* The ports, the pin order and shapes, the LEF abstracts and the scan chains are those of each
+  part's previous release, byte for byte. The cell reports differ only in the 850 MHz part's one
+  added logic cell.
+* The hand-off SDC of the 850 MHz part is that of release 1.2 byte for byte. The grade's differs
+  only in a comment figure, and the derivative's takes another ``hclk`` reference register of
+  the same mean arrival (``u_cdc_fabric.config_hold[36]`` for ``[55]``).
+* The Liberty models keep every ``clk`` arc and the minimum ``clk`` period. The minimum ``hclk``
+  period at SS, which the STATUS path through the change sets, rises from 761.7 to 763.6 ps on
+  the 850 MHz part, from 681.9 to 716.2 ps on the grade and from 634.7 to 685.7 ps on the
+  derivative, where the spare stands 25 to 27 µm from the logic, all far under the 2,500 ps of
+  ``hclk``. Other arcs move by at most 2 ps, and the 850 MHz part's cell area grows by one AND2
+  to 25,258.906 µm².
 * The netlists hold the change, and the GDS and SPEF are written anew.
 * The grade's hand-off SDC budgets the five ``clk`` port groups up to 2.3 ps apart from the
   sign-off constraints at SS. The sign-off constraints count those budgets from the register
