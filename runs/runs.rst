@@ -329,3 +329,53 @@ that the run did not produce.
      - 0 (deck)
      - 4,793
      - release_1.4.rst
+   * - eco-1.5-early
+     - 0f3ac5d
+     - the three release 1.5 ECOs and every sign-off check on each but the function and project checks (``try-pdct_eco3``, ``try-pdct1g_eco``, ``try-pdctc_eco``): every layout, logic and timing check passes
+     - +73.3, +68.0, +124.2
+     - 0
+     - +7.5, +5.7, +7.6
+     - \-
+     - 0 (deck)
+     - 4,706, 4,787, 4,793
+     - eco_1.5.rst
+   * - ci-eco3-1.5
+     - 0f3ac5d
+     - lock, design, bench, coverage and mutants on ``pdct-eco3``: bench 16 of 16, lines 99.63%, branches 96.77%, mutants 26 of 30 and 20 of 20
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - eco_1.5.rst
+   * - views-1g-1.5
+     - 0f3ac5d
+     - the grade's release 1.5 views: the hand-off SDC check fails at SS by 0.28 ps over its 2 ps bar after the sign-off constraints' budget reference moved
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - eco_1.5.rst
+   * - release-1.5
+     - e7137f3
+     - clean rebuild of all eight layouts and ECOs and their whole sign-off: all eight pass, the five earlier DEFs as in release-1.4; own checks pass but the grade's 1.5 views check
+     - +73.3, +68.0, +124.2
+     - 0
+     - +7.5, +5.7, +7.6
+     - \-
+     - 0 (deck)
+     - 4,706, 4,787, 4,793
+     - release_1.5.rst
+   * - ci-1.5
+     - e7137f3
+     - CI on a clean clone with an empty HOME, at the lowest priority beside release-1.5: all 35 steps pass in 48 min
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - release_1.5.rst

@@ -83,6 +83,39 @@ pdct-eco2,setup_slack_ns,0.073275
 pdct-eco2,synth_cells,26575
 pdct-eco2,timed_endpoints,28577
 pdct-eco2,wire_length_um,430809
+pdct-eco3,bench_blocked_expiry_event_rate_mps,792
+pdct-eco3,bench_chase_checked_sends,48
+pdct-eco3,bench_chase_longest_cycles,14
+pdct-eco3,bench_cycles,56136
+pdct-eco3,bench_event_rate_mps,766
+pdct-eco3,bench_fast_slot_link_event_rate_mps,319
+pdct-eco3,bench_fast_slot_link_rate_bound_mps,109
+pdct-eco3,bench_fast_slot_longest_stop_cycles,8
+pdct-eco3,bench_forced_turn_longest_cycles,0
+pdct-eco3,bench_forced_turns_bounded,0
+pdct-eco3,bench_forced_turns_waited,0
+pdct-eco3,bench_last_tag_credit_longest_gap,2
+pdct-eco3,bench_last_tag_credit_sends,3
+pdct-eco3,bench_link_loss_check_cycles,40
+pdct-eco3,bench_lone_check_cycles,25
+pdct-eco3,bench_owed_check_cycles,7
+pdct-eco3,bench_pending_write_check_cycles,171
+pdct-eco3,bench_stimulus_digest,2.94009e+09
+pdct-eco3,bench_workload_end_ns,46358
+pdct-eco3,bench_workload_start_ns,7204
+pdct-eco3,cell_area_um2,4705.78
+pdct-eco3,core_area_um2,46617.2
+pdct-eco3,die_area_um2,48614.5
+pdct-eco3,excepted_endpoints,12332
+pdct-eco3,exceptions,16
+pdct-eco3,hold_slack_ns,0.007527
+pdct-eco3,max_delays_ns,1.176
+pdct-eco3,period_ns,1.176
+pdct-eco3,power_mw,90.767
+pdct-eco3,setup_slack_ns,0.073275
+pdct-eco3,synth_cells,26589
+pdct-eco3,timed_endpoints,28577
+pdct-eco3,wire_length_um,430811
 pdct1g,bench_blocked_expiry_event_rate_mps,931
 pdct1g,bench_chase_checked_sends,48
 pdct1g,bench_chase_longest_cycles,14
@@ -116,6 +149,39 @@ pdct1g,setup_slack_ns,0.068024
 pdct1g,synth_cells,26288
 pdct1g,timed_endpoints,28577
 pdct1g,wire_length_um,425798
+pdct1g-eco,bench_blocked_expiry_event_rate_mps,931
+pdct1g-eco,bench_chase_checked_sends,48
+pdct1g-eco,bench_chase_longest_cycles,14
+pdct1g-eco,bench_cycles,56170
+pdct1g-eco,bench_event_rate_mps,900
+pdct1g-eco,bench_fast_slot_link_event_rate_mps,376
+pdct1g-eco,bench_fast_slot_link_rate_bound_mps,129
+pdct1g-eco,bench_fast_slot_longest_stop_cycles,8
+pdct1g-eco,bench_forced_turn_longest_cycles,0
+pdct1g-eco,bench_forced_turns_bounded,0
+pdct1g-eco,bench_forced_turns_waited,0
+pdct1g-eco,bench_last_tag_credit_longest_gap,2
+pdct1g-eco,bench_last_tag_credit_sends,3
+pdct1g-eco,bench_link_loss_check_cycles,40
+pdct1g-eco,bench_lone_check_cycles,25
+pdct1g-eco,bench_owed_check_cycles,7
+pdct1g-eco,bench_pending_write_check_cycles,171
+pdct1g-eco,bench_stimulus_digest,3.07896e+09
+pdct1g-eco,bench_workload_end_ns,39445
+pdct1g-eco,bench_workload_start_ns,6130
+pdct1g-eco,cell_area_um2,4787.17
+pdct1g-eco,core_area_um2,46617.2
+pdct1g-eco,die_area_um2,48614.5
+pdct1g-eco,excepted_endpoints,12332
+pdct1g-eco,exceptions,16
+pdct1g-eco,hold_slack_ns,0.005699
+pdct1g-eco,max_delays_ns,1
+pdct1g-eco,period_ns,1
+pdct1g-eco,power_mw,107.516
+pdct1g-eco,setup_slack_ns,0.068024
+pdct1g-eco,synth_cells,26162
+pdct1g-eco,timed_endpoints,28577
+pdct1g-eco,wire_length_um,425875
 pdctc,bench_blocked_expiry_event_rate_mps,792
 pdctc,bench_chase_checked_sends,48
 pdctc,bench_chase_longest_cycles,14
@@ -149,3 +215,36 @@ pdctc,setup_slack_ns,0.12572
 pdctc,synth_cells,26575
 pdctc,timed_endpoints,28577
 pdctc,wire_length_um,435204
+pdctc-eco,bench_blocked_expiry_event_rate_mps,792
+pdctc-eco,bench_chase_checked_sends,48
+pdctc-eco,bench_chase_longest_cycles,14
+pdctc-eco,bench_cycles,56136
+pdctc-eco,bench_event_rate_mps,766
+pdctc-eco,bench_fast_slot_link_event_rate_mps,319
+pdctc-eco,bench_fast_slot_link_rate_bound_mps,109
+pdctc-eco,bench_fast_slot_longest_stop_cycles,8
+pdctc-eco,bench_forced_turn_longest_cycles,0
+pdctc-eco,bench_forced_turns_bounded,0
+pdctc-eco,bench_forced_turns_waited,0
+pdctc-eco,bench_last_tag_credit_longest_gap,2
+pdctc-eco,bench_last_tag_credit_sends,3
+pdctc-eco,bench_link_loss_check_cycles,40
+pdctc-eco,bench_lone_check_cycles,25
+pdctc-eco,bench_owed_check_cycles,7
+pdctc-eco,bench_pending_write_check_cycles,171
+pdctc-eco,bench_stimulus_digest,2.94009e+09
+pdctc-eco,bench_workload_end_ns,46358
+pdctc-eco,bench_workload_start_ns,7204
+pdctc-eco,cell_area_um2,4793.2
+pdctc-eco,core_area_um2,36074
+pdctc-eco,die_area_um2,37826.4
+pdctc-eco,excepted_endpoints,12332
+pdctc-eco,exceptions,16
+pdctc-eco,hold_slack_ns,0.007552
+pdctc-eco,max_delays_ns,1.176
+pdctc-eco,period_ns,1.176
+pdctc-eco,power_mw,91.0526
+pdctc-eco,setup_slack_ns,0.124212
+pdctc-eco,synth_cells,26589
+pdctc-eco,timed_endpoints,28577
+pdctc-eco,wire_length_um,435276
