@@ -45,8 +45,9 @@ foreach line $lines {
     }
     if {![llength $budgets]} {
       lappend out "# The timer counts a -max delay from the reference register's late clock arrival and a -min"
-      lappend out "# delay from its early one. Each reference is the register nearest the mean early and mean late"
-      lappend out "# arrival of its clock's registers at [join $corners { and }]: [join [dict values $notes] {, }]."
+      lappend out "# delay from its early one. Each reference is the register whose early and late arrivals are"
+      lappend out "# nearest those of the register that the project's constraints take, from the mean clock"
+      lappend out "# arrival, at each of [join $corners { and }]: [join [dict values $notes] {, }]."
     }
     set escaped [string map {[ \\[ ] \\]} [dict get $pins $clock]]
     lappend out "${indent}set ${name}_reference \[get_pins {$escaped}\]"
