@@ -279,17 +279,19 @@ STIMULUS_BAD = $(BUILD)/stimulus_bad
 STIMULUS_BAD_CASES = stimulus_from_start stimulus_fill_from_start
 stimulus-check-bad:
 	@$(MAKE) --no-print-directory eco-src ECO_RELEASE=1.5
-	@for case in $(STIMULUS_BAD_CASES); do \
-	  rm -rf $(STIMULUS_BAD)/$$case && mkdir -p $(STIMULUS_BAD)/$$case || exit 1; \
-	  cp -r $(ECO_DIR_1.5)/src/tb $(STIMULUS_BAD)/$$case/tb; \
-	  patch -s -p1 -d $(STIMULUS_BAD)/$$case < tests/cases/$$case.patch || exit 1; \
-	  jq --arg tb $(STIMULUS_BAD)/$$case/tb/ '.bench.files |= map(sub(".*/tb/"; $$tb))' $(ECO_DIR_1.5)/design.json \
-	    > $(STIMULUS_BAD)/$$case/design.json; \
-	  if DESIGN=$(STIMULUS_BAD)/$$case/design.json TAG=$$case PERIODS=1.176 JOBS=$(SIM_THREADS) BUILD=$(BUILD) \
-	       bash scripts/stimulus_check.sh > $(STIMULUS_BAD)/$$case/check.log 2>&1; then \
-	    tail -n 15 $(STIMULUS_BAD)/$$case/check.log; echo "the stimulus check passed $$case"; exit 1; \
-	  fi; grep -m 2 '^FAIL' $(STIMULUS_BAD)/$$case/check.log; echo "the stimulus check failed on $$case, as it must"; \
-	done
+	@$(MAKE) --no-print-directory -j $(words $(STIMULUS_BAD_CASES)) $(addprefix stimulus-bad-,$(STIMULUS_BAD_CASES))
+
+# Each spoiled bench on its own, so that both build side by side
+stimulus-bad-%:
+	@rm -rf $(STIMULUS_BAD)/$* && mkdir -p $(STIMULUS_BAD)/$*
+	@cp -r $(ECO_DIR_1.5)/src/tb $(STIMULUS_BAD)/$*/tb
+	@patch -s -p1 -d $(STIMULUS_BAD)/$* < tests/cases/$*.patch
+	@jq --arg tb $(STIMULUS_BAD)/$*/tb/ '.bench.files |= map(sub(".*/tb/"; $$tb))' $(ECO_DIR_1.5)/design.json \
+	  > $(STIMULUS_BAD)/$*/design.json
+	@if DESIGN=$(STIMULUS_BAD)/$*/design.json TAG=$* PERIODS=1.176 JOBS=$(SIM_THREADS) BUILD=$(BUILD) \
+	     bash scripts/stimulus_check.sh > $(STIMULUS_BAD)/$*/check.log 2>&1; then \
+	  tail -n 15 $(STIMULUS_BAD)/$*/check.log; echo "the stimulus check passed $*"; exit 1; \
+	fi; grep -m 2 '^FAIL' $(STIMULUS_BAD)/$*/check.log; echo "the stimulus check failed on $*, as it must"
 
 # The skid buffers' clock gates opened by scan_en, which the sign-off's gate-level runs cannot do,
 # since scan_en shifts the chains there. The second run has the mutant that loads the second
@@ -387,33 +389,39 @@ latency-check:
 
 latency-check-bad:
 	@$(MAKE) --no-print-directory eco-src ECO_RELEASE=$(LATENCY_RELEASE)
-	@for case in $(LATENCY_BAD); do \
-	  rm -rf $(LATENCY_DIR)/$$case; mkdir -p $(LATENCY_DIR)/$$case; \
-	  cp -r $(LATENCY_SOURCES)/rtl $(LATENCY_SOURCES)/tb $(LATENCY_DIR)/$$case/; \
-	  patch -s -p1 -d $(LATENCY_DIR)/$$case < tests/cases/$$case.patch || exit 1; \
-	  if (cd $(LATENCY_DIR)/$$case && $(LATENCY_RUN) $(abspath $(LATENCY_DIR))/$$case/build) \
-	       > $(LATENCY_DIR)/$$case.log 2>&1; then \
-	    cat $(LATENCY_DIR)/$$case.log; echo "the latency check passed $$case"; exit 1; \
-	  fi; \
-	  grep -m 1 'BENCH FAIL' $(LATENCY_DIR)/$$case.log; \
-	  echo "the latency check failed on $$case, as it must"; \
-	done
+	@$(MAKE) --no-print-directory -j $(words $(LATENCY_BAD)) $(addprefix latency-bad-,$(LATENCY_BAD))
 
-# CI runs its steps in four chains side by side, each in folders of its own, after the sources of
-# every release are made once: the sign-off command's function checks (8 cores) and then the
-# derivative's flow through placement with its checks (7 cores); the RTL bench runs, which share
-# one build of the release 1.5 bench (4 threads); and the latency checks followed by the 850 MHz
-# flow through placement with its checks (4 to 8 threads). A chain goes on past a failed step,
-# and CI fails if any step of any chain failed.
-CI_SIGNOFF_STEPS = ci-signoff-eco3 ci-signoff ci-signoff-eco ci-signoff-eco2 ci-signoff-grade ci-signoff-grade-eco \
-                   ci-signoff-compact-eco
+# Each spoiled copy on its own, so that both build side by side
+latency-bad-%:
+	@rm -rf $(LATENCY_DIR)/$* && mkdir -p $(LATENCY_DIR)/$*
+	@cp -r $(LATENCY_SOURCES)/rtl $(LATENCY_SOURCES)/tb $(LATENCY_DIR)/$*/
+	@patch -s -p1 -d $(LATENCY_DIR)/$* < tests/cases/$*.patch
+	@if (cd $(LATENCY_DIR)/$* && $(LATENCY_RUN) $(abspath $(LATENCY_DIR))/$*/build) > $(LATENCY_DIR)/$*.log 2>&1; then \
+	  cat $(LATENCY_DIR)/$*.log; echo "the latency check passed $*"; exit 1; \
+	fi; grep -m 1 'BENCH FAIL' $(LATENCY_DIR)/$*.log; echo "the latency check failed on $*, as it must"
+
+# CI runs its steps in seven chains side by side, each in folders of its own, after the sources of
+# every release are made once. Most steps spend their time compiling one large bench file, which
+# takes one core, so the chains are cut to about ten minutes each: coverage and mutants on release
+# 1.5 (8 cores); the bench of releases 1.0 and 1.1, then the derivative's flow through placement
+# with its checks (7 cores); the bench of release 1.2 and of the grade's release 1.3; that of the
+# grade's release 1.5, then the 850 MHz flow through placement with its checks (4 to 8 threads);
+# the RTL bench cases and the scan-clock checks; the stimulus checks; and the latency checks. A
+# chain goes on past a failed step, and CI fails if any step of any chain failed.
+CI_SIGNOFF_STEPS = ci-signoff-eco3
+CI_RELEASE_STEPS = ci-signoff ci-signoff-eco
 CI_COMPACT_STEPS = layout-place layout-def equiv-placed early layout-check layout-check-bad
-CI_BENCH_STEPS = bench-cases stimulus-check stimulus-check-bad check-table check-table-bad \
-                 scan-clocks-check scan-clocks-check-bad
-CI_FLOW_STEPS = latency-check latency-check-bad check-cells-bad xcheck xcheck-bad \
-                layout-place layout-report layout-gate layout-gate-bad equiv-placed early \
-                layout-check layout-check-bad scan-shift scan-shift-bad
-CI_CHAINS = signoff compact bench flow
+CI_RELEASE2_STEPS = ci-signoff-eco2 ci-signoff-grade
+CI_GRADE_STEPS = ci-signoff-grade-eco ci-signoff-compact-eco
+CI_FLOW_STEPS = check-cells-bad xcheck xcheck-bad layout-place layout-report layout-gate layout-gate-bad equiv-placed \
+                early layout-check layout-check-bad scan-shift scan-shift-bad
+CI_BENCH_STEPS = bench-cases check-table check-table-bad scan-clocks-check-bad
+CI_STIMULUS_STEPS = stimulus-check scan-clocks-check stimulus-check-bad
+CI_LATENCY_STEPS = latency-check latency-check-bad
+CI_CHAINS = signoff release compact release2 grade flow bench stimulus latency
+
+# usage: $(call ci_chain,NAME,STEPS) with any settings ahead of it on the line
+ci_chain = CI_LOGS=$(BUILD)/ci/$1 bash scripts/run_steps.sh $2 > $(BUILD)/ci/$1.log 2>&1; echo $$? > $(BUILD)/ci/$1.status
 
 ci:
 	$(MAKE) --no-print-directory cells grade-src compact-src
@@ -421,14 +429,13 @@ ci:
 	  $(MAKE) --no-print-directory eco-src ECO_RELEASE=$$release || exit 1; \
 	done
 	rm -rf $(BUILD)/ci && mkdir -p $(BUILD)/ci
-	{ CI_LOGS=$(BUILD)/ci/signoff bash scripts/run_steps.sh $(CI_SIGNOFF_STEPS) > $(BUILD)/ci/signoff.log 2>&1; \
-	    echo $$? > $(BUILD)/ci/signoff.status; \
-	    CI_LOGS=$(BUILD)/ci/compact $(COMPACT) bash scripts/run_steps.sh $(CI_COMPACT_STEPS) \
-	      > $(BUILD)/ci/compact.log 2>&1; echo $$? > $(BUILD)/ci/compact.status; } & \
-	  { CI_LOGS=$(BUILD)/ci/bench bash scripts/run_steps.sh $(CI_BENCH_STEPS) > $(BUILD)/ci/bench.log 2>&1; \
-	    echo $$? > $(BUILD)/ci/bench.status; } & \
-	  { CI_LOGS=$(BUILD)/ci/flow bash scripts/run_steps.sh $(CI_FLOW_STEPS) > $(BUILD)/ci/flow.log 2>&1; \
-	    echo $$? > $(BUILD)/ci/flow.status; } & \
+	{ $(call ci_chain,signoff,$(CI_SIGNOFF_STEPS)); } & \
+	  { $(call ci_chain,release,$(CI_RELEASE_STEPS)); $(COMPACT) $(call ci_chain,compact,$(CI_COMPACT_STEPS)); } & \
+	  { $(call ci_chain,release2,$(CI_RELEASE2_STEPS)); } & \
+	  { $(call ci_chain,grade,$(CI_GRADE_STEPS)); $(call ci_chain,flow,$(CI_FLOW_STEPS)); } & \
+	  { $(call ci_chain,bench,$(CI_BENCH_STEPS)); } & \
+	  { $(call ci_chain,stimulus,$(CI_STIMULUS_STEPS)); } & \
+	  { $(call ci_chain,latency,$(CI_LATENCY_STEPS)); } & \
 	  wait
 	@status=0; for chain in $(CI_CHAINS); do \
 	  echo "steps of the $$chain chain:"; grep '^ci:' $(BUILD)/ci/$$chain.log; \

@@ -18,6 +18,30 @@ design_of() {
   esac
 }
 
+# Builds first, side by side, since each is mostly one compiler process
+declare -A designs
+while read -r name release period start plusargs; do
+  case $name in '' | '#'*) continue ;; esac
+  design=$(design_of "$release") || { echo "bench-cases: $name: unknown release $release"; exit 1; }
+  [ -f "$design" ] || { echo "bench-cases: $name: no design file $design"; exit 1; }
+  tag=rtl-$release
+  [ "$release" = 1.3 ] && tag=rtl-1.2
+  designs[$tag]=$design
+done < "$cases"
+for tag in "${!designs[@]}"; do
+  DESIGN=${designs[$tag]} TAG=$tag BUILD_ONLY=1 JOBS=$jobs BUILD=$build bash scripts/bench_seeds.sh \
+    > "$build/bench_seeds/build-$tag.log" 2>&1 &
+done
+build_failed=0
+for tag in "${!designs[@]}"; do
+  wait -n || build_failed=1
+done
+if [ "$build_failed" -ne 0 ]; then
+  for tag in "${!designs[@]}"; do tail -n 5 "$build/bench_seeds/build-$tag.log"; done
+  echo "bench-cases: a bench build failed"
+  exit 1
+fi
+
 passed=0
 failed=0
 declare -A built

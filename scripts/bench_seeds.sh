@@ -14,6 +14,7 @@
 # SAME_SEED  set: keep each run's own +seed at every start, so that starts can be compared
 # OPT        the compiler's optimization of the model (default -O1, as the sign-off builds it)
 # NO_BUILD   set: run the bench binary built before, which is also taken when its sources are unchanged
+# BUILD_ONLY set: build the bench binary and run nothing
 set -uo pipefail
 
 design=${DESIGN:-design.json}
@@ -66,6 +67,10 @@ fi
 if [ ! -x "$build/obj/bench" ]; then
   echo "bench-seeds: no bench binary in $build/obj"
   exit 1
+fi
+if [ -n "${BUILD_ONLY:-}" ]; then
+  echo "bench-seeds: $build/obj/bench is built"
+  exit 0
 fi
 
 # the simulator's options for a start
