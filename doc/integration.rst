@@ -455,8 +455,9 @@ Timing
 ------
 
 The budgets, clocks, uncertainties and derates are the 850 MHz part's, and the hand-off SDC is
-built the same way. Its reference registers lie within 0.30 ps of the mean early and late arrival
-on ``clk`` and within 1.30 ps on ``hclk``.
+built the same way. Its reference registers lie within 1.01 ps of the early and late arrivals of
+the registers that the project's constraints take on ``clk``, and within 2.83 ps on ``hclk``
+(views-1.5.1).
 
 .. list-table:: Worst slack per port group, sign-off (ps, release-1.4)
    :header-rows: 1
@@ -509,10 +510,10 @@ reference term is taken out, every port group agrees within 2.7 ps at SS and FF,
 inputs, whose setup the model reads 12.5 ps worse at SS and 6.5 ps worse at FF (9.5 ps at SS on
 the 850 MHz part), on the same state-dependent arcs of AO32 cells, and ``rst_n``, which the models
 cannot carry. A model that reads worse than flat timing only costs the chip margin. The hand-off
-SDC moves the fabric port groups by up to 3.3 ps against the project's constraints, because the
-flat constraints' ``hclk`` reference stands 2.0 ps inside the registers' mean early and late
-arrival and the hand-off one 1.3 ps outside. The check allows 4 ps on this part (2 ps on the
-others).
+SDC moves the fabric port groups by up to 2.83 ps at FF against the project's constraints
+(views-1.5.1). The constraints take a different ``hclk`` register at SS and at FF, and no one
+register of the derivative lies nearer than 2.8 ps to both, so the check allows 4 ps on this part
+(2 ps on the others).
 
 What does not change
 --------------------
@@ -522,6 +523,58 @@ The hold margin the block leaves at its ports, the scan chains (7 on ``clk`` of 
 the event rates (725, 752, 766 and 792 M/s in the four line-rate runs, as on the 850 MHz part, since
 the RTL is the same) are those of the 850 MHz part. The derivative holds 320 spare cells in 20
 groups for later metal-only changes, as the 1 GHz grade does.
+
+Release 1.5.1
+=============
+
+Release 1.5.1 changes only the hand-off SDCs, on every part and every release rebuilt from it.
+The project's constraints count each clock's port budgets from the register whose clock arrival,
+midway between early and late, is nearest the registers' mean, and that is a different register
+at SS and at FF. A hand-off SDC names one register for both corners (see Timing, below), and it is
+now the register whose early and late arrivals are nearest those of the register the constraints
+take at each corner.
+
+Read back on each routed netlist, every port group's worst slack with the hand-off SDC now lies
+within these figures of the project's constraints (views-1.5.1):
+
+.. list-table:: Hand-off SDC against the project's constraints (ps, views-1.5.1)
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Part and release
+     - func SS
+     - func FF
+     - shift SS
+     - shift FF
+   * - 850 MHz, releases 1.0 to 1.5
+     - 0.35
+     - 0.31
+     - 0.43
+     - 0.47
+   * - 1 GHz grade, release 1.3
+     - 0.63
+     - 0.88
+     - 0.27
+     - 0.27
+   * - 1 GHz grade, release 1.5
+     - 0.67
+     - 0.69
+     - 0.24
+     - 0.28
+   * - Derivative, release 1.4
+     - 0.84
+     - 2.83
+     - 0.91
+     - 1.01
+   * - Derivative, release 1.5
+     - 0.88
+     - 2.81
+     - 0.92
+     - 1.01
+
+For the chip this means that each hand-off SDC names other reference registers than before, for
+every clock and mode but ``hclk`` in shift mode on the grade and the derivative. No budget value,
+clock, exception or other line changes, and no other view changes.
 
 Release 1.5
 ===========
@@ -539,9 +592,7 @@ For the chip this means:
 * The ports, the pin order and shapes, the LEF abstracts and the scan chains are those of each
   part's previous release, byte for byte. The cell reports differ only in the 850 MHz part's one
   added logic cell.
-* The hand-off SDC of the 850 MHz part is that of release 1.2 byte for byte. The grade's differs
-  only in a comment figure, and the derivative's takes another ``hclk`` reference register of
-  the same mean arrival (``u_cdc_fabric.config_hold[36]`` for ``[55]``).
+* The hand-off SDCs are those of release 1.5.1 (above).
 * The Liberty models keep every ``clk`` arc and the minimum ``clk`` period. The minimum ``hclk``
   period at SS, which the STATUS path through the change sets, rises from 761.7 to 763.6 ps on
   the 850 MHz part, from 681.9 to 716.2 ps on the grade and from 634.7 to 685.7 ps on the
@@ -549,12 +600,6 @@ For the chip this means:
   ``hclk``. Other arcs move by at most 2 ps, and the 850 MHz part's cell area grows by one AND2
   to 25,258.906 µm².
 * The netlists hold the change, and the GDS and SPEF are written anew.
-* The grade's hand-off SDC budgets the five ``clk`` port groups up to 2.3 ps apart from the
-  sign-off constraints at SS. The sign-off constraints count those budgets from the register
-  whose midway arrival is nearest the mean, and after the change that is a register with a
-  narrower spread between early and late arrival. The hand-off SDC still counts from the
-  register nearest the mean early and the mean late arrival, as before. The project's check
-  allows 2 ps, so this is listed as open.
 
 Release 1.2
 ===========
@@ -987,40 +1032,42 @@ registers.
 
 The project's constraints take that reference from a procedure of the sign-off tool, which the
 chip does not have. The hand-off SDC of each mode therefore names a register clock pin instead
-(``-reference_pin``), chosen on the routed block so that its early and late clock arrivals are
-nearest the mean early and mean late arrival of its clock's registers at both SS and FF.
-Read back on the routed netlist, the hand-off SDC gives every port group's worst slack within
-0.7 ps of the project's constraints (release-1.0).
+(``-reference_pin``). The constraints' procedure takes, at each corner, the register whose
+arrival midway between early and late is nearest the mean, and that is another register at SS
+than at FF. The hand-off pin is chosen on the routed block so that its early and late clock
+arrivals are nearest those of the constraints' register at both SS and FF. Read back on the
+routed netlist, the hand-off SDC gives every port group's worst slack within 0.47 ps of the
+project's constraints on the 850 MHz part (views-1.5.1, the same on releases 1.0 to 1.5).
 
-.. list-table:: Budget reference registers (release-1.0)
+.. list-table:: Budget reference registers of the 850 MHz part (views-1.5.1)
    :header-rows: 1
    :widths: 10 10 50 15 15
 
    * - Mode
      - Clock
      - Reference pin
-     - Offset at SS (ps)
-     - Offset at FF (ps)
+     - From the constraints' register at SS (ps)
+     - From the constraints' register at FF (ps)
    * - func
      - ``clk``
-     - ``u_pipe.u_tags.gen_buffer[0].slot_q[1][64]$_DFFE_PP_/CLK``
-     - within 0.32
-     - within 0.26
+     - ``u_pipe.u_tags.gen_buffer[1].slot_q[1][22]$_DFFE_PP_/CLK``
+     - within 0.00
+     - within 0.12
    * - func
      - ``hclk``
-     - ``u_ahb.tick_div[10]$_SDFFE_PP0P_/CLK``
-     - within 1.16
-     - within 1.16
+     - ``u_ahb.idle_timeout[2]$_SDFFE_PP0P_/CLK``
+     - within 0.34
+     - within 0.31
    * - shift
      - ``clk``
-     - ``u_wheel.read_owner[1]$_DFF_P_/CLK``
-     - within 0.53
-     - within 0.54
+     - ``u_wheel.g_wheel[0].u_slots.pop_entry[1][2]$_DFFE_PP_/CLK``
+     - within 0.43
+     - within 0.47
    * - shift
      - ``hclk``
-     - ``u_cdc_fabric.config_release$_SDFFE_PP0P_/CLK``
-     - within 0.10
-     - within 0.07
+     - ``u_cdc_fabric.read_index_hold[3]$_DFFE_PP_/CLK``
+     - within 0.17
+     - within 0.15
 
 Note that the SDC's 5% derates apply to the reference's clock path too. A ``-max`` delay
 therefore counts from the reference register's late arrival and a ``-min`` delay from its
@@ -1028,7 +1075,8 @@ early one. At SS the ``clk`` registers' mean arrival is 324 ps, and the late and
 of the reference are about 350 ps and 298 ps, so an event input may arrive up to
 350 + 470 = 820 ps after the edge at the ``clk`` pin (setup) and must not change before 298 ps
 (hold). At FF the arrivals are 189, 203 and 175 ps. For ``hclk`` they are 147, 161 and 133 ps at
-SS and 80, 86 and 73 ps at FF (release-1.0, flat timing on the hand-off SPEF).
+SS and 80, 86 and 72 ps at FF (views-1.5.1 on the release 1.0 layout, flat timing on the
+hand-off SPEF).
 
 Fabric clock and crossings
 --------------------------

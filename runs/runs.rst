@@ -379,3 +379,43 @@ that the run did not produce.
      - \-
      - \-
      - release_1.5.rst
+   * - ci-1.5-unloaded
+     - b139efb
+     - CI on a clean clone with an empty HOME, on an idle machine: all 35 steps pass in 2,008 s, the four chains set by one-core bench compiles
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - release_1.5.1.rst
+   * - views-1.5.1
+     - ef03c3e
+     - the views of all eight layouts with the hand-off SDC on the register nearest the constraints' own at each corner: every SDC check passes, the grade's 1.5 at 0.69 ps (2.28 before)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - release_1.5.1.rst
+   * - ci-1.5.1
+     - ef03c3e
+     - CI in seven chains on a clean clone with an empty HOME, idle machine: all 35 steps pass in 743 s
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - release_1.5.1.rst
+   * - release-1.5.1
+     - ef03c3e
+     - clean rebuild of all eight layouts, byte for byte as release-1.5, and the whole sign-off of six (pdct-eco3, pdct1g-eco, pdctc-eco, pdct, pdct-eco, pdct-eco2): all pass, every own check of the 1.5, grade 1.3 and derivative 1.4 layouts passes; stopped before pdct1g and pdctc
+     - +73.3, +68.0, +124.2
+     - 0
+     - +7.5, +5.7, +7.6
+     - \-
+     - 0 (deck)
+     - 4,706, 4,787, 4,793
+     - release_1.5.1.rst

@@ -8,7 +8,8 @@ reaper. The block is one flat level, `pdct`, on ASAP7, with 19 SRAM macros and a
 placed cells, and it uses only the approved cell list. It comes in three parts with one
 function: the 850 MHz part, the 1 GHz speed grade, laid out anew from synthesis in the same
 outline with the same pins, and the compact derivative `pdctc`, the 850 MHz part laid out anew
-in an outline 22% smaller. All three are at release 1.5.
+in an outline 22% smaller. All three are at release 1.5.1, which changes only the hand-off SDCs
+of release 1.5.
 
 <img src="runs/pdct_routed.png" alt="Routed layout of the 850 MHz part" width="260"> <img src="runs/pdct1g_routed.png" alt="Routed layout of the 1 GHz grade" width="260"> <img src="runs/pdctc_routed.png" alt="Routed layout of the compact derivative" width="235">
 
@@ -23,7 +24,9 @@ from a clean clone of commit e7137f3, on the release 1.5 databases of the three 
 on the routed databases of release 1.2 (850 MHz), release 1.3 (grade) and release 1.4
 (derivative). The command's figures are in `runs/signoff.csv` (rows `pdct-eco3`, `pdct1g-eco`
 and `pdctc-eco`). Slack per clock and per port group comes from the runs' reports through
-`scripts/port_figures.py`.
+`scripts/port_figures.py`. Release 1.5.1 rebuilt the same databases byte for byte (run
+release-1.5.1), so the figures stand for it; the hand-off views row is from run views-1.5.1 on
+commit ef03c3e.
 
 | Target | Specification (850 MHz / 1 GHz) | 850 MHz part (release 1.5) | 1 GHz grade (release 1.5) | Compact derivative (release 1.5) |
 |---|---|---|---|---|
@@ -54,25 +57,31 @@ and `pdctc-eco`). Slack per clock and per port group comes from the runs' report
 | Cells | 26,606 planned, at most 54,000 | 26,589 at synthesis, 31,792 placed | 26,162 at synthesis, 32,291 placed | 26,589 at synthesis, 32,728 placed |
 | Coverage, mutants | sign-off's bars | 99.63% lines, 96.77% branches; 26 of 30 and 20 of 20 | the same RTL | the same RTL |
 | Testbench (release 1.3.1, with the release 1.5 patch) | every run passes from every start | every run passes on the 1.5 RTL from 20 random starts at both clocks (480 of 480); gatesim 24 of 24 | the same RTL and testbench at 1.000 ns; gatesim 24 of 24 | the same RTL and testbench; gatesim 24 of 24 |
-| Hand-off views | GDS, LEF, Liberty SS and FF, netlists, SPEF, SDC per mode, cell report | built and read back; LEF, hand-off SDC and chains equal to release 1.2's | built; the hand-off SDC is 2.28 ps from the sign-off constraints at SS against the check's 2 ps (open); LEF equal to the 850 MHz part's in pins and metal | built and read back in `build/views-compact` |
+| Hand-off views | GDS, LEF, Liberty SS and FF, netlists, SPEF, SDC per mode, cell report | built and read back; LEF and chains equal to release 1.2's; hand-off SDC within 0.47 ps of the sign-off constraints (2 ps allowed) | built and read back; hand-off SDC within 0.69 ps (2 ps allowed); LEF equal to the 850 MHz part's in pins and metal | built and read back; hand-off SDC within 2.81 ps (4 ps allowed on this part) |
 | Timing models against flat timing | stated per port group | within 2 ps beyond the budget reference, except fabric inputs (9.5 ps) and `rst_n` | within 1.5 ps beyond the budget reference, except `rst_n` | within 2.7 ps beyond the budget reference, except fabric inputs (12.5 ps worse in the model) and `rst_n` |
 
 ## Status
 
-Release 1.5 mends STATUS.config_pending on all three parts: a STATUS read right behind a
-configuration write now reports the write as pending (`runs/eco_1.5.rst`). The mend is an ECO on
-each part's routed database, a new AND2 on the 850 MHz part and a spare NAND2 wired in, in metal
-only, on the grade and the derivative. Release 1.4 is commit fccc28c, release 1.3.1 commit
-f9e28b6, release 1.3 commit e54b67a, release 1.2 commit c397ed2, release 1.1 commit 5568331 and
-release 1.0 commit 8fafa39, each with the records that follow it, and `make signoff` still
-rebuilds every one of them. Release 1.5 is commit e7137f3 (run release-1.5,
-`runs/release_1.5.rst`): from a clean clone, `make signoff` rebuilt all eight layouts, the five
-earlier ones byte for byte, and gave SIGNOFF PASS on all eight configurations. Every own check of the three release 1.5
-layouts passed except the hand-off SDC check of the grade's views, listed below. The run was
-stopped at the session's end during the own checks of the 1.1 layout, so those of the 1.1 and
-1.2 layouts, byte for byte the ones release 1.4 checked, did not run again.
+Release 1.5.1 is commit ef03c3e (run release-1.5.1, `runs/release_1.5.1.rst`). It changes only how
+the hand-off SDCs are written and how CI runs its steps. Release 1.5, commit e7137f3, mends
+STATUS.config_pending on all three parts: a STATUS read right behind a configuration write now
+reports the write as pending (`runs/eco_1.5.rst`). The mend is an ECO on each part's routed
+database, a new AND2 on the 850 MHz part and a spare NAND2 wired in, in metal only, on the grade
+and the derivative. Release 1.4 is commit fccc28c, release 1.3.1 commit f9e28b6, release 1.3
+commit e54b67a, release 1.2 commit c397ed2, release 1.1 commit 5568331 and release 1.0 commit
+8fafa39, each with the records that follow it, and `make signoff` still rebuilds every one of
+them.
 
-Closed in 1.5:
+From a clean clone of ef03c3e, `make signoff` rebuilt all eight layouts byte for byte as release
+1.5 had them and gave SIGNOFF PASS on the three release 1.5 configurations and on `pdct`,
+`pdct-eco` and `pdct-eco2` (run release-1.5.1). Every own check of the three release 1.5 layouts passed (16 of 16 on the 850
+MHz part, 18 of 18 on the grade, 16 of 16 on the derivative), and so did those of the grade's
+release 1.3 layout (17 of 17) and the derivative's release 1.4 layout (15 of 15). The run was
+stopped three hours in to land within the session, so the sign-off runs of `pdct1g` and `pdctc`,
+the own checks of the 1.0, 1.1 and 1.2 layouts and the parts check did not run again; those
+layouts are byte for byte the ones release 1.5 signed off. No item stands in `signoff/pending`.
+
+Closed in 1.5 and 1.5.1:
 
 - The STATUS read data counts the write in its data phase (`eco/1.5-rtl.patch`). The testbench
   patch of release 1.5 (`eco/1.5-tb.patch`) writes each configuration register with a STATUS read
@@ -81,15 +90,20 @@ Closed in 1.5:
 - Each part gives SIGNOFF PASS on its mended database: `pdct-eco3` (850 MHz, 1 cell added, 3 nets
   rerouted), `pdct1g-eco` and `pdctc-eco` (a spare NAND2, no cell added, 5 nets rerouted, every
   cell and fill in place). Timing, power and drop stand as before, apart from port budgets that
-  moved with the sign-off constraints' reference register (below).
+  moved with the sign-off constraints' reference register, such as the derivative's event-input
+  setup, from +125.7 to +124.2 ps.
+- Every part's hand-off SDC now counts each clock's budgets from the register nearest the one that
+  the sign-off constraints take at SS and at FF. Read back, it moves no port group more than
+  0.47 ps (850 MHz), 0.69 ps (grade, 2.28 ps before) or 2.83 ps (derivative, which is allowed
+  4 ps) from the sign-off constraints (run views-1.5.1). The grade's release 1.5 views now pass
+  every own check.
 - CI runs coverage and mutants on the release 1.5 configuration, the RTL that ships (99.63% of
   lines, 96.77% of branches, 26 of 30 and 20 of 20 mutants), and the RTL bench checks and the
-  latency check on the release 1.5 sources. A clean clone of e7137f3 with an empty HOME passed all
-  35 steps of `make ci` in 48 minutes, but at the lowest priority beside the release run on 12
-  cores, so that time says nothing about the 20-minute aim; its longest step, coverage and
-  mutants on release 1.5, took 757 s on a lighter load (`runs/release_1.5.rst`, section CI).
-- The CI service passed the landing of release 1.4's records (commit f684c53) in 739 s, the first
-  landing with the four CI chains, against 3,722 s for commit 33438f4 before them.
+  latency check on the release 1.5 sources. The CI service took 1,844 s for release 1.5. CI now
+  runs in seven chains, with the bench builds of a step side by side, since nearly every long
+  step is one compiler on one core: a clean clone of ef03c3e with an empty HOME passed all 35
+  steps in 743 s on this machine, against 2,008 s for the four chains (runs ci-1.5.1 and
+  ci-1.5-unloaded). Its memory peaked at 31 of the 48 GB.
 - The interface specification, the specification and the integration notes now state four rules
   the design had not met as written (the link credit count, the wait states of back-to-back
   counter reads, the IDLE_TIMEOUT limit of 32768, the `hclk` floor of about 63 MHz) and eleven
@@ -97,17 +111,7 @@ Closed in 1.5:
 
 Open:
 
-- CI's time for release 1.5 is not known on an unloaded machine or on the CI service. Its
-  function chain now runs coverage and mutants on release 1.5 and the bench on two more
-  configurations, so it may come near the 20-minute aim (14 minutes at release 1.4 here, 739 s
-  on the service).
-- The grade's release 1.5 hand-off SDC moves the five `clk` port groups by up to 2.28 ps at SS
-  from the sign-off constraints, against the views check's 2 ps (`signoff/pending`). The ECO's
-  reroutes moved a few hundred `clk` sink arrivals by at most 0.08 ps, and the sign-off
-  constraints' budget reference, the register whose arrival midway between early and late is
-  nearest the mean, moved to another register with the same midway arrival and a 6.8 ps narrower
-  spread. The hand-off SDC's reference did not move. On the derivative the same effect moved its
-  event-input setup from +125.7 to +124.2 ps.
+- The time of CI on the CI service for release 1.5.1 is not known before it lands.
 - The testbench check of release 1.5 checks each register once, at one phase between the clocks,
   after start-up. It does not cover a write during a crossing in flight, back-to-back writes,
   writes near a reset, or that config_pending stays set until the core copy changes.
@@ -120,7 +124,9 @@ Open:
   capacity, with free tracks on it (the rule is no overflow); three trials to clear it did worse,
   and detailed routing was clean (`runs/compact.rst`).
 - The derivative's timing models read the fabric inputs 12.5 ps worse than flat timing, and its
-  hand-off SDC moves the fabric port groups by 3.3 ps, for which the check allows 4 ps on this part.
+  hand-off SDC moves the fabric port groups by up to 2.83 ps, for which the check allows 4 ps on
+  this part: the sign-off constraints take another `hclk` register at SS than at FF, and no
+  register lies within 2.8 ps of both.
 - The rate checks of a wheel behind (one cycle a link step) and of a slot step (six) are loose:
   the fast-slot floor has three times the headroom, so a link queue that pops once in 8 cycles
   while a wheel is behind passes it (R8-5).
@@ -153,7 +159,7 @@ Open:
   both.
 
 The block is handed over as the views that `make` builds into `build/views` (850 MHz),
-`build/views-1g` (1 GHz) and `build/views-compact` (compact derivative), all of release 1.5,
+`build/views-1g` (1 GHz) and `build/views-compact` (compact derivative), all of release 1.5.1,
 described with their use in the integration notes (`doc/integration.rst`).
 
 ## Repository
@@ -182,13 +188,13 @@ project's sign-off.
 
 | Command | What it does |
 |---|---|
-| `make` | Hand-off views of the three parts at release 1.5 (GDS, LEF, Liberty SS and FF, netlists, SPEF, SDC, cell report, scan chains), each read back: the 850 MHz part in `build/views`, the 1 GHz grade in `build/views-1g`, the compact derivative in `build/views-compact` |
+| `make` | Hand-off views of the three parts at release 1.5.1 (GDS, LEF, Liberty SS and FF, netlists, SPEF, SDC, cell report, scan chains), each read back: the 850 MHz part in `build/views`, the 1 GHz grade in `build/views-1g`, the compact derivative in `build/views-compact` |
 | `make views`, `make views-1g`, `make views-compact` | The views of one part |
 | `make views-1.2`, `make views-1g-1.3`, `make views-compact-1.4`, `make views-1.1`, `make views-1.0` | The same views of the earlier releases, each in the folder of that name under `build/` |
 | `make views-check-bad` | Each view check on its spoiled inputs, which must fail |
 | `make eco-synth`, `make eco-layout` | The release 1.5 netlist from the patched RTL, and the ECO on the 1.2 layout with the netlist change of `eco/` (`ECO_RELEASE=1.2` or `1.1` for the earlier ECOs) |
 | `make grade-1.5-eco-layout`, `make compact-1.5-eco-layout` | Release 1.5 of the grade and the derivative: the spare-cell ECO on each part's routed layout (any ECO target works as `grade-1.5-TARGET` or `compact-1.5-TARGET`) |
-| `make ci` | The test command, in four chains side by side: function checks of the sign-off command, with coverage and mutants on release 1.5 and the bench on every release and part, then the derivative's placement, equivalence, early sign-off and floorplan checks; the RTL bench cases, stimulus, check-table and scan-clock checks; the latency check with the issue register observed, then the 850 MHz flow through placement, equivalence, early sign-off and own checks |
+| `make ci` | The test command, in seven chains side by side: function checks of the sign-off command, with coverage and mutants on release 1.5 and the bench on every release and part, in four chains, two of them followed by the derivative's and the 850 MHz part's flow through placement with equivalence, early sign-off and floorplan checks; the RTL bench cases with the scan-clock checks; the stimulus checks; and the latency check with the issue register observed |
 | `make signoff` | Clean rebuild of every release of the three parts to GDS (eight configurations), the whole sign-off run of each, release 1.5 first, the project's own checks on each, and the drop-in check of the two 850 MHz-outline parts |
 | `make grade-synth`, `make grade-layout-final`, `make own-checks-1g`, `make own-checks-1g-eco` | The grade's synthesis, its layout to GDS in `build/grade-1g`, and the own checks of its release 1.3 and 1.5 layouts |
 | `make compact-synth`, `make compact-layout-final`, `make own-checks-compact`, `make own-checks-compact-eco` | The derivative's synthesis, its layout to GDS in `build/compact`, and the own checks of its release 1.4 and 1.5 layouts (any flow target works as `compact-TARGET`) |
