@@ -585,7 +585,8 @@ is reaped only when a sweep finds its idle time, modulo 65536, at IDLE_TIMEOUT o
 
 Clearing CTRL.reap_enable or setting IDLE_TIMEOUT to 0 pauses the sweep, which resumes where
 it stopped. A reap check already offered when CTRL.reap_enable is cleared may still tear down
-one context. No context is reaped while IDLE_TIMEOUT is 0.
+its context. Reap checks already offered when IDLE_TIMEOUT becomes 0 reap nothing, so their
+contexts wait for the next sweep. No context is reaped while IDLE_TIMEOUT is 0.
 
 Pop checks go before reap checks, and the two wheels take turns.
 
