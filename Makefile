@@ -312,6 +312,13 @@ scan-clocks-check-bad:
 	  tail -n 5 $(SCAN_CLOCKS_BAD)/check.log; echo "the scan-clock run passed the skid mutant"; exit 1; \
 	fi; grep -m 1 '^FAIL' $(SCAN_CLOCKS_BAD)/check.log; echo "the scan-clock run failed on the skid mutant, as it must"
 
+# Probe of a pop check's owed forced turn that lapses, outside CI and the sign-off's runs: the
+# release 1.5 testbench with tests/cases/owed_turn_lapse.patch (run owed-lapse)
+.PHONY: owed-lapse-probe
+owed-lapse-probe:
+	@$(MAKE) --no-print-directory eco-src ECO_RELEASE=1.5
+	ECO_DIR=$(ECO_DIR_1.5) BUILD=$(BUILD) bash scripts/owed_lapse_probe.sh
+
 # Approved-list proof on a DEF, and on a DEF that must fail it
 CHECK_DEF ?= $(CHECK_RESULTS)/6_final.def
 CHECK_REPORT ?= $(BUILD)/reports/cells.txt
