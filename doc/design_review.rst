@@ -305,7 +305,9 @@ so.
      - serious
      - Fixed in release 1.1 by a netlist change on the routed 1.0 database. While a turn is
        due, events leave the check the last link credit and the last tag credit of its group,
-       and events of its bucket wait until it issues, also while it meets a bank conflict.
+       and events of its bucket wait until it issues, also while it meets a bank conflict. A
+       pop check's turn still lapses for a cycle when a link enters the queue while the check's
+       credit is the last one free (specification, Internal operations), which stays open.
      - Model runs ``pipeline_timers_credits`` (1.1 rules) and ``pipeline_timers_credits_1_0``
        (must fail). ``+test=expiry_burst``, forced-turn credit phase (fails on 1.0).
    * - R5-1
@@ -326,8 +328,9 @@ so.
      - Fixed in release 1.2 by a netlist change on the routed 1.1 database. The turn is owed
        once the check holds its expiry credit. From then on events leave the check its last
        link and tag credits, and while it has no tag credit the events of its group give the
-       tag port to the group's pending writes. An owed check issues within 28 cycles, plus 6
-       for each slot entry.
+       tag port to the group's pending writes. An owed check issues within 28 cycles, a pop
+       check plus 6 for each slot entry and only while its turn does not lapse once due
+       (specification, Internal operations).
      - ``+test=expiry_burst`` (owed-turn phase, 240 cycles of LOOKUPs of one group, fails on the
        1.1 RTL with the expiry 232 cycles after the owed point against a bound of 47, and gives 7
        on 1.2), the forced-turn bound of every testbench run, and model runs
@@ -377,8 +380,8 @@ so.
        runs up to the owed bound, well past the forced-turn allowance of the per-event bound.
      - serious
      - Kept in the RTL, which keeps the tag port's choice a short path from HS. The wait is
-       bounded by the owed bound, and the specification now grants it (plan, Internal
-       operations, and the interface's per-event bound).
+       bounded by the owed bound while the check's turn does not lapse, and the specification
+       now grants it (plan, Internal operations, and the interface's per-event bound).
      - Per-event latency check of every testbench run (kept-credit term). The testbench cannot
        see whether a credit is really kept, so it grants the wait to every such event while a
        wheel may be behind.
@@ -550,9 +553,12 @@ so.
        a design in which only the miss that moves the filling slot commits late read 145
        against a bound of 145 and passed from every start.
      - major
-     - With equal steps every credit takes the same number of edges, so the interface
-       specification (Throughput and latency) now states the span exactly, m - 1 steps for m
-       events once the queue has filled, and the phase requires exactly that.
+     - The interface specification (Throughput and latency) states that m such events in a
+       row, once the queue has filled, are accepted over m - 1 equal steps within two cycles
+       either way: the port can take two of them in successive cycles, since the skid buffer
+       holds one more, so one acceptance can sit up to two cycles off its step. The phase
+       requires the span of its whole run exactly (144 cycles), which is tighter than that
+       rule.
      - ``+test=timers`` on that design fails with 145 cycles against 144, and the correct RTL
        of every release passes at both clocks from every start (``make bench-seeds``).
    * - R8-3

@@ -608,11 +608,13 @@ Release 1.2 changes the forced turn of the issue stage again. A forced timer che
 its turn as soon as it holds its expiry credit, and from then on the events leave it its last
 link and tag credits and give the tag port to its group's pending writes while it lacks a tag
 credit (*Crimson-PDCT specification*, section Internal operations). Under release 1.1 a check
-whose tag group had no credit could wait without bound while events of that group were at
-issue in every cycle. An owed check now issues within 28 cycles, plus 6 for each slot entry
-(*PDCT interface*, section Forced turns). The change was made as a netlist change on the routed
-1.1 layout (*Release 1.2 ECO*). Three cells were added beside the issue stage and eleven nets
-were routed again. No port, pin, macro, clock-tree cell or 1.1 cell moved.
+whose tag group had no credit could wait without bound while events of that group were at issue
+in every cycle. An owed reap check now issues within 28 cycles. An owed pop check issues within
+28 cycles, plus 6 for each slot entry, as long as its turn does not lapse once due. It can lapse
+while the link queue is full, and events of its bucket between events that link can then hold it
+without bound (*PDCT interface*, section Forced turns). The change was made as a netlist change
+on the routed 1.1 layout (*Release 1.2 ECO*). Three cells were added beside the issue stage and
+eleven nets were routed again. No port, pin, macro, clock-tree cell or 1.1 cell moved.
 
 For the chip this means:
 
@@ -628,7 +630,8 @@ For the chip this means:
 * The netlists hold the three new cells, and the GDS and SPEF are written anew.
 * The event port's rates and latency stay within the specification. An event that would take
   the last link or tag credit of an owed check may now wait for that check, within the owed
-  bound (*PDCT interface*, section Latency of each event).
+  bound while the check's turn does not lapse (*PDCT interface*, section Latency of each
+  event).
 * The interface now names the pipeline's issue register as an observation point for
   verification (*PDCT interface*, section Observation points). These are RTL signals, not
   ports, so a chip testbench that uses them must bind to the RTL.

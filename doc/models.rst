@@ -237,8 +237,10 @@ check has issued:
 
 No event can then take a credit that the check holds, and every credit that it lacks comes
 back within a few cycles (see Wait of an owed check). The turn therefore comes due and stays
-due until the check issues. An event held only for a credit still reads its tag group, as in
-the RTL, unless the second rule applies.
+due until the check issues. In the RTL a link that enters the queue also holds a second
+credit for one edge, which the model leaves out, so there a pop check's turn can lapse for a
+cycle (*Crimson-PDCT specification*, section Internal operations). An event held only for a
+credit still reads its tag group, as in the RTL, unless the second rule applies.
 
 With ``RULES`` set to 11 the model has the rules of release 1.1. The first rule then holds
 only while the turn is due, and the second not at all, so a check whose tag group has no
@@ -251,7 +253,8 @@ due and the check waited on the window in the cycle before, and the check keeps 
 The third rule changes no issue decision of the model by itself. In a cycle of a due turn
 in which the check did not wait on the window before, either the force holds the event or
 the check meets a bank conflict, which an event of its bucket meets too. What 1.1 fixed is
-that a due turn can no longer lapse, and what 1.2 fixes is that an owed turn comes due.
+that an event can no longer take a due turn's credit, and what 1.2 fixes is that an owed turn
+comes due.
 
 The wheel is behind while the walker has not entered the current slot and still has a
 chain, or while the offer register holds a late pop check. That is the plan's backlog (see
@@ -454,10 +457,11 @@ tag credits a group, one link credit and six stages from TC to WB.
 
 The turn is due from cycle 7 at the latest and then waits at most 14 cycles (see Checks),
 so the check issues by cycle 21. That is 7 + 14 = 21 waiting cycles, and the model's bound
-(constant ``OWED``, one more) is derived from ``TURN`` in this way. The interface
-specification (Forced turns) derives the RTL's bound in the same way, from five tag credits a
-group, a link queue of 16 whose oldest link leaves within one link step, and the 20 cycles of
-a due turn.
+(constant ``OWED``, one more) is derived from ``TURN`` in this way. The specification
+(Internal operations) derives the RTL's bound for a turn that does not lapse in the same way,
+from five tag credits a group, a link queue of 16 whose oldest link leaves within one link
+step, the second credit of each link that enters it, and the 18 cycles derived for a due
+turn.
 
 Murphi states the bound at the model's size, but the count of owed cycles is state of its
 own and adds about a fifth to the states of a run. ``pipeline_timers_credits`` and
@@ -867,7 +871,8 @@ The pipeline model leaves out the following:
 * the window entries, results and records of the LOOKUPs of outside keys, which share no
   bucket, bank or credit with the two contexts,
 * the cycle after WB in which the RTL still counts a link credit as pending, so the model
-  gives the credit back one cycle early,
+  gives the credit back one cycle early and cannot show a pop check's turn that lapses in that
+  cycle,
 * more than two checks in a row on one tag group, which needs more tag credits than the
   model has,
 * ``reap_enable`` cleared and a change of a period register while timers are linked,

@@ -419,3 +419,23 @@ that the run did not produce.
      - 0 (deck)
      - 4,706, 4,787, 4,793
      - release_1.5.1.rst
+   * - ci-service-1.5.1
+     - e79ed3a
+     - CI on the CI service for the landing of release 1.5.1 and its records: passed in 878 s
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - README
+   * - owed-lapse
+     - a6d054f
+     - ``make owed-lapse-probe`` on a clean clone, both clocks: with two LOOKUPs of the check's bucket to three SENDs that arm, an owed pop check's turn lapses 30 times and the check waits 98 cycles (interface: 28); the testbench's order gives 11
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - owed_lapse.rst

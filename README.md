@@ -52,7 +52,7 @@ commit ef03c3e.
 | DRC, LVS | clean | clean (DRC on 100 of 496 windows a draw; five draws of release 1.4, all clean, covered 206; LVS by connectivity) | clean (same sampling; five draws of release 1.4 covered 209 of 496) | clean (DRC on 81 of 405 windows a draw; five draws of release 1.4, all clean, covered 186; LVS by connectivity) |
 | Event rate, line-rate runs | at least 676 M/s | 725 (create burst), 752 (expiry burst), 766 (workload), 792 M/s (races) | 853, 884, 900, 931 M/s | 725, 752, 766, 792 M/s (the same RTL) |
 | Latency | 11 cycles without contention, each event within its own bound | 7 cycles nominal, every event within its bound | every event within its bound with the issue register observed, 19.1% of the workload's events bounded at exactly 11, longest 23 (own check latency-check at 1.000 ns) | the RTL of the 850 MHz part, checked there |
-| Forced turn | an owed check within 28 cycles plus 6 per slot entry | expiry 7 cycles after the owed point, bound 47 | the same | the same |
+| Forced turn | an owed check within 28 cycles plus 6 per slot entry | expiry 7 cycles after the owed point, bound 47; not met by a pop check whose turn lapses (98 cycles in run owed-lapse, open) | the same RTL | the same RTL |
 | Full scan | 8 chains, clocks apart | 7 chains on clk (843 each), 1 on hclk (205) | the same chains by count; spares off the chains | the same |
 | Cells | 26,606 planned, at most 54,000 | 26,589 at synthesis, 31,792 placed | 26,162 at synthesis, 32,291 placed | 26,589 at synthesis, 32,728 placed |
 | Coverage, mutants | sign-off's bars | 99.63% lines, 96.77% branches; 26 of 30 and 20 of 20 | the same RTL | the same RTL |
@@ -81,6 +81,15 @@ stopped three hours in to land within the session, so the sign-off runs of `pdct
 the own checks of the 1.0, 1.1 and 1.2 layouts and the parts check did not run again; those
 layouts are byte for byte the ones release 1.5 signed off. No item stands in `signoff/pending`.
 
+After release 1.5.1 the documents were corrected, with no change to the RTL, the testbench or
+the layouts: the interface's Reaper section now says that reap checks offered when IDLE_TIMEOUT
+becomes 0 reap nothing, and the specification's longest wait of an owed operation counts the
+second credit of each link that enters the queue. That count showed that a pop check's owed
+turn can lapse, and a probe (run owed-lapse, `runs/owed_lapse.rst`) holds an owed check for 98
+cycles against the interface's 28. The interface, the specification, the models chapter, the
+integration notes and the design review now state the bound only for a turn that does not
+lapse; the design does not meet it otherwise, which stays open below.
+
 Closed in 1.5 and 1.5.1:
 
 - The STATUS read data counts the write in its data phase (`eco/1.5-rtl.patch`). The testbench
@@ -99,11 +108,11 @@ Closed in 1.5 and 1.5.1:
   every own check.
 - CI runs coverage and mutants on the release 1.5 configuration, the RTL that ships (99.63% of
   lines, 96.77% of branches, 26 of 30 and 20 of 20 mutants), and the RTL bench checks and the
-  latency check on the release 1.5 sources. The CI service took 1,844 s for release 1.5. CI now
-  runs in seven chains, with the bench builds of a step side by side, since nearly every long
-  step is one compiler on one core: a clean clone of ef03c3e with an empty HOME passed all 35
-  steps in 743 s on this machine, against 2,008 s for the four chains (runs ci-1.5.1 and
-  ci-1.5-unloaded). Its memory peaked at 31 of the 48 GB.
+  latency check on the release 1.5 sources. The CI service took 1,844 s for release 1.5 and
+  878 s for release 1.5.1. CI now runs in seven chains, with the bench builds of a step side by
+  side, since nearly every long step is one compiler on one core: a clean clone of ef03c3e with
+  an empty HOME passed all 35 steps in 743 s on this machine, against 2,008 s for the four
+  chains (runs ci-1.5.1 and ci-1.5-unloaded). Its memory peaked at 31 of the 48 GB.
 - The interface specification, the specification and the integration notes now state four rules
   the design had not met as written (the link credit count, the wait states of back-to-back
   counter reads, the IDLE_TIMEOUT limit of 32768, the `hclk` floor of about 63 MHz) and eleven
@@ -111,15 +120,25 @@ Closed in 1.5 and 1.5.1:
 
 Open:
 
-- The time of CI on the CI service for release 1.5.1 is not known before it lands.
+- A pop check that is owed a forced turn has no bound on its wait while the link queue is full:
+  a link that enters the queue holds a second credit for one edge, so a check whose credit is
+  the last one free has none in that cycle and its due turn lapses, and an event of its bucket
+  at issue then goes ahead of it. Run owed-lapse (`make owed-lapse-probe`, outside CI) puts two
+  LOOKUPs of the check's bucket between three SENDs that arm and holds the check 98 cycles,
+  against 28 in the interface (Forced turns); the testbench's forced-turn check fails there, and
+  the per-event latency check passes. The release 1.2 and 1.5 sources give the same 98 cycles,
+  so every release from 1.2 on, on all three parts, has the fault. A fix needs an RTL change, for instance a link credit kept for an owed pop check that
+  counts the entering link once; none is in a release. The per-event bound's rows Internal
+  operations and Kept credits are derived only for a turn that does not lapse, and the comment
+  on the owed turn in the issue stage's RTL still says that no count goes down.
 - The testbench check of release 1.5 checks each register once, at one phase between the clocks,
   after start-up. It does not cover a write during a crossing in flight, back-to-back writes,
   writes near a reset, or that config_pending stays set until the core copy changes.
-- The specification's longest wait of an owed operation counts a link credit back one edge after
-  its link left, but every link that enters the queue holds a second credit for one edge, so the
-  owed bound of 28 cycles may be short by up to two. No run has met it. Design review R8-2 still
-  reads that with equal steps every credit takes the same number of edges. One testbench phase
-  writes IDLE_TIMEOUT 60000, above the 32768 that the interface now allows.
+- One testbench phase writes IDLE_TIMEOUT 60000, above the 32768 that the interface now allows.
+- The link-step phase of `+test=timers` requires the span of its run exactly (144 cycles), which
+  is tighter than the interface's rule of m - 1 steps within two cycles either way (design
+  review R8-2); it passes on the RTL of every release from every start that `make bench-seeds`
+  runs.
 - The derivative's global route ended with one gcell edge one track over the router's derated
   capacity, with free tracks on it (the rule is no overflow); three trials to clear it did worse,
   and detailed routing was clean (`runs/compact.rst`).
@@ -206,6 +225,7 @@ project's sign-off.
 | `make bench-cases` | The named start-state cases of `tests/cases/bench_starts.txt` on the RTL |
 | `make stimulus-check`, `make stimulus-check-bad` | The stimulus digest of every run of the release 1.5 testbench from four starts at both clocks, and on two spoiled testbenches, which must fail |
 | `make scan-clocks-check`, `make scan-clocks-check-bad` | `+test=scan_clocks` on the release 1.5 RTL, and on it with mutant #28, which must fail |
+| `make owed-lapse-probe` | Outside CI: the full link queue phase of `+test=expiry_burst` with `tests/cases/owed_turn_lapse.patch`, in the testbench's order and in one that makes an owed pop check's turn lapse (run owed-lapse); it prints each run's owed waits and fails only when a run gives none |
 | `make check-table`, `make check-table-bad` | The table of the release 1.3 testbench checks and their counterparts, and the same with one check dropped, which must fail |
 | `make model` | The protocol models (outside CI, needs Debian's rumur, about 40 minutes) |
 
