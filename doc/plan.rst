@@ -256,7 +256,8 @@ bound. From release 1.1 on, while the turn is due:
 
 No event takes a credit that the operation holds, and link credits come back only through
 the queue, so the turn stays due from the first cycle in which it has its credits until the
-operation issues. An event held back by the first rule still reads its tag group, as in
+operation issues, but for the one-cycle lapses of a pop check that a link entering the queue
+causes (below). An event held back by the first rule still reads its tag group, as in
 release 1.0, so that the choice of the tag port stays a short path from the HS register. It
 still gives way to the pending writes of the operation's group while the operation waits on
 the window, so it never holds back a write that the operation waits for.
