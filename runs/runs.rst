@@ -439,3 +439,13 @@ that the run did not produce.
      - \-
      - \-
      - owed_lapse.rst
+   * - ci-owed-docs
+     - 2891519
+     - CI on a clean clone with an empty HOME, idle machine, after the owed-turn and reaper document corrections and the probe target: all 35 steps pass in 479 s
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
