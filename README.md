@@ -81,14 +81,14 @@ stopped three hours in to land within the session, so the sign-off runs of `pdct
 the own checks of the 1.0, 1.1 and 1.2 layouts and the parts check did not run again; those
 layouts are byte for byte the ones release 1.5 signed off. No item stands in `signoff/pending`.
 
-After release 1.5.1 the documents were corrected, with no change to the RTL, the testbench or
-the layouts: the interface's Reaper section now says that reap checks offered when IDLE_TIMEOUT
-becomes 0 reap nothing, and the specification's longest wait of an owed operation counts the
-second credit of each link that enters the queue. That count showed that a pop check's owed
-turn can lapse, and a probe (run owed-lapse, `runs/owed_lapse.rst`) holds an owed check for 98
-cycles against the interface's 28. The interface, the specification, the models chapter, the
-integration notes and the design review now state the bound only for a turn that does not
-lapse; the design does not meet it otherwise, which stays open below.
+After release 1.5.1 the documents were corrected (commits e7511c9 to 276d714), with no change to
+the RTL, the testbench or the layouts: the interface's Reaper section now says that reap checks
+offered when IDLE_TIMEOUT becomes 0 reap nothing, and the specification's longest wait of an
+owed operation counts the second credit of each link that enters the queue. That count showed
+that a pop check's owed turn can lapse, and a probe (run owed-lapse, `runs/owed_lapse.rst`)
+holds an owed check for 98 cycles against the interface's 28. The interface, the specification,
+the models chapter, the integration notes and the design review now state the bound only for a
+turn that does not lapse; the design does not meet it otherwise, which stays open below.
 
 Closed in 1.5 and 1.5.1:
 
