@@ -1,11 +1,12 @@
 # Release sources: a copy of rtl/ and tb/ with the patches of eco/ up to the release applied, and
 # its design file. ECO_RELEASE picks the release: 1.1 (in build/eco) and 1.2 of the 850 MHz part,
 # 1.3 for the 1 GHz grade, whose design file gives its clock, constraints and flow settings, 1.4 for
-# the compact derivative, the release 1.2 sources with the derivative's flow settings, and 1.5 (the
-# default), 1.5-1g and 1.5-compact for the three parts with the patches of release 1.5 on top.
+# the compact derivative, the release 1.2 sources with the derivative's flow settings, 1.5, 1.5-1g
+# and 1.5-compact for the three parts with the patches of release 1.5 on top, and 1.6 (the default),
+# 1.6-1g and 1.6-compact with those of release 1.6 on top of them.
 
-ECO_RELEASE ?= 1.5
-ECO_RELEASES = 1.1 1.2 1.3 1.4 1.5 1.5-1g 1.5-compact
+ECO_RELEASE ?= 1.6
+ECO_RELEASES = 1.1 1.2 1.3 1.4 1.5 1.5-1g 1.5-compact 1.6 1.6-1g 1.6-compact
 ifeq ($(filter $(ECO_RELEASE),$(ECO_RELEASES)),)
 $(error ECO_RELEASE must be one of $(ECO_RELEASES))
 endif
@@ -17,6 +18,9 @@ ECO_DIR_1.4 = $(BUILD)/compact
 ECO_DIR_1.5 = $(BUILD)/eco-1.5
 ECO_DIR_1.5-1g = $(BUILD)/grade-1g-1.5
 ECO_DIR_1.5-compact = $(BUILD)/compact-1.5
+ECO_DIR_1.6 = $(BUILD)/eco-1.6
+ECO_DIR_1.6-1g = $(BUILD)/grade-1g-1.6
+ECO_DIR_1.6-compact = $(BUILD)/compact-1.6
 ECO_PATCHES_1.1 = $(sort $(wildcard eco/1.1-*.patch))
 ECO_PATCHES_1.2 = $(ECO_PATCHES_1.1) $(sort $(wildcard eco/1.2-*.patch))
 ECO_PATCHES_1.3 = $(ECO_PATCHES_1.2) $(sort $(wildcard eco/1.3-*.patch))
@@ -24,10 +28,15 @@ ECO_PATCHES_1.4 = $(ECO_PATCHES_1.2)
 ECO_PATCHES_1.5 = $(ECO_PATCHES_1.2) $(sort $(wildcard eco/1.5-*.patch))
 ECO_PATCHES_1.5-1g = $(ECO_PATCHES_1.3) $(sort $(wildcard eco/1.5-*.patch))
 ECO_PATCHES_1.5-compact = $(ECO_PATCHES_1.5)
+ECO_PATCHES_1.6 = $(ECO_PATCHES_1.5) $(sort $(wildcard eco/1.6-*.patch))
+ECO_PATCHES_1.6-1g = $(ECO_PATCHES_1.5-1g) $(sort $(wildcard eco/1.6-*.patch))
+ECO_PATCHES_1.6-compact = $(ECO_PATCHES_1.6)
 ECO_DESIGN_ARGS_1.3 = --period 1.000 --sdc constraints/pdct1g_func.sdc --config flow/pdct1g.mk
 ECO_DESIGN_ARGS_1.4 = --config flow/pdctc.mk
 ECO_DESIGN_ARGS_1.5-1g = $(ECO_DESIGN_ARGS_1.3)
 ECO_DESIGN_ARGS_1.5-compact = $(ECO_DESIGN_ARGS_1.4)
+ECO_DESIGN_ARGS_1.6-1g = $(ECO_DESIGN_ARGS_1.3)
+ECO_DESIGN_ARGS_1.6-compact = $(ECO_DESIGN_ARGS_1.4)
 
 ECO_DIR ?= $(ECO_DIR_$(ECO_RELEASE))
 ECO_SRC = $(ECO_DIR)/src
