@@ -1,9 +1,9 @@
 # Crimson-PDCT build: RTL to the hand-off views
 #
-# make            views of the three parts of release 1.5: the 850 MHz part in build/views, the 1 GHz
+# make            views of the three parts of release 1.6: the 850 MHz part in build/views, the 1 GHz
 #                 grade in build/views-1g and the compact derivative in build/views-compact (GDS, LEF,
 #                 Liberty SS and FF, netlist, SPEF, SDC)
-# make views-1.2 views-1g-1.3 views-compact-1.4 views-1.1 views-1.0
+# make views-1.5 views-1g-1.5 views-compact-1.5 views-1.2 views-1g-1.3 views-compact-1.4 views-1.1 views-1.0
 #                 views of the earlier releases, each in the folder of that name
 # make ci         what CI runs on every landing
 # make signoff    the whole sign-off of every release and part from a clean build, with the project's own checks
@@ -17,6 +17,9 @@ GRADE_SIGNOFF_CONFIG = signoff/pdct1g.toml
 ECO3_SIGNOFF_CONFIG = signoff/pdct_eco3.toml
 GRADE_ECO_SIGNOFF_CONFIG = signoff/pdct1g_eco.toml
 COMPACT_ECO_SIGNOFF_CONFIG = signoff/pdctc_eco.toml
+ECO4_SIGNOFF_CONFIG = signoff/pdct_eco4.toml
+GRADE_ECO2_SIGNOFF_CONFIG = signoff/pdct1g_eco2.toml
+COMPACT_ECO2_SIGNOFF_CONFIG = signoff/pdctc_eco2.toml
 SIGNOFF_CORES ?= 8
 
 .DEFAULT_GOAL := release-views
@@ -36,6 +39,7 @@ VIEWS_1.0 = VIEWS_LAYOUT=layout-final VIEWS_FLOW_WORK=$(LAYOUT_WORK) VIEWS_VARIA
             VIEWS_DIR=$(BUILD)/views-1.0 VIEWS_WORK=$(BUILD)/views_work-1.0
 VIEWS_1.1 = ECO_RELEASE=1.1 VIEWS_DIR=$(BUILD)/views-1.1 VIEWS_WORK=$(BUILD)/views_work-1.1
 VIEWS_1.2 = ECO_RELEASE=1.2 VIEWS_DIR=$(BUILD)/views-1.2 VIEWS_WORK=$(BUILD)/views_work-1.2
+VIEWS_1.5 = ECO_RELEASE=1.5 VIEWS_DIR=$(BUILD)/views-1.5 VIEWS_WORK=$(BUILD)/views_work-1.5
 include tools/views.mk
 
 # Stamps that change only when the content of their inputs does
@@ -46,7 +50,7 @@ define content_stamp
 	@if cmp -s $(1).new $(1); then rm -f $(1).new; else mv $(1).new $(1); fi
 endef
 
-.PHONY: views-1.0 views-1.1 views-1.2 ci signoff bench bench-seeds lint model early check-cells check-cells-bad place route final \
+.PHONY: views-1.0 views-1.1 views-1.2 views-1.5 ci signoff bench bench-seeds lint model early check-cells check-cells-bad place route final \
         latency-check latency-check-bad bench-cases stimulus-check stimulus-check-bad scan-clocks-check scan-clocks-check-bad
 
 views-1.0:
@@ -57,6 +61,9 @@ views-1.1:
 
 views-1.2:
 	@$(MAKE) --no-print-directory views $(VIEWS_1.2)
+
+views-1.5:
+	@$(MAKE) --no-print-directory views $(VIEWS_1.5)
 
 # 1 GHz grade: the release 1.2 sources, and eco/1.3-*.patch, synthesized and laid out anew in
 # a folder of its own, with its constraints, SLVT logic cells and spare cells
@@ -78,21 +85,28 @@ grade-src:
 grade-%: grade-src
 	@$(MAKE) --no-print-directory $* $(GRADE)
 
-# Views of the grade from its own layout and constraints: release 1.3 from the layout, release 1.5
-# from its ECO
+# Views of the grade from its own layout and constraints: release 1.3 from the layout, releases 1.5
+# and 1.6 from their ECOs
 GRADE_VIEWS = VIEWS_LAYOUT=layout-final VIEWS_FLOW_WORK=$(GRADE_WORK) VIEWS_VARIANT=base \
               VIEWS_DIR=$(BUILD)/views-1g-1.3 VIEWS_WORK=$(BUILD)/views_work-1g-1.3 \
               VIEWS_CONSTRAINTS=$(CURDIR)/constraints/pdct1g
 GRADE_ECO_VIEWS = VIEWS_LAYOUT=eco-layout VIEWS_FLOW_WORK=$(ECO_WORK_1.5-1g) VIEWS_VARIANT=$(ECO_VARIANT) \
-                  VIEWS_DIR=$(BUILD)/views-1g VIEWS_WORK=$(BUILD)/views_work-1g \
+                  VIEWS_DIR=$(BUILD)/views-1g-1.5 VIEWS_WORK=$(BUILD)/views_work-1g-1.5 \
                   VIEWS_CONSTRAINTS=$(CURDIR)/constraints/pdct1g
-.PHONY: views-1g views-1g-1.3 release-views
+GRADE_ECO2_VIEWS = VIEWS_LAYOUT=eco-layout VIEWS_FLOW_WORK=$(ECO_WORK_1.6-1g) VIEWS_VARIANT=$(ECO_VARIANT) \
+                   VIEWS_DIR=$(BUILD)/views-1g VIEWS_WORK=$(BUILD)/views_work-1g \
+                   VIEWS_CONSTRAINTS=$(CURDIR)/constraints/pdct1g
+.PHONY: views-1g views-1g-1.3 views-1g-1.5 release-views
 views-1g-1.3: grade-src
 	@$(MAKE) --no-print-directory views $(GRADE) $(GRADE_VIEWS)
 
-views-1g:
+views-1g-1.5:
 	@$(MAKE) --no-print-directory eco-src $(GRADE_ECO)
 	@$(MAKE) --no-print-directory views $(GRADE_ECO) $(GRADE_ECO_VIEWS)
+
+views-1g:
+	@$(MAKE) --no-print-directory eco-src $(GRADE_ECO2)
+	@$(MAKE) --no-print-directory views $(GRADE_ECO2) $(GRADE_ECO2_VIEWS)
 
 release-views:
 	@$(MAKE) --no-print-directory views
@@ -129,8 +143,13 @@ compact-%: compact-src
 GRADE_ECO = $(GRADE) ECO_RELEASE=1.5-1g
 COMPACT_ECO = $(COMPACT) ECO_RELEASE=1.5-compact
 
-.PHONY: grade-1.5-% compact-1.5-%
-# Any target of the ECO flow on the part, such as grade-1.5-eco-synth or compact-1.5-eco-layout
+# Release 1.6 of the grade and the derivative: the netlist change of eco/1.6-*-netlist.tcl on each
+# part's routed release 1.5 database, with the part's own flow settings
+GRADE_ECO2 = $(GRADE) ECO_RELEASE=1.6-1g
+COMPACT_ECO2 = $(COMPACT) ECO_RELEASE=1.6-compact
+
+.PHONY: grade-1.5-% compact-1.5-% grade-1.6-% compact-1.6-%
+# Any target of the ECO flow on the part, such as grade-1.5-eco-synth or compact-1.6-eco-layout
 grade-1.5-%:
 	@$(MAKE) --no-print-directory eco-src $(GRADE_ECO)
 	@$(MAKE) --no-print-directory $* $(GRADE_ECO)
@@ -138,6 +157,14 @@ grade-1.5-%:
 compact-1.5-%:
 	@$(MAKE) --no-print-directory eco-src $(COMPACT_ECO)
 	@$(MAKE) --no-print-directory $* $(COMPACT_ECO)
+
+grade-1.6-%:
+	@$(MAKE) --no-print-directory eco-src $(GRADE_ECO2)
+	@$(MAKE) --no-print-directory $* $(GRADE_ECO2)
+
+compact-1.6-%:
+	@$(MAKE) --no-print-directory eco-src $(COMPACT_ECO2)
+	@$(MAKE) --no-print-directory $* $(COMPACT_ECO2)
 
 # Views of the derivative from its own layout, with the 850 MHz constraints
 # Its hclk registers spread more between early and late arrival: the flat constraints' reference
@@ -147,14 +174,20 @@ compact-1.5-%:
 COMPACT_VIEWS = VIEWS_LAYOUT=layout-final VIEWS_FLOW_WORK=$(COMPACT_WORK) VIEWS_VARIANT=base \
                 VIEWS_DIR=$(BUILD)/views-compact-1.4 VIEWS_WORK=$(BUILD)/views_work-compact-1.4 VIEWS_SDC_TOLERANCE=4
 COMPACT_ECO_VIEWS = VIEWS_LAYOUT=eco-layout VIEWS_FLOW_WORK=$(ECO_WORK_1.5-compact) VIEWS_VARIANT=$(ECO_VARIANT) \
-                    VIEWS_DIR=$(BUILD)/views-compact VIEWS_WORK=$(BUILD)/views_work-compact VIEWS_SDC_TOLERANCE=4
-.PHONY: views-compact views-compact-1.4
+                    VIEWS_DIR=$(BUILD)/views-compact-1.5 VIEWS_WORK=$(BUILD)/views_work-compact-1.5 VIEWS_SDC_TOLERANCE=4
+COMPACT_ECO2_VIEWS = VIEWS_LAYOUT=eco-layout VIEWS_FLOW_WORK=$(ECO_WORK_1.6-compact) VIEWS_VARIANT=$(ECO_VARIANT) \
+                     VIEWS_DIR=$(BUILD)/views-compact VIEWS_WORK=$(BUILD)/views_work-compact VIEWS_SDC_TOLERANCE=4
+.PHONY: views-compact views-compact-1.4 views-compact-1.5
 views-compact-1.4: compact-src
 	@$(MAKE) --no-print-directory views $(COMPACT) $(COMPACT_VIEWS)
 
-views-compact:
+views-compact-1.5:
 	@$(MAKE) --no-print-directory eco-src $(COMPACT_ECO)
 	@$(MAKE) --no-print-directory views $(COMPACT_ECO) $(COMPACT_ECO_VIEWS)
+
+views-compact:
+	@$(MAKE) --no-print-directory eco-src $(COMPACT_ECO2)
+	@$(MAKE) --no-print-directory views $(COMPACT_ECO2) $(COMPACT_ECO2_VIEWS)
 
 # Spare cells of a final layout against the plan, and a copy with one input untied and one flop
 # without its clock, which must fail. SPARES_USED names the spares an ECO has wired in, and for
@@ -181,13 +214,13 @@ spare-check-bad:
 # in the LEF abstracts of both views. The bad case moves one pin and changes one RTL file.
 PARTS_LEF_850 = $(BUILD)/views/pdct.lef
 PARTS_LEF_1G = $(BUILD)/views-1g/pdct.lef
-PARTS_WORK = $(ECO_DIR_1.5-1g)/parts
-PARTS_RTL_850 = $(ECO_DIR_1.5)/src/rtl
-PARTS_RTL_1G = $(ECO_DIR_1.5-1g)/src/rtl
+PARTS_WORK = $(ECO_DIR_1.6-1g)/parts
+PARTS_RTL_850 = $(ECO_DIR_1.6)/src/rtl
+PARTS_RTL_1G = $(ECO_DIR_1.6-1g)/src/rtl
 .PHONY: parts-check parts-check-bad
 parts-check:
-	@$(MAKE) --no-print-directory eco-src ECO_RELEASE=1.5
-	@$(MAKE) --no-print-directory eco-src ECO_RELEASE=1.5-1g
+	@$(MAKE) --no-print-directory eco-src ECO_RELEASE=1.6
+	@$(MAKE) --no-print-directory eco-src ECO_RELEASE=1.6-1g
 	@test -f $(PARTS_LEF_850) -a -f $(PARTS_LEF_1G) || { echo "parts FAIL: no views of both parts (make)"; exit 1; }
 	python3 scripts/compare_parts.py $(PARTS_RTL_850) $(PARTS_RTL_1G) $(PARTS_LEF_850) $(PARTS_LEF_1G)
 
@@ -209,14 +242,16 @@ model:
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
 
-# Every bench run from 20 random start states, on the RTL of releases 1.0, 1.1, 1.2 and 1.5 at the
-# clocks of both parts, outside CI. The releases run side by side.
-BENCH_SEED_DESIGNS = design.json $(ECO_DIR_1.1)/design.json $(ECO_DIR_1.2)/design.json $(ECO_DIR_1.5)/design.json
+# Every bench run from 20 random start states, on the RTL of releases 1.0, 1.1, 1.2, 1.5 and 1.6 at
+# the clocks of both parts, outside CI. The releases run side by side.
+BENCH_SEED_DESIGNS = design.json $(ECO_DIR_1.1)/design.json $(ECO_DIR_1.2)/design.json $(ECO_DIR_1.5)/design.json \
+                     $(ECO_DIR_1.6)/design.json
 BENCH_SEED_PERIODS = 1.176 1.000
 bench-seeds:
 	@$(MAKE) --no-print-directory eco-src ECO_RELEASE=1.1
 	@$(MAKE) --no-print-directory eco-src ECO_RELEASE=1.2
 	@$(MAKE) --no-print-directory eco-src ECO_RELEASE=1.5
+	@$(MAKE) --no-print-directory eco-src ECO_RELEASE=1.6
 	mkdir -p $(BUILD)/bench_seeds
 	for design in $(BENCH_SEED_DESIGNS); do \
 	  { status=0; for period in $(BENCH_SEED_PERIODS); do \
@@ -259,8 +294,8 @@ check-table-bad: check-table-sources
 	  echo "the check table passed a bench without the MAX_RETRY expiry check"; exit 1; \
 	fi; echo "the check table failed on a bench without the MAX_RETRY expiry check, as it must"
 
-# Runs on the release 1.5 RTL, built once for the checks below
-RTL_BENCH = DESIGN=$(ECO_DIR_1.5)/design.json TAG=rtl-1.5 JOBS=$(SIM_THREADS) BUILD=$(BUILD)
+# Runs on the release 1.6 RTL, built once for the checks below
+RTL_BENCH = DESIGN=$(ECO_DIR_1.6)/design.json TAG=rtl-1.6 JOBS=$(SIM_THREADS) BUILD=$(BUILD)
 
 # Named start-state regression cases on the RTL
 bench-cases:
@@ -272,21 +307,21 @@ bench-cases:
 # clocks, and a bench whose result stalls or idle event words follow an uninitialised variable
 # must fail that.
 stimulus-check:
-	@$(MAKE) --no-print-directory eco-src ECO_RELEASE=1.5
+	@$(MAKE) --no-print-directory eco-src ECO_RELEASE=1.6
 	$(RTL_BENCH) bash scripts/stimulus_check.sh
 
 STIMULUS_BAD = $(BUILD)/stimulus_bad
 STIMULUS_BAD_CASES = stimulus_from_start stimulus_fill_from_start
 stimulus-check-bad:
-	@$(MAKE) --no-print-directory eco-src ECO_RELEASE=1.5
+	@$(MAKE) --no-print-directory eco-src ECO_RELEASE=1.6
 	@$(MAKE) --no-print-directory -j $(words $(STIMULUS_BAD_CASES)) $(addprefix stimulus-bad-,$(STIMULUS_BAD_CASES))
 
 # Each spoiled bench on its own, so that both build side by side
 stimulus-bad-%:
 	@rm -rf $(STIMULUS_BAD)/$* && mkdir -p $(STIMULUS_BAD)/$*
-	@cp -r $(ECO_DIR_1.5)/src/tb $(STIMULUS_BAD)/$*/tb
+	@cp -r $(ECO_DIR_1.6)/src/tb $(STIMULUS_BAD)/$*/tb
 	@patch -s -p1 -d $(STIMULUS_BAD)/$* < tests/cases/$*.patch
-	@jq --arg tb $(STIMULUS_BAD)/$*/tb/ '.bench.files |= map(sub(".*/tb/"; $$tb))' $(ECO_DIR_1.5)/design.json \
+	@jq --arg tb $(STIMULUS_BAD)/$*/tb/ '.bench.files |= map(sub(".*/tb/"; $$tb))' $(ECO_DIR_1.6)/design.json \
 	  > $(STIMULUS_BAD)/$*/design.json
 	@if DESIGN=$(STIMULUS_BAD)/$*/design.json TAG=$* PERIODS=1.176 JOBS=$(SIM_THREADS) BUILD=$(BUILD) \
 	     bash scripts/stimulus_check.sh > $(STIMULUS_BAD)/$*/check.log 2>&1; then \
@@ -298,15 +333,15 @@ stimulus-bad-%:
 # entry on every clock.
 SCAN_CLOCKS_BAD = $(BUILD)/scan_clocks_bad
 scan-clocks-check:
-	@$(MAKE) --no-print-directory eco-src ECO_RELEASE=1.5
+	@$(MAKE) --no-print-directory eco-src ECO_RELEASE=1.6
 	$(RTL_BENCH) PLUSARGS="+test=scan_clocks" STARTS="zero ones 3" RUNS_NAME=runs-scan-clocks bash scripts/bench_seeds.sh
 
 scan-clocks-check-bad:
-	@$(MAKE) --no-print-directory eco-src ECO_RELEASE=1.5
+	@$(MAKE) --no-print-directory eco-src ECO_RELEASE=1.6
 	rm -rf $(SCAN_CLOCKS_BAD) && mkdir -p $(SCAN_CLOCKS_BAD)
-	cp -r $(ECO_DIR_1.5)/src/rtl $(SCAN_CLOCKS_BAD)/rtl
+	cp -r $(ECO_DIR_1.6)/src/rtl $(SCAN_CLOCKS_BAD)/rtl
 	patch -s -p1 -d $(SCAN_CLOCKS_BAD) < tests/cases/skid_load_second.patch
-	jq '.files |= map(sub(".*/rtl/"; "$(SCAN_CLOCKS_BAD)/rtl/"))' $(ECO_DIR_1.5)/design.json > $(SCAN_CLOCKS_BAD)/design.json
+	jq '.files |= map(sub(".*/rtl/"; "$(SCAN_CLOCKS_BAD)/rtl/"))' $(ECO_DIR_1.6)/design.json > $(SCAN_CLOCKS_BAD)/design.json
 	@if DESIGN=$(SCAN_CLOCKS_BAD)/design.json TAG=scan-clocks-bad JOBS=$(SIM_THREADS) BUILD=$(BUILD) \
 	     PLUSARGS="+test=scan_clocks" STARTS="zero" bash scripts/bench_seeds.sh > $(SCAN_CLOCKS_BAD)/check.log 2>&1; then \
 	  tail -n 5 $(SCAN_CLOCKS_BAD)/check.log; echo "the scan-clock run passed the skid mutant"; exit 1; \
@@ -345,11 +380,15 @@ equiv-placed: layout-def
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(LAYOUT_WORK)/pdct_placed.v EQUIV_DIR=$(EQUIV_PLACED_DIR)
 
 # Function checks of the sign-off command that need only the sources: coverage and mutants on the
-# RTL that ships, that of release 1.5, and the bench on every release and part
+# RTL that ships, that of release 1.6, and the bench on every release and part
 CI_CHECKS ?= lock,design,bench,coverage,mutants
+ci-signoff-eco4:
+	@$(MAKE) --no-print-directory eco-src ECO_RELEASE=1.6
+	signoff run $(ECO4_SIGNOFF_CONFIG) --only $(CI_CHECKS) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_eco4
+
 ci-signoff-eco3:
 	@$(MAKE) --no-print-directory eco-src ECO_RELEASE=1.5
-	signoff run $(ECO3_SIGNOFF_CONFIG) --only $(CI_CHECKS) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_eco3
+	signoff run $(ECO3_SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_eco3
 
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci
@@ -369,21 +408,55 @@ ci-signoff-grade-eco:
 	@$(MAKE) --no-print-directory eco-src ECO_RELEASE=1.5-1g
 	signoff run $(GRADE_ECO_SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_grade_eco
 
-# The derivative's release 1.5 runs the same bench on the same RTL at the same clocks as the 850 MHz
-# part's, so only its design file is checked.
+ci-signoff-grade-eco2:
+	@$(MAKE) --no-print-directory eco-src ECO_RELEASE=1.6-1g
+	signoff run $(GRADE_ECO2_SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_grade_eco2
+
+# The derivative's releases 1.5 and 1.6 run the same bench on the same RTL at the same clocks as the
+# 850 MHz part's, so only their design files are checked.
 ci-signoff-compact-eco:
 	@$(MAKE) --no-print-directory eco-src ECO_RELEASE=1.5-compact
 	signoff run $(COMPACT_ECO_SIGNOFF_CONFIG) --only lock,design -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_compact_eco
+
+ci-signoff-compact-eco2:
+	@$(MAKE) --no-print-directory eco-src ECO_RELEASE=1.6-compact
+	signoff run $(COMPACT_ECO2_SIGNOFF_CONFIG) --only lock,design -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_compact_eco2
+
+# The release 1.6 testbench on the release 1.5 RTL, whose owed forced turn lapses beside a full
+# link queue: +test=expiry_burst must fail the forced-turn bound there at both clocks, in the phase
+# with SENDs and LOOKUPs in the order LLBLB.
+OWED_TURN_BAD = $(BUILD)/owed_turn_bad
+.PHONY: owed-turn-check-bad
+owed-turn-check-bad:
+	@$(MAKE) --no-print-directory eco-src ECO_RELEASE=1.5
+	@$(MAKE) --no-print-directory eco-src ECO_RELEASE=1.6
+	rm -rf $(OWED_TURN_BAD) && mkdir -p $(OWED_TURN_BAD)
+	cp -r $(ECO_DIR_1.6)/src/tb $(OWED_TURN_BAD)/tb
+	jq --arg tb $(OWED_TURN_BAD)/tb/ '.bench.files |= map(sub(".*/tb/"; $$tb))' $(ECO_DIR_1.5)/design.json \
+	  > $(OWED_TURN_BAD)/design.json
+	@for period in 1.176 1.000; do \
+	  DESIGN=$(OWED_TURN_BAD)/design.json TAG=owed-turn-bad PERIOD_NS=$$period STARTS=zero JOBS=$(SIM_THREADS) \
+	    BUILD=$(BUILD) PLUSARGS="+test=expiry_burst" bash scripts/bench_seeds.sh > $(OWED_TURN_BAD)/run-$$period.log 2>&1; \
+	  log=$(BUILD)/bench_seeds/owed-turn-bad/runs-$$period/test=expiry_burst,start=zero.log; \
+	  if ! grep -q 'expiry burst: a forced check with a full link queue, order LLBLB' $$log 2>/dev/null || \
+	     ! grep -q '^FAIL test=expiry_burst,start=zero: .*forced turn: expiry' $(OWED_TURN_BAD)/run-$$period.log; then \
+	    tail -n 5 $(OWED_TURN_BAD)/run-$$period.log; \
+	    echo "the release 1.6 bench did not fail the forced-turn bound on the release 1.5 RTL at $$period ns"; exit 1; \
+	  fi; grep -m 1 '^FAIL' $(OWED_TURN_BAD)/run-$$period.log | cut -c1-220; \
+	  echo "the release 1.6 bench failed the forced-turn bound on the release 1.5 RTL at $$period ns, as it must"; \
+	done
 
 # Latency of each event with the pipeline's issue register observed, on the release 1.2 sources,
 # and on two spoiled copies of them that it must fail. The large bench file builds at -O0, which
 # takes minutes where the default takes most of an hour.
 # LATENCY_RELEASE=1.3 runs it on the 1 GHz grade's sources at its clock.
-LATENCY_RELEASE ?= 1.5
+LATENCY_RELEASE ?= 1.6
 LATENCY_PERIOD_1.2 = 1.176
 LATENCY_PERIOD_1.3 = 1.000
 LATENCY_PERIOD_1.5 = 1.176
 LATENCY_PERIOD_1.5-1g = 1.000
+LATENCY_PERIOD_1.6 = 1.176
+LATENCY_PERIOD_1.6-1g = 1.000
 LATENCY_SOURCES = $(ECO_DIR_$(LATENCY_RELEASE))/src
 LATENCY_DIR = $(ECO_DIR_$(LATENCY_RELEASE))/latency
 LATENCY_RUN = OPT=-O0 JOBS=$(SIM_THREADS) FLOW_HOME=$(FLOW_HOME) PERIOD_NS=$(LATENCY_PERIOD_$(LATENCY_RELEASE)) \
@@ -407,42 +480,47 @@ latency-bad-%:
 	  cat $(LATENCY_DIR)/$*.log; echo "the latency check passed $*"; exit 1; \
 	fi; grep -m 1 'BENCH FAIL' $(LATENCY_DIR)/$*.log; echo "the latency check failed on $*, as it must"
 
-# CI runs its steps in seven chains side by side, each in folders of its own, after the sources of
+# CI runs its steps in ten chains side by side, each in folders of its own, after the sources of
 # every release are made once. Most steps spend their time compiling one large bench file, which
 # takes one core, so the chains are cut to about ten minutes each: coverage and mutants on release
-# 1.5 (8 cores); the bench of releases 1.0 and 1.1, then the derivative's flow through placement
-# with its checks (7 cores); the bench of release 1.2 and of the grade's release 1.3; that of the
-# grade's release 1.5, then the 850 MHz flow through placement with its checks (4 to 8 threads);
-# the RTL bench cases and the scan-clock checks; the stimulus checks; and the latency checks. A
-# chain goes on past a failed step, and CI fails if any step of any chain failed.
-CI_SIGNOFF_STEPS = ci-signoff-eco3
+# 1.6 (8 cores); the bench of releases 1.0 and 1.1, then the derivative's flow through placement
+# with its checks (7 cores); the bench of release 1.2 and of the grade's release 1.3; the bench of
+# release 1.5 and of the grade's release 1.5; that of the grade's release 1.6, then the 850 MHz flow
+# through placement with its checks (4 to 8 threads); the RTL bench cases and the scan-clock checks;
+# the stimulus checks; the latency checks; and the release 1.6 bench on the release 1.5 RTL. A chain
+# goes on past a failed step, and CI fails if any step of any chain failed.
+CI_SIGNOFF_STEPS = ci-signoff-eco4
 CI_RELEASE_STEPS = ci-signoff ci-signoff-eco
 CI_COMPACT_STEPS = layout-place layout-def equiv-placed early layout-check layout-check-bad
 CI_RELEASE2_STEPS = ci-signoff-eco2 ci-signoff-grade
-CI_GRADE_STEPS = ci-signoff-grade-eco ci-signoff-compact-eco
+CI_RELEASE3_STEPS = ci-signoff-eco3 ci-signoff-grade-eco
+CI_GRADE_STEPS = ci-signoff-grade-eco2 ci-signoff-compact-eco ci-signoff-compact-eco2
 CI_FLOW_STEPS = check-cells-bad xcheck xcheck-bad layout-place layout-report layout-gate layout-gate-bad equiv-placed \
                 early layout-check layout-check-bad scan-shift scan-shift-bad
 CI_BENCH_STEPS = bench-cases check-table check-table-bad scan-clocks-check-bad
 CI_STIMULUS_STEPS = stimulus-check scan-clocks-check stimulus-check-bad
 CI_LATENCY_STEPS = latency-check latency-check-bad
-CI_CHAINS = signoff release compact release2 grade flow bench stimulus latency
+CI_OWED_STEPS = owed-turn-check-bad
+CI_CHAINS = signoff release compact release2 release3 grade flow bench stimulus latency owed
 
 # usage: $(call ci_chain,NAME,STEPS) with any settings ahead of it on the line
 ci_chain = CI_LOGS=$(BUILD)/ci/$1 bash scripts/run_steps.sh $2 > $(BUILD)/ci/$1.log 2>&1; echo $$? > $(BUILD)/ci/$1.status
 
 ci:
 	$(MAKE) --no-print-directory cells grade-src compact-src
-	for release in 1.1 1.2 1.5 1.5-1g 1.5-compact; do \
+	for release in 1.1 1.2 1.5 1.5-1g 1.5-compact 1.6 1.6-1g 1.6-compact; do \
 	  $(MAKE) --no-print-directory eco-src ECO_RELEASE=$$release || exit 1; \
 	done
 	rm -rf $(BUILD)/ci && mkdir -p $(BUILD)/ci
 	{ $(call ci_chain,signoff,$(CI_SIGNOFF_STEPS)); } & \
 	  { $(call ci_chain,release,$(CI_RELEASE_STEPS)); $(COMPACT) $(call ci_chain,compact,$(CI_COMPACT_STEPS)); } & \
 	  { $(call ci_chain,release2,$(CI_RELEASE2_STEPS)); } & \
+	  { $(call ci_chain,release3,$(CI_RELEASE3_STEPS)); } & \
 	  { $(call ci_chain,grade,$(CI_GRADE_STEPS)); $(call ci_chain,flow,$(CI_FLOW_STEPS)); } & \
 	  { $(call ci_chain,bench,$(CI_BENCH_STEPS)); } & \
 	  { $(call ci_chain,stimulus,$(CI_STIMULUS_STEPS)); } & \
 	  { $(call ci_chain,latency,$(CI_LATENCY_STEPS)); } & \
+	  { $(call ci_chain,owed,$(CI_OWED_STEPS)); } & \
 	  wait
 	@status=0; for chain in $(CI_CHAINS); do \
 	  echo "steps of the $$chain chain:"; grep '^ci:' $(BUILD)/ci/$$chain.log; \
@@ -458,7 +536,8 @@ own_checks_eco = ECO_RELEASE=$1 CHECK_WORK=$(ECO_WORK_$1) CHECK_VARIANT=$(ECO_VA
                  XCHECK_NETLIST=$(ECO_DIR_$1)/synth/pdct.v SCAN_NETLIST=$(ECO_RESULTS_$1)/6_final.v
 OWN_CHECKS_1.1 = $(call own_checks_eco,1.1) $(VIEWS_1.1)
 OWN_CHECKS_1.2 = $(call own_checks_eco,1.2) $(VIEWS_1.2) LATENCY_RELEASE=1.2
-OWN_CHECKS_1.5 = $(call own_checks_eco,1.5)
+OWN_CHECKS_1.5 = $(call own_checks_eco,1.5) $(VIEWS_1.5) LATENCY_RELEASE=1.5
+OWN_CHECKS_1.6 = $(call own_checks_eco,1.6)
 OWN_CHECKS_1G = $(GRADE) $(GRADE_VIEWS) CHECK_REPORT=$(GRADE_DIR)/reports/cells.txt SIM_DIR=$(GRADE_DIR)/sim \
                 XCHECK_SOURCE_DIR=$(GRADE_DIR)/src XCHECK_NETLIST=$(GRADE_DIR)/synth/pdct.v \
                 SCAN_NETLIST=$(GRADE_RESULTS)/6_final.v CLOCK_SDC=$(CURDIR)/constraints/pdct1g_func.sdc \
@@ -473,11 +552,16 @@ OWN_CHECKS_C = $(COMPACT) $(COMPACT_VIEWS) CHECK_REPORT=$(COMPACT_DIR)/reports/c
 OWN_CHECKS_1G_ECO = $(GRADE_ECO) $(call own_checks_eco,1.5-1g) $(GRADE_ECO_VIEWS) \
                     CLOCK_SDC=$(CURDIR)/constraints/pdct1g_func.sdc LATENCY_RELEASE=1.5-1g SPARES_USED=spare_g6_c3
 OWN_CHECKS_C_ECO = $(COMPACT_ECO) $(call own_checks_eco,1.5-compact) $(COMPACT_ECO_VIEWS) SPARES_USED=spare_g12_c5
+# Release 1.6 adds cells and wires in no further spare.
+OWN_CHECKS_1G_ECO2 = $(GRADE_ECO2) $(call own_checks_eco,1.6-1g) $(GRADE_ECO2_VIEWS) \
+                     CLOCK_SDC=$(CURDIR)/constraints/pdct1g_func.sdc LATENCY_RELEASE=1.6-1g SPARES_USED=spare_g6_c3
+OWN_CHECKS_C_ECO2 = $(COMPACT_ECO2) $(call own_checks_eco,1.6-compact) $(COMPACT_ECO2_VIEWS) SPARES_USED=spare_g12_c5
 
 # Own checks of the grade's and the derivative's layouts, the first two on their own layouts and
-# the last two on their release 1.5 ECOs. The spoiled clock report reads the part's placed DEF,
-# which layout-def writes.
-.PHONY: own-checks-1g own-checks-compact own-checks-1g-eco own-checks-compact-eco
+# the others on their release 1.5 and 1.6 ECOs. The spoiled clock report reads the part's placed
+# DEF, which layout-def writes.
+.PHONY: own-checks-1g own-checks-compact own-checks-1g-eco own-checks-compact-eco own-checks-1g-eco2 \
+        own-checks-compact-eco2 own-checks-1.6
 own-checks-1g:
 	CI_LOGS=$(GRADE_DIR)/own_checks $(OWN_CHECKS_1G) bash scripts/run_steps.sh layout-def $(OWN_CHECKS) \
 	  spare-check spare-check-bad latency-check latency-check-bad
@@ -494,28 +578,47 @@ own-checks-compact-eco:
 	CI_LOGS=$(ECO_DIR_1.5-compact)/own_checks $(OWN_CHECKS_C_ECO) bash scripts/run_steps.sh layout-def eco-layout $(OWN_CHECKS) \
 	  spare-check spare-check-bad
 
+own-checks-1g-eco2:
+	CI_LOGS=$(ECO_DIR_1.6-1g)/own_checks $(OWN_CHECKS_1G_ECO2) bash scripts/run_steps.sh layout-def eco-layout $(OWN_CHECKS) \
+	  spare-check spare-check-bad latency-check latency-check-bad
+
+own-checks-compact-eco2:
+	CI_LOGS=$(ECO_DIR_1.6-compact)/own_checks $(OWN_CHECKS_C_ECO2) bash scripts/run_steps.sh layout-def eco-layout $(OWN_CHECKS) \
+	  spare-check spare-check-bad
+
+# The 850 MHz part's release 1.6
+own-checks-1.6:
+	CI_LOGS=$(ECO_DIR_1.6)/own_checks $(OWN_CHECKS_1.6) bash scripts/run_steps.sh layout-def eco-layout $(OWN_CHECKS) \
+	  latency-check latency-check-bad
+
 # Whole sign-off of every release and part from a clean build. The grade's and the derivative's
 # layouts and ECOs are built beside the 850 MHz layouts, on 7 of the 15 cores. The command then runs
 # on each, one at a time, and the project's own checks run on each final layout, those of the grade
 # and the derivative beside the command. The parts as they ship come first.
-SIGNOFF_CONFIGS = $(ECO3_SIGNOFF_CONFIG) $(GRADE_ECO_SIGNOFF_CONFIG) $(COMPACT_ECO_SIGNOFF_CONFIG) \
+SIGNOFF_CONFIGS = $(ECO4_SIGNOFF_CONFIG) $(GRADE_ECO2_SIGNOFF_CONFIG) $(COMPACT_ECO2_SIGNOFF_CONFIG) \
+                  $(ECO3_SIGNOFF_CONFIG) $(GRADE_ECO_SIGNOFF_CONFIG) $(COMPACT_ECO_SIGNOFF_CONFIG) \
                   $(SIGNOFF_CONFIG) $(ECO_SIGNOFF_CONFIG) $(ECO2_SIGNOFF_CONFIG) $(GRADE_SIGNOFF_CONFIG) \
                   $(COMPACT_SIGNOFF_CONFIG)
-SIGNOFF_PARTS = own-checks-1g-eco own-checks-compact-eco own-checks-1g own-checks-compact
+SIGNOFF_PARTS = own-checks-1g-eco2 own-checks-compact-eco2 own-checks-1g-eco own-checks-compact-eco own-checks-1g \
+                own-checks-compact
 signoff:
 	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/cells $(BUILD)/sim $(BUILD)/views* $(BUILD)/equiv* \
-	  $(ECO_DIR_1.1) $(ECO_DIR_1.2) $(ECO_DIR_1.5) $(GRADE_DIR) $(COMPACT_DIR) $(ECO_DIR_1.5-1g) $(ECO_DIR_1.5-compact)
+	  $(ECO_DIR_1.1) $(ECO_DIR_1.2) $(ECO_DIR_1.5) $(GRADE_DIR) $(COMPACT_DIR) $(ECO_DIR_1.5-1g) $(ECO_DIR_1.5-compact) \
+	  $(ECO_DIR_1.6) $(ECO_DIR_1.6-1g) $(ECO_DIR_1.6-compact)
 	$(MAKE) --no-print-directory cells grade-src compact-src
 	mkdir -p $(BUILD)/logs
 	{ $(MAKE) --no-print-directory grade-layout-final > $(BUILD)/logs/grade_layout.log 2>&1 && \
 	    $(MAKE) --no-print-directory grade-1.5-eco-synth grade-1.5-eco-layout >> $(BUILD)/logs/grade_layout.log 2>&1 && \
+	    $(MAKE) --no-print-directory grade-1.6-eco-synth grade-1.6-eco-layout >> $(BUILD)/logs/grade_layout.log 2>&1 && \
 	    $(MAKE) --no-print-directory compact-layout-final > $(BUILD)/logs/compact_layout.log 2>&1 && \
-	    $(MAKE) --no-print-directory compact-1.5-eco-synth compact-1.5-eco-layout >> $(BUILD)/logs/compact_layout.log 2>&1; \
+	    $(MAKE) --no-print-directory compact-1.5-eco-synth compact-1.5-eco-layout >> $(BUILD)/logs/compact_layout.log 2>&1 && \
+	    $(MAKE) --no-print-directory compact-1.6-eco-synth compact-1.6-eco-layout >> $(BUILD)/logs/compact_layout.log 2>&1; \
 	    echo $$? > $(BUILD)/logs/grade_layout.status; } & \
 	  status=0; $(MAKE) --no-print-directory layout-final && \
 	  $(MAKE) --no-print-directory eco-synth eco-layout ECO_RELEASE=1.1 && \
 	  $(MAKE) --no-print-directory eco-synth eco-layout ECO_RELEASE=1.2 && \
-	  $(MAKE) --no-print-directory eco-synth eco-layout ECO_RELEASE=1.5 || status=1; \
+	  $(MAKE) --no-print-directory eco-synth eco-layout ECO_RELEASE=1.5 && \
+	  $(MAKE) --no-print-directory eco-synth eco-layout ECO_RELEASE=1.6 || status=1; \
 	  wait; tail -n 3 $(BUILD)/logs/grade_layout.log $(BUILD)/logs/compact_layout.log; \
 	  test $$status -eq 0 && test "$$(cat $(BUILD)/logs/grade_layout.status)" = 0
 	status=0; \
@@ -526,11 +629,12 @@ signoff:
 	  for config in $(wordlist 1,3,$(SIGNOFF_CONFIGS)); do \
 	    signoff run $$config -j $(SIGNOFF_CORES) --record || status=1; \
 	  done; \
-	  CI_LOGS=$(ECO_DIR_1.5)/own_checks $(OWN_CHECKS_1.5) bash scripts/run_steps.sh layout-def eco-layout $(OWN_CHECKS) \
-	    latency-check latency-check-bad || status=1; \
+	  $(MAKE) --no-print-directory own-checks-1.6 || status=1; \
 	  for config in $(wordlist 4,$(words $(SIGNOFF_CONFIGS)),$(SIGNOFF_CONFIGS)); do \
 	    signoff run $$config -j $(SIGNOFF_CORES) --record || status=1; \
 	  done; \
+	  CI_LOGS=$(ECO_DIR_1.5)/own_checks $(OWN_CHECKS_1.5) bash scripts/run_steps.sh layout-def eco-layout $(OWN_CHECKS) \
+	    latency-check latency-check-bad || status=1; \
 	  CI_LOGS=$(BUILD)/own_checks $(OWN_CHECKS_1.0) bash scripts/run_steps.sh layout-def $(OWN_CHECKS) || status=1; \
 	  CI_LOGS=$(ECO_DIR_1.1)/own_checks $(OWN_CHECKS_1.1) bash scripts/run_steps.sh eco-layout $(OWN_CHECKS) || status=1; \
 	  CI_LOGS=$(ECO_DIR_1.2)/own_checks $(OWN_CHECKS_1.2) bash scripts/run_steps.sh eco-layout $(OWN_CHECKS) \
@@ -539,5 +643,5 @@ signoff:
 	    echo "$$part:"; grep '^ci:' $(BUILD)/logs/$$part.log; \
 	    test "$$(cat $(BUILD)/logs/$$part.status)" = 0 || status=1; \
 	  done; \
-	  CI_LOGS=$(ECO_DIR_1.5-1g)/own_checks bash scripts/run_steps.sh parts-check parts-check-bad || status=1; \
+	  CI_LOGS=$(ECO_DIR_1.6-1g)/own_checks bash scripts/run_steps.sh parts-check parts-check-bad || status=1; \
 	  exit $$status
