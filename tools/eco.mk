@@ -1,11 +1,10 @@
 # ECO release layout: the release's netlist change on the routed database of the release before it
-# (1.0 for 1.1, 1.1 for 1.2, 1.2 for 1.5, the grade's and the derivative's own layouts for
-# 1.5-1g and 1.5-compact, and each part's release 1.5 for 1.6, 1.6-1g and 1.6-compact) with
-# laypnr, finished by the flow's final steps in the variant eco.
+# (1.0 for 1.1, 1.1 for 1.2, 1.2 for 1.5, and the grade's and the derivative's own layouts for
+# 1.5-1g and 1.5-compact) with laypnr, finished by the flow's final steps in the variant eco.
 # Included after tools/layout.mk and scripts/eco.mk. The grade and the derivative take their own
 # flow settings from the Makefile's GRADE and COMPACT lists.
 #
-# make eco-layout [ECO_RELEASE=1.1|1.2|1.5|1.6] [ECO_CHANGE=FILE] [ECO_REROUTE='NET ...']
+# make eco-layout [ECO_RELEASE=1.1|1.2|1.5] [ECO_CHANGE=FILE] [ECO_REROUTE='NET ...']
 
 ECO_WORK    ?= $(abspath $(ECO_DIR)/flow)
 ECO_VARIANT  = eco
@@ -18,23 +17,14 @@ ECO_START_1.2  = $(ECO_RESULTS_1.1)
 ECO_START_1.5  = $(ECO_RESULTS_1.2)
 ECO_START_1.5-1g      = $(abspath $(ECO_DIR_1.3)/flow)/results/asap7/pdct/base
 ECO_START_1.5-compact = $(abspath $(ECO_DIR_1.4)/flow)/results/asap7/pdct/base
-ECO_START_1.6  = $(ECO_RESULTS_1.5)
-ECO_START_1.6-1g      = $(ECO_RESULTS_1.5-1g)
-ECO_START_1.6-compact = $(ECO_RESULTS_1.5-compact)
 ECO_BEFORE_1.1 = layout-final
 ECO_BEFORE_1.2 = eco-layout-1.1
 ECO_BEFORE_1.5 = eco-layout-1.2
 ECO_BEFORE_1.5-1g      = grade-layout-final
 ECO_BEFORE_1.5-compact = compact-layout-final
-ECO_BEFORE_1.6 = eco-layout-1.5
-ECO_BEFORE_1.6-1g      = eco-layout-1.5-1g
-ECO_BEFORE_1.6-compact = eco-layout-1.5-compact
 ECO_PROCS_1.5 = eco/1.5-procs.tcl
 ECO_PROCS_1.5-1g = eco/1.5-procs.tcl
 ECO_PROCS_1.5-compact = eco/1.5-procs.tcl
-ECO_PROCS_1.6 = eco/1.5-procs.tcl
-ECO_PROCS_1.6-1g = eco/1.5-procs.tcl
-ECO_PROCS_1.6-compact = eco/1.5-procs.tcl
 ECO_START      = $(ECO_START_$(ECO_RELEASE))
 ECO_BEFORE     = $(ECO_BEFORE_$(ECO_RELEASE))
 
@@ -44,17 +34,11 @@ ECO_WORK_1.2    = $(abspath $(ECO_DIR_1.2)/flow)
 ECO_WORK_1.5    = $(abspath $(ECO_DIR_1.5)/flow)
 ECO_WORK_1.5-1g = $(abspath $(ECO_DIR_1.5-1g)/flow)
 ECO_WORK_1.5-compact = $(abspath $(ECO_DIR_1.5-compact)/flow)
-ECO_WORK_1.6    = $(abspath $(ECO_DIR_1.6)/flow)
-ECO_WORK_1.6-1g = $(abspath $(ECO_DIR_1.6-1g)/flow)
-ECO_WORK_1.6-compact = $(abspath $(ECO_DIR_1.6-compact)/flow)
 ECO_RESULTS_1.1 = $(ECO_WORK_1.1)/results/asap7/pdct/$(ECO_VARIANT)
 ECO_RESULTS_1.2 = $(ECO_WORK_1.2)/results/asap7/pdct/$(ECO_VARIANT)
 ECO_RESULTS_1.5 = $(ECO_WORK_1.5)/results/asap7/pdct/$(ECO_VARIANT)
 ECO_RESULTS_1.5-1g = $(ECO_WORK_1.5-1g)/results/asap7/pdct/$(ECO_VARIANT)
 ECO_RESULTS_1.5-compact = $(ECO_WORK_1.5-compact)/results/asap7/pdct/$(ECO_VARIANT)
-ECO_RESULTS_1.6 = $(ECO_WORK_1.6)/results/asap7/pdct/$(ECO_VARIANT)
-ECO_RESULTS_1.6-1g = $(ECO_WORK_1.6-1g)/results/asap7/pdct/$(ECO_VARIANT)
-ECO_RESULTS_1.6-compact = $(ECO_WORK_1.6-compact)/results/asap7/pdct/$(ECO_VARIANT)
 ECO_REROUTE ?=
 ECO_FLOW     = $(LAYOUT_FLOW) WORK_HOME=$(ECO_WORK) FLOW_VARIANT=$(ECO_VARIANT)
 
@@ -66,7 +50,7 @@ ECO_STAGE_STAMP  = $(ECO_WORK)/stamps/eco
 ECO_FINAL_STAMP  = $(ECO_WORK)/stamps/final
 ECO_FINAL        = $(addprefix $(ECO_RESULTS)/6_final.,odb def v spef sdc gds)
 
-.PHONY: eco-layout eco-layout-1.1 eco-layout-1.2 eco-layout-1.5 eco-layout-1.5-1g eco-layout-1.5-compact eco-stamps
+.PHONY: eco-layout eco-layout-1.1 eco-layout-1.2 eco-stamps
 
 # The stages before are phony, so the ECO's files are made in a second make that judges them by date.
 eco-layout: $(ECO_BEFORE)
@@ -79,20 +63,6 @@ eco-layout-1.1:
 eco-layout-1.2:
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco-layout ECO_RELEASE=1.2 \
 	  ECO_DIR=$(ECO_DIR_1.2) ECO_WORK=$(ECO_WORK_1.2) ECO_CHANGE=eco/1.2-netlist.tcl ECO_REROUTE=
-
-eco-layout-1.5:
-	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco-layout ECO_RELEASE=1.5 \
-	  ECO_DIR=$(ECO_DIR_1.5) ECO_WORK=$(ECO_WORK_1.5) ECO_CHANGE=eco/1.5-netlist.tcl ECO_REROUTE=
-
-# The grade's and the derivative's release 1.5, with their own flow settings (GRADE_ECO and
-# COMPACT_ECO in the Makefile)
-eco-layout-1.5-1g:
-	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco-layout $(GRADE_ECO) \
-	  ECO_DIR=$(ECO_DIR_1.5-1g) ECO_WORK=$(ECO_WORK_1.5-1g) ECO_CHANGE=eco/1.5-1g-netlist.tcl ECO_REROUTE=
-
-eco-layout-1.5-compact:
-	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco-layout $(COMPACT_ECO) \
-	  ECO_DIR=$(ECO_DIR_1.5-compact) ECO_WORK=$(ECO_WORK_1.5-compact) ECO_CHANGE=eco/1.5-compact-netlist.tcl ECO_REROUTE=
 
 # Stamps that change only with the content of their inputs and the flow's settings
 $(ECO_STAGE_STAMP): ECO_STAMP_INPUTS = $(ECO_STAGE_INPUTS)
