@@ -17,9 +17,9 @@ GRADE_SIGNOFF_CONFIG = signoff/pdct1g.toml
 ECO3_SIGNOFF_CONFIG = signoff/pdct_eco3.toml
 GRADE_ECO_SIGNOFF_CONFIG = signoff/pdct1g_eco.toml
 COMPACT_ECO_SIGNOFF_CONFIG = signoff/pdctc_eco.toml
-ECO4_SIGNOFF_CONFIG = signoff/pdct_eco4.toml
-GRADE_ECO2_SIGNOFF_CONFIG = signoff/pdct1g_eco2.toml
-COMPACT_ECO2_SIGNOFF_CONFIG = signoff/pdctc_eco2.toml
+REL16_SIGNOFF_CONFIG = signoff/pdct_rel16.toml
+GRADE_REL16_SIGNOFF_CONFIG = signoff/pdct1g_rel16.toml
+COMPACT_REL16_SIGNOFF_CONFIG = signoff/pdctc_rel16.toml
 SIGNOFF_CORES ?= 8
 
 .DEFAULT_GOAL := release-views
@@ -31,15 +31,18 @@ include tools/sim.mk
 include scripts/eco.mk
 include tools/eco.mk
 
-# Release views: those of ECO_RELEASE from its ECO database, or 1.0 with these settings
-VIEWS_LAYOUT    ?= eco-layout
-VIEWS_FLOW_WORK ?= $(ECO_WORK)
-VIEWS_VARIANT   ?= $(ECO_VARIANT)
+# Release views: release 1.6 from its own layout (with NEW_850, below), the ECO releases from their
+# ECO databases, and 1.0 with these settings
+VIEWS_LAYOUT    ?= new-1.6-layout-final
+VIEWS_FLOW_WORK ?= $(abspath $(ECO_DIR_1.6)/layout)
+VIEWS_VARIANT   ?= base
 VIEWS_1.0 = VIEWS_LAYOUT=layout-final VIEWS_FLOW_WORK=$(LAYOUT_WORK) VIEWS_VARIANT=base \
             VIEWS_DIR=$(BUILD)/views-1.0 VIEWS_WORK=$(BUILD)/views_work-1.0
-VIEWS_1.1 = ECO_RELEASE=1.1 VIEWS_DIR=$(BUILD)/views-1.1 VIEWS_WORK=$(BUILD)/views_work-1.1
-VIEWS_1.2 = ECO_RELEASE=1.2 VIEWS_DIR=$(BUILD)/views-1.2 VIEWS_WORK=$(BUILD)/views_work-1.2
-VIEWS_1.5 = ECO_RELEASE=1.5 VIEWS_DIR=$(BUILD)/views-1.5 VIEWS_WORK=$(BUILD)/views_work-1.5
+views_eco = ECO_RELEASE=$1 VIEWS_LAYOUT=eco-layout VIEWS_FLOW_WORK=$(ECO_WORK_$1) VIEWS_VARIANT=$(ECO_VARIANT) \
+            VIEWS_DIR=$(BUILD)/views-$1 VIEWS_WORK=$(BUILD)/views_work-$1
+VIEWS_1.1 = $(call views_eco,1.1)
+VIEWS_1.2 = $(call views_eco,1.2)
+VIEWS_1.5 = $(call views_eco,1.5)
 include tools/views.mk
 
 # Stamps that change only when the content of their inputs does
@@ -93,7 +96,7 @@ GRADE_VIEWS = VIEWS_LAYOUT=layout-final VIEWS_FLOW_WORK=$(GRADE_WORK) VIEWS_VARI
 GRADE_ECO_VIEWS = VIEWS_LAYOUT=eco-layout VIEWS_FLOW_WORK=$(ECO_WORK_1.5-1g) VIEWS_VARIANT=$(ECO_VARIANT) \
                   VIEWS_DIR=$(BUILD)/views-1g-1.5 VIEWS_WORK=$(BUILD)/views_work-1g-1.5 \
                   VIEWS_CONSTRAINTS=$(CURDIR)/constraints/pdct1g
-GRADE_ECO2_VIEWS = VIEWS_LAYOUT=eco-layout VIEWS_FLOW_WORK=$(ECO_WORK_1.6-1g) VIEWS_VARIANT=$(ECO_VARIANT) \
+GRADE_NEW_VIEWS = VIEWS_LAYOUT=grade-new-1.6-layout-final VIEWS_FLOW_WORK=$(abspath $(ECO_DIR_1.6-1g)/layout) VIEWS_VARIANT=base \
                    VIEWS_DIR=$(BUILD)/views-1g VIEWS_WORK=$(BUILD)/views_work-1g \
                    VIEWS_CONSTRAINTS=$(CURDIR)/constraints/pdct1g
 .PHONY: views-1g views-1g-1.3 views-1g-1.5 release-views
@@ -105,11 +108,12 @@ views-1g-1.5:
 	@$(MAKE) --no-print-directory views $(GRADE_ECO) $(GRADE_ECO_VIEWS)
 
 views-1g:
-	@$(MAKE) --no-print-directory eco-src $(GRADE_ECO2)
-	@$(MAKE) --no-print-directory views $(GRADE_ECO2) $(GRADE_ECO2_VIEWS)
+	@$(MAKE) --no-print-directory eco-src ECO_RELEASE=1.6-1g
+	@$(MAKE) --no-print-directory views $(GRADE_NEW) $(GRADE_NEW_VIEWS)
 
 release-views:
-	@$(MAKE) --no-print-directory views
+	@$(MAKE) --no-print-directory eco-src ECO_RELEASE=1.6
+	@$(MAKE) --no-print-directory views $(NEW_850)
 	@$(MAKE) --no-print-directory views-1g
 	@$(MAKE) --no-print-directory views-compact
 
@@ -143,13 +147,8 @@ compact-%: compact-src
 GRADE_ECO = $(GRADE) ECO_RELEASE=1.5-1g
 COMPACT_ECO = $(COMPACT) ECO_RELEASE=1.5-compact
 
-# Release 1.6 of the grade and the derivative: the netlist change of eco/1.6-*-netlist.tcl on each
-# part's routed release 1.5 database, with the part's own flow settings
-GRADE_ECO2 = $(GRADE) ECO_RELEASE=1.6-1g
-COMPACT_ECO2 = $(COMPACT) ECO_RELEASE=1.6-compact
-
-.PHONY: grade-1.5-% compact-1.5-% grade-1.6-% compact-1.6-%
-# Any target of the ECO flow on the part, such as grade-1.5-eco-synth or compact-1.6-eco-layout
+.PHONY: grade-1.5-% compact-1.5-%
+# Any target of the ECO flow on the part, such as grade-1.5-eco-synth or compact-1.5-eco-layout
 grade-1.5-%:
 	@$(MAKE) --no-print-directory eco-src $(GRADE_ECO)
 	@$(MAKE) --no-print-directory $* $(GRADE_ECO)
@@ -158,13 +157,39 @@ compact-1.5-%:
 	@$(MAKE) --no-print-directory eco-src $(COMPACT_ECO)
 	@$(MAKE) --no-print-directory $* $(COMPACT_ECO)
 
-grade-1.6-%:
-	@$(MAKE) --no-print-directory eco-src $(GRADE_ECO2)
-	@$(MAKE) --no-print-directory $* $(GRADE_ECO2)
+# Release 1.6 as it ships: each part synthesized from the release 1.6 sources and laid out anew with
+# its own flow settings, in a layout folder of its own
+NEW_850 = ECO_RELEASE=1.6 DESIGN_JSON=$(ECO_DIR_1.6)/design.json SYNTH_DIR=$(ECO_DIR_1.6)/synth \
+          SYNTH_NETLIST=$(ECO_DIR_1.6)/synth/pdct.v SYNTH_STAMP=$(ECO_DIR_1.6)/stamps/synth.sha \
+          LAYOUT_NETLIST=$(abspath $(ECO_DIR_1.6)/synth/pdct.v) LAYOUT_WORK=$(abspath $(ECO_DIR_1.6)/layout) \
+          EQUIV_PLACED_DIR=$(ECO_DIR_1.6)/equiv_placed
+GRADE_NEW = $(GRADE) ECO_RELEASE=1.6-1g DESIGN_JSON=$(ECO_DIR_1.6-1g)/design.json SYNTH_DIR=$(ECO_DIR_1.6-1g)/synth \
+            SYNTH_NETLIST=$(ECO_DIR_1.6-1g)/synth/pdct.v SYNTH_STAMP=$(ECO_DIR_1.6-1g)/stamps/synth.sha \
+            LAYOUT_NETLIST=$(abspath $(ECO_DIR_1.6-1g)/synth/pdct.v) LAYOUT_WORK=$(abspath $(ECO_DIR_1.6-1g)/layout) \
+            EQUIV_PLACED_DIR=$(ECO_DIR_1.6-1g)/equiv_placed
+COMPACT_NEW = $(COMPACT) ECO_RELEASE=1.6-compact DESIGN_JSON=$(ECO_DIR_1.6-compact)/design.json \
+              SYNTH_DIR=$(ECO_DIR_1.6-compact)/synth SYNTH_NETLIST=$(ECO_DIR_1.6-compact)/synth/pdct.v \
+              SYNTH_STAMP=$(ECO_DIR_1.6-compact)/stamps/synth.sha \
+              LAYOUT_NETLIST=$(abspath $(ECO_DIR_1.6-compact)/synth/pdct.v) \
+              LAYOUT_WORK=$(abspath $(ECO_DIR_1.6-compact)/layout) EQUIV_PLACED_DIR=$(ECO_DIR_1.6-compact)/equiv_placed
+NEW_850_RESULTS = $(abspath $(ECO_DIR_1.6)/layout)/results/asap7/pdct/base
+GRADE_NEW_RESULTS = $(abspath $(ECO_DIR_1.6-1g)/layout)/results/asap7/pdct/base
+COMPACT_NEW_RESULTS = $(abspath $(ECO_DIR_1.6-compact)/layout)/results/asap7/pdct/base
 
-compact-1.6-%:
-	@$(MAKE) --no-print-directory eco-src $(COMPACT_ECO2)
-	@$(MAKE) --no-print-directory $* $(COMPACT_ECO2)
+.PHONY: new-1.6-% grade-new-1.6-% compact-new-1.6-%
+# Any target of the 850 MHz flow on a part's release 1.6, such as new-1.6-layout-final or
+# grade-new-1.6-layout-place
+new-1.6-%:
+	@$(MAKE) --no-print-directory eco-src ECO_RELEASE=1.6
+	@$(MAKE) --no-print-directory $* $(NEW_850)
+
+grade-new-1.6-%:
+	@$(MAKE) --no-print-directory eco-src ECO_RELEASE=1.6-1g
+	@$(MAKE) --no-print-directory $* $(GRADE_NEW)
+
+compact-new-1.6-%:
+	@$(MAKE) --no-print-directory eco-src ECO_RELEASE=1.6-compact
+	@$(MAKE) --no-print-directory $* $(COMPACT_NEW)
 
 # Views of the derivative from its own layout, with the 850 MHz constraints
 # Its hclk registers spread more between early and late arrival: the flat constraints' reference
@@ -175,7 +200,8 @@ COMPACT_VIEWS = VIEWS_LAYOUT=layout-final VIEWS_FLOW_WORK=$(COMPACT_WORK) VIEWS_
                 VIEWS_DIR=$(BUILD)/views-compact-1.4 VIEWS_WORK=$(BUILD)/views_work-compact-1.4 VIEWS_SDC_TOLERANCE=4
 COMPACT_ECO_VIEWS = VIEWS_LAYOUT=eco-layout VIEWS_FLOW_WORK=$(ECO_WORK_1.5-compact) VIEWS_VARIANT=$(ECO_VARIANT) \
                     VIEWS_DIR=$(BUILD)/views-compact-1.5 VIEWS_WORK=$(BUILD)/views_work-compact-1.5 VIEWS_SDC_TOLERANCE=4
-COMPACT_ECO2_VIEWS = VIEWS_LAYOUT=eco-layout VIEWS_FLOW_WORK=$(ECO_WORK_1.6-compact) VIEWS_VARIANT=$(ECO_VARIANT) \
+COMPACT_NEW_VIEWS = VIEWS_LAYOUT=compact-new-1.6-layout-final VIEWS_FLOW_WORK=$(abspath $(ECO_DIR_1.6-compact)/layout) \
+                    VIEWS_VARIANT=base \
                      VIEWS_DIR=$(BUILD)/views-compact VIEWS_WORK=$(BUILD)/views_work-compact VIEWS_SDC_TOLERANCE=4
 .PHONY: views-compact views-compact-1.4 views-compact-1.5
 views-compact-1.4: compact-src
@@ -186,8 +212,8 @@ views-compact-1.5:
 	@$(MAKE) --no-print-directory views $(COMPACT_ECO) $(COMPACT_ECO_VIEWS)
 
 views-compact:
-	@$(MAKE) --no-print-directory eco-src $(COMPACT_ECO2)
-	@$(MAKE) --no-print-directory views $(COMPACT_ECO2) $(COMPACT_ECO2_VIEWS)
+	@$(MAKE) --no-print-directory eco-src ECO_RELEASE=1.6-compact
+	@$(MAKE) --no-print-directory views $(COMPACT_NEW) $(COMPACT_NEW_VIEWS)
 
 # Spare cells of a final layout against the plan, and a copy with one input untied and one flop
 # without its clock, which must fail. SPARES_USED names the spares an ECO has wired in, and for
@@ -382,9 +408,9 @@ equiv-placed: layout-def
 # Function checks of the sign-off command that need only the sources: coverage and mutants on the
 # RTL that ships, that of release 1.6, and the bench on every release and part
 CI_CHECKS ?= lock,design,bench,coverage,mutants
-ci-signoff-eco4:
+ci-signoff-rel16:
 	@$(MAKE) --no-print-directory eco-src ECO_RELEASE=1.6
-	signoff run $(ECO4_SIGNOFF_CONFIG) --only $(CI_CHECKS) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_eco4
+	signoff run $(REL16_SIGNOFF_CONFIG) --only $(CI_CHECKS) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_rel16
 
 ci-signoff-eco3:
 	@$(MAKE) --no-print-directory eco-src ECO_RELEASE=1.5
@@ -408,9 +434,9 @@ ci-signoff-grade-eco:
 	@$(MAKE) --no-print-directory eco-src ECO_RELEASE=1.5-1g
 	signoff run $(GRADE_ECO_SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_grade_eco
 
-ci-signoff-grade-eco2:
+ci-signoff-grade-rel16:
 	@$(MAKE) --no-print-directory eco-src ECO_RELEASE=1.6-1g
-	signoff run $(GRADE_ECO2_SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_grade_eco2
+	signoff run $(GRADE_REL16_SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_grade_rel16
 
 # The derivative's releases 1.5 and 1.6 run the same bench on the same RTL at the same clocks as the
 # 850 MHz part's, so only their design files are checked.
@@ -418,9 +444,9 @@ ci-signoff-compact-eco:
 	@$(MAKE) --no-print-directory eco-src ECO_RELEASE=1.5-compact
 	signoff run $(COMPACT_ECO_SIGNOFF_CONFIG) --only lock,design -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_compact_eco
 
-ci-signoff-compact-eco2:
+ci-signoff-compact-rel16:
 	@$(MAKE) --no-print-directory eco-src ECO_RELEASE=1.6-compact
-	signoff run $(COMPACT_ECO2_SIGNOFF_CONFIG) --only lock,design -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_compact_eco2
+	signoff run $(COMPACT_REL16_SIGNOFF_CONFIG) --only lock,design -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_compact_rel16
 
 # The release 1.6 testbench on the release 1.5 RTL, whose owed forced turn lapses beside a full
 # link queue: +test=expiry_burst must fail the forced-turn bound there at both clocks, in the phase
@@ -489,12 +515,12 @@ latency-bad-%:
 # through placement with its checks (4 to 8 threads); the RTL bench cases and the scan-clock checks;
 # the stimulus checks; the latency checks; and the release 1.6 bench on the release 1.5 RTL. A chain
 # goes on past a failed step, and CI fails if any step of any chain failed.
-CI_SIGNOFF_STEPS = ci-signoff-eco4
+CI_SIGNOFF_STEPS = ci-signoff-rel16
 CI_RELEASE_STEPS = ci-signoff ci-signoff-eco
 CI_COMPACT_STEPS = layout-place layout-def equiv-placed early layout-check layout-check-bad
 CI_RELEASE2_STEPS = ci-signoff-eco2 ci-signoff-grade
 CI_RELEASE3_STEPS = ci-signoff-eco3 ci-signoff-grade-eco
-CI_GRADE_STEPS = ci-signoff-grade-eco2 ci-signoff-compact-eco ci-signoff-compact-eco2
+CI_GRADE_STEPS = ci-signoff-grade-rel16 ci-signoff-compact-eco ci-signoff-compact-rel16
 CI_FLOW_STEPS = check-cells-bad xcheck xcheck-bad layout-place layout-report layout-gate layout-gate-bad equiv-placed \
                 early layout-check layout-check-bad scan-shift scan-shift-bad
 CI_BENCH_STEPS = bench-cases check-table check-table-bad scan-clocks-check-bad
@@ -537,7 +563,9 @@ own_checks_eco = ECO_RELEASE=$1 CHECK_WORK=$(ECO_WORK_$1) CHECK_VARIANT=$(ECO_VA
 OWN_CHECKS_1.1 = $(call own_checks_eco,1.1) $(VIEWS_1.1)
 OWN_CHECKS_1.2 = $(call own_checks_eco,1.2) $(VIEWS_1.2) LATENCY_RELEASE=1.2
 OWN_CHECKS_1.5 = $(call own_checks_eco,1.5) $(VIEWS_1.5) LATENCY_RELEASE=1.5
-OWN_CHECKS_1.6 = $(call own_checks_eco,1.6)
+OWN_CHECKS_1.6 = $(NEW_850) CHECK_REPORT=$(ECO_DIR_1.6)/reports/cells.txt SIM_DIR=$(ECO_DIR_1.6)/sim \
+                 XCHECK_SOURCE_DIR=$(ECO_DIR_1.6)/src XCHECK_NETLIST=$(ECO_DIR_1.6)/synth/pdct.v \
+                 SCAN_NETLIST=$(NEW_850_RESULTS)/6_final.v LATENCY_RELEASE=1.6
 OWN_CHECKS_1G = $(GRADE) $(GRADE_VIEWS) CHECK_REPORT=$(GRADE_DIR)/reports/cells.txt SIM_DIR=$(GRADE_DIR)/sim \
                 XCHECK_SOURCE_DIR=$(GRADE_DIR)/src XCHECK_NETLIST=$(GRADE_DIR)/synth/pdct.v \
                 SCAN_NETLIST=$(GRADE_RESULTS)/6_final.v CLOCK_SDC=$(CURDIR)/constraints/pdct1g_func.sdc \
@@ -552,16 +580,20 @@ OWN_CHECKS_C = $(COMPACT) $(COMPACT_VIEWS) CHECK_REPORT=$(COMPACT_DIR)/reports/c
 OWN_CHECKS_1G_ECO = $(GRADE_ECO) $(call own_checks_eco,1.5-1g) $(GRADE_ECO_VIEWS) \
                     CLOCK_SDC=$(CURDIR)/constraints/pdct1g_func.sdc LATENCY_RELEASE=1.5-1g SPARES_USED=spare_g6_c3
 OWN_CHECKS_C_ECO = $(COMPACT_ECO) $(call own_checks_eco,1.5-compact) $(COMPACT_ECO_VIEWS) SPARES_USED=spare_g12_c5
-# Release 1.6 adds cells and wires in no further spare.
-OWN_CHECKS_1G_ECO2 = $(GRADE_ECO2) $(call own_checks_eco,1.6-1g) $(GRADE_ECO2_VIEWS) \
-                     CLOCK_SDC=$(CURDIR)/constraints/pdct1g_func.sdc LATENCY_RELEASE=1.6-1g SPARES_USED=spare_g6_c3
-OWN_CHECKS_C_ECO2 = $(COMPACT_ECO2) $(call own_checks_eco,1.6-compact) $(COMPACT_ECO2_VIEWS) SPARES_USED=spare_g12_c5
+# Release 1.6 is laid out anew, so its spares are all unused.
+OWN_CHECKS_1G_NEW = $(GRADE_NEW) $(GRADE_NEW_VIEWS) CHECK_REPORT=$(ECO_DIR_1.6-1g)/reports/cells.txt \
+                    SIM_DIR=$(ECO_DIR_1.6-1g)/sim XCHECK_SOURCE_DIR=$(ECO_DIR_1.6-1g)/src \
+                    XCHECK_NETLIST=$(ECO_DIR_1.6-1g)/synth/pdct.v SCAN_NETLIST=$(GRADE_NEW_RESULTS)/6_final.v \
+                    CLOCK_SDC=$(CURDIR)/constraints/pdct1g_func.sdc LATENCY_RELEASE=1.6-1g
+OWN_CHECKS_C_NEW = $(COMPACT_NEW) $(COMPACT_NEW_VIEWS) CHECK_REPORT=$(ECO_DIR_1.6-compact)/reports/cells.txt \
+                   SIM_DIR=$(ECO_DIR_1.6-compact)/sim XCHECK_SOURCE_DIR=$(ECO_DIR_1.6-compact)/src \
+                   XCHECK_NETLIST=$(ECO_DIR_1.6-compact)/synth/pdct.v SCAN_NETLIST=$(COMPACT_NEW_RESULTS)/6_final.v
 
-# Own checks of the grade's and the derivative's layouts, the first two on their own layouts and
-# the others on their release 1.5 and 1.6 ECOs. The spoiled clock report reads the part's placed
-# DEF, which layout-def writes.
-.PHONY: own-checks-1g own-checks-compact own-checks-1g-eco own-checks-compact-eco own-checks-1g-eco2 \
-        own-checks-compact-eco2 own-checks-1.6
+# Own checks of the grade's and the derivative's layouts: their first layouts, their release 1.5
+# ECOs and their release 1.6 layouts. The spoiled clock report reads the part's placed DEF, which
+# layout-def writes.
+.PHONY: own-checks-1g own-checks-compact own-checks-1g-eco own-checks-compact-eco own-checks-1g-rel16 \
+        own-checks-compact-rel16 own-checks-1.6
 own-checks-1g:
 	CI_LOGS=$(GRADE_DIR)/own_checks $(OWN_CHECKS_1G) bash scripts/run_steps.sh layout-def $(OWN_CHECKS) \
 	  spare-check spare-check-bad latency-check latency-check-bad
@@ -578,28 +610,28 @@ own-checks-compact-eco:
 	CI_LOGS=$(ECO_DIR_1.5-compact)/own_checks $(OWN_CHECKS_C_ECO) bash scripts/run_steps.sh layout-def eco-layout $(OWN_CHECKS) \
 	  spare-check spare-check-bad
 
-own-checks-1g-eco2:
-	CI_LOGS=$(ECO_DIR_1.6-1g)/own_checks $(OWN_CHECKS_1G_ECO2) bash scripts/run_steps.sh layout-def eco-layout $(OWN_CHECKS) \
+own-checks-1g-rel16:
+	CI_LOGS=$(ECO_DIR_1.6-1g)/own_checks $(OWN_CHECKS_1G_NEW) bash scripts/run_steps.sh layout-def $(OWN_CHECKS) \
 	  spare-check spare-check-bad latency-check latency-check-bad
 
-own-checks-compact-eco2:
-	CI_LOGS=$(ECO_DIR_1.6-compact)/own_checks $(OWN_CHECKS_C_ECO2) bash scripts/run_steps.sh layout-def eco-layout $(OWN_CHECKS) \
+own-checks-compact-rel16:
+	CI_LOGS=$(ECO_DIR_1.6-compact)/own_checks $(OWN_CHECKS_C_NEW) bash scripts/run_steps.sh layout-def $(OWN_CHECKS) \
 	  spare-check spare-check-bad
 
 # The 850 MHz part's release 1.6
 own-checks-1.6:
-	CI_LOGS=$(ECO_DIR_1.6)/own_checks $(OWN_CHECKS_1.6) bash scripts/run_steps.sh layout-def eco-layout $(OWN_CHECKS) \
+	CI_LOGS=$(ECO_DIR_1.6)/own_checks $(OWN_CHECKS_1.6) bash scripts/run_steps.sh layout-def $(OWN_CHECKS) \
 	  latency-check latency-check-bad
 
 # Whole sign-off of every release and part from a clean build. The grade's and the derivative's
 # layouts and ECOs are built beside the 850 MHz layouts, on 7 of the 15 cores. The command then runs
 # on each, one at a time, and the project's own checks run on each final layout, those of the grade
 # and the derivative beside the command. The parts as they ship come first.
-SIGNOFF_CONFIGS = $(ECO4_SIGNOFF_CONFIG) $(GRADE_ECO2_SIGNOFF_CONFIG) $(COMPACT_ECO2_SIGNOFF_CONFIG) \
+SIGNOFF_CONFIGS = $(REL16_SIGNOFF_CONFIG) $(GRADE_REL16_SIGNOFF_CONFIG) $(COMPACT_REL16_SIGNOFF_CONFIG) \
                   $(ECO3_SIGNOFF_CONFIG) $(GRADE_ECO_SIGNOFF_CONFIG) $(COMPACT_ECO_SIGNOFF_CONFIG) \
                   $(SIGNOFF_CONFIG) $(ECO_SIGNOFF_CONFIG) $(ECO2_SIGNOFF_CONFIG) $(GRADE_SIGNOFF_CONFIG) \
                   $(COMPACT_SIGNOFF_CONFIG)
-SIGNOFF_PARTS = own-checks-1g-eco2 own-checks-compact-eco2 own-checks-1g-eco own-checks-compact-eco own-checks-1g \
+SIGNOFF_PARTS = own-checks-1g-rel16 own-checks-compact-rel16 own-checks-1g-eco own-checks-compact-eco own-checks-1g \
                 own-checks-compact
 signoff:
 	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/cells $(BUILD)/sim $(BUILD)/views* $(BUILD)/equiv* \
@@ -609,16 +641,16 @@ signoff:
 	mkdir -p $(BUILD)/logs
 	{ $(MAKE) --no-print-directory grade-layout-final > $(BUILD)/logs/grade_layout.log 2>&1 && \
 	    $(MAKE) --no-print-directory grade-1.5-eco-synth grade-1.5-eco-layout >> $(BUILD)/logs/grade_layout.log 2>&1 && \
-	    $(MAKE) --no-print-directory grade-1.6-eco-synth grade-1.6-eco-layout >> $(BUILD)/logs/grade_layout.log 2>&1 && \
+	    $(MAKE) --no-print-directory grade-new-1.6-layout-final >> $(BUILD)/logs/grade_layout.log 2>&1 && \
 	    $(MAKE) --no-print-directory compact-layout-final > $(BUILD)/logs/compact_layout.log 2>&1 && \
 	    $(MAKE) --no-print-directory compact-1.5-eco-synth compact-1.5-eco-layout >> $(BUILD)/logs/compact_layout.log 2>&1 && \
-	    $(MAKE) --no-print-directory compact-1.6-eco-synth compact-1.6-eco-layout >> $(BUILD)/logs/compact_layout.log 2>&1; \
+	    $(MAKE) --no-print-directory compact-new-1.6-layout-final >> $(BUILD)/logs/compact_layout.log 2>&1; \
 	    echo $$? > $(BUILD)/logs/grade_layout.status; } & \
 	  status=0; $(MAKE) --no-print-directory layout-final && \
 	  $(MAKE) --no-print-directory eco-synth eco-layout ECO_RELEASE=1.1 && \
 	  $(MAKE) --no-print-directory eco-synth eco-layout ECO_RELEASE=1.2 && \
 	  $(MAKE) --no-print-directory eco-synth eco-layout ECO_RELEASE=1.5 && \
-	  $(MAKE) --no-print-directory eco-synth eco-layout ECO_RELEASE=1.6 || status=1; \
+	  $(MAKE) --no-print-directory new-1.6-layout-final || status=1; \
 	  wait; tail -n 3 $(BUILD)/logs/grade_layout.log $(BUILD)/logs/compact_layout.log; \
 	  test $$status -eq 0 && test "$$(cat $(BUILD)/logs/grade_layout.status)" = 0
 	status=0; \
