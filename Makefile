@@ -472,11 +472,17 @@ owed-turn-check-bad:
 	  echo "the release 1.6 bench failed the forced-turn bound on the release 1.5 RTL at $$period ns, as it must"; \
 	done
 
-# Latency of each event with the pipeline's issue register observed, on the release 1.2 sources,
+# Latency of each event with the pipeline's issue register observed, on the release 1.6 sources,
 # and on two spoiled copies of them that it must fail. The large bench file builds at -O0, which
 # takes minutes where the default takes most of an hour.
-# LATENCY_RELEASE=1.3 runs it on the 1 GHz grade's sources at its clock.
+# LATENCY_RELEASE=1.6-1g runs it on the 1 GHz grade's sources at its clock.
+# The release 1.6 testbench meets a miss of the interface's link-credit rule that is older than
+# the release (README, Open). Its failures are listed in LATENCY_KNOWN, one line each as the run's
+# log gives it after the run's name, and the check passes only when it fails with exactly those.
 LATENCY_RELEASE ?= 1.6
+LATENCY_KNOWN_1.6 = tests/cases/latency_known_1.6.txt
+LATENCY_KNOWN_1.6-1g = tests/cases/latency_known_1.6-1g.txt
+LATENCY_KNOWN = $(LATENCY_KNOWN_$(LATENCY_RELEASE))
 LATENCY_PERIOD_1.2 = 1.176
 LATENCY_PERIOD_1.3 = 1.000
 LATENCY_PERIOD_1.5 = 1.176
@@ -491,7 +497,22 @@ LATENCY_BAD = latency_slow_result latency_credit_hold_late
 
 latency-check:
 	@$(MAKE) --no-print-directory eco-src ECO_RELEASE=$(LATENCY_RELEASE)
+ifeq ($(LATENCY_KNOWN),)
 	cd $(LATENCY_SOURCES) && $(LATENCY_RUN) $(abspath $(LATENCY_DIR))/good
+else
+	@mkdir -p $(LATENCY_DIR)
+	-cd $(LATENCY_SOURCES) && $(LATENCY_RUN) $(abspath $(LATENCY_DIR))/good > $(abspath $(LATENCY_DIR))/good.log 2>&1
+	@cat $(LATENCY_DIR)/good.log
+	@cd $(LATENCY_DIR)/good && grep '^BENCH FAIL [0-9.]* ns cycle' *.log | sort > ../good.failures || true
+	@grep -v '^#' $(LATENCY_KNOWN) | sort > $(LATENCY_DIR)/known.failures
+	@test -s $(LATENCY_DIR)/known.failures || { echo "latency-check: $(LATENCY_KNOWN) lists no failure"; exit 1; }
+	@grep -q '^test=' $(LATENCY_DIR)/good.log || { echo "latency-check: the runs gave no table"; exit 1; }
+	@if ! cmp -s $(LATENCY_DIR)/known.failures $(LATENCY_DIR)/good.failures; then \
+	  diff $(LATENCY_DIR)/known.failures $(LATENCY_DIR)/good.failures; \
+	  echo "latency-check: the failures differ from those listed in $(LATENCY_KNOWN)"; exit 1; \
+	fi
+	@echo "latency-check: $$(wc -l < $(LATENCY_DIR)/good.failures) failures, exactly those listed in $(LATENCY_KNOWN)"
+endif
 
 latency-check-bad:
 	@$(MAKE) --no-print-directory eco-src ECO_RELEASE=$(LATENCY_RELEASE)
@@ -504,7 +525,14 @@ latency-bad-%:
 	@patch -s -p1 -d $(LATENCY_DIR)/$* < tests/cases/$*.patch
 	@if (cd $(LATENCY_DIR)/$* && $(LATENCY_RUN) $(abspath $(LATENCY_DIR))/$*/build) > $(LATENCY_DIR)/$*.log 2>&1; then \
 	  cat $(LATENCY_DIR)/$*.log; echo "the latency check passed $*"; exit 1; \
-	fi; grep -m 1 'BENCH FAIL' $(LATENCY_DIR)/$*.log; echo "the latency check failed on $*, as it must"
+	fi
+	@cd $(LATENCY_DIR)/$*/build && grep '^BENCH FAIL [0-9.]* ns cycle' *.log | sort > ../../$*.failures || true
+	@if [ -n "$(LATENCY_KNOWN)" ]; then grep -v '^#' $(LATENCY_KNOWN) | sort > $(LATENCY_DIR)/$*.known; \
+	  else : > $(LATENCY_DIR)/$*.known; fi
+	@comm -23 $(LATENCY_DIR)/$*.failures $(LATENCY_DIR)/$*.known > $(LATENCY_DIR)/$*.new
+	@test -s $(LATENCY_DIR)/$*.new || { grep -m 1 'BENCH FAIL' $(LATENCY_DIR)/$*.log; \
+	  echo "the latency check found no failure on $* beyond those listed"; exit 1; }
+	@head -n 1 $(LATENCY_DIR)/$*.new; echo "the latency check failed on $*, as it must"
 
 # CI runs its steps in ten chains side by side, each in folders of its own, after the sources of
 # every release are made once. Most steps spend their time compiling one large bench file, which
