@@ -17,7 +17,10 @@ settings, was reviewed a seventh time (R7). The testbench of release 1.3.1, whos
 follows the seed alone and whose phases assert their own preconditions, was reviewed an eighth
 time (R8), against the interface specification. The floorplan of the compact derivative was
 reviewed a ninth time (R9), with its areas, channels, pins, grid and hold room worked through.
-Each row gives
+The link credit rule of release 1.6, under which an owed pop check counts a link that has just
+entered the queue once, was reviewed a tenth time (R10), against the specification's Internal
+operations and the interface's Forced turns and latency rows, first in a form that counted the
+link once in every cycle and then in its final form. Each row gives
 the failing case, its severity, the fix now in the specification, and the test or run that
 shows the fix holds. Runs written ``+test=...`` are testbench runs on the RTL, and model runs
 are those of the chapter Protocol models. Where a run covers a case only in part, the row says
@@ -305,11 +308,14 @@ so.
      - serious
      - Fixed in release 1.1 by a netlist change on the routed 1.0 database. While a turn is
        due, events leave the check the last link credit and the last tag credit of its group,
-       and events of its bucket wait until it issues, also while it meets a bank conflict. A
-       pop check's turn still lapses for a cycle when a link enters the queue while the check's
-       credit is the last one free (specification, Internal operations), which stays open.
+       and events of its bucket wait until it issues, also while it meets a bank conflict. In
+       release 1.6 an owed pop check's own link test counts a link that has just entered the
+       queue once, where releases 1.1 to 1.5 counted it twice and the turn lapsed for that cycle
+       when the check's credit was the last one free (specification, Internal operations).
      - Model runs ``pipeline_timers_credits`` (1.1 rules) and ``pipeline_timers_credits_1_0``
-       (must fail). ``+test=expiry_burst``, forced-turn credit phase (fails on 1.0).
+       (must fail). ``+test=expiry_burst``, forced-turn credit phase (fails on 1.0), and its
+       full link queue phase in the order LLBLB (fails on 1.5 with the expiry 98 cycles after
+       the owed point against a bound of 47, passes on 1.6).
    * - R5-1
      - A pop check that only relinks (its deadline not yet due) holds its bucket as long as a
        due one. An event of that bucket behind a forced check of it came 5 cycles past the
@@ -328,9 +334,9 @@ so.
      - Fixed in release 1.2 by a netlist change on the routed 1.1 database. The turn is owed
        once the check holds its expiry credit. From then on events leave the check its last
        link and tag credits, and while it has no tag credit the events of its group give the
-       tag port to the group's pending writes. An owed check issues within 28 cycles, a pop
-       check plus 6 for each slot entry and only while its turn does not lapse once due
-       (specification, Internal operations).
+       tag port to the group's pending writes. An owed check issues within 28 cycles, plus 6
+       for each slot entry, from release 1.6 on, whose pop check keeps its link credit in the
+       cycle after a link entered the queue (R4-7).
      - ``+test=expiry_burst`` (owed-turn phase, 240 cycles of LOOKUPs of one group, fails on the
        1.1 RTL with the expiry 232 cycles after the owed point against a bound of 47, and gives 7
        on 1.2), the forced-turn bound of every testbench run, and model runs
@@ -380,8 +386,8 @@ so.
        runs up to the owed bound, well past the forced-turn allowance of the per-event bound.
      - serious
      - Kept in the RTL, which keeps the tag port's choice a short path from HS. The wait is
-       bounded by the owed bound while the check's turn does not lapse, and the specification
-       now grants it (plan, Internal operations, and the interface's per-event bound).
+       bounded by the owed bound, and the specification now grants it (plan, Internal
+       operations, and the interface's per-event bound).
      - Per-event latency check of every testbench run (kept-credit term). The testbench cannot
        see whether a credit is really kept, so it grants the wait to every such event while a
        wheel may be behind.
@@ -738,3 +744,91 @@ so.
        plain flops, not scan flops, so the chain check, which covers every scan flop, passes
        without an exemption, and the spare-cell check holds them to the plan.
      - ``make compact-spare-check`` and ``make compact-spare-check-bad``.
+   * - R10-1
+     - With the link counted once in every cycle, a pop check outside its turn could take a
+       link credit in the edge in which the events still count it twice, one edge before an
+       event could, and an event that arrives in the next cycle then waits a link step longer
+       than under release 1.5.
+     - moderate
+     - The check counts the link once only while its turn is owed (link_free + (link_sent &
+       force_owed) > link_pending). Outside an owed turn its test is the events' test, so it
+       takes no credit earlier than before.
+     - ``+test=expiry_burst`` passes at both clocks on the final form, with the same figures as
+       the first form (run release-1.6). The rule outside a turn is read from the RTL, and no
+       run compares the issue decisions of the two forms.
+   * - R10-2
+     - The case of the fault: a full link queue, links leaving every three or four cycles, and
+       events that link with LOOKUPs of the check's bucket between them. Under release 1.5 the
+       check's credit vanished in the edge after each link entered, the turn lapsed, and a
+       LOOKUP of the bucket issued ahead of it.
+     - none
+     - Under release 1.6 the owed check still sees its credit in that edge, stays due, and the
+       LOOKUP waits.
+     - ``+test=expiry_burst``, full link queue phase in the order LLBLB: on the release 1.5 RTL
+       the forced-turn check fails (expiry 98 cycles after the owed point, bound 47) at both
+       clocks, on 1.6 it passes (expiry 49 cycles after the step, bound 74). ``make
+       owed-turn-check-bad`` in CI. The probe of run owed-lapse finds no lapse on 1.6.
+   * - R10-3
+     - Can the owed test take a credit that does not exist? The free credits are link_free +
+       link_sent - link_pending, since only the link that entered on the edge before is counted
+       twice, one link enters per edge at most, and it cannot leave before the next edge.
+     - none
+     - No change. The check and an event never issue on one edge, and events still need two
+       credits by their own count while the turn is owed.
+     - The link queue's assertion of no push while it is full, in every simulation of the RTL.
+   * - R10-4
+     - The edges of the gate: the owed point, the issue of the check, and a reap check.
+     - none
+     - The check's test and the events' rule of leaving it the last credit start on the same
+       edge, since both take force_owed. The check's credit enters link_pending on the edge on
+       which force_owed falls. A reap check runs no link test.
+     - Read from the RTL.
+   * - R10-5
+     - Does the tag credit count have the same overlap edge, so that an owed check holding the
+       last tag credit loses it when a write of its group enters the buffer?
+     - none
+     - No change. The tag credit of a group is one counter, taken at issue and given back when
+       the lookup or the write releases it, so no edge counts a credit twice.
+     - ``+test=expiry_burst``, owed-turn phases of the tag group (the owed check whose group
+       reads in every cycle, the SEND at the last tag credit).
+   * - R10-6
+     - The table Longest wait of an owed operation: tag credit by cycle 6, link credit by cycle
+       6, then the due turn.
+     - none
+     - The table holds with the owed check's own count. It gives 27 cycles with the stated 20
+       of a due turn, 25 with the derived 18, against the interface's 28.
+     - ``+test=expiry_burst`` and the forced-turn bound of every testbench run.
+   * - R10-7
+     - Event rates and latency: does any figure stated for the event port move?
+     - none
+     - No. The events' test is unchanged, the check's test outside an owed turn is that of
+       release 1.5, and an event of the check's bucket that used to go ahead in a lapsed cycle
+       now waits within the due wait that the row Internal operations charges.
+     - The testbench's rate and per-event latency checks, at both clocks (run release-1.6).
+   * - R10-8
+     - Older than release 1.6. The interface's row Link credits counts only the credits of
+       earlier events, while pop checks that relink hold credits too, and it adds 6 cycles for
+       each slot step, while a wheel that is behind can hold the link macro longer when it
+       enters a slot, and a lagging walker enters slots without a slot step. An event can then
+       get its credit later than the row allows.
+     - moderate
+     - Open. No change in this release, which changes no event rule.
+     - The latency check with the issue register observed fails in the full link queue phase
+       in the order LLBLB, on the release 1.5 RTL and on 1.6 alike: an event accepted one
+       cycle before a slot step waits 16 cycles against its link-credit bound of 13. A trace at
+       1.000 ns shows the behind wheel's entry holding the queue for 8 cycles, so one
+       read-modify-write link step took 11 cycles against the row's 10 (run release-1.6).
+   * - R10-9
+     - Forced turns reads as five tag drains while the check waits on the window plus one
+       while it is owed without a tag credit. Once the first drain gives the check its credit,
+       at most four more can drain ahead of the event.
+     - minor
+     - Open. The bound stated is not exceeded, only loose.
+     - None.
+   * - R10-10
+     - Wording: "outside its turn" for "while its turn is not owed", the check's link credit
+       counted by its own test, and the expiry queue's room, which is part of the owed point.
+     - editorial
+     - The first is corrected in the specification and the interface. The others are left as
+       they read.
+     - None.

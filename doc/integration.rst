@@ -524,6 +524,30 @@ the event rates (725, 752, 766 and 792 M/s in the four line-rate runs, as on the
 the RTL is the same) are those of the 850 MHz part. The derivative holds 320 spare cells in 20
 groups for later metal-only changes, as the 1 GHz grade does.
 
+Release 1.6
+===========
+
+Release 1.6 mends the forced turn of a pop check on all three parts. A check that was owed its
+turn beside a full link queue could lose its link credit for one cycle each time a link entered
+the queue, and events of its bucket between events that link could then hold it without bound.
+An owed check now issues within 28 cycles of its owed point, plus 6 for each slot entry, whatever
+the traffic (*PDCT interface*, section Forced turns). No event rule changes: while a check's turn
+is not owed it takes its link credit as in release 1.5.
+
+Each part was synthesized from the release 1.6 sources and laid out anew with its own flow
+settings, since the change on the routed databases did not reach sign-off (*Release 1.6*
+record). For the chip this means:
+
+* The ports, the pin order, the pin shapes and the outline are those of each part's release 1.5,
+  which the sign-off holds against the release 1.5 database. The grade's LEF still equals the
+  850 MHz part's in pins and metal obstructions.
+* Every other view is new: the placement, the clock tree, the routing, the GDS, the netlists, the
+  SPEF, the Liberty models and the hand-off SDCs, whose reference registers are chosen anew by
+  the rule of release 1.5.1. The scan chains hold the same flops by count, in a new order.
+* The grade and the derivative again carry 320 spare cells in 20 groups, all unused.
+* The timing, power and drop figures of each part are those of its release 1.6 sign-off run
+  (README, table Targets and results).
+
 Release 1.5.1
 =============
 
@@ -609,11 +633,10 @@ its turn as soon as it holds its expiry credit, and from then on the events leav
 link and tag credits and give the tag port to its group's pending writes while it lacks a tag
 credit (*Crimson-PDCT specification*, section Internal operations). Under release 1.1 a check
 whose tag group had no credit could wait without bound while events of that group were at issue
-in every cycle. An owed reap check now issues within 28 cycles. An owed pop check issues within
-28 cycles, plus 6 for each slot entry, as long as its turn does not lapse once due. It can lapse
-while the link queue is full, and events of its bucket between events that link can then hold it
-without bound (*PDCT interface*, section Forced turns). The change was made as a netlist change
-on the routed 1.1 layout (*Release 1.2 ECO*). Three cells were added beside the issue stage and
+in every cycle. An owed check issues within 28 cycles, plus 6 for each slot entry (*PDCT
+interface*, section Forced turns), on release 1.6, which also keeps a pop check's link credit in
+the cycle after a link entered the queue (see Release 1.6). The change was made as a netlist
+change on the routed 1.1 layout (*Release 1.2 ECO*). Three cells were added beside the issue stage and
 eleven nets were routed again. No port, pin, macro, clock-tree cell or 1.1 cell moved.
 
 For the chip this means:
@@ -630,8 +653,7 @@ For the chip this means:
 * The netlists hold the three new cells, and the GDS and SPEF are written anew.
 * The event port's rates and latency stay within the specification. An event that would take
   the last link or tag credit of an owed check may now wait for that check, within the owed
-  bound while the check's turn does not lapse (*PDCT interface*, section Latency of each
-  event).
+  bound (*PDCT interface*, section Latency of each event).
 * The interface now names the pipeline's issue register as an observation point for
   verification (*PDCT interface*, section Observation points). These are RTL signals, not
   ports, so a chip testbench that uses them must bind to the RTL.

@@ -817,14 +817,13 @@ While a wheel is behind, the operation in the offer register (a pop check, or a 
 that held the register when the wheel fell behind) is owed a forced turn once 15 events have
 issued, each while an operation was in the offer register and a wheel was behind, since the
 last internal operation issued, and the check holds its expiry credit (the expiry queue has
-room). The turn is due in each cycle in which the check also holds its tag credit and, for a
-pop check, a link credit. It stays owed until the check issues, and the check keeps each
-expiry and tag credit that it holds. A pop check keeps its link credit too, but a link that
-enters the queue still holds a second credit for the edge after it entered (Latency of each
-event, row Link credits). In the cycle after a link entered, a check whose credit was the last
-one free therefore has none, and its turn lapses for that cycle: it is not due, and only the
-rules of an owed turn apply. A reap check needs no link credit, so its turn never lapses.
-While it is owed, the events leave the check what it needs:
+room). The turn is due from the first cycle in which the check also holds its tag credit and,
+for a pop check, a link credit. It stays owed, and once due stays due, until the check
+issues. A link that enters the queue holds a second credit for the edge after it entered
+(Latency of each event, row Link credits), but not against an owed check: a pop check whose
+turn is owed counts that link once, so a credit that the check holds stays with it in that edge
+too. While its turn is not owed the check counts the link as the events do. While it is owed, the events
+leave the check what it needs:
 
 * an event leaves the check the last link credit, when the check is a pop check, and the
   last tag credit of the check's tag group, and waits at issue where it would need it,
@@ -841,23 +840,17 @@ The force holds the event at issue for the cycle in which the check issues. It h
 while the check meets a bank conflict. When the check meets the hazard window in its first
 forced cycle, the event is held for that cycle too, and then goes on while the check waits.
 The check waits until its bucket has no entry left in the hazard window, about 6 cycles after
-the last operation of bucket ``b`` issued, or longer when one of them writes a tag. A due check
-issues within 20 cycles while its turn does not lapse. An owed reap check issues within 28
-cycles of the first cycle in which it is owed, whatever the traffic at the event port. An owed
-pop check issues within 28 cycles, plus 6 cycles for each slot entry of a wheel in that time, as
-long as its turn does not lapse once it has come due. Otherwise the design gives no bound on its
-wait. An event of bucket ``b`` may issue in a cycle in which the turn has lapsed, and the check
-then waits for that event's window entry as well. With the link queue full, events that link and
-events of bucket ``b`` between them can repeat this for as long as they come. When the check
-sends an expiry word, that word is valid from the seventh rising edge after the check issued, as
-long as the expiry queue ahead of it drains.
+the last operation of bucket ``b`` issued, or longer when one of them writes a tag. A due
+check issues within 20 cycles. An owed check issues within 28 cycles of the first cycle in
+which it is owed, plus 6 cycles for each slot entry of a wheel in that time, whatever the
+traffic at the event port. When the check sends an expiry word, that word is valid from the
+seventh rising edge after the check issued, as long as the expiry queue ahead of it drains.
 
-An event of bucket ``b`` held by the turn waits until the check has issued or the turn lapses,
-and behind an issued check, like any event behind a check of its bucket, until the check has
-been written back. An event that needs the last link credit or the last tag credit of the
-check's group waits until a credit other than the check's is free, at the latest until the
-check has issued and a credit has come back for itself. The events behind either wait in
-order. Any other event loses at most two cycles to a forced turn itself, plus one cycle for
+An event of bucket ``b`` held by the turn waits until the check has issued and then, like any
+event behind a check of its bucket, until the check has been written back. An event that needs
+the last link credit or the last tag credit of the check's group waits until a credit other
+than the check's is free, at the latest until the check has issued and a credit has come back
+for itself. The events behind either wait in order. Any other event loses at most two cycles to a forced turn itself, plus one cycle for
 each tag write of its group that drains ahead of it, at most five while the check waits on the
 window and one while the check is owed without a tag credit.
 
@@ -865,12 +858,10 @@ As an example, take a wheel that is behind with one due node of context ``c`` in
 ``b``, a link queue that is full because every event arms a timer, and events of bucket
 ``b`` among them. The check of ``c`` gets its turn after 15 more events. Link credits then
 come back one at a time as the queue drains. The turn comes due with the first credit that
-comes back, and an event that links waits for a second one. Six cycles after that event
-issued, its link enters the queue. If the check's credit is then the last one free, the turn
-lapses for a cycle, and an event of bucket ``b`` at issue in that cycle goes ahead of the
-check. Events that keep this pattern hold the check for as long as they come. In run
-owed-lapse, with links leaving every three cycles and two LOOKUPs of bucket ``b`` to every
-three SENDs that arm, the check waited 98 cycles, until one link step took four.
+comes back, and that credit stays with the check, also in the edge after each link that
+enters the queue, so an event that links waits for a second one. The events of bucket ``b``
+wait too, the check's window entries drain, and the expiry of ``c`` is valid at most 27 cycles
+after the turn came due.
 
 Latency of each event
 ---------------------
@@ -932,14 +923,13 @@ since a result is valid six edges after its event issued.
        most 5). One more for a bank conflict with an internal operation, while a timer check or
        reap may be under way. For an event of a bucket that a timer check or reap may hold, 13
        more, or 33 while a wheel may be behind, since the event of a due forced check's bucket
-       first waits for the check to issue, up to 20 cycles while the turn does not lapse.
+       first waits up to 20 cycles for the check to issue.
    * - Kept credits
      - While a wheel may be behind, for an event that may link and for a SEND of a tag group
        that has a node on a wheel whose walk may not have ended, at least ``s + 35`` plus 6
        for each slot entry of a wheel until its result is valid. Such an event may need a credit
-       that an owed check keeps, and then waits until the check has issued, up to 28 cycles
-       plus 6 for each slot entry while the check's turn does not lapse (see Forced turns), and
-       7 more until a credit comes back for itself.
+       that an owed check keeps, and then waits up to 28 cycles plus 6 for each slot entry until
+       the check has issued, and 7 more until a credit comes back for itself.
 
 A timer check may hold a bucket when one of its contexts has a node on a wheel whose slot has
 been entered and whose walk may not have ended, and every bucket while a reaper sweep may be

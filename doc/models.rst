@@ -238,9 +238,10 @@ check has issued:
 No event can then take a credit that the check holds, and every credit that it lacks comes
 back within a few cycles (see Wait of an owed check). The turn therefore comes due and stays
 due until the check issues. In the RTL a link that enters the queue also holds a second
-credit for one edge, which the model leaves out, so there a pop check's turn can lapse for a
-cycle (*Crimson-PDCT specification*, section Internal operations). An event held only for a
-credit still reads its tag group, as in the RTL, unless the second rule applies.
+credit for one edge against the events, which the model leaves out. An owed check's own test
+counts that link once, as the model does (*Crimson-PDCT specification*, section Internal
+operations). An event held only for a credit still reads its tag group, as in the RTL, unless
+the second rule applies.
 
 With ``RULES`` set to 11 the model has the rules of release 1.1. The first rule then holds
 only while the turn is due, and the second not at all, so a check whose tag group has no
@@ -458,9 +459,8 @@ tag credits a group, one link credit and six stages from TC to WB.
 The turn is due from cycle 7 at the latest and then waits at most 14 cycles (see Checks),
 so the check issues by cycle 21. That is 7 + 14 = 21 waiting cycles, and the model's bound
 (constant ``OWED``, one more) is derived from ``TURN`` in this way. The specification
-(Internal operations) derives the RTL's bound for a turn that does not lapse in the same way,
-from five tag credits a group, a link queue of 16 whose oldest link leaves within one link
-step, the second credit of each link that enters it, and the 18 cycles derived for a due
+(Internal operations) derives the RTL's bound in the same way, from five tag credits a group,
+a link queue of 16 whose oldest link leaves within one link step, and the 20 cycles of a due
 turn.
 
 Murphi states the bound at the model's size, but the count of owed cycles is state of its
@@ -870,9 +870,9 @@ The pipeline model leaves out the following:
   window,
 * the window entries, results and records of the LOOKUPs of outside keys, which share no
   bucket, bank or credit with the two contexts,
-* the cycle after WB in which the RTL still counts a link credit as pending, so the model
-  gives the credit back one cycle early and cannot show a pop check's turn that lapses in that
-  cycle,
+* the cycle after WB in which the RTL still counts a link credit as pending against the
+  events, so the model gives an event's credit back one cycle early (the RTL's owed pop check
+  counts that link once, as the model does),
 * more than two checks in a row on one tag group, which needs more tag credits than the
   model has,
 * ``reap_enable`` cleared and a change of a period register while timers are linked,

@@ -256,8 +256,7 @@ bound. From release 1.1 on, while the turn is due:
 
 No event takes a credit that the operation holds, and link credits come back only through
 the queue, so the turn stays due from the first cycle in which it has its credits until the
-operation issues, but for the one-cycle lapses of a pop check that a link entering the queue
-causes (below). An event held back by the first rule still reads its tag group, as in
+operation issues. An event held back by the first rule still reads its tag group, as in
 release 1.0, so that the choice of the tag port stays a short path from the HS register. It
 still gives way to the pending writes of the operation's group while the operation waits on
 the window, so it never holds back a write that the operation waits for.
@@ -288,15 +287,16 @@ due once it also holds its tag credit and, for a pop check, a link credit. While
 
 These rules take precedence over the rule that an internal operation leaves the waiting event
 its last credits, which holds outside a turn. The expiry credit is part of the owed point so
-that a held expiry port still never stops events. Expiry and tag credits only go down when an
-operation that needs them issues, and no event may take the last one, so from the owed point
-on each of them that the operation has stays with it. So does a link credit, but for one cycle
-at a time: a link that enters the queue counts both in the queue and as pending for the edge
-after it entered. In the cycle after a link entered, a pop check whose credit was the last one
-free has none, and its turn lapses for that cycle. It is not due, an event of its bucket may
-issue, and the events of its tag group read the group in place of its pending writes. The
-table gives the longest wait of an owed operation whose turn does not lapse once due, counted
-from the first owed cycle (cycle 0).
+that a held expiry port still never stops events. Expiry, tag and link credits only go down
+when an operation that needs them issues, and no event may take the last one, so from the owed
+point on each credit the operation has stays with it. A link that enters the queue counts both
+in the queue's free count and as pending for the edge after it entered. The events' link test
+counts it twice in that edge, as the interface specification's latency row Link credits gives.
+While the turn is owed, the pop check's own test adds the link that entered back (link_free +
+link_sent > link_pending), so it counts every link once, and a credit that the check holds is
+still its own in that edge. While the turn is not owed the check counts the link twice, as the
+events do, so it never takes a credit earlier than an event could. The table gives the longest
+wait of an owed operation, counted from the first owed cycle (cycle 0).
 
 .. list-table:: Longest wait of an owed operation
    :header-rows: 1
@@ -309,44 +309,27 @@ from the first owed cycle (cycle 0).
        candidate reads the group. With none pending, the five credits are held by operations
        between TC and WB. The oldest of them returns its credit, or puts its write into the
        buffer, by cycle 6 at the latest, and the write drains at once.
-   * - 0 to 9
+   * - 0 to 6
      - its link credit (a pop check), at the same time. With no credit left the queue holds
        at least eight links, since at most eight are between IS and the queue, so one leaves
        within a link step (at most four cycles while a wheel is behind) and its credit is back
-       one edge later. Each link that enters the queue holds a second credit for the edge after
-       it entered, which leaves the check without a credit in that cycle when its own is the
-       last one free. Once the check has had a credit, that is the only way it lacks one, and
-       the next link to leave ends it. Links that enter up to cycle 6 come from events
-       issued before the owed point, so the check holds its credit in cycle 7 or, failing that,
-       by the next link to leave, in cycle 10 at the latest. A reap check needs no link credit.
-   * - 10 to 27
-     - the due turn, which issues within 18 cycles as derived above (the interface states 20).
+       one edge later. The owed check's own test counts a link that has just entered the queue
+       once, so the second credit of that link does not delay it, and the credit stays with the
+       check once it has it. A reap check needs no link credit.
+   * - 7 to 26
+     - the due turn, which issues within 20 cycles (18 as derived above).
 
 Slot entries pause the link queue for six cycles each, so they add to the link wait. An owed
-pop check thus issues within 28 cycles, plus 6 for each slot entry of a wheel in that time,
-as long as the expiry queue has room and its turn does not lapse once due. The sum takes the
-derived 18 cycles of the due turn, so the 28 cycles that the interface specification states
-hold with no cycle to spare. A reap check comes due by cycle 7 and issues within 27 cycles,
-even with the 20 cycles stated for the due turn.
-
-A turn that lapses gives no bound. An event of the check's bucket that issues in a lapsed cycle
-puts a new entry into the window, and the check waits for it as well. With the link queue full,
-an event that links takes each credit that comes back beyond the check's, its link enters six
-cycles later, and the turn lapses if the check's credit is then the last one free. Events of the
-check's bucket placed between such events can then keep the window busy for as long as they
-come. In run owed-lapse, with links leaving every three cycles and two LOOKUPs of the check's
-bucket to every three SENDs that arm, the issue stage repeated the same nine cycles from cycle
-11 to cycle 92 of the owed wait. The check waited 98 cycles, 20 events of its bucket issued in
-lapsed cycles, and the pattern ended when one link step took four cycles. A reap check needs no
-link credit, and its turn never lapses.
+operation thus issues within 27 cycles, plus 6 for each slot entry of a wheel in that time,
+as long as the expiry queue has room. The interface specification states 28 and 6.
 
 The events lose little to the new wait. An event of the operation's group gives the port away
 only while the operation lacks its tag credit, which ends with the first drain. An event that
 would take the last credit waits until another credit is free, at the latest until the operation
 issues. Such an event still reads its tag group, as in release 1.1, so that the tag port's
 choice stays short, and it gets its own credit back only after the operation has issued. Its
-wait is therefore bounded by the owed wait, 28 cycles plus 6 for each slot entry while the turn
-does not lapse, and the interface gives it in the event's latency bound.
+wait is therefore bounded by the owed wait, 28 cycles plus 6 for each slot entry, and the
+interface gives it in the event's latency bound.
 
 The longest wait of an event at IS comes behind a forced reap check of its bucket that tears its
 context down, with checks of other buckets of the same tag group after it. Say an ACK reaches HS
