@@ -79,3 +79,20 @@ What it does not show
   final form, gave the same 98 cycles.
 - A reap check needs no link credit, so its turn cannot lapse this way. No run holds a forced
   reap check beside a full link queue.
+
+On the release 1.6 RTL
+----------------------
+
+The same patched testbench, with the release 1.6 RTL in place of the 1.5 RTL, from the zero
+start at both clocks (run owed-lapse-1.6, by hand, since ``make owed-lapse-probe`` builds the
+release 1.5 sources):
+
+.. code-block:: text
+
+   LB    at 1.176 ns: PROBE episodes 480, longest owed wait 5, longest owed-to-due 2, lapses 0, event of the bucket issued in a lapse 0, waits over 27: 0
+   LLBLB at 1.176 ns: PROBE episodes 473, longest owed wait 5, longest owed-to-due 2, lapses 0, event of the bucket issued in a lapse 0, waits over 27: 0
+   LB    at 1.000 ns: PROBE episodes 480, longest owed wait 5, longest owed-to-due 2, lapses 0, event of the bucket issued in a lapse 0, waits over 27: 0
+   LLBLB at 1.000 ns: PROBE episodes 473, longest owed wait 5, longest owed-to-due 2, lapses 0, event of the bucket issued in a lapse 0, waits over 27: 0
+
+No due turn lapses, and no run fails. The testbench of release 1.6 carries the LLBLB order as a
+phase of its own (*Release 1.6* record).

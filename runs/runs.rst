@@ -449,3 +449,53 @@ that the run did not produce.
      - \-
      - \-
      - \-
+   * - owed-turn-1.6
+     - b207170
+     - release 1.6 testbench, ``+test=expiry_burst`` at both clocks: on the release 1.5 RTL the LLBLB phase fails the forced-turn bound (98 cycles after the owed point, bound 47), on the 1.6 RTL it passes (49 cycles after the step, bound 74; LB phase 34, was 40)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - release_1.6.rst
+   * - eco-1.6-first
+     - 87dcc4b
+     - netlist change on the three routed release 1.5 databases, link counted once in every cycle: 8 cells, 20 nets; pdct-eco4 sign-off fails equiv (1554 registers) and rtl (762), bench and gatesim pass
+     - +22.7, +33.9, +111.1 (GRT)
+     - \-
+     - \-
+     - 0
+     - \-
+     - \-
+     - release_1.6.rst
+   * - eco-1.6-owed
+     - be018ce
+     - netlist change gated by the owed turn, on the three release 1.5 databases: the global route misses setup on the 850 MHz part and the grade, so detailed routing was not run there
+     - -96.8, -20.8, +49.1 (GRT)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - release_1.6.rst
+   * - owed-lapse-1.6
+     - be018ce
+     - probe of run owed-lapse with the release 1.6 RTL, both clocks, LB and LLBLB: no lapse, longest owed wait 5 cycles
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - owed_lapse.rst
+   * - release-1.6
+     - b1ffbe8
+     - new layouts of release 1.6 on all three parts, whole sign-off with --record from the working tree: SIGNOFF PASS on pdct-rel16, pdct1g-rel16 and pdctc-rel16 (29 each); own checks 15, 17 and 15 with the latency check on its listed failures; 480 of 480 bench runs from random starts
+     - +92.8, +85.3, +88.2
+     - 0
+     - +10.3, +9.6, +8.6
+     - 13, 2, 6 edges one track over derated capacity, free tracks
+     - 0 (deck)
+     - 4,744, 4,803, 4,792
+     - release_1.6.rst

@@ -116,6 +116,40 @@ pdct-eco3,setup_slack_ns,0.073275
 pdct-eco3,synth_cells,26589
 pdct-eco3,timed_endpoints,28577
 pdct-eco3,wire_length_um,430811
+pdct-rel16,bench_blocked_expiry_event_rate_mps,792
+pdct-rel16,bench_chase_checked_sends,48
+pdct-rel16,bench_chase_longest_cycles,14
+pdct-rel16,bench_cycles,56136
+pdct-rel16,bench_event_rate_mps,766
+pdct-rel16,bench_fast_slot_link_event_rate_mps,312
+pdct-rel16,bench_fast_slot_link_rate_bound_mps,108
+pdct-rel16,bench_fast_slot_longest_stop_cycles,8
+pdct-rel16,bench_forced_turn_longest_cycles,0
+pdct-rel16,bench_forced_turns_bounded,0
+pdct-rel16,bench_forced_turns_waited,0
+pdct-rel16,bench_last_tag_credit_longest_gap,2
+pdct-rel16,bench_last_tag_credit_sends,3
+pdct-rel16,bench_link_loss_check_cycles,34
+pdct-rel16,bench_link_loss_llblb_cycles,49
+pdct-rel16,bench_lone_check_cycles,25
+pdct-rel16,bench_owed_check_cycles,7
+pdct-rel16,bench_pending_write_check_cycles,171
+pdct-rel16,bench_stimulus_digest,2.94009e+09
+pdct-rel16,bench_workload_end_ns,46358
+pdct-rel16,bench_workload_start_ns,7204
+pdct-rel16,cell_area_um2,4744.07
+pdct-rel16,core_area_um2,46617.2
+pdct-rel16,die_area_um2,48614.5
+pdct-rel16,excepted_endpoints,12332
+pdct-rel16,exceptions,16
+pdct-rel16,hold_slack_ns,0.007395
+pdct-rel16,max_delays_ns,1.176
+pdct-rel16,period_ns,1.176
+pdct-rel16,power_mw,90.8155
+pdct-rel16,setup_slack_ns,0.092835
+pdct-rel16,synth_cells,26568
+pdct-rel16,timed_endpoints,28577
+pdct-rel16,wire_length_um,430190
 pdct1g,bench_blocked_expiry_event_rate_mps,931
 pdct1g,bench_chase_checked_sends,48
 pdct1g,bench_chase_longest_cycles,14
@@ -182,6 +216,40 @@ pdct1g-eco,setup_slack_ns,0.068024
 pdct1g-eco,synth_cells,26162
 pdct1g-eco,timed_endpoints,28577
 pdct1g-eco,wire_length_um,425875
+pdct1g-rel16,bench_blocked_expiry_event_rate_mps,931
+pdct1g-rel16,bench_chase_checked_sends,48
+pdct1g-rel16,bench_chase_longest_cycles,14
+pdct1g-rel16,bench_cycles,56170
+pdct1g-rel16,bench_event_rate_mps,900
+pdct1g-rel16,bench_fast_slot_link_event_rate_mps,367
+pdct1g-rel16,bench_fast_slot_link_rate_bound_mps,127
+pdct1g-rel16,bench_fast_slot_longest_stop_cycles,8
+pdct1g-rel16,bench_forced_turn_longest_cycles,0
+pdct1g-rel16,bench_forced_turns_bounded,0
+pdct1g-rel16,bench_forced_turns_waited,0
+pdct1g-rel16,bench_last_tag_credit_longest_gap,2
+pdct1g-rel16,bench_last_tag_credit_sends,3
+pdct1g-rel16,bench_link_loss_check_cycles,34
+pdct1g-rel16,bench_link_loss_llblb_cycles,49
+pdct1g-rel16,bench_lone_check_cycles,25
+pdct1g-rel16,bench_owed_check_cycles,7
+pdct1g-rel16,bench_pending_write_check_cycles,171
+pdct1g-rel16,bench_stimulus_digest,3.07896e+09
+pdct1g-rel16,bench_workload_end_ns,39445
+pdct1g-rel16,bench_workload_start_ns,6130
+pdct1g-rel16,cell_area_um2,4803.06
+pdct1g-rel16,core_area_um2,46617.2
+pdct1g-rel16,die_area_um2,48614.5
+pdct1g-rel16,excepted_endpoints,12332
+pdct1g-rel16,exceptions,16
+pdct1g-rel16,hold_slack_ns,0.008851
+pdct1g-rel16,max_delays_ns,1
+pdct1g-rel16,period_ns,1
+pdct1g-rel16,power_mw,107.459
+pdct1g-rel16,setup_slack_ns,0.085274
+pdct1g-rel16,synth_cells,26407
+pdct1g-rel16,timed_endpoints,28577
+pdct1g-rel16,wire_length_um,424436
 pdctc,bench_blocked_expiry_event_rate_mps,792
 pdctc,bench_chase_checked_sends,48
 pdctc,bench_chase_longest_cycles,14
@@ -248,3 +316,37 @@ pdctc-eco,setup_slack_ns,0.124212
 pdctc-eco,synth_cells,26589
 pdctc-eco,timed_endpoints,28577
 pdctc-eco,wire_length_um,435276
+pdctc-rel16,bench_blocked_expiry_event_rate_mps,792
+pdctc-rel16,bench_chase_checked_sends,48
+pdctc-rel16,bench_chase_longest_cycles,14
+pdctc-rel16,bench_cycles,56136
+pdctc-rel16,bench_event_rate_mps,766
+pdctc-rel16,bench_fast_slot_link_event_rate_mps,312
+pdctc-rel16,bench_fast_slot_link_rate_bound_mps,108
+pdctc-rel16,bench_fast_slot_longest_stop_cycles,8
+pdctc-rel16,bench_forced_turn_longest_cycles,0
+pdctc-rel16,bench_forced_turns_bounded,0
+pdctc-rel16,bench_forced_turns_waited,0
+pdctc-rel16,bench_last_tag_credit_longest_gap,2
+pdctc-rel16,bench_last_tag_credit_sends,3
+pdctc-rel16,bench_link_loss_check_cycles,34
+pdctc-rel16,bench_link_loss_llblb_cycles,49
+pdctc-rel16,bench_lone_check_cycles,25
+pdctc-rel16,bench_owed_check_cycles,7
+pdctc-rel16,bench_pending_write_check_cycles,171
+pdctc-rel16,bench_stimulus_digest,2.94009e+09
+pdctc-rel16,bench_workload_end_ns,46358
+pdctc-rel16,bench_workload_start_ns,7204
+pdctc-rel16,cell_area_um2,4792.46
+pdctc-rel16,core_area_um2,36074
+pdctc-rel16,die_area_um2,37826.4
+pdctc-rel16,excepted_endpoints,12332
+pdctc-rel16,exceptions,16
+pdctc-rel16,hold_slack_ns,0.008497
+pdctc-rel16,max_delays_ns,1.176
+pdctc-rel16,period_ns,1.176
+pdctc-rel16,power_mw,90.8388
+pdctc-rel16,setup_slack_ns,0.08821
+pdctc-rel16,synth_cells,26568
+pdctc-rel16,timed_endpoints,28577
+pdctc-rel16,wire_length_um,427453

@@ -57,6 +57,12 @@
      - found through the model
      - ``expiry burst: no context for the check with a full link queue``, ``expiry burst: N contexts to close and N LOOKUP keys for the full link queue`` (kept)
    * - expiry_burst
+     - a forced check with a full link queue, order LLBLB (release 1.6 testbench)
+     - 1.6
+     - as the phase above, with 240 closable contexts
+     - found through the model
+     - the same messages as the phase above
+   * - expiry_burst
      - an owed check whose tag group LOOKUPs read in every cycle
      - 1.2
      - an unlinked context, creates in five banks with free ways, 64 LOOKUP keys
