@@ -822,8 +822,8 @@ for a pop check, a link credit. It stays owed, and once due stays due, until the
 issues. A link that enters the queue holds a second credit for the edge after it entered
 (Latency of each event, row Link credits), but not against an owed check: a pop check whose
 turn is owed counts that link once, so a credit that the check holds stays with it in that edge
-too. While its turn is not owed the check counts the link as the events do. While it is owed, the events
-leave the check what it needs:
+too. While its turn is not owed the check counts the link as the events do. While it is owed,
+the events leave the check what it needs:
 
 * an event leaves the check the last link credit, when the check is a pop check, and the
   last tag credit of the check's tag group, and waits at issue where it would need it,
@@ -850,9 +850,10 @@ An event of bucket ``b`` held by the turn waits until the check has issued and t
 event behind a check of its bucket, until the check has been written back. An event that needs
 the last link credit or the last tag credit of the check's group waits until a credit other
 than the check's is free, at the latest until the check has issued and a credit has come back
-for itself. The events behind either wait in order. Any other event loses at most two cycles to a forced turn itself, plus one cycle for
-each tag write of its group that drains ahead of it, at most five while the check waits on the
-window and one while the check is owed without a tag credit.
+for itself. The events behind either wait in order. Any other event loses at most two cycles to
+a forced turn itself, plus one cycle for each tag write of its group that drains ahead of it, at
+most five while the check waits on the window and one while the check is owed without a tag
+credit.
 
 As an example, take a wheel that is behind with one due node of context ``c`` in bucket
 ``b``, a link queue that is full because every event arms a timer, and events of bucket
