@@ -499,3 +499,13 @@ that the run did not produce.
      - 0 (deck)
      - 4,744, 4,803, 4,792
      - release_1.6.rst
+   * - ci-1.6
+     - b01557c
+     - CI on a clean clone with an empty HOME, idle machine: all 39 steps of the eleven chains pass in 576 s, coverage and mutants on release 1.6, the latency check on its listed failures, owed-turn-check-bad
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
