@@ -54,6 +54,7 @@ ECO_FINAL        = $(addprefix $(ECO_RESULTS)/6_final.,odb def v spef sdc gds)
 
 # The stages before are phony, so the ECO's files are made in a second make that judges them by date.
 eco-layout: $(ECO_BEFORE)
+	@test -n "$(ECO_START)" || { echo "eco-layout: release $(ECO_RELEASE) has no ECO layout (release 1.6 is laid out anew: make new-1.6-layout-final)"; exit 1; }
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(ECO_RESULTS)/6_final.gds $(ECO_WORK)/scan_chains.txt
 
 eco-layout-1.1:
