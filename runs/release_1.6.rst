@@ -207,11 +207,37 @@ taken off the list, and its spoiled copies failed beyond the lists, as they must
 The parts check and its bad case passed by hand on the release 1.6 views of the 850 MHz part and
 the grade.
 
+Release run
+-----------
+
+From a clean clone of commit 5d6267f with ``build/`` linked to an empty folder (run
+release-1.6-clean), every layout that the three configurations need was rebuilt in 483 s (the
+1.0 layout and the ECOs of releases 1.1, 1.2 and 1.5, the grade's and the derivative's first
+layouts and release 1.5 ECOs, and the three release 1.6 layouts). The three final DEFs and the
+three synthesized netlists are byte-identical to those that the working-tree runs recorded:
+
+.. code-block:: text
+
+   505720206b026a34faf95479a7b92a0a2fca6171db7697d5dc284f5c2ab160d7  850 MHz, final DEF
+   92a3f8e24e6eb9a5945a1fa81c0e03868ea4a79b7efba4f8fab88d4f088a8026  grade, final DEF
+   4ddff583fdc60e1264c7d5336f93061d9e3d73445cafa804de48ee0555b0e055  derivative, final DEF
+   dfb31ef5618ae37dd7deaf6687c4a0bc7bdec4a19059373cb20dfac6e69a2387  850 MHz and derivative, netlist
+   a6473f6533cb5d6e50a19fb92c2d01736774e769d91dfcd3923fdba811588aa6  grade, netlist
+
+One whole ``signoff run`` of each configuration, without ``--record``, so that the record check
+compared every figure with ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   SIGNOFF PASS pdct-rel16: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS pdct1g-rel16: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS pdctc-rel16: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
 What was not run
 ----------------
 
-- ``make signoff`` from a clean clone of the release did not run; the three sign-off runs above
-  came from the working tree.
+- ``make signoff`` did not run whole. Its eleven configurations take about four hours, and the
+  release run above covers the three that ship.
 - The sign-off runs of the earlier configurations and the own checks of the earlier layouts did
   not run again in this release. Their sources, flows and layouts are unchanged.
 - Extra DRC draws (``--seed``) were not run; each part ran the default draw.

@@ -509,3 +509,13 @@ that the run did not produce.
      - \-
      - \-
      - \-
+   * - release-1.6-clean
+     - 5d6267f
+     - clean clone: every layout the release 1.6 sign-offs need rebuilt in 483 s, the three release 1.6 DEFs and netlists byte for byte as release-1.6; whole sign-off of pdct-rel16, pdct1g-rel16 and pdctc-rel16 with the record compared: SIGNOFF PASS (30 each)
+     - +92.8, +85.3, +88.2
+     - 0
+     - +10.3, +9.6, +8.6
+     - \-
+     - 0 (deck)
+     - 4,744, 4,803, 4,792
+     - release_1.6.rst

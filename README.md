@@ -20,9 +20,12 @@ one scale, drawn from the final DEFs by `make new-1.6-layout-final-picture`,
 ## Targets and results
 
 The figures are those of the sign-off runs of release 1.6 (run release-1.6, `runs/release_1.6.rst`),
-one whole `signoff run` with `--record` on each part's new layout, from a working tree at the
-state of commit 3b96ffe. The command's figures are in `runs/signoff.csv` (rows `pdct-rel16`,
-`pdct1g-rel16` and `pdctc-rel16`). Slack per clock and per port group comes from the runs'
+one whole `signoff run` with `--record` on each part's new layout, from the sources of commit
+b1ffbe8 in a working tree. The command's figures are in `runs/signoff.csv` (rows `pdct-rel16`,
+`pdct1g-rel16` and `pdctc-rel16`). A clean clone of commit 5d6267f rebuilt every layout, the
+three of release 1.6 and their netlists byte for byte, and one whole run of each configuration
+compared its figures with `runs/signoff.csv` and gave SIGNOFF PASS with 30 checks (run
+release-1.6-clean). Slack per clock and per port group comes from the runs'
 reports through `scripts/port_figures.py`, and the hand-off views rows from each part's own
 checks in the same working tree.
 
@@ -83,7 +86,9 @@ Closed in 1.6:
   release 1.6 RTL it passes, and every bench run passes from 20 random starts at both clocks.
 - SIGNOFF PASS with 29 checks on `pdct-rel16`, `pdct1g-rel16` and `pdctc-rel16`. Every own check
   passes on the three new layouts: 15 of 15 on the 850 MHz part, 17 of 17 on the grade and 15 of
-  15 on the derivative. The latency check with the issue register observed passes there only
+  15 on the derivative. A clean clone of 5d6267f reproduced the three layouts byte for byte and
+  passed all three sign-off runs again with the record compared (30 checks each). The latency
+  check with the issue register observed passes there only
   because it accepts exactly three listed failures, a miss of an older interface rule (open,
   below); it ran on both parts again by hand after the lists were added, and the parts check was
   run by hand too. The hand-off views of all three were rebuilt and read back.
