@@ -519,3 +519,13 @@ that the run did not produce.
      - 0 (deck)
      - 4,744, 4,803, 4,792
      - release_1.6.rst
+   * - ci-1.6-final
+     - f2539bc
+     - CI on a clean clone with an empty HOME, idle machine, after the records and the tools change: all 39 steps pass in 477 s
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-

@@ -71,8 +71,9 @@ its turn is owed (`eco/1.6-rtl.patch`), so a due turn stays due and an owed chec
 28 cycles plus 6 per slot entry again. Outside an owed turn it counts the link as the events do.
 The change on the routed release 1.5 databases did not reach sign-off (its first form failed the
 equivalence checks, its final form the route gate), so each part was synthesized and laid out
-anew with its own flow settings, keeping its ports, pins and outline. Release 1.5.1 is commit
-ef03c3e, release 1.5 commit e7137f3, release 1.4 commit fccc28c, release 1.3.1 commit f9e28b6,
+anew with its own flow settings, keeping its ports, pins and outline. Release 1.6 is commit
+5d6267f (tag v1.6, set locally), with its records and one change of tools/ after it. Release
+1.5.1 is commit ef03c3e, release 1.5 commit e7137f3, release 1.4 commit fccc28c, release 1.3.1 commit f9e28b6,
 release 1.3 commit e54b67a, release 1.2 commit c397ed2, release 1.1 commit 5568331 and release
 1.0 commit 8fafa39, each with the records that follow it, and `make signoff` still rebuilds every
 one of them.
@@ -97,6 +98,8 @@ Closed in 1.6:
   rows R4-7, R5-2 and R6-2 and the comment on the owed turn in the issue stage state the bound
   again, and the design was reviewed a tenth time (R10-1 to R10-10).
 - CI runs coverage and mutants on the release 1.6 configuration and the bench of every release.
+  A clean clone of f2539bc with an empty HOME passed all 39 steps in 477 s on this machine (run
+  ci-1.6-final).
 
 Open:
 
